@@ -1,0 +1,154 @@
+Riverside-CSI design review
+===========================
+
+The plan was read against the requirements before any design work, by readers who had no part in it and
+who had the requirements and the plan only. Each reading worked concrete cases through the plan, for
+ordinary operation, for limits, errors and mode changes, and for the budgets. A second reading of the plan
+later added the cases S1 to S5. The table keeps each finding with its failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Each Householder update needs the scale of ``v^H v``, which exists only after the first inverse. With
+       that second inverse in series and two Newton steps each, a subband takes 86 to 95 of its 96 cycles.
+     - serious
+     - One Newton step after a larger seed table for each inverse. The second inverse is a reciprocal square
+       root that runs beside the update's inner products, about 21 cycles a reflection.
+     - QR unit test (``make test-qr``) on random and extreme channels, R bit-exact and the 96-cycle bound;
+       the RTL assertion in ``csi_qr`` in every bench run
+   * - R2
+     - The formatter interlock stalled the lanes but not the QR. At 8 stall cycles a report the QR runs a
+       subband ahead after 13 reports and overwrites R that the broadcast has not loaded.
+     - serious
+     - The QR starts subband ``g + 2`` only after the broadcast has loaded subband ``g``; stalls propagate
+       back to ``est_in_ready``.
+     - Bench run ``test=throttle``: ``est_out_ready`` and ``rpt_out_ready`` throttled over many reports,
+       every report bit-exact
+   * - R3
+     - With one pivot per Gram row, rank 1 {c3} and rank 2 {c1, c4} have no pivot, so 32 candidates go
+       unscored.
+     - moderate
+     - Six pivots per chain, one every four cycles in each lane.
+     - Bench run ``test=workload`` with channels and offsets chosen so that every rank and both ``i13``
+       values win; lane unit test (``make test-lane``) on every chain score
+   * - R4
+     - With a lane of about 8,000 cells, "nearest 50,000 cells" picks three lanes, and a report takes 2,592
+       cycles against the 1,800 goal.
+     - serious
+     - None to the rule: the requirements accept 2 to 6 lanes and give the 1,800 figure for four. The report
+       goal follows the lane count that trial synthesis sets.
+     - ``FIGURE report_cycles`` of ``test=workload``; trial synthesis record in runs/
+   * - R5
+     - A core reset emptied the feedthrough and merge registers, lost words in flight, cut a half-sent report
+       and stopped all four carriers.
+     - serious
+     - ``chain_rst_n`` for the feedthrough, the merge and its FIFO, asserted only with the whole array; own
+       reports leave only whole.
+     - Bench run ``test=core_reset``: words of other carriers and upstream reports pass through the reset,
+       none lost or cut
+   * - R6
+     - After a core reset alone the core's configuration returned to defaults while the registers kept theirs,
+       so the copy served the wrong carrier with no sign at the registers.
+     - serious
+     - On leaving reset the engine's configuration is invalid; the register block re-sends the last transfer
+       and the ingress takes no own word until it lands. ``STATUS.ENGINE_RESET`` shows the state.
+     - Bench run ``test=core_reset`` with a non-default carrier and offsets, an APB access and an estimate
+       word in the first cycle after the reset ends
+   * - R7
+     - Configuration applied only at a report boundary never reaches a copy that sees no words of its set
+       carrier.
+     - serious
+     - The handshake ends in a pending copy, compared with every tag at once.
+     - Bench run ``test=config``: carrier change on an idle copy, then that carrier's report
+   * - R8
+     - With reports filling, being scored and being formatted at once, one switch point scores part of a
+       report with old settings and labels another with the new carrier.
+     - serious
+     - The configuration is sampled with a report's first word and travels with the report.
+     - Bench run ``test=config``: offsets and carrier number written and committed in mid-report, every
+       report against the model
+   * - R9
+     - The reset dropped every unit enable, so the clock gates closed and the synchronous resets behind them
+       never acted.
+     - serious
+     - Every clock gate is open while its reset is asserted.
+     - Gate-level simulation from random starts (sign-off ``gatesim``); the four-state simulation is not
+       built yet
+   * - R10
+     - An APB reset could change the held data while the core samples it.
+     - moderate
+     - A transfer register that the APB reset does not clear, changed only with request and acknowledge
+       both low, and the reset values sent only after the acknowledge has fallen.
+     - Bench run ``test=apb_reset``: ``apb_rst_n`` during a transfer, then the configuration in use checked
+   * - R11
+     - An outline of 116.64 um is 10.8 M9 pitches, so abutted copies drift off the modem's grid; M9 is
+       vertical and cannot join copies at the seam.
+     - serious
+     - The width is the fewest whole 10.8 um pitches with utilization at or below 54%; M8 joins copies at
+       the seam, M9 meets the grid to the north and south.
+     - ``make place-check`` (outline, aspect, pitch, utilization) in CI; the abutment check's pin and strap
+       comparison is not built yet
+   * - R12
+     - 384 SRAM inputs at about five hold buffers each plus scan hold repair take about 2,400 cells of the
+       3,500 budgeted for repair and the tree.
+     - moderate
+     - Repair and tree budgeted at 6,000 cells, about 2,000 of them SRAM hold buffers.
+     - Cell count by class in the record of the first routed run (not run yet); trial count in runs/
+   * - R13
+     - ``cells = 100000`` lets synthesis reach 150,000 cells before the size check fails.
+     - moderate
+     - None to the limit: 50,000 is an estimate. The planned size is held by the trial count and the lane
+       rule, and the outline by the utilization check.
+     - Trial synthesis record in runs/
+   * - R14
+     - Insertion delay (350 ps) and skew (80 ps) are not in the specification's limits, and the sign-off
+       clock figures leave out the SRAM clock pins.
+     - moderate
+     - None to the limits. A script of the project's measures both over every sink at SS.
+     - Clock script of the first full pass (not built yet)
+   * - S1
+     - ``core_rst_n`` falls 10 ps before a clock edge while the formatter writes a report. An asynchronously
+       asserted synchronizer output changes the D inputs of synchronous-reset flops inside their setup
+       window, so some reset and some do not, and the merge FIFO can commit a corrupt report.
+     - serious
+     - Each reset synchronizer samples the pin on both edges with two plain flops, so assertion is timed as
+       well as release, and every synchronous reset, clock-gate enable and handshake is driven from there.
+     - Bench run ``test=core_reset``; static timing of the reset nets as ordinary paths (placed run)
+   * - S2
+     - ``chain_rst_n`` alone empties the merge FIFO after the formatter has written word 0. The formatter,
+       on the engine reset, later writes the last word, and the FIFO commits a report without its first
+       word.
+     - serious
+     - The engine's reset is the AND of ``core_rst_n`` and ``chain_rst_n``, so a chain reset holds the
+       engine in reset too and releases it no earlier than the chain stages. All reports in progress are
+       dropped.
+     - Bench run ``test=chain_reset``
+   * - S3
+     - After ``apb_rst_n`` alone, copy 2 returns to the default carrier 0, captures carrier 0's words and
+       sends conflicting reports for carrier 0. Every unconfigured copy does the same after power-up.
+     - serious
+     - ``CTRL.ENABLE``, 0 after reset. A disabled copy forwards every word and captures none.
+     - Bench run ``test=apb_reset``: no own report after the reset until software commits again
+   * - S4
+     - A copy has taken 40 of 144 words of carrier 1 when the modem stops that carrier, and software assigns
+       carrier 3. The copy stays in mid-report on carrier 1 for ever and produces nothing.
+     - serious
+     - Tags are compared with the pending carrier number, and a change of carrier or enable drops the open
+       report.
+     - Bench run ``test=config``: carrier change in mid-report
+   * - S5
+     - Offsets need two APB writes. A report's first word between them samples new offsets for ranks 1 and 2
+       with old ones for ranks 3 and 4.
+     - moderate
+     - A transfer starts only on a ``COMMIT`` write (or after a reset) and copies all fields at once.
+     - Bench run ``test=config``: offset registers written one at a time across a report start, committed
+       after it

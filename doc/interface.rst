@@ -1,0 +1,333 @@
+Riverside-CSI interface
+=======================
+
+Riverside-CSI is the rank and PMI search engine of one downlink carrier. Four copies of the macro abut
+west to east. Every copy forwards the channel-estimate stream east and the report chain west, keeps the
+estimates of its own carrier, and adds its own reports to the report chain. This note gives everything
+that is seen at the pins and registers. The arithmetic behind the report fields is in the plan.
+
+Ports
+-----
+
+Chain ports sit on the west and east edges at mirrored offsets, so that the east output of one copy
+meets the west input of its eastern neighbour with no routing. All other pins sit on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``est_in_valid``
+     - in
+     - 1
+     - core
+     - Estimate word offered from the west
+   * - ``est_in_data``
+     - in
+     - 64
+     - core
+     - Two complex estimates
+   * - ``est_in_tag``
+     - in
+     - 8
+     - core
+     - Carrier, report start and subband of the word
+   * - ``est_in_ready``
+     - out
+     - 1
+     - core
+     - The copy takes the word in this cycle
+   * - ``est_out_valid``, ``est_out_data``, ``est_out_tag``
+     - out
+     - 1, 64, 8
+     - core
+     - The same stream, one register stage later, to the east
+   * - ``est_out_ready``
+     - in
+     - 1
+     - core
+     - The eastern neighbour takes the word
+   * - ``rpt_in_valid``, ``rpt_in_data``
+     - in
+     - 1, 40
+     - core
+     - Report words from the east
+   * - ``rpt_in_ready``
+     - out
+     - 1
+     - core
+     - The copy takes the report word
+   * - ``rpt_out_valid``, ``rpt_out_data``
+     - out
+     - 1, 40
+     - core
+     - Report words to the west: upstream reports merged with own reports
+   * - ``rpt_out_ready``
+     - in
+     - 1
+     - core
+     - The western neighbour takes the report word
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - apb
+     - APB requester signals
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - apb
+     - APB completer signals
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Engine and chain clock, 941 ps
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - Register clock, 5 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Engine reset, active low
+   * - ``chain_rst_n``
+     - in
+     - 1
+     - async
+     - Chain-stage reset, active low, asserted with the whole array only
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - Register reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - Scan test controls, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - core, apb
+     - Scan chains 0 to 6 on ``core_clk``, chain 7 on ``apb_clk``
+
+Every stream uses a valid and ready handshake. A word moves in a cycle in which both are high. A valid
+word is held unchanged until it moves. The copy's ``est_in_ready`` and ``rpt_in_ready`` are driven from
+registers and never depend on the valid input in the same cycle.
+
+Estimate words
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - ``tag[7:6]``
+     - Carrier number, 0 to 3
+   * - ``tag[5]``
+     - Report start, set on the first word of subband 0 only
+   * - ``tag[4:0]``
+     - Subband number, 0 to 17
+   * - ``data[15:0]``, ``data[31:16]``
+     - Real and imaginary parts of the first estimate, Q1.15
+   * - ``data[47:32]``, ``data[63:48]``
+     - Real and imaginary parts of the second estimate, Q1.15
+
+A report is 18 subbands of eight words, 144 words in all, sent in subband order. Word ``2p + h`` of a
+subband holds receive antennas ``2h`` (first estimate) and ``2h + 1`` (second estimate) of CSI-RS port
+``p``. Words of other carriers may be interleaved with a report at any point.
+
+Every word that enters at ``est_in`` leaves at ``est_out`` unchanged and in order, whatever its tag. A
+word is also copied into the channel buffer when it is an own word: its carrier equals the carrier
+number of the pending configuration, the pending configuration is enabled, and the engine holds a
+configuration since its last reset.
+
+Own words are checked as they arrive:
+
+- A word with the report-start bit opens a report. If its subband number is not 0, the report is dropped.
+- Each further word must carry the subband number that the word count gives (eight words a subband, in
+  order). A word with any other subband number drops the report. A short subband, a long subband, a
+  skipped subband and a subband out of order are all caught this way.
+- A report-start word that arrives while a report is open drops the open report and opens a new one.
+- An own word without the report-start bit while no report is open is ignored (it still goes east).
+- Each dropped report adds one to the error count. Words up to the next report start are then ignored.
+- A transfer that changes the pending carrier number or enable bit while a report is open drops that
+  report without an error count. Reports already complete are computed with their sampled configuration.
+
+Report words
+------------
+
+Each report is two 40-bit words, sent in this order and never separated by words of another report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Word
+     - Bits
+     - Field
+   * - both
+     - 39:38
+     - Carrier number, sampled with the report's first estimate word
+   * - both
+     - 37
+     - Last word of the report: 0 in word 0, 1 in word 1
+   * - 0
+     - 36:35
+     - Rank minus one
+   * - 0
+     - 34:32
+     - Wideband beam ``i11``, 0 to 7
+   * - 0
+     - 31
+     - ``i13`` for rank 2, otherwise 0
+   * - 0
+     - 30:0
+     - Wideband sum of the chosen group (never above 18 x 65535)
+   * - 1
+     - 36
+     - 0
+   * - 1
+     - 35:0
+     - Subband PMI ``i2`` of subband ``s`` at bits ``2s+1:2s``; for ranks 2 to 4 bit ``2s+1`` is 0
+
+The report merge sends whole reports only. An upstream report that has started on ``rpt_out`` is sent
+to its last word before an own report starts, and the reverse. When both an upstream report and an
+own report wait at a report boundary, they take turns: the one that did not send the previous report
+goes first. Upstream words must keep the same rule: a report's words are sent contiguously and end with
+bit 37 set. Upstream words are not checked, and pass unchanged.
+
+Registers
+---------
+
+The registers are in ``apb_clk``. The address is a byte address; bits 1:0 of ``apb_paddr`` are ignored.
+Accesses to an address outside the table complete with ``apb_pslverr`` high, read zero and change
+nothing. Writes to read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4353_4901
+     - Block identity and revision
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - bit 0 ``ENABLE``; bits 5:4 ``CARRIER``; other bits read 0
+   * - 0x008
+     - ``OFFSET_R12``
+     - RW
+     - 0x0000_0000
+     - bits 15:0 rank 1 offset, bits 31:16 rank 2 offset, unsigned 8.8
+   * - 0x00C
+     - ``OFFSET_R34``
+     - RW
+     - 0x0000_0000
+     - bits 15:0 rank 3 offset, bits 31:16 rank 4 offset, unsigned 8.8
+   * - 0x010
+     - ``COMMIT``
+     - WO
+     - 0
+     - Writing 1 to bit 0 sends ``CTRL`` and both offset registers to the engine; reads 0
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - see text
+     - bit 0 ``BUSY``: a transfer is in progress; bit 1 ``ENGINE_RESET``: the engine is in reset
+       or has not received its configuration since; bit 2 ``ENGINE_ENABLE``: the enable bit that the
+       engine holds
+   * - 0x018
+     - ``ERRORS``
+     - RO
+     - 0
+     - bits 15:0 dropped reports, saturating at 0xFFFF
+   * - 0x01C
+     - ``REPORTS``
+     - RO
+     - 0
+     - bits 15:0 own reports committed to the report chain, modulo 65536
+
+``CTRL`` and the offsets are held in the register block and reach the engine only through a transfer.
+A transfer starts on a write of 1 to ``COMMIT``, at the end of ``apb_rst_n`` (with the reset values),
+and when the engine leaves reset (with the last configuration sent). A transfer copies all fields at
+once into a transfer register, which the engine then copies into its pending configuration within about
+ten ``core_clk`` cycles and twelve ``apb_clk`` cycles. ``STATUS.BUSY`` is high from the write until the
+transfer has ended. The engine samples the pending configuration when a report's first word arrives,
+and the whole report is then computed and labelled with that sample.
+
+``ERRORS``, ``REPORTS``, ``ENGINE_RESET`` and ``ENGINE_ENABLE`` are copied from the engine clock into
+the register block about every 20 ``apb_clk`` cycles, so a read shows the engine's state of a short
+time earlier. The counters are cleared by the engine reset (``core_rst_n`` or ``chain_rst_n``), not
+by ``apb_rst_n``.
+
+Transfers complete with ``apb_pready`` high in the access phase, with no wait states, except:
+
+- a write of 1 to ``COMMIT`` while ``STATUS.BUSY`` is high waits (``apb_pready`` low) until the
+  transfer in progress has ended, and then starts its own;
+- while ``apb_rst_n`` is asserted, ``apb_pready`` is low and no access completes.
+
+Resets and concurrent requests
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` asserted alone
+     - Reports being received, computed or formatted are dropped. A report already committed to the
+       merge FIFO leaves whole. Estimate words and upstream reports keep passing. ``STATUS.ENGINE_RESET``
+       reads 1. After release, the engine asks for the last configuration sent and takes no own words
+       until it has arrived; the first report start after that is taken.
+   * - ``chain_rst_n`` asserted
+     - ``est_in_ready``, ``rpt_in_ready``, ``est_out_valid`` and ``rpt_out_valid`` are low within two
+       ``core_clk`` cycles and stay low until two cycles after release. Words held in the feedthrough
+       and merge stages are discarded. The engine is held in reset with it and behaves as after
+       ``core_rst_n``.
+   * - ``apb_rst_n`` asserted alone
+     - Registers return to their reset values and ``apb_pready`` is low. The engine keeps its
+       configuration. A transfer that was in progress completes or is abandoned as a whole: the engine
+       never sees part of one. After release the register block sends the reset values, so the engine
+       is disabled until software commits a configuration.
+   * - Access in the first cycle after a reset ends
+     - An APB access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` is released waits
+       for ``apb_pready`` and completes normally. An estimate word in the first ``core_clk`` cycle after
+       ``chain_rst_n`` ends waits for ``est_in_ready``.
+   * - Write to ``CTRL`` or an offset register during a transfer
+     - Allowed. The transfer in progress carries the values of its ``COMMIT`` write.
+   * - ``COMMIT`` while a report is being received
+     - The report keeps the configuration sampled at its first word, unless the carrier or enable bit
+       changes (see Estimate words).
+   * - Own report and upstream report at the merge
+     - Whole reports alternate as described under Report words.
+   * - Score-memory port
+     - Subband score writes, wideband reads and writes, and formatter reads share one port per macro.
+       The order among them is free; no request is lost and results do not depend on it.
+
+Flow control
+------------
+
+The copy stalls ``est_in_ready`` only when an own report-start word is at the head of the feedthrough
+and both channel buffers hold reports that the engine has not finished reading, or when
+``est_out_ready`` is low and the feedthrough holds two words. It never stalls while the engine is in
+reset. The modem must send each carrier at no more than one report per report time (1,728
+``core_clk`` cycles with four lanes). A report word on ``rpt_out`` waits for ``rpt_out_ready`` for as
+long as it is low, and the engine then stalls behind the merge FIFO without losing a result.

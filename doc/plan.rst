@@ -1,0 +1,398 @@
+Riverside-CSI plan
+==================
+
+Riverside-CSI finds the rank, the wideband PMI and the subband PMIs of one downlink carrier from its
+channel estimates, and reports them on a chain that runs through four abutted copies of the macro. It
+computes 5G NR Type I single-panel CSI for four CSI-RS ports and four receive antennas, over reports of
+18 subbands. The macro is built in ASAP7 and closes at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+The ports, report words and registers are specified in the interface note. This note gives the
+function, the arithmetic (which the reference model in ``model/csi_model.py`` implements bit for bit),
+the memories, flow control, resets, the floorplan and the clocking.
+
+Function
+--------
+
+For each subband the engine takes the 4x4 complex channel ``H`` (receive antenna by CSI-RS port),
+triangularizes it with three complex Householder reflections into ``H = Q R``, and scores every
+codebook precoder ``W`` by the capacity of ``A = R W``. Because ``Q`` is unitary,
+``A^H A = W^H H^H H W``, so the scores computed from ``R`` equal those computed from ``H``. Rank,
+wideband PMI and subband PMIs are then chosen jointly over the report.
+
+All arithmetic is fixed point. Every rounding is half up (add half an LSB, then shift right) and every
+result that can exceed its field then saturates. Below, ``rnd(x, s)`` is that rounding shift and
+``Qm.n`` means a two's complement number with ``n`` fraction bits and ``m + n`` bits in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Note
+   * - Channel estimates
+     - Q1.15
+     - 16-bit I and Q
+   * - QR working columns
+     - Q3.15
+     - 18 bits; a Householder update keeps each column's norm, at most 2.83
+   * - R entries
+     - Q2.15
+     - 17 bits, saturated; full-scale channels saturate the diagonal
+   * - ``M = R^H R`` and ``adj(M)``
+     - 17 bits and an exponent
+     - normalized per subband; the largest diagonal entry just below ``2^15``
+   * - Chain Gram entries
+     - 21 bits
+     - exact sums of turned entries, rounded by four bits before products
+   * - Scores
+     - unsigned 8.8
+     - 16 bits, log2 of the pivot product
+   * - Wideband sums
+     - unsigned 32
+     - at most 18 x 65535
+
+Codebook and candidates
+-----------------------
+
+The codebook is the four-port one with (N1, N2) = (2, 1) and (O1, O2) = (4, 1). Every entry is an
+eighth-turn phase, ``exp(j pi t / 4)``. For beam ``l`` (``i11``, 0 to 7) and co-phase ``f`` (0 for 1,
+1 for j) the four columns are
+
+- ``c1 = [1, u, phi, phi u]``, ``c3 = [1, u, -phi, -phi u]``,
+- ``c2 = [1, -u, phi, -phi u]``, ``c4 = [1, -u, -phi, phi u]``,
+
+with ``u = exp(j pi l / 4)`` and ``phi = j^f``. A chain ``(l, f)`` adds its columns in the order c1, c3,
+c2, c4, and gives six candidates. Sixteen chains give the 96 candidates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Candidate
+     - Columns
+     - Group
+     - ``i2``
+   * - rank 1
+     - c1
+     - 0
+     - ``f``
+   * - rank 1
+     - c3
+     - 0
+     - ``f + 2``
+   * - rank 2, ``i13 = 0``
+     - c1, c3
+     - 1
+     - ``f``
+   * - rank 2, ``i13 = 1``
+     - c1, c4
+     - 2
+     - ``f``
+   * - rank 3
+     - c1, c3, c2
+     - 3
+     - ``f``
+   * - rank 4
+     - c1, c3, c2, c4
+     - 4
+     - ``f``
+
+The codebook's ``1/sqrt(P)`` normalization is a constant per rank and is left to the rank offsets.
+
+QR
+--
+
+Reflection ``k`` (0 to 2) works on the column ``x`` made of rows ``k`` to 3 of column ``k``:
+
+1. ``n2 = sum |x_i|^2`` and ``a0 = |x0|^2``, both exact in Q.30.
+2. The reciprocal square roots of ``n2`` and ``a0``, in parallel, give ``norm = sqrt(n2)``,
+   ``|x0|`` and the phase ``p = x0 / |x0|`` (``p = 1`` when ``x0 = 0``).
+3. ``R_kk = -p norm``, ``v = x + p norm e0``.
+4. ``d = n2 + norm |x0|``, which is half of ``v^H v``. Its reciprocal square root ``g`` runs beside the
+   inner products ``s_j = v^H y_j`` of the columns ``y_j`` still to be updated.
+5. ``w_j = s_j g`` and ``u = v g``, so that ``u^H u = 2`` and every value stays within its column's
+   norm. Then ``y_j' = y_j - w_j u``, and ``R_kj`` is the first entry of ``y_j'``.
+
+A zero column (``n2 = 0``) leaves the other columns unchanged and gives ``R_kk = 0``. After three
+reflections ``R_33`` is the last entry of column 3. The ten entries R00, R01, R02, R03, R11, R12, R13,
+R22, R23 and R33 go to the R buffer.
+
+Each reciprocal square root normalizes its input ``u`` (up to 40 bits) by an even left shift ``2h``
+into ``[2^38, 2^40)``, takes the top 16 bits as ``m``, and looks up a seed ``y0`` of ``1/sqrt(m)`` in
+Q2.14 from the top six bits of ``m`` (48 entries, each the value at the middle of its interval). One
+Newton step follows: ``y1 = rnd(y0 (3 - rnd(m rnd(y0^2, 14), 16)), 15)``. The result is
+``1/sqrt(u) = y1 2^(h - 19)``, and ``sqrt(u) = rnd(m y1, 10 + h)``. Products with ``y1`` then shift
+right by ``19 - h``, which is never negative. The seed and one step give about 13 correct bits, close
+to the 15 fraction bits of R, and keep each inverse to about six pipeline cycles.
+
+QR latency
+~~~~~~~~~~
+
+R of a subband is fully written at most 96 cycles after its first channel word is read, and the QR can
+start a new subband every 96 cycles. The schedule is fixed and does not depend on the data. A reflection
+takes about 2 cycles for the norm, 6 for the first inverse, 2 for the reflection vector, 6 for the inner
+products and the second inverse together, and 5 for the update of the next column. Three reflections, the
+first two words and the last write come to about 72 cycles, which leaves about 20 cycles for pipeline
+stages that timing needs. An RTL assertion and the QR unit test hold the bound.
+
+Scores
+------
+
+The score of a candidate is the log2 of the determinant of its Gram matrix ``A^H A`` with ``A = R W``,
+plus the offset of its rank. That determinant is the product of the candidate's pivots in chain order,
+so the scores of a chain nest: rank 2 adds the pivot of c3 (or c4) after c1 to the score of c1, rank 3
+adds the pivot of c2 after c1 and c3, and rank 4 that of c4 after all three. It is the capacity at
+high SNR less a constant per rank.
+
+The Gram matrix of a chain is ``W^H M W`` with ``M = R^H R``, and every entry of ``W`` is an eighth-turn,
+so a lane never multiplies R by W. ``M`` and two more quantities are formed once per subband in the R
+broadcast, and every lane gets them:
+
+- ``M = Rn^H Rn``, where ``Rn`` is R shifted so that its largest component lies in ``[2^15, 2^16]``.
+  The exact result is shifted again so that its largest diagonal entry lies just below ``2^15``, and the
+  two shifts make up one exponent. Off-diagonal entries of a Gram matrix never exceed the largest
+  diagonal, so 17 bits hold every entry.
+- ``adj(M) = adj(Rn) adj(Rn)^H``. The adjugate of the triangular ``Rn`` is a set of fifteen triple
+  products, each product rounded by 16 bits. ``adj(M)`` is normalized like ``M``.
+- The rank 4 score. The four columns of a chain are orthogonal with ``|c|^2 = 4``, so every rank 4
+  candidate has the same determinant, ``256 |det R|^2``, whose log2 is ``8 + sum lg |R_kk|^2``. It
+  is exact from R's diagonal.
+
+For a chain ``(l, f)`` the columns are ``c = s * t`` with the phases ``t = [1, u, phi, phi u]`` and a
+sign pattern ``s`` (c1 ``++++``, c3 ``++--``, c2 ``+-+-``, c4 ``+--+``). A lane turns each entry
+``M_ik`` above the diagonal by ``t_k / t_i``, an eighth-turn. Quarter turns are swaps and negations.
+An odd eighth-turn applies the quarter turns first and then ``((re - im) K, (re + im) K)`` with
+``K = 23170 = round(2^15 / sqrt 2)`` and one rounding. This is the constant-rotation method of "A High
+Performance Pipelined Discrete Hilbert Transform Processor" (sections 2.4 and 3.8): multiplication by
+plus or minus j as swap and negate, odd eighth-turns as a sum and a difference times one constant. The
+Gram entries ``G11``, ``G33``, ``G44``, ``G13`` and ``G14`` are then exact signed sums of the turned
+entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Candidate
+     - Determinant
+     - Formed as
+   * - rank 1 {c1}
+     - ``G11``
+     - sum
+   * - rank 1 {c3}
+     - ``G33``
+     - sum
+   * - rank 2 {c1, c3}
+     - ``G11 G33 - |G13|^2``
+     - three products of 17-bit values, after rounding the sums by four bits
+   * - rank 2 {c1, c4}
+     - ``G11 G44 - |G14|^2``
+     - three products
+   * - rank 3 {c1, c3, c2}
+     - ``16 c4^H adj(M) c4``
+     - sum: the complementary minor of c4, since the chain's columns are orthogonal
+   * - rank 4
+     - ``256 |det R|^2``
+     - per subband
+
+The six pivots of a chain are the ratios of consecutive determinants in this table (``G11``, ``G33``,
+c3 after c1, c4 after c1, c2 after c1 and c3, c4 after all three), and their log2 values are the
+differences of the scores. The lane works in the log domain, so it needs no divider.
+
+The log2 unit gives ``lg(x) = 256 (b + e) + L(f)`` for a value ``x 2^e``, where ``b`` is the position of
+the leading one of ``x``, ``f`` the seven bits below it, and ``L`` a 128-entry table of ``log2(1 + f)``
+in eight fraction bits (each the value at the middle of its interval). A zero or negative value, or a
+negative result, gives 0. Every determinant of rank ``r`` is counted in units of ``2^(-30 r)``, so that
+``lg`` of a useful channel lies well above zero. The score is ``lg`` plus the offset of its rank,
+saturated to 16 bits. Offsets are unsigned, so software sets ``offset_r = (4 - r) c`` to charge ``c``
+per layer of noise (in 8.8), plus any rank preference.
+
+``make model-accuracy`` compares the model's scores with floating-point determinants of the same R, for
+300 random channels from 0.01 to full scale (28,800 scores). The worst error is 0.018 in log2, under five
+LSBs of the 8.8 format, and the check fails above 0.05. Nearly singular channels lose precision in the
+rank 3 and rank 4 scores, which are then far below the others.
+
+Joint choice
+------------
+
+For every beam and group the subband score is the best over the group's ``i2`` values. The wideband sum
+of a (beam, group) is the sum of these best scores over the 18 subbands. The winner is the largest sum,
+searched with the group as the outer index and the beam as the inner one, so ties go to the lower rank,
+then to ``i13 = 0``, then to the lower beam. Rank and ``i13`` follow from the group and ``i11`` is the
+beam. Each subband's ``i2`` is the best ``i2`` of the chosen group in that subband, the lowest on ties.
+
+Data flow and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Job
+   * - ``csi_ingress``
+     - Feedthrough (two-entry skid buffer, ``chain_rst_n``), own-word check, report parsing, channel
+       buffer writes, configuration sampling
+   * - ``csi_qr`` with ``csi_qr_norm``, ``csi_qr_rsqrt``, ``csi_qr_reflect``, ``csi_qr_update``
+     - Three reflections per subband, ten R entries to the R buffer
+   * - ``csi_r_bcast``
+     - Loads the next subband's R, forms ``M``, ``adj(M)`` and the rank 4 score into a spare bank, and
+       starts the lanes together
+   * - ``csi_lane`` (``LANES`` copies) with ``csi_pivot_log2``
+     - Turned Gram entries, determinants, log2 and scores, one chain every 24 cycles
+   * - ``csi_wideband``
+     - Score-word assembly and writes, wideband read, add and write, score-memory port
+   * - ``csi_argmax``, ``csi_report``
+     - Choice of rank and wideband PMI, subband PMI read-back, report words
+   * - ``csi_report_merge``
+     - One register stage on the report chain, own reports from a FIFO that commits whole reports
+   * - ``csi_regs``
+     - APB registers and the configuration and status crossings
+
+Lane ``k`` owns beams ``k``, ``k + LANES``, and so on, and runs for each beam the chain with ``f = 0``
+and then ``f = 1``. A chain takes 24 cycles (four per pivot), so a subband takes
+``max(96, 48 ceil(8 / LANES))`` cycles: 96 for four or six lanes, 144 for three and 192 for two. With
+four lanes a report takes 18 x 96 = 1,728 cycles.
+
+Memories
+--------
+
+All six macros are single-port. Every macro input comes from a flop in the wrapper and every read output
+goes straight into a flop in the wrapper, so a read takes three cycles from the request to the data.
+The macros have a typical view only, so timing derates them by 10%, which makes the access about
+240 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Instance
+     - Cell
+     - Address map
+   * - ``u_chbuf0``, ``u_chbuf1``
+     - fakeram_256x64
+     - One report each, ping-pong by report: ``subband x 8 + word``
+   * - ``u_rbuf0``, ``u_rbuf1``
+     - fakeram7_256x34
+     - Even and odd subbands: ``parity x 128 + (subband / 2) x 10 + entry``, entry order R00, R01,
+       R02, R03, R11, R12, R13, R22, R23, R33, real part in bits 16:0
+   * - ``u_score0``, ``u_score1``
+     - fakeram_256x64
+     - Beams 0 to 3 and 4 to 7: ``slot x 12 + (beam mod 4) x 3 + k`` for scores, and
+       ``228 + parity x 10 + n / 2`` for wideband sums, with ``n = (beam mod 4) x 5 + group``
+
+``parity`` is the report sequence bit. Score word ``k = 0`` holds rank 1 for ``i2`` 0 to 3, ``k = 1``
+rank 2 for (``i13``, ``i2``) = (0, 0), (0, 1), (1, 0), (1, 1), and ``k = 2`` rank 3 and rank 4 for
+``i2`` 0 and 1, the first score in bits 15:0. Sum ``n`` sits in bits 31:0 when ``n`` is even and in
+bits 63:32 when it is odd.
+
+Subband scores rotate through 19 slots, one more than a report needs. Report ``n + 1`` writes its first
+subband into the free slot, and only its second subband overwrites report ``n``'s first. The formatter
+reads report ``n``'s chosen words in that window, and an interlock stalls the lanes at the start of
+report ``n + 1``'s second subband until the formatter is done, so the order never rests on timing alone.
+A score macro sees 12 score writes, 10 sum reads and 10 sum writes in a subband, and 10 argmax reads
+plus up to 18 formatter reads at a report boundary, at most 60 of 96 cycles.
+
+Flow control
+------------
+
+Each stage waits for the next, so no buffer is overwritten before it is read:
+
+- The ingress fills the channel buffers in turn and stalls an own report-start word while both hold
+  reports that the QR has not finished reading.
+- The QR starts subband ``g + 2`` only after the R broadcast has loaded subband ``g``, a credit of two
+  subbands, so a lane stall holds the QR and the QR holds the channel buffers.
+- The lanes start a subband only when all of them are idle, the spare R bank is loaded and the
+  formatter interlock is clear.
+- The formatter writes into the merge FIFO only while it has room, and the FIFO sends a report only
+  once it holds all of it.
+
+A stall on ``rpt_out_ready`` therefore reaches ``est_in_ready`` through the FIFO, the formatter, the
+lanes, the QR and the channel buffers, and no result is lost. The modem must send each carrier at no
+more than one report per report time.
+
+Configuration
+-------------
+
+Configuration crosses from ``apb_clk`` to ``core_clk`` by a four-phase request and acknowledge
+handshake. A transfer starts only on a ``COMMIT`` write, at the end of the APB reset (with the reset
+values) and when the engine asks for it after its own reset. It copies ``CTRL`` and both offset
+registers at once into a transfer register, so that a report is never scored with half of a software
+update. The transfer register changes only while the request and the synchronized acknowledge are both
+low, and the APB reset does not clear it. The core copies it into its pending configuration when it
+sees the request.
+
+The ingress compares tags with the carrier number of the pending configuration, so a new carrier takes
+effect at once, even in the middle of a report of the old carrier. A change of carrier or enable while a
+report is open drops that report. Otherwise the ingress samples the pending configuration (carrier and
+offsets) with a report's first word, and the sample travels with the report through the QR, the lanes
+and the formatter. Every report is therefore computed and labelled with one configuration, and an idle
+copy takes a new configuration at once.
+
+The enable bit is 0 after reset. A copy with the enable bit at 0 forwards every word and captures none,
+so a copy that software has not yet configured, or whose APB reset has just returned it to the reset
+values, never takes another copy's carrier.
+
+Resets
+------
+
+The three resets are asserted asynchronously at the pins. Each is synchronized on both edges by two
+flops of its clock, and drives synchronous resets only from there, so that assertion and release both
+reach the flops as timed signals. In ``test_mode`` the synchronizers are bypassed. No flop in the design
+has an asynchronous reset, since no ASAP7 scan flop has one.
+
+- ``chain_rst_n`` resets the feedthrough, the report merge and its FIFO, and holds the chain ports low.
+  The engine's reset is the AND of ``core_rst_n`` and ``chain_rst_n`` before its synchronizer, so a
+  chain reset also holds the engine in reset and releases it no earlier than the chain stages. All
+  reports in progress are then dropped, and the FIFO never commits a report that lost its first word.
+- ``core_rst_n`` alone drops the reports in progress in the engine and empties its buffers. The chain
+  stages keep running, and a report already committed to the merge FIFO still leaves whole. When the
+  reset ends, the engine's configuration is invalid, the register block sees that through a
+  synchronizer and re-sends the last transfer, and the ingress takes no own words until it has arrived.
+- ``apb_rst_n`` alone returns the registers to their reset values and holds ``apb_pready`` low. After
+  it ends, the register block waits for the acknowledge to fall and then sends the reset values.
+
+Every clock gate is open while its reset is asserted, so the synchronous resets behind it act.
+
+Clocks and modes
+----------------
+
+``core_clk`` (941 ps) drives everything but the APB side of the register block, which runs on
+``apb_clk`` (5 ns, asynchronous). Clock gates (ASAP7 ICG with test enable) sit on the QR, on each lane,
+on the wideband unit and on the ingress write side. In ``shift`` both clocks run at 10 ns, ``test_mode``
+and ``scan_en`` are high, the clock gates are open and the reset synchronizers are bypassed. There are
+eight scan chains, seven on ``core_clk`` and one on ``apb_clk``, stitched by placement. SRAM contents
+are not scanned.
+
+Chain ports carry 470 ps outside on each side of the seam, so two abutted copies share one cycle. Inside,
+a port path keeps ``941 - 470 - 30 = 441`` ps less the register's setup and clock-to-output, about
+380 ps, which the feedthrough and merge registers at mid-width spend on about 58 um of wire to each edge.
+APB ports carry 2.5 ns of the 5 ns period. The clock insertion delay is at most 350 ps and the skew at
+most 80 ps over every sink, SRAM clock pins included, so chain registers of neighbours meet hold without
+padding at the top.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide. Its width is a whole number of 10.8 um M9
+strap pitches, so the straps of abutted copies stay on the modem's grid, and the number is the smallest
+that keeps utilization (standard-cell area plus macro area over core area) at or below 54%. The macro
+area is 4 x 16.72 x 42.0 + 2 x 8.93 x 42.0 = 3,559 um2. The outline for the trial netlist is derived in
+the run records, and the outline is fixed at RTL freeze.
+
+- A 12 um by 12 um keep-out covers the north-east corner for the modem cluster's process and thermal
+  monitor. East pins stay below it and west pins mirror them.
+- The channel buffers stack on the west edge in the north half, mirrored so that their pins face east
+  into the QR, which sits between them and the R buffers near the middle of the north half.
+- The R broadcast register sits at the centre of the lanes, which fill the middle and the south-east.
+- The score buffers stack on the east edge below the keep-out, pins facing west, with the wideband unit
+  at their pin field.
+- Chain pins sit on both side edges between the south logic and the macros. The feedthrough and merge
+  registers sit at mid-width, so each half of a crossing has about 58 um of wire.
+- The APB block, the synchronizers and the clock entry sit at the south centre, next to their pins.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also reach the macros'
+M4 pins, and M8 and M9 straps at the 10.8 um pitch. The horizontal M8 straps run to the west and east
+edges, so abutted copies join at the seam, and the vertical M9 straps meet the modem's grid to the north
+and south. Static IR drop stays within 2% per rail with 3 mW for each 256x64 macro and 2 mW for each
+256x34 macro.
