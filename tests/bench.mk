@@ -1,0 +1,45 @@
+# TESTBENCH
+# Included from the top Makefile and run from the project root.
+
+BENCH_DIR ?= $(or $(BUILD),build)/bench
+BENCH_OBJ := $(BENCH_DIR)/obj
+BENCH_BIN := $(BENCH_OBJ)/Vriverside_csi_tb
+BENCH_PERIOD ?= 0.941
+BENCH_KIT_MODELS := tb/sim/fakeram_256x64.v tb/sim/fakeram7_256x34.v tb/sim/ICGx1_ASAP7_75t_R.v
+BENCH_SOURCES := $(BENCH_KIT_MODELS) $(sort $(wildcard rtl/*.sv)) tb/riverside_csi_tb.sv
+
+# Each run is a test name and an optional seed
+BENCH_RUNS ?= workload throttle:1 malformed:2 core_reset:3 chain_reset:4 apb_reset:5 config:6 registers:7 extreme:8
+
+.PHONY: bench bench-cases check-model
+
+bench-cases:
+	$(or $(PYTHON),python3) tests/gen_bench_cases.py
+
+$(BENCH_BIN): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module riverside_csi_tb -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; \
+	  arguments="+test=$$test"; name="$$test"; \
+	  if [ "$$seed" != "$$run" ]; then arguments="$$arguments +seed=$$seed"; name="$$test-$$seed"; fi; \
+	  log=$(BENCH_DIR)/logs/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(BENCH_BIN) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=1; fi; \
+	  printf '%-22s %-5s %6.2f s  %s\n' "$$name" $$verdict $$seconds "$$(grep -E '^[a-z_]+: [0-9]+ cycles' $$log)"; \
+	  grep -h '^FIGURE' $$log || true; \
+	done; \
+	exit $$failed
+
+check-model: $(BENCH_BIN)
+	$(or $(PYTHON),python3) scripts/check_model.py --binary $(BENCH_BIN) --runs "$(BENCH_RUNS)" --period $(BENCH_PERIOD)

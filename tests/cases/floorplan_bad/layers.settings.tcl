@@ -1,0 +1,3 @@
+source flow/settings.tcl
+
+set signal_layers {M1 M9}
