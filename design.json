@@ -67,10 +67,18 @@
     "data": [
       "tests/cases/bench"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throttle +seed=1",
+      "+test=malformed +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=chain_reset +seed=4",
+      "+test=apb_reset +seed=5",
+      "+test=config +seed=6",
+      "+test=registers +seed=7",
+      "+test=extreme +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

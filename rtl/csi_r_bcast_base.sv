@@ -477,14 +477,17 @@ module csi_r_bcast_base (
   // RESULT
   always_ff @(posedge clk) begin
     if (shifted_valid) begin
-      for (int field = 0; field < 4; field++) begin
-        if (shifted_field == 4'(field)) begin
-          base[268*shifted_phase + 16*field +: 16] <= rounded_real[15:0];
+      // Constant bit positions only, so that every tool reads the bank writes alike
+      for (int half = 0; half < 2; half++) begin
+        for (int field = 0; field < 4; field++) begin
+          if (shifted_phase == 1'(half) && shifted_field == 4'(field)) begin
+            base[268*half + 16*field +: 16] <= rounded_real[15:0];
+          end
         end
-      end
-      for (int field = 4; field < 10; field++) begin
-        if (shifted_field == 4'(field)) begin
-          base[268*shifted_phase + 64 + 34*(field-4) +: 34] <= {rounded_imaginary[16:0], rounded_real[16:0]};
+        for (int field = 4; field < 10; field++) begin
+          if (shifted_phase == 1'(half) && shifted_field == 4'(field)) begin
+            base[268*half + 64 + 34*(field-4) +: 34] <= {rounded_imaginary[16:0], rounded_real[16:0]};
+          end
         end
       end
     end
