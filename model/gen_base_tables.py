@@ -16,11 +16,11 @@ OFF_DIAGONAL = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 NOP, ACC, DIAG, OUT, TRIPLE_FIRST, TRIPLE_SECOND, DIAG_R = range(7)
 
 # STAGES
-TRIPLE_GAP = 6      # first product written 6 cycles after its issue
-ADJ_READY = 7       # adjugate entry readable 7 cycles after its last triple
-NORM_WRITE = 9      # normalized entry in the result 9 cycles after issue
-LOG_WRITE = 10      # rank 4 in the result 10 cycles after its last term
-LATCH_WRITE = 7     # exponent fields written 7 cycles after the latch
+TRIPLE_GAP = 8      # first product written 8 cycles after its issue
+ADJ_READY = 10      # adjugate entry readable 10 cycles after its last triple
+NORM_WRITE = 11     # normalized entry in the result 11 cycles after issue
+LOG_WRITE = 13      # rank 4 in the result 13 cycles after its last term
+LATCH_WRITE = 8     # exponent fields written 8 cycles after the latch
 
 FIELDS = ["x", "y", "raw", "conj", "first", "kind", "index", "negate", "last", "phase", "push", "push_index",
           "push_phase", "latch", "latch_phase", "release", "finish"]

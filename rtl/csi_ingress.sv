@@ -50,6 +50,7 @@ module csi_ingress (
   logic [63:0] spare_data;
   logic [7:0]  spare_tag;
   logic        ready;
+  logic        out_valid;
 
   // PARSER STATE
   logic        view_valid;
@@ -69,14 +70,15 @@ module csi_ingress (
   logic        write_clk;
 
   // DECISIONS
+  logic        port_reset;
   logic        input_take;
   logic        head_move;
   logic        head_load;
   logic        spare_load;
+  logic        head_keep;
   logic        head_own;
   logic        head_start;
   logic [4:0]  head_subband;
-  logic        stall;
   logic        view_hold;
   logic        view_change;
   logic        capture;
@@ -87,49 +89,77 @@ module csi_ingress (
   logic        open_next;
   logic [1:0]  drops;
 
+  // NEXT HEAD
+  logic [63:0] new_data;
+  logic [7:0]  new_tag;
+  logic        next_head_valid;
+  logic [2:0]  next_tag;
+  logic        next_view_valid;
+  logic        next_view_enable;
+  logic [1:0]  next_view_carrier;
+  logic        next_own_start;
+  logic        next_fill_select;
+  logic [1:0]  next_buffer_taken;
+
   // HANDSHAKES
+  // Both handshake outputs are flops. The port flops take the chain reset one stage
+  // early, so that they are low within two cycles of the reset pin.
   always_comb begin
-    est_in_ready = ready & ~rst_chain;
-    est_out_valid = head_valid & ~stall & ~rst_chain;
+    port_reset = rst_chain;
+    est_in_ready = ready;
+    est_out_valid = out_valid;
     est_out_data = head_data;
     est_out_tag = head_tag;
 
-    input_take = est_in_valid & est_in_ready;
-    head_move = est_out_valid & est_out_ready;
+    input_take = est_in_valid & ready;
+    head_move = out_valid & est_out_ready;
     head_load = ~head_valid | head_move;
     spare_load = input_take & ~head_load;
+    head_keep = head_valid & ~out_valid;
   end
 
   // SKID BUFFER
+  // Ready is high only with the spare empty, so a taken word never meets a full spare
   always_ff @(posedge clk) begin
     if (rst_chain) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      ready <= 1'b0;
     end else begin
+      head_valid <= next_head_valid;
       if (head_load) begin
-        head_valid <= spare_valid | input_take;
         spare_valid <= 1'b0;
-        ready <= 1'b1;
       end else if (spare_load) begin
         spare_valid <= 1'b1;
-        ready <= 1'b0;
-      end else begin
-        ready <= ~spare_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load & spare_valid) begin
-      head_data <= spare_data;
-      head_tag <= spare_tag;
-    end else if (head_load & input_take) begin
-      head_data <= est_in_data;
-      head_tag <= est_in_tag;
+    if (port_reset) begin
+      ready <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      ready <= head_load | ~(spare_valid | spare_load);
+      out_valid <= next_head_valid & ~(next_own_start & next_buffer_taken[next_fill_select]);
+    end
+  end
+
+  // The ready port selects between two loads prepared from registers only
+  always_comb begin
+    new_data = spare_valid ? spare_data : est_in_data;
+    new_tag = spare_valid ? spare_tag : est_in_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (est_out_ready) begin
+      head_data <= head_keep ? head_data : new_data;
+      head_tag <= head_keep ? head_tag : new_tag;
+    end else begin
+      head_data <= head_valid ? head_data : new_data;
+      head_tag <= head_valid ? head_tag : new_tag;
     end
 
-    if (spare_load) begin
+    if (~spare_valid) begin
       spare_data <= est_in_data;
       spare_tag <= est_in_tag;
     end
@@ -143,7 +173,6 @@ module csi_ingress (
     head_start = head_tag[5];
     head_subband = head_tag[4:0];
     head_own = head_valid & view_valid & view_enable & (head_tag[7:6] == view_carrier) & ~rst_engine;
-    stall = head_own & head_start & buffer_taken[fill_select];
 
     view_hold = head_valid & buffer_taken[fill_select] & ~head_move;
     view_change = ~view_hold & ((config_enable != view_enable) | (config_record[65:64] != view_carrier));
@@ -153,6 +182,29 @@ module csi_ingress (
     word_good = ~head_start & report_open & (head_subband == word_count[7:3]);
     word_last = capture & word_good & (word_count == LAST_WORD);
     write_next = capture & (start_good | word_good);
+  end
+
+  // STALL OF THE NEXT HEAD
+  // An own report start waits at the head while the buffer to fill is taken
+  always_comb begin
+    next_head_valid = head_load ? (spare_valid | input_take) : head_valid;
+    next_tag = head_load ? new_tag[7:5] : head_tag[7:5];
+    next_view_valid = view_hold ? view_valid : config_valid;
+    next_view_enable = view_hold ? view_enable : config_enable;
+    next_view_carrier = view_hold ? view_carrier : config_record[65:64];
+    next_own_start = next_tag[0] & next_view_valid & next_view_enable & (next_tag[2:1] == next_view_carrier)
+        & ~rst_engine;
+
+    next_fill_select = fill_select ^ word_last;
+    for (int index = 0; index < 2; index++) begin
+      if (buffer_release[index]) begin
+        next_buffer_taken[index] = 1'b0;
+      end else if (word_last & (fill_select == index[0])) begin
+        next_buffer_taken[index] = 1'b1;
+      end else begin
+        next_buffer_taken[index] = buffer_taken[index];
+      end
+    end
   end
 
   // REPORT PARSING
@@ -195,17 +247,8 @@ module csi_ingress (
         word_count <= word_count + 8'd1;
       end
 
-      if (word_last) begin
-        fill_select <= ~fill_select;
-      end
-
-      for (int index = 0; index < 2; index++) begin
-        if (buffer_release[index]) begin
-          buffer_taken[index] <= 1'b0;
-        end else if (word_last & (fill_select == index[0])) begin
-          buffer_taken[index] <= 1'b1;
-        end
-      end
+      fill_select <= next_fill_select;
+      buffer_taken <= next_buffer_taken;
     end
   end
 

@@ -17,13 +17,14 @@ module csi_lane #(
 );
 
   // Beams LANE, LANE + LANES, ... below 8, phase 0 then phase 1. Chain n of a subband runs its
-  // Gram steps 0-23 from cycle 24 n + 1 after lane_start and its scores leave 38 cycles after
-  // that start. The base is read only up to step 22 of the last chain.
+  // Gram steps 0-23 from cycle 24 n + 1 after lane_start and its scores leave 24 n + 48 cycles
+  // after lane_start. The base and the offsets are read only up to step 22 of the last chain.
   localparam int BEAMS = (8 - LANE + LANES - 1) / LANES;
   localparam int CHAINS = 2 * BEAMS;
   localparam int LAST_STEP = 23;
   localparam int IDLE_STEP = 21;
-  localparam int PIVOT_STEP = 12;
+  localparam int PIVOT_STEP = 17;
+  localparam int CAPTURE_STEP = 20;
   localparam int GRAM_STEPS = 23;
 
   // CLOCK GATE
@@ -40,7 +41,6 @@ module csi_lane #(
   );
 
   // CHAIN SEQUENCE
-  // The Gram unit decodes each step one cycle ahead, so it takes the next state as well.
   logic        active;
   logic [4:0]  step;
   logic [3:0]  chain;
@@ -93,6 +93,11 @@ module csi_lane #(
     end
   end
 
+  // The pivot unit starts and captures the chain's context (in three parts, steps 20-22) from
+  // registered steps
+  logic        pivot_start;
+  logic [2:0]  pivot_capture;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       active <= 1'b0;
@@ -101,6 +106,8 @@ module csi_lane #(
       chain <= 4'd0;
       beam <= 3'd0;
       phase <= 1'b0;
+      pivot_start <= 1'b0;
+      pivot_capture <= 3'd0;
     end else begin
       active <= next_active;
       lane_idle <= next_idle;
@@ -108,6 +115,10 @@ module csi_lane #(
       chain <= next_chain;
       beam <= next_beam;
       phase <= next_phase;
+      pivot_start <= next_active && next_step == 5'(PIVOT_STEP);
+      for (int part = 0; part < 3; part++) begin
+        pivot_capture[part] <= next_active && next_step == 5'(CAPTURE_STEP + part);
+      end
     end
   end
 
@@ -124,10 +135,10 @@ module csi_lane #(
   csi_lane_gram u_gram (
     .clk               (gclk),
     .rst               (rst),
-    .issue             (next_active && next_step < 5'(GRAM_STEPS)),
-    .step              (next_step),
-    .beam              (next_beam),
-    .phase             (next_phase),
+    .issue             (active && step < 5'(GRAM_STEPS)),
+    .next_step         (next_step),
+    .beam              (beam),
+    .phase             (phase),
     .gram_diagonal     (lane_base[63:0]),
     .gram_upper        (lane_base[267:64]),
     .adjugate_diagonal (lane_base[331:268]),
@@ -146,7 +157,8 @@ module csi_lane #(
   csi_pivot_log2 u_pivot (
     .clk               (gclk),
     .rst               (rst),
-    .start             (active && step == 5'(PIVOT_STEP)),
+    .start             (pivot_start),
+    .capture           (pivot_capture),
     .beam              (beam),
     .phase             (phase),
     .g11               (g11),

@@ -34,7 +34,7 @@ module csi_qr (
   //   tau -1     |x0|^2 enters the inverse square root (1/sqrt at 4, root at 7)
   //   tau 1      norm2 enters (1/sqrt at 6, root at 9)
   //   tau 6      x0 * 1/sqrt|x0|^2 in the multipliers (phase at 9)
-  //   tau 10     phase * norm and norm * |x0| (v0 and denominator at 12, R[k][k] at 13)
+  //   tau 10     phase * norm and norm * |x0| (v0 and denominator at 12, R[k][k] at 14)
   //   tau 13     denominator enters the table stage (1/sqrt at 17)
   //   tau 14-16  conj(v0) * y_kj added to the column sums (inner products at 16-18)
   //   tau 18-21  w = s * 1/sqrt and u = v * 1/sqrt (at 21-24)
@@ -291,7 +291,7 @@ module csi_qr (
         if (tau[k] == 13) begin
           decode.step.root_scaled_valid = 1'b1;
         end
-        if (tau[k] == 14) begin
+        if (tau[k] == 15) begin
           decode.step.diagonal_write = 1'b1;
           decode.step.reflection = 2'(k);
         end

@@ -37,16 +37,21 @@ module csi_qr_reflect (
   logic               vector_first;
   logic               vector_second;
   logic               vector_third;
+  logic               vector_fourth;
   logic [35:0]        first_issue;
-  logic signed [41:0] vector_low [2];
-  logic signed [41:0] vector_high [2];
+  logic [1:0][83:0]   vector_reduced;
+  logic [15:0]        vector_low [2];
+  logic [26:0]        vector_save [2];     // bits 41:15 of the sum in carry-save form
+  logic [26:0]        vector_carry [2];
+  logic [1:0]         vector_round;        // carry out of bits 14:0
+  logic [1:0]         vector_half;         // bits 14:0 are zero
   logic [35:0]        first_delay;
-  logic signed [41:0] vector_sum [2];
   logic signed [26:0] vector_next [2];
   logic signed [26:0] vector_raw [2];
   logic [1:0]         vector_tie;
   logic [35:0]        first_last;
   logic signed [27:0] diagonal_sum [2];
+  logic signed [27:0] diagonal_raw [2];
 
   always_ff @(posedge clk) begin
     if (vector_issue) begin
@@ -54,11 +59,26 @@ module csi_qr_reflect (
     end
   end
 
+  // The five terms are reduced to two words, and bits 14:0 are added in the first stage.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [83:0] first_level;
+      logic [83:0] second_level;
+      first_level = compress((42'($signed(first_issue[18 * c +: 18])) <<< 15) | 42'sh4000, piece[c][0], piece[c][1],
+                             1'b0);
+      second_level = compress(first_level[83:42], first_level[41:0], piece[c][2], 1'b0);
+      vector_reduced[c] = compress(second_level[83:42], second_level[41:0], piece[c][3], 1'b0);
+      vector_low[c] = 16'(vector_reduced[c][56:42]) + 16'(vector_reduced[c][14:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (vector_first) begin
       for (int c = 0; c < 2; c++) begin
-        vector_low[c] <= ((42'($signed(first_issue[18 * c +: 18])) <<< 15) | 42'sh4000) + piece[c][0] + piece[c][1];
-        vector_high[c] <= piece[c][2] + piece[c][3];
+        vector_save[c] <= vector_reduced[c][83:57];
+        vector_carry[c] <= vector_reduced[c][41:15];
+        vector_round[c] <= vector_low[c][15];
+        vector_half[c] <= vector_low[c][14:0] == 15'd0;
       end
       first_delay <= first_issue;
     end
@@ -66,8 +86,7 @@ module csi_qr_reflect (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      vector_sum[c] = vector_low[c] + vector_high[c];
-      vector_next[c] = 27'(vector_sum[c] >>> 15);
+      vector_next[c] = $signed(27'(({vector_save[c], vector_round[c]} + {vector_carry[c], vector_round[c]}) >> 1));
     end
   end
 
@@ -75,7 +94,7 @@ module csi_qr_reflect (
     if (vector_second) begin
       for (int c = 0; c < 2; c++) begin
         vector_raw[c] <= vector_next[c];
-        vector_tie[c] <= vector_sum[c][14:0] == 15'd0;
+        vector_tie[c] <= vector_half[c];
         vector[19 * c +: 19] <= saturate19(vector_next[c]);
       end
       first_last <= first_delay;
@@ -84,14 +103,17 @@ module csi_qr_reflect (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      diagonal_sum[c] = 28'($signed(first_last[18 * c +: 18])) - 28'(vector_raw[c]) + 28'(vector_tie[c]);
+      diagonal_sum[c] = 28'(add3(42'($signed(first_last[18 * c +: 18])), ~42'(vector_raw[c]), 42'(vector_tie[c]), 1'b1));
     end
   end
 
   always_ff @(posedge clk) begin
     if (vector_third) begin
+      diagonal_raw <= diagonal_sum;
+    end
+    if (vector_fourth) begin
       for (int c = 0; c < 2; c++) begin
-        diagonal[17 * c +: 17] <= saturate17(diagonal_sum[c]);
+        diagonal[17 * c +: 17] <= saturate17(diagonal_raw[c]);
       end
     end
   end
@@ -102,20 +124,21 @@ module csi_qr_reflect (
 
   always_ff @(posedge clk) begin
     if (vector_first) begin
-      denominator_part[0] <= 42'(norm_scaled) + piece[2][0] + piece[2][1];
-      denominator_part[1] <= piece[2][2] + piece[2][3] + (piece[3][0] <<< 17);
-      denominator_part[2] <= (piece[3][1] + piece[3][2] + piece[3][3]) <<< 17;
+      denominator_part[0] <= add3(42'(norm_scaled), piece[2][0], piece[2][1], 1'b0);
+      denominator_part[1] <= add3(piece[2][2], piece[2][3], piece[3][0] <<< 17, 1'b0);
+      denominator_part[2] <= add3(piece[3][1], piece[3][2], piece[3][3], 1'b0) <<< 17;
     end
   end
 
   always_ff @(posedge clk) begin
     if (vector_second) begin
-      denominator_scaled <= 18'((denominator_part[0] + denominator_part[1] + denominator_part[2]) >>> 22);
+      denominator_scaled <= 18'(add3(denominator_part[0], denominator_part[1], denominator_part[2], 1'b0) >>> 22);
     end
   end
 
   // SCALE
-  // rnd(product, shift) with the rounding bit beside the top partial product
+  // rnd(product, shift) with the rounding bit in the empty low bits of the top partial product.
+  // A rounding bit at 2^18 goes in as 2^18 - 1 there and a carry of one.
   localparam logic [1:0] KIND_WEIGHT = 2'd1;
   localparam logic [1:0] KIND_UNIT = 2'd2;
 
@@ -137,17 +160,27 @@ module csi_qr_reflect (
   logic               force_first;
   logic               force_second;
   logic               force_third;
-  logic signed [41:0] scale_low [4];
-  logic signed [41:0] scale_high [4];
+  logic [41:0]        scale_save [4];   // carry-save form of the product
+  logic [41:0]        scale_carry [4];
+  logic [3:0][83:0]   scale_reduced;
   logic signed [41:0] scale_sum [4];
   logic signed [41:0] scale_shifted [4];
-  logic signed [41:0] rounding;
+  logic [17:0]        rounding_low;     // 2^(shift - 1) below bit 18, decoded with the issue
+  logic               rounding_carry;
 
-  assign rounding = (shift_first == 5'd0) ? 42'sd0 : (42'sd1 <<< (shift_first - 5'd1));
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic [83:0] first_level;
+      first_level = compress(piece[m][0], piece[m][1], piece[m][2], rounding_carry);
+      scale_reduced[m] = compress(first_level[83:42], first_level[41:0], {partial[m][3], rounding_low}, 1'b0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (|pair_issue) begin
       shift_first <= scale_shift;
+      rounding_low <= (scale_shift == 5'd19) ? 18'h3FFFF : 18'(19'd1 << scale_shift >> 1);
+      rounding_carry <= scale_shift == 5'd19;
       kind_first <= pair0_kind;
       index0_first <= pair0_index;
       index1_first <= pair1_index;
@@ -157,8 +190,8 @@ module csi_qr_reflect (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      scale_low[m] <= piece[m][0] + piece[m][1] + piece[m][2];
-      scale_high[m] <= piece[m][3] + rounding;
+      scale_save[m] <= scale_reduced[m][83:42];
+      scale_carry[m] <= scale_reduced[m][41:0];
     end
     shift_second <= shift_first;
     kind_second <= kind_first;
@@ -169,7 +202,7 @@ module csi_qr_reflect (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      scale_sum[m] <= scale_low[m] + scale_high[m];
+      scale_sum[m] <= $signed(scale_save[m] + scale_carry[m]);
     end
     shift_third <= shift_second;
     kind_third <= kind_second;
@@ -212,6 +245,7 @@ module csi_qr_reflect (
       vector_first <= 1'b0;
       vector_second <= 1'b0;
       vector_third <= 1'b0;
+      vector_fourth <= 1'b0;
       scale_first <= 2'b00;
       scale_second <= 2'b00;
       scale_third <= 2'b00;
@@ -219,11 +253,27 @@ module csi_qr_reflect (
       vector_first <= vector_issue;
       vector_second <= vector_first;
       vector_third <= vector_second;
+      vector_fourth <= vector_third;
       scale_first <= pair_issue;
       scale_second <= scale_first;
       scale_third <= scale_second;
     end
   end
+
+  // a + b + c + carry with one carry-save row before the carry chain
+  function automatic logic signed [41:0] add3(input logic signed [41:0] a, input logic signed [41:0] b,
+                                              input logic signed [41:0] c, input logic carry);
+    logic [40:0] majority;
+    majority = (a[40:0] & b[40:0]) | (a[40:0] & c[40:0]) | (b[40:0] & c[40:0]);
+    return (a ^ b ^ c) + {majority, carry};
+  endfunction
+
+  function automatic logic [83:0] compress(input logic [41:0] a, input logic [41:0] b, input logic [41:0] c,
+                                           input logic carry);
+    logic [40:0] majority;
+    majority = (a[40:0] & b[40:0]) | (a[40:0] & c[40:0]) | (b[40:0] & c[40:0]);
+    return {a ^ b ^ c, majority, carry};
+  endfunction
 
   function automatic logic [16:0] saturate17(input logic signed [27:0] value);
     if (value > 28'sd65535) begin

@@ -110,7 +110,7 @@ module csi_qr_rsqrt (
     newton_half <= table_half;
     newton_seed <= seed;
     newton_offset <= offset - {6'd0, middle_square, 8'd0};
-    newton_low <= table_mantissa[7:0] * square;
+    newton_low <= multiply(square, table_mantissa[7:0]);
   end
 
   // CORRECTION
@@ -155,7 +155,7 @@ module csi_qr_rsqrt (
   logic [14:0] root_factor;
   logic [4:0]  root_factor_half;
 
-  assign result_next = 15'(({1'b0, step_seed, 15'h4000} + 31'($signed(step_low)) + (31'($signed(step_high)) << 8)) >> 15);
+  assign result_next = 15'(add3({2'b0, step_seed, 15'h4000}, 32'($signed(step_low)), 32'($signed(step_high)) << 8) >> 15);
 
   always_ff @(posedge clk) begin
     if (step_valid) begin
@@ -174,15 +174,27 @@ module csi_qr_rsqrt (
   end
 
   // SQUARE ROOT PRODUCT
-  logic [23:0] root_low;
-  logic [22:0] root_high;
+  // m16 * y in carry-save form, with bits 8:0 added here, since rounding starts at bit 9
+  logic [63:0] root_reduced;
+  logic [9:0]  root_low;
+  logic [22:0] root_save;           // bits 31:9 in carry-save form
+  logic [22:0] root_carry;
+  logic [8:0]  root_bottom;
+  logic        root_bottom_carry;
+  logic [22:0] root_rounding;       // 2^h, bit 9 + h of the sum
   logic [4:0]  root_product_half;
   logic        result_valid;
   logic        result_root;
 
+  assign root_reduced = reduce15(result_mantissa, root_factor);
+  assign root_low = 10'(root_reduced[40:32]) + 10'(root_reduced[8:0]);
+
   always_ff @(posedge clk) begin
-    root_low <= result_mantissa * root_factor[7:0];
-    root_high <= result_mantissa * root_factor[14:8];
+    root_save <= root_reduced[63:41];
+    root_carry <= root_reduced[31:9];
+    root_bottom <= root_low[8:0];
+    root_bottom_carry <= root_low[9];
+    root_rounding <= 23'd1 << root_factor_half;
     root_product_half <= root_factor_half;
   end
 
@@ -192,9 +204,12 @@ module csi_qr_rsqrt (
   logic [4:0]  root_sum_half;
   logic        root_product_valid;
   logic        root_sum_valid;
+  logic [45:0] root_top;
+
+  assign root_top = compress23(root_save, root_carry, root_rounding, root_bottom_carry);
 
   always_ff @(posedge clk) begin
-    root_sum <= 32'(root_low) + (32'(root_high) << 8) + (32'd1 << (5'd9 + root_product_half));
+    root_sum <= {root_top[45:23] + root_top[22:0], root_bottom};
     root_sum_half <= root_product_half;
   end
 
@@ -245,5 +260,71 @@ module csi_qr_rsqrt (
       root_sum_valid <= root_product_valid;
     end
   end
+
+  // a + b + c with one carry-save row before the carry chain
+  function automatic logic [31:0] add3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [30:0] majority;
+    majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    return (a ^ b ^ c) + {majority, 1'b0};
+  endfunction
+
+  // Unsigned 16x8 product, rows reduced in carry-save form before one carry chain
+  function automatic logic [23:0] multiply(input logic [15:0] a, input logic [7:0] b);
+    logic [7:0][23:0] row;
+    logic [5:0][23:0] sum;
+    logic [5:0][23:0] carry;
+    for (int i = 0; i < 8; i++) begin
+      row[i] = b[i] ? 24'(a) << i : 24'd0;
+    end
+    {sum[0], carry[0]} = compress(row[0], row[1], row[2]);
+    {sum[1], carry[1]} = compress(row[3], row[4], row[5]);
+    {sum[2], carry[2]} = compress(sum[0], carry[0], sum[1]);
+    {sum[3], carry[3]} = compress(carry[1], row[6], row[7]);
+    {sum[4], carry[4]} = compress(sum[2], carry[2], sum[3]);
+    {sum[5], carry[5]} = compress(sum[4], carry[4], carry[3]);
+    return sum[5] + carry[5];
+  endfunction
+
+  // Unsigned 16x15 product as a sum word and a carry word, bits 63:32 and 31:0
+  function automatic logic [63:0] reduce15(input logic [15:0] a, input logic [14:0] b);
+    logic [14:0][31:0] row;
+    logic [12:0][63:0] level;
+    for (int i = 0; i < 15; i++) begin
+      row[i] = b[i] ? 32'(a) << i : 32'd0;
+    end
+    level[0] = compress32(row[0], row[1], row[2]);
+    level[1] = compress32(row[3], row[4], row[5]);
+    level[2] = compress32(row[6], row[7], row[8]);
+    level[3] = compress32(row[9], row[10], row[11]);
+    level[4] = compress32(row[12], row[13], row[14]);
+    level[5] = compress32(level[0][63:32], level[0][31:0], level[1][63:32]);
+    level[6] = compress32(level[1][31:0], level[2][63:32], level[2][31:0]);
+    level[7] = compress32(level[3][63:32], level[3][31:0], level[4][63:32]);
+    level[8] = compress32(level[5][63:32], level[5][31:0], level[6][63:32]);
+    level[9] = compress32(level[6][31:0], level[7][63:32], level[7][31:0]);
+    level[10] = compress32(level[8][63:32], level[8][31:0], level[9][63:32]);
+    level[11] = compress32(level[10][63:32], level[10][31:0], level[9][31:0]);
+    level[12] = compress32(level[11][63:32], level[11][31:0], level[4][31:0]);
+    return level[12];
+  endfunction
+
+  function automatic logic [63:0] compress32(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [30:0] majority;
+    majority = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    return {a ^ b ^ c, majority, 1'b0};
+  endfunction
+
+  function automatic logic [45:0] compress23(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c,
+                                             input logic carry);
+    logic [21:0] majority;
+    majority = (a[21:0] & b[21:0]) | (a[21:0] & c[21:0]) | (b[21:0] & c[21:0]);
+    return {a ^ b ^ c, majority, carry};
+  endfunction
+
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [22:0] majority;
+    majority = (a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]);
+    return {a ^ b ^ c, majority, 1'b0};
+  endfunction
 
 endmodule

@@ -26,10 +26,10 @@ module csi_qr_update (
   logic [1:0]         second_action;
   logic [1:0]         second_column;
   logic signed [41:0] base [2];
-  logic signed [41:0] group [2][3];
   logic signed [41:0] total [2];
   logic signed [26:0] total_rounded [2];
-  logic               negate;
+  logic               negate;         // decoded with the issue
+  logic [2:0]         first_select;   // column sum of the first stage, one-hot
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -40,44 +40,57 @@ module csi_qr_update (
   end
 
   // FIRST STAGE
-  // Sums: real = S + m0 + m1, imaginary = S + m2 - m3.
-  // Update: real = Y - m0 + m1, imaginary = Y - m2 - m3, with Y = y * 2^15 + 2^14 - 1.
-  assign negate = first_action == ACTION_UPDATE;
+  // Nine terms per component, reduced to a sum word and a carry word.
+  //   sums:   real = S + m0 + m1, imaginary = S + m2 - m3
+  //   update: real = Y - m0 + m1, imaginary = Y - m2 - m3, with Y = y * 2^15 + 2^14 - 1
+  // A negated piece enters as its complement. The ones that the complements owe go into
+  // constant low bits of Y, or into the empty low bits of a piece shifted left.
+  logic [1:0][8:0][41:0] term;
+  logic [1:0][83:0]      reduced;
+  logic [41:0]           reduced_sum [2];
+  logic [41:0]           reduced_carry [2];
+  logic [41:0]           invert;
+
+  assign invert = {42{negate}};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       if (negate) begin
-        base[c] = (42'($signed(first_element[18 * c +: 18])) <<< 15) | 42'sh3FFF;
+        base[c] = (42'($signed(first_element[18 * c +: 18])) <<< 15) | (c == 0 ? 42'sh4003 : 42'sh4007);
       end else begin
-        case (first_column)
-          2'd1: base[c] = column_sum[0][c];
-          2'd2: base[c] = column_sum[1][c];
-          default: base[c] = column_sum[2][c];
-        endcase
+        base[c] = (column_sum[0][c] & {42{first_select[0]}})
+                | (column_sum[1][c] & {42{first_select[1]}})
+                | (column_sum[2][c] & {42{first_select[2]}});
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (negate) begin
-      group[0][0] <= base[0] - piece[0][0] - piece[0][1];
-      group[0][1] <= piece[1][0] - piece[0][2] - piece[0][3];
-      group[1][0] <= base[1] - piece[2][0] - piece[2][1];
-      group[1][1] <= -piece[3][0] - piece[2][2] - piece[2][3];
-    end else begin
-      group[0][0] <= base[0] + piece[0][0] + piece[0][1];
-      group[0][1] <= piece[1][0] + piece[0][2] + piece[0][3];
-      group[1][0] <= base[1] + piece[2][0] + piece[2][1];
-      group[1][1] <= piece[2][2] + piece[2][3] - piece[3][0];
+  always_comb begin
+    term[0][0] = base[0];
+    term[1][0] = base[1];
+    for (int p = 0; p < 4; p++) begin
+      term[0][1 + p] = piece[0][p] ^ invert;
+      term[0][5 + p] = piece[1][p];
+      term[1][1 + p] = piece[2][p] ^ invert;
+      term[1][5 + p] = ~piece[3][p];
     end
-    group[0][2] <= piece[1][1] + piece[1][2] + piece[1][3];
-    group[1][2] <= -piece[3][1] - piece[3][2] - piece[3][3];
+    term[1][2] = term[1][2] | {39'd0, !negate, 2'd0};
+    for (int c = 0; c < 2; c++) begin
+      reduced[c] = reduce9(term[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      reduced_sum[c] <= reduced[c][83:42];
+      reduced_carry[c] <= reduced[c][41:0];
+    end
   end
 
   // SECOND STAGE
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      total[c] = group[c][0] + group[c][1] + group[c][2];
+      total[c] = $signed(reduced_sum[c] + reduced_carry[c]);
       total_rounded[c] = 27'(total[c] >>> 15);
     end
   end
@@ -119,6 +132,7 @@ module csi_qr_update (
   always_ff @(posedge clk) begin
     first_element <= issue_element;
     first_column <= issue_column;
+    first_select <= {issue_column == 2'd3 || issue_column == 2'd0, issue_column == 2'd2, issue_column == 2'd1};
     second_column <= first_column;
   end
 
@@ -126,11 +140,31 @@ module csi_qr_update (
     if (rst) begin
       first_action <= ACTION_NONE;
       second_action <= ACTION_NONE;
+      negate <= 1'b0;
     end else begin
       first_action <= issue_action;
+      negate <= issue_action == ACTION_UPDATE;
       second_action <= first_action;
     end
   end
+
+  // Carry-save reduction of nine words to a sum word and a carry word
+  function automatic logic [83:0] reduce9(input logic [8:0][41:0] value);
+    logic [5:0][83:0] level;
+    level[0] = compress(value[0], value[1], value[2]);
+    level[1] = compress(value[3], value[4], value[5]);
+    level[2] = compress(value[6], value[7], value[8]);
+    level[3] = compress(level[0][83:42], level[0][41:0], level[1][83:42]);
+    level[4] = compress(level[1][41:0], level[2][83:42], level[2][41:0]);
+    level[5] = compress(level[3][83:42], level[3][41:0], level[4][83:42]);
+    return compress(level[5][83:42], level[5][41:0], level[4][41:0]);
+  endfunction
+
+  function automatic logic [83:0] compress(input logic [41:0] a, input logic [41:0] b, input logic [41:0] c);
+    logic [40:0] majority;
+    majority = (a[40:0] & b[40:0]) | (a[40:0] & c[40:0]) | (b[40:0] & c[40:0]);
+    return {a ^ b ^ c, majority, 1'b0};
+  endfunction
 
   function automatic logic [17:0] saturate18(input logic signed [26:0] value);
     if (value > 27'sd131071) begin

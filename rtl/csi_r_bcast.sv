@@ -116,17 +116,21 @@ module csi_r_bcast #(
   logic [2:0]   read_pipe;
   logic         issue;
   logic         capture;
+  logic         captured;
+  logic         captured_last;
   logic [33:0]  read_data;
-  logic [16:0]  read_real_magnitude;
-  logic [16:0]  read_imaginary_magnitude;
+  logic [16:0]  newest_real_magnitude;
+  logic [16:0]  newest_imaginary_magnitude;
   logic         start;
 
   assign dequeue = !loading && !bank_valid && !bank_busy && queue_count != 2'd0;
   assign issue = loading && request_count != 4'd10;
   assign capture = read_pipe[2];
   assign read_data = bank_index[0] ? rbuf1_read_data : rbuf0_read_data;
-  assign read_real_magnitude = read_data[16] ? 17'(-read_data[16:0]) : read_data[16:0];
-  assign read_imaginary_magnitude = read_data[33] ? 17'(-read_data[33:17]) : read_data[33:17];
+
+  // The magnitude follows the capture by a cycle, from the entry just shifted in
+  assign newest_real_magnitude = bank[322] ? 17'(-bank[322:306]) : bank[322:306];
+  assign newest_imaginary_magnitude = bank[339] ? 17'(-bank[339:323]) : bank[339:323];
 
   // BASE ENGINE
   // It takes the bank when its previous result has gone to the lanes.
@@ -171,9 +175,13 @@ module csi_r_bcast #(
       request_count <= 4'd0;
       capture_count <= 4'd0;
       read_pipe <= 3'd0;
+      captured <= 1'b0;
+      captured_last <= 1'b0;
       r_loaded <= 1'b0;
     end else begin
       read_pipe <= {read_pipe[1:0], rbuf0_request | rbuf1_request};
+      captured <= capture;
+      captured_last <= capture && capture_count == 4'd9;
       r_loaded <= 1'b0;
 
       if (dequeue) begin
@@ -189,10 +197,13 @@ module csi_r_bcast #(
       if (capture) begin
         capture_count <= capture_count + 4'd1;
         if (capture_count == 4'd9) begin
-          loading <= 1'b0;
-          bank_valid <= 1'b1;
           r_loaded <= 1'b1;
         end
+      end
+
+      if (captured_last) begin
+        loading <= 1'b0;
+        bank_valid <= 1'b1;
       end
 
       if (base_start) begin
@@ -223,8 +234,8 @@ module csi_r_bcast #(
 
     if (dequeue) begin
       bank_magnitude <= 17'd0;
-    end else if (capture) begin
-      bank_magnitude <= bank_magnitude | read_real_magnitude | read_imaginary_magnitude;
+    end else if (captured) begin
+      bank_magnitude <= bank_magnitude | newest_real_magnitude | newest_imaginary_magnitude;
     end
 
     if (capture) begin

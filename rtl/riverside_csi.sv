@@ -322,18 +322,18 @@ module riverside_csi #(
 
   // REPORT MERGE
   csi_report_merge u_report_merge (
-    .clk           (core_clk),
-    .rst_chain     (rst_chain),
-    .rst_engine    (rst_engine),
-    .rpt_in_valid  (rpt_in_valid),
-    .rpt_in_data   (rpt_in_data),
-    .rpt_in_ready  (rpt_in_ready),
-    .rpt_out_valid (rpt_out_valid),
-    .rpt_out_data  (rpt_out_data),
-    .rpt_out_ready (rpt_out_ready),
-    .fifo_valid    (fifo_valid),
-    .fifo_data     (fifo_data),
-    .fifo_ready    (fifo_ready)
+    .clk             (core_clk),
+    .rst_chain       (rst_chain),
+    .rst_engine      (rst_engine),
+    .rpt_in_valid    (rpt_in_valid),
+    .rpt_in_data     (rpt_in_data),
+    .rpt_in_ready    (rpt_in_ready),
+    .rpt_out_valid   (rpt_out_valid),
+    .rpt_out_data    (rpt_out_data),
+    .rpt_out_ready   (rpt_out_ready),
+    .fifo_valid      (fifo_valid),
+    .fifo_data       (fifo_data),
+    .fifo_ready      (fifo_ready)
   );
 
   // CHANNEL BUFFERS

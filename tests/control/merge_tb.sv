@@ -35,8 +35,8 @@ module merge_tb;
 
   csi_report_merge u_dut (
     .clk           (clk),
-    .rst_chain     (rst_chain),
-    .rst_engine    (rst_engine),
+    .rst_chain       (rst_chain),
+    .rst_engine      (rst_engine),
     .rpt_in_valid  (rpt_in_valid),
     .rpt_in_data   (rpt_in_data),
     .rpt_in_ready  (rpt_in_ready),
@@ -245,6 +245,9 @@ module merge_tb;
     repeat (20) @(negedge clk);
     rst_chain = 1'b1;
     rst_engine = 1'b1;
+    #0.1;
+    check(!fifo_ready, "FIFO ready in chain reset");
+    @(posedge clk);
     #0.1;
     check(!rpt_in_ready && !rpt_out_valid && !fifo_ready, "chain reset does not hold the handshakes");
     upstream.delete();

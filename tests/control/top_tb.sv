@@ -154,7 +154,7 @@ module top_tb;
   end
 
   // CHAIN RESET TIMING
-  // Count core edges from the pin to the handshakes
+  // Count core edges from the pin to the handshakes: two synchronizer flops, then the port flops
   task automatic chain_reset_timing();
     int edges;
     traffic = 1'b0;
@@ -170,7 +170,7 @@ module top_tb;
       edges++;
       if (edges > 10) break;
     end
-    check(edges <= 2, $sformatf("chain ports low after %0d edges", edges));
+    check(edges <= 3, $sformatf("chain ports low after %0d edges", edges));
     traffic = 1'b0;
     repeat (10) @(negedge core_clk);
     estimates_sent.delete();

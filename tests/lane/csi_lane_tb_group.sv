@@ -15,7 +15,7 @@ module csi_lane_tb_group #(
   localparam int VALID_AT = SCORES_AT + 16 * 96;
   localparam int WIDTH = VALID_AT + 1;
   localparam int MAX_CASES = 1024;
-  localparam int LATENCY = 38;          // lane_start to the first chain's score_valid
+  localparam int LATENCY = 48;          // lane_start to the first chain's score_valid
   localparam int SPACING = 24;
   localparam int MOST_CHAINS = 2 * ((8 + LANES - 1) / LANES);
 

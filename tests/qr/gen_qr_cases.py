@@ -14,6 +14,8 @@ import csi_model  # noqa: E402
 FULL = 32767
 LOW = -32768
 RANDOM_CASES = 360
+TIE_CASES = 27
+TIE_WINDOW = 8
 
 
 def clamp(value):
@@ -77,9 +79,75 @@ def extreme_cases(rng):
     return cases
 
 
+def rounding_ties(channel):
+    """Counts the values of the model that lie within TIE_WINDOW units of a rounding boundary
+    of 15 bits, where a rounding constant off by a little changes the result: the update
+    products w * u and the values that the reflection itself rounds (inner products, v0 and
+    R[k][k]). Returns the two counts."""
+    updates = 0
+    others = 0
+    inside = False
+    original_rnd = csi_model.rnd
+    original_cmul_round = csi_model.cmul_round
+    original_rsqrt = csi_model.rsqrt
+
+    def near(value):
+        return ((value + (1 << 14) + TIE_WINDOW) & 0x7FFF) < 2 * TIE_WINDOW
+
+    def rnd(value, shift):
+        nonlocal others
+        if shift == 15 and not inside and near(value):
+            others += 1
+        return original_rnd(value, shift)
+
+    def cmul_round(ar, ai, br, bi, shift):
+        nonlocal updates, inside
+        for product in (ar * br - ai * bi, ar * bi + ai * br):
+            if near(product):
+                updates += 1
+        inside = True
+        result = original_cmul_round(ar, ai, br, bi, shift)
+        inside = False
+        return result
+
+    def rsqrt(value):
+        nonlocal inside
+        inside = True
+        result = original_rsqrt(value)
+        inside = False
+        return result
+
+    csi_model.rnd = rnd
+    csi_model.cmul_round = cmul_round
+    csi_model.rsqrt = rsqrt
+    try:
+        csi_model.qr(channel)
+    finally:
+        csi_model.rnd = original_rnd
+        csi_model.cmul_round = original_cmul_round
+        csi_model.rsqrt = original_rsqrt
+    return updates, others
+
+
+def tie_cases(rng):
+    """Random channels with a product on a rounding boundary, so that a constant of the
+    carry-save sums that is off by a little changes R."""
+    update_cases = []
+    other_cases = []
+    while len(update_cases) < TIE_CASES or len(other_cases) < TIE_CASES:
+        channel = random_channel(rng, 1 << 15)
+        updates, others = rounding_ties(channel)
+        if updates and len(update_cases) < TIE_CASES:
+            update_cases.append(channel)
+        elif others and len(other_cases) < TIE_CASES:
+            other_cases.append(channel)
+    return update_cases + other_cases
+
+
 def all_cases(seed):
     rng = random.Random(seed)
     cases = extreme_cases(rng)
+    cases += tie_cases(rng)
     for index in range(RANDOM_CASES):
         amplitude = 1 << (index % 15 + 1)
         channel = random_channel(rng, amplitude)
