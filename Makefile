@@ -17,17 +17,24 @@ include tests/control/control.mk
 include tests/bench.mk
 include flow/flow.mk
 
-.PHONY: test unit-tests signoff-function signoff-early
+.PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci
 
 # UNIT TESTS
-unit-tests: test-qr test-lane test-back test-control
+unit-tests: test-qr test-lane test-lane-bad test-back test-control
+
+model-accuracy:
+	$(PYTHON) model/accuracy.py
 
 # SIGN-OFF GROUPS
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.odb --out $(BUILD)/signoff/early
+signoff-early: $(FLOW_BUILD)/4_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global.odb --out $(BUILD)/signoff/early -j $(THREADS)
+
+# FLOW AS FAR AS CI TAKES IT
+flow-ci: check-global
+	$(MAKE) place-check place-check-bad CHECK_STAGE=4_1_global
 
 # CONTINUOUS INTEGRATION
-test: unit-tests check-model signoff-function place-check place-check-bad signoff-early
+test: unit-tests model-accuracy bench check-model signoff-function flow-ci signoff-early

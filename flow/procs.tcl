@@ -1,0 +1,129 @@
+# LIBRARIES
+proc read_libraries {corner} {
+  global tech_lef cell_lefs macro_lefs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {odb corner} {
+  global platform_dir
+  read_libraries $corner
+  read_db $odb
+  source $platform_dir/setRC.tcl
+}
+
+# CONSTRAINTS
+# Every object query in the SDC must find something, so a name that drifts away from the netlist stops the flow
+proc read_constraints {file} {
+  if {abs([sta::unit_scale time] - 1e-12) > 1e-15 || abs([sta::unit_scale capacitance] - 1e-15) > 1e-18} {
+    error "the first Liberty read does not give ps and fF, which the constraints are written in"
+  }
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_loose_QUERY {*}$args]
+      if {[llength $found] == 0} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_loose_$query ::$query
+  }
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
+proc check_constrained {} {
+  set ::flow_check_done 0
+  sta::with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set ::flow_check_done 1
+  }
+  if {!$::flow_check_done} {
+    error "check_setup did not run: $report"
+  }
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "timing setup is incomplete (unconstrained endpoints, unclocked registers or loops)"
+  }
+  puts "check_setup: every endpoint constrained"
+}
+
+# SUPPLIES
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set missing {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend missing "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 19] \n]
+    error "[llength $missing] supply pins unconnected"
+  }
+  puts "supplies: every instance connected to VDD and VSS"
+}
+
+# AREA
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set std 0.0
+  set macro 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro [expr {$macro + $area}]
+    } else {
+      set std [expr {$std + $area}]
+    }
+  }
+  return [list $std $macro]
+}
+
+# MACROS
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro $name lies outside the die"
+    }
+    if {[$box xMin] % [$site getWidth] || [$box yMin] % [$site getHeight]} {
+      error "macro $name is off the placement grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+        error "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "macros: [llength $boxes] fixed, on the grid, inside the die, apart"
+}

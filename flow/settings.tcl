@@ -1,0 +1,85 @@
+# DESIGN
+set design riverside_csi
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# First flavour gives the flops, clock buffers and tie cells and maps all logic; RVT and SLVT are for repair
+set vt_list {L R SL}
+set vt_main [lindex $vt_list 0]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeram7_256x34}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+}
+
+# LIBERTY BY CORNER
+proc corner_libs {corner} {
+  global lib_dir vt_list macro_masters
+  set files {}
+  foreach vt $vt_list {
+    set flavour [dict get {L LVT R RVT SL SLVT} $vt]
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+# CELLS
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_$vt_main
+set tie_high [list TIEHIx1_ASAP7_75t_$vt_main H]
+set tie_low [list TIELOx1_ASAP7_75t_$vt_main L]
+set buffer_cell [list BUFx2_ASAP7_75t_$vt_main A Y]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+set synthesis_dont_use {}
+foreach vt [lrange $vt_list 1 end] {
+  lappend synthesis_dont_use *_ASAP7_75t_$vt
+}
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# TIMING
+set clock_period 941
+set abc_load_ff 3.898
+
+# ROUTING LAYERS
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_supply_layer M9
+
+# FLOORPLAN
+set strap_pitch 10.8
+set aspect 1.5
+set max_utilization 0.54
+set core_margin 0.54
+set keepout_size 12.0
+set macro_halo 2.16
+set row_min_width 14.0
+set tap_distance 25
+
+# SCAN
+set core_chains 7
+set apb_chains 1
+
+# PLACEMENT
+set place_density 0.62
+set place_timing_driven 0
