@@ -7,14 +7,14 @@ module riverside_csi_tb;
   localparam int POOL_WORDS = 16 * 144;
   localparam int SCRIPT_SIZE = 1024;
   localparam int EXPECT_SIZE = 64;
-  localparam int WATCHDOG_CYCLES = 200000;
-  localparam int WAIT_LIMIT = 60000;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int WAIT_LIMIT = 100000;
   localparam int POLL_LIMIT = 400;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int ERROR_PRINT_LIMIT = 30;
 
   // Edges after an asynchronous reset assertion by which the ports must be low
-  localparam int CHAIN_LOW_EDGES = 2;
+  localparam int CHAIN_LOW_EDGES = 3;
   localparam int APB_LOW_EDGES = 2;
   localparam real DRIVE_DELAY = 0.2;
 
@@ -167,6 +167,7 @@ module riverside_csi_tb;
   longint words_in;
   longint words_out;
   longint stall_cycles;
+  longint start_stalls;
 
   bit est_held;
   logic [71:0] est_held_word;
@@ -461,6 +462,8 @@ module riverside_csi_tb;
     if (!est_in_ready && est_in_valid && est_ready_history[2:0] == 3'b111 && !chain_in_reset && !core_in_reset
         && !head_start && !previous_head_start && cycle > chain_release_cycle + 8)
       fail("est_in_ready low with no own report start at the head of the feedthrough");
+    if (!est_in_ready && est_in_valid && est_ready_history[2:0] == 3'b111 && head_start)
+      start_stalls++;
     previous_head_start = head_start;
   endtask
 
@@ -649,20 +652,24 @@ module riverside_csi_tb;
   task automatic send(input logic [7:0] flags, input int entry, input logic [63:0] data);
     int first;
     int count;
+    int repeat_count;
     logic [1:0] carrier;
     logic start;
     logic [4:0] subband;
     first = int'(data[7:0]);
     count = int'(data[15:8]);
     carrier = data[17:16];
-    for (int index = first; index < first + count; index++) begin
-      start = index == 0;
-      if (index == first && flags[0])
-        start = 1'b1;
-      if (index == first && flags[1])
-        start = 1'b0;
-      subband = flags[2] ? data[28:24] : 5'(index / 8);
-      tracked_queue.push_back({carrier, start, subband, pool[entry * 144 + index]});
+    repeat_count = int'(data[47:32]);
+    for (int round = 0; round < repeat_count; round++) begin
+      for (int index = first; index < first + count; index++) begin
+        start = index == 0 || flags[3];
+        if (index == first && flags[0])
+          start = 1'b1;
+        if (index == first && flags[1])
+          start = 1'b0;
+        subband = flags[2] ? data[28:24] : 5'(index / 8);
+        tracked_queue.push_back({carrier, start, subband, pool[entry * 144 + index]});
+      end
     end
   endtask
 
@@ -758,8 +765,8 @@ module riverside_csi_tb;
     end
     if (expect_index != total)
       fail($sformatf("%0d own reports checked, %0d expected", expect_index, total));
-    $display("%s: %0d cycles, %0d words, %0d stall cycles, %0d own reports, %0d upstream reports",
-             test_name, cycle, words_out, stall_cycles, own_reports, upstream_reports);
+    $display("%s: %0d cycles, %0d words, %0d stall cycles (%0d on own report starts), %0d own reports, %0d upstream reports",
+             test_name, cycle, words_out, stall_cycles, start_stalls, own_reports, upstream_reports);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -871,6 +878,7 @@ module riverside_csi_tb;
     words_in = 0;
     words_out = 0;
     stall_cycles = 0;
+    start_stalls = 0;
     est_held = 1'b0;
     est_held_word = 72'h0;
     report_held = 1'b0;

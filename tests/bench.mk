@@ -6,7 +6,8 @@ BENCH_OBJ := $(BENCH_DIR)/obj
 BENCH_BIN := $(BENCH_OBJ)/Vriverside_csi_tb
 BENCH_PERIOD ?= 0.941
 BENCH_KIT_MODELS := tb/sim/fakeram_256x64.v tb/sim/fakeram7_256x34.v tb/sim/ICGx1_ASAP7_75t_R.v
-BENCH_SOURCES := $(BENCH_KIT_MODELS) $(sort $(wildcard rtl/*.sv)) tb/riverside_csi_tb.sv
+BENCH_RTL := $(shell $(or $(PYTHON),python3) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_SOURCES := $(BENCH_KIT_MODELS) $(BENCH_RTL) tb/riverside_csi_tb.sv
 
 # Each run is a test name and an optional seed
 BENCH_RUNS ?= workload throttle:1 malformed:2 core_reset:3 chain_reset:4 apb_reset:5 config:6 registers:7 extreme:8

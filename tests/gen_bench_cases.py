@@ -51,6 +51,7 @@ WAITS_ANY = 2
 SEND_FORCE_START = 1
 SEND_NO_START = 2
 SEND_SUBBAND = 4
+SEND_ALL_START = 8
 
 # Offsets that let every rank win with channels of the right singular values
 STEP = 6200
@@ -224,19 +225,20 @@ class Script:
 
     # STIMULUS
 
-    def send(self, entry, first=0, count=None, carrier=0, flags=0, subband=0):
+    def send(self, entry, first=0, count=None, carrier=0, flags=0, subband=0, repeat=1):
         if count is None:
             count = WORDS_PER_REPORT - first
-        assert 0 < count <= WORDS_PER_REPORT and first + count <= WORDS_PER_REPORT
-        self.op(OP_SEND, flags, entry, first | (count << 8) | (carrier << 16) | (subband << 24))
-        for index in range(first, first + count):
-            start = 1 if index == 0 else 0
-            if index == first and flags & SEND_FORCE_START:
-                start = 1
-            if index == first and flags & SEND_NO_START:
-                start = 0
-            number = subband if flags & SEND_SUBBAND else index // csi_model.WORDS
-            self.macro.word(csi_model.make_tag(carrier, start, number), self.pool[entry][index])
+        assert 0 < count <= WORDS_PER_REPORT and first + count <= WORDS_PER_REPORT and 0 < repeat < 65536
+        self.op(OP_SEND, flags, entry, first | (count << 8) | (carrier << 16) | (subband << 24) | (repeat << 32))
+        for _ in range(repeat):
+            for index in range(first, first + count):
+                start = 1 if index == 0 or flags & SEND_ALL_START else 0
+                if index == first and flags & SEND_FORCE_START:
+                    start = 1
+                if index == first and flags & SEND_NO_START:
+                    start = 0
+                number = subband if flags & SEND_SUBBAND else index // csi_model.WORDS
+                self.macro.word(csi_model.make_tag(carrier, start, number), self.pool[entry][index])
 
     def traffic(self, filler=0, density=0, upstream=0, est_on=0, est_off=0, report_on=0, report_off=0):
         """filler: 0 none, 1 four carriers in turn, 2 random; density and upstream in 1/256 per cycle;
@@ -387,7 +389,7 @@ def run_throttle(script):
     phases = [
         dict(filler=2, density=160, upstream=40, est_on=6, est_off=6, report_on=3, report_off=40),
         dict(filler=2, density=100, upstream=80, est_on=40, est_off=4, report_on=30, report_off=4000),
-        dict(filler=1, upstream=20, est_on=20, est_off=3000, report_on=2, report_off=300),
+        dict(filler=2, density=60, upstream=20, est_on=200, est_off=500, report_on=2, report_off=300),
     ]
     entries = (POOL_RANDOM + POOL_TARGETED + POOL_EXTREME) * 2
     for phase, settings in enumerate(phases):
@@ -445,6 +447,13 @@ def run_malformed(script):
     script.send(POOL_TARGETED[3], 12, 20, carrier=own)
     script.send(POOL_TARGETED[4], 0, 8, carrier=own, flags=SEND_NO_START)
     script.send(POOL_TARGETED[4], carrier=own)
+    script.drain()
+    script.read_counters()
+
+    # the error count saturates
+    script.traffic(upstream=4)
+    script.send(POOL_RANDOM[0], 8, 136, carrier=own, flags=SEND_ALL_START, repeat=482)
+    script.send(POOL_RANDOM[1], carrier=own)
     script.drain()
     script.read_counters()
 
