@@ -24,6 +24,7 @@ proc scan_twin {master} {
 
 # OUTLINE
 # Width in whole M9 strap pitches, height 1.5 times width, fewest pitches within the utilization limit.
+# The cell area counts the scan twins that replace the flops below, since they are placed too.
 # The core stops two rows short of the north and south edges, clear of the south pins.
 lassign [cell_area] std_area macro_area
 set scan_delta 0.0
@@ -41,7 +42,7 @@ proc core_area {pitches} {
   return [expr {$width * ($aspect * $width - 2 * $core_margin)}]
 }
 set pitches 1
-while {($std_area + $macro_area) / [core_area $pitches] > $max_utilization} {
+while {($std_area + $scan_delta + $macro_area) / [core_area $pitches] > $max_utilization} {
   incr pitches
 }
 puts [format "fewest pitches for %.0f%%: %d (%.2f x %.2f um, utilization %.1f%%, %.1f%% with scan flops)" \
@@ -55,13 +56,13 @@ if {[info exists ::env(OUTLINE_PITCHES)] && $::env(OUTLINE_PITCHES) ne ""} {
 set width [expr {$pitches * $strap_pitch}]
 set height [expr {$aspect * $width}]
 set core_top [expr {$height - $core_margin}]
-set utilization [expr {($std_area + $macro_area) / [core_area $pitches]}]
+set utilization [expr {($std_area + $scan_delta + $macro_area) / [core_area $pitches]}]
 puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $width $height $width [expr {$core_top - $core_margin}] [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_margin $width $core_top] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-odb::dbDoubleProperty_create $block flow_synth_std_area $std_area
+odb::dbDoubleProperty_create $block flow_synth_std_area [expr {$std_area + $scan_delta}]
 
 # NORTH-EAST KEEP-OUT
 set keepout [list [expr {$width - $keepout_size}] [expr {$height - $keepout_size}] $width $height]

@@ -77,7 +77,7 @@ if {[info exists ::env(CHECK_PATCH)] && [string match *.tcl $::env(CHECK_PATCH)]
 }
 
 # UTILIZATION
-# The outline is sized from the synthesized cell area, which the floorplan stage records in the database
+# The outline is sized from the synthesized cell area with scan flops, which the floorplan stage records in the database
 set property [odb::dbDoubleProperty_find $block flow_synth_std_area]
 if {$property eq "NULL"} {
   stop "the database does not record the synthesized cell area"
@@ -98,10 +98,10 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set start [expr {($synth_area + $macro_area) / $core_area}]
 set placed [expr {($std_area + $macro_area) / $core_area}]
-puts [format "utilization: %.1f%% from synthesis (%.1f um2 cells, %.1f um2 macros, %.1f um2 core), %.1f%% as placed" \
+puts [format "utilization: %.1f%% from synthesis with scan flops (%.1f um2 cells, %.1f um2 macros, %.1f um2 core), %.1f%% as placed" \
   [expr {100 * $start}] $synth_area $macro_area $core_area [expr {100 * $placed}]]
 if {$start > $max_utilization + 1e-9} {
-  fail [format "utilization %.1f%% from synthesis is above %.0f%%" [expr {100 * $start}] [expr {100 * $max_utilization}]]
+  fail [format "utilization %.1f%% from synthesis with scan flops is above %.0f%%" [expr {100 * $start}] [expr {100 * $max_utilization}]]
 } else {
   pass "utilization within [expr {round(100 * $max_utilization)}]%"
 }
