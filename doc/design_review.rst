@@ -4,7 +4,8 @@ Riverside-CSI design review
 The plan was read against the requirements before any design work, by readers who had no part in it and
 who had the requirements and the plan only. Each reading worked concrete cases through the plan, for
 ordinary operation, for limits, errors and mode changes, and for the budgets. A second reading of the plan
-later added the cases S1 to S5. The table keeps each finding with its failing case, its severity, the fix
+later added the cases S1 to S5. Rows C1 and C2 record a change of the plan and a conflict that the first
+implementation found; no independent reader has reviewed them yet. The table keeps each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``) in the top-level testbench.
 
@@ -152,3 +153,19 @@ or the reason for none, and the test or run that covers it. Bench runs are named
      - A transfer starts only on a ``COMMIT`` write (or after a reset) and copies all fields at once.
      - Bench run ``test=config``: offset registers written one at a time across a report start, committed
        after it
+   * - C1
+     - With per-chain Gram matrices of ``A = R W`` and pivots by elimination, a lane needed about 150
+       wide products a chain and came to 30,000 cells, so four lanes alone were twice the macro's
+       estimate.
+     - serious
+     - Scores from ``M = R^H R``, ``adj(M)`` and ``|det R|^2``, formed once a subband in the R broadcast:
+       a lane only turns and adds their entries and takes six products a chain (plan, Scores).
+     - ``make model-accuracy``; lane and back-end unit tests; every bench run
+   * - C2
+     - Each reflection is one serial chain of 29 cycles (two inverse square roots, the products around
+       them and the update), and three of them fill 94 of the 96 cycles. Stages of at most 600 ps of
+       logic need about 40 cycles a reflection, 120 a subband.
+     - serious
+     - None yet. The QR's worst stage is 834 ps unplaced; it needs either a shorter dependent chain in
+       the arithmetic or a longer latency bound.
+     - Placement record 04 (worst paths in ``csi_qr_update`` and ``csi_qr_reflect``); still open

@@ -131,10 +131,11 @@ QR latency
 
 R of a subband is fully written at most 96 cycles after its first channel word is read, and the QR can
 start a new subband every 96 cycles. The schedule is fixed and does not depend on the data. A reflection
-takes about 2 cycles for the norm, 6 for the first inverse, 2 for the reflection vector, 6 for the inner
-products and the second inverse together, and 5 for the update of the next column. Three reflections, the
-first two words and the last write come to about 72 cycles, which leaves about 20 cycles for pipeline
-stages that timing needs. An RTL assertion and the QR unit test hold the bound.
+is one dependent chain: the norm, the first inverse square root, the square roots, ``v0`` and the
+denominator, the second inverse square root beside the inner products, ``w`` and ``u``, and the update of
+the next column's first rows. It takes 29 cycles, so the schedule is 95 steps: the first channel read at
+step 0, the last R write at step 93. Four real multipliers, each of four registered 18 x 6 partial
+products, carry every product. An SVA property in ``csi_qr`` and the QR unit test hold the bound.
 
 Scores
 ------
@@ -240,10 +241,9 @@ Data flow and units
        starts the lanes together
    * - ``csi_lane`` (``LANES`` copies) with ``csi_pivot_log2``
      - Turned Gram entries, determinants, log2 and scores, one chain every 24 cycles
-   * - ``csi_wideband``
-     - Score-word assembly and writes, wideband read, add and write, score-memory port
-   * - ``csi_argmax``, ``csi_report``
-     - Choice of rank and wideband PMI, subband PMI read-back, report words
+   * - ``csi_wideband`` with ``csi_argmax`` and ``csi_report``
+     - Score-word assembly and writes, wideband read, add and write, the score-memory port, the choice
+       of rank and wideband PMI, subband PMI read-back, report words
    * - ``csi_report_merge``
      - One register stage on the report chain, own reports from a FIFO that commits whole reports
    * - ``csi_regs``
@@ -377,8 +377,9 @@ Floorplan
 The outline is a rectangle 1.5 times as tall as it is wide. Its width is a whole number of 10.8 um M9
 strap pitches, so the straps of abutted copies stay on the modem's grid, and the number is the smallest
 that keeps utilization (standard-cell area plus macro area over core area) at or below 54%. The macro
-area is 4 x 16.72 x 42.0 + 2 x 8.93 x 42.0 = 3,559 um2. The outline for the trial netlist is derived in
-the run records, and the outline is fixed at RTL freeze.
+area is 4 x 16.72 x 42.0 + 2 x 8.93 x 42.0 = 3,559 um2. The trial netlist has 15,685 um2 of cells
+once its flops are replaced by scan flops, so 14 pitches (151.2 um by 226.8 um) would give 56.0% and
+15 pitches, 162.0 um by 243.0 um, give 48.7% (run 04). The outline is fixed at RTL freeze.
 
 - A 12 um by 12 um keep-out covers the north-east corner for the modem cluster's process and thermal
   monitor. East pins stay below it and west pins mirror them.

@@ -1,0 +1,8 @@
+run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+01a,2026-12-20,1ac5aff,stock adders LVT+RVT,synthesis,108274,13802,,,,,,,01-trial-synthesis.rst
+01b,2026-12-20,1ac5aff,Kogge-Stone LVT+RVT,synthesis,114675,14363,,,,,,,01-trial-synthesis.rst
+01c,2026-12-20,1ac5aff,Kogge-Stone LVT+RVT LANES=2,synthesis,98773,12309,,,,,,,01-trial-synthesis.rst
+02a,2026-12-20,1ac5aff,stock adders LVT+RVT,detailed placement after repair_timing,113918,15145,54.8,-625.5,-653700,not run,not run,not run,03-first-placement.rst
+02b,2026-12-20,1ac5aff,Kogge-Stone LVT+RVT,global placement after repair_design,115621,,,-581.2,,not run,not run,not run,03-first-placement.rst
+02c,2026-12-20,1ac5aff,Kogge-Stone LVT,global placement after repair_design,,,,-395.9,,not run,not run,not run,03-first-placement.rst
+04,2026-12-20,d489275,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,116576,15742,49.2,0.3,0,not run,not run,not run,04-placement-lvt.rst
