@@ -82,8 +82,8 @@ or the reason for none, and the test or run that covers it. Bench runs are named
        never acted.
      - serious
      - Every clock gate is open while its reset is asserted.
-     - Gate-level simulation from random starts (sign-off ``gatesim``); the four-state simulation is not
-       built yet
+     - ``make test-control`` (the wrapper test opens a closed gate by its reset); gate-level simulation
+       from random starts and the four-state simulation are not run yet
    * - R10
      - An APB reset could change the held data while the core samples it.
      - moderate
