@@ -165,6 +165,30 @@ def targeted_report(seed, rank, i13):
     raise RuntimeError("no channel found for rank %d i13 %d" % (rank, i13))
 
 
+def saturating_cases(pool):
+    """For each lane (beams k and k + 4) a channel set and offsets whose winner saturates in some subbands."""
+    group_rank = [1, 2, 2, 3, 4]
+    cases = {}
+    for entry in POOL_RANDOM + POOL_TARGETED + POOL_EXTREME:
+        channels = [csi_model.channel_from_words(pool[entry][8 * s:8 * s + 8]) for s in range(csi_model.SUBBANDS)]
+        plain = [csi_model.subband_groups(csi_model.qr(h), [0, 0, 0, 0]) for h in channels]
+        for rank in range(4):
+            for offset in range(0xB0C3, 0xFC00, 0x400):
+                offsets = [0, 0, 0, 0]
+                offsets[rank] = offset
+                tables = [[[[csi_model.usat(value + offsets[group_rank[group] - 1], 16) for value in scores]
+                            for group, scores in enumerate(beam)] for beam in table] for table in plain]
+                chosen_rank, beam, i13, _, _, _ = csi_model.choose(tables)
+                group = [0, 1, 3, 4][chosen_rank - 1] + (1 if chosen_rank == 2 and i13 else 0)
+                saturated = sum(1 for table in tables if max(table[beam][group]) == 0xFFFF)
+                lane = beam % 4
+                if 0 < saturated < csi_model.SUBBANDS:
+                    score = abs(saturated - csi_model.SUBBANDS // 2)
+                    if lane not in cases or score < cases[lane][0]:
+                        cases[lane] = (score, entry, offsets)
+    return [cases[lane][1:] for lane in sorted(cases)]
+
+
 def build_pool():
     """Channel sets shared by all runs, 144 words each."""
     pool = []
@@ -493,6 +517,17 @@ def run_core_reset(script):
     script.drain()
     script.read_counters()
 
+    # resets one clock edge long at several phases of the scoring lanes
+    for index, delay in enumerate([700, 713, 726, 739]):
+        script.send(POOL_RANDOM[index], carrier=own)
+        script.wait(delay)
+        script.reset_assert(RESET_CORE)
+        script.reset_release(RESET_CORE, ADDRESS_CTRL)
+        script.wait_engine()
+    script.send(POOL_TARGETED[3], carrier=own)
+    script.drain()
+    script.read_counters()
+
 
 def run_chain_reset(script):
     script.traffic(filler=1, upstream=24, est_on=30, est_off=2)
@@ -575,6 +610,13 @@ def run_config(script):
     script.send(POOL_TARGETED[1], carrier=0)
     script.configure(1, 0, [700, 700, 700, 700])
 
+    # offsets written one at a time across a report start: that report keeps the committed offsets
+    script.write(ADDRESS_OFFSET_R12, 2500 | (1200 << 16))
+    script.send(POOL_RANDOM[1], carrier=0)
+    script.write(ADDRESS_OFFSET_R34, 300 | (0 << 16))
+    script.commit()
+    script.send(POOL_RANDOM[2], carrier=0)
+
     # registers written during a transfer leave it unchanged
     script.write(ADDRESS_OFFSET_R34, 1800 | (900 << 16))
     script.commit()
@@ -648,6 +690,11 @@ def run_extreme(script):
     script.send(POOL_EXTREME[1], carrier=0)
     script.configure(1, 0, [0x0100, 0xC000, 0x0001, 0x7FFF])
     script.send(POOL_EXTREME[2], carrier=0)
+
+    # scores that saturate in some subbands only, the winner in each lane
+    for entry, offsets in saturating_cases(script.pool):
+        script.configure(1, 0, offsets)
+        script.send(entry, carrier=0)
     script.drain()
     script.read_counters()
 
