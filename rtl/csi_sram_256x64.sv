@@ -1,6 +1,7 @@
 // Single-port 256x64 memory with registered inputs and a registered read word.
 module csi_sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        request,
   input  logic        write,
   input  logic [7:0]  address,
@@ -33,12 +34,24 @@ module csi_sram_256x64 (
   );
 
   // READ WORD
-  // The macro output is undefined after a cycle without a read, so the word is held
+  // The macro output is undefined after a cycle without a read, so the read word is held. A clock
+  // gate holds it rather than an enable, so that rd_out goes straight into the flops.
+  logic read_clock;
+
   always_ff @(posedge clk) begin
     read_done <= macro_request & ~macro_write;
-    if (read_done) begin
-      read_data <= macro_read_data;
-    end
+  end
+
+  csi_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_done),
+    .rst       (1'b0),
+    .test_mode (test_mode),
+    .gclk      (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= macro_read_data;
   end
 
 endmodule

@@ -340,6 +340,7 @@ module riverside_csi #(
   // Ingress writes and QR reads never meet in one buffer, and both drive zeros while idle
   csi_sram_256x64 u_chbuf0 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .request    (ingress_chbuf0_request | qr_chbuf0_request),
     .write      (ingress_chbuf0_write),
     .address    (ingress_chbuf0_address | qr_chbuf0_address),
@@ -349,6 +350,7 @@ module riverside_csi #(
 
   csi_sram_256x64 u_chbuf1 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .request    (ingress_chbuf1_request | qr_chbuf1_request),
     .write      (ingress_chbuf1_write),
     .address    (ingress_chbuf1_address | qr_chbuf1_address),
@@ -359,6 +361,7 @@ module riverside_csi #(
   // R BUFFERS
   csi_sram_256x34 u_rbuf0 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .request    (qr_rbuf0_request | bcast_rbuf0_request),
     .write      (qr_rbuf0_write),
     .address    (qr_rbuf0_address | bcast_rbuf0_address),
@@ -368,6 +371,7 @@ module riverside_csi #(
 
   csi_sram_256x34 u_rbuf1 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .request    (qr_rbuf1_request | bcast_rbuf1_request),
     .write      (qr_rbuf1_write),
     .address    (qr_rbuf1_address | bcast_rbuf1_address),
@@ -378,6 +382,7 @@ module riverside_csi #(
   // SCORE BUFFERS
   csi_sram_256x64 u_score0 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .request    (score0_request),
     .write      (score0_write),
     .address    (score0_address),
@@ -387,6 +392,7 @@ module riverside_csi #(
 
   csi_sram_256x64 u_score1 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .request    (score1_request),
     .write      (score1_write),
     .address    (score1_address),

@@ -141,6 +141,7 @@ module tb_back;
 
   csi_sram_256x34 u_rbuf0 (
       .clk        (clk),
+      .test_mode  (1'b0),
       .request    (bcast_rbuf0_request | qr_request[0]),
       .write      (qr_write[0]),
       .address    (bcast_rbuf0_address | qr_address[0]),
@@ -150,6 +151,7 @@ module tb_back;
 
   csi_sram_256x34 u_rbuf1 (
       .clk        (clk),
+      .test_mode  (1'b0),
       .request    (bcast_rbuf1_request | qr_request[1]),
       .write      (qr_write[1]),
       .address    (bcast_rbuf1_address | qr_address[1]),
@@ -159,6 +161,7 @@ module tb_back;
 
   csi_sram_256x64 u_score0 (
       .clk        (clk),
+      .test_mode  (1'b0),
       .request    (score_request[0]),
       .write      (score_write[0]),
       .address    (score_address[0]),
@@ -168,6 +171,7 @@ module tb_back;
 
   csi_sram_256x64 u_score1 (
       .clk        (clk),
+      .test_mode  (1'b0),
       .request    (score_request[1]),
       .write      (score_write[1]),
       .address    (score_address[1]),

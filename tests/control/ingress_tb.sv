@@ -94,6 +94,7 @@ module ingress_tb;
 
   csi_sram_256x64 u_chbuf0 (
     .clk        (clk),
+    .test_mode  (1'b0),
     .request    (chbuf0_request | qr_request[0]),
     .write      (chbuf0_write),
     .address    (chbuf0_address | qr_address[0]),
@@ -103,6 +104,7 @@ module ingress_tb;
 
   csi_sram_256x64 u_chbuf1 (
     .clk        (clk),
+    .test_mode  (1'b0),
     .request    (chbuf1_request | qr_request[1]),
     .write      (chbuf1_write),
     .address    (chbuf1_address | qr_address[1]),

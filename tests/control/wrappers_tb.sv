@@ -24,6 +24,7 @@ module wrappers_tb;
 
   csi_sram_256x64 u_wide (
     .clk        (clk),
+    .test_mode  (1'b0),
     .request    (request),
     .write      (write),
     .address    (address),
@@ -33,6 +34,7 @@ module wrappers_tb;
 
   csi_sram_256x34 u_narrow (
     .clk        (clk),
+    .test_mode  (1'b0),
     .request    (request),
     .write      (write),
     .address    (address),
