@@ -142,6 +142,8 @@ def extreme_channel(rng, kind):
         right = [cmath.rect(1, rng.uniform(0, 2 * math.pi)) for _ in range(4)]
         return [[(clamp16((left[r] * right[c] * amplitude).real),
                   clamp16((left[r] * right[c] * amplitude).imag)) for c in range(4)] for r in range(4)]
+    if kind == "rank_two":
+        return quantize(shaped(rng, [1, rng.uniform(0.5, 0.9), 0, 0]), 14000, rng, 0)
     if kind == "same_ports":
         column = [(rng.choice(full), rng.randint(-32768, 32767)) for _ in range(4)]
         return [[column[r]] * 4 for r in range(4)]
@@ -202,12 +204,14 @@ def build_pool():
     pool.append(extreme_report(rng, ["rank_one", "diagonal"]))
     pool.append(extreme_report(rng, ["zero", "zero_column", "full_scale", "most_negative", "diagonal",
                                      "single", "rank_one", "same_ports"]))
+    pool.append(extreme_report(rng, ["rank_two"]))
     return [[word for channel in channels for word in csi_model.channel_words(channel)] for channels in pool]
 
 
 POOL_TARGETED = [0, 1, 2, 3, 4]
 POOL_RANDOM = [5, 6, 7, 8, 9, 10, 11]
 POOL_EXTREME = [12, 13, 14, 15]
+POOL_RANK_TWO = 16
 
 
 # BENCH MODEL
@@ -686,6 +690,9 @@ def run_extreme(script):
     script.configure(1, 0, [0, 0, 0, 0])
     for entry in POOL_EXTREME:
         script.send(entry, carrier=0)
+
+    # rank two: the adjugate Gram is so small that its normalization shifts left, so its low bits count
+    script.send(POOL_RANK_TWO, carrier=0)
     script.configure(1, 0, [0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF])
     script.send(POOL_EXTREME[1], carrier=0)
     script.configure(1, 0, [0x0100, 0xC000, 0x0001, 0x7FFF])
