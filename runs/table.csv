@@ -6,3 +6,4 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 02b,2026-12-20,1ac5aff,Kogge-Stone LVT+RVT,global placement after repair_design,115621,,,-581.2,,not run,not run,not run,03-first-placement.rst
 02c,2026-12-20,1ac5aff,Kogge-Stone LVT,global placement after repair_design,,,,-395.9,,not run,not run,not run,03-first-placement.rst
 04,2026-12-20,d489275,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,116576,15742,49.2,0.3,0,not run,not run,not run,04-placement-lvt.rst
+06,2026-12-20,d83eec6,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,115811,15670,49.1,0.8,0,-8.7 (shift; ideal clocks; no repair),not run,not run,06-placement-final.rst

@@ -9,24 +9,24 @@ codebook candidates from R, and chooses rank, wideband PMI and subband PMIs join
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed macro of run 04: SRAMs in blue, scan flops in green, other cells in grey, clock
+The picture is the placed macro of run 06: SRAMs in blue, scan flops in green, other cells in grey, clock
 gates in orange, pins and the north-east keep-out in red.
 
 ## Status
 
-Figures come from commit `d489275` (RTL of `7fed68b`), runs in `runs/`. The macro is **not signed off**:
+Figures come from commit `d83eec6` unless a row names another run; run records are in `runs/`. The macro is **not signed off**:
 clock tree, routing and the whole sign-off run are not built yet.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Bench, every report and APB read bit-exact with the model | BENCH PASS | 9 of 9 runs | `signoff --only bench` | met |
 | Report time, sustained | at most 1,800 cycles | 1,746 cycles | bench `test=workload` | met |
-| Mutants caught | 26 of 30 and 14 of 20 | passed | `signoff --only mutants` | met |
-| Placed setup WNS at SS, func, ideal clocks | at least -47 ps (trial bar) | +0.3 ps, TNS 0 | run 04 | met |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | run 05 | met |
+| Placed setup WNS at SS, func, ideal clocks | at least -47 ps (trial bar) | +0.8 ps, TNS 0 | run 06 | met |
 | `signoff --early` on the placed database | no failure | lock, placement, sdc, constrained, exceptions pass | run 04 | met |
-| Cells | about 50,000 (estimate) | 111,520 synthesized, 116,576 placed | runs 01, 04 | open |
-| Outline at 54% utilization | 1.5:1, whole 10.8 um pitches | 162.0 x 243.0 um (15 pitches), 48.7% | run 04 | |
-| SLVT share | at most 32% of cells | 0.3% after placement | run 04 | |
+| Cells | about 50,000 (estimate) | 110,794 synthesized, 115,811 placed | runs 01, 06 | open |
+| Outline at 54% utilization | 1.5:1, whole 10.8 um pitches | 162.0 x 243.0 um (15 pitches), 48.6% | run 06 | |
+| SLVT share | at most 32% of cells | 0.3% after placement | run 06 | |
 | Hold, clock tree, routing, DRC, LVS, IR, Liberty, abutment | SIGNOFF PASS | not run | | open |
 
 ## Closed and open
