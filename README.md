@@ -23,7 +23,7 @@ clock tree, routing and the whole sign-off run are not built yet.
 | Report time, sustained | at most 1,800 cycles | 1,746 cycles | bench `test=workload` | met |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | run 05 | met |
 | Placed setup WNS at SS, func, ideal clocks | at least -47 ps (trial bar) | +0.8 ps, TNS 0 | run 06 | met |
-| `signoff --early` on the placed database | no failure | lock, placement, sdc, constrained, exceptions pass | run 04 | met |
+| `signoff --early` on the placed database | no failure | lock, placement, sdc, constrained, exceptions pass | run 06 | met |
 | Cells | about 50,000 (estimate) | 110,794 synthesized, 115,811 placed | runs 01, 06 | open |
 | Outline at 54% utilization | 1.5:1, whole 10.8 um pitches | 162.0 x 243.0 um (15 pitches), 48.6% | run 06 | |
 | SLVT share | at most 32% of cells | 0.3% after placement | run 06 | |
@@ -54,7 +54,8 @@ OpenSTA, Verilator 5, Python 3 with NumPy, GNU make, the ASAP7 platform of OpenR
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs: unit tests, bench, model check, sign-off function groups, flow to placement
+    make test            # what CI runs (17 minutes with -j 3): unit tests, bench, model check,
+                         # sign-off function groups with mutants, flow to global placement, --early
     make bench           # the top-level testbench, every run
     make check-model     # bench outputs against the reference model
     make place           # synthesis, floorplan, power grid, placement (build/flow)
