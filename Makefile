@@ -15,6 +15,7 @@ include tests/lane/lane.mk
 include tests/back/back.mk
 include tests/control/control.mk
 include tests/bench.mk
+include tests/fourstate/fourstate.mk
 include flow/flow.mk
 
 .PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci
@@ -37,4 +38,4 @@ flow-ci: check-global
 	$(MAKE) place-check place-check-bad CHECK_STAGE=4_1_global
 
 # CONTINUOUS INTEGRATION
-test: unit-tests model-accuracy bench check-model signoff-function flow-ci signoff-early
+test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function flow-ci signoff-early

@@ -13,9 +13,12 @@ module riverside_csi_tb;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int ERROR_PRINT_LIMIT = 30;
 
-  // Edges after an asynchronous reset assertion by which the ports must be low
+  // Edges after an asynchronous reset assertion by which the ports must be low, and after a chain
+  // reset release for which they stay low. test_mode bypasses the synchronizer's two flops.
   localparam int CHAIN_LOW_EDGES = 3;
+  localparam int CHAIN_RELEASE_EDGES = 2;
   localparam int APB_LOW_EDGES = 2;
+  localparam int SYNCHRONIZER_EDGES = 2;
   localparam real DRIVE_DELAY = 0.2;
 
   // Register addresses
@@ -36,6 +39,7 @@ module riverside_csi_tb;
   localparam logic [7:0] OP_WAIT_ENGINE = 8'h09;
   localparam logic [7:0] OP_TRAFFIC = 8'h0A;
   localparam logic [7:0] OP_FIGURE = 8'h0B;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0C;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_CHAIN = 1;
@@ -468,15 +472,20 @@ module riverside_csi_tb;
   endtask
 
   // RESET WINDOWS
+  function automatic int reset_edges(int edges);
+    return test_mode ? edges - SYNCHRONIZER_EDGES : edges;
+  endfunction
+
   task automatic watch_resets();
     if (!chain_rst_n && !chain_in_reset) begin
       chain_in_reset = 1'b1;
       chain_assert_cycle = cycle;
     end
-    if (chain_in_reset && chain_rst_n && cycle > chain_release_cycle + 2)
+    if (chain_in_reset && chain_rst_n && cycle > chain_release_cycle + CHAIN_RELEASE_EDGES)
       chain_in_reset = 1'b0;
-    if (chain_in_reset && cycle >= chain_assert_cycle + CHAIN_LOW_EDGES
-        && (chain_release_cycle < chain_assert_cycle || cycle <= chain_release_cycle + 2)) begin
+    if (chain_in_reset && cycle >= chain_assert_cycle + reset_edges(CHAIN_LOW_EDGES)
+        && (chain_release_cycle < chain_assert_cycle
+            || cycle <= chain_release_cycle + reset_edges(CHAIN_RELEASE_EDGES))) begin
       if (est_in_ready || rpt_in_ready || est_out_valid || rpt_out_valid)
         fail($sformatf("chain port active in chain reset: est_in_ready %0b rpt_in_ready %0b est_out_valid %0b rpt_out_valid %0b",
                        est_in_ready, rpt_in_ready, est_out_valid, rpt_out_valid));
@@ -540,7 +549,7 @@ module riverside_csi_tb;
     end
     if (apb_rst_n)
       apb_in_reset = 1'b0;
-    if (checking && apb_in_reset && apb_cycle >= apb_assert_cycle + APB_LOW_EDGES && apb_pready)
+    if (checking && apb_in_reset && apb_cycle >= apb_assert_cycle + reset_edges(APB_LOW_EDGES) && apb_pready)
       fail("apb_pready high in APB reset");
   end
 
@@ -819,6 +828,11 @@ module riverside_csi_tb;
         end
         OP_TRAFFIC: traffic(flags, data);
         OP_FIGURE: figure();
+        OP_TEST_MODE: begin
+          @(posedge core_clk);
+          #(DRIVE_DELAY);
+          test_mode = data[0];
+        end
         default: abort($sformatf("unknown script step %024h", step));
       endcase
     end

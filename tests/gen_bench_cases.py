@@ -39,6 +39,7 @@ OP_WAIT = 0x08
 OP_WAIT_ENGINE = 0x09
 OP_TRAFFIC = 0x0A
 OP_FIGURE = 0x0B
+OP_TEST_MODE = 0x0C
 
 RESET_CORE = 0
 RESET_CHAIN = 1
@@ -389,6 +390,10 @@ class Script:
     def figure(self):
         self.op(OP_FIGURE)
 
+    def test_mode(self):
+        """test_mode high (scan capture): reset synchronizers bypassed, clock gates open."""
+        self.op(OP_TEST_MODE, 0, 0, 1)
+
     def end(self):
         self.drain()
         self.op(OP_END, 0, 0, len(self.macro.reports))
@@ -551,6 +556,32 @@ def run_chain_reset(script):
     script.send(POOL_TARGETED[1], carrier=own)
     script.drain()
     script.read_counters()
+
+    # test_mode rises inside a settled chain reset, where each synchronizer agrees with its pin
+    script.reset_assert(RESET_CHAIN)
+    script.wait(20)
+    script.test_mode()
+    script.reset_release(RESET_CHAIN, ADDRESS_OFFSET_R12)
+    script.wait_engine()
+
+    # a report, then a chain reset in mid-report
+    script.send(POOL_TARGETED[3], carrier=own)
+    script.drain()
+    script.send(POOL_RANDOM[0], 0, 40, carrier=own)
+    script.reset_assert(RESET_CHAIN)
+    script.wait(30)
+    script.read(ADDRESS_STATUS, mask=0x3)
+    script.reset_release(RESET_CHAIN, ADDRESS_CTRL)
+    script.send(POOL_RANDOM[0], 40, carrier=own)
+    script.wait_engine()
+    script.read_counters()
+
+    # APB reset
+    script.reset_assert(RESET_APB)
+    script.wait(40)
+    script.reset_release(RESET_APB, ADDRESS_OFFSET_R34)
+    script.wait_idle()
+    script.read(ADDRESS_STATUS)
 
 
 def run_apb_reset(script):

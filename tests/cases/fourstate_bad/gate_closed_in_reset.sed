@@ -1,0 +1,1 @@
+s/\.ENA  (enable | rst),/.ENA  (enable),/
