@@ -86,6 +86,7 @@ module csi_ingress (
   logic        word_good;
   logic        word_last;
   logic        write_next;
+  logic        write_candidate;
   logic        open_next;
   logic [1:0]  drops;
 
@@ -182,6 +183,7 @@ module csi_ingress (
     word_good = ~head_start & report_open & (head_subband == word_count[7:3]);
     word_last = capture & word_good & (word_count == LAST_WORD);
     write_next = capture & (start_good | word_good);
+    write_candidate = out_valid & head_own & (start_good | word_good);
   end
 
   // STALL OF THE NEXT HEAD
@@ -253,9 +255,12 @@ module csi_ingress (
   end
 
   // WRITE STAGE
+  // The gate opens for every good own word at the head, taken or not, so that est_out_ready reaches only
+  // data enables and never the gate's early-clocked enable. A word not taken is captured again when it moves,
+  // and write_request marks the captures that are written.
   csi_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (write_next),
+    .enable    (write_candidate),
     .rst       (rst_engine),
     .test_mode (test_mode),
     .gclk      (write_clk)
