@@ -17,6 +17,8 @@ include tests/control/control.mk
 include tests/bench.mk
 include tests/fourstate/fourstate.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tests/scan/scan.mk
 
 .PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci
 
@@ -36,6 +38,8 @@ signoff-early: $(FLOW_BUILD)/4_1_global.odb
 # FLOW AS FAR AS CI TAKES IT
 flow-ci: check-global
 	$(MAKE) place-check place-check-bad CHECK_STAGE=4_1_global
+	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(FLOW_BUILD)/4_1_global.odb
+	$(MAKE) check-cells check-cells-bad CHECK_DB=$(FLOW_BUILD)/4_1_global.odb
 
 # CONTINUOUS INTEGRATION
 test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function flow-ci signoff-early

@@ -22,13 +22,19 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place-global check-global place place-check place-check-bad
+.PHONY: synth floorplan pdn place-global check-global place place-check place-check-bad cts global-route route final gds flow-reports
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place-global: $(FLOW_BUILD)/4_1_global.odb
 place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+global-route: $(FLOW_BUILD)/6_1_global_route.odb
+route: $(FLOW_BUILD)/6_2_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+flow-reports: $(foreach corner,SS TT FF,$(FLOW_BUILD)/reports/final_$(corner).txt) $(FLOW_BUILD)/reports/final_shift_FF.txt $(FLOW_BUILD)/final.png
 
 $(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/settings.tcl design.json $(RTL_FILES)
 	@test -n "$(strip $(RTL_FILES))" || { echo "flow: no RTL files in design.json"; exit 1; }
@@ -46,6 +52,54 @@ $(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl flow
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl flow/picture.tcl flow/shift_check.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
 	$(call flow_stage,4_place,openroad -threads $(THREADS) -no_splash -exit flow/place.tcl)
 	$(call flow_stage,4_shift,openroad -threads $(THREADS) -no_splash -exit flow/shift_check.tcl)
+
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call flow_stage,5_1_cts,openroad -threads $(THREADS) -no_splash -exit flow/cts.tcl)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call flow_stage,5_2_cts_repair,openroad -threads $(THREADS) -no_splash -exit flow/cts_repair.tcl)
+
+$(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call flow_stage,6_1_global_route,openroad -threads $(THREADS) -no_splash -exit flow/global_route.tcl)
+
+$(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call flow_stage,6_2_route,openroad -threads $(THREADS) -no_splash -exit flow/detail_route.tcl)
+
+# The final database, DEF, netlist and SPEF come from one stage
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_2_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(call flow_stage,7_final,openroad -threads $(THREADS) -no_splash -exit flow/final.tcl)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+
+# Timing on the extracted layout, one corner a session
+$(FLOW_BUILD)/reports/final_shift_%.txt: $(FLOW_BUILD)/final.odb flow/report.tcl constraints/shift.sdc $(FLOW_COMMON)
+	$(call flow_stage,8_report_shift_$*,MODE=shift CORNER=$* openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)
+
+$(FLOW_BUILD)/reports/final_%.txt: $(FLOW_BUILD)/final.odb flow/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
+	$(call flow_stage,8_report_$*,CORNER=$* openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)
+
+# GDS
+# The platform's utilities write KLayout's technology file, with the platform's layer map, and merge the cells' GDS
+# into the DEF. The SRAMs have only an abstract, so their cells stay empty.
+GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_ALL := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_LOGS)
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(LEF_ALL) --reference-dir $(FLOW_BUILD) > $(FLOW_LOGS)/8_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=riverside_csi -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final.gds \
+		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/8_gds.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/8_gds.log; echo "flow: GDS FAILED"; rm -f $@; exit 1; }
+	@if grep -q "ERROR" $(FLOW_LOGS)/8_gds.log; then grep ERROR $(FLOW_LOGS)/8_gds.log | head; rm -f $@; echo "flow: GDS FAILED"; exit 1; fi
+	@echo "flow: GDS written to $@"
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/route_picture.py
+	$(KLAYOUT_PYTHON) flow/route_picture.py $(FLOW_BUILD)/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
 
 # Macros, supplies and constraints on the globally placed design, as CI runs them
 check-global: $(FLOW_BUILD)/4_1_global.odb flow/check_global.tcl

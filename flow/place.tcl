@@ -3,15 +3,24 @@ source flow/procs.tcl
 
 load_stage $build_dir/4_1_global.odb SS
 read_constraints $sdc_func
+free_test_controls
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside its pin. buffer_ports leaves out the clocks, whose tree gives
+# them a root buffer at the pin.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+hold_test_controls
 
 # SETUP REPAIR AT SS
 estimate_parasitics -placement

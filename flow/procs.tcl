@@ -127,3 +127,62 @@ proc check_macros {} {
   }
   puts "macros: [llength $boxes] fixed, on the grid, inside the die, apart"
 }
+
+# CORNERS
+# Several corners in one session, for repair only: each corner's own views are written in a session of their own
+proc load_stage_corners {odb corners} {
+  global tech_lef cell_lefs macro_lefs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_db $odb
+  source $platform_dir/setRC.tcl
+}
+
+# Clock wires are estimated on the layer that the tree is routed on
+proc set_clock_wire_rc {} {
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# SUMMARY LINE
+proc timing_summary {label} {
+  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $line
+  return $line
+}
+
+# Repair after the tree neither clones nor resizes a clock gate, whose subtree is already built
+proc hold_clock_gates {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "clock gates held: $count"
+}
+
+# Electrical repair sees the scan enable and test mode switch, as they do in shift mode, so that their nets are
+# buffered. Timing repair holds them again: with them free, paths that no mode has (a reset through the test bypass
+# into the APB outputs) stop it.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "scan_en and test_mode free for repair"
+}
+
+# Functional mode again, for the stage's checks and reports
+proc hold_test_controls {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

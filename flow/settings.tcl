@@ -64,6 +64,7 @@ set abc_load_ff 3.898
 # ROUTING LAYERS
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set clock_wire_layer M5
 set top_supply_layer M9
 
 # FLOORPLAN
@@ -83,3 +84,25 @@ set apb_chains 1
 # PLACEMENT
 set place_density 0.62
 set place_timing_driven 0
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_$vt_main
+set clock_buffers [list BUFx8_ASAP7_75t_$vt_main BUFx12f_ASAP7_75t_$vt_main BUFx16f_ASAP7_75t_$vt_main]
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_gate_fanout 320
+set clock_balance_levels 1
+set hold_margin 15
+
+# ROUTING
+# Share of each layer's tracks kept free in global routing
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set congestion_iterations 50
+set antenna_iterations 3
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Trial settings on top of these, from a file outside the repository
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}

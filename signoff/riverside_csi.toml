@@ -1,4 +1,4 @@
-include = ["signoff/riverside_csi.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/riverside_csi.limits.toml", "signoff/coverage.toml", "signoff/logic.toml"]
 design = "design.json"
 patience = 4
 

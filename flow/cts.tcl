@@ -1,0 +1,210 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+load_stage $build_dir/4_place.odb SS
+read_constraints $sdc_func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_clock_wire_rc
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS OFF
+# The tree builder would give the SRAMs a macro tree of their own, clocked apart from the registers that
+# feed and read them, so their clock pins join the register tree after it is built
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {[$net getName] ne "core_clk"} {
+    error "SRAM [$inst getName] is clocked by [$net getName], not core_clk"
+  }
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+
+# CLOCK GATES SPLIT BY REGION
+# A gate with thousands of registers spread over the block would start a deep subtree far from most of them, late
+# for its registers and early for its own enable. Each large gate is split into copies with the same clock, enable
+# and test inputs, one for each region of at most clock_gate_fanout registers, found by halving the registers along
+# the longer side until each part is small enough. Each copy sits at the median of its registers' clock pins.
+proc split_by_region {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_region [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_region [lrange $sorted $half end] $limit]]
+}
+
+proc median_point {pins} {
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+  set middle [expr {[llength $pins] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm $x $y]
+  }
+  set parts [split_by_region $pins $clock_gate_fanout]
+  set name [$inst getName]
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_part$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_part$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $part {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lassign [median_point $part] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "clock gate %s: %d registers in %d parts" $name [llength $pins] [llength $parts]]
+}
+global_connect
+
+detailed_placement
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[expr {$clock_balance_levels ? {-balance_levels} : {}}]
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pin, driven by the net that drives the ungated leaf buffer
+# nearest to the pin, so that it is clocked with that leaf's registers without loading their net
+proc ungated_root {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $cell]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![string match BUF* $cell]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} continue
+  if {[ungated_root $net] ne "core_clk"} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list $inst $x $y]
+}
+if {[llength $leaves] == 0} {
+  error "no leaf buffer of the ungated core_clk tree found"
+}
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set sram [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$best getMaster] clock_sram_$sram]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clock_sram_$sram]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$px - 3 * $dbu}] $py
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clock from a buffer beside its pin, beside leaf %s %.1f um away" $sram [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+global_connect
+
+# ROOT BUFFERS AT THE CLOCK PINS
+# Each port drives one buffer beside its pin, so the port's own load is small. The tree builder takes the port's net as
+# the clock net and builds nothing behind a buffer there, so the buffer comes after the tree.
+foreach port {core_clk apb_clk} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net $port -buffer_cell $clock_root_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+    -buffer_name clock_root_$port -net_name ${port}_root
+}
+
+detailed_placement
+check_placement -verbose
+
+# TIMING FROM THE BUILT TREE
+# Port budgets count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+report_cts -out_file $report_dir/cts.txt
+sta::with_output_to_variable skew {
+  report_clock_skew -digits 1
+}
+sta::with_output_to_variable latency {
+  report_clock_latency -digits 1
+}
+set handle [open $report_dir/cts_clock.txt w]
+puts $handle $skew
+puts $handle $latency
+close $handle
+puts $skew
+puts $latency
+set summary [timing_summary "after the tree at SS"]
+set handle [open $report_dir/cts_summary.txt w]
+puts $handle $summary
+close $handle
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/cts_paths.txt
+
+write_db $build_dir/5_1_cts.odb

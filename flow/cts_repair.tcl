@@ -1,0 +1,44 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+# Repair at SS and FF together, with propagated clocks and port budgets from the built tree
+load_stage_corners $build_dir/5_1_cts.odb {SS FF}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+hold_clock_gates
+set_clock_wire_rc
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+estimate_parasitics -placement
+set before [timing_summary "after the tree, SS and FF"]
+
+# SETUP, THEN HOLD WITH A MARGIN
+free_test_controls
+repair_design
+hold_test_controls
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set after [timing_summary "after repair, SS and FF"]
+set handle [open $report_dir/cts_repair_summary.txt w]
+puts $handle $before
+puts $handle $after
+foreach corner {SS FF} {
+  puts $handle [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+close $handle
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/cts_repair_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/cts_repair_hold.txt
+
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,34 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+load_stage $build_dir/6_1_global_route.odb SS
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+if {![grt::have_routes]} {
+  error "the database holds no global route"
+}
+
+# DETAILED ROUTE
+set route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set round 0
+while {[check_antennas] && $round < $antenna_iterations} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $report_dir/antennas.txt
+set violations [detailed_route_num_drvs]
+set handle [open $report_dir/route_summary.txt w]
+puts $handle "routing violations after detailed routing: $violations"
+close $handle
+if {$violations > 0} {
+  write_db $build_dir/6_2_route_failed.odb
+  error "$violations routing violations left after detailed routing"
+}
+
+write_db $build_dir/6_2_route.odb

@@ -1,0 +1,1 @@
+unset_propagated_clock [all_clocks]
