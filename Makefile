@@ -17,10 +17,12 @@ include tests/control/control.mk
 include tests/bench.mk
 include tests/fourstate/fourstate.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
+include scripts/abutment/abutment.mk
 
-.PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci
+.PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
 
 # UNIT TESTS
 unit-tests: test-qr test-lane test-lane-bad test-back test-control
@@ -43,3 +45,17 @@ flow-ci: check-global
 
 # CONTINUOUS INTEGRATION
 test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function flow-ci signoff-early
+
+# SIGN-OFF FROM A CLEAN CHECKOUT
+# The layout to GDS, the hand-off views, the project's own checks with their bad inputs, then every sign-off check
+own-checks: gds flow-reports
+	$(MAKE) check-clock check-cells scan-shift abutment views views-compare fourstate
+
+own-checks-bad: gds
+	$(MAKE) check-clock-bad check-cells-bad scan-shift-bad abutment-bad views-bad fourstate-bad
+
+# Every check runs even after another has failed, and the target fails if any did
+signoff:
+	@own=0; $(MAKE) -k own-checks own-checks-bad || own=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || own=1; \
+	if [ $$own -ne 0 ]; then echo "signoff: a check failed (see above)"; exit 1; fi

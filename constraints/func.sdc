@@ -30,7 +30,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set chain_inputs [get_ports {est_in_valid est_in_data[*] est_in_tag[*] est_out_ready rpt_in_valid rpt_in_data[*] rpt_out_ready}]
 set chain_outputs [get_ports {est_out_valid est_out_data[*] est_out_tag[*] est_in_ready rpt_out_valid rpt_out_data[*] rpt_in_ready}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The Liberty views are written with ::views_no_driver set, because write_timing_model would count the clock port's driver into every arc
+if {![info exists ::views_no_driver] || !$::views_no_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 4 $chain_outputs
 

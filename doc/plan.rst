@@ -371,6 +371,25 @@ APB ports carry 2.5 ns of the 5 ns period. The clock insertion delay is at most 
 most 80 ps over every sink, SRAM clock pins included, so chain registers of neighbours meet hold without
 padding at the top.
 
+Clock tree
+----------
+
+The tree is built after placement by ``flow/cts.tcl`` and is the same in both modes.
+
+- Each clock pin drives one root buffer beside it, so the port's driver sees a few femtofarads and the
+  tree starts at the south centre.
+- Each clock gate with more than 320 registers is split into copies by region: its registers are halved
+  along the longer side of their spread until each part holds at most 320, and each copy, with the gate's
+  clock, enable and test inputs, sits at the median of its part's clock pins. The QR's gate becomes 16
+  copies, each lane's 4 and the wideband unit's 8. A copy's subtree then reaches its registers in two or
+  three levels, and its enable meets registers that the tree clocks only about 100 ps later.
+- The tree builder gives SRAMs a macro tree of their own, clocked apart from the registers that feed and
+  read them. Their clock pins are therefore left out of the build, and each then gets a buffer beside the
+  pin, driven by the net that drives the nearest ungated leaf buffer, so the SRAM is clocked with that
+  leaf's registers.
+- Repair after the tree runs at SS and FF together with a hold margin of 15 ps, and clones no gate, since
+  the gates' subtrees are built.
+
 Floorplan
 ---------
 

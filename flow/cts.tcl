@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+set gate_master [expr {$clock_gate_cell eq "" ? "" : [[ord::get_db] findMaster $clock_gate_cell]}]
 foreach inst $gates {
+  if {$gate_master ne ""} {
+    $inst swapMaster $gate_master
+  }
   set gated [[$inst findITerm GCLK] getNet]
   set pins {}
   foreach iterm [$gated getITerms] {

@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
-hold_clock_gates
 set_clock_wire_rc
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -19,10 +18,10 @@ set before [timing_summary "after the tree, SS and FF"]
 free_test_controls
 repair_design
 hold_test_controls
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,8 +10,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-set route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -verbose 1]
+set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
-hold_clock_gates
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -23,8 +22,8 @@ set routed [timing_summary "global route, SS and FF"]
 free_test_controls
 repair_design
 hold_test_controls
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -162,18 +162,6 @@ proc timing_summary {label} {
   return $line
 }
 
-# Repair after the tree neither clones nor resizes a clock gate, whose subtree is already built
-proc hold_clock_gates {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr count
-    }
-  }
-  puts "clock gates held: $count"
-}
-
 # Electrical repair sees the scan enable and test mode switch, as they do in shift mode, so that their nets are
 # buffered. Timing repair holds them again: with them free, paths that no mode has (a reset through the test bypass
 # into the APB outputs) stop it.

@@ -92,6 +92,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_gate_fanout 320
 set clock_balance_levels 1
+# Gate cell of the tree; empty keeps the gate that synthesis gave
+set clock_gate_cell ""
 set hold_margin 15
 
 # ROUTING

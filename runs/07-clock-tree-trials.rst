@@ -58,6 +58,42 @@ with estimated wires and the constraints' 5% derate, over register clock pins an
      - 136
      - -264
 
+Later trials on the same database, and on run 08's placement (trial k):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+     - Setup WNS at SS (ps)
+   * - h
+     - as d, without level balancing
+     - 275
+     - 390
+     - 115
+     - -213
+   * - i
+     - as d, at most 640 registers a copy
+     - 260
+     - 390
+     - 130
+     - -210
+   * - j
+     - as d, each SRAM clock pin on a buffer of its own beside the pin (the flow's)
+     - 275
+     - 387
+     - 112
+     - -203
+   * - k
+     - as j on run 08's placement, every clock gate swapped to ICGx4 (LVT)
+     - 263
+     - 377
+     - 114
+     - -59
+
 Findings:
 
 - The first trial, with the SRAM clock pins re-attached to the clock port after the tree, put them at
@@ -68,9 +104,12 @@ Findings:
 - A gate left where the placer put it (the QR's at the north of its 4,005 registers) starts a subtree of five
   levels. Splitting each gate by region (trial d) took the earliest arrival from 317 to 275 ps; smaller parts
   (e, f) gave the top tree more sinks and no gain.
-- The latest arrivals are SRAM clock pins on loaded leaf nets and registers whose leaf net is far from its
-  buffer. Neither trial meets the specification's 350 ps insertion and 80 ps skew. Trial d's settings are
-  the flow's.
+- The latest arrivals are SRAM clock pins and registers whose leaf net is far from its buffer. No trial
+  meets the specification's 350 ps insertion and 80 ps skew. Trial j's settings are the flow's in run 08.
+- On the late path, the wire from the root buffer at the pin to the tree's first buffer takes 60 to 70 ps,
+  the builder's delay buffers up to 86 ps on the ungated branch, and each level 25 to 40 ps. A stronger
+  LVT gate (trial k) saves about 15 ps on every gated path and 27 ps of setup at the gates' enables; it
+  is not yet in the flow.
 - The worst setup paths after the tree are clock-gate enables, which the tree clocks about 150 ps before
   their registers. The worst of all (-213 ps) ran from the input ``est_out_ready`` to the ingress write gate's
   enable; run 08 takes the port out of that enable.

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source scripts/views/parasitics.tcl
+
+# INPUTS
+foreach name {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_LIBERTY} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set corner $::env(VIEWS_CORNER)
+set ::clock_tree_built [expr {[info exists ::env(VIEWS_CLOCK_TREE)] ? $::env(VIEWS_CLOCK_TREE) : 1}]
+
+# ONE CORNER
+# Only this corner's Liberty is loaded, because with several corners in a session every view gets the slow clock-to-output
+load_stage $::env(VIEWS_DB) $corner
+set ::views_no_driver 1
+read_constraints $sdc_func
+
+# PARASITICS
+# The SPEF is read after the constraints, with nothing timed in between. Read before them, the SPEF kept the constraints'
+# output loads in the model's internal delays, so the model counted them twice.
+read_spef $::env(VIEWS_SPEF)
+check_parasitics [expr {!$::clock_tree_built}]
+
+# TIMING MODEL
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $::env(VIEWS_LIBERTY)
+puts "views: $corner timing model of $::env(VIEWS_DB) in $::env(VIEWS_LIBERTY)"

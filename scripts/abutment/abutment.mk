@@ -1,0 +1,98 @@
+# TWO-COPY ABUTMENT CHECK
+# ABUTMENT_SOURCE=final times the routed macro with its SPEF and propagated clocks. Any other value names a stage of
+# the flow (4_place, say) for a development run on views written from build/flow/STAGE.odb, with ideal clocks and no
+# parasitics unless ABUTMENT_CLOCKS and ABUTMENT_SPEF say otherwise.
+ABUTMENT_SOURCE ?= final
+ABUTMENT_OUT := build/abutment/$(ABUTMENT_SOURCE)
+ABUTMENT_LIMITS := signoff/riverside_csi.limits.toml
+ABUTMENT_THREADS := 2
+ABUTMENT_TIMEOUT := 3600
+
+ifneq ($(ABUTMENT_SOURCE),final)
+ABUTMENT_VIEWS_DB ?= build/flow/$(ABUTMENT_SOURCE).odb
+ABUTMENT_NETLIST ?= $(ABUTMENT_OUT)/views/riverside_csi.v
+ABUTMENT_DEF ?= $(ABUTMENT_OUT)/views/riverside_csi.def
+ABUTMENT_SPEF ?=
+ABUTMENT_CLOCKS ?= ideal
+ABUTMENT_INPUTS := abutment-views
+else
+ABUTMENT_NETLIST ?= build/flow/final.v
+ABUTMENT_DEF ?= build/flow/final.def
+ABUTMENT_SPEF ?= build/flow/final.spef
+ABUTMENT_CLOCKS ?= propagated
+ABUTMENT_INPUTS :=
+endif
+
+ABUTMENT_ENV := ABUTMENT_NETLIST=$(ABUTMENT_NETLIST) ABUTMENT_SPEF=$(ABUTMENT_SPEF) ABUTMENT_CLOCKS=$(ABUTMENT_CLOCKS)
+
+.PHONY: abutment abutment-timing abutment-geometry abutment-bad
+
+abutment: abutment-timing abutment-geometry
+
+# Views of a database before routing, for development runs. The database is no prerequisite, so that make never
+# rebuilds the flow from here. The views are written again when the database or the script is newer.
+.PHONY: abutment-views
+abutment-views:
+	@test -f $(ABUTMENT_VIEWS_DB) || { echo "abutment: cannot run: no database $(ABUTMENT_VIEWS_DB)"; exit 1; }
+	@mkdir -p $(ABUTMENT_OUT)/views
+	@views=$(ABUTMENT_OUT)/views; \
+	if [ $$views/riverside_csi.v -nt $(ABUTMENT_VIEWS_DB) ] && [ $$views/riverside_csi.v -nt scripts/abutment/views.tcl ]; then \
+		echo "abutment: views of $(ABUTMENT_VIEWS_DB) are up to date"; \
+	else \
+		echo "abutment: netlist, DEF and placement parasitics of $(ABUTMENT_VIEWS_DB) (log $$views/views.log)"; \
+		ABUTMENT_DB=$(ABUTMENT_VIEWS_DB) ABUTMENT_VIEWS=$$views openroad -threads $(ABUTMENT_THREADS) -no_splash -exit \
+			scripts/abutment/views.tcl > $$views/views.log 2>&1 || { tail -n 20 $$views/views.log; rm -f $$views/riverside_csi.v; exit 1; }; \
+	fi
+
+# Shell steps: generate the pair in $$folder with the buffers of $$insert, then time it at SS and at FF, one corner a
+# session, and leave the verdict in $$status
+ABUTMENT_TIMING_STEPS = mkdir -p $$folder; \
+	python3 scripts/abutment/pair.py --netlist $(ABUTMENT_NETLIST) --limits $(ABUTMENT_LIMITS) --insert "$$insert" \
+		--top $$folder/top.v --spef $$folder/top.spef --settings $$folder/pair.tcl || exit 1; \
+	status=0; \
+	for corner in SS FF; do \
+		echo "abutment: timing at $$corner (log $$folder/timing_$$corner.log)"; \
+		if ! $(ABUTMENT_ENV) ABUTMENT_CORNER=$$corner ABUTMENT_TOP=$$folder/top.v ABUTMENT_TOP_SPEF=$$folder/top.spef \
+			ABUTMENT_SETTINGS=$$folder/pair.tcl timeout $(ABUTMENT_TIMEOUT) sta -threads $(ABUTMENT_THREADS) -no_splash -exit \
+			scripts/abutment/timing.tcl > $$folder/timing_$$corner.log 2>&1; then \
+			status=1; \
+		fi; \
+		grep -E "^(abutment |FAIL|seam |est_|rpt_|(SS|FF) (setup|hold))" $$folder/timing_$$corner.log || tail -n 20 $$folder/timing_$$corner.log; \
+	done
+
+abutment-timing: $(ABUTMENT_INPUTS)
+	@folder=$(ABUTMENT_OUT)/pair; insert=; $(ABUTMENT_TIMING_STEPS); exit $$status
+
+abutment-geometry: $(ABUTMENT_INPUTS)
+	@mkdir -p $(ABUTMENT_OUT)
+	@python3 scripts/abutment/geometry.py $(ABUTMENT_DEF) 2>&1 | tee $(ABUTMENT_OUT)/geometry.log; exit $${PIPESTATUS[0]}
+
+# BAD INPUTS
+# Each case must fail with a line of its .expect file. NAME.insert puts buffers into the generated top (timing),
+# NAME.sed edits a copy of the macro's DEF (geometry).
+abutment-bad: $(ABUTMENT_INPUTS)
+	@mkdir -p $(ABUTMENT_OUT)/bad
+	@for case in tests/cases/abutment_bad/*.expect; do \
+		name=$${case%.expect}; base=$$(basename $$name); folder=$(ABUTMENT_OUT)/bad/$$base; log=$$folder.log; \
+		rm -rf $$folder; mkdir -p $$folder; \
+		if [ -e $$name.insert ]; then \
+			( insert=$$name.insert; $(ABUTMENT_TIMING_STEPS); exit $$status ) > $$log 2>&1; \
+			status=$$?; cat $$folder/timing_*.log >> $$log; \
+		elif [ -e $$name.sed ]; then \
+			sed -f $$name.sed $(ABUTMENT_DEF) > $$folder/riverside_csi.def || exit 1; \
+			if cmp -s $(ABUTMENT_DEF) $$folder/riverside_csi.def; then \
+				echo "abutment-bad: $$base: the edit changed nothing in $(ABUTMENT_DEF)"; exit 1; \
+			fi; \
+			python3 scripts/abutment/geometry.py $$folder/riverside_csi.def > $$log 2>&1; \
+			status=$$?; \
+		else \
+			echo "abutment-bad: $$base has neither an insert file nor a DEF edit"; exit 1; \
+		fi; \
+		if [ $$status -eq 0 ]; then \
+			echo "abutment-bad: $$base passed the check, but must fail"; exit 1; \
+		fi; \
+		if ! grep -qF -f $$case $$log; then \
+			echo "abutment-bad: $$base failed without the expected message"; tail -n 20 $$log; exit 1; \
+		fi; \
+		echo "abutment-bad: $$base fails as expected: $$(grep -F -m 1 -f $$case $$log)"; \
+	done

@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import math
+import re
+import sys
+
+TOLERANCE_PS = 10.0
+
+# Timing types of the model and the own-timing kinds they stand for
+CONSTRAINT_TYPES = {
+    "setup_rising": ("setup", "rise"),
+    "setup_falling": ("setup", "fall"),
+    "hold_rising": ("hold", "rise"),
+    "hold_falling": ("hold", "fall"),
+}
+EDGE_TYPES = {
+    "rising_edge": "rise",
+    "falling_edge": "fall",
+}
+CLOCK_TREE_TYPES = {
+    "min_clock_tree_path": "clock_latency_early",
+    "max_clock_tree_path": "clock_latency_late",
+}
+OWN_KINDS = {"setup", "hold", "clock_to_output_late", "clock_to_output_early", "clock_latency_early",
+             "clock_latency_late", "combinational", "output_transition"}
+
+# TABLE POINTS
+# The views' constraints have no driving cell, so every port switches with a sharp edge: slew axes are read at 0, where
+# write_timing_model took its scalar constraints. A load axis is read at the total that a timer gives the model's pin,
+# its own capacitance plus the constraints' load outside it.
+SLEW_VARIABLES = {"input_net_transition", "related_pin_transition", "constrained_pin_transition"}
+
+
+class Failure(Exception):
+    pass
+
+
+# LIBERTY
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+
+def liberty_tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    return re.findall(r'"[^"]*"|[(){}:;,]|[^\s(){}:;,"]+', text)
+
+
+def parse_liberty(text):
+    tokens = liberty_tokens(text)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise Failure("the Liberty ends in the middle of a statement")
+        token = tokens[position]
+        if expected is not None and token != expected:
+            raise Failure(f"the Liberty has '{token}' where '{expected}' belongs (token {position})")
+        position += 1
+        return token
+
+    def bare(token):
+        return token[1:-1] if token.startswith('"') else token
+
+    def statements(group):
+        while position < len(tokens) and tokens[position] != "}":
+            name = take()
+            if tokens[position] == ":":
+                take(":")
+                words = []
+                # OpenSTA ends the cell's area without a semicolon, so a new attribute also ends the value
+                while tokens[position] not in (";", "}") and not (words and tokens[position + 1] == ":"):
+                    words.append(bare(take()))
+                if tokens[position] == ";":
+                    take(";")
+                group.attributes[name] = " ".join(words)
+                continue
+            take("(")
+            args = []
+            while tokens[position] != ")":
+                token = take()
+                if token != ",":
+                    args.append(bare(token))
+            take(")")
+            if tokens[position] == "{":
+                take("{")
+                child = Group(name, args)
+                statements(child)
+                take("}")
+                group.groups.append(child)
+            else:
+                if tokens[position] == ";":
+                    take(";")
+                group.complex.setdefault(name, []).append(args)
+
+    top = Group("file", [])
+    try:
+        statements(top)
+    except IndexError:
+        raise Failure("the Liberty ends in the middle of a statement")
+    if position != len(tokens):
+        raise Failure(f"the Liberty has an unmatched '}}' at token {position}")
+    libraries = [group for group in top.groups if group.kind == "library"]
+    if len(libraries) != 1:
+        raise Failure(f"the Liberty holds {len(libraries)} library groups, not one")
+    return libraries[0]
+
+
+def numbers(args, what):
+    values = []
+    for arg in args:
+        for field in arg.split(","):
+            field = field.strip()
+            if field:
+                try:
+                    values.append(float(field))
+                except ValueError:
+                    raise Failure(f"{what}: '{field}' is not a number")
+    return values
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    index = min(max(bisect.bisect_right(axis, point) - 1, 0), len(axis) - 2)
+    low, high = axis[index], axis[index + 1]
+    share = (point - low) / (high - low)
+    return values[index] + share * (values[index + 1] - values[index])
+
+
+# Linear between the two nearest index points, as the timer reads a table, and beyond the ends from the outer two
+def table_value(table, templates, load, what):
+    template = table.args[0] if table.args else "scalar"
+    rows = [numbers([arg], what) for arg in table.complex.get("values", [[]])[0]]
+    if not rows or not rows[0]:
+        raise Failure(f"{what}: table without values")
+    if template == "scalar":
+        return rows[0][0]
+    if template not in templates:
+        raise Failure(f"{what}: unknown table template {template}")
+    variables = []
+    axes = []
+    for number in (1, 2):
+        variable = templates[template].attributes.get(f"variable_{number}")
+        if variable is None:
+            break
+        index = table.complex.get(f"index_{number}") or templates[template].complex.get(f"index_{number}")
+        if not index:
+            raise Failure(f"{what}: no index_{number}")
+        variables.append(variable)
+        axes.append(numbers(index[0], what))
+    points = []
+    for variable in variables:
+        if variable == "total_output_net_capacitance":
+            if load is None:
+                raise Failure(f"{what}: a load axis on an arc without a load")
+            points.append(load)
+        elif variable in SLEW_VARIABLES:
+            points.append(0.0)
+        else:
+            raise Failure(f"{what}: table variable {variable} is not one the views are compared on")
+    if len(axes) == 1:
+        if len(rows) == 1 and len(rows[0]) == len(axes[0]):
+            return interpolate(axes[0], rows[0], points[0])
+        if all(len(row) == 1 for row in rows) and len(rows) == len(axes[0]):
+            return interpolate(axes[0], [row[0] for row in rows], points[0])
+        raise Failure(f"{what}: values do not fit index_1")
+    if len(rows) != len(axes[0]) or any(len(row) != len(axes[1]) for row in rows):
+        raise Failure(f"{what}: values do not fit index_1 and index_2")
+    column = [interpolate(axes[1], row, points[1]) for row in rows]
+    return interpolate(axes[0], column, points[0])
+
+
+def liberty_pins(cell):
+    pins = []
+    for group in cell.groups:
+        if group.kind == "pin":
+            pins.append(group)
+        elif group.kind in ("bus", "bundle"):
+            pins.extend(child for child in group.groups if child.kind == "pin")
+    return pins
+
+
+# Arcs of the model: {(kind, pin, related pin, edge, data): (table, pin capacitance, every table of the timing group)}
+def liberty_arcs(library, cell_name):
+    cells = [group for group in library.groups if group.kind == "cell" and group.args == [cell_name]]
+    if len(cells) != 1:
+        raise Failure(f"the Liberty holds no single cell {cell_name}")
+    templates = {group.args[0]: group for group in library.groups if group.kind == "lu_table_template"}
+    arcs = {}
+    without_arcs = []
+    for pin in liberty_pins(cells[0]):
+        name = pin.args[0]
+        if not any(group.kind == "timing" for group in pin.groups):
+            without_arcs.append(name)
+        capacitance = float(pin.attributes.get("capacitance", "0"))
+        for timing in (group for group in pin.groups if group.kind == "timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            related = timing.attributes.get("related_pin", name)
+            tables = {group.kind: group for group in timing.groups}
+            if kind in CONSTRAINT_TYPES:
+                check, edge = CONSTRAINT_TYPES[kind]
+                entries = [((check, name, related, edge, "rise"), "rise_constraint"),
+                           ((check, name, related, edge, "fall"), "fall_constraint")]
+            elif kind in EDGE_TYPES:
+                edge = EDGE_TYPES[kind]
+                entries = [(("clock_to_output_late", name, related, edge, "rise"), "cell_rise"),
+                           (("clock_to_output_late", name, related, edge, "fall"), "cell_fall")]
+            elif kind in CLOCK_TREE_TYPES:
+                entries = [((CLOCK_TREE_TYPES[kind], name, name, "rise", "rise"), "cell_rise"),
+                           ((CLOCK_TREE_TYPES[kind], name, name, "fall", "fall"), "cell_fall")]
+            elif kind == "combinational":
+                entries = [(("combinational", name, related, "any", "rise"), "cell_rise"),
+                           (("combinational", name, related, "any", "fall"), "cell_fall")]
+            else:
+                raise Failure(f"pin {name}: timing type {kind} is not one that the compare knows")
+            for key, table in entries:
+                if table not in tables:
+                    continue
+                if key in arcs:
+                    raise Failure(f"the Liberty has the arc {describe(key)} twice")
+                arcs[key] = (tables[table], capacitance, tables)
+    return arcs, templates, without_arcs
+
+
+# OWN TIMING
+def own_arcs(path):
+    header = ["kind", "pin", "clock", "edge", "data", "value_ps", "load_ff", "through"]
+    arcs = {}
+    early = {}
+    transitions = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != header:
+        raise Failure(f"{path} has no own-timing header")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header) or fields[0] not in OWN_KINDS:
+            raise Failure(f"{path} line {number} is not an own-timing row: {line}")
+        kind, pin, clock, edge, data, value, load, through = fields
+        try:
+            value = float(value)
+            load = None if load == "-" else float(load)
+        except ValueError:
+            raise Failure(f"{path} line {number} has no number: {line}")
+        if not math.isfinite(value):
+            raise Failure(f"{path} line {number} has no finite value: {line}")
+        if kind == "combinational":
+            # The model keeps the worst over both input transitions
+            key = (kind, pin, clock, "any", data)
+            if key in arcs and arcs[key][0] >= value:
+                continue
+        else:
+            key = (kind, pin, clock, edge, data)
+        if kind == "clock_to_output_early":
+            early[("clock_to_output_late",) + key[1:]] = (value, load, through)
+            continue
+        if kind == "output_transition":
+            transitions[(pin, data)] = (value, load)
+            continue
+        if key in arcs and kind != "combinational":
+            raise Failure(f"{path} has the arc {describe(key)} twice")
+        arcs[key] = (value, load, through)
+    return arcs, early, transitions
+
+
+def describe(key):
+    kind, pin, related, edge, data = key
+    if kind in ("setup", "hold"):
+        return f"{kind} {pin} ({data}) to {related} {edge}"
+    if kind == "combinational":
+        return f"combinational {related} to {pin} ({data})"
+    if kind.startswith("clock_latency"):
+        return f"{kind.replace('_', ' ')} {pin} ({edge})"
+    return f"clock to output {related} {edge} to {pin} ({data})"
+
+
+# COMPARE
+def compare(liberty_path, own_path, cell_name, report_path):
+    with open(liberty_path) as handle:
+        library = parse_liberty(handle.read())
+    model, templates, without_arcs = liberty_arcs(library, cell_name)
+    own, early, transitions = own_arcs(own_path)
+
+    problems = []
+    rows = []
+    worst = {}
+    for key in sorted(set(model) | set(own)):
+        if key not in own:
+            problems.append(f"{describe(key)} is in the Liberty but missing in the macro's own timing")
+            continue
+        if key not in model:
+            problems.append(f"{describe(key)} is in the macro's own timing but missing in the Liberty")
+            continue
+        table, capacitance, tables = model[key]
+        value, load, through = own[key]
+        point = None if load is None else capacitance + load
+        liberty = table_value(table, templates, point, describe(key))
+        difference = liberty - value
+        rows.append((key, liberty, value, difference, point, through))
+        if key[0] not in worst or abs(difference) > abs(worst[key[0]][1]):
+            worst[key[0]] = (key, difference)
+        if abs(difference) > TOLERANCE_PS:
+            problems.append(f"{describe(key)}: Liberty {liberty:.1f} ps, own {value:.1f} ps, "
+                            f"differs by {difference:+.1f} ps (through {through})")
+
+    early_worst = None
+    for key, (value, load, through) in early.items():
+        if key in model:
+            table, capacitance, tables = model[key]
+            liberty = table_value(table, templates, capacitance + load, describe(key))
+            if early_worst is None or liberty - value > early_worst[1]:
+                early_worst = (key, liberty - value)
+
+    transition_worst = None
+    for key, (table, capacitance, tables) in model.items():
+        kind, pin, related, edge, data = key
+        if kind != "clock_to_output_late" or (pin, data) not in transitions or f"{data}_transition" not in tables:
+            continue
+        value, load = transitions[(pin, data)]
+        liberty = table_value(tables[f"{data}_transition"], templates, capacitance + load, describe(key))
+        if transition_worst is None or abs(liberty - value) > abs(transition_worst[1]):
+            transition_worst = (pin, liberty - value)
+
+    if report_path:
+        with open(report_path, "w") as handle:
+            handle.write("arc\tliberty_ps\town_ps\tdifference_ps\tload_ff\tthrough\n")
+            for key, liberty, value, difference, point, through in rows:
+                load = "-" if point is None else f"{point:.3f}"
+                handle.write(f"{describe(key)}\t{liberty:.3f}\t{value:.3f}\t{difference:+.3f}\t{load}\t{through}\n")
+
+    for kind in sorted(worst):
+        key, difference = worst[kind]
+        count = sum(1 for row in rows if row[0][0] == kind)
+        print(f"compare_liberty: {count} {kind.replace('_', ' ')} arcs, worst {difference:+.1f} ps at {describe(key)}")
+    if without_arcs:
+        print(f"compare_liberty: {len(without_arcs)} pins without an arc in the Liberty: {' '.join(sorted(without_arcs))}")
+    if early_worst:
+        key, difference = early_worst
+        print(f"compare_liberty: not compared, the early clock to output lies up to {difference:.1f} ps below the "
+              f"Liberty's single delay (at {describe(key)})")
+    if transition_worst:
+        pin, difference = transition_worst
+        print(f"compare_liberty: not compared, output transitions differ by up to {difference:+.1f} ps (at {pin})")
+    if not rows:
+        problems.append("nothing was compared")
+    for problem in problems:
+        print(f"compare_liberty: {problem}")
+    overall = max((abs(row[3]) for row in rows), default=float("nan"))
+    if problems:
+        raise Failure(f"{len(problems)} problems in {len(rows)} arcs compared, worst difference {overall:.1f} ps")
+    print(f"compare_liberty: PASS, {len(rows)} arcs within {TOLERANCE_PS:.0f} ps, worst difference {overall:.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Liberty timing model against the macro's own timing")
+    parser.add_argument("liberty")
+    parser.add_argument("own", help="own-timing table written by scripts/views/own_timing.tcl")
+    parser.add_argument("--cell", default="riverside_csi")
+    parser.add_argument("--report", help="table of every arc compared")
+    options = parser.parse_args()
+    try:
+        compare(options.liberty, options.own, options.cell, options.report)
+    except (Failure, OSError) as error:
+        print(f"compare_liberty: FAIL: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
