@@ -14,6 +14,36 @@ file mkdir $report_dir
 foreach {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# MACRO PIN EDGES
+# The global router counts a gcell that straddles a macro's pin edge as partly free and runs wires up it along
+# the macro's obstruction, where detailed routing finds no room (run 08). Those gcells keep M4 for the pins and
+# lose M2 and M3.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs [expr {double($x) / $dbu}]
+    }
+  }
+  set box [$inst getBBox]
+  set die [$block getDieArea]
+  set edge [lindex [lsort -real $xs] 0]
+  set region [list [expr {max(0.0, $edge - $pin_edge_width)}] [expr {max(0.0, double([$box yMin]) / $dbu - $macro_halo)}] \
+    [expr {min(double([$die xMax]) / $dbu, $edge + $pin_edge_width)}] \
+    [expr {min(double([$die yMax]) / $dbu, double([$box yMax]) / $dbu + $macro_halo)}]]
+  foreach layer {M2 M3} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+  puts "pin edge of [$inst getName]: no M2 and M3 in global routing over $region"
+}
+
+# Pin access first, so that the guides reach the access points of the macro pins
+pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set routed [timing_summary "global route, SS and FF"]

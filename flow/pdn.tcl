@@ -38,6 +38,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# A core M5 strap runs over the pin edge of the mirrored channel buffers, where the router cannot reach the pins
+# under it (run 08)
+trim_straps_over_pins M5 0.1 $macro_halo
+
 # CHECKS
 check_supplies
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -174,3 +174,83 @@ proc free_test_controls {} {
 proc hold_test_controls {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+
+# STRAPS OVER MACRO PINS
+# A supply strap on the layer above a macro's pin edge leaves the router no way into pins under it, so each such
+# strap is cut back over the macro and its halo, with the vias there. The other straps across the macro still reach
+# its supply pins.
+proc trim_straps_over_pins {layer_name clearance halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round($clearance * $dbu)}]
+  set halo [expr {round($halo * $dbu)}]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set zones {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+      }
+    }
+    if {[llength $xs] == 0} continue
+    set xs [lsort -integer $xs]
+    lappend zones [list [expr {[lindex $xs 0] - $clearance}] [expr {[$box yMin] - $halo}] [expr {[lindex $xs end] + $clearance}] [expr {[$box yMax] + $halo}]]
+  }
+  set cut 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      set straps {}
+      set vias {}
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
+            lappend vias $sbox
+          }
+        } elseif {[$sbox getTechLayer] eq $layer} {
+          lappend straps $sbox
+        }
+      }
+      set removed {}
+      foreach sbox $straps {
+        set spans {}
+        foreach zone $zones {
+          lassign $zone zx1 zy1 zx2 zy2
+          if {[$sbox xMax] <= $zx1 || [$sbox xMin] >= $zx2 || [$sbox yMax] <= $zy1 || [$sbox yMin] >= $zy2} continue
+          lappend spans [list $zy1 $zy2]
+        }
+        if {[llength $spans] == 0} continue
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]] x1 y1 x2 y2 shape
+        odb::dbSBox_destroy $sbox
+        set bottom $y1
+        foreach span [lsort -integer -index 0 $spans] {
+          lassign $span zy1 zy2
+          if {$zy1 > $bottom} {
+            odb::dbSBox_create $swire $layer $x1 $bottom $x2 [expr {min($zy1, $y2)}] $shape
+          }
+          lappend removed [list $x1 [expr {max($zy1, $y1)}] $x2 [expr {min($zy2, $y2)}]]
+          set bottom [expr {max($bottom, $zy2)}]
+          puts [format "%s strap on %s at x %.3f cut from y %.3f to %.3f" $net $layer_name [expr {double($x1) / $dbu}] [expr {double($zy1) / $dbu}] [expr {double($zy2) / $dbu}]]
+          incr cut
+        }
+        if {$bottom < $y2} {
+          odb::dbSBox_create $swire $layer $x1 $bottom $x2 $y2 $shape
+        }
+      }
+      foreach sbox $vias {
+        foreach span $removed {
+          lassign $span x1 y1 x2 y2
+          if {[$sbox xMax] <= $x1 || [$sbox xMin] >= $x2 || [$sbox yMax] <= $y1 || [$sbox yMin] >= $y2} continue
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    }
+  }
+  puts "straps over macro pins: $cut cut back"
+}

@@ -100,6 +100,8 @@ set hold_margin 15
 # Share of each layer's tracks kept free in global routing
 set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
+# Half width of the strip along a macro's pin edge kept free of M2 and M3 in global routing, about a gcell
+set pin_edge_width 0.6
 set antenna_iterations 3
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set rcx_rules $platform_dir/rcx_patterns.rules
