@@ -82,8 +82,9 @@ or the reason for none, and the test or run that covers it. Bench runs are named
        never acted.
      - serious
      - Every clock gate is open while its reset is asserted.
-     - ``make test-control`` (the wrapper test opens a closed gate by its reset); gate-level simulation
-       from random starts and the four-state simulation are not run yet
+     - ``make test-control`` (the wrapper test opens a closed gate by its reset); ``make fourstate``, whose
+       bad input with the gate closed in reset fails; gate-level simulation from random starts passed on the
+       synthesized and placed netlists of ``d83eec6`` (``signoff --only gatesim``), not yet on a routed one
    * - R10
      - An APB reset could change the held data while the core samples it.
      - moderate
@@ -96,14 +97,14 @@ or the reason for none, and the test or run that covers it. Bench runs are named
      - serious
      - The width is the fewest whole 10.8 um pitches with utilization at or below 54%; M8 joins copies at
        the seam, M9 meets the grid to the north and south.
-     - ``make place-check`` (outline, aspect, pitch, utilization) in CI; the abutment check's pin and strap
-       comparison is not built yet
+     - ``make place-check`` (outline, aspect, pitch, utilization) in CI; ``make abutment`` compares the
+       edge pins and M8 straps (passed on the placed and clock-tree databases, not yet on a routed one)
    * - R12
      - 384 SRAM inputs at about five hold buffers each plus scan hold repair take about 2,400 cells of the
        3,500 budgeted for repair and the tree.
      - moderate
      - Repair and tree budgeted at 6,000 cells, about 2,000 of them SRAM hold buffers.
-     - Cell count by class in the record of the first routed run (not run yet); trial count in runs/
+     - Run 08: hold repair after the tree took 11,411 buffers, far over the estimate; still open
    * - R13
      - ``cells = 100000`` lets synthesis reach 150,000 cells before the size check fails.
      - moderate
@@ -115,7 +116,8 @@ or the reason for none, and the test or run that covers it. Bench runs are named
        clock figures leave out the SRAM clock pins.
      - moderate
      - None to the limits. A script of the project's measures both over every sink at SS.
-     - Clock script of the first full pass (not built yet)
+     - ``make check-clock`` (fails on its bad inputs): run 08's tree gives 392 ps of insertion, over the
+       limit, and 65 ps of skew; still open
    * - S1
      - ``core_rst_n`` falls 10 ps before a clock edge while the formatter writes a report. An asynchronously
        asserted synchronizer output changes the D inputs of synchronous-reset flops inside their setup

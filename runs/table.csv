@@ -7,3 +7,7 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 02c,2026-12-20,1ac5aff,Kogge-Stone LVT,global placement after repair_design,,,,-395.9,,not run,not run,not run,03-first-placement.rst
 04,2026-12-20,d489275,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,116576,15742,49.2,0.3,0,not run,not run,not run,04-placement-lvt.rst
 06,2026-12-20,d83eec6,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,115811,15670,49.1,0.8,0,-8.7 (shift; ideal clocks; no repair),not run,not run,06-placement-final.rst
+07,2026-12-20,d83eec6,Kogge-Stone LVT (repair RVT SLVT),clock tree trials,,,,-203 (trial j),,,not run,not run,07-clock-tree-trials.rst
+08a,2026-12-21,a10c6ce,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,116458,15824,49.5,0.6,0,9.7 (shift; ideal clocks),not run,not run,08-first-full-pass.rst
+08b,2026-12-21,a10c6ce,Kogge-Stone LVT (repair RVT SLVT),clock tree and repair at SS and FF,124599,17100,52.7,-68.1,-2596,11.8 (FF),not run,not run,08-first-full-pass.rst
+08c,2026-12-21,a10c6ce,Kogge-Stone LVT (repair RVT SLVT),global route after repair,,,,-65.6,-2901,8.6 (FF),0,not run,08-first-full-pass.rst
