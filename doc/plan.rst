@@ -410,6 +410,9 @@ once its flops are replaced by scan flops, so 14 pitches (151.2 um by 226.8 um) 
 - Chain pins sit on both side edges between the south logic and the macros. The feedthrough and merge
   registers sit at mid-width, so each half of a crossing has about 58 um of wire.
 - The APB block, the synchronizers and the clock entry sit at the south centre, next to their pins.
+- Each macro sits on a row whose placement puts its pins' centres on the M4 tracks (every 2.16 um in
+  y). Detailed routing found no way out of pins a quarter of a track off (run 08), so each stack steps
+  down from its top row until its pins are on the tracks.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also reach the macros'
 M4 pins, and M8 and M9 straps at the 10.8 um pitch. The horizontal M8 straps run to the west and east

@@ -87,19 +87,39 @@ proc find_macros {master pattern} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
-proc place_stack {insts x y_bottom orient} {
+# Pins of a macro must lie on the M4 tracks, or detailed routing finds no way out of some of them (run 08). From
+# its highest row at or below y_top, a macro steps down a row at a time until the centre of a signal pin lies on
+# a track; the next macro of the stack goes below it.
+proc pins_on_track {inst} {
+  global track_origin track_pitch
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [expr {($y - $track_origin) % $track_pitch == 0}]
+    }
+  }
+  error "macro [$inst getName] has no signal pin"
+}
+
+proc place_stack {insts x y_top orient} {
   global dbu row_height
-  set y $y_bottom
-  foreach inst $insts {
+  foreach inst [lreverse $insts] {
     set master [$inst getMaster]
-    set x_dbu [expr {round($x * $dbu)}]
-    set y_dbu [expr {round($y * $dbu)}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set y [expr {floor(($y_top - $height) / $row_height + 1e-6) * $row_height}]
     $inst setOrient $orient
-    $inst setLocation $x_dbu $y_dbu
+    for {set step 0} {$step < 16} {incr step} {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      if {[pins_on_track $inst]} break
+      set y [expr {$y - $row_height}]
+    }
+    if {![pins_on_track $inst]} {
+      error "no row puts the pins of [$inst getName] on the M4 tracks"
+    }
     $inst setPlacementStatus FIRM
-    set top [expr {$y + double([$master getHeight]) / $dbu}]
-    set y [expr {ceil($top / $row_height - 1e-6) * $row_height}]
-    puts [format "macro %-28s %-6s at (%.3f, %.3f)" [$inst getName] $orient $x [expr {double($y_dbu) / $dbu}]]
+    set y_top $y
+    puts [format "macro %-28s %-6s at (%.3f, %.3f)" [$inst getName] $orient $x $y]
   }
 }
 
@@ -111,21 +131,27 @@ set wide_width [expr {double([[[lindex $chbufs 0] getMaster] getWidth]) / $dbu}]
 set narrow_width [expr {double([[[lindex $rbufs 0] getMaster] getWidth]) / $dbu}]
 set stack_height [expr {ceil($ram_height / $row_height) * $row_height + $ram_height}]
 
-# Channel buffers flush with the west and north edges, mirrored so their pins face east into the QR
-set north_bottom [expr {$core_margin + floor(($core_top - $core_margin - $stack_height) / $row_height) * $row_height}]
+# M4 TRACKS
+set track_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+set track_ys [$track_grid getGridY]
+set track_origin [lindex $track_ys 0]
+set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+
+# Channel buffers flush with the west edge below the north edge, mirrored so their pins face east into the QR
+place_stack $chbufs 0 $core_top MY
+set north_bottom [expr {double([lindex [[lindex $chbufs 0] getLocation] 1]) / $dbu}]
 if {$north_bottom < $height / 2} {
   error "channel buffer stack does not fit in the north half"
 }
-place_stack $chbufs 0 $north_bottom MY
 
 # R buffers at mid-width in the north half, pins facing west to the QR
 set rbuf_x [expr {floor(($width - $narrow_width) / 2 / $site_width) * $site_width}]
-place_stack $rbufs $rbuf_x $north_bottom R0
+place_stack $rbufs $rbuf_x $core_top R0
 
 # Score buffers flush with the east edge below the keep-out, pins facing west
 set score_x [expr {floor(($width - $wide_width) / $site_width) * $site_width}]
-set score_bottom [expr {$core_margin + floor(($height - $keepout_size - $macro_halo - $stack_height - $core_margin) / $row_height) * $row_height}]
-place_stack $scores $score_x $score_bottom R0
+place_stack $scores $score_x [expr {$height - $keepout_size - $macro_halo}] R0
+set score_bottom [expr {double([lindex [[lindex $scores 0] getLocation] 1]) / $dbu}]
 
 # ROWS AND TAPS
 # Rows that cross the keep-out end at its west side
