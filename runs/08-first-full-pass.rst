@@ -76,6 +76,18 @@ twelve pins of the two channel buffers, which are mirrored (MY) so that their pi
 - Attempt 2, with the strap cut: the global routes of the failing nets climbed on M3 in the gcell column
   that straddles the pin edge, inside the macro's M3 obstruction. Global routing now keeps M2 and M3 out of a
   strip along every macro pin edge.
-- Attempt 3, with both: the routes climb on M5 instead, and the same pins fail. The score buffers, the same
-  macro in R0 with pins facing west, route, although their pins are off the M4 grid (``DRT-0418``) and the
-  channel buffers' are not. The fault follows the mirrored orientation.
+- Attempt 3, with both: the routes climb on M5 instead, and the same pins fail.
+- Attempt 4, with the channel buffers turned R180 instead of MY (the grid's vias to their supply pins moved
+  with them): the same failure at other pins of the same edge.
+- A cut-down copy of the clock-tree database (the two channel buffers and the 700 cells within 30 um of
+  them, ``build/drtest``) reproduced the stop at 12 nets in about a minute. The copy with the buffers shifted
+  0.54 um east failed at 11. The copy with the buffers moved down to 155.52 and 198.72 um, where their pins'
+  centres lie on the M4 tracks (the pins at 158.22 um sat a quarter of a track off), routed with no
+  violation after three iterations.
+
+The floorplan now places every macro so that its pins lie on the M4 tracks (commit ``66f1ad6``). This run's
+database was brought to the same macro positions by a scripted edit of the clock-tree database: the six
+macros moved down by 1.08 to 2.70 um, the grid's vias to their supply pins were made again at the new pin
+positions, two taps under the new places were removed, the M5 straps over the pins were cut back and the
+cells were legalized (56.6 um of total displacement, at most 2.3 um). Global and detailed routing then ran
+again from that database.

@@ -14,9 +14,9 @@ gates in orange, pins and the north-east keep-out in red. No routed picture exis
 
 ## Status
 
-Figures come from commit `a10c6ce` (RTL) with the flow of `2dadb7d` unless a row names another run; run
-records are in `runs/`. The macro is **not signed off**: detailed routing has not completed, so there is no
-GDS and no whole sign-off run yet.
+Figures come from commit `a10c6ce` (RTL) with the flow of `2dadb7d` (run 08) unless a row names another
+run; run records are in `runs/`. The macro is **not signed off**: detailed routing has not completed on the
+whole block, so there is no GDS and no whole sign-off run yet.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ GDS and no whole sign-off run yet.
 | Setup at global route, SS | not negative | -65.6 ps, all from `rpt_in_valid` | run 08 | **missed** |
 | Hold at global route, FF | not negative | +8.6 ps | run 08 | met before routing |
 | Global route overflow | none | none, 21.4% of tracks | run 08 | met |
-| Detailed routing | no violation | stops in its first iteration at pins of the mirrored channel buffers | run 08 | **open** |
+| Detailed routing | no violation | stopped in its first iteration at pins of the channel buffers, a quarter of an M4 track off; a cut-down copy with the pins on the tracks routes clean | run 08 | **open** |
 | SLVT share | at most 32% of cells | 0.6% | `make check-cells` on run 08's tree | met |
 | Utilization | at most 54% | 49.5% placed, 52.7% after the tree and hold repair | run 08 | met |
 | Cells | about 50,000 (estimate; ceiling 1.5 x 100,000 synthesized) | 110,766 synthesized, 124,599 after the tree | run 08 | open (twice the estimate) |
@@ -51,9 +51,10 @@ against the macro's own timing.
 
 Open:
 
-- Detailed routing stops at about twelve pins of the two channel buffers, which are mirrored (MY) so that
-  their pins face east (run 08). The same macro in R0 routes. A trial with the buffers turned R180 is the
-  next run; the fallback is an R0 floorplan with the pins facing a west channel.
+- Detailed routing of the whole block has not completed. It stopped at about twelve pins of the two
+  channel buffers, whose pins lay a quarter of an M4 track off (run 08). The floorplan now puts every
+  macro's pins on the tracks (`66f1ad6`), and a cut-down copy so placed routes with no violation; the
+  whole block has not been routed with it yet.
 - Clock insertion is 392 ps against 350 (run 07 and run 08): the root wire, the builder's delay buffers and
   three levels under each gate copy. A stronger LVT gate saves about 15 ps (run 07, trial k).
 - Setup misses by 66 ps at global route on the chain input `rpt_in_valid` into the report merge's output
