@@ -91,3 +91,17 @@ macros moved down by 1.08 to 2.70 um, the grid's vias to their supply pins were 
 positions, two taps under the new places were removed, the M5 straps over the pins were cut back and the
 cells were legalized (56.6 um of total displacement, at most 2.3 um). Global and detailed routing then ran
 again from that database.
+
+Attempt 5, on the track-aligned database:
+
+.. code-block:: text
+
+   global route after repair, SS and FF: setup WNS -65.2 ps, TNS -2871.5 ps; hold WNS 15.0 ps, TNS 0.0 ps
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 24717 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+It passed the point where the earlier attempts stopped, with no ``DRT-0255``, and finished the first
+iteration in 29 minutes with 24,717 violations, at 37 GB of memory with 12 threads. The stop ended it in the
+second iteration, so whether it converges is not known. Not run: the final stage, GDS, extraction, the whole
+sign-off run, and the project's checks on a routed block.
