@@ -99,9 +99,10 @@ Attempt 5, on the track-aligned database:
    global route after repair, SS and FF: setup WNS -65.2 ps, TNS -2871.5 ps; hold WNS 15.0 ps, TNS 0.0 ps
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 100% with 24717 violations.
+   [INFO DRT-0199]   Number of violations = 34388.
    [INFO DRT-0195] Start 1st optimization iteration.
 
 It passed the point where the earlier attempts stopped, with no ``DRT-0255``, and finished the first
-iteration in 29 minutes with 24,717 violations, at 37 GB of memory with 12 threads. The stop ended it in the
+iteration in 29 minutes with 34,388 violations, at 37 GB of memory with 12 threads. The stop ended it in the
 second iteration, so whether it converges is not known. Not run: the final stage, GDS, extraction, the whole
 sign-off run, and the project's checks on a routed block.

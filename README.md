@@ -32,7 +32,7 @@ whole block, so there is no GDS and no whole sign-off run yet.
 | Setup at global route, SS | not negative | -65.6 ps, all from `rpt_in_valid` | run 08 | **missed** |
 | Hold at global route, FF | not negative | +8.6 ps | run 08 | met before routing |
 | Global route overflow | none | none, 21.4% of tracks | run 08 | met |
-| Detailed routing | no violation | stopped at pins of the channel buffers a quarter of an M4 track off; with the macros on the tracks it passed that point, 24,717 violations after the first iteration, not finished | run 08 | **open** |
+| Detailed routing | no violation | stopped at pins of the channel buffers a quarter of an M4 track off; with the macros on the tracks it passed that point, 34,388 violations after the first iteration, not finished | run 08 | **open** |
 | SLVT share | at most 32% of cells | 0.6% | `make check-cells` on run 08's tree | met |
 | Utilization | at most 54% | 49.5% placed, 52.7% after the tree and hold repair | run 08 | met |
 | Cells | about 50,000 (estimate; ceiling 1.5 x 100,000 synthesized) | 110,766 synthesized, 124,599 after the tree | run 08 | open (twice the estimate) |
@@ -54,7 +54,7 @@ Open:
 - Detailed routing of the whole block has not completed. It stopped at about twelve pins of the two
   channel buffers, whose pins lay a quarter of an M4 track off (run 08). The floorplan now puts every
   macro's pins on the tracks (`66f1ad6`). A cut-down copy so placed routes with no violation, and the
-  whole block so placed passed the old stop; its routing had not finished (24,717 violations after the
+  whole block so placed passed the old stop; its routing had not finished (34,388 violations after the
   first iteration) when the session ended.
 - Clock insertion is 392 ps against 350 (run 07 and run 08): the root wire, the builder's delay buffers and
   three levels under each gate copy. A stronger LVT gate saves about 15 ps (run 07, trial k).
