@@ -72,7 +72,7 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, th
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs (18 minutes with -j 3): unit tests, bench and its bad input,
+    make test            # what CI runs (20 minutes with -j 3): unit tests, bench and its bad input,
                          # model check, four-state simulation, sign-off function groups with mutants,
                          # flow to global placement with scan shift and cell checks, --early
     make bench           # the top-level testbench, every run
