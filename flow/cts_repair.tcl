@@ -21,7 +21,7 @@ hold_test_controls
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_gate_cloning
+repair_hold_with_shift $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -29,21 +29,9 @@ if {$antenna_count > 0} {
 }
 check_supplies
 
-# DATABASE, DEF AND NETLIST
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/final.v
-
-# EXTRACTION
-# The platform gives one set of extraction rules, so one SPEF serves every corner
+# DATABASE AND PARASITICS
+# The flavour swaps of the next stage move no wire, so this extraction serves the final database too
+write_db $build_dir/7_filled.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/7_filled.spef

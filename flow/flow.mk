@@ -65,9 +65,12 @@ $(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tc
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(call flow_stage,6_2_route,openroad -threads $(THREADS) -no_splash -exit flow/detail_route.tcl)
 
-# The final database, DEF, netlist and SPEF come from one stage
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_2_route.odb flow/final.tcl $(FLOW_COMMON)
-	$(call flow_stage,7_final,openroad -threads $(THREADS) -no_splash -exit flow/final.tcl)
+$(FLOW_BUILD)/7_filled.odb: $(FLOW_BUILD)/6_2_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(call flow_stage,7_fill,openroad -threads $(THREADS) -no_splash -exit flow/final.tcl)
+
+# The final database, DEF, netlist and SPEF come from the ECO stage
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_filled.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON)
+	$(call flow_stage,7_eco,openroad -threads $(THREADS) -no_splash -exit flow/eco.tcl)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 

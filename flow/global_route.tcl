@@ -53,7 +53,7 @@ free_test_controls
 repair_design
 hold_test_controls
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_gate_cloning
+repair_hold_with_shift $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

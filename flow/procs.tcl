@@ -175,6 +175,27 @@ proc hold_test_controls {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# Hold repair with the scan enable free also repairs the shift paths from each scan flop to the next. Both modes
+# have the same tree, edges and hold uncertainty, so a shift path repaired here is repaired in shift mode.
+proc repair_hold_with_shift {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -allow_setup_violations -skip_gate_cloning
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Masters with no logic, which the netlist leaves out
+proc physical_masters {} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  return $physical
+}
+
 # STRAPS OVER MACRO PINS
 # A supply strap on the layer above a macro's pin edge leaves the router no way into pins under it, so each such
 # strap is cut back over the macro and its halo, with the vias there. The other straps across the macro still reach

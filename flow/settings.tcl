@@ -92,17 +92,23 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_gate_fanout 320
 set clock_balance_levels 1
-# Gate cell of the tree; empty keeps the gate that synthesis gave
-set clock_gate_cell ""
+# The stronger LVT gate takes about 15 ps off every gated branch (run 07, trial k)
+set clock_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 15
 
 # ROUTING
-# Share of each layer's tracks kept free in global routing
-set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Share of each layer's tracks kept free in global routing. With 0.25 on every layer, M2 and M3 took 80% of the
+# wire and most of the detailed router's violations, while M6 and M7 carried 2% (run 08).
+set routing_adjustment {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set congestion_iterations 50
 # Half width of the strip along a macro's pin edge kept free of M2 and M3 in global routing, about a gcell
 set pin_edge_width 0.6
 set antenna_iterations 3
+# ECO: setup slack at SS under which a path's cells are swapped, endpoints taken, and the FF hold slack a
+# swapped cell must keep
+set eco_setup_margin 10
+set eco_paths 5000
+set eco_hold_guard 20
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set rcx_rules $platform_dir/rcx_patterns.rules
 

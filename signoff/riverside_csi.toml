@@ -2,10 +2,14 @@ include = ["signoff/riverside_csi.limits.toml", "signoff/coverage.toml", "signof
 design = "design.json"
 patience = 4
 
+# Another build folder is judged with -D flow_build=FOLDER
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,67 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+# Setup misses left on the routed block are closed by swapping cells on their paths to the SLVT flavour. The three
+# flavours share their layouts, so no wire moves and the extracted parasitics stay valid.
+load_stage_corners $build_dir/7_filled.odb {SS FF}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_filled.spef
+}
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set before [timing_summary "routed, extracted, SS and FF"]
+
+# FLAVOUR SWAPS
+# Every cell that drives a pin of a path under eco_setup_margin at SS goes to SLVT, unless a hold path through it has
+# less than eco_hold_guard at FF, so that the faster cell cannot open a hold miss. Clock tree cells keep their
+# flavour, since the tree is balanced as built. The paths are read out before any other timing query, which would
+# invalidate them, and the swaps are made in the database after all queries, so that the timing of this session is
+# never updated incrementally. The reports time the result afresh.
+set ends [find_timing_paths -path_delay max -scenes SS -slack_max $eco_setup_margin -group_path_count $eco_paths -endpoint_path_count 1]
+set drivers {}
+foreach end $ends {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    dict set drivers $pin 1
+  }
+}
+
+set swaps {}
+set guarded 0
+foreach pin [dict keys $drivers] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} continue
+  if {[get_property $pin slack_min] < $eco_hold_guard} {
+    incr guarded
+    continue
+  }
+  dict set swaps [$inst getName] [list $inst $master $twin]
+}
+
+set handle [open $report_dir/eco_swaps.txt w]
+dict for {name swap} $swaps {
+  lassign $swap inst master twin
+  $inst swapMaster $twin
+  puts $handle "$name $master [$twin getName]"
+}
+close $handle
+set handle [open $report_dir/eco_summary.txt w]
+puts $handle $before
+puts $handle [format "%d endpoints under %.0f ps at SS, %d cells swapped to SLVT, %d kept for hold" \
+  [llength $ends] $eco_setup_margin [dict size $swaps] $guarded]
+close $handle
+
+# DATABASE, DEF, NETLIST AND PARASITICS
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [physical_masters] $build_dir/final.v
+file copy -force $build_dir/7_filled.spef $build_dir/final.spef
