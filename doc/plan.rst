@@ -387,8 +387,23 @@ The tree is built after placement by ``flow/cts.tcl`` and is the same in both mo
   read them. Their clock pins are therefore left out of the build, and each then gets a buffer beside the
   pin, driven by the net that drives the nearest ungated leaf buffer, so the SRAM is clocked with that
   leaf's registers.
+- Every gate copy is an ICGx4 in LVT, which takes about 15 ps off each gated branch against the ICGx1
+  in RVT that synthesis maps (run 07).
 - Repair after the tree runs at SS and FF together with a hold margin of 15 ps, and clones no gate, since
-  the gates' subtrees are built.
+  the gates' subtrees are built. Hold repair leaves the scan enable free, so that the shift path from
+  each scan flop to the next is repaired with the functional paths. Both modes have the same tree and
+  the same hold uncertainty.
+
+Routing and ECO
+---------------
+
+Global routing keeps half of M2's tracks and 40% of M3's free, and 20% above. With 25% on every layer
+(the platform's setting), M2 and M3 took 80% of the wire and most of the detailed router's violations
+while M6 and M7 stayed nearly empty (run 08). The routed block then gets its filler and is extracted.
+The setup misses that remain are closed on that database by an ECO stage (``flow/eco.tcl``): each cell
+on a path with less than 10 ps of setup slack at SS goes to its SLVT twin, unless a hold path through it
+has less than 20 ps at FF. The flavours share one layout, so no wire moves and the extraction stays
+valid. The stage writes the final database, DEF, netlist and SPEF.
 
 Floorplan
 ---------

@@ -23,6 +23,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_hold_with_shift $hold_margin
 detailed_placement
+estimate_parasitics -placement
+move_hold_buffers_off_setup_paths $hold_margin $hold_move_rounds
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

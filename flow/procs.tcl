@@ -183,6 +183,38 @@ proc repair_hold_with_shift {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# HOLD BUFFERS OFF SETUP PATHS
+# Hold repair buffers a driver for its shortest branch, so the buffers can also sit on a long branch: at run 09's
+# global route, five on the chain input rpt_in_valid and more at the report merge's output register took 200 ps of
+# a setup path that missed by 105 ps. The hold buffers on setup misses at SS are removed, and hold is repaired
+# again without letting setup get worse, so that the new buffers go onto the short branches.
+proc move_hold_buffers_off_setup_paths {margin rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+    set names {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {[string match hold* $name]} {
+          dict set names $name 1
+        }
+      }
+    }
+    puts "round $round: [llength $ends] setup misses at SS run through [dict size $names] hold buffers"
+    if {[dict size $names] == 0} {
+      return
+    }
+    remove_buffers {*}[dict keys $names]
+    set_clock_wire_rc
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin -skip_gate_cloning
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
 # Masters with no logic, which the netlist leaves out
 proc physical_masters {} {
   set physical {}

@@ -95,6 +95,8 @@ set clock_balance_levels 1
 # The stronger LVT gate takes about 15 ps off every gated branch (run 07, trial k)
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 15
+# Rounds that take hold buffers off setup misses and repair hold again
+set hold_move_rounds 4
 
 # ROUTING
 # Share of each layer's tracks kept free in global routing. With 0.25 on every layer, M2 and M3 took 80% of the
