@@ -393,6 +393,10 @@ The tree is built after placement by ``flow/cts.tcl`` and is the same in both mo
   the gates' subtrees are built. Hold repair leaves the scan enable free, so that the shift path from
   each scan flop to the next is repaired with the functional paths. Both modes have the same tree and
   the same hold uncertainty.
+- Hold repair buffers a driver for its shortest branch, so its buffers can land on a long branch too. On
+  the chain input ``rpt_in_valid`` they took 213 ps of the path into the report merge's output register
+  (run 09). After each hold repair, the hold buffers that lie on setup misses at SS are removed and hold
+  is repaired again without letting setup get worse, for up to four rounds.
 
 Routing and ECO
 ---------------
