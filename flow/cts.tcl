@@ -162,7 +162,7 @@ foreach iterm $sram_pins {
     }
   }
   set sram [[$iterm getInst] getName]
-  set buffer [odb::dbInst_create $block [$best getMaster] clock_sram_$sram]
+  set buffer [odb::dbInst_create $block [$best getMaster] clock_buffer_$sram]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   set net [odb::dbNet_create $block clock_sram_$sram]
   $net setSigType CLOCK

@@ -54,6 +54,12 @@ dict for {name swap} $swaps {
   puts $handle "$name $master [$twin getName]"
 }
 close $handle
+# A swapped cell changes its threshold implant, so the filler is placed again to match
+remove_fillers
+filler_placement [fill_masters]
+global_connect
+check_placement -verbose
+
 set handle [open $report_dir/eco_summary.txt w]
 puts $handle $before
 puts $handle [format "%d endpoints under %.0f ps at SS, %d cells swapped to SLVT, %d kept for hold" \

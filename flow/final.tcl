@@ -4,15 +4,10 @@ source flow/procs.tcl
 load_stage $build_dir/6_2_route.odb SS
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set block [ord::get_db_block]
 
 # FILLER
-# Every free site of every row gets a decap or a filler
-set masters {}
-foreach name $fill_cells {
-  lappend masters ${name}_ASAP7_75t_$vt_main
-}
-filler_placement $masters
+# Every free site of every row gets a decap or a filler of its neighbours' flavour
+filler_placement [fill_masters]
 global_connect
 check_placement -verbose
 
@@ -28,6 +23,17 @@ if {$antenna_count > 0} {
   error "$antenna_count antenna violations"
 }
 check_supplies
+
+# NAMES
+# Verilog cannot hold a net and an instance of one name. Run 09's tree gave each SRAM's clock buffer the name of the
+# net that it drives, so such a net is renamed; the tree now names them apart.
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "net $name renamed ${name}_net, apart from the instance of that name"
+  }
+}
 
 # DATABASE AND PARASITICS
 # The flavour swaps of the next stage move no wire, so this extraction serves the final database too

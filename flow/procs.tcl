@@ -215,6 +215,18 @@ proc move_hold_buffers_off_setup_paths {margin rounds} {
   }
 }
 
+# Filler and decap masters of every flavour, since the filler next to a cell must share its threshold implant
+proc fill_masters {} {
+  global fill_cells vt_list
+  set masters {}
+  foreach vt $vt_list {
+    foreach name $fill_cells {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
 # Masters with no logic, which the netlist leaves out
 proc physical_masters {} {
   set physical {}
