@@ -56,6 +56,12 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# RESETS
+# In shift the tester holds the reset pins inactive, and with every scan flop on its scan input they reach only the synchronizers' first stages, whose outputs the test bypass ignores, so they are bounded to one shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n chain_rst_n apb_rst_n}]
+# No hold check on the reset pins in shift, for the same reason
+set_false_path -hold -from [get_ports {core_rst_n chain_rst_n apb_rst_n}]
+
 # CLOCK CROSSINGS
 # The tester drives the two clocks independently and no chain crosses between them, so paths from one clock to the other are bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk core_gated_clk}] -to [get_clocks apb_clk]

@@ -102,7 +102,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	@echo "flow: GDS written to $@"
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/route_picture.py
-	$(KLAYOUT_PYTHON) flow/route_picture.py $(FLOW_BUILD)/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+	$(KLAYOUT_PYTHON) flow/route_picture.py $(FLOW_BUILD)/final.gds $@
 
 # Macros, supplies and constraints on the globally placed design, as CI runs them
 check-global: $(FLOW_BUILD)/4_1_global.odb flow/check_global.tcl

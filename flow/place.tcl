@@ -15,6 +15,15 @@ file mkdir $report_dir
 buffer_ports -inputs -outputs
 detailed_placement
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, whose nets broke the slew limit by 0.7 ns on the
+# routed block (run 09). Each tied pin gets a tie cell of its own beside it.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell pin
+  repair_tie_fanout -separation 1.0 [get_lib_pins */${cell}/$pin]
+}
+detailed_placement
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
