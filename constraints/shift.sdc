@@ -59,15 +59,19 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # RESETS
 # In shift the tester holds the reset pins inactive, and with every scan flop on its scan input they reach only the synchronizers' first stages, whose outputs the test bypass ignores, so they are bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n chain_rst_n apb_rst_n}]
+
 # No hold check on the reset pins in shift, for the same reason
 set_false_path -hold -from [get_ports {core_rst_n chain_rst_n apb_rst_n}]
 
 # CLOCK CROSSINGS
 # The tester drives the two clocks independently and no chain crosses between them, so paths from one clock to the other are bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk core_gated_clk}] -to [get_clocks apb_clk]
+
 # Same bound from the APB side
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks {core_clk core_gated_clk}]
+
 # Hold across independent clocks has no meaning, so crossings keep only the bound
 set_false_path -hold -from [get_clocks {core_clk core_gated_clk}] -to [get_clocks apb_clk]
-# Same for the other direction
+
+# No hold check from the APB side either, for the same reason
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks {core_clk core_gated_clk}]
