@@ -104,7 +104,9 @@ or the reason for none, and the test or run that covers it. Bench runs are named
        3,500 budgeted for repair and the tree.
      - moderate
      - Repair and tree budgeted at 6,000 cells, about 2,000 of them SRAM hold buffers.
-     - Run 08: hold repair after the tree took 11,411 buffers, far over the estimate; still open
+     - Run 08: hold repair after the tree took 11,411 buffers. Run 09 (routed, cells by class in its
+       record): 11,353 hold buffers, 10,864 of them after the tree with the shift paths included; far over
+       the estimate, still open
    * - R13
      - ``cells = 100000`` lets synthesis reach 150,000 cells before the size check fails.
      - moderate
@@ -116,8 +118,9 @@ or the reason for none, and the test or run that covers it. Bench runs are named
        clock figures leave out the SRAM clock pins.
      - moderate
      - None to the limits. A script of the project's measures both over every sink at SS.
-     - ``make check-clock`` (fails on its bad inputs): run 08's tree gives 392 ps of insertion, over the
-       limit, and 65 ps of skew; still open
+     - ``make check-clock`` (fails on its bad inputs): run 08's tree gives 392 ps of insertion with
+       estimated wires; run 09's routed block 357.2 ps extracted, 7.2 ps over the limit, and 65.0 ps of
+       skew; still open
    * - S1
      - ``core_rst_n`` falls 10 ps before a clock edge while the formatter writes a report. An asynchronously
        asserted synchronizer output changes the D inputs of synchronous-reset flops inside their setup
@@ -168,6 +171,8 @@ or the reason for none, and the test or run that covers it. Bench runs are named
        them and the update), and three of them fill 94 of the 96 cycles. Stages of at most 600 ps of
        logic need about 40 cycles a reflection, 120 a subband.
      - serious
-     - None yet. The QR's worst stage is 834 ps unplaced; it needs either a shorter dependent chain in
-       the arithmetic or a longer latency bound.
-     - Placement record 04 (worst paths in ``csi_qr_update`` and ``csi_qr_reflect``); still open
+     - None. The QR's worst stage was 834 ps unplaced, and the flow closes it: Kogge-Stone adders, LVT
+       logic, and SLVT swaps on the routed block where a path still misses.
+     - Placement record 04 (worst paths in ``csi_qr_update`` and ``csi_qr_reflect``). Run 09: the
+       routed block meets setup at SS in sign-off with the QR as it stands, after 333 cells went to SLVT
+       in the ECO stage, so the stages fit the period and no RTL change followed

@@ -11,3 +11,8 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 08a,2026-12-21,a10c6ce,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,116458,15824,49.5,0.6,0,9.7 (shift; ideal clocks),not run,not run,08-first-full-pass.rst
 08b,2026-12-21,a10c6ce,Kogge-Stone LVT (repair RVT SLVT),clock tree and repair at SS and FF,124599,17100,52.7,-68.1,-2596,11.8 (FF),not run,not run,08-first-full-pass.rst
 08c,2026-12-21,a10c6ce,Kogge-Stone LVT (repair RVT SLVT),global route after repair,,,,-65.6,-2901,8.6 (FF),0,not run,08-first-full-pass.rst
+09a,2026-12-21,e982154,Kogge-Stone LVT (repair RVT SLVT),detailed placement after repair_timing,116470,15820,49.4,0.1,0,9.6 (shift; ideal clocks),not run,not run,09-routed-pass.rst
+09b,2026-12-21,e982154,Kogge-Stone LVT (repair RVT SLVT),clock tree and repair at SS and FF,,,,-93.4,-3022,11.4 (FF),not run,not run,09-routed-pass.rst
+09c,2026-12-21,e982154,Kogge-Stone LVT (repair RVT SLVT),global route after repair,,,,-105.3,-3964,9.9 (FF),0,not run,09-routed-pass.rst
+09d,2026-12-21,1d91b80,Kogge-Stone LVT (repair RVT SLVT),routed and extracted before the ECO,,,,-83.6,-2577,5.1 (FF),0,0,09-routed-pass.rst
+09e,2026-12-21,1d91b80,Kogge-Stone LVT (repair RVT SLVT),final after the SLVT ECO,124570,17099,52.7,12.5,0,5.1 (FF),0,0,09-routed-pass.rst
