@@ -181,3 +181,42 @@ With extracted wires the insertion is 357.2 ps, against 392.1 ps on run 08's tre
 misses the specification's 350 ps by 7.2 ps at one SRAM clock pin, and by 1.9 ps at the latest register.
 The scan-shift simulation first stopped on the new gate cell, for which it had no model
 (``no simulation model with a function for cell ICGx4_ASAP7_75t_L``); with one added, every chain passed.
+
+Sign-off
+--------
+
+Three whole runs of ``signoff run signoff/riverside_csi.toml`` on the final database, the last with
+``--record``:
+
+- The first (constraints of ``1d91b80``) stopped at the netlist readers until the SRAM clock nets were renamed;
+  after that fix it failed shift hold on the three reset pins (-15 to -17 ps at the synchronizers' first
+  stages) and slew. The shift constraints now bound the reset pins with no hold check, as the functional
+  ones do. It was stopped after its timing checks, since the constraints had changed under it.
+- The second dropped the shift mode's two hold exceptions across the clocks, which the first run's
+  exceptions check had reported as matching nothing; 69 APB to core paths then missed hold by up to 145 ps,
+  so both came back (``493e9cb``). It was stopped after its timing checks.
+- The third, with the constraints of ``493e9cb``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 62 pins over; worst _122349_/B 1.007 ns (at most 0.32), _114088_/C 1.004 ns (at most 0.32)
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 2485 of 16802 registers' next states differ from the RTL: g_lane[0].u_lane.u_gram.sum_high[1][0], ...
+           note: 569 registers of the RTL have no partner: u_qr.u_reflect.denominator_part[0][11], ...
+           note: 357 registers of the final netlist have no partner: _103222_, _103223_, ...
+   figures: setup_slack_ns=0.012473 hold_slack_ns=0.00514 power_mw=85.779 ir_drop_pct=1.22 port_skew_ns=0.0363
+   SIGNOFF FAIL riverside_csi (not signed off): 26 passed; failed: rtl, electrical
+
+Both failures stand in ``signoff/pending``. The slew misses are 34 loads of the one tie-low cell and long
+nets of the R broadcast and the QR; the flow now gives each tied pin a tie cell, and the long nets need
+electrical repair on the routed block. The register proof fails on registers that synthesis merged or left
+without an RTL name; the final netlist equals the synthesized one (equiv) and passes every bench run
+(gatesim), so synthesis must keep each register under its name. Neither fix has been through a routed run.
+Not run on this database: the Liberty views and abutment from a flow with the later changes.
