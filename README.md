@@ -20,8 +20,13 @@ The macro is **not signed off**. Run 09 is the first to reach GDS: the RTL of `a
 `e982154` to detailed routing, and the filler, extraction and ECO stages of `1d91b80`. Its whole sign-off
 run, with the constraints of `493e9cb`, ended SIGNOFF FAIL with 26 checks passed and two failed (rtl and
 electrical). Its figures are recorded in `runs/signoff.csv`, and every failed item, with the project's own
-clock insertion check, stands in `signoff/pending`. Later flow changes (hold buffers moved off setup paths, a tie cell for each tied pin, the
-clock buffer names) are committed but have not yet been through a whole run. Run records are in `runs/`.
+clock insertion check, stands in `signoff/pending`. Later flow changes (hold buffers moved off setup
+paths, a tie cell for each tied pin, the clock buffer names) are committed but have not yet been through a
+whole run. Run records are in `runs/`.
+
+The RTL of `a10c6ce` is ready to freeze: 14,258.4 um2 of standard cells synthesized (15,477.5 um2 with
+the scan flops) and 3,559.1 um2 of SRAMs, so 54% utilization gives 15 strap pitches, an outline of
+162.0 x 243.0 um.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -41,7 +46,7 @@ clock buffer names) are committed but have not yet been through a whole run. Run
 | Slew, capacitance, fanout | Liberty's limits | 62 pins over the 320 ps slew limit at SS, worst 1.007 ns | sign-off, run 09 | **missed** |
 | Routing, DRC, LVS | no violation; kit deck clean; pins on their nets | 0 router violations; 0 DRC errors; LVS passes | sign-off, run 09 | met |
 | Static IR drop | at most 2% per rail | 1.22% (8.5 mV) | sign-off, run 09 | met |
-| Power at the workload | recorded | 85.8 mW at SS-period activity (33.9 mW of it the SRAMs' estimates) | sign-off, run 09 | estimate |
+| Power at the workload | recorded | 85.8 mW on the workload, 33.9 mW of it in the SRAMs | sign-off, run 09 | estimate |
 | Liberty views at SS, TT and FF against the macro's own timing | within 10 ps | 1,006 arcs a corner, worst 0.6 ps | `make views views-compare`, run 09 | met |
 | Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 233.2 ps, worst hold 96.2 ps; 116 of 116 pins and 45 M8 straps meet | `make abutment`, run 09 | met |
 | SLVT share | at most 32% of cells | 0.9% | `make check-cells`, run 09 | met |
