@@ -53,8 +53,11 @@ own-checks: gds flow-reports
 own-checks-bad: gds
 	$(MAKE) check-clock-bad check-cells-bad scan-shift-bad abutment-bad views-bad fourstate-bad hold-classes-bad
 
-# Every check runs even after another has failed, and the target fails if any did
+# Every check runs even after another has failed, and the target fails if any did. A release run takes
+# SIGNOFF_FLAGS=--release, which compares the figures with the committed record instead of writing it.
+SIGNOFF_FLAGS ?= --record
+
 signoff:
 	@own=0; $(MAKE) -k own-checks own-checks-bad || own=1; \
-	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) --record --out $(BUILD)/signoff/full -j $(THREADS) || own=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(THREADS) || own=1; \
 	if [ $$own -ne 0 ]; then echo "signoff: a check failed (see above)"; exit 1; fi
