@@ -5,6 +5,13 @@ source flow/procs.tcl
 # flavours share their layouts, so no wire moves and the extracted parasitics stay valid.
 load_stage_corners $build_dir/7_filled.odb {SS FF}
 set ::clock_tree_built 1
+
+# The SPEF comes before the constraints, whose port budgets count from the register nearest the mean clock arrival.
+# Read after them, the register was picked from unextracted arrivals, 21 ps early once extracted, and run 13 kept a
+# 0.9 ps setup miss at a chain port that this stage did not see. The second read times the output loads correctly.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_filled.spef
+}
 read_constraints $sdc_func
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/7_filled.spef

@@ -6,6 +6,8 @@ set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 load_stage $build_dir/final.odb $corner
 set ::clock_tree_built 1
+# SPEF first, so that the port budgets count from the register nearest the extracted mean arrival, as in the ECO
+read_spef $build_dir/final.spef
 read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which left the gated registers
 # with the latency of the gate output alone and showed hold misses of 139 ps that sign-off does not see (run 09).
