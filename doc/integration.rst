@@ -9,9 +9,10 @@ reports, and leave the westmost copy at its west edge.
 
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
-Pin and strap positions were read from the placed database of run 10, which has the floorplan, pins and
-power grid of the final block. Figures of the routed block stand in tables. The macro is not signed off yet,
-and the Status section of the README lists what is open.
+Every figure comes from run 14, on which the macro gives SIGNOFF PASS under the release bars and passes
+every check of our own. Run 14 is run 13, a ``make signoff`` from a clean checkout, taken again from the
+SLVT swap stage after a fix there (``runs/13-release.rst``). Pin and strap positions were read from its
+LEF view.
 
 Placement and abutment
 ----------------------
@@ -42,7 +43,7 @@ The 116 chain pins of each side edge are on M4, each 0.24 um deep from the edge 
 pins span x from 0 to 0.24 um and east pins from 150.96 to 151.2 um. ``flow/floorplan.tcl`` puts the top
 pair on the M4 track 2 um plus two macro halos below the lowest macro (the score buffers, at
 y 127.44 um) and steps down six tracks (0.288 um) a pair, the highest bit of each bus first. The y
-offsets below are pin centres from the macro's origin, read from run 10's database.
+offsets below are pin centres from the macro's origin.
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +179,9 @@ side edge with the other edge. Its timing part is described under Clocks.
    * - Abutment geometry
      - Result
    * - Chain pins that meet their partner, of 116
-     - 116 (run 12)
+     - 116 (run 14)
    * - M8 straps that continue across the seam
-     - 21 VDD and 21 VSS at each side edge (run 12)
+     - 21 VDD and 21 VSS at each side edge (run 14)
 
 Clocks and port budgets
 -----------------------
@@ -251,35 +252,35 @@ tree path arcs, early and late.
      - Specification
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - SS
-     - 254.0 ps (sign-off, run 12)
+     - 254.7 ps (sign-off, run 14)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - TT
-     - 203.8 ps (sign-off, run 12)
+     - 204.4 ps (sign-off, run 14)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - FF
-     - 178.5 ps (sign-off, run 12)
+     - 179.1 ps (sign-off, run 14)
      -
    * - ``core_clk`` insertion, latest sink, SRAM clock pins included
      - SS
-     - 302.7 ps (``make check-clock``, run 12)
+     - 302.7 ps (``make check-clock``, run 14)
      - at most 350 ps
    * - ``core_clk`` skew over every sink, SRAM clock pins included
      - SS
-     - 70.7 ps (``make check-clock``, run 12)
+     - 70.2 ps (``make check-clock``, run 14)
      - at most 80 ps
    * - ``apb_clk`` insertion, mean register arrival
      - SS
-     - 87.0 ps (sign-off, run 12)
+     - 87.0 ps (sign-off, run 14)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - TT
-     - 67.7 ps (sign-off, run 12)
+     - 67.8 ps (sign-off, run 14)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - FF
-     - 58.2 ps (sign-off, run 12)
+     - 58.2 ps (sign-off, run 14)
      -
 
 Seam timing
@@ -298,16 +299,16 @@ OCV. One ``core_clk`` net feeds both copies with no cell between them.
      - Worst slack
    * - setup
      - SS
-     - 273.1 ps (run 12)
+     - 291.6 ps (run 14)
    * - hold
      - SS
-     - 149.8 ps (run 12)
+     - 151.7 ps (run 14)
    * - setup
      - FF
-     - 559.7 ps (run 12)
+     - 573.9 ps (run 14)
    * - hold
      - FF
-     - 71.2 ps (run 12)
+     - 71.9 ps (run 14)
 
 Skew between the ``core_clk`` pins of two neighbours comes out of these slacks, setup in one direction and
 hold in the other. The chip's tree must therefore keep that skew below the smallest slack in the table at
@@ -427,7 +428,7 @@ which ``flow/pdn.tcl`` draws at the strap pitch of 10.8 um with a width of 0.8 u
 (half a pitch less the width) and an offset of 2.3 um from the core's origin. ``VSS`` comes first and
 ``VDD`` half a pitch later. The core starts 0.54 um above the die's south edge, so the M8 offsets from the
 die differ from the M9 offsets. The positions below are strap centres from the macro's origin, read from
-run 10's database, with ``k`` counting from 0.
+run 14's LEF, with ``k`` counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +478,13 @@ parasitics, and computes the static drop of each net from its M9 pins down to th
    * - Figure
      - Value
    * - Power on the workload, one copy (estimate)
-     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 12)
+     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 14)
    * - Static IR drop inside the macro, worst net, in % of the supply (estimate)
-     - 1.20% on VSS, 1.19% on VDD (sign-off, run 12)
+     - 1.20% on VSS, 1.19% on VDD (sign-off, run 14)
    * - Static IR drop inside the macro, worst net, in mV (estimate)
-     - 8.4 mV (sign-off, run 12)
+     - 8.4 mV (sign-off, run 14)
    * - Left to the chip's grid, 2% less the macro's drop
-     - 0.80% (run 12)
+     - 0.80% (run 14)
 
 The specification allows 2% per rail from the supply to the cells. The drop of the chip's grid, from its
 supply to the M9 straps of each copy, adds to the macro's own, so the chip's grid may drop at most the
@@ -495,8 +496,8 @@ Test
 Each copy has eight scan chains, seven on ``core_clk`` and one on ``apb_clk``. Every flop is a scan flop,
 and SRAM contents are not scanned. The flow stitches the chains by placement, and after the clock tree it
 stitches the ``core_clk`` chains again by clock leaf. That second stitch cuts the same flops into equal runs,
-each closed by its chain's last flop from placement, so it keeps the lengths. The lengths below are from
-run 10's placement.
+each closed by its chain's last flop from placement, so it keeps the lengths. The lengths below are those
+that ``make scan-shift`` traced in run 14's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -507,16 +508,16 @@ run 10's placement.
      - Output
      - Clock
      - Flops
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
+   * - 0, 1, 2, 4, 5
+     - ``scan_in[n]``
+     - ``scan_out[n]``
      - ``core_clk``
-     - 1,983
-   * - 1 to 6
-     - ``scan_in[1]`` to ``scan_in[6]``
-     - ``scan_out[1]`` to ``scan_out[6]``
+     - 1,986 each
+   * - 3, 6
+     - ``scan_in[n]``
+     - ``scan_out[n]``
      - ``core_clk``
-     - 1,984 each
+     - 1,987 each
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
@@ -525,8 +526,8 @@ run 10's placement.
 
 In shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held inactive (high), and both clocks run
 at 10 ns (100 MHz). ``test_mode`` opens every clock gate and bypasses the reset synchronizers. Every port
-carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes 1,984 cycles,
-19.84 us at 100 MHz.
+carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes 1,987 cycles,
+19.87 us at 100 MHz. Chains 3, 6 and 7 invert between input and output.
 
 ``make scan-shift`` writes the netlist of a database, traces each chain from its input to its output against
 the flow's chain list, and shifts a pattern through all eight chains in simulation.
@@ -538,9 +539,9 @@ the flow's chain list, and shifts a pattern through all eight chains in simulati
    * - Test figure
      - Result
    * - Scan shift simulation on the final database, chains that pass, of 8
-     - 8 (run 12)
+     - 8 (run 14)
    * - Setup and hold in shift at SS and FF, worst slack
-     - setup +3,718.7 ps at SS, hold +3.0 ps at FF (sign-off, run 12)
+     - setup +3,720.4 ps at SS, hold +1.7 ps at FF (sign-off, run 14)
 
 Views
 -----
@@ -593,11 +594,11 @@ check is also seen to fail on bad inputs (``make views-bad``).
    * - View check
      - Result
    * - Liberty against the macro's own timing, worst difference at SS, TT and FF
-     - 0.6 ps over 1,322 arcs a corner, early and late (run 12)
+     - 0.6 ps over 1,322 arcs a corner, early and late (run 14)
    * - LEF check
-     - PASS, 7 checks (run 12)
+     - PASS, 7 checks (run 14)
    * - SDC load check, func and shift
-     - PASS for both (run 12)
+     - PASS for both (run 14)
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
 output, whose clock-to-output arcs carry the latest arrival at each port. ``riverside_csi_CORNER_early.lib``
@@ -605,7 +606,7 @@ is the same model with each clock-to-output table moved to the earliest arrival,
 the corner's library for min delays (``read_liberty -min`` in OpenSTA, the early library set in other
 timers). Neither view carries derates, so the top derates the block as a cell. We keep two files because
 ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second timing group on the same arc.
-The earliest and latest registers behind one port differ by up to 113 ps at SS (``apb_pready``, run 09),
+The earliest and latest registers behind one port differ by up to 108.9 ps at SS (``apb_pready``, run 14),
 far more than a cell derate covers.
 
 The project's own constraints take their port budgets from the sign-off tool's procedures, which pick at
@@ -615,7 +616,8 @@ for all corners, picked from the final database at SS, TT and FF, and names its 
 SPEF and the kit's Liberty. They do not load with the Liberty views of the block alone, since the shift
 constraints name the clock gates' outputs. A plain ``-clock`` would need the mean insertion delay added
 to every budget, and that differs by corner. Measured once on run 09 against the project's constraints,
-port-path slack agreed within 0.4 ps at SS and 0.8 ps at FF.
+port-path slack agreed within 0.4 ps at SS and 0.8 ps at FF. That comparison has not been repeated on
+run 14.
 
 The six SRAMs have a typical view only. Timing derates them by 10% at SS and FF, which makes the access
 about 240 ps, and power counts 3 mW and 2 mW for each. Figures that rest on them are estimates: the slack

@@ -27,3 +27,7 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 12c,2026-12-21,2428b01,two lanes; SLVT clock tree,global route after repair,,,,-18.8,-221.1,6.2 (FF),0,not run,12-closure.rst
 12d,2026-12-21,2428b01,two lanes; SLVT clock tree,routed and extracted before the ECO,,,,-5.8,-12.0,-1.7 (FF),0,0,12-closure.rst
 12e,2026-12-21,fc75ac3,two lanes; SLVT clock tree,final after the SLVT ECO (sign-off),100128,14145,51.9,0.4,0,3.0 (FF),0,0,12-closure.rst
+13a,2026-12-21,f44771c,two lanes; SLVT clock tree,global route after repair,,,,-16.0,-240.6,6.0 (FF),0,not run,13-release.rst
+13b,2026-12-21,f44771c,two lanes; SLVT clock tree,routed and extracted before the ECO,,,,-8.6,-12.2,-2.2 (FF; budgets before extraction),0,0,13-release.rst
+13c,2026-12-21,f44771c,two lanes; SLVT clock tree,final after the SLVT ECO (sign-off FAIL),100129,14145,51.9,-0.9,-0.9,1.7 (FF),0,0,13-release.rst
+14,2026-12-21,9a49509,two lanes; SLVT clock tree,final after the SLVT ECO from run 13's routed block (sign-off PASS),100129,14145,51.9,6.8,0,1.7 (FF),0,0,13-release.rst
