@@ -9,10 +9,9 @@ reports, and leave the westmost copy at its west edge.
 
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
-Every figure comes from run 14, on which the macro gives SIGNOFF PASS under the release bars and passes
-every check of our own. Run 14 is run 13, a ``make signoff`` from a clean checkout, taken again from the
-SLVT swap stage after a fix there (``runs/13-release.rst``). Pin and strap positions were read from its
-LEF view.
+Every figure comes from run 15, the run of release 1.0: one ``make signoff`` from a clean checkout of
+``3a65ead``, on which the macro gives SIGNOFF PASS under the release bars and passes every check of our
+own (``runs/13-release.rst``). Pin and strap positions were read from its LEF view.
 
 Placement and abutment
 ----------------------
@@ -179,9 +178,9 @@ side edge with the other edge. Its timing part is described under Clocks.
    * - Abutment geometry
      - Result
    * - Chain pins that meet their partner, of 116
-     - 116 (run 14)
+     - 116 (run 15)
    * - M8 straps that continue across the seam
-     - 21 VDD and 21 VSS at each side edge (run 14)
+     - 21 VDD and 21 VSS at each side edge (run 15)
 
 Clocks and port budgets
 -----------------------
@@ -252,35 +251,35 @@ tree path arcs, early and late.
      - Specification
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - SS
-     - 254.7 ps (sign-off, run 14)
+     - 254.0 ps (sign-off, run 15)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - TT
-     - 204.4 ps (sign-off, run 14)
+     - 203.8 ps (sign-off, run 15)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - FF
-     - 179.1 ps (sign-off, run 14)
+     - 178.5 ps (sign-off, run 15)
      -
    * - ``core_clk`` insertion, latest sink, SRAM clock pins included
      - SS
-     - 302.7 ps (``make check-clock``, run 14)
+     - 302.7 ps (``make check-clock``, run 15)
      - at most 350 ps
    * - ``core_clk`` skew over every sink, SRAM clock pins included
      - SS
-     - 70.2 ps (``make check-clock``, run 14)
+     - 70.7 ps (``make check-clock``, run 15)
      - at most 80 ps
    * - ``apb_clk`` insertion, mean register arrival
      - SS
-     - 87.0 ps (sign-off, run 14)
+     - 87.0 ps (sign-off, run 15)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - TT
-     - 67.8 ps (sign-off, run 14)
+     - 67.7 ps (sign-off, run 15)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - FF
-     - 58.2 ps (sign-off, run 14)
+     - 58.2 ps (sign-off, run 15)
      -
 
 Seam timing
@@ -299,16 +298,16 @@ OCV. One ``core_clk`` net feeds both copies with no cell between them.
      - Worst slack
    * - setup
      - SS
-     - 291.6 ps (run 14)
+     - 287.0 ps (run 15)
    * - hold
      - SS
-     - 151.7 ps (run 14)
+     - 149.8 ps (run 15)
    * - setup
      - FF
-     - 573.9 ps (run 14)
+     - 573.9 ps (run 15)
    * - hold
      - FF
-     - 71.9 ps (run 14)
+     - 71.2 ps (run 15)
 
 Skew between the ``core_clk`` pins of two neighbours comes out of these slacks, setup in one direction and
 hold in the other. The chip's tree must therefore keep that skew below the smallest slack in the table at
@@ -428,7 +427,7 @@ which ``flow/pdn.tcl`` draws at the strap pitch of 10.8 um with a width of 0.8 u
 (half a pitch less the width) and an offset of 2.3 um from the core's origin. ``VSS`` comes first and
 ``VDD`` half a pitch later. The core starts 0.54 um above the die's south edge, so the M8 offsets from the
 die differ from the M9 offsets. The positions below are strap centres from the macro's origin, read from
-run 14's LEF, with ``k`` counting from 0.
+run 15's LEF, with ``k`` counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -478,13 +477,13 @@ parasitics, and computes the static drop of each net from its M9 pins down to th
    * - Figure
      - Value
    * - Power on the workload, one copy (estimate)
-     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 14)
+     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 15)
    * - Static IR drop inside the macro, worst net, in % of the supply (estimate)
-     - 1.20% on VSS, 1.19% on VDD (sign-off, run 14)
+     - 1.20% on VSS, 1.19% on VDD (sign-off, run 15)
    * - Static IR drop inside the macro, worst net, in mV (estimate)
-     - 8.4 mV (sign-off, run 14)
+     - 8.4 mV (sign-off, run 15)
    * - Left to the chip's grid, 2% less the macro's drop
-     - 0.80% (run 14)
+     - 0.80% (run 15)
 
 The specification allows 2% per rail from the supply to the cells. The drop of the chip's grid, from its
 supply to the M9 straps of each copy, adds to the macro's own, so the chip's grid may drop at most the
@@ -497,7 +496,7 @@ Each copy has eight scan chains, seven on ``core_clk`` and one on ``apb_clk``. E
 and SRAM contents are not scanned. The flow stitches the chains by placement, and after the clock tree it
 stitches the ``core_clk`` chains again by clock leaf. That second stitch cuts the same flops into equal runs,
 each closed by its chain's last flop from placement, so it keeps the lengths. The lengths below are those
-that ``make scan-shift`` traced in run 14's final netlist.
+that ``make scan-shift`` traced in run 15's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -539,9 +538,9 @@ the flow's chain list, and shifts a pattern through all eight chains in simulati
    * - Test figure
      - Result
    * - Scan shift simulation on the final database, chains that pass, of 8
-     - 8 (run 14)
+     - 8 (run 15)
    * - Setup and hold in shift at SS and FF, worst slack
-     - setup +3,720.4 ps at SS, hold +1.7 ps at FF (sign-off, run 14)
+     - setup +3,718.7 ps at SS, hold +3.0 ps at FF (sign-off, run 15)
 
 Views
 -----
@@ -594,11 +593,11 @@ check is also seen to fail on bad inputs (``make views-bad``).
    * - View check
      - Result
    * - Liberty against the macro's own timing, worst difference at SS, TT and FF
-     - 0.6 ps over 1,322 arcs a corner, early and late (run 14)
+     - 0.6 ps over 1,322 arcs a corner, early and late (run 15)
    * - LEF check
-     - PASS, 7 checks (run 14)
+     - PASS, 7 checks (run 15)
    * - SDC load check, func and shift
-     - PASS for both (run 14)
+     - PASS for both (run 15)
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
 output, whose clock-to-output arcs carry the latest arrival at each port. ``riverside_csi_CORNER_early.lib``
@@ -606,7 +605,7 @@ is the same model with each clock-to-output table moved to the earliest arrival,
 the corner's library for min delays (``read_liberty -min`` in OpenSTA, the early library set in other
 timers). Neither view carries derates, so the top derates the block as a cell. We keep two files because
 ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second timing group on the same arc.
-The earliest and latest registers behind one port differ by up to 108.9 ps at SS (``apb_pready``, run 14),
+The earliest and latest registers behind one port differ by up to 110.7 ps at SS (``apb_pready``, run 15),
 far more than a cell derate covers.
 
 The project's own constraints take their port budgets from the sign-off tool's procedures, which pick at
@@ -617,7 +616,7 @@ SPEF and the kit's Liberty. They do not load with the Liberty views of the block
 constraints name the clock gates' outputs. A plain ``-clock`` would need the mean insertion delay added
 to every budget, and that differs by corner. Measured once on run 09 against the project's constraints,
 port-path slack agreed within 0.4 ps at SS and 0.8 ps at FF. That comparison has not been repeated on
-run 14.
+run 15.
 
 The six SRAMs have a typical view only. Timing derates them by 10% at SS and FF, which makes the access
 about 240 ps, and power counts 3 mW and 2 mW for each. Figures that rest on them are estimates: the slack

@@ -204,3 +204,110 @@ testbench (``riverside_csi_schedule_tb``). Coverage stayed at 100% of lines and 
 channel buffer 0 request stuck on) and 102 (the pivot unit's ``multiplying`` flag stuck on), which the
 schedule testbench catches in run 12, survived in run 13, so 29 of 30 and 17 of 20 were caught (bars 85%
 and 70%). The checks that catch them should move into the main testbench. That has not been done.
+
+Run 15, release 1.0
+-------------------
+
+Run 15 is the release run: ``make signoff THREADS=12 FLOW_BUILD=build/flow SIGNOFF_FLAGS=--release`` in
+a fresh clone of ``3a65ead`` (flow, RTL and tests as at ``9a49509``), with an empty build folder, an empty
+home folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment. It took
+4 hours 15 minutes, 74 minutes of them in detailed routing (peak 32.8 GB), and make exited without error.
+
+The repair stage after the tree mirrored 35,315 cells this time (run 12: 35,314, run 13: 35,313), yet its
+timing summary, the global route after repair (setup WNS -18.8 ps at SS, TNS -221.1 ps) and the detailed
+route's violation counts by iteration (22,079, 2,834, 1,773) equal run 12's. The step is still not
+repeatable in its log, and we have not traced which cells differ.
+
+.. code-block:: text
+
+   routed, extracted, SS and FF: setup WNS -5.8 ps, TNS -12.0 ps; hold WNS 3.0 ps, TNS 0.0 ps
+   29 endpoints under 10 ps at SS, 150 cells swapped to SLVT, 0 kept for hold
+   func at SS, extracted: setup WNS 5.0 ps, TNS 0.0 ps; hold WNS 23.5 ps, TNS 0.0 ps
+
+``signoff run signoff/riverside_csi.toml -D flow_build=build/flow --release -j 12``, the last step of the
+same invocation:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 320 s
+   PASS  ir           2 of 2 items passed, 1129 s
+   PASS  mutants      2 of 2 items passed, 1270 s
+   PASS  rtl          7 of 7 items passed, 1552 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_report_cycles=3454 synth_cells=95462 die_area_um2=34292 core_area_um2=34129
+            cell_area_um2=14018 wire_length_um=5.6446e+05 power_mw=70.073 period_ns=0.941
+            setup_slack_ns=0.004971 hold_slack_ns=0.002991 timed_endpoints=57633 exceptions=18
+            excepted_endpoints=3280 max_delays_ns=15.941
+   SIGNOFF PASS riverside_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup path at SS is ``u_qr.u_update.reduced_carry[1][5]`` to ``u_qr.u_update.updated[34]``
+(+5.0 ps), and the worst hold path at FF, in both modes, ends on the scan input of
+``u_r_bcast.u_base.base[145]`` (+3.0 ps). The record check compared the figures with ``runs/signoff.csv``
+(run 12) and found every main figure within 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15
+   * - setup, func at SS
+     - +6.8 ps
+     - +5.0 ps
+   * - setup, shift at SS
+     - +3,720.4 ps
+     - +3,718.7 ps
+   * - hold, FF, both modes
+     - +1.7 ps
+     - +3.0 ps
+   * - mean ``core_clk`` arrival, SS, TT and FF
+     - 254.7, 204.4, 179.1 ps
+     - 254.0, 203.8, 178.5 ps
+   * - port skew, clock slew
+     - 20.9, 22.7 ps
+     - 21.6, 22.6 ps
+   * - routed cells, SLVT
+     - 100,129, 2,058
+     - 100,128, 2,073
+   * - wire
+     - 564,473 um
+     - 564,455 um
+   * - power on the workload (SRAMs)
+     - 70.1 mW (33.9)
+     - 70.1 mW (33.9)
+   * - static drop, VSS and VDD
+     - 1.20%, 1.19%
+     - 1.20%, 1.19%
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+Own checks of the same invocation (``make -k own-checks own-checks-bad``):
+
+.. code-block:: text
+
+   core_clk: 13910 sinks (6 SRAM clock pins), late arrivals at SS
+     insertion max   302.7 ps at u_chbuf1.macro_write_data[52]$_DFF_P_/CLK (limit 350)
+     skew             70.7 ps (limit 80)
+     SRAM clock pins 249.3 to 288.4 ps
+   check_clock: PASS, insertion and skew within 350 and 80 ps on every clock
+   check_cells: PASS, SLVT share 2.1% within 32%   (100128 cells, utilization 51.9%)
+   SCAN SHIFT PASS   (chains of 1986, 1986, 1986, 1987, 1986, 1986, 1987 and 217 flops)
+   SS setup west to east: worst slack 287.0 ps; east to west 318.0 ps; hold 228.7 and 149.8 ps
+   FF setup west to east: worst slack 580.6 ps; east to west 573.9 ps; hold 123.1 and 71.2 ps
+   abutment geometry: PASS, chain pins meet across the seam and the M8 straps continue
+   check_lef: PASS, 7 checks
+   check_sdc: PASS   (func and shift)
+   compare_liberty: PASS, 1322 arcs within 10 ps, worst difference 0.6 ps   (SS, TT and FF)
+   FOURSTATE PASS: 7 control outputs checked in 640 core_clk cycles from cycle 1 after reset release
+   check-model: PASS
+   hold buffers: 2277 instances named hold*   (236 scan shift, 1253 SRAM inputs, 507 chain ports,
+                                               258 register to register, 23 other)
+
+Every bad case of the own checks failed with its expected message. The hold-classes script of this
+commit reads its constraints before the SPEF, so its "other" class shows -1.7 ps on a scan input port
+that sign-off does not see. Pin and strap positions in the LEF view equal those of runs 12 to 14.
+
+Release 1.0 is this run's commit, ``3a65ead``, with the run record, the README and the integration notes
+updated to its figures in the commit tagged ``v1.0``. Run 15 counted the main testbench alone for mutants,
+so mutants 23 and 102 survive as in runs 13 and 14.

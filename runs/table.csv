@@ -31,3 +31,6 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 13b,2026-12-21,f44771c,two lanes; SLVT clock tree,routed and extracted before the ECO,,,,-8.6,-12.2,-2.2 (FF; budgets before extraction),0,0,13-release.rst
 13c,2026-12-21,f44771c,two lanes; SLVT clock tree,final after the SLVT ECO (sign-off FAIL),100129,14145,51.9,-0.9,-0.9,1.7 (FF),0,0,13-release.rst
 14,2026-12-21,9a49509,two lanes; SLVT clock tree,final after the SLVT ECO from run 13's routed block (sign-off PASS),100129,14145,51.9,6.8,0,1.7 (FF),0,0,13-release.rst
+15a,2026-12-22,3a65ead,two lanes; SLVT clock tree,global route after repair,,,,-18.8,-221.1,6.2 (FF),0,not run,13-release.rst
+15b,2026-12-22,3a65ead,two lanes; SLVT clock tree,routed and extracted before the ECO,,,,-5.8,-12.0,3.0 (FF),0,0,13-release.rst
+15c,2026-12-22,3a65ead,two lanes; SLVT clock tree,final after the SLVT ECO (release 1.0; sign-off PASS),100128,14145,51.9,5.0,0,3.0 (FF),0,0,13-release.rst

@@ -9,7 +9,7 @@ codebook candidates from R, and chooses rank, wideband PMI and subband PMIs join
 
 ![Routed layout](runs/route.png)
 
-The routed macro of run 14, 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
+The routed macro of run 15, 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
 teal; M8 and M9 straps and cell boundaries in outline. The empty fields are the six SRAMs (two channel
 buffers on the west edge, two R buffers in the middle of the north half, two score buffers on the east
 edge), and the north-east corner is the keep-out. The congestion map of its global route is
@@ -17,27 +17,17 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
-The macro gives **SIGNOFF PASS** under the release bars on run 14: `signoff run
-signoff/riverside_csi.toml --release` passed 29 checks (not applicable: frozen, antenna, rebuilt, levels,
-faults), and every check of our own passed and failed on its bad inputs. Release 1.0 is not tagged yet,
-because no single `make signoff` from a clean checkout has passed at one commit:
-
-- Run 13 was that run, `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a fresh clone of `f44771c`
-  with an empty build folder and an empty home folder (4 hours 16 minutes). Every own check passed, and
-  sign-off failed on setup by 0.9 ps at one chain port (`est_out_ready`). The SLVT swap stage had read its
-  constraints before the SPEF, so it timed the port budgets from a register 21 ps off the extracted mean
-  arrival and did not see that path.
-- Run 14 is run 13's build folder at `9a49509`, where the swap stage and the final reports read the SPEF
-  first. make ran the swap stage, GDS and the reports again, the stages before them being current, and
-  the own checks and `signoff run --release` then ran side by side.
-
-The stages before the swap stage do not read the changed scripts, so a clean `make signoff` with this
-flow builds run 13's routed block, but for one step that is not repeatable at a fixed thread count
-(`runs/13-release.rst`). Release 1.0 waits for such a run. Run records are in `runs/`.
+This is release 1.0 (tag `v1.0`). The macro is signed off: run 15, one `make signoff THREADS=12
+SIGNOFF_FLAGS=--release` in a fresh clone of `3a65ead` with an empty build folder and an empty home
+folder, built every stage to GDS and the hand-off views, passed every check of our own and failed each on
+its bad inputs, and ended with `signoff run signoff/riverside_csi.toml --release` giving **SIGNOFF PASS**
+(29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults). It took 4 hours 15 minutes.
+The commit tagged `v1.0` adds only this README, the run record, the run table, the integration notes and
+the two pictures to `3a65ead`, whose flow, RTL and tests are those of `9a49509`. Run records are in
+`runs/` (`runs/13-release.rst` for runs 13 to 15).
 
 The RTL is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its only
-default). Every figure below comes from run 14 (commit `9a49509`; stages to the routed database from run
-13 at `f44771c`).
+default). Every figure below comes from run 15 at `3a65ead`.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
@@ -50,28 +40,28 @@ default). Every figure below comes from run 14 (commit `9a49509`; stages to the 
 | Coverage, lines and branches | at least 90% | 100% and 100% with 5 listed exclusions | sign-off coverage | met |
 | No control output unknown after reset (R9) | four-state simulation | 0 unknown samples | `make fourstate` | met |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass, 14,121 scan flops | `make scan-shift` | met |
-| Setup, func and shift, SS, TT and FF, 5% OCV | not negative | +6.8 ps (func, SS) after 134 SLVT swaps | sign-off slack | met |
-| Hold, func and shift, SS, TT and FF, 5% OCV | not negative | +1.7 ps (FF, both modes) | sign-off slack | met |
-| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 302.7 ps at `u_chbuf1.macro_write_data[14]`; SRAM clock pins 250.2 to 289.3 ps | `make check-clock`, extracted | met |
-| Clock skew at SS, every sink | at most 80 ps | 70.2 ps | same | met |
-| Registers at ports near the mean clock arrival | sign-off clocks | 20.9 ps of port skew, 22.7 ps of clock slew | sign-off clocks | met |
+| Setup, func and shift, SS, TT and FF, 5% OCV | not negative | +5.0 ps (func, SS) after 150 SLVT swaps | sign-off slack | met |
+| Hold, func and shift, SS, TT and FF, 5% OCV | not negative | +3.0 ps (FF, both modes) | sign-off slack | met |
+| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 302.7 ps at `u_chbuf1.macro_write_data[52]`; SRAM clock pins 249.3 to 288.4 ps | `make check-clock`, extracted | met |
+| Clock skew at SS, every sink | at most 80 ps | 70.7 ps | same | met |
+| Registers at ports near the mean clock arrival | sign-off clocks | 21.6 ps of port skew, 22.6 ps of clock slew | sign-off clocks | met |
 | Slew, capacitance, fanout | Liberty's limits | none over, SS, TT and FF | sign-off electrical | met |
 | Routing, DRC, LVS | no violation; kit deck clean; pins on their nets | 0 router violations; 0 DRC errors beyond the stock markers; LVS 7 of 7 | sign-off routing, drc, lvs | met |
 | Static IR drop | at most 2% per rail | 1.20% (8.4 mV, VSS) and 1.19% (VDD) | sign-off ir | met |
 | Power at the workload | recorded | 70.1 mW, 33.9 mW of it in the SRAMs (typical-only models) | sign-off power | estimate |
 | Liberty views at SS, TT and FF against the macro's own timing | within 10 ps | 1,322 arcs a corner, early and late, worst 0.6 ps | `make views views-compare` | met |
 | LEF against the floorplan | outline, pin sides, west and east pins alike | PASS, 7 checks | `make views` | met |
-| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 291.6 ps (SS), worst hold 71.9 ps (FF); 116 of 116 pins and 42 M8 straps meet | `make abutment` | met |
+| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 287.0 ps (SS), worst hold 71.2 ps (FF); 116 of 116 pins and 42 M8 straps meet | `make abutment` | met |
 | Model check | bench outputs equal the reference model | PASS | `make check-model` | met |
-| SLVT share | at most 32% of cells | 2.1% (2,058 of 100,129) | `make check-cells` | met |
+| SLVT share | at most 32% of cells | 2.1% (2,073 of 100,128) | `make check-cells` | met |
 | Utilization | at most 54% at the outline | 49.4% synthesized with scan flops, 51.9% routed | flow, `make check-cells` | met |
-| Hold buffers (review R12) | about 2,400 | 2,277 (233 scan shift, 1,256 SRAM inputs, 507 chain ports, 258 register to register, 23 other), against 11,353 in run 09 | `make hold-classes` | met |
-| Cells | about 100,000 planned with LANES = 2 after the lane rule (first estimate 50,000); at most 150,000 synthesized | 95,462 synthesized, 100,129 routed (taps, filler and decap aside) | sign-off design, placement | met the limit, twice the first estimate |
+| Hold buffers (review R12) | about 2,400 | 2,277 (236 scan shift, 1,253 SRAM inputs, 507 chain ports, 258 register to register, 23 other), against 11,353 in run 09 | `make hold-classes` | met |
+| Cells | about 100,000 planned with LANES = 2 after the lane rule (first estimate 50,000); at most 150,000 synthesized | 95,462 synthesized, 100,128 routed (taps, filler and decap aside) | sign-off design, placement | met the limit, twice the first estimate |
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
-(`doc/design_review.rst`), the integration notes (`doc/integration.rst`, with run 14's figures), the
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`, with run 15's figures), the
 bit-exact model (`model/`) and its accuracy check, the RTL at two lanes, the self-checking testbench with
 the schedule checks and the model check, coverage, the four-state simulation, the constraints of both
 modes, and the flow from synthesis to GDS: scan chains stitched again by clock leaf, port buffers, an SLVT
@@ -83,10 +73,9 @@ inputs.
 
 Open:
 
-- One `make signoff` from a clean checkout in a single invocation that passes, and the tag `v1.0` on its
-  commit (see Status).
-- The repair stage after the clock tree mirrored one cell fewer in run 13 than in run 12 at the same
-  thread count, so the routed block differs between clean runs by a few picoseconds. Not traced.
+- The repair stage after the clock tree does not log the same number of mirrored cells from run to run at
+  a fixed thread count (35,314, 35,313 and 35,315 in runs 12, 13 and 15). Run 15 still reproduced run 12's
+  global and detailed route figures, while run 13 differed by a few picoseconds. Not traced.
 - At a release, sign-off counts the main testbench alone for mutants. Mutants 23 (channel buffer 0
   request stuck on) and 102 (the pivot unit's `multiplying` flag stuck on) are caught only by the schedule
   testbench, so they survive there. Their checks should move into the main testbench.
@@ -94,16 +83,16 @@ Open:
   which `runs/05-mutants.rst` argues changes nothing after reset (its mutant 94). 109 holds `step_root` of
   the inverse square root at 1, and has neither a test that shows it nor a written argument yet.
 - The stages before routing, and `make hold-classes`, read their constraints before any parasitics, so
-  their port budgets count from a register picked without wires (the hold classes show -2.2 ps on one
+  their port budgets count from a register picked without wires (the hold classes show -1.7 ps on one
   scan input port for that reason). The swap stage and the final reports read the SPEF first since
   `9a49509`.
 - Hold repair on the routed block, tried in the electrical repair stage, rerouted the whole block and was
   stopped at 35 GB of memory, so it is not in the flow.
 - The electrical repair stage's repair branch, with incremental routing, has not yet run on a block that
-  needs it (runs 12 and 13 had no slew or capacitance miss after routing).
-- The clock spread (70.2 ps of 80) is set by three early gate copies in the lanes. A buffer ahead of each,
-  placed in the tree stage before hold repair, took the estimated spread from 78.6 to 57.7 ps in a trial on
-  run 12's placement; it is not in the flow.
+  needs it (runs 12, 13 and 15 had no slew or capacitance miss after routing).
+- The clock spread (70.7 ps of 80 in run 15) is set by three early gate copies in the lanes. A buffer
+  ahead of each, placed in the tree stage before hold repair, took the estimated spread from 78.6 to
+  57.7 ps in a trial on run 12's placement; it is not in the flow.
 - Capture (`test_mode` high, `scan_en` low) is no mode of the constraints and has not been timed, and no
   Liberty view covers shift.
 - A configuration transfer during a `fast_reports` wait has no bench run.
