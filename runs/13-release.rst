@@ -311,3 +311,12 @@ that sign-off does not see. Pin and strap positions in the LEF view equal those 
 Release 1.0 is this run's commit, ``3a65ead``, with the run record, the README and the integration notes
 updated to its figures in the commit tagged ``v1.0``. Run 15 counted the main testbench alone for mutants,
 so mutants 23 and 102 survive as in runs 13 and 14.
+
+After the release
+-----------------
+
+``make hold-classes`` now reads the SPEF before its constraints and again after them, as the swap stage
+does. Run directly on run 15's final database and SPEF (``openroad -threads 2 scripts/hold_classes.tcl``
+with ``HOLD_DB`` and ``HOLD_SPEF`` set), it counts the same 2,277 buffers in the same classes, and the
+least slack of the "other" class is +6.5 ps where the release run's script gave -1.7 ps, in line with
+sign-off's hold at FF (+3.0 ps, a scan input path). The chain port class moves from +9.3 to +17.5 ps.

@@ -33,13 +33,19 @@ if {[dict size $hold_buffers] == 0} {
 puts "hold buffers: [dict size $hold_buffers] instances named hold*"
 
 # TIMING
+# The SPEF comes before the constraints, whose port budgets count from the register nearest the mean clock arrival,
+# and again after them, so that the output loads are timed
 set ::clock_tree_built 1
-read_constraints $sdc_func
 if {$spef ne ""} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  read_constraints $sdc_func
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
 } else {
+  read_constraints $sdc_func
   set_clock_wire_rc
   estimate_parasitics -placement
 }

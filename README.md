@@ -82,10 +82,10 @@ Open:
 - Control mutants 92 and 109 survive in every run. 92 holds the QR's `busy` at 1 in its finish condition,
   which `runs/05-mutants.rst` argues changes nothing after reset (its mutant 94). 109 holds `step_root` of
   the inverse square root at 1, and has neither a test that shows it nor a written argument yet.
-- The stages before routing, and `make hold-classes`, read their constraints before any parasitics, so
-  their port budgets count from a register picked without wires (the hold classes show -1.7 ps on one
-  scan input port for that reason). The swap stage and the final reports read the SPEF first since
-  `9a49509`.
+- The stages before routing read their constraints before any parasitics, so their port budgets count
+  from a register picked without wires. The swap stage and the final reports read the SPEF first since
+  `9a49509`, and `make hold-classes` since the commit after release 1.0 (run 15 gave -1.7 ps on one scan
+  input port with the old order, +6.5 ps with the new one).
 - Hold repair on the routed block, tried in the electrical repair stage, rerouted the whole block and was
   stopped at 35 GB of memory, so it is not in the flow.
 - The electrical repair stage's repair branch, with incremental routing, has not yet run on a block that
