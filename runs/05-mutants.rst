@@ -41,3 +41,16 @@ over all modules and 20 in control logic. The check passed at 26 of 30 and 16 of
 
 With the new report the check passes at 29 of 30 and 16 of 20 (``build/mut5/run2``, bench of
 ``74909d4``). The arguments for 93, 94, 103 and 110 are reasoning, not proofs.
+
+Control mutant 109 of the later draws (runs 12 to 14) holds ``step_root`` of ``csi_qr_rsqrt`` at 1. The root
+pipeline's operand registers (``root_factor``, ``result_mantissa``, ``root_factor_half``) then load in every
+cycle instead of only at a root operation, and the second inverse of each reflection also writes ``root``,
+about eight cycles after it enters. Every root operation still reaches the sum stage and ``root`` with the
+same value, because its operands are loaded in the same cycle as before and the pipeline behind them is
+unconditional. The mutant therefore changes nothing as long as each read takes the root in the cycle that it
+arrives: ``root_next`` and ``root_scaled_next`` when the operand stage holds ``OP_VECTOR``, with
+``root_sum_valid`` high, and ``root`` at ``capture_first_root``, one cycle after a root operation wrote it.
+The QR unit test now asserts both for every reflection (``make test-qr``, 6 reads a subband counted). It
+failed as expected with ``capture_first_root`` moved from tau 8 to 9 and with ``OP_VECTOR`` moved from tau
+10 to 11 in a copy of the RTL, and passed with the mutant applied by hand. This is an argument resting on
+the unit test's 468 subbands, not a proof; sign-off's own proof gives up on it, so 109 stays a survivor.

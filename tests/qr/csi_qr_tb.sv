@@ -361,6 +361,30 @@ module csi_qr_tb;
     end
   end
 
+  // ROOT READS
+  // The square root is read only in the cycle after its operation's result arrives, so the root pipeline may
+  // take other values between roots. Control mutant 109 (step_root stuck at 1) relies on this.
+  localparam logic [2:0] OP_VECTOR = 3'd4;
+
+  logic root_written = 1'b0;
+  int   root_reads = 0;
+
+  always @(posedge dut.gated_clk) begin
+    root_written <= dut.u_rsqrt.root_sum_valid;
+    if (!rst && dut.control_early.step.operation == OP_VECTOR) begin
+      root_reads++;
+      if (!dut.u_rsqrt.root_sum_valid) begin
+        fail("root_next read with no root operation in the sum stage");
+      end
+    end
+    if (!rst && dut.control.capture_first_root) begin
+      root_reads++;
+      if (!root_written) begin
+        fail("root read with no root operation written in the cycle before");
+      end
+    end
+  end
+
   // RUN
   initial begin
     repeat (5) @(posedge clk);
@@ -377,6 +401,9 @@ module csi_qr_tb;
                subband_index, latency_max, interval_max);
     end else begin
       $display("qr: %0d subbands with stalls, latency max %0d cycles", subband_index, latency_max);
+    end
+    if (root_reads != cases * 6) begin
+      fail($sformatf("%0d reads of the square root for %0d subbands, expected 6 a subband", root_reads, cases));
     end
     if (stall == 0 && interval_max > BOUND) begin
       fail($sformatf("start interval %0d above %0d", interval_max, BOUND));

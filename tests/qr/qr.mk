@@ -1,5 +1,6 @@
 # QR UNIT TEST
-# Model vectors through csi_qr: R bit-exact, the 96-cycle bound, back-to-back subbands and credit stalls
+# Model vectors through csi_qr: R bit-exact, the 96-cycle bound, back-to-back subbands, credit stalls and the
+# read times of the square root
 
 QR_BUILD := $(or $(BUILD),build)/qr
 QR_CASES := tests/cases/qr

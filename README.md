@@ -81,7 +81,9 @@ Open:
   testbench, so they survive there. Their checks should move into the main testbench.
 - Control mutants 92 and 109 survive in every run. 92 holds the QR's `busy` at 1 in its finish condition,
   which `runs/05-mutants.rst` argues changes nothing after reset (its mutant 94). 109 holds `step_root` of
-  the inverse square root at 1, and has neither a test that shows it nor a written argument yet.
+  the inverse square root at 1. The same record argues that it changes nothing, because each read of the
+  square root takes the value that its own operation has just delivered, and the QR unit test asserts
+  those read times. Both are arguments, not proofs.
 - The stages before routing read their constraints before any parasitics, so their port budgets count
   from a register picked without wires. The swap stage and the final reports read the SPEF first since
   `9a49509`, and `make hold-classes` since the commit after release 1.0 (run 15 gave -1.7 ps on one scan
