@@ -24,7 +24,9 @@ its bad inputs, and ended with `signoff run signoff/riverside_csi.toml --release
 (29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults). It took 4 hours 15 minutes.
 The commit tagged `v1.0` adds only this README, the run record, the run table, the integration notes and
 the two pictures to `3a65ead`, whose flow, RTL and tests are those of `9a49509`. Run records are in
-`runs/` (`runs/13-release.rst` for runs 13 to 15).
+`runs/` (`runs/13-release.rst` for runs 13 to 15). The commits after `v1.0` change only the QR unit test,
+the hold-classes script and documents, so the RTL, constraints and flow are those of the release and the
+figures below stand.
 
 The RTL is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its only
 default). Every figure below comes from run 15 at `3a65ead`.
