@@ -79,8 +79,11 @@ Open:
   a fixed thread count (35,314, 35,313 and 35,315 in runs 12, 13 and 15). Run 15 still reproduced run 12's
   global and detailed route figures, while run 13 differed by a few picoseconds. Not traced.
 - At a release, sign-off counts the main testbench alone for mutants. Mutants 23 (channel buffer 0
-  request stuck on) and 102 (the pivot unit's `multiplying` flag stuck on) are caught only by the schedule
-  testbench, so they survive there. Their checks should move into the main testbench.
+  request stuck on) and 102 (the pivot unit's `multiplying` flag stuck on) change, as far as we have
+  traced them, no port, only idle SRAM reads and a clock gate's enable, and the main testbench sees only
+  the ports. The schedule testbench, whose checks are bound to every SRAM macro and clock gate cell,
+  catches both, but a release does not count it, so both survive in runs 13 to 15 (29 of 30 and 17 of
+  20, against bars of 85% and 70%).
 - Control mutants 92 and 109 survive in every run. 92 holds the QR's `busy` at 1 in its finish condition,
   which `runs/05-mutants.rst` argues changes nothing after reset (its mutant 94). 109 holds `step_root` of
   the inverse square root at 1. The same record argues that it changes nothing, because each read of the
