@@ -320,3 +320,8 @@ does. Run directly on run 15's final database and SPEF (``openroad -threads 2 sc
 with ``HOLD_DB`` and ``HOLD_SPEF`` set), it counts the same 2,277 buffers in the same classes, and the
 least slack of the "other" class is +6.5 ps where the release run's script gave -1.7 ps, in line with
 sign-off's hold at FF (+3.0 ps, a scan input path). The chain port class moves from +9.3 to +17.5 ps.
+
+A release cannot write ``runs/signoff.csv``, so ``signoff run signoff/riverside_csi.toml -D
+flow_build=build/flow --record -j 4`` then ran on run 15's build folder. It gave SIGNOFF PASS (28 passed,
+the record not compared) with the same figures, and wrote them into the file, which now holds run 15's
+figures in place of run 12's (setup 0.004971 ns where run 12 had 0.000434 ns, power 70.0727 mW).

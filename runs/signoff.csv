@@ -8,8 +8,8 @@ riverside_csi,exceptions,18
 riverside_csi,hold_slack_ns,0.002991
 riverside_csi,max_delays_ns,15.941
 riverside_csi,period_ns,0.941
-riverside_csi,power_mw,70.0724
-riverside_csi,setup_slack_ns,0.000434
+riverside_csi,power_mw,70.0727
+riverside_csi,setup_slack_ns,0.004971
 riverside_csi,synth_cells,95462
 riverside_csi,timed_endpoints,57633
 riverside_csi,wire_length_um,564455
