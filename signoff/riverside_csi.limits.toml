@@ -27,9 +27,10 @@ modes = ["func"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
 
+# Scan shift and capture at 100 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -61,7 +62,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
