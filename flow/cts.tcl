@@ -211,8 +211,71 @@ check_placement -verbose
 # TIMING FROM THE BUILT TREE
 # Port budgets count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $sdc_func
 estimate_parasitics -placement
+
+# EARLY GATE COPIES DELAYED
+# The tree builder balances the gated branches coarsely, and a few gate copies in the lanes reach their first
+# register 60 to 80 ps before the latest sink, which alone sets the spread. Each copy whose earliest register
+# arrives more than clock_balance_gap before the latest sink at SS gets one buffer ahead of its clock pin. This is
+# done before hold repair, since after it the data pins behind those copies have too little hold slack to move
+# their clock.
+proc gate_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return $driver
+    }
+    if {![string match BUF* $cell]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set latest -1e9
+set gate_first {}
+foreach pin [concat [all_registers -clock [get_clocks core_clk] -clock_pins] [get_pins u_*.u_macro/clk]] {
+  set arrival [get_property $pin arrival_max_rise]
+  set latest [expr {max($latest, $arrival)}]
+  set gate [gate_of $pin]
+  if {$gate eq ""} continue
+  set name [$gate getName]
+  if {![dict exists $gate_first $name] || $arrival < [lindex [dict get $gate_first $name] 1]} {
+    dict set gate_first $name [list $gate $arrival]
+  }
+}
+set delayed 0
+dict for {name first} $gate_first {
+  lassign $first gate arrival
+  if {$latest - $arrival <= $clock_balance_gap} continue
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list $name/CLK] -buffer_cell $clock_balance_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_balance_$delayed \
+    -net_name clock_balance_$delayed
+  puts [format "gate %s: first register at %.1f ps, latest sink at %.1f ps, one %s ahead" $name $arrival $latest \
+    $clock_balance_buffer]
+  incr delayed
+}
+puts "early gate copies delayed: $delayed"
+if {$delayed > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_cts -out_file $report_dir/cts.txt
 sta::with_output_to_variable skew {
   report_clock_skew -digits 1

@@ -4,10 +4,14 @@ source flow/procs.tcl
 # Repair at SS and FF together, with propagated clocks and port budgets from the built tree
 load_stage_corners $build_dir/5_1_cts.odb {SS FF}
 set ::clock_tree_built 1
-read_constraints $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set_clock_wire_rc
+
+# Wires are estimated before the constraints are read, whose port budgets count from the register nearest the mean
+# clock arrival, so that the register is picked from arrivals with wires as in sign-off
+estimate_parasitics -placement
+read_constraints $sdc_func
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -21,7 +25,7 @@ hold_test_controls
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
 detailed_placement
 estimate_parasitics -placement
-repair_hold_with_shift $hold_margin
+repair_hold_with_test_modes $hold_margin
 detailed_placement
 estimate_parasitics -placement
 move_hold_buffers_off_setup_paths $hold_margin $hold_move_rounds

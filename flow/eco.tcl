@@ -36,6 +36,9 @@ foreach end $ends {
   }
 }
 
+# The hold guard reads each driver's hold slack with the test mode holds added, so that a swap opens no miss in shift
+# or capture either
+free_test_holds
 set swaps {}
 set guarded 0
 foreach pin [dict keys $drivers] {

@@ -33,7 +33,8 @@ route: $(FLOW_BUILD)/6_2_route.odb
 route-repair: $(FLOW_BUILD)/6_3_route_repair.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
-flow-reports: $(foreach corner,SS TT FF,$(FLOW_BUILD)/reports/final_$(corner).txt) $(FLOW_BUILD)/reports/final_shift_FF.txt $(FLOW_BUILD)/final.png \
+flow-reports: $(foreach corner,SS TT FF,$(FLOW_BUILD)/reports/final_$(corner).txt) $(FLOW_BUILD)/reports/final_shift_FF.txt \
+	$(foreach corner,SS FF,$(FLOW_BUILD)/reports/final_capture_$(corner).txt) $(FLOW_BUILD)/final.png \
 	$(FLOW_BUILD)/reports/congestion.png
 
 $(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/settings.tcl design.json $(RTL_FILES)
@@ -59,8 +60,13 @@ $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl constraints/fu
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call flow_stage,5_2_cts_repair,openroad -threads $(THREADS) -no_splash -exit flow/cts_repair.tcl)
 
-$(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl constraints/func.sdc $(FLOW_COMMON)
+# Capture hold at global route, one corner a session
+$(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/report.tcl constraints/func.sdc constraints/capture.sdc \
+	$(FLOW_COMMON)
 	$(call flow_stage,6_1_global_route,openroad -threads $(THREADS) -no_splash -exit flow/global_route.tcl)
+	$(call flow_stage,6_1_capture_SS,STAGE=6_1_global_route MODE=capture CORNER=SS openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)
+	$(call flow_stage,6_1_capture_FF,STAGE=6_1_global_route MODE=capture CORNER=FF openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)
+	@head -n 1 $(FLOW_BUILD)/reports/global_route_capture_SS.txt $(FLOW_BUILD)/reports/global_route_capture_FF.txt
 
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(call flow_stage,6_2_route,openroad -threads $(THREADS) -no_splash -exit flow/detail_route.tcl)
@@ -80,6 +86,9 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_B
 # Timing on the extracted layout, one corner a session
 $(FLOW_BUILD)/reports/final_shift_%.txt: $(FLOW_BUILD)/final.odb flow/report.tcl constraints/shift.sdc $(FLOW_COMMON)
 	$(call flow_stage,8_report_shift_$*,MODE=shift CORNER=$* openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)
+
+$(FLOW_BUILD)/reports/final_capture_%.txt: $(FLOW_BUILD)/final.odb flow/report.tcl constraints/capture.sdc $(FLOW_COMMON)
+	$(call flow_stage,8_report_capture_$*,MODE=capture CORNER=$* openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)
 
 $(FLOW_BUILD)/reports/final_%.txt: $(FLOW_BUILD)/final.odb flow/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
 	$(call flow_stage,8_report_$*,CORNER=$* openroad -threads $(THREADS) -no_splash -exit flow/report.tcl)

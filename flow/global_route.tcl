@@ -3,9 +3,13 @@ source flow/procs.tcl
 
 load_stage_corners $build_dir/5_cts.odb {SS FF}
 set ::clock_tree_built 1
-read_constraints $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
+
+# Wires estimated before the constraints, as in the repair stage after the tree
+set_clock_wire_rc
+estimate_parasitics -placement
+read_constraints $sdc_func
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -18,29 +22,7 @@ foreach {layer adjustment} $routing_adjustment {
 # The global router counts a gcell that straddles a macro's pin edge as partly free and runs wires up it along
 # the macro's obstruction, where detailed routing finds no room (run 08). Those gcells keep M4 for the pins and
 # lose M2 and M3.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set xs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs [expr {double($x) / $dbu}]
-    }
-  }
-  set box [$inst getBBox]
-  set die [$block getDieArea]
-  set edge [lindex [lsort -real $xs] 0]
-  set region [list [expr {max(0.0, $edge - $pin_edge_width)}] [expr {max(0.0, double([$box yMin]) / $dbu - $macro_halo)}] \
-    [expr {min(double([$die xMax]) / $dbu, $edge + $pin_edge_width)}] \
-    [expr {min(double([$die yMax]) / $dbu, double([$box yMax]) / $dbu + $macro_halo)}]]
-  foreach layer {M2 M3} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-  puts "pin edge of [$inst getName]: no M2 and M3 in global routing over $region"
-}
+reserve_pin_edges
 
 # Pin access first, so that the guides reach the access points of the macro pins
 pin_access
@@ -53,7 +35,7 @@ free_test_controls
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_test_controls
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
-repair_hold_with_shift $hold_margin
+repair_hold_with_test_modes $hold_margin
 global_route -start_incremental
 move_hold_buffers_off_setup_paths $hold_margin $hold_move_rounds
 detailed_placement

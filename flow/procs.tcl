@@ -175,12 +175,32 @@ proc hold_test_controls {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Hold repair with the scan enable free also repairs the shift paths from each scan flop to the next. Both modes
-# have the same tree, edges and hold uncertainty, so a shift path repaired here is repaired in shift mode.
-proc repair_hold_with_shift {margin} {
-  unset_case_analysis [get_ports scan_en]
+# TEST MODE HOLD
+# Hold repair reads the functional constraints with the scan enable and test mode free and the reset pins timed,
+# which adds the hold checks of shift (scan input to scan input) and of capture (the reset pins into the synchronizer
+# first stages and through the test bypass). Both test modes have the tree, edges, hold uncertainty and port minimums
+# of func, so a hold path repaired here is repaired in them. The test modes are not loaded beside func as modes of
+# their own, because this OpenROAD gave every mode the constraints of the last one read, and a generated clock at
+# the gate outputs mixes the corners of a two-corner session. The two test controls are constants in every mode, so
+# they start no hold path here.
+proc free_test_holds {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_path_exceptions -hold -from [get_ports {core_rst_n chain_rst_n}]
+  unset_path_exceptions -hold -from [get_ports apb_rst_n]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
+
+proc hold_test_holds {} {
+  unset_path_exceptions -hold -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {core_rst_n chain_rst_n}]
+  set_false_path -hold -from [get_ports apb_rst_n]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc repair_hold_with_test_modes {margin} {
+  free_test_holds
   repair_timing -hold -hold_margin $margin -allow_setup_violations -skip_gate_cloning
-  set_case_analysis 0 [get_ports scan_en]
+  hold_test_holds
 }
 
 # HOLD BUFFERS OFF SETUP PATHS
@@ -209,9 +229,9 @@ proc move_hold_buffers_off_setup_paths {margin rounds} {
     remove_buffers {*}[dict keys $names]
     set_clock_wire_rc
     estimate_parasitics -placement
-    unset_case_analysis [get_ports scan_en]
+    free_test_holds
     repair_timing -hold -hold_margin $margin -skip_gate_cloning
-    set_case_analysis 0 [get_ports scan_en]
+    hold_test_holds
   }
 }
 
@@ -318,4 +338,34 @@ proc trim_straps_over_pins {layer_name clearance halo} {
     }
   }
   puts "straps over macro pins: $cut cut back"
+}
+
+# MACRO PIN EDGES
+# The gcells along each macro's pin edge keep M4 for the pins and lose M2 and M3, in the routing stage and in its
+# congestion map alike
+proc reserve_pin_edges {} {
+  global pin_edge_width macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs [expr {double($x) / $dbu}]
+      }
+    }
+    set box [$inst getBBox]
+    set edge [lindex [lsort -real $xs] 0]
+    set region [list [expr {max(0.0, $edge - $pin_edge_width)}] [expr {max(0.0, double([$box yMin]) / $dbu - $macro_halo)}] \
+      [expr {min(double([$die xMax]) / $dbu, $edge + $pin_edge_width)}] \
+      [expr {min(double([$die yMax]) / $dbu, double([$box yMax]) / $dbu + $macro_halo)}]]
+    foreach layer {M2 M3} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    puts "pin edge of [$inst getName]: no M2 and M3 in global routing over $region"
+  }
 }

@@ -4,6 +4,7 @@ set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bui
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
+set sdc_capture constraints/capture.sdc
 
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -98,6 +99,10 @@ set clock_gate_fanout 320
 set clock_balance_levels 1
 # The stronger gate takes about 15 ps off every gated branch (run 07, trial k, in LVT)
 set clock_gate_cell ICGx4_ASAP7_75t_$clock_vt
+# A buffer ahead of each of the three early gate copies in the lanes took the spread from 78.6 to 57.7 ps with no
+# change at the latest sink (run 12 trial)
+set clock_balance_gap 60
+set clock_balance_buffer BUFx8_ASAP7_75t_$clock_vt
 # Hold slack fell by 6.3 ps from the repair stage to extracted sign-off (11.4 to 5.1 ps at FF, run 09), so repair
 # aims 10 ps above the constraints' own 8 ps uncertainty
 set hold_margin 10
