@@ -78,3 +78,11 @@ scheme = "other"
 from = ["core_rst_n", "chain_rst_n"]
 modes = ["shift"]
 reason = "test_mode selects the reset pins around the synchronizers, and the tester holds them steady while it shifts"
+
+# In capture the test bypass takes the engine reset from its pins, so the pins reach the engine state synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "chain_rst_n"]
+to = ["u_regs.u_engine_sync.*"]
+modes = ["capture"]
+reason = "the engine reset pins, through the test bypass, are a level that the APB side reads through the engine state synchronizer, as the synchronized reset is in func"
