@@ -57,8 +57,12 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl flow/pict
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call flow_stage,5_1_cts,openroad -threads $(THREADS) -no_splash -exit flow/cts.tcl)
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/5_2_cts_repair.odb: $(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call flow_stage,5_2_cts_repair,openroad -threads $(THREADS) -no_splash -exit flow/cts_repair.tcl)
+
+# Mirroring on one thread, so that its result does not depend on the build's thread count
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_2_cts_repair.odb flow/cts_mirror.tcl $(FLOW_COMMON)
+	$(call flow_stage,5_3_cts_mirror,openroad -threads 1 -no_splash -exit flow/cts_mirror.tcl)
 
 # Capture hold at global route, one corner a session
 $(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/report.tcl constraints/func.sdc constraints/capture.sdc \
