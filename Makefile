@@ -20,6 +20,7 @@ include flow/views.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 include scripts/abutment/abutment.mk
+include scripts/repeat/repeat.mk
 
 .PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
 
@@ -51,7 +52,7 @@ own-checks: gds flow-reports
 	$(MAKE) check-clock check-cells scan-shift abutment views views-compare fourstate check-model hold-classes
 
 own-checks-bad: gds
-	$(MAKE) check-clock-bad check-cells-bad scan-shift-bad abutment-bad views-bad fourstate-bad hold-classes-bad
+	$(MAKE) check-clock-bad check-cells-bad scan-shift-bad abutment-bad views-bad fourstate-bad hold-classes-bad compare-builds-bad
 
 # Every check runs even after another has failed, and the target fails if any did. A release run takes
 # SIGNOFF_FLAGS=--release, which compares the figures with the committed record instead of writing it.
