@@ -12,11 +12,11 @@ odb = "$flow_build/final.odb"
 gds = "$flow_build/final.gds"
 
 # SCHEDULE CHECKS
-# The main bench sees only the ports. This one runs it with checks bound to every SRAM macro and clock
-# gate cell, which see requests and gate enables that no port shows.
+# The main bench may not reach inside the design. This one runs it with checks bound to every clock gate
+# cell, which see gate enables that no port shows.
 [[extra_bench]]
 top = "riverside_csi_schedule_tb"
-files = ["tb/riverside_csi_tb.sv", "tb/csi_sram_check.sv", "tb/csi_gate_check.sv", "tb/riverside_csi_schedule_tb.sv"]
+files = ["tb/riverside_csi_tb.sv", "tb/csi_gate_check.sv", "tb/riverside_csi_schedule_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=core_reset +seed=3", "+test=chain_reset +seed=4", "+test=fast_reports +seed=9"]
 

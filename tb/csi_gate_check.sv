@@ -16,9 +16,13 @@ module csi_gate_check (
   localparam int KIND_LANE = 2;
   localparam int KIND_UNIT = 3;
 
+  // Gates of the RTL: six read gates, the QR, two lanes, the ingress write side and the wideband unit
+  localparam string UNIT_NAMES [5] = '{"u_qr", "g_lane[0]", "g_lane[1]", "u_ingress", "u_wideband"};
+
   string name;
   int kind;
   int macro;
+  int gate;
 
   function automatic bit contains(string text, string part);
     for (int position = 0; position + part.len() <= text.len(); position++)
@@ -30,19 +34,27 @@ module csi_gate_check (
   initial begin
     name = $sformatf("%m");
     macro = -1;
+    gate = -1;
     kind = KIND_UNIT;
     if (contains(name, "u_read_gate")) begin
       kind = KIND_READ;
       for (int index = 0; index < 6; index++)
         if (contains(name, MACRO_NAMES[index]))
           macro = index;
-      if (macro < 0)
-        $error("clock gate check in %s: read gate of no known macro", name);
-    end else if (contains(name, "u_qr")) begin
-      kind = KIND_QR;
-    end else if (contains(name, "u_lane")) begin
-      kind = KIND_LANE;
+      gate = macro;
+    end else begin
+      for (int index = 0; index < 5; index++)
+        if (contains(name, UNIT_NAMES[index]))
+          gate = 6 + index;
+      if (contains(name, "u_qr"))
+        kind = KIND_QR;
+      else if (contains(name, "u_lane"))
+        kind = KIND_LANE;
     end
+    if (gate < 0)
+      $error("clock gate check in %s: not a gate of the design", name);
+    else
+      csi_schedule::gates_checked[gate] = 1'b1;
   end
 
   // Each checker prints its first failure only, so that one stuck signal does not hide the others
@@ -51,9 +63,9 @@ module csi_gate_check (
 
   task automatic fail(input string message);
     failures++;
-    riverside_csi_schedule_tb.bench.errors++;
+    csi_schedule::errors++;
     if (failures <= PRINT_LIMIT)
-      $display("ERROR cycle %0d: %s: %s", riverside_csi_schedule_tb.bench.cycle, name, message);
+      $display("ERROR cycle %0d: %s: %s", csi_schedule::cycle, name, message);
   endtask
 
   int since_reset;
@@ -68,26 +80,26 @@ module csi_gate_check (
 
   // ENA and SE are sampled at the edge that the cell's latch passes them to
   always @(posedge CLK) begin
-    if (riverside_csi_schedule_tb.engine_reset)
+    if (csi_schedule::engine_reset)
       since_reset = 0;
     else if (since_reset < 1000)
       since_reset++;
 
-    if (riverside_csi_schedule_tb.bench.checking) begin
+    if (csi_schedule::checking) begin
       // Test enable is test_mode and nothing else
-      if (SE !== riverside_csi_schedule_tb.bench.test_mode)
-        fail($sformatf("test enable %b with test_mode %b", SE, riverside_csi_schedule_tb.bench.test_mode));
+      if (SE !== csi_schedule::test_mode)
+        fail($sformatf("test enable %b with test_mode %b", SE, csi_schedule::test_mode));
 
       // A read gate opens exactly in the cycle after its macro reads
-      if (kind == KIND_READ && macro >= 0 && ENA !== riverside_csi_schedule_tb.macro_read[macro])
-        fail($sformatf("enable %b after a macro cycle with read %b", ENA, riverside_csi_schedule_tb.macro_read[macro]));
+      if (kind == KIND_READ && macro >= 0 && ENA !== csi_schedule::macro_read[macro])
+        fail($sformatf("enable %b after a macro cycle with read %b", ENA, csi_schedule::macro_read[macro]));
 
       // After an engine reset the engine holds nothing and takes no own word before its configuration
       // arrives, so every unit's gate stays closed for a while
       if (kind != KIND_READ && since_reset >= 1 && since_reset <= QUIET_AFTER_RESET && ENA)
         fail($sformatf("open %0d cycles after the engine reset", since_reset));
 
-      if (kind != KIND_READ && riverside_csi_schedule_tb.bench.engine_quiet && ENA)
+      if (kind != KIND_READ && csi_schedule::engine_quiet && ENA)
         fail("open with every report out and nothing left to compute");
 
       // The QR runs whole subbands of 95 steps, and a lane whole subbands and then its last scores

@@ -1,4 +1,4 @@
-// Schedule check bound to every SRAM macro: accesses at the macro pins follow the specification's memory use.
+// Schedule check in every SRAM model: accesses at the macro pins follow the specification's memory use.
 module csi_sram_check (
   input logic       clk,
   input logic       ce_in,
@@ -42,6 +42,8 @@ module csi_sram_check (
     end
     if (index < 0)
       $error("SRAM check in %s: not a macro of the design", name);
+    else
+      csi_schedule::macros_checked[index] = 1'b1;
   end
 
   // STATE
@@ -69,9 +71,9 @@ module csi_sram_check (
 
   task automatic fail(input string message);
     failures++;
-    riverside_csi_schedule_tb.bench.errors++;
+    csi_schedule::errors++;
     if (failures <= PRINT_LIMIT)
-      $display("ERROR cycle %0d: %s: %s", riverside_csi_schedule_tb.bench.cycle, name, message);
+      $display("ERROR cycle %0d: %s: %s", csi_schedule::cycle, name, message);
   endtask
 
   initial begin
@@ -164,16 +166,16 @@ module csi_sram_check (
 
   always @(posedge clk) begin
     read = ce_in && !we_in;
-    if (riverside_csi_schedule_tb.engine_reset)
+    if (csi_schedule::engine_reset)
       since_reset = 0;
     else if (since_reset < 1000)
       since_reset++;
-    riverside_csi_schedule_tb.macro_read[index] <= read;
+    csi_schedule::macro_read[index] <= read;
 
     // A request issued before the reset reaches the macro in its first cycle
     if (since_reset <= 1) begin
       clear();
-    end else if (riverside_csi_schedule_tb.bench.checking) begin
+    end else if (csi_schedule::checking) begin
       case (kind)
         KIND_CHANNEL: begin
           if (ce_in)
@@ -187,7 +189,7 @@ module csi_sram_check (
         end
         default: score_access(ce_in, int'(addr_in));
       endcase
-      if (riverside_csi_schedule_tb.bench.engine_quiet && ce_in)
+      if (csi_schedule::engine_quiet && ce_in)
         fail("access with every report out and nothing left to compute");
     end
     previous_read = read && since_reset > 1;

@@ -237,7 +237,7 @@ module riverside_csi_tb;
 
   task automatic abort(input string message);
     $display("ERROR cycle %0d: %s", cycle, message);
-    $display("BENCH FAIL %s: %0d errors", test_name, errors + 1);
+    $display("BENCH FAIL %s: %0d errors", test_name, errors + csi_schedule::errors + 1);
     stop();
   endtask
 
@@ -845,6 +845,7 @@ module riverside_csi_tb;
     repeat (QUIET_CYCLES) @(posedge core_clk);
     $display("%s: %0d cycles, %0d words, %0d stall cycles (%0d on own report starts), %0d own reports, %0d upstream reports",
              test_name, cycle, words_out, stall_cycles, start_stalls, own_reports, upstream_reports);
+    errors += csi_schedule::errors;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -913,6 +914,28 @@ module riverside_csi_tb;
     abort("script without end");
   endtask
 
+  // SCHEDULE CHECKS
+  // The SRAM models check every access at the macro pins. They take the bench's state and the engine
+  // reset from the package, and count their errors there.
+  logic first_stage;
+  logic second_stage;
+
+  always @(posedge core_clk) begin
+    first_stage <= !(core_rst_n && chain_rst_n);
+    second_stage <= first_stage;
+  end
+
+  // The checks sample at the rising edge, so the bench hands its state over at the falling edge, by
+  // which every input it drives has settled. The engine reset is both pins through two flops, or
+  // straight from the pins in test_mode.
+  always @(negedge core_clk) begin
+    csi_schedule::engine_reset = test_mode ? !(core_rst_n && chain_rst_n) : second_stage;
+    csi_schedule::test_mode = test_mode;
+    csi_schedule::checking = checking;
+    csi_schedule::engine_quiet = engine_quiet;
+    csi_schedule::cycle = cycle;
+  end
+
   // MAIN
   initial begin
     core_rst_n = 1'b0;
@@ -936,6 +959,8 @@ module riverside_csi_tb;
 
     errors = 0;
     cycle = 0;
+    first_stage = 1'b1;
+    second_stage = 1'b1;
     apb_cycle = 0;
     checking = 1'b0;
     engine_quiet = 1'b0;
@@ -1017,6 +1042,8 @@ module riverside_csi_tb;
     apb_rst_n = 1'b1;
     @(posedge core_clk);
     checking = 1'b1;
+    if (csi_schedule::macros_checked != 6'b111111)
+      fail($sformatf("schedule checks in SRAM macros %b, expected all six", csi_schedule::macros_checked));
     run_script();
   end
 

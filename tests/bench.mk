@@ -5,7 +5,7 @@ BENCH_DIR ?= $(or $(BUILD),build)/bench
 BENCH_OBJ := $(BENCH_DIR)/obj
 BENCH_BIN := $(BENCH_OBJ)/Vriverside_csi_tb
 BENCH_PERIOD ?= 0.941
-BENCH_KIT_MODELS := tb/sim/fakeram_256x64.v tb/sim/fakeram7_256x34.v tb/sim/ICGx1_ASAP7_75t_R.v
+BENCH_KIT_MODELS := tb/csi_schedule.sv tb/csi_sram_models.sv tb/csi_sram_check.sv tb/sim/ICGx1_ASAP7_75t_R.v
 BENCH_RTL := $(shell $(or $(PYTHON),python3) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SOURCES := $(BENCH_KIT_MODELS) $(BENCH_RTL) tb/riverside_csi_tb.sv
 
@@ -19,7 +19,7 @@ bench-cases:
 
 $(BENCH_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module riverside_csi_tb -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -52,15 +52,15 @@ check-model: $(BENCH_BIN)
 	$(or $(PYTHON),python3) scripts/check_model.py --binary $(BENCH_BIN) --runs "$(BENCH_RUNS)" --period $(BENCH_PERIOD)
 
 # SCHEDULE CHECKS
-# The same runs with checks bound to every SRAM macro and clock gate cell. Sign-off runs this bench as
-# its extra bench for coverage and mutants.
+# The same runs with checks bound to every clock gate cell. Sign-off runs this bench as its extra bench
+# for coverage and mutants, but not at a release.
 SCHEDULE_DIR := $(BENCH_DIR)/schedule
 SCHEDULE_BIN := $(SCHEDULE_DIR)/obj/Vriverside_csi_schedule_tb
-SCHEDULE_TB := tb/csi_sram_check.sv tb/csi_gate_check.sv tb/riverside_csi_schedule_tb.sv
+SCHEDULE_TB := tb/csi_gate_check.sv tb/riverside_csi_schedule_tb.sv
 
 define schedule_build
 @mkdir -p $(1)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
   --top-module riverside_csi_schedule_tb -Mdir $(1)/obj $(2) $(SCHEDULE_TB) > $(1)/build.log 2>&1 \
   || { tail -40 $(1)/build.log; exit 1; }
 endef
@@ -72,51 +72,74 @@ bench-schedule: $(SCHEDULE_BIN)
 	$(call bench_runs,$(SCHEDULE_BIN),$(SCHEDULE_DIR))
 
 # BAD INPUT
-# A reset synchronizer without its test_mode bypass must fail the chain_reset run
+# A reset synchronizer without its test_mode bypass and a channel buffer whose request is stuck on must
+# fail the chain_reset run of the main bench
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 BENCH_BAD_BIN := $(BENCH_BAD_DIR)/obj/Vriverside_csi_tb
-BENCH_BAD_SYNC := $(BENCH_BAD_DIR)/csi_reset_sync.sv
+BENCH_BAD_RTL := $(BENCH_BAD_DIR)/csi_reset_sync.sv $(BENCH_BAD_DIR)/riverside_csi.sv
 
 $(BENCH_BAD_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_BAD_DIR)
-	sed 's/rst = test_mode ? ~reset_n : second_stage;/rst = second_stage;/' rtl/csi_reset_sync.sv > $(BENCH_BAD_SYNC)
-	grep -q 'rst = second_stage;' $(BENCH_BAD_SYNC)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	sed 's/rst = test_mode ? ~reset_n : second_stage;/rst = second_stage;/' rtl/csi_reset_sync.sv \
+	  > $(BENCH_BAD_DIR)/csi_reset_sync.sv
+	sed 's/\.request    (ingress_chbuf0_request | qr_chbuf0_request),/.request    (1'"'"'b1),/' rtl/riverside_csi.sv \
+	  > $(BENCH_BAD_DIR)/riverside_csi.sv
+	! cmp -s rtl/csi_reset_sync.sv $(BENCH_BAD_DIR)/csi_reset_sync.sv
+	! cmp -s rtl/riverside_csi.sv $(BENCH_BAD_DIR)/riverside_csi.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module riverside_csi_tb -Mdir $(BENCH_BAD_DIR)/obj \
-	  $(filter-out rtl/csi_reset_sync.sv,$(BENCH_SOURCES)) $(BENCH_BAD_SYNC) > $(BENCH_BAD_DIR)/build.log 2>&1 \
-	  || { tail -40 $(BENCH_BAD_DIR)/build.log; exit 1; }
+	  $(filter-out rtl/csi_reset_sync.sv rtl/riverside_csi.sv,$(BENCH_SOURCES)) $(BENCH_BAD_RTL) \
+	  > $(BENCH_BAD_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BAD_DIR)/build.log; exit 1; }
 
-# A clock gate whose test enable is tied high and a channel buffer whose request is stuck on must fail
-# the schedule checks
+# A clock gate whose test enable is tied high must fail the gate checks
 SCHEDULE_BAD_DIR := $(BENCH_BAD_DIR)/schedule
 SCHEDULE_BAD_BIN := $(SCHEDULE_BAD_DIR)/obj/Vriverside_csi_schedule_tb
-SCHEDULE_BAD_RTL := $(SCHEDULE_BAD_DIR)/csi_clock_gate.sv $(SCHEDULE_BAD_DIR)/riverside_csi.sv
+SCHEDULE_BAD_GATE := $(SCHEDULE_BAD_DIR)/csi_clock_gate.sv
 
 $(SCHEDULE_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB)
 	@mkdir -p $(SCHEDULE_BAD_DIR)
-	sed 's/\.SE   (test_mode),/.SE   (1'"'"'b1),/' rtl/csi_clock_gate.sv > $(SCHEDULE_BAD_DIR)/csi_clock_gate.sv
-	sed 's/\.request    (ingress_chbuf0_request | qr_chbuf0_request),/.request    (1'"'"'b1),/' rtl/riverside_csi.sv \
-	  > $(SCHEDULE_BAD_DIR)/riverside_csi.sv
-	! cmp -s rtl/csi_clock_gate.sv $(SCHEDULE_BAD_DIR)/csi_clock_gate.sv
-	! cmp -s rtl/riverside_csi.sv $(SCHEDULE_BAD_DIR)/riverside_csi.sv
-	$(call schedule_build,$(SCHEDULE_BAD_DIR),$(filter-out rtl/csi_clock_gate.sv rtl/riverside_csi.sv,$(BENCH_SOURCES)) $(SCHEDULE_BAD_RTL))
+	sed 's/\.SE   (test_mode),/.SE   (1'"'"'b1),/' rtl/csi_clock_gate.sv > $(SCHEDULE_BAD_GATE)
+	! cmp -s rtl/csi_clock_gate.sv $(SCHEDULE_BAD_GATE)
+	$(call schedule_build,$(SCHEDULE_BAD_DIR),$(filter-out rtl/csi_clock_gate.sv,$(BENCH_SOURCES)) $(SCHEDULE_BAD_GATE))
 
-bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN)
+# SRAM models without the check and clock gates of a cell that no bind names must fail the checks
+# that every macro and gate is reached
+UNCHECKED_BAD_DIR := $(BENCH_BAD_DIR)/unchecked
+UNCHECKED_BAD_BIN := $(UNCHECKED_BAD_DIR)/obj/Vriverside_csi_schedule_tb
+UNCHECKED_BAD_GATE := $(UNCHECKED_BAD_DIR)/csi_clock_gate.sv
+UNCHECKED_BAD_MODELS := tb/csi_schedule.sv tb/sim/fakeram_256x64.v tb/sim/fakeram7_256x34.v tb/sim/ICGx4_ASAP7_75t_L.v
+
+$(UNCHECKED_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB)
+	@mkdir -p $(UNCHECKED_BAD_DIR)
+	sed 's/ICGx1_ASAP7_75t_R u_cell/ICGx4_ASAP7_75t_L u_cell/' rtl/csi_clock_gate.sv > $(UNCHECKED_BAD_GATE)
+	! cmp -s rtl/csi_clock_gate.sv $(UNCHECKED_BAD_GATE)
+	$(call schedule_build,$(UNCHECKED_BAD_DIR),$(UNCHECKED_BAD_MODELS) \
+	  $(filter-out $(BENCH_KIT_MODELS) rtl/csi_clock_gate.sv,$(BENCH_SOURCES)) $(UNCHECKED_BAD_GATE))
+
+bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN)
 	@log=$(BENCH_BAD_DIR)/chain_reset.log; \
 	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'chain port active in chain reset' $$log \
-	   && grep -q 'apb_pready high in APB reset' $$log; then \
-	  echo "bench-bad: chain_reset fails on a synchronizer without its test_mode bypass, as it must"; \
+	   && grep -q 'apb_pready high in APB reset' $$log \
+	   && grep -q 'u_chbuf0.*read of a report whose word 0 was not written' $$log; then \
+	  echo "bench-bad: chain_reset fails on a synchronizer without its test_mode bypass and a stuck buffer request, as it must"; \
 	else \
-	  echo "bench-bad: chain_reset did not catch the missing test_mode bypass (see $$log)"; exit 1; \
+	  echo "bench-bad: chain_reset missed the test_mode bypass or the stuck buffer request (see $$log)"; exit 1; \
 	fi
 	@log=$(SCHEDULE_BAD_DIR)/registers.log; \
 	timeout 120 $(SCHEDULE_BAD_BIN) +test=registers +seed=7 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	if grep -q '^BENCH FAIL' $$log && grep -q 'test enable 1 with test_mode 0' $$log \
-	   && grep -q 'u_chbuf0.*read of a report whose word 0 was not written' $$log; then \
-	  echo "bench-bad: the schedule checks fail on a test enable tied high and a stuck buffer request, as they must"; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'test enable 1 with test_mode 0' $$log; then \
+	  echo "bench-bad: the gate checks fail on a test enable tied high, as they must"; \
 	else \
-	  echo "bench-bad: the schedule checks missed a test enable tied high or a stuck buffer request (see $$log)"; exit 1; \
+	  echo "bench-bad: the gate checks missed a test enable tied high (see $$log)"; exit 1; \
+	fi
+	@log=$(UNCHECKED_BAD_DIR)/registers.log; \
+	timeout 120 $(UNCHECKED_BAD_BIN) +test=registers +seed=7 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'SRAM macros 000000, expected all six' $$log \
+	   && grep -q 'clock gates 00000000000, expected all' $$log; then \
+	  echo "bench-bad: the benches fail on macros and gates that no schedule check reaches, as they must"; \
+	else \
+	  echo "bench-bad: a bench ran with macros or gates that no schedule check reaches (see $$log)"; exit 1; \
 	fi
 
 # COVERAGE
