@@ -79,7 +79,8 @@
       "+test=config +seed=6",
       "+test=registers +seed=7",
       "+test=extreme +seed=8",
-      "+test=fast_reports +seed=9"
+      "+test=fast_reports +seed=9",
+      "+test=fast_config +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

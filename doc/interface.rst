@@ -354,16 +354,22 @@ When a carrier's reports come faster than that rate, the ports show the followin
   wait lasts 3,456 cycles less the time that the report's own words take to arrive, and the backlog
   grows in the modem, not in the ports. Upstream reports keep passing from ``rpt_in`` to ``rpt_out``
   during a wait.
-- A transfer that lands during the wait does not end it. The own-word check takes the new
-  configuration once the start word has moved, so a changed carrier number or enable bit then drops
-  the report that the start word opened, without an error count.
+- A transfer that lands during the wait does not end it. The reports already in the channel buffers
+  keep the configuration sampled at their first words, while the waiting report is sampled when its
+  start word moves, so that report and every later one use the new configuration. A changed carrier
+  number or enable bit therefore drops the waiting report, without an error count.
 - An engine reset during the wait empties the channel buffers, and the start word leaves east at once
   without being copied: ``est_out_valid`` rises with it 3 cycles after ``core_rst_n`` falls, and
   ``est_in_ready`` one cycle later.
 
 The bench run ``fast_reports`` sends one carrier's reports about every 576 cycles beside other
 carriers' words and upstream reports, and checks each of these points (3 waits of 2,206, 2,880 and
-2,880 cycles in that run). A transfer that lands during a wait is not tested.
+2,880 cycles in that run). The run ``fast_config`` sends reports at the same rate and lands a transfer
+of new offsets 400 cycles into the wait on the third report's start word. The first two reports carry
+the old offsets and the next three the new ones, and the waits still end 3,456 cycles apart. It then
+holds ``rpt_out_ready`` low most of the time, so that own reports leave more slowly than the engine
+finishes them (3,696 cycles apart in that run), and clears the enable bit in a wait, which drops the
+waiting report without an error count. Both runs check every report bit-exact against the model.
 
 A report word on ``rpt_out`` waits for ``rpt_out_ready`` for as long as it is low, and the engine then
 stalls behind the merge FIFO without losing a result.

@@ -52,6 +52,9 @@ module riverside_csi_tb;
   localparam int RESET_ASSERT = 0;
   localparam int RESET_IN_WAIT = 1;
 
+  // Commit step flag, above the APB wait states allowed
+  localparam int COMMIT_IN_WAIT = 2;
+
   // APB wait states allowed
   localparam int WAITS_NONE = 0;
   localparam int WAITS_SOME = 1;
@@ -724,6 +727,16 @@ module riverside_csi_tb;
     apb_write(ADDRESS_COMMIT, 32'h1, 1'b0, allowed);
   endtask
 
+  // The transfer must land while the own report start still waits at the head
+  task automatic commit_in_wait(input int cycles);
+    wait_for_stall(cycles);
+    apb_write(ADDRESS_COMMIT, 32'h1, 1'b0, WAITS_NONE);
+    poll_status(32'h1);
+    if (wait_run == 0 || !wait_on_start)
+      fail("transfer not ended within a wait on an own report start");
+    $display("TRANSFER in a wait of %0d cycles, cycle %0d", wait_run, cycle);
+  endtask
+
   task automatic send(input logic [7:0] flags, input int entry, input logic [63:0] data);
     int first;
     int count;
@@ -865,9 +878,9 @@ module riverside_csi_tb;
       flags = step[87:80];
       argument = int'(step[79:64]);
       data = step[63:0];
-      // A reset in a wait comes while the words sent before it are still going in
+      // A reset or a transfer in a wait comes while the words sent before it are still going in
       if (code != OP_SEND && code != OP_TRAFFIC && code != OP_FIGURE
-          && !(code == OP_RESET && flags[RESET_IN_WAIT]))
+          && !(code == OP_RESET && flags[RESET_IN_WAIT]) && !(code == OP_COMMIT && flags[COMMIT_IN_WAIT]))
         wait_tracked();
       case (code)
         OP_END: finish_run(int'(data[31:0]));
@@ -880,7 +893,12 @@ module riverside_csi_tb;
           apb_write(12'(argument), data[31:0], flags[0], WAITS_NONE);
         end
         OP_READ: apb_check(12'(argument), data[31:0], data[63:32], flags[0], 1'b0, WAITS_NONE);
-        OP_COMMIT: commit(int'(flags));
+        OP_COMMIT: begin
+          if (flags[COMMIT_IN_WAIT])
+            commit_in_wait(argument);
+          else
+            commit(int'(flags));
+        end
         OP_WAIT_IDLE: begin
           poll_status(32'h1);
           repeat (argument) @(posedge apb_clk);

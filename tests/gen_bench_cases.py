@@ -58,12 +58,14 @@ SEND_ALL_START = 8
 RESET_ASSERT = 1
 RESET_IN_WAIT = 2
 
+COMMIT_IN_WAIT = 4
+
 # Offsets that let every rank win with channels of the right singular values
 STEP = 6200
 WORKLOAD_OFFSETS = [3 * STEP, 2 * STEP, STEP, 0]
 
 TESTS = ["workload", "throttle", "malformed", "core_reset", "chain_reset", "apb_reset",
-         "config", "registers", "extreme", "fast_reports"]
+         "config", "registers", "extreme", "fast_reports", "fast_config"]
 
 # Default of the top module; lane k scores beams k, k + LANES, ...
 LANES = 2
@@ -284,6 +286,9 @@ class Script:
             count = WORDS_PER_REPORT - first
         assert 0 < count <= WORDS_PER_REPORT and first + count <= WORDS_PER_REPORT and 0 < repeat < 65536
         self.op(OP_SEND, flags, entry, first | (count << 8) | (carrier << 16) | (subband << 24) | (repeat << 32))
+        self.feed(entry, first, count, carrier, flags, subband, repeat)
+
+    def feed(self, entry, first, count, carrier, flags, subband, repeat):
         for _ in range(repeat):
             for index in range(first, first + count):
                 start = 1 if index == 0 or flags & SEND_ALL_START else 0
@@ -327,6 +332,17 @@ class Script:
         self.last_sent = configuration.copy()
         if not self.engine_reset:
             self.macro.commit(configuration)
+
+    def send_with_transfer(self, entry, carrier, wait):
+        """Sends a report whose start word is to wait for a channel buffer, and commits the registers once
+        est_in_ready has been low for wait cycles. The model takes the transfer before the report's words,
+        since the ingress takes the start word only when the wait ends."""
+        assert (self.registers.ctrl >> 4) & 3 == self.macro.pending.carrier
+        count = WORDS_PER_REPORT
+        self.op(OP_SEND, 0, entry, (count << 8) | (carrier << 16) | (1 << 32))
+        self.op(OP_COMMIT, COMMIT_IN_WAIT, wait)
+        self.transfer(self.registers.configuration())
+        self.feed(entry, 0, count, carrier, 0, 0, 1)
 
     def configure(self, enable, carrier, offsets):
         self.write(ADDRESS_CTRL, enable | (carrier << 4))
@@ -794,6 +810,40 @@ def run_fast_reports(script):
     script.read_counters()
 
 
+def run_fast_config(script):
+    # reports as in fast_reports, with a transfer landing while the third report's start word waits
+    script.traffic(filler=1, upstream=24)
+    offsets_a = [2 * STEP, 3 * STEP, 0, STEP]
+    offsets_b = [0, STEP, 3 * STEP, 2 * STEP]
+    script.configure(1, 1, offsets_a)
+    own = 1
+    for entry in [POOL_RANDOM[0], 2]:
+        script.send(entry, carrier=own)
+    script.write(ADDRESS_OFFSET_R12, offsets_b[0] | (offsets_b[1] << 16))
+    script.write(ADDRESS_OFFSET_R34, offsets_b[2] | (offsets_b[3] << 16))
+    script.send_with_transfer(3, own, 400)
+    for entry in [POOL_RANDOM[1], 1]:
+        script.send(entry, carrier=own)
+    script.check_waits(3)
+    script.drain()
+    script.read_counters()
+
+    # rpt_out_ready mostly low, so that the formatter waits too; a transfer that clears the enable bit in
+    # the wait drops the waiting report without an error count
+    script.traffic(filler=1, upstream=24, report_on=6, report_off=300)
+    for entry in [POOL_RANDOM[2], 4]:
+        script.send(entry, carrier=own)
+    script.write(ADDRESS_CTRL, 0 | (own << 4))
+    script.send_with_transfer(POOL_RANDOM[3], own, 400)
+    script.send(0, carrier=own)
+    script.drain()
+    script.read_counters()
+    script.configure(1, own, offsets_a)
+    script.send(POOL_RANDOM[4], carrier=own)
+    script.drain()
+    script.read_counters()
+
+
 RUNS = {
     "workload": run_workload,
     "throttle": run_throttle,
@@ -805,6 +855,7 @@ RUNS = {
     "registers": run_registers,
     "extreme": run_extreme,
     "fast_reports": run_fast_reports,
+    "fast_config": run_fast_config,
 }
 
 
