@@ -36,9 +36,11 @@ sdc = ["constraints/capture.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/csi_schedule.sv", "tb/csi_sram_models.sv", "tb/csi_sram_check.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
+model = ["tb/csi_schedule.sv", "tb/csi_sram_models.sv", "tb/csi_sram_check.sv"]
 
 # SCAN
 [[inserted]]
