@@ -405,9 +405,13 @@ Clocks and modes
 
 ``core_clk`` (941 ps) drives everything but the APB side of the register block, which runs on
 ``apb_clk`` (5 ns, asynchronous). Clock gates (ASAP7 ICG with test enable) sit on the QR, on each lane,
-on the wideband unit and on the ingress write side. In ``shift`` both clocks run at 10 ns, ``test_mode``
-and ``scan_en`` are high, the clock gates are open and the reset synchronizers are bypassed. There are
-eight scan chains, seven on ``core_clk`` and one on ``apb_clk``, stitched by placement. SRAM contents
+on the wideband unit and on the ingress write side. There are two test modes, both with both clocks at
+10 ns and 3 ns of each period outside every port. In ``shift``, ``test_mode`` and ``scan_en`` are high, the
+clock gates are open and the reset synchronizers are bypassed. In ``capture``, ``test_mode`` is high and
+``scan_en`` low, so every flop takes its functional input while the gates stay open and the reset pins
+drive the synchronous resets directly. The reset pins are then data of ``core_clk`` and ``apb_clk``, and
+their paths into the synchronizers' first stages and through the bypass are timed like any input. There
+are eight scan chains, seven on ``core_clk`` and one on ``apb_clk``, stitched by placement. SRAM contents
 are not scanned.
 
 Chain ports carry 470 ps outside on each side of the seam, so two abutted copies share one cycle. Inside,
@@ -434,12 +438,20 @@ The tree is built after placement by ``flow/cts.tcl`` and is the same in both mo
   read them. Their clock pins are therefore left out of the build, and each then gets a buffer beside the
   pin, driven by the net that drives the nearest ungated leaf buffer, so the SRAM is clocked with that
   leaf's registers.
-- Every gate copy is an ICGx4 in LVT, which takes about 15 ps off each gated branch against the ICGx1
+- The tree's buffers, root buffers and gate copies are SLVT, which took 12% off the insertion delay
+  (run 12 trial).
+- Every gate copy is an ICGx4, which takes about 15 ps off each gated branch against the ICGx1
   in RVT that synthesis maps (run 07).
-- Repair after the tree runs at SS and FF together with a hold margin of 15 ps, and clones no gate, since
-  the gates' subtrees are built. Hold repair leaves the scan enable free, so that the shift path from
-  each scan flop to the next is repaired with the functional paths. Both modes have the same tree and
-  the same hold uncertainty.
+- A gate copy whose earliest register is clocked more than 60 ps before the latest sink gets one BUFx8
+  ahead of its clock pin, before any hold repair. Three copies in the lanes set the spread this way
+  (run 12 trial).
+- Repair after the tree runs at SS and FF together with a hold margin of 10 ps, and clones no gate, since
+  the gates' subtrees are built. Hold repair leaves the scan enable and ``test_mode`` free and times the
+  reset pins, so that the shift paths from each scan flop to the next and the capture paths of the reset
+  pins are repaired with the functional paths. All three modes have the same tree, the same hold
+  uncertainty and the same minimum port delays.
+- Cells are mirrored to shorten wires in a session of their own on one thread, after the repair
+  database is written. In the repair session the step's result varied from run to run.
 - Hold repair buffers a driver for its shortest branch, so its buffers can land on a long branch too. On
   the chain input ``rpt_in_valid`` they took 213 ps of the path into the report merge's output register
   (run 09). After each hold repair, the hold buffers that lie on setup misses at SS are removed and hold
