@@ -35,7 +35,6 @@ hold_test_controls
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 
 # CHECKS
 global_connect
@@ -82,5 +81,5 @@ set handle [open $report_dir/place_cells.txt w]
 puts $handle $usage
 close $handle
 
-write_db $build_dir/4_place.odb
+write_db $build_dir/4_2_place_repair.odb
 source flow/picture.tcl

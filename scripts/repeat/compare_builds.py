@@ -11,6 +11,7 @@ STAGE_FILES = [
     "2_floorplan.odb",
     "3_pdn.odb",
     "4_1_global.odb",
+    "4_2_place_repair.odb",
     "4_place.odb",
     "5_1_cts.odb",
     "5_2_cts_repair.odb",
