@@ -5,7 +5,8 @@ from pathlib import Path
 
 from pair import CHAIN_PAIRS
 
-STRAP_LAYER = "M8"
+# Supply wiring at the side edges: rails follow the placement rows, straps run across the outline
+SUPPLY_LAYERS = {"M1": "rail", "M2": "rail", "M6": "strap", "M8": "strap"}
 
 # DEF orientations as maps of a shape's offset from its placement point
 ORIENTATIONS = {
@@ -127,8 +128,8 @@ def read_pins(text):
     return pins
 
 
-# Rectangles of the special wiring on one layer, by net
-def read_special(text, wanted):
+# Rectangles of the special wiring by layer and net
+def read_special(text):
     rectangles = {}
     for tokens in statements(sections(text, "SPECIALNETS")):
         net = tokens[0]
@@ -146,15 +147,14 @@ def read_special(text, wanted):
                 previous = None
                 after_via = False
                 index += offset + 2
-            elif token == "POLYGON" and tokens[index + 1] == wanted:
-                stop(f"net {net} has a {wanted} polygon, which this check does not read")
+            elif token == "POLYGON":
+                stop(f"net {net} has a {tokens[index + 1]} polygon, which this check does not read")
             elif token == "RECT":
                 rect_layer = tokens[index + 1]
                 first, index = point(tokens, index + 2)
                 second, index = point(tokens, index)
-                if rect_layer == wanted:
-                    x1, y1, x2, y2 = (int(value) for value in first + second)
-                    rectangles.setdefault(net, []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+                x1, y1, x2, y2 = (int(value) for value in first + second)
+                rectangles.setdefault(rect_layer, {}).setdefault(net, []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
             elif token == "(" and layer is not None:
                 if after_via:
                     stop(f"a path of net {net} continues past a via, which this check does not read")
@@ -162,23 +162,59 @@ def read_special(text, wanted):
                 x = previous[0] if previous and values[0] == "*" else int(values[0])
                 y = previous[1] if previous and values[1] == "*" else int(values[1])
                 extension = int(values[2]) if len(values) > 2 else 0
-                if previous and layer == wanted:
+                if previous:
                     half = width // 2
                     (px, py, pe) = previous
+                    shapes = rectangles.setdefault(layer, {}).setdefault(net, [])
                     if py == y:
-                        rectangles.setdefault(net, []).append((min(px, x) - (pe if px < x else extension), y - half,
-                                                               max(px, x) + (extension if px < x else pe), y + half))
+                        shapes.append((min(px, x) - (pe if px < x else extension), y - half,
+                                       max(px, x) + (extension if px < x else pe), y + half))
                     elif px == x:
-                        rectangles.setdefault(net, []).append((x - half, min(py, y) - (pe if py < y else extension),
-                                                               x + half, max(py, y) + (extension if py < y else pe)))
+                        shapes.append((x - half, min(py, y) - (pe if py < y else extension),
+                                       x + half, max(py, y) + (extension if py < y else pe)))
                     else:
-                        stop(f"net {net} has a diagonal {wanted} segment")
+                        stop(f"net {net} has a diagonal {layer} segment")
                 previous = (x, y, extension)
                 if index < len(tokens) and re.fullmatch(r"[A-Za-z_]\S*", tokens[index]) and tokens[index] not in ("NEW", "RECT", "POLYGON"):
                     after_via = True
             else:
                 index += 1
     return rectangles
+
+
+# Placement rows as (x from, x to, y), and the row height
+def read_rows(text):
+    rows = []
+    for x, y, count, step in re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;", text, re.M):
+        rows.append((int(x), int(x) + int(count) * int(step), int(y)))
+    if len(rows) != len(re.findall(r"^\s*ROW\s", text, re.M)):
+        stop("a ROW of the DEF is not one horizontal run of sites")
+    heights = sorted({y for x1, x2, y in rows})
+    steps = {upper - lower for lower, upper in zip(heights, heights[1:])}
+    if not steps:
+        stop("the DEF has fewer than two row heights")
+    return rows, min(steps)
+
+
+# Routing blockages by layer
+def read_blockages(text):
+    match = re.search(r"^\s*BLOCKAGES\s+\d+\s*;(.*?)^\s*END\s+BLOCKAGES\b", text, re.S | re.M)
+    blockages = {}
+    for tokens in statements(match.group(1)) if match else []:
+        if tokens[0] != "LAYER":
+            continue
+        index = 2
+        while index < len(tokens):
+            if tokens[index] == "RECT":
+                first, index = point(tokens, index + 1)
+                second, index = point(tokens, index)
+                x1, y1, x2, y2 = (int(value) for value in first + second)
+                blockages.setdefault(tokens[1], []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif tokens[index] == "POLYGON":
+                stop(f"a {tokens[1]} blockage is a polygon, which this check does not read")
+            else:
+                index += 1
+    return blockages
 
 
 # EDGES
@@ -208,7 +244,9 @@ def main():
         stop(f"DEF {args.def_file}: {error.strerror}")
     dbu, die = read_die(text)
     pins = read_pins(text)
-    special = read_special(text, STRAP_LAYER)
+    special = read_special(text)
+    rows, row_height = read_rows(text)
+    blockages = read_blockages(text)
 
     def um(value):
         return f"{value / dbu:.3f}"
@@ -257,33 +295,61 @@ def main():
             met += 1
     print(f"chain pins: {met} of {len(pairs)} west pins meet their east partner in layer, offset, width and depth")
 
-    # POWER STRAPS
-    # Each strap that reaches one side edge must continue across the seam: the same net at the same height and width
-    # at the other side edge. The supply pins on the strap layer are compared the same way.
-    strap_sets = {}
-    for kind, shapes_by_net in (("strap", special),
-                                ("supply pin", {name: [rect for layer, rect in shapes if layer == STRAP_LAYER]
-                                                for name, (direction, use, shapes) in pins.items()
-                                                if use in ("POWER", "GROUND")})):
-        edges = {}
-        for side in ("west", "east"):
-            edges[side] = {(net, interval) for net, rectangles in shapes_by_net.items()
-                           for interval in edge_intervals(rectangles, die, side)}
-        strap_sets[kind] = edges
-        nets = sorted({net for net, interval in edges["west"] | edges["east"]})
-        if not edges["west"] or not edges["east"]:
-            failures.append(f"no {STRAP_LAYER} {kind} at the {'west' if not edges['west'] else 'east'} edge")
-            continue
-        for side, other in (("west", "east"), ("east", "west")):
-            for net, (y1, y2) in sorted(edges[side] - edges[other], key=lambda item: item[1]):
-                failures.append(f"{STRAP_LAYER} {kind} of {net} at y {um(y1)}-{um(y2)} um on the {side} edge has no match on the {other} edge")
-        counts = {net: sum(1 for item in edges["west"] if item[0] == net) for net in nets}
-        print(f"{STRAP_LAYER} {kind}s: " + ", ".join(f"{counts[net]} of {net}" for net in nets)
-              + f" at the west edge, {len(edges['east'])} at the east edge")
-    for side in ("west", "east"):
-        nets = {net for net, interval in strap_sets["strap"][side]}
-        if not {"VDD", "VSS"} <= nets:
-            failures.append(f"the {side} edge lacks {STRAP_LAYER} straps of {' and '.join(sorted({'VDD', 'VSS'} - nets))}")
+    # SUPPLY RAILS AND STRAPS
+    # A rail or strap that reaches one side edge must meet one of the same net, offset and width at the other edge,
+    # and so must a supply pin shape. Where the other edge is closed on that layer, the end faces no wiring of the
+    # neighbour and may stay alone. An edge is closed to a rail where no placement row reaches it at the rail's height
+    # (rows stop at the SRAM halos and under the keep-out), and to a rail or strap where a blockage of its layer
+    # reaches the edge.
+    edge_x = {"west": die[0], "east": die[2]}
+
+    def closed(layer, side, y1, y2):
+        for x1, by1, x2, by2 in blockages.get(layer, []):
+            if x1 <= edge_x[side] <= x2 and by1 <= y1 and y2 <= by2:
+                return "a blockage of the layer"
+        if SUPPLY_LAYERS[layer] == "rail":
+            reaching = [y for x1, x2, y in rows if x1 <= edge_x[side] <= x2]
+            if not any(y <= y2 and y + row_height >= y1 for y in reaching):
+                return "no placement row"
+        return None
+
+    supply_pins = {}
+    for name, (direction, use, shapes) in pins.items():
+        if use in ("POWER", "GROUND"):
+            for layer, rect in shapes:
+                supply_pins.setdefault(layer, {}).setdefault(name, []).append(rect)
+    for kind, by_layer in (("wiring", special), ("supply pin", supply_pins)):
+        for layer in sorted(set(by_layer) - set(SUPPLY_LAYERS)):
+            for side in ("west", "east"):
+                if any(edge_intervals(rectangles, die, side) for rectangles in by_layer[layer].values()):
+                    failures.append(f"{layer} supply {kind} reaches the {side} edge, which this check does not compare")
+
+    for layer, shape in SUPPLY_LAYERS.items():
+        for kind, shapes_by_net in ((shape, special.get(layer, {})), (f"{layer} supply pin", supply_pins.get(layer, {}))):
+            noun = f"{layer} {kind}" if kind == shape else kind
+            edges = {side: {(net, interval) for net, rectangles in shapes_by_net.items()
+                            for interval in edge_intervals(rectangles, die, side)} for side in ("west", "east")}
+            for side in ("west", "east"):
+                nets = {net for net, interval in edges[side]}
+                if not {"VDD", "VSS"} <= nets:
+                    failures.append(f"the {side} edge lacks {noun}s of {' and '.join(sorted({'VDD', 'VSS'} - nets))}")
+            ends = {"west": {}, "east": {}}
+            for side, other in (("west", "east"), ("east", "west")):
+                for net, (y1, y2) in sorted(edges[side] - edges[other], key=lambda item: item[1]):
+                    facing = sorted((other_net, span) for other_net, span in edges[other] if span[0] < y2 and span[1] > y1)
+                    reason = None if facing else closed(layer, other, y1, y2)
+                    if reason:
+                        ends[side][reason] = ends[side].get(reason, 0) + 1
+                        continue
+                    message = f"{noun} of {net} at y {um(y1)}-{um(y2)} um on the {side} edge has no match on the {other} edge"
+                    if facing:
+                        message += f" (it meets {facing[0][0]} at y {um(facing[0][1][0])}-{um(facing[0][1][1])} um)"
+                    failures.append(message)
+            met = edges["west"] & edges["east"]
+            counts = ", ".join(f"{sum(1 for item in met if item[0] == net)} of {net}" for net in sorted({net for net, interval in met}))
+            alone = "; ".join(f"{count} end at the {side} edge where the {'east' if side == 'west' else 'west'} edge has {reason}"
+                              for side in ("west", "east") for reason, count in sorted(ends[side].items()))
+            print(f"{noun}s: {counts or 'none'} meet across the seam" + (f"; {alone}" if alone else ""))
 
     # VERDICT
     if failures:
@@ -291,7 +357,8 @@ def main():
             print(f"FAIL: {failure}")
         print(f"abutment geometry: FAIL, {len(failures)} misses")
         sys.exit(1)
-    print("abutment geometry: PASS, chain pins meet across the seam and the M8 straps continue")
+    print("abutment geometry: PASS, chain pins meet across the seam, and the M1 and M2 rails and M6 and M8 straps continue "
+          "or end where the other edge is closed")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,1 @@
+0,/M1 18 + SHAPE FOLLOWPIN ( 0 \([0-9]*\) ) ( 151200 \1 )/s//M1 18 + SHAPE FOLLOWPIN ( 0 \1 ) ( 150200 \1 )/
