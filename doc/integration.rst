@@ -168,8 +168,13 @@ Abutment check
 ~~~~~~~~~~~~~~
 
 ``make abutment`` checks two copies of the routed block side by side. Its geometry part compares every
-west chain pin with its east partner in layer, offset, width and depth, and every M8 strap that reaches one
-side edge with the other edge. Its timing part is described under Clocks.
+west chain pin with its east partner in layer, offset, width and depth. It also compares every M1 and M2
+rail and every M6 and M8 strap that reaches one side edge, and every supply pin shape on those layers, with
+the other edge, where it must meet one of the same net, offset and width. An end may stand alone only where
+the other edge is closed to it. For a rail that is where no placement row reaches the other edge at the
+rail's height (beside the SRAMs), and for a rail or strap where a blockage of its layer reaches the other
+edge (the keep-out). Supply wiring on any other layer at a side edge fails the check. Vias are not read. Its
+timing part is described under Clocks, and its DRC part below.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +186,95 @@ side edge with the other edge. Its timing part is described under Clocks.
      - 116 (run 15)
    * - M8 straps that continue across the seam
      - 21 VDD and 21 VSS at each side edge (run 15)
+
+DRC of the abutted pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make abutment`` also writes the GDS of two copies placed as above (``build/abutment/final/drc/pair.gds``)
+and runs the kit's KLayout deck on it. That is the deck that sign-off runs on the block, and we prepare it
+as sign-off does. It runs flat on one core, without the deck's tile and thread settings, on windows of at
+most 10 um. Each window holds every shape within 0.6 um of it whole, and the nearest tap cell for the
+latch-up rule. A marker counts where it touches its window. The SRAMs have an abstract only, so their LEF
+pins are drawn into the layout, and a marker on a pin's layer inside the pins of one macro is the
+abstract's own and is not counted.
+
+The deck does not run over the whole pair. A window of 10 um inside the routed block takes about 34 s, so
+the whole pair (713 windows) would take about 100 minutes on four cores, and one copy half that. Away from
+the seam the pair holds the shapes of one copy, which sign-off checks. We run the deck on a strip 5 um
+wide on each side of the seam (23 windows), and with the same script on one copy alone, on the strips
+5 um wide along its west and east edges (46 windows). These are the same pieces of layout, once apart and
+once abutted.
+
+We chose 5 um because the longest reach of any rule in the deck is 1 um (M8.S.8 and M9.S.8, the spacing
+next to a long edge). A marker that the seam causes therefore lies within 1 um of it. The latch-up rule
+(ACTIVE.LUP.1) looks 30 um for a tap, but a neighbour can only bring taps closer. The rest of the strip
+holds markers drawn over a whole shape that the seam joins, such as a rail that runs across it.
+
+The check fails when the pair has a marker of a rule that one copy does not break, or a marker in the
+strip that one copy does not have at the same place (the same rule and box, within 0.5 nm, after the
+copy's offset). The deck reads no cell outline, and the kit's cells repeat at the site width, which is
+also the gate pitch. Two copies that overlap by whole sites then merge their shapes without a marker, so
+the check also fails when a cell or macro of one copy overlaps one of the other. It fails as not run when
+the deck stops early, a window leaves no readable report, a report names a rule that it did not declare
+or a marker without coordinates, or the windows declare different rules. The report is
+``build/abutment/final/drc/report.txt``.
+
+The counts below come from the routed block of a flow build of ``8aa8374``, whose flow is that of
+release 1.0. Sign-off counts every rule in the table among those that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule
+     - One copy, both edge strips
+     - Pair, seam strip
+   * - GATE.ACTIVE.S.4
+     - 2
+     - 2
+   * - LIG.S.4-5
+     - 357
+     - 357
+   * - M1.S.2
+     - 386
+     - 386
+   * - M1.S.6
+     - 25
+     - 25
+   * - M4.S.3
+     - 2
+     - 2
+   * - M4.S.5
+     - 104
+     - 104
+   * - V1.S.4
+     - 71
+     - 71
+   * - V2.M3.AUX.2
+     - 725
+     - 725
+   * - V4.M5.AUX.2
+     - 2,116
+     - 2,116
+   * - V5.M6.AUX.2
+     - 273
+     - 273
+   * - V7.M8.AUX.2
+     - 1,644
+     - 1,644
+   * - Total
+     - 5,705
+     - 5,705
+
+Every marker of the pair lies where one copy has the same marker, so the seam adds none. On a build
+machine shared with other runs, the DRC part took 228 s with four jobs (431 s of deck time for one copy
+and 416 s for the pair), and the whole of ``make abutment`` took 7 minutes.
+
+``make abutment-bad`` moves the east copy by one site (0.054 um) in each direction. One site apart, the
+pair breaks M8.S.7, M8.S.8 and GATE.S.1 at the seam (103 markers that one copy does not have). One site
+closer, the deck finds no marker at all, since the overlapping cells at the seam are tap cells whose
+shapes fall on each other's grid. That case fails on the overlapping cell outlines alone. The two cases
+add about 7.5 minutes to ``make abutment-bad``.
 
 Clocks and port budgets
 -----------------------
