@@ -186,6 +186,10 @@ timing part is described under Clocks, and its DRC part below.
      - 116 (run 15)
    * - M8 straps that continue across the seam
      - 21 VDD and 21 VSS at each side edge (run 15)
+   * - M1 and M2 rails that continue across the seam
+     - 231 VDD and 232 VSS on each layer, and 48 that end at the west edge beside the neighbour's score buffers (build of 8aa8374)
+   * - M6 straps that continue across the seam
+     - 40 VDD and 40 VSS, and 4 that end at the west edge against the neighbour's keep-out (build of 8aa8374)
 
 DRC of the abutted pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,12 +723,13 @@ of paths through an SRAM at SS and FF, the power and the static IR drop.
 Not covered
 -----------
 
-- No DRC run covers two abutted copies. Across each seam the score buffers of one copy end 0.074 um short
-  of its east edge (one site), and the channel buffers of the copy to the east sit on its west edge. The
-  SRAM abstracts obstruct M1 to M4 up to their edges, and the gap keeps their 0.024 um spacing, but the
-  chip's DRC of the array is the first check of it.
-- The abutment geometry check compares the M8 straps at the side edges, not the ends of the M1 and M2
-  rails or of the M6 straps.
+- The DRC of the abutted pair covers 5 um on each side of the seam and sees each SRAM as its LEF pins only.
+  The score buffers of one copy end 0.074 um short of its east edge and the channel buffers of the copy to
+  the east sit on its west edge, so the chip's DRC of the array is the first check of the SRAMs' own metal
+  across the seam.
+- The kit's deck finds no marker when the east copy overlaps the west copy by one site. The abutment DRC
+  catches that case on the cell outlines alone.
+- The abutment geometry check does not read vias at the side edges.
 - The abutment check times two copies. The ends of the four-copy array are tied or connected to the modem
   and are timed at the top.
 - Capture (``test_mode`` high, ``scan_en`` low) is no mode of the constraints and has not been timed.
