@@ -9,7 +9,7 @@ VIEWS_GDS ?= $(FLOW_BUILD)/final.gds
 VIEWS_CLOCK_TREE ?= 1
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS := ss tt ff
-VIEWS_MODES := func shift
+VIEWS_MODES := func shift capture
 VIEWS_LOGS := $(VIEWS_BUILD)/logs
 VIEWS_COMPARE := $(VIEWS_BUILD)/compare
 VIEWS_ARRIVALS := $(VIEWS_BUILD)/arrivals
@@ -23,6 +23,7 @@ VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) TMPDIR=/t
 VIEWS_OPENROAD := openroad -threads $(VIEWS_THREADS) -no_splash -exit
 VIEWS_STA := sta -no_init -no_splash -exit
 VIEWS_COMMON := flow/settings.tcl flow/procs.tcl
+VIEWS_SDC_SOURCES := $(foreach mode,$(VIEWS_MODES),constraints/$(mode).sdc)
 
 # Runs a step with its log, and shows the log's end when it fails
 define views_step
@@ -87,7 +88,7 @@ $(eval $(call views_liberty,ff,FF))
 # each corner in a session of its own
 .PRECIOUS: $(VIEWS_ARRIVALS)/%.tsv
 $(VIEWS_ARRIVALS)/%.tsv: $(VIEWS_DB) $(VIEWS_NAME).spef scripts/views/clock_arrival.tcl scripts/views/parasitics.tcl \
-	constraints/func.sdc constraints/shift.sdc $(VIEWS_COMMON)
+	$(VIEWS_SDC_SOURCES) $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_ARRIVALS)
 	$(call views_step,arrival_$*,VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$$(echo $* | cut -d_ -f1) \
 		VIEWS_CORNER=$$(echo $* | cut -d_ -f2 | tr a-z A-Z) VIEWS_ARRIVAL=$@ $(VIEWS_OPENROAD) scripts/views/clock_arrival.tcl)
@@ -138,18 +139,19 @@ views-compare: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(foreach corner,$(VIEWS_CORNERS)
 # BAD INPUTS
 # Each bad case must fail with the message in its .expect file (extended regular expressions). A case is a Tcl edit
 # (NAME.patch.tcl, run by tclsh with the good view and the copy to write) of, by its name, the SS early view for the
-# compare (compare_*), the standalone functional constraints (sdc_*), the abstract (lef_*), or else the SS late view
-# for the compare.
+# compare (compare_*), the standalone capture constraints (sdc_capture_*), the standalone functional constraints
+# (sdc_*), the abstract (lef_*), or else the SS late view for the compare.
 VIEWS_BAD := $(VIEWS_BUILD)/bad
 VIEWS_BAD_CASES := tests/cases/views_bad
 
-views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_COMPARE)/own_ss.tsv $(VIEWS_NAME)_func.sdc $(VIEWS_NAME).v $(VIEWS_NAME).lef
+views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_COMPARE)/own_ss.tsv $(VIEWS_SDC) $(VIEWS_NAME).v $(VIEWS_NAME).lef
 	@mkdir -p $(VIEWS_BAD)
 	@for case in $(foreach folder,$(VIEWS_BAD_CASES),$(folder)/*.expect); do \
 		name=$${case%.expect}; base=$$(basename $$name); log=$(VIEWS_BAD)/$$base.log; \
 		late=$(VIEWS_NAME)_ss.lib; early=$(VIEWS_NAME)_ss_early.lib; \
 		case $$base in \
 			compare_*) source=$$early; early=$(VIEWS_BAD)/$$base.lib; target=$$early;; \
+			sdc_capture_*) source=$(VIEWS_NAME)_capture.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
 			sdc_*) source=$(VIEWS_NAME)_func.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
 			lef_*) source=$(VIEWS_NAME).lef; target=$(VIEWS_BAD)/$$base.lef;; \
 			*) source=$$late; late=$(VIEWS_BAD)/$$base.lib; target=$$late;; \

@@ -10,10 +10,10 @@ foreach name {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_MODE VIEWS_ARRIVAL} {
 }
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-if {$mode ni {func shift}} {
-  error "mode $mode is neither func nor shift"
+if {$mode ni {func shift capture}} {
+  error "mode $mode is none of func, shift and capture"
 }
-set sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+set sdc [set sdc_$mode]
 if {[info exists ::env(VIEWS_CLOCK_TREE)] && !$::env(VIEWS_CLOCK_TREE)} {
   error "the port budgets count from registers only once the clock tree is built"
 }
