@@ -10,6 +10,8 @@ VIEWS_CLOCK_TREE ?= 1
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift capture
+VIEWS_TEST_MODES := shift capture
+VIEWS_TEST_CORNERS := ss ff
 VIEWS_LOGS := $(VIEWS_BUILD)/logs
 VIEWS_COMPARE := $(VIEWS_BUILD)/compare
 VIEWS_ARRIVALS := $(VIEWS_BUILD)/arrivals
@@ -18,6 +20,8 @@ VIEWS_CHECKS := $(VIEWS_BUILD)/checks
 VIEWS_NAME := $(VIEWS_BUILD)/riverside_csi
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 VIEWS_EARLY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner)_early.lib)
+VIEWS_TESTS := $(foreach mode,$(VIEWS_TEST_MODES),$(foreach corner,$(VIEWS_TEST_CORNERS),$(mode)_$(corner)))
+VIEWS_TEST_LIBERTY := $(foreach test,$(VIEWS_TESTS),$(VIEWS_NAME)_$(test).lib $(VIEWS_NAME)_$(test)_early.lib)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc)
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) TMPDIR=/tmp
 VIEWS_OPENROAD := openroad -threads $(VIEWS_THREADS) -no_splash -exit
@@ -25,12 +29,17 @@ VIEWS_STA := sta -no_init -no_splash -exit
 VIEWS_COMMON := flow/settings.tcl flow/procs.tcl
 VIEWS_SDC_SOURCES := $(foreach mode,$(VIEWS_MODES),constraints/$(mode).sdc)
 
-# Runs a step with its log, and shows the log's end when it fails
+# A view's name is its corner (the functional views) or its mode and corner (shift_ss)
+views_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+views_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(lastword $(subst _, ,$(1))))))
+
+# Runs a step with its log, and shows the log's end when it fails. A step that fails after writing its file removes it,
+# so that the next make does not take it for current.
 define views_step
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: $(1) (log $(VIEWS_LOGS)/$(1).log)"
 	@if ! $(VIEWS_ENV) $(2) > $(VIEWS_LOGS)/$(1).log 2>&1; then \
-		tail -n 30 $(VIEWS_LOGS)/$(1).log; echo "views: $(1) FAILED"; exit 1; \
+		rm -f $@; tail -n 30 $(VIEWS_LOGS)/$(1).log; echo "views: $(1) FAILED"; exit 1; \
 	fi
 endef
 
@@ -46,10 +55,10 @@ $(VIEWS_SOURCES): views-sources
 	@echo "database $(VIEWS_DB) spef $(VIEWS_SPEF) clock_tree $(VIEWS_CLOCK_TREE)" | cmp -s - $@ \
 		|| echo "database $(VIEWS_DB) spef $(VIEWS_SPEF) clock_tree $(VIEWS_CLOCK_TREE)" > $@
 
-views: $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).spef $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_SDC) \
-	views-check
+views: $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).spef $(VIEWS_LIBERTY) $(VIEWS_EARLY) \
+	$(VIEWS_TEST_LIBERTY) $(VIEWS_SDC) views-check
 
-views-liberty: $(VIEWS_LIBERTY) $(VIEWS_EARLY)
+views-liberty: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY)
 
 $(VIEWS_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_BUILD)
@@ -72,16 +81,17 @@ $(VIEWS_NAME).spef: $(VIEWS_SPEF) $(VIEWS_SOURCES)
 endif
 
 # LIBERTY
-# One session a corner writes the late view and the early view
+# One session a view writes the late and the early view: the functional mode at SS, TT and FF, and each test mode at
+# SS and FF
 define views_liberty
 $(VIEWS_NAME)_$(1).lib $(VIEWS_NAME)_$(1)_early.lib &: $(VIEWS_DB) $(VIEWS_NAME).spef flow/views.tcl \
-	scripts/views/parasitics.tcl scripts/views/early_view.tcl constraints/func.sdc $(VIEWS_COMMON)
-	$$(call views_step,liberty_$(1),VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_CORNER=$(2) VIEWS_LIBERTY=$(VIEWS_NAME)_$(1).lib \
+	scripts/views/parasitics.tcl scripts/views/early_view.tcl scripts/views/constraints.tcl \
+	constraints/$(call views_mode,$(1)).sdc $(VIEWS_COMMON)
+	$$(call views_step,liberty_$(1),VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$(call views_mode,$(1)) \
+		VIEWS_CORNER=$(call views_corner,$(1)) VIEWS_LIBERTY=$(VIEWS_NAME)_$(1).lib \
 		VIEWS_LIBERTY_EARLY=$(VIEWS_NAME)_$(1)_early.lib $(VIEWS_OPENROAD) flow/views.tcl)
 endef
-$(eval $(call views_liberty,ss,SS))
-$(eval $(call views_liberty,tt,TT))
-$(eval $(call views_liberty,ff,FF))
+$(foreach view,$(VIEWS_CORNERS) $(VIEWS_TESTS),$(eval $(call views_liberty,$(view))))
 
 # STANDALONE CONSTRAINTS
 # The project's constraints with the sign-off procedures replaced by the registers that they pick in the final database,
@@ -116,41 +126,46 @@ $(VIEWS_CHECKS)/sdc_%.pass: $(VIEWS_NAME)_%.sdc $(VIEWS_NAME).v scripts/views/ch
 
 # MODEL AGAINST THE MACRO'S OWN TIMING
 $(VIEWS_COMPARE)/own_%.tsv: $(VIEWS_NAME).v $(VIEWS_NAME).spef scripts/views/own_timing.tcl scripts/views/parasitics.tcl \
-	constraints/func.sdc $(VIEWS_COMMON)
+	scripts/views/constraints.tcl $(VIEWS_SDC_SOURCES) $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_COMPARE)
-	$(call views_step,own_$*,VIEWS_NETLIST=$(VIEWS_NAME).v VIEWS_SPEF=$(VIEWS_NAME).spef \
-		VIEWS_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_OWN=$@ $(VIEWS_OPENROAD) scripts/views/own_timing.tcl)
+	$(call views_step,own_$*,VIEWS_NETLIST=$(VIEWS_NAME).v VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$(call views_mode,$*) \
+		VIEWS_CORNER=$(call views_corner,$*) VIEWS_OWN=$@ $(VIEWS_OPENROAD) scripts/views/own_timing.tcl)
 
-# Every corner is compared, late and early views, before the target fails
-views-compare: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE)/own_$(corner).tsv)
+# Every view is compared, late and early, before the target fails
+views-compare: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY) \
+	$(foreach view,$(VIEWS_CORNERS) $(VIEWS_TESTS),$(VIEWS_COMPARE)/own_$(view).tsv)
 	@failed=""; \
-	for corner in $(VIEWS_CORNERS); do \
-		echo "views-compare: $$corner (log $(VIEWS_COMPARE)/compare_$$corner.log, arcs $(VIEWS_COMPARE)/compare_$$corner.tsv)"; \
-		if ! $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_NAME)_$$corner.lib $(VIEWS_COMPARE)/own_$$corner.tsv \
-			--early $(VIEWS_NAME)_$${corner}_early.lib --report $(VIEWS_COMPARE)/compare_$$corner.tsv \
-			> $(VIEWS_COMPARE)/compare_$$corner.log 2>&1; then \
-			failed="$$failed $$corner"; \
+	for view in $(VIEWS_CORNERS) $(VIEWS_TESTS); do \
+		echo "views-compare: $$view (log $(VIEWS_COMPARE)/compare_$$view.log, arcs $(VIEWS_COMPARE)/compare_$$view.tsv)"; \
+		if ! $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_NAME)_$$view.lib $(VIEWS_COMPARE)/own_$$view.tsv \
+			--early $(VIEWS_NAME)_$${view}_early.lib --report $(VIEWS_COMPARE)/compare_$$view.tsv \
+			> $(VIEWS_COMPARE)/compare_$$view.log 2>&1; then \
+			failed="$$failed $$view"; \
 		fi; \
-		grep -v "differs by\|missing in" $(VIEWS_COMPARE)/compare_$$corner.log; \
-		grep "differs by\|missing in" $(VIEWS_COMPARE)/compare_$$corner.log | head -n 10; \
+		grep -v "differs by\|missing in" $(VIEWS_COMPARE)/compare_$$view.log; \
+		grep "differs by\|missing in" $(VIEWS_COMPARE)/compare_$$view.log | head -n 10; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views-compare: FAILED at$$failed"; exit 1; fi
 
 # BAD INPUTS
 # Each bad case must fail with the message in its .expect file (extended regular expressions). A case is a Tcl edit
 # (NAME.patch.tcl, run by tclsh with the good view and the copy to write) of, by its name, the SS early view for the
-# compare (compare_*), the standalone capture constraints (sdc_capture_*), the standalone functional constraints
-# (sdc_*), the abstract (lef_*), or else the SS late view for the compare.
+# compare (compare_*), the shift SS late view for the compare (shift_*), the standalone capture constraints for the
+# load check (sdc_capture_*), the standalone functional constraints for the load check (sdc_*), the abstract (lef_*),
+# or else the SS late view for the compare.
 VIEWS_BAD := $(VIEWS_BUILD)/bad
 VIEWS_BAD_CASES := tests/cases/views_bad
 
-views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_COMPARE)/own_ss.tsv $(VIEWS_SDC) $(VIEWS_NAME).v $(VIEWS_NAME).lef
+views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY) $(VIEWS_COMPARE)/own_ss.tsv $(VIEWS_COMPARE)/own_shift_ss.tsv \
+	$(VIEWS_SDC) $(VIEWS_NAME).v $(VIEWS_NAME).lef
 	@mkdir -p $(VIEWS_BAD)
 	@for case in $(foreach folder,$(VIEWS_BAD_CASES),$(folder)/*.expect); do \
 		name=$${case%.expect}; base=$$(basename $$name); log=$(VIEWS_BAD)/$$base.log; \
-		late=$(VIEWS_NAME)_ss.lib; early=$(VIEWS_NAME)_ss_early.lib; \
+		late=$(VIEWS_NAME)_ss.lib; early=$(VIEWS_NAME)_ss_early.lib; own=$(VIEWS_COMPARE)/own_ss.tsv; \
 		case $$base in \
 			compare_*) source=$$early; early=$(VIEWS_BAD)/$$base.lib; target=$$early;; \
+			shift_*) source=$(VIEWS_NAME)_shift_ss.lib; late=$(VIEWS_BAD)/$$base.lib; target=$$late; \
+				early=$(VIEWS_NAME)_shift_ss_early.lib; own=$(VIEWS_COMPARE)/own_shift_ss.tsv;; \
 			sdc_capture_*) source=$(VIEWS_NAME)_capture.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
 			sdc_*) source=$(VIEWS_NAME)_func.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
 			lef_*) source=$(VIEWS_NAME).lef; target=$(VIEWS_BAD)/$$base.lef;; \
@@ -159,13 +174,16 @@ views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_COMPARE)/own_ss.tsv $(VIEWS_S
 		if ! tclsh $$name.patch.tcl $$source $$target > $$log 2>&1; then \
 			echo "views-bad: $$base could not be applied"; tail -n 5 $$log; exit 1; \
 		fi; \
+		check=""; \
 		case $$target in \
-			*.lib) check="$(PYTHON) scripts/views/compare_liberty.py $$late $(VIEWS_COMPARE)/own_ss.tsv --early $$early";; \
-			*.sdc) check="$(VIEWS_STA) scripts/views/check_sdc.tcl"; export VIEWS_SDC=$$target VIEWS_NETLIST=$(VIEWS_NAME).v \
-				VIEWS_CORNER=SS;; \
-			*.lef) check="$(VIEWS_OPENROAD) scripts/views/check_lef.tcl"; export VIEWS_LEF=$$target VIEWS_DB=$(VIEWS_DB);; \
+			*.lib) check="$(PYTHON) scripts/views/compare_liberty.py $$late $$own --early $$early";; \
+			*.sdc) check="VIEWS_SDC=$$target VIEWS_NETLIST=$(VIEWS_NAME).v VIEWS_CORNER=SS $(VIEWS_STA) scripts/views/check_sdc.tcl";; \
+			*.lef) check="VIEWS_LEF=$$target VIEWS_DB=$(VIEWS_DB) $(VIEWS_OPENROAD) scripts/views/check_lef.tcl";; \
 		esac; \
-		if $$check >> $$log 2>&1; then \
+		if [ -z "$$check" ]; then \
+			echo "views-bad: $$base has no check"; exit 1; \
+		fi; \
+		if TMPDIR=/tmp bash -c "$$check" >> $$log 2>&1; then \
 			echo "views-bad: $$base passed its check, but must fail"; exit 1; \
 		fi; \
 		if ! grep -qE -f $$case $$log; then \

@@ -23,7 +23,8 @@ CLOCK_TREE_TYPES = {
     "max_clock_tree_path": "clock_latency_late",
 }
 OWN_KINDS = {"setup", "hold", "clock_to_output_late", "clock_to_output_early", "clock_latency_early",
-             "clock_latency_late", "combinational", "output_transition"}
+             "clock_latency_late", "combinational", "combinational_early", "output_transition"}
+EARLY_KINDS = {"clock_to_output_early", "combinational_early"}
 
 # TABLE POINTS
 # The views' constraints have no driving cell, so every port switches with a sharp edge: slew axes are read at 0, where
@@ -189,7 +190,7 @@ def liberty_pins(cell):
 
 
 # Arcs of the model: {(kind, pin, related pin, edge, data): (table, pin capacitance, every table of the timing group)}.
-# Clock-to-output arcs are the latest arrivals in the late view and the earliest in the early one.
+# Clock-to-output and combinational arcs are the latest delays in the late view and the earliest in the early one.
 def liberty_arcs(library, cell_name, view="late"):
     cells = [group for group in library.groups if group.kind == "cell" and group.args == [cell_name]]
     if len(cells) != 1:
@@ -218,8 +219,9 @@ def liberty_arcs(library, cell_name, view="late"):
                 entries = [((CLOCK_TREE_TYPES[kind], name, name, "rise", "rise"), "cell_rise"),
                            ((CLOCK_TREE_TYPES[kind], name, name, "fall", "fall"), "cell_fall")]
             elif kind == "combinational":
-                entries = [(("combinational", name, related, "any", "rise"), "cell_rise"),
-                           (("combinational", name, related, "any", "fall"), "cell_fall")]
+                combinational = "combinational" if view == "late" else "combinational_early"
+                entries = [((combinational, name, related, "any", "rise"), "cell_rise"),
+                           ((combinational, name, related, "any", "fall"), "cell_fall")]
             else:
                 raise Failure(f"pin {name}: timing type {kind} is not one that the compare knows")
             for key, table in entries:
@@ -253,16 +255,20 @@ def own_arcs(path):
         if not math.isfinite(value):
             raise Failure(f"{path} line {number} has no finite value: {line}")
         if kind == "combinational":
-            # The model keeps the worst over both input transitions
+            # The model keeps the worst over both input transitions, and the early view the best
             key = (kind, pin, clock, "any", data)
             if key in arcs and arcs[key][0] >= value:
+                continue
+        elif kind == "combinational_early":
+            key = (kind, pin, clock, "any", data)
+            if key in arcs and arcs[key][0] <= value:
                 continue
         else:
             key = (kind, pin, clock, edge, data)
         if kind == "output_transition":
             transitions[(pin, data)] = (value, load)
             continue
-        if key in arcs and kind != "combinational":
+        if key in arcs and kind not in ("combinational", "combinational_early"):
             raise Failure(f"{path} has the arc {describe(key)} twice")
         arcs[key] = (value, load, through)
     return arcs, transitions
@@ -274,6 +280,8 @@ def describe(key):
         return f"{kind} {pin} ({data}) to {related} {edge}"
     if kind == "combinational":
         return f"combinational {related} to {pin} ({data})"
+    if kind == "combinational_early":
+        return f"early combinational {related} to {pin} ({data})"
     if kind.startswith("clock_latency"):
         return f"{kind.replace('_', ' ')} {pin} ({edge})"
     return f"{kind.split('_')[-1]} clock to output {related} {edge} to {pin} ({data})"
@@ -285,24 +293,34 @@ def read_liberty(path):
         return parse_liberty(handle.read())
 
 
-# The early view must differ from the late one only in its clock-to-output tables
-def early_arcs(early_path, cell_name, model):
+# The early view must differ from the late one only in its clock-to-output and combinational tables. A combinational
+# arc that the macro's own timing gives no earliest delay (no hold path in the mode) keeps its late table.
+def early_arcs(early_path, cell_name, model, own):
     library = read_liberty(early_path)
     early, early_templates, _ = liberty_arcs(library, cell_name, "early")
     problems = []
+    compared = {}
     for key in sorted(set(early) | set(model)):
-        if key[0] in ("clock_to_output_late", "clock_to_output_early"):
+        kind, pin, related, edge, data = key
+        if kind in ("clock_to_output_late", "combinational"):
             continue
-        if key not in early or key not in model:
-            problems.append(f"{describe(key)} is in {'the late view only' if key in model else 'the early view only'}")
+        if kind == "clock_to_output_early" or (kind == "combinational_early" and key in own):
+            compared[key] = early[key]
+            continue
+        late_key = ("combinational", pin, related, edge, data) if kind == "combinational_early" else key
+        if key not in early or late_key not in model:
+            problems.append(f"{describe(key)} is in {'the late view only' if key not in early else 'the early view only'}")
             continue
         table = early[key][0]
-        late_table = model[key][0]
+        late_table = model[late_key][0]
         values = [numbers(row, describe(key)) for row in table.complex.get("values", [])]
         late_values = [numbers(row, describe(key)) for row in late_table.complex.get("values", [])]
         if values != late_values or table.args != late_table.args:
             problems.append(f"{describe(key)} differs between the early and the late view")
-    return {key: arc for key, arc in early.items() if key[0] == "clock_to_output_early"}, early_templates, problems
+    for key in model:
+        if key[0] == "combinational" and ("combinational_early",) + key[1:] not in early:
+            problems.append(f"{describe(key)} is in the late view only")
+    return compared, early_templates, problems
 
 
 def compare(liberty_path, own_path, cell_name, report_path, early_path):
@@ -313,7 +331,7 @@ def compare(liberty_path, own_path, cell_name, report_path, early_path):
     problems = []
     early_templates = {}
     if early_path:
-        early, early_templates, early_problems = early_arcs(early_path, cell_name, model)
+        early, early_templates, early_problems = early_arcs(early_path, cell_name, model, own)
         problems.extend(early_problems)
         model.update(early)
 
@@ -324,13 +342,13 @@ def compare(liberty_path, own_path, cell_name, report_path, early_path):
             problems.append(f"{describe(key)} is in the Liberty but missing in the macro's own timing")
             continue
         if key not in model:
-            view = "early view" if key[0] == "clock_to_output_early" else "Liberty"
+            view = "early view" if key[0] in EARLY_KINDS else "Liberty"
             problems.append(f"{describe(key)} is in the macro's own timing but missing in the {view}")
             continue
         table, capacitance, tables = model[key]
         value, load, through = own[key]
         point = None if load is None else capacitance + load
-        lookup = early_templates if key[0] == "clock_to_output_early" else templates
+        lookup = early_templates if key[0] in EARLY_KINDS else templates
         liberty = table_value(table, lookup, point, describe(key))
         difference = liberty - value
         rows.append((key, liberty, value, difference, point, through))
@@ -366,9 +384,9 @@ def compare(liberty_path, own_path, cell_name, report_path, early_path):
     if transition_worst:
         pin, difference = transition_worst
         print(f"compare_liberty: not compared, output transitions differ by up to {difference:+.1f} ps (at {pin})")
-    if not any(row[0][0] != "clock_to_output_early" for row in rows):
+    if not any(row[0][0] not in EARLY_KINDS for row in rows):
         problems.append("nothing was compared in the late view")
-    if early_path and not any(row[0][0] == "clock_to_output_early" for row in rows):
+    if early_path and not any(row[0][0] in EARLY_KINDS for row in rows):
         problems.append("nothing was compared in the early view")
     for problem in problems:
         print(f"compare_liberty: {problem}")

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 source scripts/views/parasitics.tcl
+source scripts/views/constraints.tcl
 
 # INPUTS
 foreach name {VIEWS_CORNER VIEWS_NETLIST VIEWS_SPEF VIEWS_OWN} {
@@ -9,6 +10,7 @@ foreach name {VIEWS_CORNER VIEWS_NETLIST VIEWS_SPEF VIEWS_OWN} {
   }
 }
 set corner $::env(VIEWS_CORNER)
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
 set clock_tree [expr {[info exists ::env(VIEWS_CLOCK_TREE)] ? $::env(VIEWS_CLOCK_TREE) : 1}]
 
 # DESIGN AT ONE CORNER
@@ -19,9 +21,8 @@ link_design $design
 # CONSTRAINTS AS FOR THE VIEWS
 # Read as before the tree, so that no input delay takes a register's clock pin as its reference: the model's arcs count
 # from the clock port
-set ::views_no_driver 1
 set ::clock_tree_built 0
-read_constraints $sdc_func
+read_view_constraints $mode
 read_spef $::env(VIEWS_SPEF)
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
@@ -80,13 +81,13 @@ foreach clock $clocks {
       foreach end [find_timing_paths -${data}_from [get_ports $port] -to [get_clocks $clock] -path_delay min_max \
         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set arrival [$end data_arrival_time]
-        if {[$end is_output_delay]} {
-          if {[$end min_max] eq "max"} {
-            set output [get_full_name [$end pin]]
-            set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $output] max]]
-            set end_data [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
-            lappend rows [list combinational $output $port $data $end_data [picoseconds $arrival] [format %.3f $load] $port]
-          }
+        # An output reached from the input is a combinational arc, also where a path delay bounds it
+        if {[get_property [$end pin] is_port]} {
+          set output [get_full_name [$end pin]]
+          set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $output] max]]
+          set end_data [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+          set kind [expr {[$end min_max] eq "max" ? "combinational" : "combinational_early"}]
+          lappend rows [list $kind $output $port $data $end_data [picoseconds $arrival] [format %.3f $load] $port]
           continue
         }
         set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
@@ -183,4 +184,4 @@ foreach row $rows {
   puts $handle [join $row \t]
 }
 close $handle
-puts "views: [llength $rows] arcs of the macro's own timing at $corner in $::env(VIEWS_OWN)"
+puts "views: [llength $rows] arcs of the macro's own timing in $mode at $corner in $::env(VIEWS_OWN)"
