@@ -12,6 +12,7 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift capture
 VIEWS_TEST_MODES := shift capture
 VIEWS_TEST_CORNERS := ss ff
+VIEWS_SLACK_CORNERS := ss ff
 VIEWS_LOGS := $(VIEWS_BUILD)/logs
 VIEWS_COMPARE := $(VIEWS_BUILD)/compare
 VIEWS_ARRIVALS := $(VIEWS_BUILD)/arrivals
@@ -43,7 +44,7 @@ define views_step
 	fi
 endef
 
-.PHONY: views views-liberty views-compare views-check views-bad views-sources
+.PHONY: views views-liberty views-compare views-check views-slack views-bad views-sources
 
 # The sources in use, rewritten only when they change, so that views of another database are never mixed
 VIEWS_SOURCES := $(VIEWS_BUILD)/sources.txt
@@ -56,7 +57,7 @@ $(VIEWS_SOURCES): views-sources
 		|| echo "database $(VIEWS_DB) spef $(VIEWS_SPEF) clock_tree $(VIEWS_CLOCK_TREE)" > $@
 
 views: $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).spef $(VIEWS_LIBERTY) $(VIEWS_EARLY) \
-	$(VIEWS_TEST_LIBERTY) $(VIEWS_SDC) views-check
+	$(VIEWS_TEST_LIBERTY) $(VIEWS_SDC) views-check views-slack
 
 views-liberty: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY)
 
@@ -124,6 +125,42 @@ $(VIEWS_CHECKS)/sdc_%.pass: $(VIEWS_NAME)_%.sdc $(VIEWS_NAME).v scripts/views/ch
 	@grep -h "^check_sdc:" $(VIEWS_LOGS)/check_sdc_$*.log
 	@touch $@
 
+# PORT SLACK AGAINST THE PROJECT'S CONSTRAINTS
+# Each mode at SS and FF on the final database and its SPEF, once with the project's constraints as sign-off reads them
+# and once with the standalone file
+VIEWS_SLACK := $(VIEWS_BUILD)/slack
+VIEWS_SLACK_RUNS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_SLACK_CORNERS),$(mode)_$(corner)))
+
+define views_slack
+$(VIEWS_SLACK)/project_$(1).tsv: $(VIEWS_DB) $(VIEWS_NAME).spef scripts/views/port_slack.tcl scripts/views/parasitics.tcl \
+	constraints/$(call views_mode,$(1)).sdc $(VIEWS_COMMON)
+	@mkdir -p $(VIEWS_SLACK)
+	$$(call views_step,slack_project_$(1),VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$(call views_mode,$(1)) \
+		VIEWS_CORNER=$(call views_corner,$(1)) VIEWS_SLACK=$$@ $(VIEWS_OPENROAD) scripts/views/port_slack.tcl)
+
+$(VIEWS_SLACK)/standalone_$(1).tsv: $(VIEWS_DB) $(VIEWS_NAME).spef $(VIEWS_NAME)_$(call views_mode,$(1)).sdc \
+	scripts/views/port_slack.tcl scripts/views/parasitics.tcl $(VIEWS_COMMON)
+	@mkdir -p $(VIEWS_SLACK)
+	$$(call views_step,slack_standalone_$(1),VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$(call views_mode,$(1)) \
+		VIEWS_CORNER=$(call views_corner,$(1)) VIEWS_SDC=$(VIEWS_NAME)_$(call views_mode,$(1)).sdc VIEWS_SLACK=$$@ \
+		$(VIEWS_OPENROAD) scripts/views/port_slack.tcl)
+endef
+$(foreach run,$(VIEWS_SLACK_RUNS),$(eval $(call views_slack,$(run))))
+
+# Every mode and corner is compared before the target fails
+views-slack: $(foreach run,$(VIEWS_SLACK_RUNS),$(VIEWS_SLACK)/project_$(run).tsv $(VIEWS_SLACK)/standalone_$(run).tsv)
+	@failed=""; \
+	for run in $(VIEWS_SLACK_RUNS); do \
+		echo "views-slack: $$run (log $(VIEWS_SLACK)/compare_$$run.log, ports $(VIEWS_SLACK)/compare_$$run.tsv)"; \
+		if ! $(PYTHON) scripts/views/compare_slack.py $(VIEWS_SLACK)/project_$$run.tsv $(VIEWS_SLACK)/standalone_$$run.tsv \
+			--report $(VIEWS_SLACK)/compare_$$run.tsv > $(VIEWS_SLACK)/compare_$$run.log 2>&1; then \
+			failed="$$failed $$run"; \
+		fi; \
+		grep -v "differs by\| only$$" $(VIEWS_SLACK)/compare_$$run.log; \
+		grep "differs by\| only$$" $(VIEWS_SLACK)/compare_$$run.log | head -n 10; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-slack: FAILED at$$failed"; exit 1; fi
+
 # MODEL AGAINST THE MACRO'S OWN TIMING
 $(VIEWS_COMPARE)/own_%.tsv: $(VIEWS_NAME).v $(VIEWS_NAME).spef scripts/views/own_timing.tcl scripts/views/parasitics.tcl \
 	scripts/views/constraints.tcl $(VIEWS_SDC_SOURCES) $(VIEWS_COMMON)
@@ -151,13 +188,13 @@ views-compare: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY) \
 # Each bad case must fail with the message in its .expect file (extended regular expressions). A case is a Tcl edit
 # (NAME.patch.tcl, run by tclsh with the good view and the copy to write) of, by its name, the SS early view for the
 # compare (compare_*), the shift SS late view for the compare (shift_*), the standalone capture constraints for the
-# load check (sdc_capture_*), the standalone functional constraints for the load check (sdc_*), the abstract (lef_*),
-# or else the SS late view for the compare.
+# load check (sdc_capture_*), the standalone functional constraints for the load check (sdc_*) or for the port slack
+# at SS (slack_*), the abstract (lef_*), or else the SS late view for the compare.
 VIEWS_BAD := $(VIEWS_BUILD)/bad
 VIEWS_BAD_CASES := tests/cases/views_bad
 
 views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY) $(VIEWS_COMPARE)/own_ss.tsv $(VIEWS_COMPARE)/own_shift_ss.tsv \
-	$(VIEWS_SDC) $(VIEWS_NAME).v $(VIEWS_NAME).lef
+	$(VIEWS_SDC) $(VIEWS_SLACK)/project_func_ss.tsv $(VIEWS_NAME).v $(VIEWS_NAME).lef $(VIEWS_NAME).spef
 	@mkdir -p $(VIEWS_BAD)
 	@for case in $(foreach folder,$(VIEWS_BAD_CASES),$(folder)/*.expect); do \
 		name=$${case%.expect}; base=$$(basename $$name); log=$(VIEWS_BAD)/$$base.log; \
@@ -167,7 +204,7 @@ views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY) $(VIEWS_COMPARE
 			shift_*) source=$(VIEWS_NAME)_shift_ss.lib; late=$(VIEWS_BAD)/$$base.lib; target=$$late; \
 				early=$(VIEWS_NAME)_shift_ss_early.lib; own=$(VIEWS_COMPARE)/own_shift_ss.tsv;; \
 			sdc_capture_*) source=$(VIEWS_NAME)_capture.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
-			sdc_*) source=$(VIEWS_NAME)_func.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
+			sdc_* | slack_*) source=$(VIEWS_NAME)_func.sdc; target=$(VIEWS_BAD)/$$base.sdc;; \
 			lef_*) source=$(VIEWS_NAME).lef; target=$(VIEWS_BAD)/$$base.lef;; \
 			*) source=$$late; late=$(VIEWS_BAD)/$$base.lib; target=$$late;; \
 		esac; \
@@ -175,7 +212,10 @@ views-bad: $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_TEST_LIBERTY) $(VIEWS_COMPARE
 			echo "views-bad: $$base could not be applied"; tail -n 5 $$log; exit 1; \
 		fi; \
 		check=""; \
-		case $$target in \
+		case "$$base $$target" in \
+			slack_*) check="VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=func VIEWS_CORNER=SS \
+				VIEWS_SDC=$$target VIEWS_SLACK=$(VIEWS_BAD)/$$base.tsv $(VIEWS_OPENROAD) scripts/views/port_slack.tcl \
+				&& $(PYTHON) scripts/views/compare_slack.py $(VIEWS_SLACK)/project_func_ss.tsv $(VIEWS_BAD)/$$base.tsv";; \
 			*.lib) check="$(PYTHON) scripts/views/compare_liberty.py $$late $$own --early $$early";; \
 			*.sdc) check="VIEWS_SDC=$$target VIEWS_NETLIST=$(VIEWS_NAME).v VIEWS_CORNER=SS $(VIEWS_STA) scripts/views/check_sdc.tcl";; \
 			*.lef) check="VIEWS_LEF=$$target VIEWS_DB=$(VIEWS_DB) $(VIEWS_OPENROAD) scripts/views/check_lef.tcl";; \
