@@ -89,9 +89,15 @@ set output {}
 set section ""
 set layer ""
 set cut {}
+lassign [lmap value $keep_box {microns $value}] kx1 ky1 kx2 ky2
+set note [list \
+  "  # The north-east keep-out (x $kx1 to $kx2 um, y $ky1 to $ky2 um) holds no cell and no metal of the macro on M1" \
+  "  # to [lindex $signal_layers 1]. The M8 and M9 supply straps that cross it are the chip's grid at its pitch and stay, so" \
+  "  # the monitor placed there may take its supply from them."]
 foreach line $lines {
   set trimmed [string trim $line]
   if {$trimmed eq "OBS"} {
+    lappend output {*}$note
     set section obstructions
   } elseif {$section eq "obstructions" && $trimmed eq "END"} {
     set section ""

@@ -63,12 +63,18 @@ proc in_keepout {x1 y1 x2 y2} {
   return [expr {$x2 > $keep_x1 && $y2 > $keep_y1 && $x1 < $width && $y1 < $height}]
 }
 
-# Layers that the keep-out leaves to the top: the cell layers and the signal routing layers
+# Layers that the keep-out leaves to the top: the cell layers, the signal routing layers and the vias between them
 set top_signal_level [[[[ord::get_db] getTech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
 proc kept_clear {layer} {
   global top_signal_level
-  if {[$layer getType] eq "ROUTING"} {
-    return [expr {[$layer getRoutingLevel] <= $top_signal_level}]
+  switch -- [$layer getType] {
+    ROUTING {
+      return [expr {[$layer getRoutingLevel] <= $top_signal_level}]
+    }
+    CUT {
+      set upper [$layer getUpperLayer]
+      return [expr {$upper ne "NULL" && [$upper getRoutingLevel] <= $top_signal_level}]
+    }
   }
   return [expr {[$layer getType] in {IMPLANT MASTERSLICE}}]
 }
@@ -237,9 +243,6 @@ foreach {name type} {VDD POWER VSS GROUND} {
   set upright 0
   foreach box [lindex [dict get $supplies $name] 1] {
     lassign $box layer x1 y1 x2 y2
-    if {[kept_clear $layer] && [in_keepout $x1 $y1 $x2 $y2]} {
-      fail "$name has a [$layer getName] shape in the keep-out"
-    }
     if {$x1 == 0 && $x2 == $width} { incr across }
     if {$y1 == 0 && $y2 == $height} { incr upright }
   }
@@ -311,14 +314,49 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
       fail "$name has an obstruction beyond the outline"
       set obstruction_ok 0
     }
-    if {[kept_clear $layer] && [in_keepout $x1 $y1 $x2 $y2]} {
-      fail "$name is obstructed in the north-east keep-out ([microns $x1] [microns $y1] [microns $x2] [microns $y2])"
-      set obstruction_ok 0
-    }
   }
 }
 if {$obstruction_ok} {
-  pass "M1 to $top_supply_layer obstructed outside the keep-out, and the [microns $keep] um keep-out free up to [lindex $signal_layers 1]"
+  pass "M1 to $top_supply_layer obstructed outside the keep-out"
+}
+
+# KEEP-OUT
+# No shape of the abstract on the cell layers, M1 to the top signal layer or the vias between them lies in the
+# keep-out. The supply straps above it cross the keep-out and stay, since they are the chip's grid.
+set clear_layers {}
+set crossing {}
+set keepout_ok 1
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[kept_clear $layer]} {
+    lappend clear_layers [$layer getName]
+  }
+}
+dict for {name rects} $obstructions {
+  if {$name ni $clear_layers} continue
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if {[in_keepout $x1 $y1 $x2 $y2]} {
+      fail "$name is obstructed in the north-east keep-out ([microns $x1] [microns $y1] [microns $x2] [microns $y2])"
+      set keepout_ok 0
+    }
+  }
+}
+dict for {name entry} $supplies {
+  foreach box [lindex $entry 1] {
+    lassign $box layer x1 y1 x2 y2
+    if {![in_keepout $x1 $y1 $x2 $y2]} continue
+    if {[kept_clear $layer]} {
+      fail "$name has a [$layer getName] shape in the north-east keep-out ([microns $x1] [microns $y1] [microns $x2] [microns $y2])"
+      set keepout_ok 0
+    } elseif {($x1 <= $keep_x1 && $x2 >= $width) || ($y1 <= $keep_y1 && $y2 >= $height)} {
+      dict lappend crossing "$name [$layer getName]" 1
+    }
+  }
+}
+if {$keepout_ok} {
+  set straps [lmap key [lsort [dict keys $crossing]] {format "%s %d" $key [llength [dict get $crossing $key]]}]
+  pass "the [microns $keep] um keep-out holds no shape on [join $clear_layers {, }], and the straps crossing it are\
+    [expr {[llength $straps] ? [join $straps {, }] : "none"}]"
 }
 
 # VERDICT
