@@ -42,8 +42,12 @@ proc slack_ps {port side} {
   return [format %.3f $value]
 }
 
-# A port that reaches no cell has no path, though the timer gives it a slack against a required time of zero
-proc connected {port} {
+# A port that reaches no cell, or that the mode holds constant, has no path, though the timer gives it a slack against
+# a required time of zero
+proc timed {port} {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    return 0
+  }
   set net [get_nets -quiet [get_full_name $port]]
   if {![llength $net]} {
     return 0
@@ -56,12 +60,12 @@ proc connected {port} {
 
 set rows {}
 set timed 0
-set unconnected 0
+set untimed 0
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
-  if {![connected $port]} {
-    incr unconnected
+  if {![timed $port]} {
+    incr untimed
     lappend rows [list $name [get_property $port direction] - -]
     continue
   }
@@ -83,5 +87,5 @@ foreach row $rows {
   puts $handle [join $row \t]
 }
 close $handle
-puts "views: port slack in $mode at $corner with $sdc, $timed of [llength $rows] ports timed ($unconnected unconnected),\
+puts "views: port slack in $mode at $corner with $sdc, $timed of [llength $rows] ports timed ($untimed constant or unconnected),\
   in $::env(VIEWS_SLACK)"
