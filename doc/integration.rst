@@ -29,11 +29,25 @@ mirrored about the horizontal axis would move its keep-out and its south pins, s
 - ``x0`` and ``y0`` are chosen so that the M8 and M9 straps land on the chip grid's straps of the same net
   (see Power).
 
+Keep-out
+~~~~~~~~
+
 The 12 um by 12 um keep-out at the north-east corner (x from 139.2 to 151.2 um, y from 214.8 to
-226.8 um) is left for the modem cluster's process and thermal monitor. The floorplan puts a placement
-blockage and routing obstructions on M1 to M7 there, and the LEF leaves those layers free in it. Two M8
-straps (at y 218.84 and 224.24 um) and two M9 straps (at x 142.7 and 148.1 um) cross the keep-out. Every
-copy has its own keep-out.
+226.8 um) is left for the modem cluster's process and thermal monitor. Every copy has its own keep-out.
+It holds no cell and no metal of the macro on M1 to M7. The floorplan puts a placement blockage and
+routing obstructions on M1 to M7 there, and the LEF leaves the cell layers, M1 to M7 and the vias
+between them free in it.
+
+The M8 and M9 straps that cross the keep-out are the chip's power grid at its pitch, and they stay. They
+are two M8 straps (``VSS`` at y 218.84 um and ``VDD`` at y 224.24 um) and two M9 straps (``VSS`` at
+x 142.7 um and ``VDD`` at x 148.1 um). The monitor may take its supply from them. The LEF says the same in
+a comment above its obstructions, and its obstructions on M8 and M9 cover the keep-out like the rest of
+the outline.
+
+The LEF check of ``make views`` (see Views) fails if any obstruction or pin shape of the abstract lies
+in the keep-out on the cell layers, on M1 to M7 or on the vias V0 to V6, and it lists the supply straps
+that cross it. On the build of ``8aa8374`` it passed and found 2 ``VDD`` and 2 ``VSS`` straps there,
+one of each net on M8 and on M9.
 
 Chain pins
 ~~~~~~~~~~
@@ -644,7 +658,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final database into ``build/views`` and checks them. Each
-check is also seen to fail on bad inputs (``make views-bad``).
+check is also seen to fail on bad inputs (``make views-bad``). The figures in this section come from a
+clean build of ``8aa8374``, whose flow is that of release 1.0 and whose final reports give the figures of
+run 15 (setup +5.0 ps in func at SS, hold +3.0 ps at FF), where they do not name run 15.
 
 .. list-table::
    :header-rows: 1
@@ -661,15 +677,20 @@ check is also seen to fail on bad inputs (``make views-bad``).
    * - LEF
      - ``riverside_csi.lef``
      - abstract with pins on M4 and M5, supply pins, and obstructions on M1 to M9 over the outline except
-       the keep-out, which stays free up to M7
+       the keep-out, which stays free up to M7, with a comment on the keep-out and its straps
      - LEF check against the database: outline, every pin's direction, layer and shape, pin edges, chain
-       pairs at identical offsets, straps across the width and height, obstructions
-   * - Liberty
+       pairs at identical offsets, straps across the width and height, obstructions, and no shape in the
+       keep-out on the cell layers, M1 to M7 and V0 to V6
+   * - Liberty, functional mode
      - ``riverside_csi_CORNER.lib`` and ``riverside_csi_CORNER_early.lib`` for SS, TT and FF
      - timing model of the functional mode at each corner from the routed block and its SPEF, late and
        early
-     - ``make views-compare``: every arc, early and late, within 10 ps of the macro's own timing at SS, TT
-       and FF
+     - ``make views-compare``: every arc, early and late, within 10 ps of the macro's own timing
+   * - Liberty, test modes
+     - ``riverside_csi_MODE_CORNER.lib`` and ``riverside_csi_MODE_CORNER_early.lib`` for shift and capture
+       at SS and FF
+     - timing model of each test mode, late and early, with the clock gates open
+     - ``make views-compare``, as for the functional mode
    * - Netlist
      - ``riverside_csi.v``
      - gate netlist of the final database
@@ -679,10 +700,11 @@ check is also seen to fail on bad inputs (``make views-bad``).
      - extracted parasitics of the routed block
      - read by the Liberty runs and the compare
    * - SDC
-     - ``riverside_csi_func.sdc``, ``riverside_csi_shift.sdc``
+     - ``riverside_csi_func.sdc``, ``riverside_csi_shift.sdc``, ``riverside_csi_capture.sdc``
      - constraints of each mode that stand alone, with numeric port delays
      - SDC load check: each file loads in a plain timer on the hand-off netlist at SS without a warning,
-       and no endpoint is left unconstrained
+       and no endpoint is left unconstrained. Port slack: each file against the project's constraints at
+       SS and FF
 
 .. list-table::
    :header-rows: 1
@@ -690,31 +712,116 @@ check is also seen to fail on bad inputs (``make views-bad``).
 
    * - View check
      - Result
-   * - Liberty against the macro's own timing, worst difference at SS, TT and FF
-     - 0.6 ps over 1,322 arcs a corner, early and late (run 15)
+   * - Functional Liberty against the macro's own timing, worst difference at SS, TT and FF
+     - 0.6 ps over 1,322 arcs a corner, early and late (run 15 and the build of ``8aa8374``)
+   * - Shift Liberty against the macro's own timing in shift, worst difference at SS and FF
+     - 1.0 ps over 1,328 arcs a corner, early and late
+   * - Capture Liberty against the macro's own timing in capture, worst difference at SS and FF
+     - 1.0 ps over 1,340 arcs a corner, early and late
    * - LEF check
-     - PASS, 7 checks (run 15)
-   * - SDC load check, func and shift
-     - PASS for both (run 15)
+     - PASS, 8 checks
+   * - SDC load check, func, shift and capture
+     - PASS for all three
+   * - Port slack of the standalone SDC against the project's constraints, worst difference
+     - 0.85 ps (func, SS, hold); every mode and corner in the table below
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
-output, whose clock-to-output arcs carry the latest arrival at each port. ``riverside_csi_CORNER_early.lib``
-is the same model with each clock-to-output table moved to the earliest arrival, and the top reads it as
-the corner's library for min delays (``read_liberty -min`` in OpenSTA, the early library set in other
-timers). Neither view carries derates, so the top derates the block as a cell. We keep two files because
-``write_timing_model`` writes one delay per arc and OpenSTA ignores a second timing group on the same arc.
-The earliest and latest registers behind one port differ by up to 110.7 ps at SS (``apb_pready``, run 15),
-far more than a cell derate covers.
+output, whose clock-to-output and combinational arcs carry the latest delay to each port.
+``riverside_csi_CORNER_early.lib`` is the same model with each of these tables moved to the earliest
+delay, and the top reads it as the corner's library for min delays (``read_liberty -min`` in OpenSTA, the
+early library set in other timers). Neither view carries derates, so the top derates the block as a cell.
+We keep two files because ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second
+timing group on the same arc. The earliest and latest registers behind one port differ by up to 110.7 ps
+at SS (``apb_pready``, run 15), far more than a cell derate covers.
+
+Test-mode views
+~~~~~~~~~~~~~~~
+
+Shift and capture have a view each, at SS and FF. Both run the clocks at 10 ns with ``test_mode`` high,
+and ``scan_en`` is a constant of each mode, high in shift and low in capture. The top reads the view of
+the mode that it times and holds ``test_mode`` and ``scan_en`` as that mode does. Neither port has an arc
+in the views.
+
+The two views differ less than the modes suggest. Every scan flop of the kit keeps a setup and a hold
+check without a condition on both its data and its scan input, so OpenSTA checks both inputs whatever
+``scan_en`` holds. On the build of ``8aa8374`` the capture view at SS agrees with the macro's own timing in
+shift on all 1,328 arcs of shift within 1.0 ps, and it has 10 arcs more, the hold checks of the three reset
+pins, which shift leaves untimed. We still keep one view per mode, because each then matches its mode
+exactly and is compared with it. A single view with ``scan_en`` free would carry the same arcs and, in
+addition, setup and hold arcs of ``scan_en`` itself into every flop, which neither mode times.
+
+The clock gates need care. With the test enable held high, OpenSTA passes no rising clock edge through an
+ICG cell, and the test-mode constraints therefore define the gated clock again at the gate outputs. That
+clock starts inside the block, so ``write_timing_model`` drops every arc of its registers. A shift view
+written that way had no arc at all on nine scan ports (``scan_in`` 0, 1, 2, 5 and 6, ``scan_out`` 0, 1, 5
+and 6) at SS. The view sessions and the own-timing runs of the test modes therefore remove the gated
+clock, hold the gates' test enable pins low and leave their enable pins free, as in the functional mode. The
+clock then passes each gate by the gate's own arcs, as it does in the circuit when the gate is held open.
+``test_mode`` stays high everywhere else, so the reset synchronizers are bypassed as in the mode. In the
+capture views the reset pins therefore have setup and hold arcs. In both test modes ``apb_rst_n`` reaches
+``apb_pready`` through a combinational arc (162.0 ps rising and 172.1 ps falling at SS with 10 fF). The
+capture early views move that arc to its shortest delay (152.8 and 157.8 ps). In shift the reset pins
+have no hold check, so there it keeps its late delay.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
 
 The project's own constraints take their port budgets from the sign-off tool's procedures, which pick at
 each corner the register nearest the mean clock arrival. ``make views`` replaces them with one register
 for all corners, picked from the final database at SS, TT and FF, and names its clock pin as the
 ``-reference_pin`` of each port delay. The files then load in any timer with the hand-off netlist, its
-SPEF and the kit's Liberty. They do not load with the Liberty views of the block alone, since the shift
+SPEF and the kit's Liberty. They do not load with the Liberty views of the block alone, since the test-mode
 constraints name the clock gates' outputs. A plain ``-clock`` would need the mean insertion delay added
-to every budget, and that differs by corner. Measured once on run 09 against the project's constraints,
-port-path slack agreed within 0.4 ps at SS and 0.8 ps at FF. That comparison has not been repeated on
-run 15.
+to every budget, and that differs by corner.
+
+``make views`` also times every port of the final database with its SPEF twice in each mode at SS and FF,
+once with the project's constraints as sign-off reads them and once with the standalone file, and
+compares the worst setup and hold slack through each port (``make views-slack``). It fails on a port that
+one file times and the other does not, or on a difference of more than 2 ps. The two files differ only in
+the register that each budget counts from, which moves the slack by its arrival and by the clock path that
+it shares with the port's register. Setup is compared at the 330 ports that each mode times (the clocks,
+``test_mode``, ``scan_en`` and the two unconnected ``apb_paddr`` bits aside), and hold at those of them
+with a hold check, 327 in func and shift and 330 in capture, where the reset pins have one. An earlier,
+one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Mode
+     - Corner
+     - Worst setup difference, standalone less project
+     - Worst hold difference, standalone less project
+   * - func
+     - SS
+     - -0.37 ps (``est_in_data[4]``)
+     - -0.85 ps (``est_in_data[28]``)
+   * - func
+     - FF
+     - -0.43 ps (``chain_rst_n``)
+     - +0.11 ps (``est_out_tag[7]``)
+   * - shift
+     - SS
+     - +0.06 ps (``apb_prdata[27]``)
+     - -0.04 ps (``est_in_data[19]``)
+   * - shift
+     - FF
+     - +0.33 ps (``est_in_data[0]``)
+     - -0.37 ps (``est_out_data[14]``)
+   * - capture
+     - SS
+     - +0.06 ps (``apb_prdata[27]``)
+     - -0.04 ps (``est_in_data[19]``)
+   * - capture
+     - FF
+     - +0.33 ps (``est_in_data[0]``)
+     - -0.37 ps (``est_out_data[14]``)
+
+The test-mode files keep the gated clock at the gate outputs, as the project's constraints define it.
+In OpenSTA that clock has no insertion up to the gate on a rising edge, so both files clock the gated
+registers too early by the tree up to their gate (``u_rbuf0.read_data[19]`` at 41.3 ps in shift against
+288.7 ps in func at SS). Our flow's own test-mode reports therefore leave ``test_mode`` free. A top that
+times shift or capture flat in OpenSTA with these files should do the same, or use the test-mode views.
 
 The six SRAMs have a typical view only. Timing derates them by 10% at SS and FF, which makes the access
 about 240 ps, and power counts 3 mW and 2 mW for each. Figures that rest on them are estimates: the slack
@@ -733,4 +840,8 @@ Not covered
 - The abutment check times two copies. The ends of the four-copy array are tied or connected to the modem
   and are timed at the top.
 - Capture (``test_mode`` high, ``scan_en`` low) is no mode of the constraints and has not been timed.
-- No Liberty view covers shift. The netlist, the SPEF and the shift SDC time it at the top.
+- The test-mode views were compared with the macro's own timing taken the same way, with the clock gates
+  held open by their test enables low. No run compares them with sign-off's timing of shift and capture,
+  which treats the gates in its own way.
+- The views, the view checks and the port slack comparison of this revision ran on the build of
+  ``8aa8374`` only, not on run 15 or on a build of the current flow.
