@@ -839,7 +839,6 @@ Not covered
 - The abutment geometry check does not read vias at the side edges.
 - The abutment check times two copies. The ends of the four-copy array are tied or connected to the modem
   and are timed at the top.
-- Capture (``test_mode`` high, ``scan_en`` low) is no mode of the constraints and has not been timed.
 - The test-mode views were compared with the macro's own timing taken the same way, with the clock gates
   held open by their test enables low. No run compares them with sign-off's timing of shift and capture,
   which treats the gates in its own way.
