@@ -48,8 +48,12 @@ test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
 # The layout to GDS, the hand-off views, the project's own checks with their bad inputs, then every sign-off check
+# The views run three at a time: written one after another they took about 50 minutes
 own-checks: gds flow-reports
-	$(MAKE) check-clock check-cells scan-shift abutment views views-compare fourstate check-model hold-classes
+	@status=0; \
+	$(MAKE) check-clock check-cells scan-shift abutment fourstate check-model hold-classes || status=1; \
+	$(MAKE) -j3 views views-compare || status=1; \
+	exit $$status
 
 own-checks-bad: gds
 	$(MAKE) check-clock-bad check-cells-bad scan-shift-bad abutment-bad views-bad fourstate-bad hold-classes-bad compare-builds-bad
