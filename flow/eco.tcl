@@ -57,6 +57,35 @@ foreach pin [dict keys $drivers] {
   dict set swaps [$inst getName] [list $inst $master $twin]
 }
 
+# HOLD BY SLOWER FLAVOURS
+# A hold miss left on the routed block at FF, test mode holds included, is closed by swapping the cells on its path to
+# the slower flavour (SLVT to LVT, LVT to RVT), which shares the layout, where the cell keeps eco_slow_setup_guard of
+# setup slack at SS. Run 17 missed hold by 6.3 ps at a scan input whose port budget counts from another register once
+# extracted than at global route.
+set slowed {}
+set hold_pins {}
+foreach end [find_timing_paths -path_delay min -scenes FF -slack_max $eco_hold_target -group_path_count $eco_paths -endpoint_path_count 1] {
+  foreach point [get_property $end points] {
+    lappend hold_pins [get_property $point pin]
+  }
+}
+foreach pin $hold_pins {
+  if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[dict exists $swaps $name] || [dict exists $slowed $name]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+  set twin [[ord::get_db] findMaster $stem[dict get {SL L L R} $flavour]]
+  if {$twin eq "NULL" || [get_property $pin slack_max] < $eco_slow_setup_guard} continue
+  dict set slowed $name [list $inst $master $twin]
+}
+set fast [dict size $swaps]
+set swaps [dict merge $swaps $slowed]
+
 set handle [open $report_dir/eco_swaps.txt w]
 dict for {name swap} $swaps {
   lassign $swap inst master twin
@@ -73,7 +102,8 @@ check_placement -verbose
 set handle [open $report_dir/eco_summary.txt w]
 puts $handle $before
 puts $handle [format "%d endpoints under %.0f ps at SS, %d cells swapped to SLVT, %d kept for hold" \
-  [llength $ends] $eco_setup_margin [dict size $swaps] $guarded]
+  [llength $ends] $eco_setup_margin $fast $guarded]
+puts $handle [format "%d cells swapped to a slower flavour for hold under %.0f ps at FF" [dict size $slowed] $eco_hold_target]
 close $handle
 
 # DATABASE, DEF, NETLIST AND PARASITICS

@@ -5,6 +5,22 @@ load_stage $build_dir/6_3_route_repair.odb SS
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# FLAVOUR SWAPS OF THE ELECTRICAL REPAIR
+# Each line names a cell and the SLVT master that takes its place, with the same layout
+set handle [open $build_dir/reports/route_repair_swaps.txt]
+foreach line [split [read $handle] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [[ord::get_db_block] findInst $name]
+  set twin [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $twin eq "NULL"} {
+    error "flavour swap of the electrical repair names no cell or master: $line"
+  }
+  $inst swapMaster $twin
+  puts "electrical repair swap: $name to $master"
+}
+close $handle
+
 # FILLER
 # Every free site of every row gets a decap or a filler of its neighbours' flavour
 filler_placement [fill_masters]

@@ -35,9 +35,9 @@ free_test_controls
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_test_controls
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
-repair_hold_with_test_modes $hold_margin
+repair_hold_with_test_modes $global_route_hold_margin
 global_route -start_incremental
-move_hold_buffers_off_setup_paths $hold_margin $hold_move_rounds
+move_hold_buffers_off_setup_paths $global_route_hold_margin $hold_move_rounds
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -28,6 +28,46 @@ proc electrical_misses {} {
 set before [electrical_misses]
 puts "electrical misses at SS on the routed block (slew, capacitance): $before"
 
+# FLAVOUR SWAPS
+# The driver of each net with a miss first goes to its SLVT twin, which shares its layout, so that no wire moves.
+# Rerouting the block for the three slew misses of one run took it to a million routing violations.
+proc electrical_violators {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+  }
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unread line of the electrical report: $line"
+    }
+  }
+  return $pins
+}
+
+set swapped 0
+set swaps {}
+if {[tcl::mathop::+ {*}$before] > 0} {
+  set drivers {}
+  foreach name [electrical_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+    replace_cell [get_cells $name] [get_lib_cells */${stem}SL]
+    puts "electrical repair: $name from $master to ${stem}SL"
+    lappend swaps "$name ${stem}SL"
+    incr swapped
+  }
+  set before [electrical_misses]
+  puts "electrical misses at SS after $swapped flavour swaps (slew, capacitance): $before"
+}
+
 # REPAIR AND REROUTE
 # Each cell is recorded with its master and place. After repair only new and resized cells may move in legalization,
 # and every net on a new, resized or moved cell loses its wires, so the incremental global and detailed routes
@@ -90,6 +130,7 @@ if {[tcl::mathop::+ {*}$before] > 0} {
 set after [electrical_misses]
 
 set handle [open $report_dir/route_repair_summary.txt w]
+puts $handle "drivers swapped to SLVT: $swapped"
 puts $handle "electrical misses at SS before repair (slew, capacitance): $before"
 puts $handle "cells new, resized or moved: $changed"
 puts $handle "electrical misses at SS after repair: $after"
@@ -103,3 +144,11 @@ if {$changed == 0} {
   file copy -force $build_dir/6_2_route.odb $build_dir/6_3_route_repair.odb
   file mtime $build_dir/6_3_route_repair.odb [clock seconds]
 }
+
+# The flavour swaps go to the fill stage as a list, since this session's database has lost its patches. After a
+# reroute the database holds them already.
+set handle [open $report_dir/route_repair_swaps.txt w]
+if {$changed == 0} {
+  puts -nonewline $handle [join $swaps \n]
+}
+close $handle

@@ -108,6 +108,9 @@ set clock_balance_buffer BUFx8_ASAP7_75t_$clock_vt
 set hold_margin 10
 # Rounds that take hold buffers off setup misses and repair hold again
 set hold_move_rounds 4
+# Hold at FF fell by about 10 ps from the global route repair to extraction in run 17 (+6.4 to -4.3 ps, a scan input
+# whose port budget counts from an earlier register once extracted), so the last repair before routing aims higher
+set global_route_hold_margin 16
 
 # ELECTRICAL REPAIR
 # Routed nets came out longer than their placement and global-route estimates, and 28 of them broke the slew limit
@@ -128,6 +131,9 @@ set antenna_iterations 3
 set eco_setup_margin 10
 set eco_paths 5000
 set eco_hold_guard 20
+# Hold paths under this slack at FF after routing get slower flavours where setup allows
+set eco_hold_target 3
+set eco_slow_setup_guard 30
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
