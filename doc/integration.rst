@@ -640,6 +640,14 @@ at 10 ns (100 MHz). ``test_mode`` opens every clock gate and bypasses the reset 
 carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes 1,987 cycles,
 19.87 us at 100 MHz. Chains 3, 6 and 7 invert between input and output.
 
+In capture, ``test_mode`` is high and ``scan_en`` low, with the same clocks and port budgets. Every flop
+takes its functional input, the clock gates stay open, and the reset pins drive the synchronous resets
+around the synchronizers. The tester may therefore use the reset pins as data of their own clocks
+(``core_rst_n`` and ``chain_rst_n`` of ``core_clk``, ``apb_rst_n`` of ``apb_clk``), and their paths into the
+synchronizers' first stages and through the bypass are timed. A capture that crosses from one clock to the
+other must be masked, since the two clocks are pulsed independently and those paths carry only a bound of
+one period.
+
 ``make scan-shift`` writes the netlist of a database, traces each chain from its input to its output against
 the flow's chain list, and shifts a pattern through all eight chains in simulation.
 

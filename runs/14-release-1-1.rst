@@ -1,0 +1,151 @@
+Capture mode, repeatable builds and release 1.1
+===============================================
+
+Release 1.1 times a third mode, ``capture``, and asks that a clean build of one commit at one thread count
+give one database. Run 16 is a clean build of ``8aa8374`` (the code of release 1.0) on a new machine. Runs
+17a and 17b are two builds of ``d8dbcc9``, the first flow with the capture hold repair. Run 18 is the
+release run.
+
+Run 16, release 1.0 with capture timed
+--------------------------------------
+
+``make gds flow-reports THREADS=12`` in a clean clone of ``8aa8374`` repeated run 15 to the picosecond:
+35,315 cells mirrored after the tree, -18.8 ps at global route after repair, -5.8 ps before the SLVT swaps,
+150 swaps, and +5.0 ps of setup at SS and +3.0 ps of hold at FF after them. Sign-off on its final database
+with the capture mode added to the configuration:
+
+.. code-block:: text
+
+   FAIL  crossings    14 of 15 items passed, 61 s
+         fail unlisted/capture: 2 crossings with no [[crossing]] entry: chain_rst_n (core_clk) to
+         u_regs.u_engine_sync.first_stage[2] (apb_clk), core_rst_n (core_clk) to u_regs.u_engine_sync.first_stage[2] (apb_clk).
+   FAIL  slack        51 of 54 items passed, 370 s
+         fail hold/capture/SS: -0.016318 ns (at least 0), chain_rst_n to u_rst_chain.first_stage$_DFF_P_/D; 3 of 28650 endpoints miss
+         fail hold/capture/FF: -0.019444 ns (at least 0), chain_rst_n to u_rst_chain.first_stage$_DFF_P_/D; 3 of 28650 endpoints miss
+
+The three misses are the reset pins into the first stages of the three reset synchronizers. In func and
+shift those paths carry no hold check, so no repair stage had seen them. The flow's own capture report
+(one corner a session, ``test_mode`` free as for shift) gave the same figures, -16.3 ps at SS and -19.4 ps
+at FF. The crossing is the engine reset pins reaching the engine state synchronizer through the test bypass,
+now listed in ``signoff/logic.toml``.
+
+Loading the test modes beside func
+----------------------------------
+
+We first loaded func, shift and capture as modes of one session (``define_scene`` with ``-mode``, and
+``read_sdc -mode`` for each). Every scene of func and shift then had no path, and ``all_clocks`` gave the
+three clocks of capture in every mode, so this OpenROAD kept only the constraints read last. A two-corner
+session with the test constraints also mixed the corners in the generated clock at the gate outputs: the
+capture hold of ``u_qr.u_update.first_element[21]/SI`` read -80.5 ps at FF, with the launch clock at the
+fast corner's latency and the capture clock at the slow one's. One corner a session found no miss among
+the gated clock's endpoints (worst +6.8 ps at FF).
+
+The repair stages therefore keep the functional constraints and add the test mode hold checks to them.
+During hold repair ``scan_en`` and ``test_mode`` are free, the hold exceptions on the reset pins are
+lifted, and the two test controls start no hold path since they are constant in every mode. On run 16's
+global route database this gave the same capture misses as the capture constraints (-22.7 against
+-23.9 ps at FF, the difference being the register that the port budgets count from).
+
+Repeatability
+-------------
+
+The repair stage after the tree ran three times from run 16's tree database at twelve threads, with a
+digest of every instance's master, place and orientation and of every net's pins after each step.
+Electrical repair, setup repair, each detailed placement, hold repair and the moves of hold buffers gave
+equal digests in all three. The last step, ``optimize_mirroring``, flipped 35,314, 35,313 and 35,315 cells.
+Run alone on the database written just before it, the step flipped the same 35,314 cells three times at
+twelve threads, and a different set on one thread. Mirroring now runs in a session of its own on the
+written database, on one thread, after placement and after the tree repair (8 s a time).
+
+Runs 17a and 17b were then built from one commit. Synthesis, floorplan, grid, global placement, the tree,
+the tree repair and the mirroring gave equal files. The placement database differed in the orientation of
+one cell (``_120083_``, MY against R0), which the tree stage then set alike, so placement's own mirroring
+now runs alone too (``f05a9df``). The global route database differed in 1,013,535 bytes while its log, its
+DEF and every net's guides were equal. Pin access alone at twelve threads gave equal databases twice
+(226 s a time, and over 20 minutes on one thread), so the difference lies in the repair or the incremental
+route of that stage. Run 17b was stopped before detailed routing for memory, so whether the difference
+reaches the routed database was not seen in these runs.
+
+Clock balance
+-------------
+
+The tree stage now puts one BUFx8 ahead of each gate copy whose first register is clocked more than
+60 ps before the latest sink. It found the three copies of the run 12 trial.
+
+.. code-block:: text
+
+   gate g_lane\[0\].u_lane.u_clock_gate.u_cell_part3: first register at 247.0 ps, latest sink at 325.6 ps, one BUFx8_ASAP7_75t_SL ahead
+   gate g_lane\[1\].u_lane.u_clock_gate.u_cell_part3: first register at 258.6 ps, latest sink at 325.6 ps, one BUFx8_ASAP7_75t_SL ahead
+   gate g_lane\[1\].u_lane.u_clock_gate.u_cell_part2: first register at 263.9 ps, latest sink at 325.6 ps, one BUFx8_ASAP7_75t_SL ahead
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make check-clock`` figure, SS, wires estimated from placement
+     - Run 16
+     - Run 17a
+   * - spread of late arrivals over every sink, tree and global route databases
+     - 78.6 ps
+     - 57.7 ps
+   * - latest sink
+     - 325.6 ps, ``u_chbuf1.u_macro/clk``
+     - 325.6 ps, same
+   * - hold buffers after the tree
+     - 2,223
+     - 2,095
+   * - hold buffers at global route
+     - 54
+     - 48
+
+The hold buffer counts of run 17a also include the test mode hold checks and leave out the holds that
+started at ``scan_en`` and ``test_mode``, which no mode has.
+
+Run 17a
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 16
+     - Run 17a
+   * - global route after repair, setup WNS at SS
+     - -18.8 ps
+     - -7.9 ps
+   * - global route after repair, hold WNS at FF
+     - 6.2 ps
+     - 6.4 ps
+   * - capture hold at global route, FF
+     - -23.9 ps
+     - +3.3 ps
+   * - routed, extracted, setup WNS at SS before the ECO
+     - -5.8 ps
+     - -4.6 ps
+   * - SLVT swaps
+     - 150
+     - 135
+   * - final, func setup at SS (flow report)
+     - +5.0 ps
+     - +10.8 ps
+   * - final, func hold at FF (flow report)
+     - +3.0 ps
+     - -4.3 ps
+   * - final, capture and shift hold at FF (flow report)
+     - -19.4 ps (capture)
+     - -6.3 ps
+
+Detailed routing gave three slew misses at SS, all on ``u_qr.root_scaled_next[3]`` (329.4 ps against the
+Liberty limit of 320 ps, driver ``_130257_``, AOI211x1 in LVT). The electrical repair stage's reroute
+branch ran for the first time. Its detailed route reported 1,088,016 violations at 30% of its first pass
+with 37 GB in use, and we stopped it. The stage now first swaps each such driver to its SLVT twin, which
+shares the layout, and reroutes only when a miss is left. On run 17a the one swap cleared the three misses.
+The reroute branch itself stays broken and open.
+
+The last hold misses at FF ran from ``scan_in[1]`` to ``u_qr.u_reflect.rounding_low[12]/SI``. Once
+extracted, the port budgets count from ``g_lane[0].u_lane.u_pivot.chain_rank4_log[13]`` at 165.6 ps (func)
+and ``u_r_bcast.u_base.x1_imaginary[8]`` at 163.6 ps (capture), about 16 ps earlier than the register picked
+at global route. Two changes followed. The ECO stage swaps the cells on every hold path under 3 ps at FF,
+test mode holds included, to the slower flavour where the cell keeps 30 ps of setup slack. On run 17a's
+database it swapped three cells and took the misses to -0.9 ps (func) and -2.9 ps (shift and capture), so
+it cannot close them alone. The repair at global route now aims 16 ps of hold above the uncertainty,
+against 10 ps.
