@@ -450,9 +450,8 @@ The tree is built after placement by ``flow/cts.tcl`` and is the same in both mo
   reset pins, so that the shift paths from each scan flop to the next and the capture paths of the reset
   pins are repaired with the functional paths. All three modes have the same tree, the same hold
   uncertainty and the same minimum port delays.
-- Cells are mirrored to shorten wires in a session of their own on one thread, after placement and
-  again after the tree repair, each on the written database. At the end of those sessions the step's
-  result varied from run to run.
+- No cell is mirrored to shorten wires. The mirroring step of the placer flipped a different set of
+  cells of one database from run to run, on one thread too, for 1.5% of wire length.
 - Hold repair buffers a driver for its shortest branch, so its buffers can land on a long branch too. On
   the chain input ``rpt_in_valid`` they took 213 ps of the path into the report merge's output register
   (run 09). After each hold repair, the hold buffers that lie on setup misses at SS are removed and hold

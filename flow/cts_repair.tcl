@@ -46,4 +46,4 @@ close $handle
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/cts_repair_setup.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/cts_repair_hold.txt
 
-write_db $build_dir/5_2_cts_repair.odb
+write_db $build_dir/5_cts.odb

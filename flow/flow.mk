@@ -50,21 +50,18 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMO
 $(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl flow/scan.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call flow_stage,4_1_global,openroad -threads $(THREADS) -no_splash -exit flow/global_place.tcl)
 
-# Mirroring on one thread, so that its result does not depend on the build's thread count
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl flow/mirror.tcl flow/picture.tcl flow/shift_check.tcl \
-	constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
+# Placement and the tree repair mirror no cell: the mirroring step flipped a different set of cells from one
+# database from run to run, on one thread too, for 1.5% of wire length
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl flow/picture.tcl flow/shift_check.tcl constraints/func.sdc \
+	constraints/shift.sdc $(FLOW_COMMON)
 	$(call flow_stage,4_place,openroad -threads $(THREADS) -no_splash -exit flow/place.tcl)
-	$(call flow_stage,4_3_mirror,MIRROR_FROM=4_2_place_repair MIRROR_TO=4_place openroad -threads 1 -no_splash -exit flow/mirror.tcl)
 	$(call flow_stage,4_shift,openroad -threads $(THREADS) -no_splash -exit flow/shift_check.tcl)
 
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call flow_stage,5_1_cts,openroad -threads $(THREADS) -no_splash -exit flow/cts.tcl)
 
-$(FLOW_BUILD)/5_2_cts_repair.odb: $(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_1_cts.odb flow/cts_repair.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(call flow_stage,5_2_cts_repair,openroad -threads $(THREADS) -no_splash -exit flow/cts_repair.tcl)
-
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_2_cts_repair.odb flow/mirror.tcl $(FLOW_COMMON)
-	$(call flow_stage,5_3_mirror,MIRROR_FROM=5_2_cts_repair MIRROR_TO=5_cts openroad -threads 1 -no_splash -exit flow/mirror.tcl)
 
 # Capture hold at global route, one corner a session
 $(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl flow/report.tcl constraints/func.sdc constraints/capture.sdc \

@@ -81,5 +81,5 @@ set handle [open $report_dir/place_cells.txt w]
 puts $handle $usage
 close $handle
 
-write_db $build_dir/4_2_place_repair.odb
+write_db $build_dir/4_place.odb
 source flow/picture.tcl
