@@ -54,13 +54,13 @@ digest of every instance's master, place and orientation and of every net's pins
 Electrical repair, setup repair, each detailed placement, hold repair and the moves of hold buffers gave
 equal digests in all three. The last step, ``optimize_mirroring``, flipped 35,314, 35,313 and 35,315 cells.
 Run alone on the database written just before it, the step flipped the same 35,314 cells three times at
-twelve threads, and a different set on one thread. Mirroring now runs in a session of its own on the
+twelve threads, and a different set on one thread. Mirroring then ran in a session of its own on the
 written database, on one thread, after placement and after the tree repair (8 s a time).
 
 Runs 17a and 17b were then built from one commit. Synthesis, floorplan, grid, global placement, the tree,
 the tree repair and the mirroring gave equal files. The placement database differed in the orientation of
 one cell (``_120083_``, MY against R0), which the tree stage then set alike, so placement's own mirroring
-now runs alone too (``f05a9df``). The global route database differed in 1,013,535 bytes while its log, its
+then ran alone too (``f05a9df``). The global route database differed in 1,013,535 bytes while its log, its
 DEF and every net's guides were equal. Pin access alone at twelve threads gave equal databases twice
 (226 s a time, and over 20 minutes on one thread), so the difference lies in the repair or the incremental
 route of that stage. Run 17b was stopped before detailed routing for memory, so whether the difference
@@ -149,3 +149,29 @@ test mode holds included, to the slower flavour where the cell keeps 30 ps of se
 database it swapped three cells and took the misses to -0.9 ps (func) and -2.9 ps (shift and capture), so
 it cannot close them alone. The repair at global route now aims 16 ps of hold above the uncertainty,
 against 10 ps.
+
+Run 18
+------
+
+Run 18 was the first attempt at the release run, ``make signoff THREADS=12`` in a clean clone of ``f3f0780``
+with an empty build folder and home. With 16 ps of hold margin the global route repair inserted 1,450 hold
+buffers, then took 4 off two setup misses at SS and inserted 962 more in the second round. It ended at
+-7.5 ps of setup at SS and 13.4 ps of hold at FF, but capture hold at FF read -9.6 ps at global route:
+
+.. code-block:: text
+
+   chain_rst_n (in) -> input47/Y (BUFx2) -> _086380_/Y (AND2x2) -> _160768_/Y (INVx1) -> u_rst_engine.first_stage$_DFF_P_/D
+   capture at FF, global route: setup WNS 3682.3 ps, TNS 0.0 ps; hold WNS -9.6 ps, TNS -9.6 ps
+
+With ``test_mode`` free the reset pins also reach every engine register through the bypass, within func's
+941 ps bound, so these paths missed setup by far in the repair session. The first hold repair may break
+setup and mended them, but its buffers lay on setup misses, and the second round, which keeps setup, could
+not put them back. The reset pins now carry no setup check in the repair session once the test holds are
+added, and the test controls start no path at all (``b52daa4``). We stopped run 18 in detailed routing.
+
+A second build of the same commit, run beside it to global route, gave equal files through the placement
+before mirroring and after the tree, but the placement and the tree databases after mirroring differed.
+The mirroring step, alone on one thread, again set ``_120083_`` to MY in one build and R0 in the other
+(33,735 against 33,734 cells flipped). No cell is mirrored any more (``3b7d6ed``). The step had taken the
+placed wire length down by 1.4% after placement and 1.5% after the tree repair.
+
