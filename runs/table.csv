@@ -34,3 +34,8 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 15a,2026-12-22,3a65ead,two lanes; SLVT clock tree,global route after repair,,,,-18.8,-221.1,6.2 (FF),0,not run,13-release.rst
 15b,2026-12-22,3a65ead,two lanes; SLVT clock tree,routed and extracted before the ECO,,,,-5.8,-12.0,3.0 (FF),0,0,13-release.rst
 15c,2026-12-22,3a65ead,two lanes; SLVT clock tree,final after the SLVT ECO (release 1.0; sign-off PASS),100128,14145,51.9,5.0,0,3.0 (FF),0,0,13-release.rst
+16a,2026-12-22,8aa8374,two lanes; SLVT clock tree,global route after repair (clean build of release 1.0),,,,-18.8,-221.1,6.2 (FF),0,not run,14-release-1-1.rst
+16b,2026-12-22,8aa8374,two lanes; SLVT clock tree,final after the SLVT ECO (sign-off capture hold -19.4 FF),,,,5.0,0,-19.4 (FF capture),0,0,14-release-1-1.rst
+17a,2026-12-22,d8dbcc9,two lanes; SLVT clock tree; test mode hold repair,global route after repair,,,,-7.9,-149.0,6.4 (FF),0,not run,14-release-1-1.rst
+17b,2026-12-22,d8dbcc9,two lanes; SLVT clock tree; test mode hold repair,final after the SLVT ECO (flow reports),,,,10.8,0,-6.3 (FF capture),0,0,14-release-1-1.rst
+18,2026-12-22,f3f0780,two lanes; SLVT clock tree; test mode hold repair,global route after repair (stopped in detailed routing),,,,-7.5,-166.3,-9.6 (FF capture),0,not run,14-release-1-1.rst
