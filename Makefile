@@ -15,6 +15,7 @@ include tests/back/back.mk
 include tests/control/control.mk
 include tests/bench.mk
 include tests/fourstate/fourstate.mk
+include tests/formal/formal.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk

@@ -1,0 +1,1 @@
+s/^  assign start = (!busy || finish) && /  assign start = (!1'b0 || finish) \&\& /
