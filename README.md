@@ -17,19 +17,16 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
-This is release 1.0 (tag `v1.0`). The macro is signed off: run 15, one `make signoff THREADS=12
-SIGNOFF_FLAGS=--release` in a fresh clone of `3a65ead` with an empty build folder and an empty home
-folder, built every stage to GDS and the hand-off views, passed every check of our own and failed each on
-its bad inputs, and ended with `signoff run signoff/riverside_csi.toml --release` giving **SIGNOFF PASS**
-(29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults). It took 4 hours 15 minutes.
-The commit tagged `v1.0` adds only this README, the run record, the run table, the integration notes and
-the two pictures to `3a65ead`, whose flow, RTL and tests are those of `9a49509`. Run records are in
-`runs/` (`runs/13-release.rst` for runs 13 to 15). The commits after `v1.0` change only the QR unit test,
-the hold-classes script and documents, so the RTL, constraints and flow are those of the release and the
-figures below stand.
+Release 1.0 (tag `v1.0`, run 15 at `3a65ead`) is signed off. Release 1.1 adds the capture mode, a build
+that repeats, the DRC of two abutted copies and the mutants that 1.0 left standing. Its release run, run 19,
+is one `make signoff THREADS=12` in a fresh clone of `3b7d6ed` with an empty build folder and home. Its flow
+has finished: setup +0.5 ps at SS, hold +3.2 ps at FF in func, +0.6 ps in shift and +28.9 ps at SS in
+capture (flow reports, extracted). The project's own checks and `signoff run` on that build were still
+running when this README was written, so the table below still gives run 15's sign-off figures, which
+are not those of the current flow. Run records are in `runs/` (`runs/14-release-1-1.rst` for runs 16 to 19).
 
 The RTL is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its only
-default). Every figure below comes from run 15 at `3a65ead`.
+default). Every figure in the table comes from run 15 at `3a65ead`.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
@@ -75,38 +72,35 @@ inputs.
 
 Open:
 
-- The repair stage after the clock tree does not log the same number of mirrored cells from run to run at
-  a fixed thread count (35,314, 35,313 and 35,315 in runs 12, 13 and 15). Run 15 still reproduced run 12's
-  global and detailed route figures, while run 13 differed by a few picoseconds. Not traced.
-- At a release, sign-off counts the main testbench alone for mutants. Mutants 23 (channel buffer 0
-  request stuck on) and 102 (the pivot unit's `multiplying` flag stuck on) change, as far as we have
-  traced them, no port, only idle SRAM reads and a clock gate's enable, and the main testbench sees only
-  the ports. The schedule testbench, whose checks are bound to every SRAM macro and clock gate cell,
-  catches both, but a release does not count it, so both survive in runs 13 to 15 (29 of 30 and 17 of
-  20, against bars of 85% and 70%).
-- Control mutants 92 and 109 survive in every run. 92 holds the QR's `busy` at 1 in its finish condition,
-  which `runs/05-mutants.rst` argues changes nothing after reset (its mutant 94). 109 holds `step_root` of
-  the inverse square root at 1. The same record argues that it changes nothing, because each read of the
-  square root takes the value that its own operation has just delivered, and the QR unit test asserts
-  those read times. Both are arguments, not proofs.
-- The stages before routing read their constraints before any parasitics, so their port budgets count
-  from a register picked without wires. The swap stage and the final reports read the SPEF first since
-  `9a49509`, and `make hold-classes` since the commit after release 1.0 (run 15 gave -1.7 ps on one scan
-  input port with the old order, +6.5 ps with the new one).
-- Hold repair on the routed block, tried in the electrical repair stage, rerouted the whole block and was
-  stopped at 35 GB of memory, so it is not in the flow.
-- The electrical repair stage's repair branch, with incremental routing, has not yet run on a block that
-  needs it (runs 12, 13 and 15 had no slew or capacitance miss after routing).
-- The clock spread (70.7 ps of 80 in run 15) is set by three early gate copies in the lanes. A buffer
-  ahead of each, placed in the tree stage before hold repair, took the estimated spread from 78.6 to
-  57.7 ps in a trial on run 12's placement; it is not in the flow.
-- Capture (`test_mode` high, `scan_en` low) is no mode of the constraints and has not been timed, and no
-  Liberty view covers shift.
-- A configuration transfer during a `fast_reports` wait has no bench run.
-- The M8 and M9 straps cross the keep-out, and supply pins also stand on the M1 and M2 rails and on M6 at
-  the edges.
-- No DRC run covers two abutted copies.
-- The congestion map is drawn without the SRAM pin-edge regions of the routing stage.
+- Two builds of `3b7d6ed` gave equal files from synthesis to the tree repair, but their global route
+  databases differ in bytes while their logs, DEF, guides and preferred pin access points are equal. The
+  second build stopped there, so whether the difference reaches the routed database was not seen.
+- Mutant 102 (the pivot unit's `multiplying` flag stuck on) changes only a lane clock gate's enable. The
+  SRAM checks now sit in the SRAM models, so the main testbench catches mutant 23, but sign-off lets the
+  main bench bind nothing inside the design and takes models only for the project's own cells, and the
+  clock gate is a kit cell. The gate checks stay in the schedule testbench, which a release does not count,
+  so 102 survives at a release (main bench: 30 of 30 and 17 of 20).
+- Control mutants 92 and 109 still count as survivors in sign-off's mutant check, whose own proof from a
+  zero start gives up on them. `make mutant-proofs` (about 6 minutes with `-j 3`, not part of `make test`)
+  proves each equal to the unmodified QR unit (`runs/05-mutants.rst`). The unit and a mutated copy start
+  from one arbitrary state, are reset in the first cycle, and then agree on all 177 outputs in every cycle.
+  92 closes by induction alone. 109's proof adds three invariants of the root pipeline, one assumption on
+  when the root is read, which a separate run proves on the original unit, and products shared between the
+  copies when their operands agree. Both proofs treat the clock gate as an enable at cycle level and take
+  unknown values as zero.
+- The electrical repair stage's reroute branch went to a million routing violations on run 17a's block
+  and was stopped. Slew and capacitance misses are now closed by SLVT swaps of their drivers, which cleared
+  run 17a's three, and the reroute branch runs only if a miss is left.
+- Hold repair on the routed block is not in the flow (it rerouted the whole block and stopped at 35 GB).
+  The ECO stage swaps cells on hold paths under 3 ps at FF to a slower flavour, which closed 3.4 ps of a
+  6.3 ps miss on run 17a's block.
+- Port budgets count from the register nearest the mean clock arrival. At global route it is picked from
+  estimated wires, and in run 17a the extracted pick was about 16 ps earlier, so the global route repair
+  keeps 16 ps of hold margin.
+- The DRC of the abutted pair covers 5 um on each side of the seam and sees the SRAMs as their LEF pins.
+- The standalone shift and capture SDCs, read in a plain OpenSTA session, clock the gated registers at the
+  gate output's own latency, because the timer passes no edge through a gate whose test enable is held
+  high. The integration notes say how the views and the flow's reports open the gates instead.
 
 ## Use
 
@@ -123,8 +117,12 @@ PASS from `signoff` is sign-off.
     make place           # synthesis, floorplan, power grid, placement (build/flow)
     make place-check     # floorplan and scan targets on the placed database
     make gds             # clock tree, repair, routing, final database, DEF, netlist, SPEF, GDS
-    make flow-reports    # timing at SS, TT and FF and in shift, layout picture, congestion map
-    make views           # hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+    make flow-reports    # timing at SS, TT and FF, in shift and capture, layout picture, congestion map
+    make views           # hand-off views: GDS, LEF, Liberty at SS, TT and FF and of the test modes,
+                         # netlist, SPEF, standalone SDC of each mode
+    make abutment        # two abutted copies: seam timing at SS and FF, pins and supplies, DRC at the seam
+    make mutant-proofs   # control mutants 92 and 109 proved equal to the QR unit (about 6 minutes)
+    make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
     make signoff         # everything from a clean checkout, the project's own checks, then signoff
                          # (--record); SIGNOFF_FLAGS=--release applies the release bars instead
 
@@ -138,7 +136,7 @@ PASS from `signoff` is sign-off.
 | `tb/` | top-level testbench, simulation models of kit cells for our own runs |
 | `model/` | bit-exact reference model, table generators, accuracy check |
 | `tests/` | unit tests, four-state and scan shift simulations, test inputs in `tests/cases/` |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
 | `flow/` | Tcl flow and its make fragment |
 | `scripts/` | own checks: floorplan, clock tree, cell share, abutment, views, model comparison |
 | `signoff/` | sign-off configuration and the specification's limits |
