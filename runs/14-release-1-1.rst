@@ -175,3 +175,33 @@ The mirroring step, alone on one thread, again set ``_120083_`` to MY in one bui
 (33,735 against 33,734 cells flipped). No cell is mirrored any more (``3b7d6ed``). The step had taken the
 placed wire length down by 1.4% after placement and 1.5% after the tree repair.
 
+
+Run 19, release 1.1
+-------------------
+
+Run 19 is one ``make signoff THREADS=12`` in a fresh clone of ``3b7d6ed`` with an empty build folder and an
+empty home, and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment. Its flow
+took 93 minutes, 37 of them in detailed routing and 20 in the global route stage, whose hold repair now works
+to 16 ps.
+
+.. code-block:: text
+
+   after repair, SS and FF: setup WNS -1.3 ps, TNS -2.1 ps; hold WNS 9.7 ps, TNS 0.0 ps
+   [INFO RSZ-0032] Inserted 1504 hold buffers.
+   global route after repair, SS and FF: setup WNS -0.7 ps, TNS -1.3 ps; hold WNS 15.4 ps, TNS 0.0 ps
+   capture at FF, global route: setup WNS 3681.3 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   electrical misses at SS on the routed block (slew, capacitance): 0 0
+   routed, extracted, SS and FF: setup WNS -3.0 ps, TNS -5.0 ps; hold WNS -0.2 ps, TNS -0.2 ps
+   11 endpoints under 10 ps at SS, 62 cells swapped to SLVT, 0 kept for hold
+   1 cells swapped to a slower flavour for hold under 3 ps at FF
+   func at SS, extracted: setup WNS 0.5 ps, TNS 0.0 ps; hold WNS 30.9 ps, TNS 0.0 ps
+   func at FF, extracted: setup WNS 190.9 ps, TNS 0.0 ps; hold WNS 3.2 ps, TNS 0.0 ps
+   shift at FF, extracted: setup WNS 3703.9 ps, TNS 0.0 ps; hold WNS 0.6 ps, TNS 0.0 ps
+   capture at FF, extracted: setup WNS 3703.9 ps, TNS 0.0 ps; hold WNS 0.6 ps, TNS 0.0 ps
+
+A second build of ``3b7d6ed`` at twelve threads, run beside it to global route, gave equal files from
+synthesis to the tree repair (``make compare-builds``: 1_synth.v, 2_floorplan.odb, 3_pdn.odb,
+4_1_global.odb, 4_place.odb, 5_1_cts.odb, 5_cts.odb). Its global route database differed in bytes while
+the stage's log (times aside), its DEF, every net's guides and every pin's preferred access points were
+equal. It was stopped there, since two detailed routes at 33 GB each do not fit the machine beside each
+other, so the routed stages were not compared.
