@@ -49,8 +49,8 @@ if {$spef ne ""} {
   set_clock_wire_rc
   estimate_parasitics -placement
 }
-# Hold repair runs with the scan enable free, so the shift paths are timed here as it saw them
-unset_case_analysis [get_ports scan_en]
+# Hold repair runs with the test mode holds added, so the shift and capture paths are timed here as it saw them
+free_test_holds
 
 # CLASSES
 set class_names {
