@@ -18,44 +18,44 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 ## Status
 
 Release 1.0 (tag `v1.0`, run 15 at `3a65ead`) is signed off. Release 1.1 adds the capture mode, a build
-that repeats, the DRC of two abutted copies and the mutants that 1.0 left standing. Its release run, run 19,
-is one `make signoff THREADS=12` in a fresh clone of `3b7d6ed` with an empty build folder and home. Its flow
-has finished: setup +0.5 ps at SS, hold +3.2 ps at FF in func, +0.6 ps in shift and +28.9 ps at SS in
-capture (flow reports, extracted). The project's own checks and `signoff run` on that build were still
-running when this README was written, so the table below still gives run 15's sign-off figures, which
-are not those of the current flow. Run records are in `runs/` (`runs/14-release-1-1.rst` for runs 16 to 19).
+that repeats, the DRC of two abutted copies and the mutants that 1.0 left standing. Run 19, one
+`make signoff THREADS=12` in a fresh clone of `3b7d6ed` with an empty build folder and home, gave SIGNOFF
+PASS with `--record` (28 checks) and wrote `runs/signoff.csv`. Its build was lost before the release bars
+ran on it, so run 20, a clean build of the closing commit at the same thread count, repeats it and takes
+the release bars. Run records are in `runs/` (`runs/14-release-1-1.rst` for runs 16 to 20).
 
 The RTL is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its only
-default). Every figure in the table comes from run 15 at `3a65ead`.
+default). Every figure in the table comes from run 19 at `3b7d6ed`.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Bench, every report and APB read bit-exact with the model | BENCH PASS | 14 of 14 items | sign-off bench | met |
-| Bench on the synthesized and final netlists | BENCH PASS | 20 of 20 items | sign-off gatesim | met |
-| Final netlist against the RTL, register by register | proved equal | 7 of 7 items; 23 of 43,167 compare points rest on 20,000 random cycles | sign-off rtl | met |
+| Bench, every report and APB read bit-exact with the model | BENCH PASS | 15 of 15 items | sign-off bench | met |
+| Bench on the synthesized and final netlists | BENCH PASS | 22 of 22 items | sign-off gatesim | met |
+| Final netlist against the RTL, register by register | proved equal | 7 of 7 items; 24 of 43,167 compare points rest on 20,000 random cycles | sign-off rtl | met |
 | Report time, sustained, two lanes | at most 3,600 cycles | 3,454 cycles | sign-off goal, bench `test=workload` | met |
 | Outline | 151.2 x 226.8 um | 34,292.2 um2 (151.2 x 226.8 um) | sign-off goal | met |
-| Mutants caught | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20), main testbench alone as a release counts them | sign-off mutants | met |
+| Mutants caught | 85% and 70% | 96.7% and 85.0%, main testbench alone as a release counts them; 92 and 109 proved equal by `make mutant-proofs` | sign-off mutants | met |
 | Coverage, lines and branches | at least 90% | 100% and 100% with 5 listed exclusions | sign-off coverage | met |
 | No control output unknown after reset (R9) | four-state simulation | 0 unknown samples | `make fourstate` | met |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass, 14,121 scan flops | `make scan-shift` | met |
-| Setup, func and shift, SS, TT and FF, 5% OCV | not negative | +5.0 ps (func, SS) after 150 SLVT swaps | sign-off slack | met |
-| Hold, func and shift, SS, TT and FF, 5% OCV | not negative | +3.0 ps (FF, both modes) | sign-off slack | met |
-| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 302.7 ps at `u_chbuf1.macro_write_data[52]`; SRAM clock pins 249.3 to 288.4 ps | `make check-clock`, extracted | met |
-| Clock skew at SS, every sink | at most 80 ps | 70.7 ps | same | met |
-| Registers at ports near the mean clock arrival | sign-off clocks | 21.6 ps of port skew, 22.6 ps of clock slew | sign-off clocks | met |
+| Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +0.5 ps (func, SS) after 62 SLVT swaps | sign-off slack | met |
+| Hold, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +0.6 ps (shift and capture, FF), +3.2 ps (func, FF) | sign-off slack | met |
+| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 303.6 ps at `u_chbuf1.macro_write_data[54]`; SRAM clock pins 252.0 to 290.9 ps | `make check-clock`, extracted | met |
+| Clock skew at SS, every sink | at most 80 ps | 51.6 ps | same | met |
+| Registers at ports near the mean clock arrival | sign-off clocks | 21.0 ps of port skew, 22.3 ps of clock slew | sign-off clocks | met |
 | Slew, capacitance, fanout | Liberty's limits | none over, SS, TT and FF | sign-off electrical | met |
 | Routing, DRC, LVS | no violation; kit deck clean; pins on their nets | 0 router violations; 0 DRC errors beyond the stock markers; LVS 7 of 7 | sign-off routing, drc, lvs | met |
-| Static IR drop | at most 2% per rail | 1.20% (8.4 mV, VSS) and 1.19% (VDD) | sign-off ir | met |
+| Static IR drop | at most 2% per rail | 1.20% (8.4 mV) | sign-off ir | met |
 | Power at the workload | recorded | 70.1 mW, 33.9 mW of it in the SRAMs (typical-only models) | sign-off power | estimate |
-| Liberty views at SS, TT and FF against the macro's own timing | within 10 ps | 1,322 arcs a corner, early and late, worst 0.6 ps | `make views views-compare` | met |
-| LEF against the floorplan | outline, pin sides, west and east pins alike | PASS, 7 checks | `make views` | met |
-| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 287.0 ps (SS), worst hold 71.2 ps (FF); 116 of 116 pins and 42 M8 straps meet | `make abutment` | met |
+| Liberty views against the macro's own timing | within 10 ps | func at SS, TT and FF: 1,322 arcs, worst 0.6 ps; shift and capture at SS and FF: 1,328 and 1,340 arcs, worst 0.8 ps | `make views views-compare` | met |
+| Standalone SDC against the project's constraints, port slack | within 2 ps (our own limit) | worst 1.05 ps over func, shift and capture at SS and FF | `make views` | met |
+| LEF against the floorplan and the keep-out | outline, pin sides, west and east pins alike, no M1 to M7 in the keep-out | PASS, 8 checks | `make views` | met |
+| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 285.3 ps (SS), worst hold 69.8 ps (FF); 116 of 116 pins, 42 M8 straps, 463 M1 and 463 M2 rails and 80 M6 straps meet; no DRC marker within 5 um of the seam beyond one copy's | `make abutment` | met |
 | Model check | bench outputs equal the reference model | PASS | `make check-model` | met |
-| SLVT share | at most 32% of cells | 2.1% (2,073 of 100,128) | `make check-cells` | met |
-| Utilization | at most 54% at the outline | 49.4% synthesized with scan flops, 51.9% routed | flow, `make check-cells` | met |
-| Hold buffers (review R12) | about 2,400 | 2,277 (236 scan shift, 1,253 SRAM inputs, 507 chain ports, 258 register to register, 23 other), against 11,353 in run 09 | `make hold-classes` | met |
-| Cells | about 100,000 planned with LANES = 2 after the lane rule (first estimate 50,000); at most 150,000 synthesized | 95,462 synthesized, 100,128 routed (taps, filler and decap aside) | sign-off design, placement | met the limit, twice the first estimate |
+| SLVT share | at most 32% of cells | 2.1% (2,101 of 101,481) | `make check-cells` | met |
+| Utilization | at most 54% at the outline | 49.4% synthesized with scan flops, 52.2% routed | flow, `make check-cells` | met |
+| Hold buffers (review R12) | about 2,400, within the 6,000 budgeted for repair and the tree | 3,609 (1,317 scan shift, 1,317 SRAM inputs, 411 chain ports, 520 register to register, 44 other) | `make hold-classes` | met the budget |
+| Cells | about 100,000 planned with LANES = 2 after the lane rule (first estimate 50,000); at most 150,000 synthesized | 95,462 synthesized, 101,481 routed (taps, filler and decap aside) | sign-off design, placement | met the limit, twice the first estimate |
 
 ## Closed and open
 
