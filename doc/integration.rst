@@ -9,9 +9,9 @@ reports, and leave the westmost copy at its west edge.
 
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
-Every figure comes from run 15, the run of release 1.0: one ``make signoff`` from a clean checkout of
-``3a65ead``, on which the macro gives SIGNOFF PASS under the release bars and passes every check of our
-own (``runs/13-release.rst``). Pin and strap positions were read from its LEF view.
+Every figure comes from run 20, the run of release 1.1: one ``make signoff`` from a clean checkout of
+``cfe798f``, on which the macro gives SIGNOFF PASS under the release bars and passes every check of our
+own (``runs/14-release-1-1.rst``). Pin and strap positions were read from its LEF view.
 
 Placement and abutment
 ----------------------
@@ -46,7 +46,7 @@ the outline.
 
 The LEF check of ``make views`` (see Views) fails if any obstruction or pin shape of the abstract lies
 in the keep-out on the cell layers, on M1 to M7 or on the vias V0 to V6, and it lists the supply straps
-that cross it. On the build of ``8aa8374`` it passed and found 2 ``VDD`` and 2 ``VSS`` straps there,
+that cross it. On run 20 it passed and found 2 ``VDD`` and 2 ``VSS`` straps there,
 one of each net on M8 and on M9.
 
 Chain pins
@@ -197,13 +197,13 @@ timing part is described under Clocks, and its DRC part below.
    * - Abutment geometry
      - Result
    * - Chain pins that meet their partner, of 116
-     - 116 (run 15)
+     - 116 (run 20)
    * - M8 straps that continue across the seam
-     - 21 VDD and 21 VSS at each side edge (run 15)
+     - 21 VDD and 21 VSS at each side edge (run 20)
    * - M1 and M2 rails that continue across the seam
-     - 231 VDD and 232 VSS on each layer, and 48 that end at the west edge beside the neighbour's score buffers (build of 8aa8374)
+     - 231 VDD and 232 VSS on each layer, and 48 that end at the west edge beside the neighbour's score buffers (run 20)
    * - M6 straps that continue across the seam
-     - 40 VDD and 40 VSS, and 4 that end at the west edge against the neighbour's keep-out (build of 8aa8374)
+     - 40 VDD and 40 VSS, and 4 that end at the west edge against the neighbour's keep-out (run 20)
 
 DRC of the abutted pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,8 +237,8 @@ the deck stops early, a window leaves no readable report, a report names a rule 
 or a marker without coordinates, or the windows declare different rules. The report is
 ``build/abutment/final/drc/report.txt``.
 
-The counts below come from the routed block of a flow build of ``8aa8374``, whose flow is that of
-release 1.0. Sign-off counts every rule in the table among those that stock blocks break too.
+The counts below come from run 20. Sign-off counts every rule in the table among those that stock
+blocks break too.
 
 .. list-table::
    :header-rows: 1
@@ -254,20 +254,17 @@ release 1.0. Sign-off counts every rule in the table among those that stock bloc
      - 357
      - 357
    * - M1.S.2
-     - 386
-     - 386
+     - 385
+     - 385
    * - M1.S.6
-     - 25
-     - 25
-   * - M4.S.3
-     - 2
-     - 2
+     - 24
+     - 24
    * - M4.S.5
-     - 104
-     - 104
+     - 80
+     - 80
    * - V1.S.4
-     - 71
-     - 71
+     - 74
+     - 74
    * - V2.M3.AUX.2
      - 725
      - 725
@@ -275,18 +272,18 @@ release 1.0. Sign-off counts every rule in the table among those that stock bloc
      - 2,116
      - 2,116
    * - V5.M6.AUX.2
-     - 273
-     - 273
+     - 279
+     - 279
    * - V7.M8.AUX.2
      - 1,644
      - 1,644
    * - Total
-     - 5,705
-     - 5,705
+     - 5,686
+     - 5,686
 
-Every marker of the pair lies where one copy has the same marker, so the seam adds none. On a build
-machine shared with other runs, the DRC part took 228 s with four jobs (431 s of deck time for one copy
-and 416 s for the pair), and the whole of ``make abutment`` took 7 minutes.
+Every marker of the pair lies where one copy has the same marker, so the seam adds none. In run 20, beside
+the views of the same make, the DRC part took 290 s with four jobs (524 s of deck time for one copy and
+569 s for the pair).
 
 ``make abutment-bad`` moves the east copy by one site (0.054 um) in each direction. One site apart, the
 pair breaks M8.S.7, M8.S.8 and GATE.S.1 at the seam (103 markers that one copy does not have). One site
@@ -363,35 +360,35 @@ tree path arcs, early and late.
      - Specification
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - SS
-     - 254.0 ps (sign-off, run 15)
+     - 256.6 ps (sign-off, run 20)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - TT
-     - 203.8 ps (sign-off, run 15)
+     - 206.0 ps (sign-off, run 20)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - FF
-     - 178.5 ps (sign-off, run 15)
+     - 180.5 ps (sign-off, run 20)
      -
    * - ``core_clk`` insertion, latest sink, SRAM clock pins included
      - SS
-     - 302.7 ps (``make check-clock``, run 15)
+     - 303.6 ps (``make check-clock``, run 20)
      - at most 350 ps
    * - ``core_clk`` skew over every sink, SRAM clock pins included
      - SS
-     - 70.7 ps (``make check-clock``, run 15)
+     - 51.6 ps (``make check-clock``, run 20)
      - at most 80 ps
    * - ``apb_clk`` insertion, mean register arrival
      - SS
-     - 87.0 ps (sign-off, run 15)
+     - 86.9 ps (sign-off, run 20)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - TT
-     - 67.7 ps (sign-off, run 15)
+     - 67.6 ps (sign-off, run 20)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - FF
-     - 58.2 ps (sign-off, run 15)
+     - 58.1 ps (sign-off, run 20)
      -
 
 Seam timing
@@ -410,16 +407,16 @@ OCV. One ``core_clk`` net feeds both copies with no cell between them.
      - Worst slack
    * - setup
      - SS
-     - 287.0 ps (run 15)
+     - 285.3 ps (run 20)
    * - hold
      - SS
-     - 149.8 ps (run 15)
+     - 148.7 ps (run 20)
    * - setup
      - FF
-     - 573.9 ps (run 15)
+     - 566.9 ps (run 20)
    * - hold
      - FF
-     - 71.2 ps (run 15)
+     - 69.8 ps (run 20)
 
 Skew between the ``core_clk`` pins of two neighbours comes out of these slacks, setup in one direction and
 hold in the other. The chip's tree must therefore keep that skew below the smallest slack in the table at
@@ -539,7 +536,7 @@ which ``flow/pdn.tcl`` draws at the strap pitch of 10.8 um with a width of 0.8 u
 (half a pitch less the width) and an offset of 2.3 um from the core's origin. ``VSS`` comes first and
 ``VDD`` half a pitch later. The core starts 0.54 um above the die's south edge, so the M8 offsets from the
 die differ from the M9 offsets. The positions below are strap centres from the macro's origin, read from
-run 15's LEF, with ``k`` counting from 0.
+run 20's LEF, with ``k`` counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -589,13 +586,13 @@ parasitics, and computes the static drop of each net from its M9 pins down to th
    * - Figure
      - Value
    * - Power on the workload, one copy (estimate)
-     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 15)
+     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 20)
    * - Static IR drop inside the macro, worst net, in % of the supply (estimate)
-     - 1.20% on VSS, 1.19% on VDD (sign-off, run 15)
+     - 1.20% on VSS, 1.19% on VDD (sign-off, run 20)
    * - Static IR drop inside the macro, worst net, in mV (estimate)
-     - 8.4 mV (sign-off, run 15)
+     - 8.4 mV (sign-off, run 20)
    * - Left to the chip's grid, 2% less the macro's drop
-     - 0.80% (run 15)
+     - 0.80% (run 20)
 
 The specification allows 2% per rail from the supply to the cells. The drop of the chip's grid, from its
 supply to the M9 straps of each copy, adds to the macro's own, so the chip's grid may drop at most the
@@ -608,7 +605,7 @@ Each copy has eight scan chains, seven on ``core_clk`` and one on ``apb_clk``. E
 and SRAM contents are not scanned. The flow stitches the chains by placement, and after the clock tree it
 stitches the ``core_clk`` chains again by clock leaf. That second stitch cuts the same flops into equal runs,
 each closed by its chain's last flop from placement, so it keeps the lengths. The lengths below are those
-that ``make scan-shift`` traced in run 15's final netlist.
+that ``make scan-shift`` traced in run 20's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -658,17 +655,18 @@ the flow's chain list, and shifts a pattern through all eight chains in simulati
    * - Test figure
      - Result
    * - Scan shift simulation on the final database, chains that pass, of 8
-     - 8 (run 15)
+     - 8 (run 20)
    * - Setup and hold in shift at SS and FF, worst slack
-     - setup +3,718.7 ps at SS, hold +3.0 ps at FF (sign-off, run 15)
+     - setup +5,909 ps at SS, hold +0.6 ps at FF (sign-off, run 20)
+   * - Setup and hold in capture at SS and FF, worst slack
+     - setup +6,105 ps at SS, hold +0.6 ps at FF (sign-off, run 20)
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final database into ``build/views`` and checks them. Each
-check is also seen to fail on bad inputs (``make views-bad``). The figures in this section come from a
-clean build of ``8aa8374``, whose flow is that of release 1.0 and whose final reports give the figures of
-run 15 (setup +5.0 ps in func at SS, hold +3.0 ps at FF), where they do not name run 15.
+check is also seen to fail on bad inputs (``make views-bad``). The figures in this section come from
+run 20, except those that name a build of ``8aa8374``, whose flow was that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -721,17 +719,17 @@ run 15 (setup +5.0 ps in func at SS, hold +3.0 ps at FF), where they do not name
    * - View check
      - Result
    * - Functional Liberty against the macro's own timing, worst difference at SS, TT and FF
-     - 0.6 ps over 1,322 arcs a corner, early and late (run 15 and the build of ``8aa8374``)
+     - 0.6 ps over 1,322 arcs a corner, early and late
    * - Shift Liberty against the macro's own timing in shift, worst difference at SS and FF
-     - 1.0 ps over 1,328 arcs a corner, early and late
+     - 0.8 ps over 1,328 arcs a corner, early and late
    * - Capture Liberty against the macro's own timing in capture, worst difference at SS and FF
-     - 1.0 ps over 1,340 arcs a corner, early and late
+     - 0.8 ps over 1,340 arcs a corner, early and late
    * - LEF check
      - PASS, 8 checks
    * - SDC load check, func, shift and capture
      - PASS for all three
    * - Port slack of the standalone SDC against the project's constraints, worst difference
-     - 0.85 ps (func, SS, hold); every mode and corner in the table below
+     - 1.05 ps (shift and capture, SS, hold); every mode and corner in the table below
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
 output, whose clock-to-output and combinational arcs carry the latest delay to each port.
@@ -739,8 +737,8 @@ output, whose clock-to-output and combinational arcs carry the latest delay to e
 delay, and the top reads it as the corner's library for min delays (``read_liberty -min`` in OpenSTA, the
 early library set in other timers). Neither view carries derates, so the top derates the block as a cell.
 We keep two files because ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second
-timing group on the same arc. The earliest and latest registers behind one port differ by up to 110.7 ps
-at SS (``apb_pready``, run 15), far more than a cell derate covers.
+timing group on the same arc. The earliest and latest registers behind one port differ by up to 107.7 ps
+at SS (``apb_pready``), far more than a cell derate covers.
 
 Test-mode views
 ~~~~~~~~~~~~~~~
@@ -752,7 +750,7 @@ in the views.
 
 The two views differ less than the modes suggest. Every scan flop of the kit keeps a setup and a hold
 check without a condition on both its data and its scan input, so OpenSTA checks both inputs whatever
-``scan_en`` holds. On the build of ``8aa8374`` the capture view at SS agrees with the macro's own timing in
+``scan_en`` holds. On the build of ``8aa8374`` the capture view at SS agreed with the macro's own timing in
 shift on all 1,328 arcs of shift within 1.0 ps, and it has 10 arcs more, the hold checks of the three reset
 pins, which shift leaves untimed. We still keep one view per mode, because each then matches its mode
 exactly and is compared with it. A single view with ``scan_en`` free would carry the same arcs and, in
@@ -767,8 +765,9 @@ clock, hold the gates' test enable pins low and leave their enable pins free, as
 clock then passes each gate by the gate's own arcs, as it does in the circuit when the gate is held open.
 ``test_mode`` stays high everywhere else, so the reset synchronizers are bypassed as in the mode. In the
 capture views the reset pins therefore have setup and hold arcs. In both test modes ``apb_rst_n`` reaches
-``apb_pready`` through a combinational arc (162.0 ps rising and 172.1 ps falling at SS with 10 fF). The
-capture early views move that arc to its shortest delay (152.8 and 157.8 ps). In shift the reset pins
+``apb_pready`` through a combinational arc (162.0 ps rising and 172.1 ps falling at SS with 10 fF on the
+build of ``8aa8374``). The capture early views move that arc to its shortest delay (152.8 and 157.8 ps).
+In shift the reset pins
 have no hold check, so there it keeps its late delay.
 
 Standalone constraints
@@ -790,7 +789,7 @@ the register that each budget counts from, which moves the slack by its arrival 
 it shares with the port's register. Setup is compared at the 330 ports that each mode times (the clocks,
 ``test_mode``, ``scan_en`` and the two unconnected ``apb_paddr`` bits aside), and hold at those of them
 with a hold check, 327 in func and shift and 330 in capture, where the reset pins have one. An earlier,
-one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF.
+one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 20.
 
 .. list-table::
    :header-rows: 1
@@ -802,34 +801,35 @@ one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF.
      - Worst hold difference, standalone less project
    * - func
      - SS
-     - -0.37 ps (``est_in_data[4]``)
-     - -0.85 ps (``est_in_data[28]``)
+     - +0.56 ps (``est_in_data[11]``)
+     - -0.97 ps (``est_out_data[10]``)
    * - func
      - FF
-     - -0.43 ps (``chain_rst_n``)
-     - +0.11 ps (``est_out_tag[7]``)
+     - -0.08 ps (``est_in_data[0]``)
+     - -0.18 ps (``est_in_data[15]``)
    * - shift
      - SS
-     - +0.06 ps (``apb_prdata[27]``)
-     - -0.04 ps (``est_in_data[19]``)
+     - +0.59 ps (``est_in_data[26]``)
+     - -1.05 ps (``est_out_data[12]``)
    * - shift
      - FF
-     - +0.33 ps (``est_in_data[0]``)
-     - -0.37 ps (``est_out_data[14]``)
+     - +0.76 ps (``est_in_data[19]``)
+     - -0.24 ps (``est_out_data[11]``)
    * - capture
      - SS
-     - +0.06 ps (``apb_prdata[27]``)
-     - -0.04 ps (``est_in_data[19]``)
+     - +0.59 ps (``est_in_data[26]``)
+     - -1.05 ps (``est_out_data[12]``)
    * - capture
      - FF
-     - +0.33 ps (``est_in_data[0]``)
-     - -0.37 ps (``est_out_data[14]``)
+     - +0.76 ps (``est_in_data[19]``)
+     - -0.24 ps (``est_out_data[11]``)
 
-The test-mode files keep the gated clock at the gate outputs, as the project's constraints define it.
-In OpenSTA that clock has no insertion up to the gate on a rising edge, so both files clock the gated
-registers too early by the tree up to their gate (``u_rbuf0.read_data[19]`` at 41.3 ps in shift against
-288.7 ps in func at SS). Our flow's own test-mode reports therefore leave ``test_mode`` free. A top that
-times shift or capture flat in OpenSTA with these files should do the same, or use the test-mode views.
+The test-mode files keep the gated clock at the gate outputs, as the project's constraints define it. In
+OpenSTA that clock has no insertion up to the gate on a rising edge, so both files clock the gated registers
+too early by the tree up to their gate (``u_rbuf0.read_data[19]`` at 41.3 ps in shift against 288.7 ps in
+func at SS on the build of ``8aa8374``). Our flow's own test-mode reports therefore leave ``test_mode``
+free. A top that times shift or capture flat in OpenSTA with these files should do the same, or use the
+test-mode views.
 
 The six SRAMs have a typical view only. Timing derates them by 10% at SS and FF, which makes the access
 about 240 ps, and power counts 3 mW and 2 mW for each. Figures that rest on them are estimates: the slack
@@ -850,5 +850,4 @@ Not covered
 - The test-mode views were compared with the macro's own timing taken the same way, with the clock gates
   held open by their test enables low. No run compares them with sign-off's timing of shift and capture,
   which treats the gates in its own way.
-- The views, the view checks and the port slack comparison of this revision ran on the build of
-  ``8aa8374`` only, not on run 15 or on a build of the current flow.
+- The Liberty views are checked against the macro's own timing in OpenROAD, not against a second timer.

@@ -205,3 +205,126 @@ synthesis to the tree repair (``make compare-builds``: 1_synth.v, 2_floorplan.od
 the stage's log (times aside), its DEF, every net's guides and every pin's preferred access points were
 equal. It was stopped there, since two detailed routes at 33 GB each do not fit the machine beside each
 other, so the routed stages were not compared.
+
+Its own checks passed apart from two scripts of ours, which were fixed after ``3b7d6ed`` and passed on its
+build. ``make hold-classes`` counted 10 hold buffers on capture paths of the reset pins and scan inputs as
+unclassified, since it timed func alone (``630fa27``), and the chain budget case of ``views-bad`` expected a
+slack difference of 10 to 11.9 ps where the build gave 9.4 ps (``5f7287f``). ``signoff run --record -j 8``
+on the build gave SIGNOFF PASS with 28 checks and wrote ``runs/signoff.csv``: setup +0.509 ps in func at SS,
+hold +0.627 ps in shift and capture at FF, 101,481 cells placed, 14,118.2 um2 of cells, 565,467 um of wire
+and 70.14 mW. The machine was replaced before the release bars ran on that build, and the build was lost.
+
+Run 20, the release run
+-----------------------
+
+Run 20 is one ``make signoff THREADS=12`` in a fresh clone of ``cfe798f`` with an empty build folder and an
+empty home. Between ``3b7d6ed`` and ``cfe798f`` only scripts of our own checks, tests, formal proofs and
+documents changed, so its flow is run 19's. The flow took 64 minutes on the new machine, 28 of them in
+detailed routing, and every flow report equals run 19's:
+
+.. code-block:: text
+
+   after repair, SS and FF: setup WNS -1.3 ps, TNS -2.1 ps; hold WNS 9.7 ps, TNS 0.0 ps
+   global route after repair, SS and FF: setup WNS -0.7 ps, TNS -1.3 ps; hold WNS 15.4 ps, TNS 0.0 ps
+   capture at FF, global route: setup WNS 3681.3 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   routing violations after detailed routing: 0
+   routed, extracted, SS and FF: setup WNS -3.0 ps, TNS -5.0 ps; hold WNS -0.2 ps, TNS -0.2 ps
+   11 endpoints under 10 ps at SS, 62 cells swapped to SLVT, 0 kept for hold
+   1 cells swapped to a slower flavour for hold under 3 ps at FF
+   func at SS, extracted: setup WNS 0.5 ps, TNS 0.0 ps; hold WNS 30.9 ps, TNS 0.0 ps
+   func at FF, extracted: setup WNS 190.9 ps, TNS 0.0 ps; hold WNS 3.2 ps, TNS 0.0 ps
+
+Stages run twice
+~~~~~~~~~~~~~~~~
+
+A second global route stage ran from run 20's tree database (equal SHA-256) beside the first, at twelve
+threads. Its database again differed in bytes from run 20's (101,539,168 against 101,539,188 bytes). We
+dumped both databases by object (every instance's master, place and orientation, every pin's net and
+preferred access points, every net's guides and flags, the block's access points, blockages and
+properties) and found them equal. The byte difference starts in the list of pins kept by one access point
+of a buffer's input pin (``A`` at 45, 81 nm on M1). The list gets an entry each time pin access assigns the
+point, so it holds repeated entries: 1,787 entries in run 20 and 1,788 in the second build, with the same
+set of pins. The repair part of the stage moves and adds cells and pin access runs again on them. We did
+not trace which call added the extra entry. No pin's preferred access point differs.
+
+The routed stages then ran from the second build's global route database at twelve threads, after run 20's
+flow had finished: detailed routing, the electrical repair, filler and extraction, and the ECO stage. Their
+outputs equal run 20's byte for byte:
+
+.. code-block:: text
+
+   compare_builds: 6_2_route.odb equal
+   compare_builds: 6_3_route_repair.odb equal
+   compare_builds: 7_filled.odb equal
+   compare_builds: 7_filled.spef equal
+   compare_builds: final.odb equal
+   compare_builds: final.def equal
+   compare_builds: final.v equal
+   compare_builds: final.spef equal
+   compare_builds: PASS, 8 files equal
+
+Detailed routing builds its own access points, so the repeated entries do not reach the routed database.
+With run 19's twin, which gave equal files from synthesis to the tree repair, every stage has now been run
+twice from one input. Every stage but the global route gave equal files. The global route gave databases
+that differ only in that list, and the stages after it gave equal files from either. We did not try to
+make the list itself repeat (pin access on one thread in the repair part of the stage would be the next
+try), since the fix would need a new release run and the list reaches no later stage.
+
+Sign-off
+~~~~~~~~
+
+The project's own checks in run 20 passed, each gave the figures of run 19 with the fixed scripts, and each
+failed on its bad inputs. ``signoff run --record`` then wrote a ``runs/signoff.csv`` equal to the committed
+one, which run 19 wrote, and ``signoff run --release -j 12`` on the same build compared against it:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 314 s
+   PASS  mutants      2 of 2 items passed
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_report_cycles=3454 synth_cells=95462 die_area_um2=34292 core_area_um2=34129 cell_area_um2=14118 wire_length_um=5.6547e+05 power_mw=70.139 period_ns=0.941 setup_slack_ns=0.000509 hold_slack_ns=0.000627 timed_endpoints=86448 exceptions=24 excepted_endpoints=3492 max_delays_ns=15.941
+   SIGNOFF PASS riverside_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slack items cover func, shift and capture at SS, TT and FF. The worst hold, +0.6 ps, is the same path
+in shift and capture at FF (``scan_in[0]`` to ``u_qr.u_rsqrt.step_low[3]/SI``), and capture setup at SS is
++6,105 ps. The main bench now catches mutant 23 (a channel buffer request stuck on) through the SRAM
+checks in the SRAM models. Mutants 18 and 102 of the draw are caught by the schedule testbench only, and 92
+and 109 survive both benches (``make mutant-proofs`` proves them equal to the QR unit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 15 (1.0)
+     - Run 19
+     - Run 20 (1.1)
+   * - Setup, func at SS
+     - +5.0 ps
+     - +0.5 ps
+     - +0.5 ps
+   * - Hold, worst mode at FF
+     - +3.0 ps (func and shift)
+     - +0.6 ps (shift and capture)
+     - +0.6 ps (shift and capture)
+   * - Cells placed
+     - 100,128
+     - 101,481
+     - 101,481
+   * - Hold buffers
+     - 2,277
+     - 3,609
+     - 3,609
+   * - Clock skew, every sink (``make check-clock``)
+     - 70.7 ps
+     - 51.6 ps
+     - 51.6 ps
+   * - Flow time at twelve threads
+     - not recorded here
+     - 93 min
+     - 64 min (a new machine)
+
+The release run was not repeated on a third machine, and the global route database still differs in the
+access point list described above.

@@ -39,3 +39,7 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 17a,2026-12-22,d8dbcc9,two lanes; SLVT clock tree; test mode hold repair,global route after repair,,,,-7.9,-149.0,6.4 (FF),0,not run,14-release-1-1.rst
 17b,2026-12-22,d8dbcc9,two lanes; SLVT clock tree; test mode hold repair,final after the SLVT ECO (flow reports),,,,10.8,0,-6.3 (FF capture),0,0,14-release-1-1.rst
 18,2026-12-22,f3f0780,two lanes; SLVT clock tree; test mode hold repair,global route after repair (stopped in detailed routing),,,,-7.5,-166.3,-9.6 (FF capture),0,not run,14-release-1-1.rst
+19a,2026-12-22,3b7d6ed,two lanes; SLVT clock tree; test mode hold repair; no mirroring,global route after repair,,,,-0.7,-1.3,15.4 (FF),0,not run,14-release-1-1.rst
+19b,2026-12-22,3b7d6ed,two lanes; SLVT clock tree; test mode hold repair; no mirroring,final after the SLVT ECO (sign-off PASS with --record),101481,14118,52.2,0.5,0,0.6 (FF shift and capture),0,0,14-release-1-1.rst
+20a,2026-12-22,cfe798f,two lanes; SLVT clock tree; test mode hold repair; no mirroring,global route after repair (clean build; equal figures to 19a),,,,-0.7,-1.3,15.4 (FF),0,not run,14-release-1-1.rst
+20b,2026-12-22,cfe798f,two lanes; SLVT clock tree; test mode hold repair; no mirroring,final after the SLVT ECO (release 1.1; sign-off PASS with --record and --release),101481,14118,52.2,0.5,0,0.6 (FF shift and capture),0,0,14-release-1-1.rst

@@ -9,7 +9,7 @@ codebook candidates from R, and chooses rank, wideband PMI and subband PMIs join
 
 ![Routed layout](runs/route.png)
 
-The routed macro of run 15, 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
+The routed macro of run 20, 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
 teal; M8 and M9 straps and cell boundaries in outline. The empty fields are the six SRAMs (two channel
 buffers on the west edge, two R buffers in the middle of the north half, two score buffers on the east
 edge), and the north-east corner is the keep-out. The congestion map of its global route is
@@ -17,15 +17,18 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
-Release 1.0 (tag `v1.0`, run 15 at `3a65ead`) is signed off. Release 1.1 adds the capture mode, a build
-that repeats, the DRC of two abutted copies and the mutants that 1.0 left standing. Run 19, one
-`make signoff THREADS=12` in a fresh clone of `3b7d6ed` with an empty build folder and home, gave SIGNOFF
-PASS with `--record` (28 checks) and wrote `runs/signoff.csv`. Its build was lost before the release bars
-ran on it, so run 20, a clean build of the closing commit at the same thread count, repeats it and takes
-the release bars. Run records are in `runs/` (`runs/14-release-1-1.rst` for runs 16 to 20).
+Release 1.1 (tag `v1.1`) is signed off: run 20, one `make signoff THREADS=12` in a fresh clone of `cfe798f`
+with an empty build folder and home, gave SIGNOFF PASS with `--record` (28 checks), and `signoff run
+--release` on the same build gave SIGNOFF PASS under the release bars (29 checks). Every check of our own
+passed, the DRC of two abutted copies included, and each failed on its bad inputs. Release 1.1 adds the
+capture mode, the DRC of two abutted copies, a build that repeats and proofs of two control mutants. Run 20
+wrote the same `runs/signoff.csv` as run 19, an earlier clean build of the same flow at `3b7d6ed`, and every
+flow figure recorded for run 19 repeated. The tag differs from `cfe798f` only in documents and run records.
+Release 1.0 is tag `v1.0` (run 15 at `3a65ead`). Run records are in `runs/` (`runs/14-release-1-1.rst` for
+runs 16 to 20).
 
 The RTL is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its only
-default). Every figure in the table comes from run 19 at `3b7d6ed`.
+default). Every figure in the table comes from run 20 at `cfe798f`, and run 19 gave the same.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
@@ -60,26 +63,34 @@ default). Every figure in the table comes from run 19 at `3b7d6ed`.
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
-(`doc/design_review.rst`), the integration notes (`doc/integration.rst`, with run 15's figures), the
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`, with run 20's figures), the
 bit-exact model (`model/`) and its accuracy check, the RTL at two lanes, the self-checking testbench with
-the schedule checks and the model check, coverage, the four-state simulation, the constraints of both
-modes, and the flow from synthesis to GDS: scan chains stitched again by clock leaf, port buffers, an SLVT
-clock tree with split gates and SRAM clock buffers on the register tree, repair at SS and FF with hold
-repair of the shift paths, routing with no violation, an electrical repair stage on the routed block,
-filler, extraction, SLVT swaps on the routed block, GDS, and the hand-off views with a standalone SDC and
-early and late Liberty. The project's own checks run in `make signoff` and each has failed on its bad
-inputs.
+the schedule and SRAM request checks and the model check, coverage, the four-state simulation, the
+constraints of the three modes (func, shift and capture), and the flow from synthesis to GDS: scan chains
+stitched again by clock leaf, port buffers, an SLVT clock tree with split gates, a balance step and SRAM
+clock buffers on the register tree, repair at SS and FF with hold repair of the shift and capture paths,
+routing with no violation, an electrical repair stage on the routed block, filler, extraction, SLVT swaps
+and slower-flavour hold swaps on the routed block, GDS, and the hand-off views with a standalone SDC and
+early and late Liberty of each mode. The project's own checks run in `make signoff`, the DRC of two
+abutted copies among them, and each has failed on its bad inputs. Two builds of one commit at twelve
+threads give equal files at every stage output but the global route database (see below), and run 20
+repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Two builds of `3b7d6ed` gave equal files from synthesis to the tree repair, but their global route
-  databases differ in bytes while their logs, DEF, guides and preferred pin access points are equal. The
-  second build stopped there, so whether the difference reaches the routed database was not seen.
+- The global route stage is the one stage whose database does not repeat byte for byte. Run twice from run
+  20's tree database, it gave databases that are equal object by object (instances, pins, preferred
+  access points, guides) and differ only in the list of pins kept by one access point of a buffer input,
+  which holds repeated entries (1,787 against 1,788). Detailed routing and every later stage, run from
+  either database, gave equal files, so the difference does not reach the routed block. Pin access on one
+  thread in the repair part of the stage was not tried, because it would need another release run.
 - Mutant 102 (the pivot unit's `multiplying` flag stuck on) changes only a lane clock gate's enable. The
   SRAM checks now sit in the SRAM models, so the main testbench catches mutant 23, but sign-off lets the
   main bench bind nothing inside the design and takes models only for the project's own cells, and the
   clock gate is a kit cell. The gate checks stay in the schedule testbench, which a release does not count,
-  so 102 survives at a release (main bench: 30 of 30 and 17 of 20).
+  so 102 survives at a release. So does mutant 18 of the full draw (a clock gate's test enable inverted),
+  for the same reason. In run 20 the main bench alone caught 29 of 30 and 17 of 20, and both benches 30 of
+  30 and 18 of 20.
 - Control mutants 92 and 109 still count as survivors in sign-off's mutant check, whose own proof from a
   zero start gives up on them. `make mutant-proofs` (about 6 minutes with `-j 3`, not part of `make test`)
   proves each equal to the unmodified QR unit (`runs/05-mutants.rst`). The unit and a mutated copy start
