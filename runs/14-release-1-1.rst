@@ -266,9 +266,39 @@ outputs equal run 20's byte for byte:
 Detailed routing builds its own access points, so the repeated entries do not reach the routed database.
 With run 19's twin, which gave equal files from synthesis to the tree repair, every stage has now been run
 twice from one input. Every stage but the global route gave equal files. The global route gave databases
-that differ only in that list, and the stages after it gave equal files from either. We did not try to
-make the list itself repeat (pin access on one thread in the repair part of the stage would be the next
-try), since the fix would need a new release run and the list reaches no later stage.
+that differ only in such lists, and the stages after it gave equal files from either.
+
+After the release run we tried to make the global route database itself repeat, each time with two runs
+side by side from run 20's tree database at twelve threads. Every run gave run 20's stage summary and
+run 20's objects, and only the access point lists differed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Global route stage
+     - Time
+     - Databases
+   * - as in the flow (run 20 and its twin)
+     - 14.5 min
+     - differ (1,787 and 1,788 entries)
+   * - one thread from the first global route on (repair, incremental routes, detailed placement)
+     - 18.4 min
+     - differ
+   * - as in the flow, address space randomization off (``setarch -R``)
+     - 17.5 min
+     - differ
+   * - one thread for the whole stage, pin access included
+     - 51 min
+     - equal, byte for byte
+
+The times are those of two runs side by side, and pin access alone took 31 minutes on one thread against
+4 minutes at twelve. Since one thread in the repair part did not help and the lists do not follow the
+address layout either, the extra entries come from the pin access or the first global route at twelve
+threads. The one-thread databases hold run 20's objects and give its stage summary. We did not adopt the
+one-thread stage in release 1.1, because the flow of the tagged commit would then differ from run 20's
+and need a release run of its own, and because the lists reach no later stage. It costs about 35 minutes
+a build.
 
 Sign-off
 ~~~~~~~~

@@ -43,3 +43,4 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 19b,2026-12-22,3b7d6ed,two lanes; SLVT clock tree; test mode hold repair; no mirroring,final after the SLVT ECO (sign-off PASS with --record),101481,14118,52.2,0.5,0,0.6 (FF shift and capture),0,0,14-release-1-1.rst
 20a,2026-12-22,cfe798f,two lanes; SLVT clock tree; test mode hold repair; no mirroring,global route after repair (clean build; equal figures to 19a),,,,-0.7,-1.3,15.4 (FF),0,not run,14-release-1-1.rst
 20b,2026-12-22,cfe798f,two lanes; SLVT clock tree; test mode hold repair; no mirroring,final after the SLVT ECO (release 1.1; sign-off PASS with --record and --release),101481,14118,52.2,0.5,0,0.6 (FF shift and capture),0,0,14-release-1-1.rst
+21,2026-12-23,1b9f4ba,two lanes; SLVT clock tree; test mode hold repair; no mirroring,global route stage twice on one thread from run 20's tree database (equal databases; trial not in the flow),,,,-0.7,-1.3,15.4 (FF),0,not run,14-release-1-1.rst

@@ -82,8 +82,11 @@ Open:
   20's tree database, it gave databases that are equal object by object (instances, pins, preferred
   access points, guides) and differ only in the list of pins kept by one access point of a buffer input,
   which holds repeated entries (1,787 against 1,788). Detailed routing and every later stage, run from
-  either database, gave equal files, so the difference does not reach the routed block. Pin access on one
-  thread in the repair part of the stage was not tried, because it would need another release run.
+  either database, gave equal files, so the difference does not reach the routed block. Tried after the
+  release run: one thread in the repair part and address space randomization off did not make the
+  database repeat, and one thread for the whole stage did (two equal databases, about 35 minutes more a
+  build, most of it in pin access). That setting is not in release 1.1, whose flow is the one that run 20
+  built.
 - Mutant 102 (the pivot unit's `multiplying` flag stuck on) changes only a lane clock gate's enable. The
   SRAM checks now sit in the SRAM models, so the main testbench catches mutant 23, but sign-off lets the
   main bench bind nothing inside the design and takes models only for the project's own cells, and the
