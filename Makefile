@@ -22,6 +22,7 @@ include scripts/checks.mk
 include tests/scan/scan.mk
 include scripts/abutment/abutment.mk
 include scripts/repeat/repeat.mk
+include eco/eco.mk
 
 .PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
 

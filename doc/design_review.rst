@@ -7,6 +7,8 @@ ordinary operation, for limits, errors and mode changes, and for the budgets. A 
 later added the cases S1 to S5. Rows C1 and C2 record a change of the plan and a conflict that the first
 implementation found. One reader later read the subband Gram base of C1 and the change to two lanes
 against the requirements and the specification, and added L1 to L3. No independent reader has reviewed C2.
+The plan of revision 1.2, the rank restriction built as an ECO, was read in the same way and gave E1 to
+E5.
 The table keeps each finding with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -206,3 +208,51 @@ testbench.
      - moderate
      - The plan states that the rank 4 term is 0 when any diagonal entry of R is 0.
      - Bench run ``test=extreme`` with a channel whose port 3 is silent
+   * - E1
+     - The mask copy of ``u_qr.config_record`` must sit on the ungated clock and load on the QR's start.
+       Most QR registers sit behind a gate whose enable is ``busy | rst``, and with two lanes each
+       subband starts with ``busy`` low, so a mask flop clocked from a gated neighbour keeps its reset
+       value 0, which reads as 0xF, and a report committed with ``RANK_ALLOW = 0x1`` can carry rank 2.
+     - serious
+     - Each new register of the ECO takes the clock net of the RTL register that it parallels, and its
+       next state is that register's cone with the data sources replaced. Equivalence with the patched
+       synthesis runs before routing.
+     - ``make eco-equiv`` before the ECO's routing; sign-off's ``equiv`` and ``rtl`` on the ECO
+       configuration; bench run ``test=masks`` with single-rank masks
+   * - E2
+     - The ECO rests on the routed block's reroute and hold repair, which failed before: the reroute
+       branch of the electrical repair went to about a million violations on run 17a's block, and hold
+       repair on the routed block rerouted the whole block and stopped at 35 GB. With +0.5 ps of setup and
+       +0.6 ps of hold in revision 1.1, repairing only the touched paths can leave misses elsewhere.
+     - serious
+     - The incremental route is first shown on the release 1.1 database with a one-net change, with its
+       time and memory. The ECO routes in a session that has not extracted and writes the database
+       before extraction, then times the whole block in every mode at SS and FF and closes what is left
+       with added buffers and same-footprint swaps.
+     - ``make eco-route-trial`` on the release 1.1 database; the ECO run's whole-block timing
+   * - E3
+     - New APB shadow and transfer flops sit at the south centre among ``core_clk`` flops. In a
+       ``core_clk`` chain an ``apb_clk`` flop (mean arrival 58.1 ps at FF) feeds a ``core_clk`` flop
+       (180.5 ps) with both shift clocks pulsed together, and the shift constraints take hold between
+       the clocks as false, so the miss is not seen.
+     - moderate
+     - A new flop joins the chain of the register that it parallels, just ahead of it, so it joins a
+       chain of its own clock and the APB flops join the ``apb_clk`` chain.
+     - ``make scan-shift`` on the ECO database, which shifts every chain and checks that each chain has
+       one clock
+   * - E4
+     - The expected data come from the model through the case generator. ``test=registers`` would read
+       ``ID`` 0x4353_4902 against 0x4353_4901, and ``test=apb_reset`` would read ``CTRL`` as 0x0000_0F00
+       against 0.
+     - moderate
+     - The patch covers the model, the configuration class and the generator as well as the RTL and the
+       testbench, and the vectors are generated again in the copy. One new bench run with masks brings
+       the bench to twelve runs, the limit.
+     - ``make eco-bench`` and ``make eco-check-model`` on the patched copy
+   * - E5
+     - The routed repair's legalization lets resized cells move. An upsized cell between two locked cells
+       moves, so ``cells_moved`` is at least 1 and the kept placement fails.
+     - moderate
+     - Repair after the ECO uses added buffers and same-footprint flavour swaps only, and the edit stage
+       locks every start cell while the new ones are placed and stops if any start cell moved.
+     - sign-off's ``frozen`` check and its ``cells_moved`` figure on the ECO configuration

@@ -373,3 +373,64 @@ waiting report without an error count. Both runs check every report bit-exact ag
 
 A report word on ``rpt_out`` waits for ``rpt_out_ready`` for as long as it is low, and the engine then
 stalls behind the merge FIFO without losing a result.
+
+Revision 1.2: rank restriction
+------------------------------
+
+Revision 1.2 lets the modem restrict the reported rank, as the rank indicator restriction of the Type I
+single-panel codebook configuration allows (3GPP TS 38.331, ``CodebookConfig``, applied as in TS 38.214,
+clause 5.2.2.2.1). It is built as an ECO on the routed block of revision 1.1. The ports, pins, outline and
+timing budgets are those of revision 1.1, and only two registers differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields in revision 1.2
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4353_4902
+     - Block identity and revision
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0F00
+     - bit 0 ``ENABLE``; bits 5:4 ``CARRIER``; bits 11:8 ``RANK_ALLOW``; other bits read 0
+
+Bit ``r - 1`` of ``RANK_ALLOW`` allows rank ``r``. The field is part of ``CTRL``, so it reaches the
+engine only through a transfer, together with the enable bit, the carrier number and both offset
+registers, and the engine samples it with them at a report's first word. Every subband of a report is
+therefore scored and chosen with one mask.
+
+The wideband choice then considers only the (beam, group) pairs of allowed ranks: group 0 is rank 1,
+groups 1 and 2 are rank 2, group 3 is rank 3 and group 4 is rank 4. Among the allowed pairs the choice is
+made as before, with the rank offsets added and a tie going to the lower group and then the lower beam.
+The subband PMIs are read for the chosen group as before. With ``RANK_ALLOW`` at 0xF every report equals
+the report of revision 1.1 bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``RANK_ALLOW`` is 0
+     - Taken as 0xF: every rank is allowed, so every report carries a rank. ``CTRL`` reads back 0 in
+       bits 11:8.
+   * - ``RANK_ALLOW`` changes with a ``COMMIT`` in the middle of a report, with the same carrier and
+       enable bit
+     - The open report keeps the mask sampled at its first word and is not dropped. The next report
+       whose first word arrives after the transfer uses the new mask.
+   * - ``apb_rst_n`` asserted during a transfer
+     - ``CTRL`` returns to 0x0000_0F00. The transfer in progress completes or is abandoned as a whole, as
+       in revision 1.1, so the engine sees either the committed mask or none of it. After release the
+       register block sends the reset values, whose mask field is 0 in the transfer and therefore acts as
+       0xF, and the engine is disabled until software commits a configuration.
+   * - Engine reset (``core_rst_n`` or ``chain_rst_n``)
+     - The engine's pending mask clears to 0, which acts as 0xF, until the re-sent transfer arrives. No
+       report is taken in between, since the enable bit clears too.

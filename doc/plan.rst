@@ -468,6 +468,51 @@ on a path with less than 10 ps of setup slack at SS goes to its SLVT twin, unles
 has less than 20 ps at FF. The flavours share one layout, so no wire moves and the extraction stays
 valid. The stage writes the final database, DEF, netlist and SPEF.
 
+Revision 1.2: rank restriction as an ECO
+----------------------------------------
+
+Revision 1.2 adds ``CTRL.RANK_ALLOW`` (bits 11:8, reset 0xF, a mask of 0 taken as 0xF) and reads
+``ID`` as 0x4353_4902. The interface gives the field and its outcomes. The change arrives after layout,
+so it is built as an ECO on the routed block of revision 1.1, whose RTL and flow stay as they are and
+still rebuild and sign off that block.
+
+The mask follows the carrier number through the design, four bits beside its two:
+
+- the register block's shadow, the transfer register and the engine's pending configuration;
+- the ingress's two channel-buffer records, written with the offsets at a report's first word;
+- the QR's record of the report that it reads, the R broadcast's bank of two records and its band
+  register;
+- the wideband unit's queue of two subband contexts and the register of the report being chosen;
+- the argmax, which marks each candidate as allowed or not from its group.
+
+The argmax compares the allowed mark ahead of the value, so an allowed candidate beats every candidate
+that is not, and two candidates of one kind compare as in revision 1.1. With every rank allowed the marks
+are all 1 and every choice is unchanged. A report of a mask with no allowed group cannot occur, since 0
+means every rank.
+
+The patch in ``eco/rank`` changes the RTL, the testbench, the model and the case generator. Make applies
+it to a copy under the build folder, regenerates the expected vectors there, and synthesizes the copy
+with the frozen synthesis script. That netlist is the reference of equivalence. The ECO script then
+edits the routed database:
+
+- Each new register is a scan flop of the master of the register that it parallels, on that register's
+  clock net, and its next state is that register's next-state cone copied with the data sources
+  replaced. A copy of ``u_qr.config_record[65]`` therefore sits on the ungated clock and loads on the
+  QR's start, as the RTL register does.
+- The new argmax and register read logic is a small module (``eco/rank_patch.sv``) mapped to the kit's
+  cells and joined to the block through a table of flop outputs, ports and D pins. It takes the present
+  next state of each changed register and passes it on unless the mask decides.
+- New flops join the scan chain just ahead of the register that they parallel, which has their clock,
+  so every chain keeps one clock.
+- New cells go into free sites next to the cells that they join while every start cell is locked.
+  Equivalence with the patched synthesis runs before any routing. Only nets that touch a new cell lose
+  their wires, and the incremental global route and the detailed route connect them again.
+
+From the routed ECO on, the block goes through the base flow's own later stages: the electrical repair,
+the fill and extraction, and the flavour swaps, which change cells only to their twins of the same
+layout. The ECO has its own sign-off configuration, with a frozen table whose start is the final
+database of revision 1.1.
+
 Floorplan
 ---------
 

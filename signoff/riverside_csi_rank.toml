@@ -1,0 +1,87 @@
+include = ["signoff/riverside_csi.limits.toml", "signoff/coverage.toml", "signoff/logic.toml"]
+name = "riverside_csi_rank"
+design = "build/eco/src/design_root.json"
+patience = 4
+
+# The base build and the ECO build are judged with -D flow_build=FOLDER -D eco_build=FOLDER
+[vars]
+flow_build = "build/flow"
+eco_build = "build/eco/flow"
+eco_stage = "final"
+source = "build/eco/src"
+
+[files]
+synth = "$source/build/flow/1_synth.v"
+odb = "$eco_build/$eco_stage.odb"
+gds = "$eco_build/final.gds"
+
+# FROZEN LAYOUT
+# The ECO starts from the release 1.1 block and keeps its ports, pin shapes and order, outline and the place of every
+# start cell. The clock tree, netlist and logic are not kept: the new registers add clock sinks and scan links, and the
+# next state of the argmax pair, best_replace and the APB read data changes.
+[frozen]
+start = "$flow_build/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO GOALS
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The patched synthesis adds 50 registers and 83 other cells net in the five changed units (162 cells in all, with the
+# ABC restructuring of unchanged logic). The ECO copies cones instead of mapping afresh and adds the patch logic
+# (365 cells) and repair buffers, so the bound is 600.
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
+# MASK CROSSING
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.transfer_record"]
+to = ["u_regs.config_rank_allow"]
+reason = "the rank mask is part of the transfer register, loaded only while no request is open, and the core captures it with the offsets on the first cycle of the synchronized request"
+
+# SCHEDULE CHECKS
+[[extra_bench]]
+top = "riverside_csi_schedule_tb"
+files = ["$source/tb/riverside_csi_tb.sv", "$source/tb/csi_gate_check.sv", "$source/tb/riverside_csi_schedule_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=core_reset +seed=3", "+test=chain_reset +seed=4", "+test=fast_reports +seed=9", "+test=masks +seed=11"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["$source/tb/csi_schedule.sv", "$source/tb/csi_sram_models.sv", "$source/tb/csi_sram_check.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["$source/tb/csi_schedule.sv", "$source/tb/csi_sram_models.sv", "$source/tb/csi_sram_check.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis; the RTL only declares the ports"
+
+# POWER
+[power]
+workload = "test=workload"
