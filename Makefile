@@ -24,7 +24,8 @@ include scripts/abutment/abutment.mk
 include scripts/repeat/repeat.mk
 include eco/eco.mk
 
-.PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
+.PHONY: test unit-tests model-accuracy signoff-function signoff-function-eco signoff-early flow-ci signoff own-checks \
+	own-checks-bad
 
 # UNIT TESTS
 unit-tests: test-qr test-lane test-lane-bad test-back test-control
@@ -36,6 +37,12 @@ model-accuracy:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
+# The same groups for revision 1.2, on the patched copy
+ECO_SIGNOFF_CONFIG := signoff/riverside_csi_rank.toml
+
+signoff-function-eco: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco -j $(THREADS)
+
 signoff-early: $(FLOW_BUILD)/4_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
@@ -46,7 +53,8 @@ flow-ci: check-global
 	$(MAKE) check-cells check-cells-bad CHECK_DB=$(FLOW_BUILD)/4_1_global.odb
 
 # CONTINUOUS INTEGRATION
-test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function flow-ci signoff-early
+test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function signoff-function-eco \
+	eco-bench eco-check-model eco-reports-equal eco-reports-equal-bad flow-ci signoff-early
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
 # The layout to GDS, the hand-off views, the project's own checks with their bad inputs, then every sign-off check
@@ -67,4 +75,7 @@ SIGNOFF_FLAGS ?= --record
 signoff:
 	@own=0; $(MAKE) -k own-checks own-checks-bad || own=1; \
 	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(THREADS) || own=1; \
+	$(MAKE) -k eco-own-checks eco-own-checks-bad || own=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -D eco_build=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/rank -j $(THREADS) || own=1; \
 	if [ $$own -ne 0 ]; then echo "signoff: a check failed (see above)"; exit 1; fi

@@ -37,6 +37,7 @@ bench = design["bench"]
 bench["files"] = [f"{root}/{name}" for name in bench["files"]]
 bench["inc"] = [f"{root}/{name}" for name in bench["inc"]]
 bench["data"] = [f"{root}/{name}" for name in bench["data"]]
+bench["plusargs"] = [f"{entry} +data={root}/tests/cases/bench/" for entry in bench["plusargs"]]
 design["model"] = f"{root}/{design['model']}"
 with open(f"{root}/design_root.json", "w") as handle:
     json.dump(design, handle, indent=2)

@@ -77,3 +77,63 @@ ECO_REPORTS := $(foreach corner,SS TT FF,$(ECO_BUILD)/reports/final_$(corner).tx
 
 eco-final: $(ECO_BUILD)/6_2_route.odb
 	$(ECO_FLOW) $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_REPORTS)
+
+# OWN CHECKS OF THE ECO BLOCK
+# The base's checks run on the ECO build with their own output folders. The four-state simulation and the model
+# check run on the patched copy. The abstract must equal release 1.1's, since pins and outline are kept.
+ECO_VIEWS := $(or $(BUILD),build)/eco/views
+ECO_CHECK_VARS = FLOW_BUILD=$(ECO_BUILD) VIEWS_BUILD=$(ECO_VIEWS) CHECKS_BUILD=$(or $(BUILD),build)/eco/checks \
+	SCAN_DIR=$(or $(BUILD),build)/eco/scan ABUTMENT_OUT=$(or $(BUILD),build)/eco/abutment \
+	ABUTMENT_NETLIST=$(ECO_BUILD)/final.v ABUTMENT_DEF=$(ECO_BUILD)/final.def ABUTMENT_GDS=$(ECO_BUILD)/final.gds \
+	ABUTMENT_SPEF=$(ECO_BUILD)/final.spef
+ECO_CHECK_MAKE = $(MAKE) -o $(ECO_BUILD)/6_2_route.odb $(ECO_CHECK_VARS)
+BASE_LEF := $(VIEWS_BUILD)/riverside_csi.lef
+ECO_LEF := $(ECO_VIEWS)/riverside_csi.lef
+
+.PHONY: eco-own-checks eco-own-checks-bad eco-lef-equal eco-lef-equal-bad
+
+eco-own-checks: eco-final
+	@status=0; \
+	$(ECO_CHECK_MAKE) -k check-clock check-cells scan-shift abutment hold-classes || status=1; \
+	$(ECO_MAKE) -k fourstate check-model || status=1; \
+	$(ECO_CHECK_MAKE) -j3 views views-compare || status=1; \
+	$(MAKE) eco-lef-equal || status=1; \
+	exit $$status
+
+# The DATE line of the abstract is left out of the compare
+eco-lef-equal:
+	@python3 eco/lef_equal.py $(BASE_LEF) $(ECO_LEF)
+
+eco-lef-equal-bad:
+	@mkdir -p $(ECO_VIEWS)/bad
+	@sed 's/^\(\s*ORIGIN\s\+\)\(\S\+\)/\1 0.001/' $(ECO_LEF) > $(ECO_VIEWS)/bad/moved_origin.lef
+	@if python3 eco/lef_equal.py $(BASE_LEF) $(ECO_VIEWS)/bad/moved_origin.lef > $(ECO_VIEWS)/bad/lef_equal.log 2>&1; then \
+		echo "eco-lef-equal-bad: a moved origin passed, but must fail"; exit 1; \
+	fi
+	@grep -q "^LEF DIFFERS" $(ECO_VIEWS)/bad/lef_equal.log \
+		|| { echo "eco-lef-equal-bad: failed without the expected message"; cat $(ECO_VIEWS)/bad/lef_equal.log; exit 1; }
+	@echo "eco-lef-equal-bad: a moved origin fails as expected"
+
+eco-own-checks-bad: eco-lef-equal-bad
+
+# REPORTS WITH EVERY RANK ALLOWED
+# The eleven runs of release 1.1 send masks that allow every rank, so their expected reports in the patched copy must
+# equal the committed ones byte for byte
+ECO_RELEASE_RUNS := workload throttle malformed core_reset chain_reset apb_reset config registers extreme fast_reports fast_config
+
+.PHONY: eco-reports-equal eco-reports-equal-bad
+
+eco-reports-equal: eco-source
+	@python3 eco/reports_equal.py tests/cases/bench $(ECO_SOURCE)/tests/cases/bench $(ECO_RELEASE_RUNS)
+
+eco-reports-equal-bad: eco-source
+	@rm -rf $(ECO_SOURCE)/../reports_bad && mkdir -p $(ECO_SOURCE)/../reports_bad
+	@cp $(ECO_SOURCE)/tests/cases/bench/*_expect.hex $(ECO_SOURCE)/../reports_bad/
+	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(ECO_SOURCE)/../reports_bad/config_expect.hex
+	@if python3 eco/reports_equal.py tests/cases/bench $(ECO_SOURCE)/../reports_bad $(ECO_RELEASE_RUNS) \
+		> $(ECO_SOURCE)/../reports_bad/log 2>&1; then \
+		echo "eco-reports-equal-bad: a changed report passed, but must fail"; exit 1; \
+	fi
+	@grep -q "^REPORTS DIFFER: config" $(ECO_SOURCE)/../reports_bad/log \
+		|| { echo "eco-reports-equal-bad: failed without the expected message"; cat $(ECO_SOURCE)/../reports_bad/log; exit 1; }
+	@echo "eco-reports-equal-bad: a changed report of test=config fails as expected"

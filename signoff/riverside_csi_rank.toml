@@ -51,7 +51,9 @@ reason = "the rank mask is part of the transfer register, loaded only while no r
 top = "riverside_csi_schedule_tb"
 files = ["$source/tb/riverside_csi_tb.sv", "$source/tb/csi_gate_check.sv", "$source/tb/riverside_csi_schedule_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=core_reset +seed=3", "+test=chain_reset +seed=4", "+test=fast_reports +seed=9", "+test=masks +seed=11"]
+plusargs = ["+test=workload +data=$source/tests/cases/bench/", "+test=core_reset +seed=3 +data=$source/tests/cases/bench/",
+  "+test=chain_reset +seed=4 +data=$source/tests/cases/bench/", "+test=fast_reports +seed=9 +data=$source/tests/cases/bench/",
+  "+test=masks +seed=11 +data=$source/tests/cases/bench/"]
 
 # MODES
 [[mode]]
