@@ -12,7 +12,7 @@ eco-source:
 eco-bench: eco-source
 	$(ECO_MAKE) bench
 
-eco-check-model: eco-source
+eco-check-model: eco-bench
 	$(ECO_MAKE) check-model
 
 eco-fourstate: eco-source
