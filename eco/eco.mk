@@ -64,8 +64,25 @@ $(ECO_BUILD)/8_1_equiv.ok: $(ECO_BUILD)/8_1_edit.odb
 	$(MAKE) eco-equiv
 	@touch $@
 
+# A round that stops on pins without access points lists them for the next round, at most ECO_ROUTE_ROUNDS rounds
+ECO_ROUTE_ROUNDS ?= 4
+
 $(ECO_BUILD)/6_2_route.odb: $(ECO_BUILD)/8_1_edit.odb $(ECO_BUILD)/8_1_equiv.ok eco/rank_route.tcl $(FLOW_COMMON)
-	$(call eco_stage,8_2_route,/usr/bin/time -v openroad -threads $(THREADS) -no_splash -exit eco/rank_route.tcl)
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_LOGS)
+	@rm -f $(ECO_BUILD)/reports/route_unroute.txt
+	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+		log=$(ECO_LOGS)/8_2_route_$$round.log; \
+		echo "eco: 8_2_route round $$round (log $$log)"; start=$$(date +%s); \
+		if $(ECO_ENV) /usr/bin/time -v openroad -threads $(THREADS) -no_splash -exit eco/rank_route.tcl > $$log 2>&1; then \
+			echo "eco: 8_2_route done in round $$round in $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/runtimes.txt; \
+			exit 0; \
+		fi; \
+		echo "eco: 8_2_route round $$round stopped after $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/runtimes.txt; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+		if [ -z "$$pins" ]; then tail -n 40 $$log; echo "eco: 8_2_route FAILED"; exit 1; fi; \
+		echo "$$pins" | tee -a $(ECO_BUILD)/reports/route_unroute.txt; \
+	done; \
+	echo "eco: 8_2_route FAILED after $(ECO_ROUTE_ROUNDS) rounds"; exit 1
 
 eco-route: $(ECO_BUILD)/6_2_route.odb
 
@@ -137,3 +154,13 @@ eco-reports-equal-bad: eco-source
 	@grep -q "^REPORTS DIFFER: config" $(ECO_SOURCE)/../reports_bad/log \
 		|| { echo "eco-reports-equal-bad: failed without the expected message"; cat $(ECO_SOURCE)/../reports_bad/log; exit 1; }
 	@echo "eco-reports-equal-bad: a changed report of test=config fails as expected"
+
+# Worst paths through new cells, after extraction and before the flavour swaps (7_filled) and after them (final)
+ECO_PATHS := $(foreach stage,7_filled final,$(foreach corner,SS FF,$(ECO_BUILD)/reports/eco_paths_$(stage)_$(corner).txt))
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)
+
+$(ECO_BUILD)/reports/eco_paths_%.txt: eco/rank_paths.tcl
+	$(call eco_stage,9_paths_$*,STAGE=$$(echo $* | sed 's/_[SF][SF]$$//') CORNER=$$(echo $* | sed 's/.*_//') \
+		openroad -threads 4 -no_splash -exit eco/rank_paths.tcl)

@@ -12,6 +12,28 @@ if {![grt::have_routes]} {
   error "the edited database holds no global route"
 }
 
+# PINS WITHOUT ACCESS
+# The router can stop on a pin of an untouched net that has no access point (DRT-1231) once the nets around it are
+# routed again. Each such pin found by an earlier round of this stage is listed, and its net loses its wires too.
+set unrouted_list $report_dir/route_unroute.txt
+if {[file exists $unrouted_list]} {
+  set handle [open $unrouted_list]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    set split [string last / $line]
+    set inst [[ord::get_db_block] findInst [string range $line 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the listed pin $line"
+    }
+    set net [[$inst findITerm [string range $line [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [$net getName] removed for the pin $line"
+  }
+  close $handle
+}
+
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -28,13 +28,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 figure = "cells_moved"
 max = 0
 
-# The patched synthesis adds 50 registers and 83 other cells net in the five changed units (162 cells in all, with the
-# ABC restructuring of unchanged logic). The ECO copies cones instead of mapping afresh and adds the patch logic
-# (365 cells) and repair buffers, so the bound is 600.
+# The patched synthesis adds 133 cells to the five changed units, 50 of them registers. The ECO cannot map those
+# cones afresh, so it copies the next-state cones of the parallel registers (179 cells) and adds the patch logic (365
+# cells), 594 cells at the edit stage. The bound leaves 106 more for repair buffers and antenna diodes.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 700
 
+# Every net that joins a new cell loses its wires, 865 nets at the edit stage. The bound leaves room for the nets of
+# repair buffers and diodes.
 [[goal]]
 figure = "nets_rerouted"
 max = 1500
