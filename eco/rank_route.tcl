@@ -34,6 +34,25 @@ if {[file exists $unrouted_list]} {
   close $handle
 }
 
+# The first two rounds of the ECO on the release 1.1 block each stopped on the scan enable pin of a flop on an
+# untouched scan enable net, 17 and 20 minutes in. Every net that reaches a scan enable pin is therefore routed again.
+# The nets hold a constant in every mode, so their new wires move no timing.
+set scan_enable_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
+      dict set scan_enable_nets [$net getName] $net
+      break
+    }
+  }
+}
+dict for {name net} $scan_enable_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: wires of [dict size $scan_enable_nets] scan enable nets removed"
+
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -1,0 +1,108 @@
+Revision 1.2: rank restriction as an ECO
+========================================
+
+Revision 1.2 adds the rank mask ``CTRL.RANK_ALLOW`` as an ECO on the routed block of release 1.1. Run 22 is a
+clean rebuild of that block on this machine, the base of the ECO. Run 23 is the ECO on run 22's final
+database.
+
+Run 22, the base
+----------------
+
+``make final THREADS=12`` from an empty build folder at ``219bb98`` (the flow of release 1.1) repeated run 20:
+62 SLVT swaps and one slower-flavour swap in the ECO stage of the base flow, and the same timing.
+
+.. code-block:: text
+
+   routed, extracted, SS and FF: setup WNS -3.0 ps, TNS -5.0 ps; hold WNS -0.2 ps, TNS -0.2 ps
+   11 endpoints under 10 ps at SS, 62 cells swapped to SLVT, 0 kept for hold
+   func at SS, extracted: setup WNS 0.5 ps, TNS 0.0 ps; hold WNS 30.9 ps, TNS 0.0 ps
+   shift at FF, extracted: setup WNS 3703.9 ps, TNS 0.0 ps; hold WNS 0.6 ps, TNS 0.0 ps
+
+The build took 128 minutes with other work on the machine (64 minutes alone in run 20).
+
+Patched design
+--------------
+
+The patch in ``eco/rank`` passes every bench run on the patched copy, the new ``masks`` run among them, and
+the model check. The expected reports of the eleven runs of release 1.1, which allow every rank, equal the
+committed ones byte for byte (``make eco-reports-equal``), so with 0xF the patched design reports as
+release 1.1 does. Sign-off's function groups on the ECO configuration:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  coverage     8 of 8 items passed, 184 s
+   PASS  bench        16 of 16 items passed, 187 s
+   PASS  mutants      2 of 2 items passed, 770 s
+         note: all: 96.7% by the design's own bench alone, which is what binds at a release
+         note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The survivors are control mutants 92 and 109, as in release 1.1. The patched synthesis with the frozen
+script has 50 more registers than release 1.1 and 133 more cells in the five changed units.
+
+Run 23, the edit
+----------------
+
+The edit stage (38 s) added 594 cells: 50 scan flops, 179 copies of the next-state cones of the registers
+that they parallel, and 365 cells of the patch logic. The detailed placer moved only the new cells (largest
+displacement 4.0 um), and the stage found no start cell moved. 865 nets lost their wires and got new guides.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 70 s
+         note: compared only with scan_en = 0, test_mode = 0
+   PASS  frozen       5 of 5 items passed, 288 s
+   figures: cells_added=594 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=271
+
+Equivalence ran on the edited block before any routing, and passed at the first try. A trial of the same
+edit on run 22's placed database had passed it too.
+
+Run 23, the route
+-----------------
+
+The detailed route of the touched nets stopped on a pin of an untouched net without an access point, as
+earlier ECOs on routed ASAP7 blocks have:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regs.shadow_offset_r12\[2\]$_SDFFE_PP0P_/SE does not have access point
+
+The net (``net875``, a scan enable net of 57 pins) had not been touched, and no new cell stood next to the
+flop. A separate ``pin_access`` on the edited block found an access point for every pin (840 s at twelve
+threads), so the pin loses its access only inside the router once the nets around it are routed again. The
+route stage now runs in rounds: a round that stops on such pins lists them, and the next round removes the
+wires of their nets too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Threads
+     - Stopped on
+     - Time
+     - Peak memory
+   * - first
+     - 8
+     - ``u_regs.shadow_offset_r12[2]/SE``, in the first iteration
+     - 22 min
+     - 32.6 GB
+   * - round 1
+     - 12
+     - the same pin
+     - 17 min
+     -
+   * - round 2
+     - 12
+     - ``u_qr.u_update.column_sum[0][22]/SE``, in the first iteration
+     - 22 min
+     - 35.6 GB
+   * - round 1, every scan enable net rerouted
+     - 12
+     - ``u_score0.macro_write_data[6]/SI``, in the third iteration
+     - 37 min
+     -
+
+Both of the first stops were scan enable pins on untouched scan enable nets, so every net that reaches a
+scan enable pin (286 nets, a constant in every mode) is now routed again with the touched ones. The next
+stop was a scan input, in the third iteration.

@@ -17,18 +17,39 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
+Revision 1.2 adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID` 0x4353_4902) as an ECO on the
+routed block of release 1.1. It is in progress and not signed off. Its specification, RTL and testbench
+patch, model, vectors and ECO scripts have landed, the patched design passes sign-off's function groups,
+and the ECO's edit of the routed block passes equivalence and the frozen placement check. Its detailed
+route has not yet finished: the router stops on pins of untouched nets that lose their access points
+(`runs/15-release-1-2.rst`). The figures of revision 1.2 come from runs 22 and 23 at `4c9fda7` and its
+successors.
+
+| Target | Specification | Release 1.1 (run 20) | Revision 1.2 (run 23) | Check | State of 1.2 |
+|---|---|---|---|---|---|
+| Reports with every rank allowed equal release 1.1's | bit for bit | | the eleven runs' expected reports equal, byte for byte | `make eco-reports-equal` | met |
+| Bench with masks, bit-exact with the model | BENCH PASS | 15 of 15 items | 16 of 16 items, twelve runs with `masks` | sign-off bench, ECO configuration | met |
+| Model check on the patched copy | PASS | PASS | PASS, 12 runs | `make eco-check-model` | met |
+| Mutants caught | 85% and 70% | 96.7% and 85.0% | 96.7% and 85.0% | sign-off mutants, ECO configuration | met |
+| Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage, ECO configuration | met |
+| Edited block against the patched synthesis | proved equal | | 6 of 6 items, before routing | sign-off equiv on the edit stage | met at the edit |
+| Start cells moved | 0 | | 0 at the edit stage | sign-off frozen | met at the edit |
+| Cells added | at most 700 | | 594 at the edit stage | sign-off frozen | met at the edit |
+| Routing, timing, DRC, LVS, views of the ECO block | as release 1.1 | met | not reached | `make signoff` | open |
+
 Release 1.1 (tag `v1.1`) is signed off: run 20, one `make signoff THREADS=12` in a fresh clone of `cfe798f`
 with an empty build folder and home, gave SIGNOFF PASS with `--record` (28 checks), and `signoff run
 --release` on the same build gave SIGNOFF PASS under the release bars (29 checks). Every check of our own
 passed, the DRC of two abutted copies included, and each failed on its bad inputs. Release 1.1 adds the
 capture mode, the DRC of two abutted copies, a build that repeats and proofs of two control mutants. Run 20
 wrote the same `runs/signoff.csv` as run 19, an earlier clean build of the same flow at `3b7d6ed`, and every
-flow figure recorded for run 19 repeated. The tag differs from `cfe798f` only in documents and run records.
-Release 1.0 is tag `v1.0` (run 15 at `3a65ead`). Run records are in `runs/` (`runs/14-release-1-1.rst` for
-runs 16 to 20).
+flow figure recorded for run 19 repeated. Run 22, a clean build of the same flow at `219bb98` on this
+session's machine, repeated run 20's timing and swaps. Release 1.0 is tag `v1.0` (run 15 at `3a65ead`). Run
+records are in `runs/` (`runs/14-release-1-1.rst` for runs 16 to 20, `runs/15-release-1-2.rst` for runs 22
+and 23).
 
-The RTL is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its only
-default). Every figure in the table comes from run 20 at `cfe798f`, and run 19 gave the same.
+The RTL of release 1.1 is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its
+only default). Every figure in the table below comes from run 20 at `cfe798f`, and run 19 gave the same.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
@@ -78,6 +99,15 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
+- Revision 1.2: the ECO's detailed route of the touched nets stops on pins of untouched nets that lose
+  their access points (DRT-1231), one pin a round and 17 to 37 minutes a round; the rounds, the extraction,
+  the whole-block timing in every mode and corner, the repair by buffers and flavour swaps, the GDS and
+  the views, the project's own checks on the ECO block, its sign-off and the release run have not run.
+  The incremental route trial with a one-net change on the release 1.1 block (`make eco-route-trial`) has
+  not been recorded, and two ECO runs from one base have not been compared.
+- The patched copy keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
+  unit test of the register block takes 0 and 0xF as equal in the core's copy, so it would not see a
+  committed 0 arriving as 0xF. `tests/back` drives the old 66-bit configuration and tests no mask.
 - The global route stage is the one stage whose database does not repeat byte for byte. Run twice from run
   20's tree database, it gave databases that are equal object by object (instances, pins, preferred
   access points, guides) and differ only in the list of pins kept by one access point of a buffer input,
@@ -137,6 +167,8 @@ PASS from `signoff` is sign-off.
     make abutment        # two abutted copies: seam timing at SS and FF, pins and supplies, DRC at the seam
     make mutant-proofs   # control mutants 92 and 109 proved equal to the QR unit (about 6 minutes)
     make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
+    make eco-bench       # revision 1.2: the twelve bench runs on the patched copy (eco-check-model too)
+    make eco-edit eco-route eco-final   # revision 1.2: ECO edit, equivalence, route and base closing stages
     make signoff         # everything from a clean checkout, the project's own checks, then signoff
                          # (--record); SIGNOFF_FLAGS=--release applies the release bars instead
 
@@ -153,6 +185,7 @@ PASS from `signoff` is sign-off.
 | `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
 | `flow/` | Tcl flow and its make fragment |
 | `scripts/` | own checks: floorplan, clock tree, cell share, abutment, views, model comparison |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `eco/` | revision 1.2: the patch of RTL, testbench, model and generator, and the ECO scripts on the routed block |
+| `signoff/` | sign-off configurations (release 1.1 and the ECO) and the specification's limits |
 | `doc/` | plan, interface, design review |
 | `runs/` | run table and run records |
