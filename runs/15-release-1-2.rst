@@ -101,8 +101,29 @@ wires of their nets too.
      - 12
      - ``u_score0.macro_write_data[6]/SI``, in the third iteration
      - 37 min
-     -
+     - 36.6 GB
+   * - round 2, every scan enable net rerouted
+     - 12
+     - ``u_score0.macro_write_data[56]/SI``, in the third iteration
+     - 47 min
+     - 36.9 GB
 
 Both of the first stops were scan enable pins on untouched scan enable nets, so every net that reaches a
-scan enable pin (286 nets, a constant in every mode) is now routed again with the touched ones. The next
-stop was a scan input, in the third iteration.
+scan enable pin (286 nets, a constant in every mode) is now routed again with the touched ones. That took
+the route past both places, and it then stopped on scan inputs of the score buffer's write data registers
+in the third iteration, one pin a round. Round 2 ran beside a CI run. Round 3 was still in its first
+iteration when this record was written, so the ECO block has not been routed, extracted or timed.
+
+Every stop so far is one pin of an untouched net, found only after the router has worked for 17 to 47
+minutes, and the peak memory (37 GB of the machine's 47) allows one such route at a time. Rounds of one
+pin each do not converge in useful time. The next step is to find the nets at risk before routing, from the
+base's wires and access points, and route them again with the touched ones; that has not been tried.
+
+What was not run
+----------------
+
+- The incremental route trial with a one-net change on the release 1.1 block (``make eco-route-trial``) was
+  being written beside run 23 and is not recorded here.
+- The ECO block's electrical repair, fill, extraction, flavour swaps, reports in every mode and corner,
+  GDS, views, the project's own checks and sign-off; the paths through new cells before and after repair.
+- Two ECO runs from one base, compared file by file.

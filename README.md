@@ -100,7 +100,8 @@ repeated run 19's sign-off figures exactly.
 Open:
 
 - Revision 1.2: the ECO's detailed route of the touched nets stops on pins of untouched nets that lose
-  their access points (DRT-1231), one pin a round and 17 to 37 minutes a round; the rounds, the extraction,
+  their access points (DRT-1231), one pin a round and 17 to 47 minutes a round, also after every scan
+  enable net was routed again; the extraction,
   the whole-block timing in every mode and corner, the repair by buffers and flavour swaps, the GDS and
   the views, the project's own checks on the ECO block, its sign-off and the release run have not run.
   The incremental route trial with a one-net change on the release 1.1 block (`make eco-route-trial`) has
@@ -153,7 +154,7 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, th
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs (20 minutes with -j 3): unit tests, bench and its bad input,
+    make test            # what CI runs (40 minutes with -j 3 beside a detailed route): unit tests, bench,
                          # model check, four-state simulation, sign-off function groups with mutants,
                          # flow to global placement with scan shift and cell checks, --early
     make bench           # the top-level testbench, every run
