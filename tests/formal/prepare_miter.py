@@ -7,10 +7,27 @@ STATE_CELLS = ("$dff", "$dlatch")
 
 def read_module(path):
     lines = open(path).read().splitlines()
-    modules = [n for n, line in enumerate(lines) if line.startswith("module ")]
+    boxes = {}
+    while True:
+        modules = [n for n, line in enumerate(lines) if line.startswith("module ")]
+        box = next((n for n in modules if lines[n - 1] == "attribute \\blackbox 1"), None)
+        if box is None:
+            break
+        # A black box is kept only as its ports: name to (direction, width)
+        ports = {}
+        end = next(n for n in range(box, len(lines)) if lines[n] == "end")
+        for line in lines[box:end]:
+            match = re.match(r"\s*wire (?:width (\d+) )?(input|output|inout) \d+ (\S+)$", line)
+            if match:
+                ports[match.group(3)[1:]] = (match.group(2), int(match.group(1) or 1))
+        boxes[lines[box].split()[1]] = ports
+        start = box
+        while lines[start - 1].startswith("attribute "):
+            start -= 1
+        del lines[start:end + 1]
     if len(modules) != 1:
         sys.exit(f"prepare: expected one flattened module in {path}, found {len(modules)}")
-    return lines
+    return lines, boxes
 
 
 def wire_widths(lines):
@@ -41,11 +58,13 @@ def cells(lines):
     for number, line in enumerate(lines):
         match = re.match(r"\s*cell (\S+) (\S+)$", line)
         if match:
-            cell = {"type": match.group(1), "name": match.group(2), "ports": {}, "params": {}, "lines": {}}
+            cell = {"type": match.group(1), "name": match.group(2), "ports": {}, "params": {}, "lines": {},
+                    "start": number}
             continue
         if cell is None:
             continue
         if re.match(r"\s*end$", line):
+            cell["stop"] = number
             found.append(cell)
             cell = None
             continue
@@ -65,11 +84,12 @@ def main():
     parser.add_argument("--copies", nargs="+", default=["original", "mutant"])
     parser.add_argument("--share", help="registers whose next value the mutated copy takes from the original")
     parser.add_argument("--share-check", help="combinational check that the shared next values are alike")
+    parser.add_argument("--hold", action="append", default=[], help="INPUT=VALUE held in every cycle")
     parser.add_argument("model")
     parser.add_argument("out")
     args = parser.parse_args()
 
-    lines = read_module(args.model)
+    lines, boxes = read_module(args.model)
     widths = wire_widths(lines)
     found = cells(lines)
     declared = ["  wire \\prepare_first_step"]
@@ -87,6 +107,67 @@ def main():
         line = cell["lines"][port]
         lines[line] = lines[line].split("connect")[0] + f"connect \\{port} {signal}"
         cell["ports"][port] = signal
+
+    # HELD INPUTS
+    for hold in args.hold:
+        port, value = hold.split("=")
+        number = next((n for n, line in enumerate(lines)
+                       if re.fullmatch(r"  wire (width \d+ )?input \d+ \\" + port, line)), None)
+        if number is None:
+            sys.exit(f"prepare: no input {port} to hold")
+        lines[number] = re.sub(r"input \d+ ", "", lines[number])
+        width = widths["\\" + port]
+        added.append(f"  connect \\{port} {width}'" + value * width)
+
+    # MACROS
+    # A macro is cut out. Each of its outputs takes a free value in every cycle, one value for an instance
+    # and its twin in the other copy, and the inputs of the two instances join the compared outputs.
+    macro_pairs = []
+    shared_outputs = {}
+    for cell in found:
+        if cell["type"] not in boxes:
+            continue
+        copy = next((n for n, prefix in enumerate(args.copies) if cell["name"].startswith("\\" + prefix + ".")), None)
+        if copy is None:
+            sys.exit(f"prepare: macro {cell['name']} is outside the copies")
+        name = cell["name"][len(args.copies[copy]) + 2:]
+        for port, (direction, width) in boxes[cell["type"]].items():
+            if port not in cell["ports"]:
+                sys.exit(f"prepare: port {port} of macro {cell['name']} is not connected")
+            if direction == "output":
+                if (name, port) not in shared_outputs:
+                    shared_outputs[(name, port)] = new_wire(width)
+                    added += [f"  cell $anyseq \\prepare_free_{counter}", f"    parameter \\WIDTH {width}",
+                              f"    connect \\Y {shared_outputs[(name, port)]}", "  end"]
+                added.append(f"  connect {cell['ports'][port]} {shared_outputs[(name, port)]}")
+            elif direction == "input" and copy == 1:
+                twin = next((c for c in found if c["name"] == "\\" + args.copies[0] + "." + name), None)
+                if twin is None:
+                    sys.exit(f"prepare: macro {cell['name']} has no twin in the first copy")
+                macro_pairs.append((twin["ports"][port], cell["ports"][port], width))
+            elif direction != "input":
+                sys.exit(f"prepare: macro {cell['name']} has a port {port} of direction {direction}")
+        start = cell["start"]
+        while lines[start - 1].strip().startswith("attribute "):
+            start -= 1
+        lines[start:cell["stop"] + 1] = [""] * (cell["stop"] + 1 - start)
+    if macro_pairs:
+        asserts = [c for c in found if c["type"] == "$assert"]
+        if len(asserts) != 1:
+            sys.exit(f"prepare: expected one assertion to extend with the macro inputs, found {len(asserts)}")
+        width = sum(w for _, _, w in macro_pairs)
+        equal = new_wire(1)
+        extended = new_wire(1)
+        added += ["  cell $eq \\prepare_macro_inputs", "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                  f"    parameter \\A_WIDTH {width}", f"    parameter \\B_WIDTH {width}", "    parameter \\Y_WIDTH 1",
+                  "    connect \\A { " + " ".join(a for a, _, _ in macro_pairs) + " }",
+                  "    connect \\B { " + " ".join(b for _, b, _ in macro_pairs) + " }",
+                  f"    connect \\Y {equal}", "  end",
+                  "  cell $and \\prepare_obligation", "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                  "    parameter \\A_WIDTH 1", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+                  f"    connect \\A {asserts[0]['ports']['A']}", f"    connect \\B {equal}",
+                  f"    connect \\Y {extended}", "  end"]
+        rewire(asserts[0], "A", extended)
 
     # SHARED NEXT VALUES
     # A line 'TARGET ... : SOURCE ...' names registers of the unit whose next value is a function of the
@@ -236,7 +317,7 @@ def main():
     end = next(n for n in range(module, len(lines)) if lines[n] == "end")
     lines[end:end] = added
     lines[module + 1:module + 1] = declared
-    open(args.out, "w").write("\n".join(lines) + "\n")
+    open(args.out, "w").write("\n".join(line for line in lines if line) + "\n")
 
     # CHECK OF THE SHARED NEXT VALUES
     # The mutated copy's sources are tied to the original's and every other register is left free, so the
@@ -271,11 +352,12 @@ def main():
         body = [line for line in check_added if not line.startswith("  wire")]
         check_lines[end:end] = body
         check_lines[module + 1:module + 1] = wires
-        open(args.share_check, "w").write("\n".join(check_lines) + "\n")
+        open(args.share_check, "w").write("\n".join(line for line in check_lines if line) + "\n")
 
     print(f"prepare: {len(set.intersection(*covered))} register bits of {len(args.copies)} copies start from one "
           f"free state, {len(unpaired)} kept by one copy only; {len(gates)} clock gates read as enables; "
-          f"{others} registers outside the copies")
+          f"{others} registers outside the copies; {len(shared_outputs)} macro outputs free, "
+          f"{sum(w for _, _, w in macro_pairs)} macro input bits compared; held: {' '.join(args.hold) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -19,8 +19,11 @@ def main():
     parser.add_argument("--case", required=True, help="path of the case without extension")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cell", required=True, help="simulation model of the clock gate cell")
+    parser.add_argument("--miter", required=True, help="miter of the unit; its top module takes the file's name")
+    parser.add_argument("--macro", action="append", default=[], help="macro declared as a black box")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the whole case")
     parser.add_argument("--depth", type=int, default=110, help="cycles searched for a counterexample")
+    parser.add_argument("--conflicts", type=int, default=30000, help="conflict limit of each SAT call in scorr")
     parser.add_argument("unit", nargs="+", help="RTL files of the unit, top first")
     args = parser.parse_args()
 
@@ -68,13 +71,16 @@ def main():
 
     try:
         # MUTATED COPY
-        # The copy's modules take a prefix so that both units elaborate together, and the case's edit
-        # is applied to the file it names.
+        # The modules of the unit take a prefix in the copy so that both units elaborate together, and the
+        # case's edit is applied to the file it names.
         target = read(args.case + ".file").strip()
         unit = [os.path.abspath(path) for path in args.unit]
+        modules = [name for path in args.unit for name in re.findall(r"^module\s+(\w+)", open(path).read(), re.M)]
+        if not modules:
+            raise Undecided("no module in the files of the unit")
         copies = []
         for path in args.unit:
-            text = re.sub(r"\bcsi_", "mutant_csi_", open(path).read())
+            text = re.sub(r"\b(" + "|".join(modules) + r")\b", r"mutant_\1", open(path).read())
             copy = os.path.join(args.out, "mutant", "mutant_" + os.path.basename(path))
             open(copy, "w").write(text)
             copies.append(copy)
@@ -91,19 +97,33 @@ def main():
         helpers = read(args.case + ".svh")
         if helpers is not None:
             open(os.path.join(args.out, "helpers.svh"), "w").write(helpers)
+        # A case with invariants alone has no assumption to prove and runs without constraints
+        assumes = helpers is not None and not re.search(r"^\s*assign helper_assumption = 1'b1;", helpers, re.M)
         share = args.case + ".share" if os.path.exists(args.case + ".share") else None
+
+        # HELD INPUTS
+        # A line 'INPUT VALUE' of NAME.hold ties an input of the miter to a constant in every cycle. It is an
+        # assumption of the case and is named in its result.
+        holds = []
+        for line in (read(args.case + ".hold") or "").splitlines():
+            if line.strip() and not line.startswith("#"):
+                if not re.fullmatch(r"\w+ [01]", line.strip()):
+                    raise Undecided(f"{name}.hold: cannot read '{line}'")
+                holds.append(line.strip().replace(" ", "="))
+        top = os.path.splitext(os.path.basename(args.miter))[0]
 
         # MITERS
         def build(folder, defines, prepare):
             os.makedirs(os.path.join(args.out, folder), exist_ok=True)
             sources = " ".join(f"{a} {os.path.abspath(b)}" for a, b in zip(unit, copies))
             script = "\n".join([
-                f"read_verilog -sv {os.path.abspath(args.cell)}",
-                f"read_slang --top qr_miter --ignore-assertions {defines} -I. {sources} {HERE}/qr_miter.sv",
-                "hierarchy -top qr_miter",
+                f"read_verilog -sv {os.path.abspath(args.cell)}"]
+                + [f"read_verilog -sv -lib {os.path.abspath(macro)}" for macro in args.macro] + [
+                f"read_slang --top {top} --ignore-assertions {defines} -I. {sources} {os.path.abspath(args.miter)}",
+                f"hierarchy -top {top} -purge_lib",
                 "proc",
-                "add -assert obligation -if compare qr_miter",
-                "add -assume assumption -if compare qr_miter",
+                f"add -assert obligation -if compare {top}",
+                f"add -assume assumption -if compare {top}",
                 "flatten",
                 "memory -nomap",
                 "memory_map",
@@ -113,7 +133,7 @@ def main():
             open(os.path.join(args.out, folder, "build.ys"), "w").write(script)
             run(["yosys", "-q", "-l", f"{folder}/build.log", f"{folder}/build.ys"], f"{folder}/build.out")
             text = run([sys.executable, f"{HERE}/prepare_miter.py", f"{folder}/flat.il", f"{folder}/miter.il"]
-                       + prepare, f"{folder}/prepare.out")
+                       + [f"--hold={hold}" for hold in holds] + prepare, f"{folder}/prepare.out")
             log.write(text)
             for model in ("miter", "check"):
                 if os.path.exists(os.path.join(args.out, folder, model + ".il")):
@@ -121,7 +141,7 @@ def main():
 
         def aig(folder, model):
             remove = "delete t:$assume\ndelete t:$assert c:check_assert %d\n" if model == "check" else ""
-            script = (f"read_rtlil {folder}/{model}.il\nhierarchy -top qr_miter\n{remove}chformal -lower\n"
+            script = (f"read_rtlil {folder}/{model}.il\nhierarchy -top {top}\n{remove}chformal -lower\n"
                       "opt_clean\nopt -full\ntechmap\nopt -fast\nsetundef -zero\nformalff -clk2ff -ff2anyinit\n"
                       f"simplemap\ndffunmap\naigmap\nopt_clean\nstat\nwrite_aiger -zinit {folder}/{model}.aig\n")
             open(os.path.join(args.out, folder, model + "_aig.ys"), "w").write(script)
@@ -131,11 +151,11 @@ def main():
         defines = "-D HELPERS" if helpers is not None else ""
         prepare = ["--share", os.path.abspath(share), "--share-check", "miter/check.il"] if share else []
         build("miter", defines, prepare)
-        steps = []
+        steps = [hold.replace("=", " held at ") for hold in holds]
 
         # SCHEDULE LEMMA
         # The case's assumption is proved on the original unit alone, from the same start.
-        if helpers is not None:
+        if assumes:
             build("lemma", defines + " -D LEMMA", ["--copies", "original"])
             text = abc("read_aiger lemma/miter.aig; fold; strash; print_stats; pdr", "lemma/pdr.log")
             if text is None or "Property proved" not in text:
@@ -165,9 +185,9 @@ def main():
         # INDUCTION
         # Signal correspondence proves the registers of the two copies equal by induction from the
         # shared start; when it leaves none, the compared output is a constant.
-        constraint = "-c" if helpers is not None else ""
-        text = abc(f"read_aiger miter/miter.aig; strash; print_stats; scorr {constraint} -C 30000 -v; fold; "
-                   "strash; print_stats; write_aiger miter/reduced.aig", "miter/scorr.log")
+        constraint = "-c" if assumes else ""
+        text = abc(f"read_aiger miter/miter.aig; strash; print_stats; scorr {constraint} -C {args.conflicts} -v; "
+                   "fold; strash; print_stats; write_aiger miter/reduced.aig", "miter/scorr.log")
         if text is None:
             raise Undecided(f"scorr did not finish ({'; '.join(steps)})")
         sizes = re.findall(r"lat = *(\d+) +and = *(\d+)", text)

@@ -1,0 +1,1 @@
+s/^    \.test_mode (test_mode),$/    .test_mode (!test_mode),/

@@ -1,0 +1,1 @@
+s/^    macro_request <= request;$/    macro_request <= 1'b0;/

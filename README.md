@@ -118,13 +118,15 @@ Open:
   database repeat, and one thread for the whole stage did (two equal databases, about 35 minutes more a
   build, most of it in pin access). That setting is not in release 1.1, whose flow is the one that run 20
   built.
-- Mutant 102 (the pivot unit's `multiplying` flag stuck on) changes only a lane clock gate's enable. The
-  SRAM checks now sit in the SRAM models, so the main testbench catches mutant 23, but sign-off lets the
-  main bench bind nothing inside the design and takes models only for the project's own cells, and the
-  clock gate is a kit cell. The gate checks stay in the schedule testbench, which a release does not count,
-  so 102 survives at a release. So does mutant 18 of the full draw (a clock gate's test enable inverted),
-  for the same reason. In run 20 the main bench alone caught 29 of 30 and 17 of 20, and both benches 30 of
-  30 and 18 of 20.
+- Mutant 102 (lane 0's pivot flag `multiplying` stuck at 1 once it rises) and mutant 18 of the full draw
+  (the test enable of channel buffer 0's read gate inverted) only keep a clock gate open, so no port shows
+  them. The schedule testbench's gate checks catch both, and a release does not count that bench, so both
+  survive in sign-off's mutant check. `make mutant-proofs` proves each equal to the unmodified design: 102
+  on lane 0 of 2 (about 40 invariants and one assumption, which pdr proves on the original lane), and 18 on
+  the QR unit with channel buffer 0 in functional mode only (`test_mode` held at 0), since at the buffer's
+  own outputs it differs (bad case `read_gate_open`). The unit with the buffer is a stand-in in which the
+  macro's read word is free and ingress accesses never meet a QR read, as the top level ensures but this
+  proof does not show.
 - Control mutants 92 and 109 still count as survivors in sign-off's mutant check, whose own proof from a
   zero start gives up on them. `make mutant-proofs` (about 6 minutes with `-j 3`, not part of `make test`)
   proves each equal to the unmodified QR unit (`runs/05-mutants.rst`). The unit and a mutated copy start
@@ -166,7 +168,7 @@ PASS from `signoff` is sign-off.
     make views           # hand-off views: GDS, LEF, Liberty at SS, TT and FF and of the test modes,
                          # netlist, SPEF, standalone SDC of each mode
     make abutment        # two abutted copies: seam timing at SS and FF, pins and supplies, DRC at the seam
-    make mutant-proofs   # control mutants 92 and 109 proved equal to the QR unit (about 6 minutes)
+    make mutant-proofs   # mutants 92, 109, 102 and 18 proved equal to their units (17 minutes with -j 3)
     make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
     make eco-bench       # revision 1.2: the twelve bench runs on the patched copy (eco-check-model too)
     make eco-edit eco-route eco-final   # revision 1.2: ECO edit, equivalence, route and base closing stages
