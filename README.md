@@ -128,7 +128,7 @@ Open:
   macro's read word is free and ingress accesses never meet a QR read, as the top level ensures but this
   proof does not show.
 - Control mutants 92 and 109 still count as survivors in sign-off's mutant check, whose own proof from a
-  zero start gives up on them. `make mutant-proofs` (about 6 minutes with `-j 3`, not part of `make test`)
+  zero start gives up on them. `make mutant-proofs` (17 minutes with `-j 3` under load, not part of `make test`)
   proves each equal to the unmodified QR unit (`runs/05-mutants.rst`). The unit and a mutated copy start
   from one arbitrary state, are reset in the first cycle, and then agree on all 177 outputs in every cycle.
   92 closes by induction alone. 109's proof adds three invariants of the root pipeline, one assumption on
