@@ -23,6 +23,7 @@ include tests/scan/scan.mk
 include scripts/abutment/abutment.mk
 include scripts/repeat/repeat.mk
 include eco/eco.mk
+include eco/trial.mk
 
 .PHONY: test unit-tests model-accuracy signoff-function signoff-function-eco signoff-early flow-ci signoff own-checks \
 	own-checks-bad

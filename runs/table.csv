@@ -46,4 +46,5 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 21,2026-12-23,1b9f4ba,two lanes; SLVT clock tree; test mode hold repair; no mirroring,global route stage twice on one thread from run 20's tree database (equal databases; trial not in the flow),,,,-0.7,-1.3,15.4 (FF),0,not run,14-release-1-1.rst
 22,2026-12-23,219bb98,two lanes; SLVT clock tree; test mode hold repair; no mirroring,final after the SLVT ECO (clean rebuild of release 1.1; equal figures to 20b),,,,0.5,0,0.6 (FF shift and capture),0,not run,15-release-1-2.rst
 23a,2026-12-23,4c9fda7,revision 1.2 ECO on run 22's final database,edit and incremental global route (594 cells added; equivalence and frozen PASS),,,,,,,0,not run,15-release-1-2.rst
-23b,2026-12-23,abc9cff,revision 1.2 ECO on run 22's final database,detailed route of touched nets (stopped on DRT-1231 in four rounds; not finished),,,,,,,,not run,15-release-1-2.rst
+23b,2026-12-23,abc9cff,revision 1.2 ECO on run 22's final database,detailed route of touched nets and every scan enable net (DRT-1231 in two rounds; 0 violations in round 3),,,,,,,,not run,15-release-1-2.rst
+24,2026-12-23,e699faa,one buffer on one net of run 22's final database,incremental route trial (2 touched and 2779 guarded nets; 0 violations),,,,0.8,0,0.6 (FF shift and capture),0,0,15-release-1-2.rst

@@ -21,8 +21,8 @@ Revision 1.2 adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID` 0x435
 routed block of release 1.1. It is in progress and not signed off. Its specification, RTL and testbench
 patch, model, vectors and ECO scripts have landed, the patched design passes sign-off's function groups,
 and the ECO's edit of the routed block passes equivalence and the frozen placement check. Its detailed
-route has not yet finished: the router stops on pins of untouched nets that lose their access points
-(`runs/15-release-1-2.rst`). The figures of revision 1.2 come from runs 22 and 23 at `4c9fda7` and its
+route needed three rounds and extra nets before it ended clean, and nothing after the route has been
+checked (`runs/15-release-1-2.rst`). The figures of revision 1.2 come from runs 22 and 23 at `4c9fda7` and its
 successors.
 
 | Target | Specification | Release 1.1 (run 20) | Revision 1.2 (run 23) | Check | State of 1.2 |
@@ -99,13 +99,13 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Revision 1.2: the ECO's detailed route of the touched nets stops on pins of untouched nets that lose
-  their access points (DRT-1231), one pin a round and 17 to 47 minutes a round, also after every scan
-  enable net was routed again; the extraction,
-  the whole-block timing in every mode and corner, the repair by buffers and flavour swaps, the GDS and
-  the views, the project's own checks on the ECO block, its sign-off and the release run have not run.
-  The incremental route trial with a one-net change on the release 1.1 block (`make eco-route-trial`) has
-  not been recorded, and two ECO runs from one base have not been compared.
+- Revision 1.2: the ECO's detailed route stopped on pins of untouched nets that lose their access points
+  (DRT-1231), one pin a round, 17 to 47 minutes a round. Its third round, with every scan enable net and
+  the two nets found routed again, ended with no violation (run 23b). The one-net trial (`make
+  eco-route-trial`, run 24) found the cause and routes clean by also routing about 2,800 untouched nets,
+  which the ECO's bar of routing only touched nets does not allow. The ECO block's repair, fill,
+  extraction, timing in every mode and corner, GDS, views, own checks and sign-off, the release run and
+  a comparison of two ECO runs have not run (`runs/15-release-1-2.rst`).
 - The patched copy keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
   unit test of the register block takes 0 and 0xF as equal in the core's copy, so it would not see a
   committed 0 arriving as 0xF. `tests/back` drives the old 66-bit configuration and tests no mask.
