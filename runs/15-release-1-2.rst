@@ -153,9 +153,30 @@ The incremental route therefore works on this block, but only with about 2,800 u
 again, which the bar of routing only touched nets does not allow, and at the memory of a full route. The
 guard covers the first three passes only and over-counts, since it reads only the preferred access point.
 
+Run 23c, the base's electrical repair on the ECO block
+------------------------------------------------------
+
+The base flow's electrical repair stage, run on the routed ECO block, found the patch logic too weak for its
+loads:
+
+.. code-block:: text
+
+   electrical misses at SS on the routed block (slew, capacitance): 175 2
+   electrical misses at SS after 3 flavour swaps (slew, capacitance): 136 2
+   [INFO RSZ-0038] Inserted 7 buffers in 2 nets.
+   [INFO DPL-0034] Detailed placement failed on the following 8 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Release 1.1 had none of these misses. The patch module was mapped with unit-size cells and no load. The two
+nets were not named before this record; the selects that reach all 38 bits of the pair register are the
+likely ones. The stage's reroute branch
+then buffered them and resized ``eco_rank_patch_6``, and with every start cell locked the placer found no
+site for the seven buffers and the resized cell. The fix belongs in the edit stage: buffer or size the
+patch's high-fanout nets when the cells are added, before any routing. It has not been made.
+
 What was not run
 ----------------
 
-- The ECO block's electrical repair, fill, extraction, flavour swaps, reports in every mode and corner,
+- The ECO block's fill, extraction, flavour swaps, reports in every mode and corner,
   GDS, views, the project's own checks and sign-off; the paths through new cells before and after repair.
 - Two ECO runs from one base, compared file by file.

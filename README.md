@@ -103,7 +103,9 @@ Open:
   (DRT-1231), one pin a round, 17 to 47 minutes a round. Its third round, with every scan enable net and
   the two nets found routed again, ended with no violation (run 23b). The one-net trial (`make
   eco-route-trial`, run 24) found the cause and routes clean by also routing about 2,800 untouched nets,
-  which the ECO's bar of routing only touched nets does not allow. The ECO block's repair, fill,
+  which the ECO's bar of routing only touched nets does not allow. On the routed ECO block the patch
+  logic, mapped with unit-size cells, gave 175 slew misses at SS on two nets, and the base's
+  electrical repair could not place its buffers among the locked cells (run 23c). Repair, fill,
   extraction, timing in every mode and corner, GDS, views, own checks and sign-off, the release run and
   a comparison of two ECO runs have not run (`runs/15-release-1-2.rst`).
 - The patched copy keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
