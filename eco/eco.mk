@@ -27,7 +27,7 @@ eco-synth: eco-source
 ECO_BUILD ?= $(or $(BUILD),build)/eco/flow
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_ENV = ECO_BASE=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD) THREADS=$(THREADS) TMPDIR=/tmp
-ECO_EDIT_INPUTS := eco/rank_edit.tcl eco/rank_registers.tcl eco/rank_patch_ports.tcl $(FLOW_COMMON)
+ECO_EDIT_INPUTS := eco/rank_edit.tcl constraints/func.sdc eco/rank_registers.tcl eco/rank_patch_ports.tcl $(FLOW_COMMON)
 
 define eco_stage
 	@mkdir -p $(ECO_LOGS)
@@ -67,7 +67,8 @@ $(ECO_BUILD)/8_1_equiv.ok: $(ECO_BUILD)/8_1_edit.odb
 # A round that stops on pins without access points lists them for the next round, at most ECO_ROUTE_ROUNDS rounds
 ECO_ROUTE_ROUNDS ?= 4
 
-$(ECO_BUILD)/6_2_route.odb: $(ECO_BUILD)/8_1_edit.odb $(ECO_BUILD)/8_1_equiv.ok eco/rank_route.tcl $(FLOW_COMMON)
+$(ECO_BUILD)/6_2_route.odb: $(ECO_BUILD)/8_1_edit.odb $(ECO_BUILD)/8_1_equiv.ok eco/rank_route.tcl eco/window_guard.tcl \
+		$(FLOW_BUILD)/final.def $(FLOW_COMMON)
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_LOGS)
 	@rm -f $(ECO_BUILD)/reports/route_unroute.txt
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \

@@ -7,7 +7,7 @@ set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 
-load_stage $base_dir/final.odb SS
+load_stage_corners $base_dir/final.odb {SS FF}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set eco_prefix eco_rank
@@ -372,8 +372,84 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     continue
   }
-  dict set start_places $name [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  dict set start_places $name [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]]
   $inst setPlacementStatus LOCKED
+}
+detailed_placement
+
+# ELECTRICAL AND HOLD REPAIR OF THE NEW LOGIC
+# The patch logic comes mapped with unit-size cells and no load, and it loads existing nets: one select register of
+# the argmax reached 69 pins, and its inverter in the patch 65 (run 23c: 175 slew misses at SS on the routed block and
+# a setup miss of 381.8 ps). Here, before any routing, the repair may size new cells and buffer any net that joins a
+# new cell. Every other net is dont_touch, and so are the clock nets and every start cell that drives a net open to
+# repair. The repair buffers a net before its loads, and stops on a load whose cell is dont_touch, so the other start
+# cells are left free; the check further down fails if any start cell changes its master. Setup is not repaired
+# here, since setup repair resizes cells on the path, start cells too; what is left goes to the flavour swaps after
+# routing. Wires are estimated from placement at SS and FF, and hold is repaired with the test mode holds, as after
+# the tree in the base flow.
+set ::clock_tree_built 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_clock_wire_rc
+set repair_nets {}
+foreach inst $eco_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set clock_net 0
+    foreach other [$net getITerms] {
+      if {[[$other getMTerm] getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    if {!$clock_net} {
+      dict set repair_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $repair_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+dict for {name net} $repair_nets {
+  set driver [driver_inst $net]
+  if {$driver ne "NULL" && [dict exists $start_places [$driver getName]]} {
+    $driver setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+read_constraints $sdc_func
+estimate_parasitics -placement
+set repair_before [timing_summary "edited block before repair, estimated wires, SS and FF"]
+free_test_controls
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+hold_test_controls
+estimate_parasitics -placement
+repair_hold_with_test_modes $hold_margin
+estimate_parasitics -placement
+set repair_after [timing_summary "edited block after repair, estimated wires, SS and FF"]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+# Cells that the repair added are new cells of the ECO; they and the resized new cells are placed again, with every
+# start cell still locked
+set eco_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name]} {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      error "start cell $name lost its lock in the repair"
+    }
+    continue
+  }
+  lappend eco_insts $inst
+  dict set new_names $name 1
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -390,9 +466,9 @@ set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_places $name]} continue
-  lassign [dict get $start_places $name] location orient
-  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    puts "eco: $name moved from $location $orient to [$inst getLocation] [$inst getOrient]"
+  lassign [dict get $start_places $name] location orient status master
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+    puts "eco: $name moved or changed from $location $orient $master to [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
     incr moved
   }
 }
@@ -473,13 +549,19 @@ foreach inst $eco_insts {
     set class register
   } elseif {[string match ${eco_prefix}_patch_* $name]} {
     set class patch
-  } else {
+  } elseif {[string match ${eco_prefix}_* $name]} {
     set class copy
+  } else {
+    set class repair
   }
   puts $handle "$class $name [[$inst getMaster] getName] [$inst getLocation]"
 }
 close $handle
 puts "eco: [llength $eco_insts] new cells, [dict size $touched] nets to route"
+set handle [open $report_dir/edit_repair.txt w]
+puts $handle $repair_before
+puts $handle $repair_after
+close $handle
 
 write_db $eco_dir/8_1_edit.odb
 write_verilog -remove_cells [physical_masters] $eco_dir/8_1_edit.v

@@ -34,24 +34,27 @@ if {[file exists $unrouted_list]} {
   close $handle
 }
 
-# The first two rounds of the ECO on the release 1.1 block each stopped on the scan enable pin of a flop on an
-# untouched scan enable net, 17 and 20 minutes in. Every net that reaches a scan enable pin is therefore routed again.
-# The nets hold a constant in every mode, so their new wires move no timing.
-set scan_enable_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE" && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
-      dict set scan_enable_nets [$net getName] $net
-      break
-    }
+# NETS ACROSS THE ROUTER'S WINDOWS
+# The first rounds of this stage on the release 1.1 block stopped on DRT-1231 at pins of untouched nets: two scan
+# enable pins, then two scan inputs of the score buffer's write data registers. Every such pin was on a net that the
+# window check (eco/window_guard.tcl) finds at risk, so those nets lose their wires before routing, as in the
+# one-net trial. The wires come from the release 1.1 DEF, which the untouched nets share with this database.
+source eco/window_guard.tcl
+set guard [window_guard_nets [ord::get_db_block] $::env(ECO_BASE)/final.def]
+set guarded 0
+set handle [open $report_dir/route_window_nets.txt w]
+foreach name [lsort [dict get $guard at_risk]] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "the window check names $name, which the edited block lacks"
   }
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  puts $handle $name
+  incr guarded
 }
-dict for {name net} $scan_enable_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: wires of [dict size $scan_enable_nets] scan enable nets removed"
+close $handle
+puts "eco: [dict get $guard crossing] nets have M2 pins across a window edge; $guarded untouched nets at risk lose their wires"
 
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
