@@ -165,3 +165,20 @@ eco-paths: $(ECO_PATHS)
 $(ECO_BUILD)/reports/eco_paths_%.txt: eco/rank_paths.tcl
 	$(call eco_stage,9_paths_$*,STAGE=$$(echo $* | sed 's/_[SF][SF]$$//') CORNER=$$(echo $* | sed 's/.*_//') \
 		openroad -threads 4 -no_splash -exit eco/rank_paths.tcl)
+
+# REPEATED ECO
+# A second ECO run from the same base database, in a folder of its own, must give equal files at the same thread
+# count. GDS and SPEF are compared without their time stamps.
+ECO_REPEAT ?= $(or $(BUILD),build)/eco/flow_repeat
+ECO_COMPARE_FILES := rank_patch.json 8_1_edit.odb 8_1_edit.v scan_chains.txt 6_2_route.odb 6_3_route_repair.odb \
+	7_filled.odb 7_filled.spef final.odb final.def final.v final.spef final.gds
+
+.PHONY: eco-repeat eco-compare
+
+eco-repeat:
+	$(MAKE) ECO_BUILD=$(ECO_REPEAT) $(ECO_REPEAT)/6_2_route.odb
+	$(MAKE) -o $(ECO_REPEAT)/6_2_route.odb FLOW_BUILD=$(ECO_REPEAT) $(ECO_REPEAT)/final.gds $(ECO_REPEAT)/final.def \
+		$(ECO_REPEAT)/final.spef
+
+eco-compare:
+	python3 scripts/repeat/compare_builds.py $(ECO_BUILD) $(ECO_REPEAT) --files $(ECO_COMPARE_FILES)

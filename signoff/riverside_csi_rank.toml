@@ -30,16 +30,19 @@ max = 0
 
 # The patched synthesis adds 133 cells to the five changed units, 50 of them registers. The ECO cannot map those
 # cones afresh, so it copies the next-state cones of the parallel registers (179 cells) and adds the patch logic (365
-# cells), 594 cells at the edit stage. The bound leaves 106 more for repair buffers and antenna diodes.
+# cells), 594 cells, and the edit stage's repair buffers the new logic (23 cells in run 25). The bound leaves about
+# 80 more for antenna diodes and hold buffers.
 [[goal]]
 figure = "cells_added"
 max = 700
 
-# Every net that joins a new cell loses its wires, 865 nets at the edit stage. The bound leaves room for the nets of
-# repair buffers and diodes.
+# Every existing net that joins a new cell loses its wires (271 that existed in release 1.1, in run 25's edit stage).
+# The route also takes the wires off the untouched nets that the window check finds at risk of a pin without access
+# point (DRT-1231), 2,757 of them, and routes them again from their guides (eco/rank_route.tcl). The bound is the sum
+# of both, 3,028, and about 70 more for nets of antenna repair.
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 3100
 
 # MASK CROSSING
 [[crossing]]
