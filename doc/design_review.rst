@@ -229,7 +229,8 @@ testbench.
        time and memory. The ECO routes in a session that has not extracted and writes the database
        before extraction, then times the whole block in every mode at SS and FF and closes what is left
        with added buffers and same-footprint swaps.
-     - ``make eco-route-trial`` on the release 1.1 database; the ECO run's whole-block timing
+     - ``make eco-route-trial`` on the release 1.1 database (run 24); the ECO run's whole-block timing
+       in func, shift and capture at SS and FF (run 25)
    * - E3
      - New APB shadow and transfer flops sit at the south centre among ``core_clk`` flops. In a
        ``core_clk`` chain an ``apb_clk`` flop (mean arrival 58.1 ps at FF) feeds a ``core_clk`` flop
@@ -254,5 +255,7 @@ testbench.
        moves, so ``cells_moved`` is at least 1 and the kept placement fails.
      - moderate
      - Repair after the ECO uses added buffers and same-footprint flavour swaps only, and the edit stage
-       locks every start cell while the new ones are placed and stops if any start cell moved.
-     - sign-off's ``frozen`` check and its ``cells_moved`` figure on the ECO configuration
+       locks every start cell while the new ones are placed and stops if any start cell moved or changed
+       its master. The new logic is sized and buffered in the edit stage, before routing, since the
+       repair after routing found no free site for its buffers once the fill was back (run 23c).
+     - sign-off's ``frozen`` check and its ``cells_moved`` figure on the ECO configuration (run 25)

@@ -13,6 +13,79 @@ Every figure comes from run 20, the run of release 1.1: one ``make signoff`` fro
 ``cfe798f``, on which the macro gives SIGNOFF PASS under the release bars and passes every check of our
 own (``runs/14-release-1-1.rst``). Pin and strap positions were read from its LEF view.
 
+Revision 1.2
+------------
+
+Revision 1.2 adds the rank restriction, ``CTRL.RANK_ALLOW`` in bits 11:8, as an ECO on the routed block of
+release 1.1. The interface note gives the field and its outcomes. For the chip team:
+
+- **Ports and pins.** None differ. The outline, every pin's shape, layer and place, the supply pins and the
+  keep-out are those of release 1.1: sign-off's ``frozen`` check keeps ports, pins, pin order, outline and
+  the place of every cell of release 1.1, and ``make eco-lef-equal`` compares the abstract of the ECO
+  block with release 1.1's, the date line aside. Placement, abutment, power hook-up and the seam are as
+  written below.
+- **Registers.** ``ID`` reads 0x4353_4902. ``CTRL`` resets to 0x0000_0F00 and has ``RANK_ALLOW`` in bits
+  11:8; bits 15:12 read 0. Software that writes ``CTRL`` with bits 11:8 at 0, as release 1.1's drivers do,
+  allows every rank, so their reports are those of release 1.1 bit for bit. The field takes effect only
+  through ``COMMIT``, as the enable and carrier bits do.
+- **Timing.** The port budgets and constraints of every mode are those of release 1.1. The ECO block's
+  own timing and views are new, and the top must read the views of revision 1.2.
+- **Test.** 50 new scan flops stand in the chains, each just ahead of the register that it parallels, so
+  every chain keeps one clock. The chain lengths change; their inversion does not, since each chain gains
+  an even number of flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Chain
+     - Clock
+     - Release 1.1
+     - Revision 1.2
+     - Inverting
+   * - 0, 1
+     - ``core_clk``
+     - 1,986 each
+     - 1,986 each
+     - no
+   * - 2
+     - ``core_clk``
+     - 1,986
+     - 1,990
+     - no
+   * - 3
+     - ``core_clk``
+     - 1,987
+     - 2,003
+     - yes
+   * - 4
+     - ``core_clk``
+     - 1,986
+     - 2,002
+     - no
+   * - 5
+     - ``core_clk``
+     - 1,986
+     - 1,992
+     - no
+   * - 6
+     - ``core_clk``
+     - 1,987
+     - 1,987
+     - yes
+   * - 7
+     - ``apb_clk``
+     - 217
+     - 225
+     - yes
+
+A full load of the longest chain takes 2,003 cycles in revision 1.2, 20.03 us at 100 MHz.
+
+The views of revision 1.2 are written by the same targets from the ECO's final database into
+``build/eco/views`` (``make eco-own-checks``), with the same file names as release 1.1's. The
+figures of revision 1.2 are in the README's status table and in the run record of revision 1.2; every
+other figure in these notes is release 1.1's.
+
 Placement and abutment
 ----------------------
 

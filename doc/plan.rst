@@ -505,8 +505,15 @@ edits the routed database:
 - New flops join the scan chain just ahead of the register that they parallel, which has their clock,
   so every chain keeps one clock.
 - New cells go into free sites next to the cells that they join while every start cell is locked.
-  Equivalence with the patched synthesis runs before any routing. Only nets that touch a new cell lose
-  their wires, and the incremental global route and the detailed route connect them again.
+- The new logic is then repaired on wires estimated from placement, before any routing: electrical
+  repair and hold repair may size new cells and buffer nets that join a new cell, while every other net,
+  the clock nets and the start cells that drive open nets are dont_touch. The patch comes mapped with
+  unit-size cells, and one of its selects loads 65 pins.
+- Equivalence with the patched synthesis runs before any routing. Nets that touch a new cell lose their
+  wires, and the incremental global route and the detailed route connect them again. So do the untouched
+  nets whose pins the detailed router would find without an access point on a routed block (DRT-1231);
+  a check of the router's windows lists them before routing (about 2,800 on this block). This routes far
+  more than the touched nets, and we list it as an open item against the aim of routing only those.
 
 From the routed ECO on, the block goes through the base flow's own later stages: the electrical repair,
 the fill and extraction, and the flavour swaps, which change cells only to their twins of the same

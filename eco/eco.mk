@@ -100,7 +100,7 @@ eco-final: $(ECO_BUILD)/6_2_route.odb
 # The base's checks run on the ECO build with their own output folders. The four-state simulation and the model
 # check run on the patched copy. The abstract must equal release 1.1's, since pins and outline are kept.
 ECO_VIEWS := $(or $(BUILD),build)/eco/views
-ECO_CHECK_VARS = FLOW_BUILD=$(ECO_BUILD) VIEWS_BUILD=$(ECO_VIEWS) CHECKS_BUILD=$(or $(BUILD),build)/eco/checks \
+ECO_CHECK_VARS = FLOW_BUILD=$(ECO_BUILD) VIEWS_BUILD=$(ECO_VIEWS) CHECKS_BUILD=$(or $(BUILD),build)/eco/checks SCAN_DB=$(ECO_BUILD)/final.odb \
 	SCAN_DIR=$(or $(BUILD),build)/eco/scan ABUTMENT_OUT=$(or $(BUILD),build)/eco/abutment \
 	ABUTMENT_NETLIST=$(ECO_BUILD)/final.v ABUTMENT_DEF=$(ECO_BUILD)/final.def ABUTMENT_GDS=$(ECO_BUILD)/final.gds \
 	ABUTMENT_SPEF=$(ECO_BUILD)/final.spef

@@ -174,6 +174,80 @@ then buffered them and resized ``eco_rank_patch_6``, and with every start cell l
 site for the seven buffers and the resized cell. The fix belongs in the edit stage: buffer or size the
 patch's high-fanout nets when the cells are added, before any routing. It has not been made.
 
+Run 25, the ECO with repair at the edit and a guarded route
+------------------------------------------------------------
+
+Run 25 is the ECO again on run 22's final database, at ``784fe66`` with twelve threads, after two changes.
+
+- The 23c record named the nets. The worst setup path of the routed ECO block, -381.8 ps at SS, ran from
+  the select register ``u_wideband.u_argmax.macro_pipe[3]`` (69 loads, 695 ps of slew) through the patch's
+  inverter ``eco_rank_patch_6`` (65 loads, 815 ps) into all 38 bits of the pair register. The edit stage
+  now repairs the new logic before any routing: ``repair_design`` and hold repair with the test-mode holds,
+  on wires estimated from placement at SS and FF, may size the new cells and buffer every net that joins a
+  new cell. Every other net is dont_touch, and so are the clock nets and every start cell that drives an
+  open net. Setup is not repaired at the edit, since setup repair resizes start cells too. A first try
+  with every start cell dont_touch stopped the repair (RSZ-3006: it buffers a net before its loads and
+  refuses a dont_touch load), so the loads stay free and the stage's check now also fails on a start cell
+  whose master changed.
+- The route takes the wires off the untouched nets that the window check of run 24 finds at risk of
+  DRT-1231, in place of the rounds and the scan-enable reroute of run 23. The check moved to
+  ``eco/window_guard.tcl``; on run 22's database it lists the same 2,779 nets as run 24.
+
+.. code-block:: text
+
+   eco: 50 registers, 179 cells copied from the cones of their parallel registers
+   eco: 365 patch cells, 50 D pins driven by the patch logic
+   edited block before repair, estimated wires, SS and FF: setup WNS -332.5 ps, TNS -11124.7 ps; hold WNS -1.9 ps
+   [INFO RSZ-0038] Inserted 21 buffers in 6 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   edited block after repair, estimated wires, SS and FF: setup WNS -11.2 ps, TNS -92.1 ps; hold WNS 4.0 ps
+   eco: 617 new cells, 888 nets to route
+   eco: 3816 nets have M2 pins across a window edge; 2757 untouched nets at risk lose their wires
+   routing violations after the ECO's detailed routing: 0
+   electrical misses at SS on the routed block (slew, capacitance): 0 0
+   routed, extracted, SS and FF: setup WNS 0.3 ps, TNS 0.0 ps; hold WNS 3.0 ps, TNS 0.0 ps
+   3 endpoints under 10 ps at SS, 8 cells swapped to SLVT, 0 kept for hold
+   func at SS, extracted: setup WNS 10.3 ps, TNS 0.0 ps; hold WNS 31.2 ps, TNS 0.0 ps
+   func at FF, extracted: setup WNS 189.9 ps, TNS 0.0 ps; hold WNS 3.0 ps, TNS 0.0 ps
+   shift at FF, extracted: setup WNS 3699.1 ps, TNS 0.0 ps; hold WNS 0.7 ps, TNS 0.0 ps
+   capture at FF, extracted: setup WNS 3699.1 ps, TNS 0.0 ps; hold WNS 0.7 ps, TNS 0.0 ps
+
+The estimated -11.2 ps at the edit is on ``u_r_bcast.config_bank[1][66]`` to ``[69]``, the new mask bits of
+the R broadcast's configuration bank, whose copied cones load the enable of the bank's other bits; the
+next 23 endpoints under zero there carry no new cell and met timing in release 1.1, so most of the figure
+is the estimate. Routed and extracted, the ECO block met setup by 0.3 ps before the base's flavour swaps
+and by 10.3 ps after eight of them, all on start cells (same footprint, no wire moved).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run 25
+   * - Cells added, by class
+     - 617: 50 registers, 179 copied cone cells, 365 patch cells, 23 repair buffers (21 electrical, 2 hold)
+   * - Start cells moved or resized by the edit
+     - 0 and 0 (sign-off frozen on the edit and the route stage)
+   * - Nets routed again
+     - 888 touched nets (271 of them from release 1.1) and 2,757 guarded untouched nets; sign-off counts
+       2,790 start nets whose wires changed
+   * - Detailed route
+     - one round, 46 min 14 s, 36.5 GB peak; violations 8,703, 983, 673, 51, 4, 4, 0
+   * - Edit stage, repair included
+     - 269 s (38 s in run 23, without the repair)
+   * - Route repair, fill, swaps, six timing reports, GDS
+     - 155 s, 99 s, 269 s, about 140 s each, and the GDS; about 25 minutes
+   * - Flavour swaps after routing
+     - 8 start cells to SLVT for setup, none to a slower flavour for hold
+
+Against the base flow's 64 minutes from an empty folder (run 20) or 128 minutes beside other work (run 22),
+the ECO took about 80 minutes, most of it the detailed route, whose guard routes about 2,800 nets where the
+bar of routing only touched nets allows 271. That bar is not met, and the cost is the memory and most of the
+time of a full route: we list it as open.
+
+A second edit stage from the same base database, in its own folder (``make eco-repeat``, first step) gave
+``rank_patch.json``, ``8_1_edit.odb``, ``8_1_edit.v`` and ``scan_chains.txt`` equal byte for byte.
+
 What was not run
 ----------------
 

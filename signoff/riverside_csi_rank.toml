@@ -91,4 +91,4 @@ reason = "scan flops are swapped in and stitched by placement after synthesis; t
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "+test=workload +data=$source/tests/cases/bench/"
