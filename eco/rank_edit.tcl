@@ -226,11 +226,23 @@ proc port_spec_net {spec} {
       return [pin_net [find_inst $name] QN]
     }
     port {
+      # The patch reads an input port behind the port's input buffer, as the block's own logic does, so that
+      # no port meets logic without a buffer
       set bterm [[ord::get_db_block] findBTerm $name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "no connected port $name"
       }
-      return [$bterm getNet]
+      set buffers {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          dict set buffers [$inst getName] [[lindex [output_iterms $inst] 0] getNet]
+        }
+      }
+      if {[dict size $buffers] == 0} {
+        error "port $name has no input buffer"
+      }
+      return [dict get $buffers [lindex [lsort [dict keys $buffers]] 0]]
     }
     d {
       return [pin_net [find_inst $name] D]

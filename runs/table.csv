@@ -49,3 +49,6 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 23b,2026-12-23,abc9cff,revision 1.2 ECO on run 22's final database,detailed route of touched nets and every scan enable net (DRT-1231 in two rounds; 0 violations in round 3),,,,,,,,not run,15-release-1-2.rst
 24,2026-12-23,e699faa,one buffer on one net of run 22's final database,incremental route trial (2 touched and 2779 guarded nets; 0 violations),,,,0.8,0,0.6 (FF shift and capture),0,0,15-release-1-2.rst
 23c,2026-12-23,e24f35c,revision 1.2 ECO on run 22's final database,electrical repair of the routed ECO block (175 slew and 2 capacitance misses at SS; legalization of 8 cells failed),,,,,,,,not run,15-release-1-2.rst
+25a,2026-12-23,784fe66,revision 1.2 ECO on run 22's final database,edit with repair of the new logic (617 cells added; equivalence and frozen PASS; estimated setup -11.2 ps),,,,,,,0,not run,15-release-1-2.rst
+25b,2026-12-23,784fe66,revision 1.2 ECO on run 22's final database,detailed route of 888 touched and 2757 guarded nets (one round; 0 violations; 46 min; 36.5 GB),,,,,,,,not run,15-release-1-2.rst
+25c,2026-12-23,784fe66,revision 1.2 ECO on run 22's final database,final after 8 SLVT swaps (0 electrical misses after routing),,,,10.3,0,0.7 (FF shift and capture),0,see signoff,15-release-1-2.rst
