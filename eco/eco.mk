@@ -124,13 +124,13 @@ eco-lef-equal:
 
 eco-lef-equal-bad:
 	@mkdir -p $(ECO_VIEWS)/bad
-	@sed 's/^\(\s*ORIGIN\s\+\)\(\S\+\)/\1 0.001/' $(ECO_LEF) > $(ECO_VIEWS)/bad/moved_origin.lef
-	@if python3 eco/lef_equal.py $(BASE_LEF) $(ECO_VIEWS)/bad/moved_origin.lef > $(ECO_VIEWS)/bad/lef_equal.log 2>&1; then \
-		echo "eco-lef-equal-bad: a moved origin passed, but must fail"; exit 1; \
+	@sed 's/^\(\s*SIZE\s\+\S\+\s\+BY\s\+\)\S\+/\1 226.9/' $(ECO_LEF) > $(ECO_VIEWS)/bad/taller_outline.lef
+	@if python3 eco/lef_equal.py $(BASE_LEF) $(ECO_VIEWS)/bad/taller_outline.lef > $(ECO_VIEWS)/bad/lef_equal.log 2>&1; then \
+		echo "eco-lef-equal-bad: a taller outline passed, but must fail"; exit 1; \
 	fi
 	@grep -q "^LEF DIFFERS" $(ECO_VIEWS)/bad/lef_equal.log \
 		|| { echo "eco-lef-equal-bad: failed without the expected message"; cat $(ECO_VIEWS)/bad/lef_equal.log; exit 1; }
-	@echo "eco-lef-equal-bad: a moved origin fails as expected"
+	@echo "eco-lef-equal-bad: a taller outline fails as expected"
 
 eco-own-checks-bad: eco-lef-equal-bad
 

@@ -289,11 +289,36 @@ The base of runs 25 and 26, run 22's build, gave SIGNOFF PASS with ``--record`` 
 ``-j 5`` beside other work) and wrote a ``runs/signoff.csv`` equal to the committed one. Every own check of the
 base passed on run 22's build and each failed on its bad inputs (``make -k own-checks own-checks-bad``).
 
+Run 26's sign-off and own checks
+--------------------------------
+
+``signoff run signoff/riverside_csi_rank.toml --record -j 10`` on run 26's block (``3daaf53``), 35 minutes
+beside the own checks:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  goals        6 of 6 items passed
+   figures: bench_report_cycles=3454 synth_cells=95455 die_area_um2=34292 core_area_um2=34129 cell_area_um2=14194
+   wire_length_um=5.7476e+05 power_mw=70.202 period_ns=0.941 setup_slack_ns=0.010334 hold_slack_ns=0.000708
+   timed_endpoints=86749 exceptions=24 excepted_endpoints=3574 max_delays_ns=15.941
+   SIGNOFF PASS riverside_csi_rank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make -k eco-own-checks eco-own-checks-bad THREADS=2`` (50 minutes): clock and cell checks, scan shift of
+all eight chains with the new lengths (1,990, 2,003, 2,002, 1,992 and 225 flops among them), hold classes,
+abutment timing at SS and FF, geometry and DRC at the seam, four-state, model check, the views with
+their compare (worst 0.8 ps), SDC load and port slack (worst 0.52 ps), and the abstract equal to release
+1.1's (5,090 lines) all passed. The bad case of the LEF compare did not fail in that run: it moved an
+``ORIGIN`` line, which the abstract does not have. It now makes the outline taller, and fails as expected
+(``make eco-lef-equal-bad``, run by hand after the fix).
+
 What was not run
 ----------------
 
 - A second ECO run through the detailed route, for a compare of all its files (``make eco-repeat
-  eco-compare``). Only the edit stage was run twice (run 25), and its four files were equal; run 26's edit
-  has not been repeated.
+  eco-compare``). Only the edit stage was run twice, in run 25 and again in run 26, and each time its four
+  files (``rank_patch.json``, ``8_1_edit.odb``, ``8_1_edit.v``, ``scan_chains.txt``) were equal byte for byte.
 - The release run of section 6: ``make signoff`` from a clean checkout with an empty build folder and home,
   with ``--record`` and then ``--release``.

@@ -18,24 +18,35 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 ## Status
 
 Revision 1.2 adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID` 0x4353_4902) as an ECO on the
-routed block of release 1.1. It is in progress and not signed off. Its specification, RTL and testbench
-patch, model, vectors and ECO scripts have landed, the patched design passes sign-off's function groups,
-and the ECO's edit of the routed block passes equivalence and the frozen placement check. Its detailed
-route needed three rounds and extra nets before it ended clean, and nothing after the route has been
-checked (`runs/15-release-1-2.rst`). The figures of revision 1.2 come from runs 22 and 23 at `4c9fda7` and its
-successors.
+routed block of release 1.1. Run 26 (`3daaf53`, on run 22's final database of
+release 1.1 at `219bb98`) edited, routed, repaired and timed the ECO block, and it meets timing in func,
+shift and capture at SS, TT and FF with no start cell moved. `signoff run signoff/riverside_csi_rank.toml
+--record` on run 26's block gave SIGNOFF PASS (29 checks; figures in `runs/signoff.csv` under
+`riverside_csi_rank`), and every own check of the ECO block passed. It is not released: the release run and
+`--release` have not run. Open: a second ECO run through the route for a file compare, the release run
+from a clean checkout, the tag, and the route's extra nets (below). Records: `runs/15-release-1-2.rst`.
 
-| Target | Specification | Release 1.1 (run 20) | Revision 1.2 (run 23) | Check | State of 1.2 |
+| Target | Specification | Release 1.1 (run 20) | Revision 1.2 (runs 23 to 26) | Check | State of 1.2 |
 |---|---|---|---|---|---|
 | Reports with every rank allowed equal release 1.1's | bit for bit | | the eleven runs' expected reports equal, byte for byte | `make eco-reports-equal` | met |
 | Bench with masks, bit-exact with the model | BENCH PASS | 15 of 15 items | 16 of 16 items, twelve runs with `masks` | sign-off bench, ECO configuration | met |
 | Model check on the patched copy | PASS | PASS | PASS, 12 runs | `make eco-check-model` | met |
 | Mutants caught | 85% and 70% | 96.7% and 85.0% | 96.7% and 85.0% | sign-off mutants, ECO configuration | met |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage, ECO configuration | met |
-| Edited block against the patched synthesis | proved equal | | 6 of 6 items, before routing | sign-off equiv on the edit stage | met at the edit |
-| Start cells moved | 0 | | 0 at the edit stage | sign-off frozen | met at the edit |
-| Cells added | at most 700 | | 594 at the edit stage | sign-off frozen | met at the edit |
-| Routing, timing, DRC, LVS, views of the ECO block | as release 1.1 | met | not reached | `make signoff` | open |
+| Edited block against the patched synthesis | proved equal | | 6 of 6 items, before routing (run 26) | sign-off equiv on the edit stage | met |
+| Start cells moved | 0 | | 0, and 0 resized by the edit (run 26) | sign-off frozen | met |
+| Cells added | at most 700 | | 615: 50 registers, 179 copied cone cells, 365 patch cells, 21 repair buffers (run 26) | sign-off frozen | met |
+| Nets routed again | only touched nets (our aim); at most 3,100 (our bound) | | 886 touched nets and 2,757 untouched nets at risk of DRT-1231 (run 26) | sign-off frozen, goal | aim not met; see Open |
+| Setup, func, shift and capture, SS, TT and FF | not negative | +0.5 ps (func, SS) | +10.3 ps (func, SS) after 8 SLVT swaps (run 26) | sign-off slack, 54 items | met |
+| Hold, func, shift and capture, SS, TT and FF | not negative | +0.6 ps (shift and capture, FF) | +0.7 ps (shift and capture, FF), +2.8 ps (func, FF) (run 26) | sign-off slack, 54 items | met |
+| Routing | no violation | 0 | 0 after one route round of 44.5 min, 36.6 GB (run 26) | sign-off routing, drc, lvs | met |
+| Electrical | Liberty's limits | none over | 0 slew and capacitance misses (run 26) | sign-off electrical | met |
+| Sign-off of the ECO block | SIGNOFF PASS | PASS, `--record` and `--release` | PASS with `--record`, 29 checks, frozen and goals included (run 26) | `signoff run`, ECO configuration | met with `--record`; `--release` not run |
+| Own checks of the ECO block | PASS, each failing on its bad input | PASS | clock, SLVT 2.1%, scan shift of 8 chains with the new lengths, hold classes, abutment timing, geometry and DRC, four-state, model check, views, views-compare (0.8 ps worst), port slack (0.52 ps worst), LEF equal to release 1.1's: PASS (run 26) | `make eco-own-checks` | met |
+
+The v1.1 base of the ECO, run 22's build, gave SIGNOFF PASS with `--record` this session (28 checks) and
+wrote the committed `runs/signoff.csv` unchanged; every own check of the base passed and failed on its bad
+inputs.
 
 Release 1.1 (tag `v1.1`) is signed off: run 20, one `make signoff THREADS=12` in a fresh clone of `cfe798f`
 with an empty build folder and home, gave SIGNOFF PASS with `--record` (28 checks), and `signoff run
@@ -99,15 +110,16 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Revision 1.2: the ECO's detailed route stopped on pins of untouched nets that lose their access points
-  (DRT-1231), one pin a round, 17 to 47 minutes a round. Its third round, with every scan enable net and
-  the two nets found routed again, ended with no violation (run 23b). The one-net trial (`make
-  eco-route-trial`, run 24) found the cause and routes clean by also routing about 2,800 untouched nets,
-  which the ECO's bar of routing only touched nets does not allow. On the routed ECO block the patch
-  logic, mapped with unit-size cells, gave 175 slew misses at SS on two nets, and the base's
-  electrical repair could not place its buffers among the locked cells (run 23c). Repair, fill,
-  extraction, timing in every mode and corner, GDS, views, own checks and sign-off, the release run and
-  a comparison of two ECO runs have not run (`runs/15-release-1-2.rst`).
+- Revision 1.2, route: a detailed route on the routed block stops on pins of untouched nets whose access
+  points the router loses (DRT-1231) unless those nets lose their wires too (runs 23b and 24). The ECO's
+  route therefore takes the wires off the 2,757 untouched nets that the window check (`eco/window_guard.tcl`)
+  finds at risk and routes them again from their guides, beside the 886 touched nets (run 26). The aim of
+  routing only touched nets is not met, and the route costs 44.5 minutes and 36.6 GB, about a full route.
+  Sign-off's `nets_rerouted` bound (3,100) is derived from that method, not from the aim.
+- Revision 1.2, repeat and release: two ECO runs through the route have not been compared (only the edit
+  stage, in runs 25 and 26, gave equal files); the release run from a clean checkout and the `v1.2` tag have not
+  been done. The base's reroute branch after electrical repair is unchanged and stays untested on a routed
+  block; the ECO no longer needs it, since the new logic is repaired in the edit stage.
 - The patched copy keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
   unit test of the register block takes 0 and 0xF as equal in the core's copy, so it would not see a
   committed 0 arriving as 0xF. `tests/back` drives the old 66-bit configuration and tests no mask.
@@ -174,6 +186,8 @@ PASS from `signoff` is sign-off.
     make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
     make eco-bench       # revision 1.2: the twelve bench runs on the patched copy (eco-check-model too)
     make eco-edit eco-route eco-final   # revision 1.2: ECO edit, equivalence, route and base closing stages
+    make eco-own-checks  # revision 1.2: the project's own checks on the ECO block, LEF against release 1.1's
+    make eco-repeat eco-compare   # revision 1.2: a second ECO from the same base, its files compared
     make signoff         # everything from a clean checkout, the project's own checks, then signoff
                          # (--record); SIGNOFF_FLAGS=--release applies the release bars instead
 
