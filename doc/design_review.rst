@@ -230,7 +230,7 @@ testbench.
        before extraction, then times the whole block in every mode at SS and FF and closes what is left
        with added buffers and same-footprint swaps.
      - ``make eco-route-trial`` on the release 1.1 database (run 24); the ECO run's whole-block timing
-       in func, shift and capture at SS and FF (run 25)
+       in func, shift and capture at SS and FF (runs 25, 26 and 27, run 27 being the release run)
    * - E3
      - New APB shadow and transfer flops sit at the south centre among ``core_clk`` flops. In a
        ``core_clk`` chain an ``apb_clk`` flop (mean arrival 58.1 ps at FF) feeds a ``core_clk`` flop
@@ -258,4 +258,5 @@ testbench.
        locks every start cell while the new ones are placed and stops if any start cell moved or changed
        its master. The new logic is sized and buffered in the edit stage, before routing, since the
        repair after routing found no free site for its buffers once the fill was back (run 23c).
-     - sign-off's ``frozen`` check and its ``cells_moved`` figure on the ECO configuration (run 25)
+     - sign-off's ``frozen`` check and its ``cells_moved`` figure on the ECO configuration (runs 25, 26 and
+       27; run 27 under the release bars)

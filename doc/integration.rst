@@ -83,7 +83,8 @@ A full load of the longest chain takes 2,003 cycles in revision 1.2, 20.03 us at
 
 The views of revision 1.2 are written by the same targets from the ECO's final database into
 ``build/eco/views`` (``make eco-own-checks``), with the same file names as release 1.1's. The
-figures of revision 1.2 are in the README's status table and in the run record of revision 1.2; every
+figures of revision 1.2 are in the README's status table (run 27, the release run of revision 1.2) and
+in the run record of revision 1.2; every
 other figure in these notes is release 1.1's.
 
 Placement and abutment

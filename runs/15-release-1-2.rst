@@ -314,11 +314,85 @@ their compare (worst 0.8 ps), SDC load and port slack (worst 0.52 ps), and the a
 ``ORIGIN`` line, which the abstract does not have. It now makes the outline taller, and fails as expected
 (``make eco-lef-equal-bad``, run by hand after the fix).
 
+Run 27, the release run
+-----------------------
+
+Run 27 is one ``make signoff THREADS=12`` in a fresh clone of ``845bbc4`` with an empty build folder and an
+empty home, and only ``PATH``, ``HOME``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment. It
+builds the v1.1 base from synthesis, runs the base's own checks and its sign-off with ``--record``, then the
+ECO's own checks and its sign-off with ``--record``. Once the base's final database and reports were in
+place (2 h 16 min after the start), ``make eco-final THREADS=12`` was started in the same clone beside it,
+so that the ECO stages ran during the base's own checks; ``make signoff`` then found them built.
+
+Base flow, 2 h 16 min alone on the machine; detailed routing 58 min, global route 29 min:
+
+.. code-block:: text
+
+   global route after repair, SS and FF: setup WNS -0.7 ps, TNS -1.3 ps; hold WNS 15.4 ps, TNS 0.0 ps
+   routed, extracted, SS and FF: setup WNS -3.0 ps, TNS -5.0 ps; hold WNS -0.2 ps, TNS -0.2 ps
+
+Every base report of run 27 equals run 22's byte for byte (29 files), and ``compare_builds.py`` found every
+stage output equal to run 22's but the global route database, as before (16 of 17 files; ``final.odb``,
+``final.def``, ``final.spef`` and ``final.gds`` equal). The ECO therefore started from a final database equal
+to the one of run 26.
+
+ECO, 104 minutes beside the base's own checks (edit 279 s, route 3,792 s in one round at a peak of 35.6 GB,
+route repair 181 s, fill 130 s, swaps 336 s, six reports of 170 to 190 s): 615 new cells, 886 nets to route,
+2,757 guarded nets, router violations 8,732, 1,048, 661, 36, 4, 4 and 0. Every ECO report equals run 26's
+(17 files), and the compare of the two ECO runs through the route gave:
+
+.. code-block:: text
+
+   compare_builds: rank_patch.json equal
+   compare_builds: 8_1_edit.odb equal
+   ...
+   compare_builds: final.gds equal
+   compare_builds: PASS, 13 files equal
+
+Run 26 (at ``3daaf53``, on run 22's base) and run 27 (at ``845bbc4``, on its own base, whose final database
+equals run 22's) are thus two runs of the ECO from the same base database at twelve threads, with equal
+files from the patch to the GDS. The ECO's inputs did not change between the two commits. The
+``eco-repeat`` target, which routes a second copy inside one build, was not run.
+
+Peak memory in use on the machine was 40.8 GB, with the ECO's detailed route beside the base's views.
+
+Sign-off of run 27:
+
+.. code-block:: text
+
+   base, --record:   SIGNOFF PASS riverside_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                     faults, record
+   ECO, --record:    SIGNOFF PASS riverside_csi_rank: 29 passed; not applicable: antenna, rebuilt, levels,
+                     faults, record
+   base, --release:  SIGNOFF PASS riverside_csi: 29 passed (record 16 of 16); 62 minutes at -j 6
+   ECO, --release:   SIGNOFF PASS riverside_csi_rank: 30 passed (frozen 5 of 5, goals 6 of 6, record 16 of 16);
+                     69 minutes at -j 6
+   base figures: setup_slack_ns=0.000509 hold_slack_ns=0.000627 cell_area_um2=14118 power_mw=70.139
+                 wire_length_um=5.6547e+05 synth_cells=95462
+   ECO figures:  setup_slack_ns=0.010334 hold_slack_ns=0.000708 cell_area_um2=14194 power_mw=70.202
+                 wire_length_um=5.7476e+05 synth_cells=95455
+
+Both ``--record`` runs wrote ``runs/signoff.csv`` equal to the committed file, so the release bars compare
+with the record that this build writes. The ``--release`` runs ran beside the last steps of ``make
+signoff`` on the same build, each once its part of the build was complete: the ECO's after the ECO's final
+database and reports, the base's after the base's ``--record`` run. Every own check of the base and of the
+ECO block passed and failed on its bad inputs: clock, SLVT 2.1%, scan shift of all eight chains (the ECO
+block's with lengths 1,986, 1,986, 1,990, 2,003, 2,002, 1,992, 1,987 and 225), hold classes (3,609 hold
+buffers in both), abutment timing at SS and FF (ECO block: worst setup 284.9 ps at SS, worst hold 68.8 ps at
+FF), geometry and DRC at the seam, four-state, model check, the views with their compare (worst 0.6 ps in
+func, 0.8 ps in the test modes), SDC load and port slack (worst 0.76 ps in the base, 0.52 ps in the ECO
+block), and the ECO block's abstract equal to release 1.1's (5,090 lines). The LEF compare's bad case,
+changed after run 26, failed as expected (a taller outline).
+
+``make signoff`` exited 0 after 6 h 51 min (24,638 s), the ECO stages built beside it included and the
+``--release`` runs aside. The base flow alone took 2 h 16 min on this machine, against 64 minutes in run 20,
+most of the difference in detailed routing (58 against 28 minutes).
+
 What was not run
 ----------------
 
-- A second ECO run through the detailed route, for a compare of all its files (``make eco-repeat
-  eco-compare``). Only the edit stage was run twice, in run 25 and again in run 26, and each time its four
-  files (``rank_patch.json``, ``8_1_edit.odb``, ``8_1_edit.v``, ``scan_chains.txt``) were equal byte for byte.
-- The release run of section 6: ``make signoff`` from a clean checkout with an empty build folder and home,
-  with ``--record`` and then ``--release``.
+- ``make eco-repeat``, which routes a second copy of the ECO inside one build. The compare of two ECO runs
+  rests on runs 26 and 27, two builds whose base final databases are equal byte for byte.
+- The ECO's route of only the touched nets: the guarded route of 2,757 untouched nets stays (README, Open).
+- ``make signoff SIGNOFF_FLAGS=--release``, which would also run every own check again. The release bars
+  ran as ``signoff run --release`` on the build of run 27, as in run 20.

@@ -53,3 +53,5 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 25b,2026-12-23,784fe66,revision 1.2 ECO on run 22's final database,detailed route of 888 touched and 2757 guarded nets (one round; 0 violations; 46 min; 36.5 GB),,,,,,,,not run,15-release-1-2.rst
 25c,2026-12-23,784fe66,revision 1.2 ECO on run 22's final database,final after 8 SLVT swaps (0 electrical misses after routing),,,,10.3,0,0.7 (FF shift and capture),0,see signoff,15-release-1-2.rst
 26,2026-12-23,3daaf53,revision 1.2 ECO on run 22's final database (patch behind the input buffers),edit; route of 886 touched and 2757 guarded nets (44.5 min; 36.6 GB); final after 8 SLVT swaps,,,,10.3,0,0.7 (FF shift and capture),0,0 (sign-off PASS with --record),15-release-1-2.rst
+27a,2026-12-23,845bbc4,two lanes; SLVT clock tree; test mode hold repair; no mirroring,release run of revision 1.2: v1.1 base from an empty build folder (files and reports equal to run 22's but the global route database),101481,14118,52.2,0.5,0,0.6 (FF shift and capture),0,0 (sign-off PASS with --record and --release),15-release-1-2.rst
+27b,2026-12-23,845bbc4,revision 1.2 ECO on run 27a's final database (equal to run 22's),edit; route of 886 touched and 2757 guarded nets (63 min beside other work; 35.6 GB); final after 8 SLVT swaps (13 files equal to run 26's),,14194,,10.3,0,0.7 (FF shift and capture),0,0 (sign-off PASS with --record and --release),15-release-1-2.rst

@@ -17,36 +17,41 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
-Revision 1.2 adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID` 0x4353_4902) as an ECO on the
-routed block of release 1.1. Run 26 (`3daaf53`, on run 22's final database of
-release 1.1 at `219bb98`) edited, routed, repaired and timed the ECO block, and it meets timing in func,
-shift and capture at SS, TT and FF with no start cell moved. `signoff run signoff/riverside_csi_rank.toml
---record` on run 26's block gave SIGNOFF PASS (29 checks; figures in `runs/signoff.csv` under
-`riverside_csi_rank`), and every own check of the ECO block passed. It is not released: the release run and
-`--release` have not run. Open: a second ECO run through the route for a file compare, the release run
-from a clean checkout, the tag, and the route's extra nets (below). Records: `runs/15-release-1-2.rst`.
+Revision 1.2, the revision handed off, adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID`
+0x4353_4902) as an ECO on the routed block of release 1.1, with no start cell moved. It is released as tag
+`v1.2`: run 27, one `make signoff THREADS=12` in a fresh clone of `845bbc4` with an empty build folder and
+home, rebuilt the v1.1 base from synthesis and the ECO on its final database. With `--record`, the base gave
+SIGNOFF PASS (28 checks) and the ECO block SIGNOFF PASS (29 checks, frozen and goals included), both
+leaving the committed `runs/signoff.csv` unchanged, and every own check of both passed and failed on its
+bad inputs. `signoff run --release` on the same build gave SIGNOFF PASS for the base (29 checks) and for
+the ECO block (30 checks, the record among them). Run 27's ECO files equal run 26's byte for byte from the
+patch to the GDS, and its base equals run 22's at every stage output but the global route database. Open:
+the route's extra nets and the weaknesses listed below. Records: `runs/15-release-1-2.rst`.
 
-| Target | Specification | Release 1.1 (run 20) | Revision 1.2 (runs 23 to 26) | Check | State of 1.2 |
+| Target | Specification | Release 1.1 (run 20) | Revision 1.2 (run 27 at `845bbc4`; run 26 gave the same) | Check | State of 1.2 |
 |---|---|---|---|---|---|
 | Reports with every rank allowed equal release 1.1's | bit for bit | | the eleven runs' expected reports equal, byte for byte | `make eco-reports-equal` | met |
 | Bench with masks, bit-exact with the model | BENCH PASS | 15 of 15 items | 16 of 16 items, twelve runs with `masks` | sign-off bench, ECO configuration | met |
 | Model check on the patched copy | PASS | PASS | PASS, 12 runs | `make eco-check-model` | met |
 | Mutants caught | 85% and 70% | 96.7% and 85.0% | 96.7% and 85.0% | sign-off mutants, ECO configuration | met |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage, ECO configuration | met |
-| Edited block against the patched synthesis | proved equal | | 6 of 6 items, before routing (run 26) | sign-off equiv on the edit stage | met |
-| Start cells moved | 0 | | 0, and 0 resized by the edit (run 26) | sign-off frozen | met |
-| Cells added | at most 700 | | 615: 50 registers, 179 copied cone cells, 365 patch cells, 21 repair buffers (run 26) | sign-off frozen | met |
-| Nets routed again | only touched nets (our aim); at most 3,100 (our bound) | | 886 touched nets and 2,757 untouched nets at risk of DRT-1231 (run 26) | sign-off frozen, goal | aim not met; see Open |
-| Setup, func, shift and capture, SS, TT and FF | not negative | +0.5 ps (func, SS) | +10.3 ps (func, SS) after 8 SLVT swaps (run 26) | sign-off slack, 54 items | met |
-| Hold, func, shift and capture, SS, TT and FF | not negative | +0.6 ps (shift and capture, FF) | +0.7 ps (shift and capture, FF), +2.8 ps (func, FF) (run 26) | sign-off slack, 54 items | met |
-| Routing | no violation | 0 | 0 after one route round of 44.5 min, 36.6 GB (run 26) | sign-off routing, drc, lvs | met |
-| Electrical | Liberty's limits | none over | 0 slew and capacitance misses (run 26) | sign-off electrical | met |
-| Sign-off of the ECO block | SIGNOFF PASS | PASS, `--record` and `--release` | PASS with `--record`, 29 checks, frozen and goals included (run 26) | `signoff run`, ECO configuration | met with `--record`; `--release` not run |
-| Own checks of the ECO block | PASS, each failing on its bad input | PASS | clock, SLVT 2.1%, scan shift of 8 chains with the new lengths, hold classes, abutment timing, geometry and DRC, four-state, model check, views, views-compare (0.8 ps worst), port slack (0.52 ps worst), LEF equal to release 1.1's: PASS (run 26) | `make eco-own-checks` | met |
+| Edited block against the patched synthesis | proved equal | | 6 of 6 items, before routing | sign-off equiv on the edit stage | met |
+| Start cells moved | 0 | | 0, and 0 resized by the edit | sign-off frozen | met |
+| Cells added | at most 700 | | 615: 50 registers, 179 copied cone cells, 365 patch cells, 21 repair buffers | sign-off frozen | met |
+| Nets routed again | only touched nets (our aim); at most 3,100 (our bound) | | 886 touched nets and 2,757 untouched nets at risk of DRT-1231 | sign-off frozen, goal | aim not met; see Open |
+| Setup, func, shift and capture, SS, TT and FF | not negative | +0.5 ps (func, SS) | +10.3 ps (func, SS) after 8 SLVT swaps | sign-off slack, 54 items | met |
+| Hold, func, shift and capture, SS, TT and FF | not negative | +0.6 ps (shift and capture, FF) | +0.7 ps (shift and capture, FF), +2.8 ps (func, FF) | sign-off slack, 54 items | met |
+| Routing | no violation | 0 | 0 after one route round (63 min, 35.6 GB peak in run 27 beside other work; 44.5 min, 36.6 GB in run 26) | sign-off routing, drc, lvs | met |
+| Electrical | Liberty's limits | none over | 0 slew and capacitance misses | sign-off electrical | met |
+| Sign-off of the ECO block | SIGNOFF PASS | PASS, `--record` and `--release` | PASS with `--record` (29 checks, frozen and goals included) and with `--release` (30 checks, record included) | `signoff run`, ECO configuration | met |
+| v1.1 base in the same release run | SIGNOFF PASS | | PASS with `--record` (28 checks) and with `--release` (29 checks, the record among them), figures equal to release 1.1's | `signoff run`, base configuration | met |
+| Two ECO runs from the same base database | equal files | | 13 of 13 files equal, from the patch to the GDS (runs 26 and 27) | `scripts/repeat/compare_builds.py` as in `make eco-compare` | met |
+| Own checks of the ECO block | PASS, each failing on its bad input | PASS | clock, SLVT 2.1%, scan shift of 8 chains with the new lengths, hold classes, abutment timing, geometry and DRC, four-state, model check, views, views-compare (0.8 ps worst), port slack (0.52 ps worst), LEF equal to release 1.1's: PASS | `make eco-own-checks` | met |
 
-The v1.1 base of the ECO, run 22's build, gave SIGNOFF PASS with `--record` this session (28 checks) and
-wrote the committed `runs/signoff.csv` unchanged; every own check of the base passed and failed on its bad
-inputs.
+In run 27 the v1.1 base, built from synthesis in the same clone, repeated run 22's files and every one of
+its reports, and its sign-off figures equal the committed ones, so the base's rows of `runs/signoff.csv` are
+release 1.1's. The ECO stages ran by `make eco-final` in the same clone beside the base's own checks, once
+the base's final database was built; `make signoff` then found them built (`runs/15-release-1-2.rst`).
 
 Release 1.1 (tag `v1.1`) is signed off: run 20, one `make signoff THREADS=12` in a fresh clone of `cfe798f`
 with an empty build folder and home, gave SIGNOFF PASS with `--record` (28 checks), and `signoff run
@@ -54,10 +59,10 @@ with an empty build folder and home, gave SIGNOFF PASS with `--record` (28 check
 passed, the DRC of two abutted copies included, and each failed on its bad inputs. Release 1.1 adds the
 capture mode, the DRC of two abutted copies, a build that repeats and proofs of two control mutants. Run 20
 wrote the same `runs/signoff.csv` as run 19, an earlier clean build of the same flow at `3b7d6ed`, and every
-flow figure recorded for run 19 repeated. Run 22, a clean build of the same flow at `219bb98` on this
-session's machine, repeated run 20's timing and swaps. Release 1.0 is tag `v1.0` (run 15 at `3a65ead`). Run
+flow figure recorded for run 19 repeated. Run 22, a clean build of the same flow at `219bb98` on the
+current build machine, repeated run 20's timing and swaps. Release 1.0 is tag `v1.0` (run 15 at `3a65ead`). Run
 records are in `runs/` (`runs/14-release-1-1.rst` for runs 16 to 20, `runs/15-release-1-2.rst` for runs 22
-and 23).
+to 27).
 
 The RTL of release 1.1 is frozen at two lanes (commit `562badd`: the RTL of `a10c6ce` with `LANES = 2` as its
 only default). Every figure in the table below comes from run 20 at `cfe798f`, and run 19 gave the same.
@@ -116,10 +121,11 @@ Open:
   finds at risk and routes them again from their guides, beside the 886 touched nets (run 26). The aim of
   routing only touched nets is not met, and the route costs 44.5 minutes and 36.6 GB, about a full route.
   Sign-off's `nets_rerouted` bound (3,100) is derived from that method, not from the aim.
-- Revision 1.2, repeat and release: two ECO runs through the route have not been compared (only the edit
-  stage, in runs 25 and 26, gave equal files); the release run from a clean checkout and the `v1.2` tag have not
-  been done. The base's reroute branch after electrical repair is unchanged and stays untested on a routed
-  block; the ECO no longer needs it, since the new logic is repaired in the edit stage.
+- Revision 1.2, repeat: the compare of two ECO runs rests on two builds, run 26 on run 22's base and run
+  27 on its own base, whose final databases are equal byte for byte. `make eco-repeat`, which routes a second
+  copy inside one build, has not run. The base's reroute branch after electrical repair is unchanged and
+  stays untested on a routed block; the ECO does not use it, since the new logic is repaired in the edit
+  stage.
 - The patched copy keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
   unit test of the register block takes 0 and 0xF as equal in the core's copy, so it would not see a
   committed 0 arriving as 0xF. `tests/back` drives the old 66-bit configuration and tests no mask.
