@@ -24,6 +24,7 @@ include scripts/abutment/abutment.mk
 include scripts/repeat/repeat.mk
 include eco/eco.mk
 include eco/trial.mk
+include lanes4/lanes4.mk
 
 .PHONY: test unit-tests model-accuracy signoff-function signoff-function-eco signoff-early flow-ci signoff own-checks \
 	own-checks-bad

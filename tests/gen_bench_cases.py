@@ -894,10 +894,20 @@ def write_cases(directory):
                                                                 len(script.reads), ranks))
 
 
+def follow_lanes(lanes):
+    """Figures that follow the macro's lane count: the report spacing and the lane code in ID bits 7:4.
+    The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs."""
+    global REPORT_CYCLES, ID_VALUE
+    REPORT_CYCLES = 18 * 48 * ((8 + lanes - 1) // lanes)
+    ID_VALUE = (ID_VALUE & ~0xF0) | ((lanes // 2 - 1) << 4)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES)
+    parser.add_argument("--lanes", type=int, default=2, choices=[2, 4], help="lane count of the macro under test")
     arguments = parser.parse_args()
+    follow_lanes(arguments.lanes)
     write_cases(arguments.out)
 
 
