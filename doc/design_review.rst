@@ -8,7 +8,8 @@ later added the cases S1 to S5. Rows C1 and C2 record a change of the plan and a
 implementation found. One reader later read the subband Gram base of C1 and the change to two lanes
 against the requirements and the specification, and added L1 to L3. No independent reader has reviewed C2.
 The plan of revision 1.2, the rank restriction built as an ECO, was read in the same way and gave E1 to
-E5.
+E5. The plan of release 2.0, the four-lane macro, was read with the four-lane run records, the register map
+and the bench and generator where a case needed them, and gave D1 to D5. That reading ran nothing.
 The table keeps each finding with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -260,3 +261,61 @@ testbench.
        repair after routing found no free site for its buffers once the fill was back (run 23c).
      - sign-off's ``frozen`` check and its ``cells_moved`` figure on the ECO configuration (runs 25, 26 and
        27; run 27 under the release bars)
+   * - D1
+     - The bench's SRAM check counts each score macro's accesses in a 192-cycle window against a budget of
+       60. With four lanes a subband takes 96 cycles and up to 32 accesses, so a window holds 64, or 92 at
+       a report boundary, and ``test=workload``, ``test=fast_reports`` and ``test=fast_config`` fail on the
+       RTL and on both netlists. The schedule bench has room for 11 checked clock gates, and four lanes
+       give 13.
+     - serious
+     - The bench takes the lane count by one plusarg (``+lanes=N``), the window follows it, and the gate
+       record has a bit per gate. With two lanes nothing changes. The lane-aware bench is locked before
+       the flow work starts.
+     - ``make bench`` and the schedule bench at two lanes, passing unchanged; the bench at four lanes on
+       the four-lane copy (sign-off's bench group, ``make lanes4-signoff-function``). Neither has run with
+       the lane-aware bench yet.
+   * - D2
+     - The generator takes the report period as 18 x 48 x 4 = 3,456 cycles and writes it into the
+       expected waits of ``test=fast_reports`` and ``test=fast_config``. With four lanes the waits end
+       about 1,728 cycles apart, so both runs fail with "expected 3456".
+     - serious
+     - The generator takes the lane count as an option (``--lanes N``) and spaces the waits by
+       ``18 x 48 x ceil(8 / N)``. With two lanes every generated file stays byte for byte as in
+       revision 1.2.
+     - The compare of the two-lane generated files, committed and of the revision 1.2 copy, with release
+       1.2's, byte for byte (``make bench-data-equal``); both runs at four lanes on the four-lane copy.
+       Neither is recorded yet. The workload run gave 1,736 cycles a report at four lanes on the RTL of
+       run 01, so the spacing of 1,728 cycles is first confirmed by those runs.
+   * - D3
+     - The generator and the control test expect ``ID`` 0x4353_4902, which ``test=registers`` reads twice.
+       A new ``ID`` for the four-lane macro fails both, and a new variant register would fail the run's
+       reads of unused addresses.
+     - serious
+     - The lane count goes into ``ID`` bits 7:4 as ``LANES / 2 - 1``, with no new register: the four-lane
+       macro reads 0x4353_4912 and the two-lane revisions keep 0x4353_4901 and 0x4353_4902. The expected
+       ``ID`` follows the lane count in the generator and in the control test.
+     - ``test=registers`` on both macros (``make bench`` and ``make eco-bench`` at two lanes, the bench
+       at four lanes on the four-lane copy) and the register test of ``make test-control`` at both lane
+       counts. Not yet run at four lanes.
+   * - D4
+     - Release run 27 took 6 h 51 min for the two-lane base and its ECO, and the four-lane flow takes at
+       least the base's 2 h 16 min, so one run of both takes more than nine hours. The four-lane detailed
+       route peaked at 39.0 GB in run 09 and the ECO's route at 36.6 GB in run 26, so the two cannot run
+       beside each other in 48 GB.
+     - serious
+     - ``make signoff`` signs off one macro a run from a clean checkout: the two-lane macro by default and
+       the four-lane macro with ``VARIANT=lanes4``.
+     - The release run of each macro: run 27 for the two-lane macro; ``make signoff VARIANT=lanes4`` from
+       a clean checkout, not yet run.
+   * - D5
+     - A change to a file that the two-lane build reads was allowed only where a rebuild gives byte-equal
+       stage outputs, but that macro's global route database differs between builds of one commit (16 of
+       17 files equal in runs 22 and 27). The one-thread setting under which the stage repeats is not in
+       the two-lane flow, and adding it would change a released macro.
+     - moderate
+     - The comparison takes every stage output byte for byte except the global route database, which is
+       compared object by object as in release 1.1, against run 27. The four-lane build runs its global
+       route on one thread (``make lanes4-global-route``), so its every stage repeats.
+     - The compare run that the README names (``make compare-builds`` against run 27's build, with the
+       global route database dumped by object), whenever a file that the two-lane build reads changes.
+       Not yet run for release 2.0.

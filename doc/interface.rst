@@ -434,3 +434,100 @@ the report of revision 1.1 bit for bit.
    * - Engine reset (``core_rst_n`` or ``chain_rst_n``)
      - The engine's pending mask clears to 0, which acts as 0xF, until the re-sent transfer arrives. No
        report is taken in between, since the enable bit clears too.
+
+Release 2.0: four-lane macro
+----------------------------
+
+The four-lane macro, ``riverside_csi_lanes4``, has the function of revision 1.2 with four scoring lanes in
+place of two. With the same inputs every report equals the two-lane macro's bit for bit. The ports, the
+pin order, the report words and every register but ``ID`` are those of revision 1.2, and so is every
+outcome in the tables above. What differs is the value of ``ID``, the report rate, and the timing of
+``est_in_ready`` and of the score-memory accesses. The outline (162.0 um by 243.0 um) and the offsets of
+the chain pins are the four-lane macro's own, so four-lane copies abut only with each other, and a chip
+holds copies of one variant only.
+
+``ID`` tells the variants apart. Bits 7:4 hold the lane code, ``LANES / 2 - 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 20 20 20
+
+   * - ``ID`` bits
+     - Field
+     - Two lanes, revision 1.1
+     - Two lanes, revision 1.2
+     - Four lanes
+   * - 31:8
+     - Block identity
+     - 0x435349
+     - 0x435349
+     - 0x435349
+   * - 7:4
+     - Lane code
+     - 0
+     - 0
+     - 1
+   * - 3:0
+     - Revision
+     - 1
+     - 2
+     - 2
+   * - 31:0
+     - Read value
+     - 0x4353_4901
+     - 0x4353_4902
+     - 0x4353_4912
+
+Each of the four lanes runs two beams of two chains, at 24 cycles a chain, so the engine scores one
+subband every 96 ``core_clk`` cycles and the 18 subbands of a report take 1,728 cycles. At a report
+boundary the formatter interlock (plan, Memories) holds the report's second subband until the formatter
+has read the previous report's chosen words, and with four lanes that can add cycles to a report. The
+bench's workload run gave 1,736 cycles a report sustained with four lanes (run 01, on the RTL of that
+time), against 3,454 with two. The modem may send each carrier at most one report every 1,800
+``core_clk`` cycles, the specification's report goal.
+
+Flow control at the ports works as described under Flow control, with these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Two lanes
+     - Four lanes
+   * - Beams of each lane
+     - four
+     - two
+   * - Subband
+     - 192 cycles
+     - 96 cycles
+   * - Scoring of a report
+     - 3,456 cycles
+     - 1,728 cycles, plus any hold of the formatter interlock
+   * - Report, sustained, workload run
+     - 3,454 cycles (release 1.1)
+     - 1,736 cycles (run 01)
+   * - Reports per carrier that the modem may send
+     - one every 3,456 cycles
+     - one every 1,800 cycles
+   * - Wait of an own report-start word on two full channel buffers
+     - ends when the QR has read the last subband of the older report, at 192 cycles a subband
+     - the same, at 96 cycles a subband
+   * - Start words while reports come faster
+     - exactly 3,456 cycles apart
+     - one report time apart, 1,728 cycles and any hold of the interlock
+   * - Score-memory accesses of a subband, each macro
+     - at most 32 (12 score writes, 10 sum reads, 10 sum writes), in two bursts of 16 that start 48 cycles
+       apart
+     - at most 32, in one burst once the four lanes' scores for its beams arrive, macro 1's burst 48
+       cycles after macro 0's
+   * - Reads added at a report boundary, each macro
+     - up to 28 (10 argmax reads, up to 18 formatter reads)
+     - the same
+   * - Score-memory port busy in a subband
+     - at most 60 of 192 cycles
+     - at most 60 of 96 cycles
+
+The order of requests at the score-memory port stays free, as for two lanes. None of the four-lane
+figures has been measured on the four-lane macro yet. The bench runs ``fast_reports`` and ``fast_config``
+check the spacing of waits at four lanes against 1,728 cycles, and have not run on it.

@@ -577,3 +577,212 @@ M4 pins, and M8 and M9 straps at the 10.8 um pitch. The horizontal M8 straps run
 edges, so abutted copies join at the seam, and the vertical M9 straps meet the modem's grid to the north
 and south. Static IR drop stays within 2% per rail with 3 mW for each 256x64 macro and 2 mW for each
 256x34 macro.
+
+Release 2.0: four-lane macro
+----------------------------
+
+The two-lane macro takes 3,454 cycles a report. The rate in the requirements, one subband every 96 cycles
+and about 1,800 cycles a report, needs four lanes. The QR already writes each subband's R within 96 cycles
+and then waits for its credit (see QR latency), so four lanes balance it. With more lanes the QR would set
+the rate, and five lanes would gain nothing over four, since the lanes share 16 chains. Release 2.0
+therefore adds a second macro, ``riverside_csi_lanes4``, with the function of revision 1.2 (rank
+restriction included) and ``LANES = 4``. Its limits are the two-lane macro's except for the report goal, at
+most 1,800 cycles, and its own outline. The two-lane macro stays as released.
+
+Source
+~~~~~~
+
+The four-lane macro is built from a copy of the design. ``make lanes4-source`` applies the revision 1.2
+patches and the lane patch (``lanes4/10-rtl.patch``) to a copy under the build folder. The lane patch sets
+the default of ``LANES`` in the top module to 4 and ``ID`` to 0x4353_4912. Bits 7:4 of ``ID`` hold
+``LANES / 2 - 1``, so the two-lane revisions keep 0x4353_4901 and 0x4353_4902. The top module is still
+``riverside_csi`` and nothing else in the RTL changes, so with the same inputs every report equals the
+two-lane macro's bit for bit. The bench gets no patch for the lane count. It takes the count as a plusarg
+(``+lanes=4``), the generator of the expected data takes it as an option (``--lanes 4``), and the copy's
+vectors are generated at four lanes.
+
+Synthesis of the copy with the frozen script gave 111,340 cells, the six SRAMs among them, 14,398.9 um2 of
+standard cells and 17,065 flops (four-lane trial synthesis, copy of ``2be0b81``). By unit, before
+flattening:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - ``csi_qr`` with its submodules
+     - 41,720
+     - 5,100.3
+   * - ``csi_r_bcast`` with its base, schedule and log2 table
+     - 27,016
+     - 3,579.5
+   * - four ``csi_lane`` with ``csi_pivot_log2`` and log2 tables
+     - 26,799
+     - 3,645.4
+   * - ``csi_wideband``, ``csi_argmax``, ``csi_report``
+     - 10,156
+     - 1,261.0
+   * - ``csi_ingress``, ``csi_report_merge``, ``csi_regs``, synchronizers
+     - 4,146
+     - 568.9
+   * - SRAM wrappers with the six SRAMs, clock gates, top level
+     - 1,503
+     -
+   * - Whole macro
+     - 111,340
+     - 14,398.9 of standard cells
+
+A lane with its pivot and log2 unit is about 6,700 cells, a quarter of the macro for all four. The QR and
+the R broadcast do not depend on the lane count.
+
+Budgets
+~~~~~~~
+
+Each budget below is scaled from this trial and from the two-lane macro's measured figures of release 1.1
+(run 20). Placement and routing of the four-lane macro have not run yet, so no measured figure from them
+appears here. Its run records will carry them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Plan
+     - Basis
+   * - Synthesized cells
+     - 111,340, against the specification's ceiling of 150,000
+     - the trial above, against the limit of 100,000 cells (twice the estimate), which lets synthesis
+       reach 150,000 before the size check fails (review R13)
+   * - Routed cells (taps, filler and decap aside)
+     - about 118,400
+     - release 1.1 grew from 95,462 synthesized to 101,481 routed cells (6.3%), so 111,340 x 1.063
+   * - Hold buffers
+     - about 4,400
+     - release 1.1's 3,609 scaled by the flops, 3,609 x 17,065 / 14,121
+   * - Subband
+     - 96 cycles
+     - ``48 ceil(8 / 4)``, two beams a lane
+   * - Report, sustained
+     - 1,728 cycles of scoring plus any hold of the formatter interlock at the report boundary, within
+       the specification's goal of 1,800
+     - 18 x 96, and the workload run gave 1,736 cycles with four lanes on the RTL of run 01, 64 cycles
+       under the goal
+   * - Outline
+     - 15 pitches, 162.0 um by 243.0 um (39,366 um2)
+     - the floorplan rule, see Outline and placement below
+   * - Utilization
+     - 49.0% synthesized with scan flops, about 52% routed, at most 54%
+     - release 1.1 went from 49.4% to 52.2% (``make check-cells``), 7% more cell area, which gives
+       51.9% here
+   * - Clock insertion at SS
+     - at most 350 ps as estimated at the tree stage, about 333 to 348 ps expected
+     - see Clock insertion below
+   * - Power at the workload
+     - about 86 mW, an estimate on typical-only SRAM models
+     - run 09, four lanes on this outline with the flow of that day, gave 85.8 mW against release 1.1's
+       70.1 mW
+   * - Static IR drop
+     - at most 2% per rail
+     - run 09 gave 1.22% at 85.8 mW on this grid, release 1.1 1.20%
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline by the rule of the two-lane macro (see Floorplan), and the
+four-lane settings set nothing that it derives. With 14,398.9 um2 of cells, 1,244.0 um2 more for the scan
+flops and 3,559.1 um2 of macros, the rule gives 15 pitches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 25 30
+
+   * - Pitches
+     - Outline
+     - Core
+     - Utilization with scan flops
+   * - 14
+     - 151.2 um by 226.8 um
+     - 34,128.9 um2
+     - 56.3%, over 54%
+   * - 15
+     - 162.0 um by 243.0 um
+     - 39,191.0 um2
+     - 49.0% (45.8% without the scan flops)
+
+The outline is in the specification's limits as the goal ``die_area_um2`` (39,366 um2) from the start,
+since the RTL is frozen. The data flow and the macro places are those of the two-lane macro, scaled to the
+outline by the same script:
+
+- The channel buffers (MY) stack on the west edge at x 0, y 198.72 and 155.52 um, pins facing east into the
+  QR.
+- The R buffers (R0) stack at x 76.518 um on the same rows, in the middle of the north half.
+- The score buffers (R0) stack on the east edge at x 145.206 um, y 185.76 and 142.56 um, below the
+  keep-out, with the wideband unit at their pins.
+- The four lanes fill the middle and the south around the R broadcast register, which must reach all four.
+- The APB block, the synchronizers and the clock entry sit at the south centre.
+
+Two groups of wires are longer than in the two-lane macro: the R broadcast's fan-out (567 bits of subband
+base and 64 bits of offsets to each lane) and the lanes' score buses (96 bits from each lane) into the
+wideband unit at the east edge. Each lane's cells should stay together. Placement regions are added only
+where the placement picture shows a lane scattered.
+
+The chain pins sit on M4 from y 103.116 to 136.240 um on both side edges, each west pin facing its east
+partner. The floorplan script places them below the lowest macro, and so below the keep-out. Their
+offsets follow from the outline and differ from the two-lane macro's. Four-lane copies therefore abut
+with each other, and a chip holds copies of one variant only. The feedthrough and merge registers at
+mid-width leave about 81 um of wire to each edge, against 76 um in the two-lane macro. Run 09 met the seam
+on this outline with at least 233.2 ps of setup at SS.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The tree is the two-lane macro's (see Clock tree): SLVT tree buffers and gate copies, gates split by
+region at 320 registers, SRAM clock buffers on the register tree and a buffer ahead of each early gate
+copy. It serves 17,065 registers and six SRAM clock pins through 13 clock gates (14,121 registers and 11
+gates with two lanes) on a die 7% wider and taller.
+
+Insertion delay at SS is the first risk. On this outline the LVT trees of runs 08 and 09 were estimated at
+393.3 and 378.3 ps at the latest sink. The SLVT tree took 45 ps off the two-lane estimate (370.6 to 325.6
+ps, run 12), which puts the four-lane estimate at about 333 to 348 ps. The extracted figure has come out
+about 21 ps below the estimate at the tree stage (357.2 against 378.3 ps in run 09, 302.7 against 325.6
+ps in run 12), and we keep that difference as margin. The estimate at the tree stage must therefore meet
+350 ps itself. It is measured with ``make check-clock`` on the tree stage's database, over every sink with
+the SRAM clock pins, before any routing. The skew limit stays 80 ps (51.6 ps in release 1.1).
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The QR loop is unchanged. Run 09, four lanes on this outline with the flow of that day, routed at
+-83.6 ps and closed at +12.5 ps after 333 SLVT swaps, so the present flow should close the four-lane
+macro. Run 09 needed 10,864 hold buffers after the tree. The chain order by clock leaf and the hold margin
+that took release 1.1 to 3,609 apply here too, hence the budget above.
+
+Two more lanes and the faster subband raise the switching power on the workload. The grid is the
+two-lane macro's, at the chip's pitch, and the budget above keeps the static drop within its limit.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The layout runs the project's own flow from the project root on the copy's RTL, in a build folder of its
+own, with ``lanes4/settings.tcl`` read on top of the flow's settings. Global route runs on one thread
+(``make lanes4-global-route``). In release 1.1 one thread was the setting under which that stage's
+database repeated byte for byte, at about 35 minutes more a build, so every stage output of a four-lane
+build repeats. The two-lane flow keeps its global route as released.
+
+Each macro is signed off by its own ``make signoff`` from a clean checkout: the two-lane macro (the v1.1
+base and its revision 1.2 ECO) by default, and the four-lane macro with ``VARIANT=lanes4`` (review D4).
+Run 27 took 6 h 51 min for the two-lane macro, and the four-lane flow takes at least the base's 2 h 16 min,
+so both together would exceed nine hours. The four-lane detailed route peaked at 39.0 GB in run 09 and the
+ECO's at 36.6 GB in run 26, so the two cannot run beside each other in 48 GB. The four-lane configuration
+runs the three modes and every check of the project's own, the abutment timing and DRC of two four-lane
+copies among them. Its views (GDS, LEF, netlist, Liberty of each mode, SPEF and SDC) go out under file
+names that carry the variant.
+
+A change to a file that the two-lane build reads is allowed only where a rebuild of that macro gives the
+stage outputs of run 27: every file byte for byte except the global route database, which is compared
+object by object as in release 1.1 (review D5).
+
+So far the copy has been made, synthesized and floorplanned. Placement, the clock tree, routing, the bench
+at four lanes and ``make signoff VARIANT=lanes4`` have not run.
