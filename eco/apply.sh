@@ -6,8 +6,9 @@ out=$1
 inputs=(Makefile design.json rtl tb model tests scripts constraints flow)
 patches=(eco/rank/*.patch)
 
-# A new copy only when a source or a patch has changed. The ECO scripts, sign-off files and documents are copied
-# for the Makefile's includes but do not count, so that the copy and its synthesis survive edits to them.
+# A new copy only when a source or a patch has changed. The ECO scripts, sign-off files, documents and the four-lane
+# macro's files are copied for the Makefile's includes but do not count, so that the copy and its synthesis survive
+# edits to them.
 stamp=$(find "${inputs[@]}" "${patches[@]}" eco/apply.sh -type f -print0 | sort -z | xargs -0 sha256sum | sha256sum | cut -c1-16)
 if [ -f "$out/.stamp" ] && [ "$(cat "$out/.stamp")" = "$stamp" ]; then
     exit 0
@@ -15,7 +16,7 @@ fi
 
 rm -rf "$out"
 mkdir -p "$out"
-tar cf - "${inputs[@]}" eco signoff doc | tar xf - -C "$out"
+tar cf - "${inputs[@]}" eco signoff doc lanes4 | tar xf - -C "$out"
 for patch in "${patches[@]}"; do
     patch -p1 --forward --batch --quiet -d "$out" < "$patch"
 done

@@ -14,10 +14,11 @@ REPORT_LINE = re.compile(r"^REPORT (-?\d+) ([0-9a-f]{10}) ([0-9a-f]{10}) cycle (
 READ_LINE = re.compile(r"^APB ([0-9a-f]{3}) ([0-9a-fxz]{8}) ([01xz]) cycle (\d+)$")
 
 
-def run_bench(binary, test, seed, period, timeout):
+def run_bench(binary, test, seed, lanes, period, timeout):
     arguments = [binary, "+test=" + test]
     if seed is not None:
         arguments.append("+seed=%d" % seed)
+    arguments.append("+lanes=%d" % lanes)
     arguments.append("+period_ns=%s" % period)
     start = time.time()
     try:
@@ -74,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True)
     parser.add_argument("--runs", required=True, help="test or test:seed, separated by spaces")
+    parser.add_argument("--lanes", type=int, default=2, choices=[2, 4], help="lane count of the design under test")
     parser.add_argument("--period", default="0.941")
     parser.add_argument("--timeout", type=float, default=300)
     arguments = parser.parse_args()
@@ -81,6 +83,7 @@ def main():
     if not os.path.exists(arguments.binary):
         print("check-model: no bench binary at %s" % arguments.binary)
         return 1
+    cases.follow_lanes(arguments.lanes)
     pool = cases.build_pool()
     failures = 0
     print("%-12s %8s %8s %7s %s" % ("run", "reports", "reads", "seconds", "result"))
@@ -89,7 +92,7 @@ def main():
             print("%-12s unknown run" % test)
             failures += 1
             continue
-        lines, seconds = run_bench(arguments.binary, test, seed, arguments.period, arguments.timeout)
+        lines, seconds = run_bench(arguments.binary, test, seed, arguments.lanes, arguments.period, arguments.timeout)
         problems = []
         reports = []
         reads = []

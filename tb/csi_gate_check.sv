@@ -7,8 +7,7 @@ module csi_gate_check (
 
   localparam string MACRO_NAMES [6] = '{"u_chbuf0", "u_chbuf1", "u_rbuf0", "u_rbuf1", "u_score0", "u_score1"};
   localparam int QR_STEPS = 95;
-  localparam int LANE_SUBBAND = 192;     // eight chains of 24 cycles with two lanes
-  localparam int LANE_TAIL = 25;         // the last chain's scores leave 24 x 7 + 48 cycles after the start
+  localparam int LANE_TAIL = 25;         // the last chain's scores leave 24 cycles after the subband
   localparam int QUIET_AFTER_RESET = 16;
 
   localparam int KIND_READ = 0;
@@ -16,13 +15,11 @@ module csi_gate_check (
   localparam int KIND_LANE = 2;
   localparam int KIND_UNIT = 3;
 
-  // Gates of the RTL: six read gates, the QR, two lanes, the ingress write side and the wideband unit
-  localparam string UNIT_NAMES [5] = '{"u_qr", "g_lane[0]", "g_lane[1]", "u_ingress", "u_wideband"};
-
   string name;
   int kind;
   int macro;
   int gate;
+  int lane_subband;
 
   function automatic bit contains(string text, string part);
     for (int position = 0; position + part.len() <= text.len(); position++)
@@ -31,11 +28,21 @@ module csi_gate_check (
     return 1'b0;
   endfunction
 
+  // Gates of the RTL: six read gates, the QR, one gate a lane, the ingress write side and the wideband unit
+  string unit_names [$];
+
   initial begin
     name = $sformatf("%m");
     macro = -1;
     gate = -1;
     kind = KIND_UNIT;
+    wait (csi_schedule::lanes != 0);
+    lane_subband = csi_schedule::subband_cycles();
+    unit_names.push_back("u_qr");
+    for (int lane = 0; lane < csi_schedule::lanes; lane++)
+      unit_names.push_back($sformatf("g_lane[%0d]", lane));
+    unit_names.push_back("u_ingress");
+    unit_names.push_back("u_wideband");
     if (contains(name, "u_read_gate")) begin
       kind = KIND_READ;
       for (int index = 0; index < 6; index++)
@@ -43,8 +50,8 @@ module csi_gate_check (
           macro = index;
       gate = macro;
     end else begin
-      for (int index = 0; index < 5; index++)
-        if (contains(name, UNIT_NAMES[index]))
+      foreach (unit_names[index])
+        if (contains(name, unit_names[index]))
           gate = 6 + index;
       if (contains(name, "u_qr"))
         kind = KIND_QR;
@@ -111,10 +118,10 @@ module csi_gate_check (
         end else if (open_run > 0) begin
           if (!run_reset && kind == KIND_QR && open_run % QR_STEPS != 0)
             fail($sformatf("open for %0d cycles, not a whole number of %0d-step subbands", open_run, QR_STEPS));
-          if (!run_reset && kind == KIND_LANE && (open_run < LANE_SUBBAND + LANE_TAIL
-                                                  || (open_run - LANE_TAIL) % LANE_SUBBAND != 0))
+          if (!run_reset && kind == KIND_LANE && (open_run < lane_subband + LANE_TAIL
+                                                  || (open_run - LANE_TAIL) % lane_subband != 0))
             fail($sformatf("open for %0d cycles, not whole %0d-cycle subbands and %0d cycles of scores",
-                           open_run, LANE_SUBBAND, LANE_TAIL));
+                           open_run, lane_subband, LANE_TAIL));
           open_run = 0;
           run_reset = 1'b0;
         end

@@ -10,8 +10,13 @@ module csi_sram_check (
   localparam int SUBBANDS = 18;
   localparam int R_WORDS = 90;           // nine subband pairs of ten entries
   localparam int SCORE_WORDS = 248;      // 19 slots of 12 words, then two banks of 10 sums
-  localparam int SCORE_WINDOW = 192;     // cycles of one subband
-  localparam int SCORE_BUDGET = 60;      // accesses of one macro in a subband
+
+  // Each score buffer holds four beams, whatever the lane count. A subband writes three score words a
+  // beam and reads and writes back ten sum words, 32 accesses, and a report boundary adds the argmax's
+  // ten sum reads and the formatter's 18 subband reads. So a window of one subband's cycles (192 with
+  // two lanes, 96 with four) holds at most 60 accesses.
+  localparam int SCORE_BUDGET = 4 * 3 + 2 * 10 + 10 + 18;
+  localparam int MAX_WINDOW = 192;       // one subband with two lanes, the fewest that the bench takes
 
   localparam int KIND_CHANNEL = 0;
   localparam int KIND_R = 1;
@@ -52,7 +57,8 @@ module csi_sram_check (
   int next_subband;
   bit previous_read;
   logic [7:0] previous_address;
-  bit window [SCORE_WINDOW];
+  bit window [MAX_WINDOW];
+  int window_cycles = 0;
   int window_count;
   int window_position;
   int since_reset;
@@ -78,11 +84,13 @@ module csi_sram_check (
 
   initial begin
     clear();
-    for (int slot = 0; slot < SCORE_WINDOW; slot++)
+    for (int slot = 0; slot < MAX_WINDOW; slot++)
       window[slot] = 1'b0;
     window_count = 0;
     window_position = 0;
     since_reset = 0;
+    wait (csi_schedule::lanes != 0);
+    window_cycles = csi_schedule::subband_cycles();
   end
 
   // CHANNEL BUFFERS
@@ -150,15 +158,18 @@ module csi_sram_check (
   endtask
 
   // SCORE BUFFERS
-  // At most 60 accesses in the 192 cycles of a subband: score writes, sums and the report-boundary reads.
   task automatic score_access(input bit access, input int address);
+    if (window_cycles == 0) begin
+      fail("no lane count from the bench");
+      return;
+    end
     if (access && address >= SCORE_WORDS)
       fail($sformatf("access at %0d, outside the score and sum map", address));
     window_count = window_count - int'(window[window_position]) + int'(access);
     window[window_position] = access;
-    window_position = (window_position + 1) % SCORE_WINDOW;
+    window_position = (window_position + 1) % window_cycles;
     if (window_count > SCORE_BUDGET)
-      fail($sformatf("%0d accesses in %0d cycles", window_count, SCORE_WINDOW));
+      fail($sformatf("%0d accesses in %0d cycles", window_count, window_cycles));
   endtask
 
   // The macro samples its pins at this edge, so the values read here are the ones it uses

@@ -16,8 +16,8 @@ module riverside_csi_schedule_tb;
 
   initial begin
     wait (bench.checking);
-    if (csi_schedule::gates_checked != '1)
-      bench.fail($sformatf("schedule checks on clock gates %b, expected all", csi_schedule::gates_checked));
+    if (!csi_schedule::all_gates_checked())
+      bench.fail($sformatf("schedule checks on clock gates %s, expected all", csi_schedule::gate_record()));
   end
 
 endmodule

@@ -134,6 +134,7 @@ module riverside_csi_tb;
   // RUN SELECTION AND FILES
   string test_name;
   int seed;
+  int lanes;
   real core_period;
   logic [63:0] pool [0:POOL_WORDS-1];
   logic [95:0] script [0:SCRIPT_SIZE-1];
@@ -1036,6 +1037,12 @@ module riverside_csi_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // The schedule checks follow the design's lane count, which the bench cannot read from the design
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 2;
+    if (lanes < 2 || lanes > csi_schedule::MAX_LANES || 8 % lanes != 0)
+      abort($sformatf("+lanes=%0d: the schedule checks know 2 and 4 lanes", lanes));
+    csi_schedule::lanes = lanes;
     for (int stream = 0; stream < 4; stream++)
       random_state[stream] = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 8) ^ 64'(stream + 1);
     $readmemh("tests/cases/bench/channels.hex", pool);

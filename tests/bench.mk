@@ -5,6 +5,8 @@ BENCH_DIR ?= $(or $(BUILD),build)/bench
 BENCH_OBJ := $(BENCH_DIR)/obj
 BENCH_BIN := $(BENCH_OBJ)/Vriverside_csi_tb
 BENCH_PERIOD ?= 0.941
+# Lane count of the design under test, for the schedule checks (the expected data carry their own)
+BENCH_LANES ?= 2
 BENCH_KIT_MODELS := tb/csi_schedule.sv tb/csi_sram_models.sv tb/csi_sram_check.sv tb/sim/ICGx1_ASAP7_75t_R.v
 BENCH_RTL := $(shell $(or $(PYTHON),python3) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SOURCES := $(BENCH_KIT_MODELS) $(BENCH_RTL) tb/riverside_csi_tb.sv
@@ -34,7 +36,7 @@ for run in $(BENCH_RUNS); do \
   if [ "$$seed" != "$$run" ]; then arguments="$$arguments +seed=$$seed"; name="$$test-$$seed"; fi; \
   log=$(2)/logs/$$name.log; \
   start=$$(date +%s.%N); \
-  timeout 120 $(1) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+  timeout 120 $(1) $$arguments +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
   last=$$(grep -v '^- ' $$log | tail -1); \
   if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=pass; \
@@ -49,7 +51,8 @@ bench: $(BENCH_BIN)
 	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR))
 
 check-model: $(BENCH_BIN)
-	$(or $(PYTHON),python3) scripts/check_model.py --binary $(BENCH_BIN) --runs "$(BENCH_RUNS)" --period $(BENCH_PERIOD)
+	$(or $(PYTHON),python3) scripts/check_model.py --binary $(BENCH_BIN) --runs "$(BENCH_RUNS)" --lanes $(BENCH_LANES) \
+	  --period $(BENCH_PERIOD)
 
 # SCHEDULE CHECKS
 # The same runs with checks bound to every clock gate cell. Sign-off runs this bench as its extra bench
@@ -103,7 +106,9 @@ $(SCHEDULE_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB)
 	$(call schedule_build,$(SCHEDULE_BAD_DIR),$(filter-out rtl/csi_clock_gate.sv,$(BENCH_SOURCES)) $(SCHEDULE_BAD_GATE))
 
 # SRAM models without the check and clock gates of a cell that no bind names must fail the checks
-# that every macro and gate is reached
+# that every macro and gate is reached. The gate record has a digit a gate: six read gates, the QR,
+# the lanes, the ingress and the wideband unit.
+BENCH_NO_GATES := $(shell printf '0%.0s' $$(seq $$((9 + $(BENCH_LANES)))))
 UNCHECKED_BAD_DIR := $(BENCH_BAD_DIR)/unchecked
 UNCHECKED_BAD_BIN := $(UNCHECKED_BAD_DIR)/obj/Vriverside_csi_schedule_tb
 UNCHECKED_BAD_GATE := $(UNCHECKED_BAD_DIR)/csi_clock_gate.sv
@@ -118,7 +123,7 @@ $(UNCHECKED_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB)
 
 bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN)
 	@log=$(BENCH_BAD_DIR)/chain_reset.log; \
-	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'chain port active in chain reset' $$log \
 	   && grep -q 'apb_pready high in APB reset' $$log \
 	   && grep -q 'u_chbuf0.*read of a report whose word 0 was not written' $$log; then \
@@ -127,16 +132,18 @@ bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN)
 	  echo "bench-bad: chain_reset missed the test_mode bypass or the stuck buffer request (see $$log)"; exit 1; \
 	fi
 	@log=$(SCHEDULE_BAD_DIR)/registers.log; \
-	timeout 120 $(SCHEDULE_BAD_BIN) +test=registers +seed=7 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	timeout 120 $(SCHEDULE_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) \
+	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'test enable 1 with test_mode 0' $$log; then \
 	  echo "bench-bad: the gate checks fail on a test enable tied high, as they must"; \
 	else \
 	  echo "bench-bad: the gate checks missed a test enable tied high (see $$log)"; exit 1; \
 	fi
 	@log=$(UNCHECKED_BAD_DIR)/registers.log; \
-	timeout 120 $(UNCHECKED_BAD_BIN) +test=registers +seed=7 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	timeout 120 $(UNCHECKED_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) \
+	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'SRAM macros 000000, expected all six' $$log \
-	   && grep -q 'clock gates 00000000000, expected all' $$log; then \
+	   && grep -q 'clock gates $(BENCH_NO_GATES), expected all' $$log; then \
 	  echo "bench-bad: the benches fail on macros and gates that no schedule check reaches, as they must"; \
 	else \
 	  echo "bench-bad: a bench ran with macros or gates that no schedule check reaches (see $$log)"; exit 1; \
@@ -145,3 +152,45 @@ bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN)
 # COVERAGE
 bench-coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage -j $(THREADS)
+
+# EXPECTED DATA OF RELEASE 1.2
+# With two lanes the generator must write release 1.2's vectors byte for byte: the committed ones and those of the
+# revision 1.2 copy, which are generated there and not committed. Both are written again, by default and with
+# --lanes 2, and compared with the release's sums in BENCH_RELEASE_SUMS, which bench-data-manifest writes from the
+# release's own checkout and patch script.
+BENCH_RELEASE := 845bbc4c366084674310080c5c08c5c0a61b079f
+BENCH_RELEASE_SUMS := tests/cases/bench_release.sha256
+BENCH_DATA_DIR := $(or $(BUILD),build)/bench_data
+BENCH_DATA = $(or $(PYTHON),python3) tests/bench_data.py
+
+.PHONY: bench-data-manifest bench-data-equal bench-data-equal-bad
+
+bench-data-manifest:
+	rm -rf $(BENCH_DATA_DIR)/release
+	mkdir -p $(BENCH_DATA_DIR)/release/tree
+	git archive $(BENCH_RELEASE) | tar xf - -C $(BENCH_DATA_DIR)/release/tree
+	cd $(BENCH_DATA_DIR)/release/tree && eco/apply.sh ../rank > ../apply.log
+	$(BENCH_DATA) manifest --commit $(BENCH_RELEASE) --output $(BENCH_RELEASE_SUMS) \
+	  bench=$(BENCH_DATA_DIR)/release/tree/tests/cases/bench rank=$(BENCH_DATA_DIR)/release/rank/tests/cases/bench
+
+bench-data-equal: eco-source
+	rm -rf $(BENCH_DATA_DIR)/bench_default $(BENCH_DATA_DIR)/bench_lanes2 $(BENCH_DATA_DIR)/rank_lanes2
+	$(or $(PYTHON),python3) tests/gen_bench_cases.py --out $(BENCH_DATA_DIR)/bench_default > /dev/null
+	$(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --out $(BENCH_DATA_DIR)/bench_lanes2 > /dev/null
+	cd $(ECO_SOURCE) && $(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 \
+	  --out $(abspath $(BENCH_DATA_DIR))/rank_lanes2 > /dev/null
+	@$(BENCH_DATA) compare --manifest $(BENCH_RELEASE_SUMS) bench=tests/cases/bench \
+	  bench=$(BENCH_DATA_DIR)/bench_default bench=$(BENCH_DATA_DIR)/bench_lanes2 \
+	  rank=$(ECO_SOURCE)/tests/cases/bench rank=$(BENCH_DATA_DIR)/rank_lanes2
+
+# One changed expectation in the copy's vectors must fail the compare
+bench-data-equal-bad: bench-data-equal
+	@rm -rf $(BENCH_DATA_DIR)/bad && cp -r $(BENCH_DATA_DIR)/rank_lanes2 $(BENCH_DATA_DIR)/bad
+	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(BENCH_DATA_DIR)/bad/workload_expect.hex
+	@if $(BENCH_DATA) compare --manifest $(BENCH_RELEASE_SUMS) rank=$(BENCH_DATA_DIR)/bad \
+	    > $(BENCH_DATA_DIR)/bad.log 2>&1; then \
+	  echo "bench-data-equal-bad: a changed expectation passed, but must fail"; exit 1; \
+	fi
+	@grep -q "^BENCH DATA DIFFERS: rank ($(BENCH_DATA_DIR)/bad): workload_expect.hex changed" $(BENCH_DATA_DIR)/bad.log \
+	  || { echo "bench-data-equal-bad: failed without the expected message"; cat $(BENCH_DATA_DIR)/bad.log; exit 1; }
+	@echo "bench-data-equal-bad: a changed expectation of test=workload fails as expected"

@@ -789,7 +789,8 @@ def run_extreme(script):
 
 
 def run_fast_reports(script):
-    # one own word in four, so a report arrives in about 576 cycles against 3,456 to compute it
+    # one own word in four, so a report arrives in about 576 cycles against 3,456 to compute it with two lanes
+    # and 1,728 with four
     script.traffic(filler=1, upstream=24)
     script.configure(1, 2, WORKLOAD_OFFSETS)
     own = 2

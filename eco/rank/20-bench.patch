@@ -113,7 +113,7 @@
  
    // Script operations
    localparam logic [7:0] OP_END = 8'h00;
-@@ -404,11 +405,18 @@
+@@ -405,11 +406,18 @@
    endtask
  
    // REPORT CHECK
@@ -132,7 +132,7 @@
      while (expect_index < expect_total && expected_words(expect_index) != {first, last}
             && expect_table[expect_index][88]) begin
        $display("SKIP %0d cycle %0d: report lost to a reset", expect_index, cycle);
-@@ -424,6 +432,10 @@
+@@ -425,6 +433,10 @@
      if (expected_words(expect_index) != {first, last})
        fail($sformatf("own report %0d: %010h %010h, expected %020h", expect_index, first, last,
                       expected_words(expect_index)));
@@ -143,7 +143,7 @@
      expect_index++;
    endtask
  
-@@ -787,7 +799,7 @@
+@@ -788,7 +800,7 @@
        @(posedge apb_clk);
        #1.7;
        apb_rst_n = 1'b0;
@@ -152,7 +152,7 @@
        return;
      end
      @(posedge core_clk);
-@@ -993,7 +1005,7 @@
+@@ -994,7 +1006,7 @@
      report_on_max = 0;
      report_off_max = 0;
      own_carrier = 2'd0;
@@ -163,7 +163,7 @@
      upstream_left = 0;
 --- a/tests/bench.mk
 +++ b/tests/bench.mk
-@@ -10,7 +10,7 @@
+@@ -12,7 +12,7 @@
  BENCH_SOURCES := $(BENCH_KIT_MODELS) $(BENCH_RTL) tb/riverside_csi_tb.sv
  
  # Each run is a test name and an optional seed
@@ -237,16 +237,17 @@
    task automatic restart();
 --- a/tests/control/regs_tb.sv
 +++ b/tests/control/regs_tb.sv
-@@ -10,6 +10,8 @@
+@@ -10,7 +10,8 @@
    localparam logic [11:0] STATUS = 12'h014;
    localparam logic [11:0] ERRORS = 12'h018;
    localparam logic [11:0] REPORTS = 12'h01C;
-+  localparam logic [31:0] IDENTITY = 32'h4353_4902;
+-  localparam logic [31:0] IDENTITY = 32'h4353_4901;   // lane code 0 in bits 7:4
++  localparam logic [31:0] IDENTITY = 32'h4353_4902;   // lane code 0 in bits 7:4
 +  localparam logic [31:0] CTRL_RESET = 32'h0000_0F00;
  
-   logic apb_clk = 1'b0;
-   logic core_clk = 1'b0;
-@@ -43,7 +45,7 @@
+   // The macro's lane count from +lanes, 2 by default: ID bits 7:4 read LANES / 2 - 1
+   int lanes = 2;
+@@ -53,7 +54,7 @@
    logic        report_pulse = 1'b0;
    logic        config_valid;
    logic        config_enable;
@@ -255,7 +256,7 @@
  
    csi_regs u_dut (
      .apb_clk         (apb_clk),
-@@ -123,16 +125,24 @@
+@@ -133,16 +134,24 @@
  
    // CONFIGURATIONS SEEN BY THE CORE
    // Every value the core holds must be one whole configuration that was committed
@@ -284,7 +285,7 @@
        end
        check(found, $sformatf("core holds a configuration never committed: %h", {config_enable, config_record}));
        seen.push_back({config_enable, config_record});
-@@ -140,9 +150,9 @@
+@@ -150,9 +159,9 @@
      end
    end
  
@@ -296,7 +297,7 @@
    endfunction
  
    task automatic commit_config(input logic [31:0] control, input logic [31:0] r12, input logic [31:0] r34);
-@@ -153,9 +163,9 @@
+@@ -163,9 +172,9 @@
      write_register(COMMIT, 32'd1);
    endtask
  
@@ -308,7 +309,7 @@
            $sformatf("%s: core holds %h, expected %h", name, {config_enable, config_record}, expected));
    endtask
  
-@@ -172,12 +182,12 @@
+@@ -182,12 +191,12 @@
    endtask
  
    // SCENARIOS
@@ -324,18 +325,16 @@
      allowed.push_back(defaults);
      repeat (3) @(negedge apb_clk);
      rst_chain = 1'b0;
-@@ -186,8 +196,8 @@
-     rst_apb = 1'b0;
+@@ -197,7 +206,7 @@
  
      // Reset values and the first transfer of the defaults
--    expect_read(ID, 32'h4353_4901, "ID");
+     expect_read(ID, identity, "ID");
 -    expect_read(CTRL, 32'd0, "CTRL");
-+    expect_read(ID, IDENTITY, "ID");
 +    expect_read(CTRL, CTRL_RESET, "CTRL");
      expect_read(OFFSET_R12, 32'd0, "OFFSET_R12");
      expect_read(OFFSET_R34, 32'd0, "OFFSET_R34");
      expect_read(ERRORS, 32'd0, "ERRORS");
-@@ -199,7 +209,7 @@
+@@ -209,7 +218,7 @@
  
      // Register writes and reads
      write_register(CTRL, 32'hFFFF_FFFF);
@@ -344,16 +343,7 @@
      write_register(OFFSET_R12, 32'h1234_5678);
      expect_read(OFFSET_R12, 32'h1234_5678, "OFFSET_R12");
      write_register(OFFSET_R34, 32'h9ABC_DEF0);
-@@ -212,7 +222,7 @@
-     write_register(STATUS, 32'hFFFF_FFFF);
-     write_register(ERRORS, 32'hFFFF_FFFF);
-     write_register(REPORTS, 32'hFFFF_FFFF);
--    expect_read(ID, 32'h4353_4901, "ID after a write");
-+    expect_read(ID, IDENTITY, "ID after a write");
-     expect_read(STATUS, 32'd0, "STATUS after a write");
- 
-     // Unmapped addresses
-@@ -222,13 +232,13 @@
+@@ -232,13 +241,13 @@
      check(slave_error, "write of 0x104 without an error");
      access(1'b0, 12'hFFC, 32'd0);
      check(slave_error && read_data == 32'd0, "read of 0xFFC without an error");
@@ -370,7 +360,7 @@
      access(1'b0, STATUS, 32'd0);
      check(read_data[0], "BUSY not set after COMMIT");
      start_time = int'($time);
-@@ -239,21 +249,21 @@
+@@ -249,21 +258,21 @@
      expect_read(STATUS, 32'h0000_0004, "STATUS enabled");
  
      // A write during a transfer leaves the values of the COMMIT write in flight
@@ -397,7 +387,7 @@
      expect_core(last_committed, "after two COMMITs");
  
      // Counters cross to the APB side
-@@ -271,8 +281,8 @@
+@@ -281,8 +290,8 @@
      expect_read(REPORTS, 32'd0, "REPORTS in engine reset");
      check(!config_valid, "configuration valid in engine reset");
      write_register(OFFSET_R34, 32'h4444_4444);
@@ -408,7 +398,7 @@
      write_register(COMMIT, 32'd1);
      write_register(COMMIT, 32'd1);
      check(wait_states < 20, "COMMIT waits for the engine reset");
-@@ -302,7 +312,7 @@
+@@ -312,7 +321,7 @@
        logic [31:0] control;
        logic [31:0] r12;
        logic [31:0] r34;
@@ -417,7 +407,7 @@
        r12 = $urandom;
        r34 = $urandom;
        commit_config(control, r12, r34);
-@@ -316,7 +326,7 @@
+@@ -326,7 +335,7 @@
        check(!apb_pready, "pready high in APB reset");
        rst_apb = 1'b0;
        // An access in the first cycle after the reset waits and completes
@@ -430,10 +420,10 @@
 +++ b/tests/control/top_tb.sv
 @@ -194,7 +194,7 @@
  
-     // Registers after reset
+     // Registers after reset; ID bits 7:4 give the lane count as LANES / 2 - 1
      apb_read(12'h000);
--    check(read_data == 32'h4353_4901, "ID");
-+    check(read_data == 32'h4353_4902, "ID");
+-    check(read_data == (32'h4353_4901 | 32'((u_dut.LANES / 2 - 1) << 4)), "ID");
++    check(read_data == (32'h4353_4902 | 32'((u_dut.LANES / 2 - 1) << 4)), "ID");
      repeat (40) @(negedge apb_clk);
      apb_read(12'h014);
      check(read_data == 32'd0, $sformatf("STATUS after reset reads %h", read_data));
@@ -525,7 +515,7 @@
  def run_workload(script):
      script.traffic(filler=1, upstream=2)
      script.configure(1, 2, WORKLOAD_OFFSETS)
-@@ -844,6 +855,97 @@
+@@ -845,6 +856,97 @@
      script.read_counters()
  
  
@@ -623,7 +613,7 @@
  RUNS = {
      "workload": run_workload,
      "throttle": run_throttle,
-@@ -856,6 +958,7 @@
+@@ -857,6 +959,7 @@
      "extreme": run_extreme,
      "fast_reports": run_fast_reports,
      "fast_config": run_fast_config,
@@ -631,7 +621,7 @@
  }
  
  
-@@ -888,8 +991,9 @@
+@@ -889,8 +992,9 @@
          write_lines(os.path.join(directory, name + "_script.hex"),
                      ["%02x%02x%04x%016x" % op for op in script.ops])
          write_lines(os.path.join(directory, name + "_expect.hex"),

@@ -7,15 +7,20 @@ diff -ruN a/tb/riverside_csi_tb.sv b/tb/riverside_csi_tb.sv
    string test_name;
 +  string data_folder;
    int seed;
+   int lanes;
    real core_period;
-   logic [63:0] pool [0:POOL_WORDS-1];
-@@ -1048,11 +1049,14 @@
+@@ -1049,6 +1050,9 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
 +    // The patched copy is run from the project root too, with its own vectors
 +    if (!$value$plusargs("data=%s", data_folder))
 +      data_folder = "tests/cases/bench/";
+     // The schedule checks follow the design's lane count, which the bench cannot read from the design
+     if (!$value$plusargs("lanes=%d", lanes))
+       lanes = 2;
+@@ -1057,9 +1061,9 @@
+     csi_schedule::lanes = lanes;
      for (int stream = 0; stream < 4; stream++)
        random_state[stream] = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 8) ^ 64'(stream + 1);
 -    $readmemh("tests/cases/bench/channels.hex", pool);

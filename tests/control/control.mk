@@ -4,6 +4,8 @@ CONTROL_BUILD ?= $(or $(BUILD),build)/control
 CONTROL_TESTS := wrappers ingress merge regs top
 CONTROL_VERILATOR := verilator --binary --timing -j 1 -Wno-fatal -Wno-INITIALDLY -Wno-ZERODLY
 CONTROL_MODELS := tb/sim/fakeram_256x64.v tb/sim/fakeram7_256x34.v tb/sim/ICGx1_ASAP7_75t_R.v
+# Lane count of the macro, for the ID that the register test expects
+CONTROL_LANES ?= 2
 CONTROL_MODULES := csi_ingress csi_report_merge csi_regs csi_sync csi_reset_sync csi_clock_gate \
   csi_sram_256x64 csi_sram_256x34
 
@@ -21,7 +23,7 @@ control-$(1):
 	@mkdir -p $(CONTROL_BUILD)/$(1)
 	@$(CONTROL_VERILATOR) --top-module $(1)_tb -Mdir $(CONTROL_BUILD)/$(1) tests/control/$(1)_tb.sv \
 	  $(control_sources_$(1)) > $(CONTROL_BUILD)/$(1)/build.log 2>&1 || (cat $(CONTROL_BUILD)/$(1)/build.log; exit 1)
-	@$(CONTROL_BUILD)/$(1)/V$(1)_tb > $(CONTROL_BUILD)/$(1)/run.log 2>&1; \
+	@$(CONTROL_BUILD)/$(1)/V$(1)_tb +lanes=$$(CONTROL_LANES) > $(CONTROL_BUILD)/$(1)/run.log 2>&1; \
 	  status=$$$$?; \
 	  grep -E "PASS|FAIL|Fatal|^  " $(CONTROL_BUILD)/$(1)/run.log; \
 	  test $$$$status -eq 0 && grep -q "^$(1): PASS" $(CONTROL_BUILD)/$(1)/run.log

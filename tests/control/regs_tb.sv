@@ -10,6 +10,16 @@ module regs_tb;
   localparam logic [11:0] STATUS = 12'h014;
   localparam logic [11:0] ERRORS = 12'h018;
   localparam logic [11:0] REPORTS = 12'h01C;
+  localparam logic [31:0] IDENTITY = 32'h4353_4901;   // lane code 0 in bits 7:4
+
+  // The macro's lane count from +lanes, 2 by default: ID bits 7:4 read LANES / 2 - 1
+  int lanes = 2;
+  logic [31:0] identity;
+
+  initial begin
+    void'($value$plusargs("lanes=%d", lanes));
+    identity = IDENTITY | 32'((lanes / 2 - 1) << 4);
+  end
 
   logic apb_clk = 1'b0;
   logic core_clk = 1'b0;
@@ -186,7 +196,7 @@ module regs_tb;
     rst_apb = 1'b0;
 
     // Reset values and the first transfer of the defaults
-    expect_read(ID, 32'h4353_4901, "ID");
+    expect_read(ID, identity, "ID");
     expect_read(CTRL, 32'd0, "CTRL");
     expect_read(OFFSET_R12, 32'd0, "OFFSET_R12");
     expect_read(OFFSET_R34, 32'd0, "OFFSET_R34");
@@ -212,7 +222,7 @@ module regs_tb;
     write_register(STATUS, 32'hFFFF_FFFF);
     write_register(ERRORS, 32'hFFFF_FFFF);
     write_register(REPORTS, 32'hFFFF_FFFF);
-    expect_read(ID, 32'h4353_4901, "ID after a write");
+    expect_read(ID, identity, "ID after a write");
     expect_read(STATUS, 32'd0, "STATUS after a write");
 
     // Unmapped addresses

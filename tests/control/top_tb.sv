@@ -192,9 +192,9 @@ module top_tb;
     apb_rst_n = 1'b1;
     check(scan_out == 8'd0, "scan_out not tied low");
 
-    // Registers after reset
+    // Registers after reset; ID bits 7:4 give the lane count as LANES / 2 - 1
     apb_read(12'h000);
-    check(read_data == 32'h4353_4901, "ID");
+    check(read_data == (32'h4353_4901 | 32'((u_dut.LANES / 2 - 1) << 4)), "ID");
     repeat (40) @(negedge apb_clk);
     apb_read(12'h014);
     check(read_data == 32'd0, $sformatf("STATUS after reset reads %h", read_data));
