@@ -54,3 +54,4 @@ lanes4-signoff-function: lanes4-source
 lanes4-signoff-early: lanes4-place-global
 	signoff run $(L4_SIGNOFF_CONFIG) --early $(L4_FLOW)/4_1_global.odb -D flow_build=$(L4_FLOW) \
 		--out $(BUILD)/signoff/early_lanes4 -j $(THREADS)
+include lanes4/function.mk

@@ -78,11 +78,14 @@ module csi_gate_check (
   int since_reset;
   int open_run;
   bit run_reset;
+  int since_start;                       // edges since the lane's latest start in this run, 0 before one
+  bit start;
 
   initial begin
     since_reset = 0;
     open_run = 0;
     run_reset = 1'b0;
+    since_start = 0;
   end
 
   // ENA and SE are sampled at the edge that the cell's latch passes them to
@@ -109,6 +112,26 @@ module csi_gate_check (
       if (kind != KIND_READ && csi_schedule::engine_quiet && ENA)
         fail("open with every report out and nothing left to compute");
 
+      // A lane's gate opens with a start and closes a subband and the last scores after its latest start.
+      // A start in the run comes a subband after the one before, or later by a hold of the interlock where
+      // the specification allows one.
+      if (kind == KIND_LANE) begin
+        start = csi_schedule::lane_start[gate - 7];
+        if (ENA) begin
+          if (since_reset != 0 && open_run == 0 && !start)
+            fail("opens without a lane start");
+          if (!run_reset && since_reset != 0 && start && since_start > 0
+              && (since_start < lane_subband || (since_start > lane_subband && !csi_schedule::interlock_holds())))
+            fail($sformatf("starts %0d cycles after the start before, expected %0d", since_start, lane_subband));
+          since_start = start ? 1 : since_start + int'(since_start > 0);
+        end else begin
+          if (!run_reset && since_start > 0 && since_start != lane_subband + LANE_TAIL)
+            fail($sformatf("closes %0d cycles after the latest start, expected %0d", since_start,
+                           lane_subband + LANE_TAIL));
+          since_start = 0;
+        end
+      end
+
       // The QR runs whole subbands of 95 steps, and a lane whole subbands and then its last scores
       if (kind == KIND_QR || kind == KIND_LANE) begin
         if (ENA) begin
@@ -118,8 +141,8 @@ module csi_gate_check (
         end else if (open_run > 0) begin
           if (!run_reset && kind == KIND_QR && open_run % QR_STEPS != 0)
             fail($sformatf("open for %0d cycles, not a whole number of %0d-step subbands", open_run, QR_STEPS));
-          if (!run_reset && kind == KIND_LANE && (open_run < lane_subband + LANE_TAIL
-                                                  || (open_run - LANE_TAIL) % lane_subband != 0))
+          if (!run_reset && kind == KIND_LANE && !csi_schedule::interlock_holds()
+              && (open_run < lane_subband + LANE_TAIL || (open_run - LANE_TAIL) % lane_subband != 0))
             fail($sformatf("open for %0d cycles, not whole %0d-cycle subbands and %0d cycles of scores",
                            open_run, lane_subband, LANE_TAIL));
           open_run = 0;
@@ -128,5 +151,17 @@ module csi_gate_check (
       end
     end
   end
+
+endmodule
+
+// Hands a lane's start to the gate checks, which see only the clock gate cell.
+module csi_lane_probe #(
+  parameter int LANE = 0
+) (
+  input logic lane_start
+);
+
+  always @(lane_start)
+    csi_schedule::lane_start[LANE] = lane_start;
 
 endmodule

@@ -12,6 +12,9 @@ package csi_schedule;
   longint cycle;
   int lanes = 0;                         // set from +lanes before the first clock edge
 
+  // Written by the probes of the schedule bench
+  bit [MAX_LANES-1:0] lane_start;
+
   // Written by the checks
   int errors;
   bit [5:0] macro_read;                  // read of each macro in its last cycle
@@ -22,6 +25,13 @@ package csi_schedule;
   // Every lane scores 8 / lanes beams in two phases, one chain of 24 cycles each
   function automatic int subband_cycles();
     return 2 * 24 * (8 / lanes);
+  endfunction
+
+  // At a report boundary the formatter interlock holds the report's second subband until the formatter has
+  // read the previous report's words. A subband of two lanes outlasts those reads, so the specification has
+  // the lanes start exactly a subband apart there, and allows a hold with four lanes.
+  function automatic bit interlock_holds();
+    return lanes > 2;
   endfunction
 
   // Six read gates, the QR, one gate a lane, the ingress write side and the wideband unit

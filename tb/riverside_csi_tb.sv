@@ -519,14 +519,21 @@ module riverside_csi_tb;
   endtask
 
   // Own reports faster than the engine: after the first wait, each start word moves one report time
-  // after the one before
-  task automatic check_waits(input int count, input int report_cycles);
+  // after the one before. A limit of 0 asks for exactly one report time, and a limit above it allows
+  // holds of the formatter interlock up to that spacing.
+  task automatic check_waits(input int count, input int report_cycles, input int report_limit);
+    longint spacing;
     if (wait_ends.size() < count)
       fail($sformatf("%0d waits on own report starts, at least %0d expected", wait_ends.size(), count));
-    for (int index = 1; index < wait_ends.size(); index++)
-      if (wait_ends[index] - wait_ends[index - 1] != longint'(report_cycles))
-        fail($sformatf("wait %0d ends %0d cycles after the one before, expected %0d", index,
-                       wait_ends[index] - wait_ends[index - 1], report_cycles));
+    for (int index = 1; index < wait_ends.size(); index++) begin
+      spacing = wait_ends[index] - wait_ends[index - 1];
+      if (report_limit == 0 && spacing != longint'(report_cycles))
+        fail($sformatf("wait %0d ends %0d cycles after the one before, expected %0d", index, spacing,
+                       report_cycles));
+      if (report_limit != 0 && (spacing < longint'(report_cycles) || spacing > longint'(report_limit)))
+        fail($sformatf("wait %0d ends %0d cycles after the one before, expected %0d to %0d", index, spacing,
+                       report_cycles, report_limit));
+    end
     wait_ends.delete();
   endtask
 
@@ -921,7 +928,7 @@ module riverside_csi_tb;
         end
         OP_TRAFFIC: traffic(flags, data);
         OP_FIGURE: figure();
-        OP_WAITS: check_waits(argument, int'(data[31:0]));
+        OP_WAITS: check_waits(argument, int'(data[31:0]), int'(data[63:32]));
         OP_TEST_MODE: begin
           @(posedge core_clk);
           #(DRIVE_DELAY);

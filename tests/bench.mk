@@ -121,7 +121,21 @@ $(UNCHECKED_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB)
 	$(call schedule_build,$(UNCHECKED_BAD_DIR),$(UNCHECKED_BAD_MODELS) \
 	  $(filter-out $(BENCH_KIT_MODELS) rtl/csi_clock_gate.sv,$(BENCH_SOURCES)) $(UNCHECKED_BAD_GATE))
 
-bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN)
+# The design judged with the other lane count must fail the schedule checks. Two lanes judged as four leave
+# two lane gates out of the record and close their gates a subband late, though their score buffers keep to
+# the shorter window. Four lanes judged as two overrun the score buffers' window and have lane gates that two
+# lanes do not have.
+ifeq ($(BENCH_LANES),2)
+BENCH_OTHER_LANES := 4
+BENCH_OTHER_MAIN := BENCH PASS
+BENCH_OTHER_SCHEDULE := clock gates 1100111111111, expected all|closes 217 cycles after the latest start, expected 121
+else
+BENCH_OTHER_LANES := 2
+BENCH_OTHER_MAIN := accesses in 192 cycles
+BENCH_OTHER_SCHEDULE := not a gate of the design
+endif
+
+bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(BENCH_BIN) $(SCHEDULE_BIN) bench-window
 	@log=$(BENCH_BAD_DIR)/chain_reset.log; \
 	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'chain port active in chain reset' $$log \
@@ -147,6 +161,21 @@ bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN)
 	  echo "bench-bad: the benches fail on macros and gates that no schedule check reaches, as they must"; \
 	else \
 	  echo "bench-bad: a bench ran with macros or gates that no schedule check reaches (see $$log)"; exit 1; \
+	fi
+	@log=$(BENCH_BAD_DIR)/other_lanes.log; \
+	timeout 120 $(BENCH_BIN) +test=workload +lanes=$(BENCH_OTHER_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	timeout 120 $(SCHEDULE_BIN) +test=workload +lanes=$(BENCH_OTHER_LANES) +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_BAD_DIR)/other_lanes_schedule.log 2>&1; \
+	missing=0; \
+	grep -q -F '$(BENCH_OTHER_MAIN)' $$log || missing=1; \
+	while read -r message; do \
+	  grep -q -F "$$message" $(BENCH_BAD_DIR)/other_lanes_schedule.log || missing=1; \
+	done <<< "$$(echo '$(BENCH_OTHER_SCHEDULE)' | tr '|' '\n')"; \
+	if [ $$missing = 0 ] && ! grep -q '^BENCH PASS' $(BENCH_BAD_DIR)/other_lanes_schedule.log; then \
+	  echo "bench-bad: the design judged as $(BENCH_OTHER_LANES) lanes fails the schedule checks, as it must"; \
+	else \
+	  echo "bench-bad: the design judged as $(BENCH_OTHER_LANES) lanes did not fail as it must (see $$log and" \
+	    "$(BENCH_BAD_DIR)/other_lanes_schedule.log)"; exit 1; \
 	fi
 
 # COVERAGE
@@ -194,3 +223,35 @@ bench-data-equal-bad: bench-data-equal
 	@grep -q "^BENCH DATA DIFFERS: rank ($(BENCH_DATA_DIR)/bad): workload_expect.hex changed" $(BENCH_DATA_DIR)/bad.log \
 	  || { echo "bench-data-equal-bad: failed without the expected message"; cat $(BENCH_DATA_DIR)/bad.log; exit 1; }
 	@echo "bench-data-equal-bad: a changed expectation of test=workload fails as expected"
+
+# SCORE BUFFER WINDOW
+# Access patterns in tests/cases/score_window drive the score buffers' check alone. Each case must end as its
+# .expect file says: WINDOW PASS, or a failure with that message.
+SCORE_WINDOW_DIR := $(BENCH_DIR)/score_window
+SCORE_WINDOW_BIN := $(SCORE_WINDOW_DIR)/obj/Vscore_window_tb
+SCORE_WINDOW_CASES := $(basename $(wildcard tests/cases/score_window/*.txt))
+SCORE_WINDOW_SOURCES := tb/csi_schedule.sv tb/csi_sram_check.sv tests/schedule/score_window_tb.sv
+
+.PHONY: bench-window
+
+$(SCORE_WINDOW_BIN): $(SCORE_WINDOW_SOURCES)
+	@mkdir -p $(SCORE_WINDOW_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module score_window_tb -Mdir $(SCORE_WINDOW_DIR)/obj $(SCORE_WINDOW_SOURCES) \
+	  > $(SCORE_WINDOW_DIR)/build.log 2>&1 || { tail -40 $(SCORE_WINDOW_DIR)/build.log; exit 1; }
+
+bench-window: $(SCORE_WINDOW_BIN)
+	@test -n "$(SCORE_WINDOW_CASES)" || { echo "bench-window: no cases"; exit 1; }
+	@failed=0; \
+	for case in $(SCORE_WINDOW_CASES); do \
+	  name=$$(basename $$case); log=$(SCORE_WINDOW_DIR)/$$name.log; expect=$$(cat $$case.expect); \
+	  timeout 60 $(SCORE_WINDOW_BIN) +case=$$case.txt > $$log 2>&1; \
+	  if [ "$$expect" = "WINDOW PASS" ] && grep -q '^WINDOW PASS' $$log && ! grep -q 'ERROR\|WINDOW FAIL' $$log; then \
+	    echo "bench-window: $$name passes, as it must ($$(grep '^WINDOW PASS' $$log | cut -d' ' -f3-))"; \
+	  elif [ "$$expect" != "WINDOW PASS" ] && grep -q '^WINDOW FAIL' $$log && grep -q -F "$$expect" $$log; then \
+	    echo "bench-window: $$name fails with \"$$expect\", as it must"; \
+	  else \
+	    echo "bench-window: $$name did not end with \"$$expect\" (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

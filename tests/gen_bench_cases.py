@@ -70,6 +70,7 @@ TESTS = ["workload", "throttle", "malformed", "core_reset", "chain_reset", "apb_
 # Default of the top module; lane k scores beams k, k + LANES, ...
 LANES = 2
 REPORT_CYCLES = 18 * 48 * ((8 + LANES - 1) // LANES)
+REPORT_LIMIT = 0                        # longest spacing of start words in a backlog, 0 for exactly REPORT_CYCLES
 
 
 # CHANNELS
@@ -432,7 +433,7 @@ class Script:
 
     def check_waits(self, count):
         """At least count waits on own report starts since the last check, the later ones a report time apart."""
-        self.op(OP_WAITS, 0, count, REPORT_CYCLES)
+        self.op(OP_WAITS, 0, count, REPORT_CYCLES | (REPORT_LIMIT << 32))
 
     def figure(self):
         self.op(OP_FIGURE)
@@ -897,9 +898,13 @@ def write_cases(directory):
 
 def follow_lanes(lanes):
     """Figures that follow the macro's lane count: the report spacing and the lane code in ID bits 7:4.
-    The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs."""
-    global REPORT_CYCLES, ID_VALUE
+    The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs.
+    With two lanes start words in a backlog leave exactly a report time apart. With four, the formatter
+    interlock may hold a report, and the spacing is at least the report time and at most the 1,800 cycles
+    a report at which the modem may send."""
+    global REPORT_CYCLES, REPORT_LIMIT, ID_VALUE
     REPORT_CYCLES = 18 * 48 * ((8 + lanes - 1) // lanes)
+    REPORT_LIMIT = 0 if lanes == 2 else 1800
     ID_VALUE = (ID_VALUE & ~0xF0) | ((lanes // 2 - 1) << 4)
 
 

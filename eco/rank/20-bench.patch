@@ -143,7 +143,7 @@
      expect_index++;
    endtask
  
-@@ -788,7 +800,7 @@
+@@ -795,7 +807,7 @@
        @(posedge apb_clk);
        #1.7;
        apb_rst_n = 1'b0;
@@ -152,7 +152,7 @@
        return;
      end
      @(posedge core_clk);
-@@ -994,7 +1006,7 @@
+@@ -1001,7 +1013,7 @@
      report_on_max = 0;
      report_off_max = 0;
      own_carrier = 2'd0;
@@ -458,7 +458,7 @@
  
  # Default of the top module; lane k scores beams k, k + LANES, ...
  LANES = 2
-@@ -249,13 +253,13 @@
+@@ -250,13 +254,13 @@
          self.reset()
  
      def reset(self):
@@ -474,7 +474,7 @@
  
  
  class Script:
-@@ -316,7 +320,7 @@
+@@ -317,7 +321,7 @@
              return
          word = address & 0xFFC
          if word == ADDRESS_CTRL:
@@ -483,7 +483,7 @@
          elif word == ADDRESS_OFFSET_R12:
              self.registers.offset_r12 = value
          elif word == ADDRESS_OFFSET_R34:
-@@ -344,8 +348,8 @@
+@@ -345,8 +349,8 @@
          self.transfer(self.registers.configuration())
          self.feed(entry, 0, count, carrier, 0, 0, 1)
  
@@ -494,7 +494,7 @@
          self.write(ADDRESS_OFFSET_R12, offsets[0] | (offsets[1] << 16))
          self.write(ADDRESS_OFFSET_R34, offsets[2] | (offsets[3] << 16))
          self.commit()
-@@ -448,12 +452,19 @@
+@@ -449,12 +453,19 @@
      # OUTPUT
  
      def expectations(self):
@@ -515,7 +515,7 @@
  def run_workload(script):
      script.traffic(filler=1, upstream=2)
      script.configure(1, 2, WORKLOAD_OFFSETS)
-@@ -845,6 +856,97 @@
+@@ -846,6 +857,97 @@
      script.read_counters()
  
  
@@ -613,7 +613,7 @@
  RUNS = {
      "workload": run_workload,
      "throttle": run_throttle,
-@@ -857,6 +959,7 @@
+@@ -858,6 +960,7 @@
      "extreme": run_extreme,
      "fast_reports": run_fast_reports,
      "fast_config": run_fast_config,
@@ -621,7 +621,7 @@
  }
  
  
-@@ -889,8 +992,9 @@
+@@ -890,8 +993,9 @@
          write_lines(os.path.join(directory, name + "_script.hex"),
                      ["%02x%02x%04x%016x" % op for op in script.ops])
          write_lines(os.path.join(directory, name + "_expect.hex"),

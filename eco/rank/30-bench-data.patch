@@ -9,7 +9,7 @@ diff -ruN a/tb/riverside_csi_tb.sv b/tb/riverside_csi_tb.sv
    int seed;
    int lanes;
    real core_period;
-@@ -1049,6 +1050,9 @@
+@@ -1056,6 +1057,9 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -19,7 +19,7 @@ diff -ruN a/tb/riverside_csi_tb.sv b/tb/riverside_csi_tb.sv
      // The schedule checks follow the design's lane count, which the bench cannot read from the design
      if (!$value$plusargs("lanes=%d", lanes))
        lanes = 2;
-@@ -1057,9 +1061,9 @@
+@@ -1064,9 +1068,9 @@
      csi_schedule::lanes = lanes;
      for (int stream = 0; stream < 4; stream++)
        random_state[stream] = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 8) ^ 64'(stream + 1);
