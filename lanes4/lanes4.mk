@@ -12,7 +12,7 @@ L4_FLOW_MAKE = FLOW_OVERRIDES=$(L4_SETTINGS) $(MAKE) FLOW_BUILD=$(L4_FLOW) RTL_F
 	CHECKS_BUILD=$(or $(BUILD),build)/lanes4/checks SCAN_DIR=$(or $(BUILD),build)/lanes4/scan THREADS=$(THREADS)
 
 .PHONY: lanes4-source lanes4-synth lanes4-floorplan lanes4-place-global lanes4-place lanes4-global-route \
-	lanes4-check-global lanes4-flow-ci lanes4-signoff-function lanes4-signoff-early
+	lanes4-check-global lanes4-units lanes4-flow-ci lanes4-signoff-function lanes4-signoff-early
 
 lanes4-source:
 	@lanes4/apply.sh $(L4_SOURCE)
@@ -37,6 +37,13 @@ lanes4-place: lanes4-source
 lanes4-global-route: lanes4-place
 	$(L4_FLOW_MAKE) $(L4_FLOW)/5_cts.odb
 	$(L4_FLOW_MAKE) THREADS=1 $(L4_FLOW)/6_1_global_route.odb
+
+# Registers by unit on the placed block, and the spread of each lane
+lanes4-units: lanes4-place
+	@mkdir -p $(L4_FLOW)/reports
+	UNIT_DB=$(L4_FLOW)/4_place.odb UNIT_FILE=$(L4_FLOW)/reports/units.txt openroad -no_splash -exit lanes4/unit_map.tcl \
+		> $(L4_FLOW)/logs/4_units.log 2>&1 || { tail -n 20 $(L4_FLOW)/logs/4_units.log; exit 1; }
+	python3 lanes4/unit_picture.py $(L4_FLOW)/reports/units.txt $(L4_FLOW)/reports/units.png
 
 lanes4-check-global: lanes4-source
 	$(L4_FLOW_MAKE) check-global
