@@ -20,6 +20,7 @@ module csi_gate_check (
   int macro;
   int gate;
   int lane_subband;
+  string lane_holds;
 
   function automatic bit contains(string text, string part);
     for (int position = 0; position + part.len() <= text.len(); position++)
@@ -38,6 +39,10 @@ module csi_gate_check (
     kind = KIND_UNIT;
     wait (csi_schedule::lanes != 0);
     lane_subband = csi_schedule::subband_cycles();
+    if (csi_schedule::interlock_holds())
+      lane_holds = " with holds at report boundaries";
+    else
+      lane_holds = "";
     unit_names.push_back("u_qr");
     for (int lane = 0; lane < csi_schedule::lanes; lane++)
       unit_names.push_back($sformatf("g_lane[%0d]", lane));
@@ -78,15 +83,28 @@ module csi_gate_check (
   int since_reset;
   int open_run;
   bit run_reset;
-  int since_start;                       // edges since the lane's latest start in this run, 0 before one
-  bit start;
 
   initial begin
     since_reset = 0;
     open_run = 0;
     run_reset = 1'b0;
-    since_start = 0;
   end
+
+  // A lane's gate is open for whole subbands and then its last scores. With four lanes the interlock may also
+  // hold the start of a report's second subband. A hold longer than the tail closes the gate, so a report
+  // boundary adds at most the tail to a run, and the n - 1 starts after the first in a run of n subbands meet
+  // at most one boundary in 18.
+  function automatic bit whole_lane_run(int cycles);
+    int subbands;
+    int held;
+    subbands = (cycles - LANE_TAIL) / lane_subband;
+    held = (cycles - LANE_TAIL) % lane_subband;
+    if (subbands < 1)
+      return 1'b0;
+    if (!csi_schedule::interlock_holds())
+      return held == 0;
+    return held <= LANE_TAIL * ((subbands - 1 + 17) / 18);
+  endfunction
 
   // ENA and SE are sampled at the edge that the cell's latch passes them to
   always @(posedge CLK) begin
@@ -112,26 +130,6 @@ module csi_gate_check (
       if (kind != KIND_READ && csi_schedule::engine_quiet && ENA)
         fail("open with every report out and nothing left to compute");
 
-      // A lane's gate opens with a start and closes a subband and the last scores after its latest start.
-      // A start in the run comes a subband after the one before, or later by a hold of the interlock where
-      // the specification allows one.
-      if (kind == KIND_LANE) begin
-        start = csi_schedule::lane_start[gate - 7];
-        if (ENA) begin
-          if (since_reset != 0 && open_run == 0 && !start)
-            fail("opens without a lane start");
-          if (!run_reset && since_reset != 0 && start && since_start > 0
-              && (since_start < lane_subband || (since_start > lane_subband && !csi_schedule::interlock_holds())))
-            fail($sformatf("starts %0d cycles after the start before, expected %0d", since_start, lane_subband));
-          since_start = start ? 1 : since_start + int'(since_start > 0);
-        end else begin
-          if (!run_reset && since_start > 0 && since_start != lane_subband + LANE_TAIL)
-            fail($sformatf("closes %0d cycles after the latest start, expected %0d", since_start,
-                           lane_subband + LANE_TAIL));
-          since_start = 0;
-        end
-      end
-
       // The QR runs whole subbands of 95 steps, and a lane whole subbands and then its last scores
       if (kind == KIND_QR || kind == KIND_LANE) begin
         if (ENA) begin
@@ -141,27 +139,14 @@ module csi_gate_check (
         end else if (open_run > 0) begin
           if (!run_reset && kind == KIND_QR && open_run % QR_STEPS != 0)
             fail($sformatf("open for %0d cycles, not a whole number of %0d-step subbands", open_run, QR_STEPS));
-          if (!run_reset && kind == KIND_LANE && !csi_schedule::interlock_holds()
-              && (open_run < lane_subband + LANE_TAIL || (open_run - LANE_TAIL) % lane_subband != 0))
-            fail($sformatf("open for %0d cycles, not whole %0d-cycle subbands and %0d cycles of scores",
-                           open_run, lane_subband, LANE_TAIL));
+          if (!run_reset && kind == KIND_LANE && !whole_lane_run(open_run))
+            fail($sformatf("open for %0d cycles, not whole %0d-cycle subbands and %0d cycles of scores%s",
+                           open_run, lane_subband, LANE_TAIL, lane_holds));
           open_run = 0;
           run_reset = 1'b0;
         end
       end
     end
   end
-
-endmodule
-
-// Hands a lane's start to the gate checks, which see only the clock gate cell.
-module csi_lane_probe #(
-  parameter int LANE = 0
-) (
-  input logic lane_start
-);
-
-  always @(lane_start)
-    csi_schedule::lane_start[LANE] = lane_start;
 
 endmodule

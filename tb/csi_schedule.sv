@@ -12,9 +12,6 @@ package csi_schedule;
   longint cycle;
   int lanes = 0;                         // set from +lanes before the first clock edge
 
-  // Written by the probes of the schedule bench
-  bit [MAX_LANES-1:0] lane_start;
-
   // Written by the checks
   int errors;
   bit [5:0] macro_read;                  // read of each macro in its last cycle

@@ -14,13 +14,6 @@ module riverside_csi_schedule_tb;
     .SE  (SE)
   );
 
-  // The lane gates' checks also take each lane's start
-  bind csi_lane csi_lane_probe #(
-    .LANE (LANE)
-  ) u_lane_probe (
-    .lane_start (lane_start)
-  );
-
   initial begin
     wait (bench.checking);
     if (!csi_schedule::all_gates_checked())

@@ -121,21 +121,33 @@ $(UNCHECKED_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB)
 	$(call schedule_build,$(UNCHECKED_BAD_DIR),$(UNCHECKED_BAD_MODELS) \
 	  $(filter-out $(BENCH_KIT_MODELS) rtl/csi_clock_gate.sv,$(BENCH_SOURCES)) $(UNCHECKED_BAD_GATE))
 
+# A lane gate that stays open 30 cycles after its last scores must fail the lane rule, which allows fewer
+# extra cycles with four lanes (holds of the interlock) and none with two
+LINGER_BAD_DIR := $(BENCH_BAD_DIR)/linger
+LINGER_BAD_BIN := $(LINGER_BAD_DIR)/obj/Vriverside_csi_schedule_tb
+LINGER_BAD_LANE := $(LINGER_BAD_DIR)/csi_lane.sv
+
+$(LINGER_BAD_BIN): $(BENCH_SOURCES) $(SCHEDULE_TB) tests/cases/lane_gate_bad/csi_lane.sed
+	@mkdir -p $(LINGER_BAD_DIR)
+	sed -f tests/cases/lane_gate_bad/csi_lane.sed rtl/csi_lane.sv > $(LINGER_BAD_LANE)
+	! cmp -s rtl/csi_lane.sv $(LINGER_BAD_LANE)
+	$(call schedule_build,$(LINGER_BAD_DIR),$(filter-out rtl/csi_lane.sv,$(BENCH_SOURCES)) $(LINGER_BAD_LANE))
+
 # The design judged with the other lane count must fail the schedule checks. Two lanes judged as four leave
-# two lane gates out of the record and close their gates a subband late, though their score buffers keep to
-# the shorter window. Four lanes judged as two overrun the score buffers' window and have lane gates that two
-# lanes do not have.
+# two lane gates out of the record, though their score buffers keep to the shorter window. Four lanes judged
+# as two overrun the score buffers' window and have lane gates that two lanes do not have.
 ifeq ($(BENCH_LANES),2)
 BENCH_OTHER_LANES := 4
 BENCH_OTHER_MAIN := BENCH PASS
-BENCH_OTHER_SCHEDULE := clock gates 1100111111111, expected all|closes 217 cycles after the latest start, expected 121
+BENCH_OTHER_SCHEDULE := clock gates 1100111111111, expected all
 else
 BENCH_OTHER_LANES := 2
 BENCH_OTHER_MAIN := accesses in 192 cycles
 BENCH_OTHER_SCHEDULE := not a gate of the design
 endif
 
-bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(BENCH_BIN) $(SCHEDULE_BIN) bench-window
+bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(LINGER_BAD_BIN) $(BENCH_BIN) $(SCHEDULE_BIN) \
+	  bench-window
 	@log=$(BENCH_BAD_DIR)/chain_reset.log; \
 	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'chain port active in chain reset' $$log \
@@ -161,6 +173,14 @@ bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(BENCH_BIN
 	  echo "bench-bad: the benches fail on macros and gates that no schedule check reaches, as they must"; \
 	else \
 	  echo "bench-bad: a bench ran with macros or gates that no schedule check reaches (see $$log)"; exit 1; \
+	fi
+	@log=$(LINGER_BAD_DIR)/registers.log; \
+	timeout 120 $(LINGER_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) \
+	  > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'not whole [0-9]*-cycle subbands and 25 cycles of scores' $$log; then \
+	  echo "bench-bad: the lane rule fails on a gate open 30 cycles after the last scores, as it must"; \
+	else \
+	  echo "bench-bad: the lane rule missed a gate open 30 cycles after the last scores (see $$log)"; exit 1; \
 	fi
 	@log=$(BENCH_BAD_DIR)/other_lanes.log; \
 	timeout 120 $(BENCH_BIN) +test=workload +lanes=$(BENCH_OTHER_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
