@@ -8,14 +8,17 @@ L4_CHECKS := $(or $(BUILD),build)/bench_lanes4
 L4_RUNS := workload throttle malformed core_reset chain_reset apb_reset config registers extreme fast_reports \
 	fast_config masks
 
-.PHONY: lanes4-bench lanes4-check-model lanes4-bench-schedule lanes4-bench-bad lanes4-fourstate lanes4-control \
+.PHONY: lanes4-bench-binary lanes4-bench lanes4-check-model lanes4-bench-schedule lanes4-bench-bad lanes4-fourstate lanes4-control \
 	lanes4-control-bad lanes4-reports-equal lanes4-reports-equal-bad
 
-lanes4-bench: lanes4-source
+# The copy's bench binary is built once, so that the targets that use it never build it at once
+lanes4-bench-binary: lanes4-source
+	$(L4_MAKE) build/bench/obj/Vriverside_csi_tb
+
+lanes4-bench: lanes4-bench-binary
 	$(L4_MAKE) bench
 
-# After the bench, so that the two never build the copy's bench binary at once
-lanes4-check-model: lanes4-bench
+lanes4-check-model: lanes4-bench-binary
 	$(L4_MAKE) check-model
 
 lanes4-bench-schedule: lanes4-source
@@ -31,7 +34,7 @@ lanes4-control: lanes4-source
 # those of two lanes
 L4_TWO_LANE_DATA := $(abspath $(ECO_SOURCE))/tests/cases/bench/
 
-lanes4-bench-bad: lanes4-source eco-source
+lanes4-bench-bad: lanes4-bench-binary eco-source
 	$(L4_MAKE) bench-bad
 	@mkdir -p $(L4_CHECKS)
 	@log=$(abspath $(L4_CHECKS))/two_lane_data_registers.log; \
