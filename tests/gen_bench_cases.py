@@ -71,6 +71,7 @@ TESTS = ["workload", "throttle", "malformed", "core_reset", "chain_reset", "apb_
 LANES = 2
 REPORT_CYCLES = 18 * 48 * ((8 + LANES - 1) // LANES)
 REPORT_LIMIT = 0                        # longest spacing of start words in a backlog, 0 for exactly REPORT_CYCLES
+QR_STEPS = 95                           # QR cycles of one subband
 
 
 # CHANNELS
@@ -899,11 +900,11 @@ def write_cases(directory):
 def follow_lanes(lanes):
     """Figures that follow the macro's lane count: the report spacing and the lane code in ID bits 7:4.
     The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs.
-    With two lanes start words in a backlog leave exactly a report time apart. With four, the formatter
-    interlock may hold a report, and the spacing is at least the report time and at most the 1,800 cycles
-    a report at which the modem may send."""
+    With two lanes start words in a backlog leave exactly a report time apart. With four, the QR at 95 cycles a
+    subband runs ahead of the lanes until the R buffers are full, and the formatter interlock may hold a report,
+    so the spacing is at least 18 QR subbands and at most the 1,800 cycles a report at which the modem may send."""
     global REPORT_CYCLES, REPORT_LIMIT, ID_VALUE
-    REPORT_CYCLES = 18 * 48 * ((8 + lanes - 1) // lanes)
+    REPORT_CYCLES = 18 * 48 * ((8 + lanes - 1) // lanes) if lanes == 2 else 18 * QR_STEPS
     REPORT_LIMIT = 0 if lanes == 2 else 1800
     ID_VALUE = (ID_VALUE & ~0xF0) | ((lanes // 2 - 1) << 4)
 
