@@ -56,7 +56,8 @@ flow-ci: check-global
 
 # CONTINUOUS INTEGRATION
 test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function signoff-function-eco \
-	eco-bench eco-check-model eco-reports-equal eco-reports-equal-bad flow-ci signoff-early
+	eco-bench eco-check-model eco-reports-equal eco-reports-equal-bad bench-data-equal bench-data-equal-bad flow-ci \
+	signoff-early lanes4-ci
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
 # The layout to GDS, the hand-off views, the project's own checks with their bad inputs, then every sign-off check

@@ -34,7 +34,8 @@ lanes4-control: lanes4-source
 # those of two lanes
 L4_TWO_LANE_DATA := $(abspath $(ECO_SOURCE))/tests/cases/bench/
 
-lanes4-bench-bad: lanes4-bench-binary eco-source
+# After the schedule bench too, whose binary the bad cases reuse
+lanes4-bench-bad: lanes4-bench-binary lanes4-bench-schedule eco-source
 	$(L4_MAKE) bench-bad
 	@mkdir -p $(L4_CHECKS)
 	@log=$(abspath $(L4_CHECKS))/two_lane_data_registers.log; \

@@ -45,7 +45,8 @@ lanes4-units: lanes4-place
 		> $(L4_FLOW)/logs/4_units.log 2>&1 || { tail -n 20 $(L4_FLOW)/logs/4_units.log; exit 1; }
 	python3 lanes4/unit_picture.py $(L4_FLOW)/reports/units.txt $(L4_FLOW)/reports/units.png
 
-lanes4-check-global: lanes4-source
+# Each sub-make of the layout starts once the stage it reads is built, since two of them would build it at once
+lanes4-check-global: lanes4-place-global
 	$(L4_FLOW_MAKE) check-global
 
 # CI takes the four-lane layout through global placement, with the two-lane macro's failure rules and checks
@@ -61,4 +62,11 @@ lanes4-signoff-function: lanes4-source
 lanes4-signoff-early: lanes4-place-global
 	signoff run $(L4_SIGNOFF_CONFIG) --early $(L4_FLOW)/4_1_global.odb -D flow_build=$(L4_FLOW) \
 		--out $(BUILD)/signoff/early_lanes4 -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# The four-lane function checks and its layout through global placement, beside the two-lane macro's
+.PHONY: lanes4-ci
+lanes4-ci: lanes4-signoff-function lanes4-check-model lanes4-bench-schedule lanes4-bench-bad lanes4-fourstate \
+	lanes4-control lanes4-control-bad lanes4-reports-equal lanes4-reports-equal-bad lanes4-flow-ci lanes4-signoff-early
+
 include lanes4/function.mk
