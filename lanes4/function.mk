@@ -84,14 +84,30 @@ lanes4-control-bad: lanes4-control
 # REPORTS OF BOTH MACROS
 # With the same inputs the four-lane copy's expected reports must equal the two-lane copy's, for all twelve
 # runs. Their scripts must be equal too, but for the ID that test=registers reads and the report spacing.
-lanes4-reports-equal: lanes4-source eco-source
-	@python3 lanes4/reports_equal.py $(ECO_SOURCE)/tests/cases/bench $(L4_SOURCE)/tests/cases/bench $(L4_RUNS)
+# At four lanes test=extreme also sends saturating winners for lanes 1 and 2, so the two-lane copy's generator
+# writes its vectors with those inputs here. Every other file must equal the two-lane copy's own vectors.
+L4_TWO_LANE_INPUTS := $(L4_CHECKS)/two_lane_inputs
 
-lanes4-reports-equal-bad: lanes4-source eco-source
+.PHONY: lanes4-two-lane-inputs
+lanes4-two-lane-inputs: eco-source
+	@rm -rf $(L4_TWO_LANE_INPUTS) && mkdir -p $(L4_TWO_LANE_INPUTS)
+	cd $(ECO_SOURCE) && $(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --saturation-lanes $(L4_LANES) \
+	  --out $(abspath $(L4_TWO_LANE_INPUTS)) > /dev/null
+	@for file in $(ECO_SOURCE)/tests/cases/bench/*.hex; do \
+	  name=$$(basename $$file); \
+	  case $$name in extreme_*) continue ;; esac; \
+	  cmp -s $$file $(L4_TWO_LANE_INPUTS)/$$name \
+	    || { echo "lanes4-two-lane-inputs: $$name differs from the two-lane copy's"; exit 1; }; \
+	done
+
+lanes4-reports-equal: lanes4-source lanes4-two-lane-inputs
+	@python3 lanes4/reports_equal.py $(L4_TWO_LANE_INPUTS) $(L4_SOURCE)/tests/cases/bench $(L4_RUNS)
+
+lanes4-reports-equal-bad: lanes4-source lanes4-two-lane-inputs
 	@rm -rf $(L4_CHECKS)/reports_bad && mkdir -p $(L4_CHECKS)/reports_bad
 	@cp $(L4_SOURCE)/tests/cases/bench/*.hex $(L4_CHECKS)/reports_bad/
 	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(L4_CHECKS)/reports_bad/masks_expect.hex
-	@if python3 lanes4/reports_equal.py $(ECO_SOURCE)/tests/cases/bench $(L4_CHECKS)/reports_bad $(L4_RUNS) \
+	@if python3 lanes4/reports_equal.py $(L4_TWO_LANE_INPUTS) $(L4_CHECKS)/reports_bad $(L4_RUNS) \
 		> $(L4_CHECKS)/reports_bad.log 2>&1; then \
 		echo "lanes4-reports-equal-bad: a changed report passed, but must fail"; exit 1; \
 	fi

@@ -71,6 +71,7 @@ TESTS = ["workload", "throttle", "malformed", "core_reset", "chain_reset", "apb_
 LANES = 2
 REPORT_CYCLES = 18 * 48 * ((8 + LANES - 1) // LANES)
 REPORT_LIMIT = 0                        # longest spacing of start words in a backlog, 0 for exactly REPORT_CYCLES
+SATURATION_LANES = LANES                # lanes that each get a saturating winner in test=extreme
 QR_STEPS = 95                           # QR cycles of one subband
 
 
@@ -195,10 +196,11 @@ def targeted_report(seed, rank, i13):
     raise RuntimeError("no channel found for rank %d i13 %d" % (rank, i13))
 
 
-def saturating_cases(pool):
-    """For each lane a channel set and offsets whose winner, a beam of that lane, saturates in some subbands."""
+def saturating_candidates(pool):
+    """Channel sets and offsets whose winner saturates in some subbands but not all, in search order: how far
+    the count of saturated subbands is from half of them, the winning beam, the pool entry and the offsets."""
     group_rank = [1, 2, 2, 3, 4]
-    cases = {}
+    candidates = []
     for entry in POOL_RANDOM + POOL_TARGETED + POOL_EXTREME:
         channels = [csi_model.channel_from_words(pool[entry][8 * s:8 * s + 8]) for s in range(csi_model.SUBBANDS)]
         plain = [csi_model.subband_groups(csi_model.qr(h), [0, 0, 0, 0]) for h in channels]
@@ -211,12 +213,20 @@ def saturating_cases(pool):
                 chosen_rank, beam, i13, _, _, _ = csi_model.choose(tables)
                 group = [0, 1, 3, 4][chosen_rank - 1] + (1 if chosen_rank == 2 and i13 else 0)
                 saturated = sum(1 for table in tables if max(table[beam][group]) == 0xFFFF)
-                lane = beam % LANES
                 if 0 < saturated < csi_model.SUBBANDS:
-                    score = abs(saturated - csi_model.SUBBANDS // 2)
-                    if lane not in cases or score < cases[lane][0]:
-                        cases[lane] = (score, entry, offsets)
-    return [cases[lane][1:] for lane in sorted(cases)]
+                    candidates.append((abs(saturated - csi_model.SUBBANDS // 2), beam, entry, offsets))
+    return candidates
+
+
+def saturating_cases(candidates, lanes):
+    """For each lane of a lane count, the candidate whose winner is a beam of that lane and saturates in the
+    count of subbands nearest half, the first in search order among equals. Gives lane: (beam, entry, offsets)."""
+    cases = {}
+    for score, beam, entry, offsets in candidates:
+        lane = beam % lanes
+        if lane not in cases or score < cases[lane][0]:
+            cases[lane] = (score, beam, entry, offsets)
+    return {lane: cases[lane][1:] for lane in sorted(cases)}
 
 
 def build_pool():
@@ -782,10 +792,20 @@ def run_extreme(script):
     script.configure(1, 0, [0x0100, 0xC000, 0x0001, 0x7FFF])
     script.send(POOL_EXTREME[2], carrier=0)
 
-    # scores that saturate in some subbands only, the winner in each lane
-    for entry, offsets in saturating_cases(script.pool):
+    # scores that saturate in some subbands only, the winner in each lane of two
+    candidates = saturating_candidates(script.pool)
+    two_lane_cases = saturating_cases(candidates, LANES)
+    for beam, entry, offsets in two_lane_cases.values():
         script.configure(1, 0, offsets)
         script.send(entry, carrier=0)
+
+    # With four lanes (lane k scores beams k and k + 4) the winners above fall in lanes 0 and 3 only, so the
+    # lanes that they leave out get winners of their own after them. With two lanes none are added.
+    covered = {beam % SATURATION_LANES for beam, _, _ in two_lane_cases.values()}
+    for lane, (beam, entry, offsets) in saturating_cases(candidates, SATURATION_LANES).items():
+        if lane not in covered:
+            script.configure(1, 0, offsets)
+            script.send(entry, carrier=0)
     script.drain()
     script.read_counters()
 
@@ -897,24 +917,29 @@ def write_cases(directory):
                                                                 len(script.reads), ranks))
 
 
-def follow_lanes(lanes):
+def follow_lanes(lanes, saturation_lanes=None):
     """Figures that follow the macro's lane count: the report spacing and the lane code in ID bits 7:4.
-    The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs.
+    The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs, but for
+    the saturating winners that test=extreme adds for lanes that the two-lane cases leave out.
     With two lanes start words in a backlog leave exactly a report time apart. With four, the QR at 95 cycles a
     subband runs ahead of the lanes until the R buffers are full, and the formatter interlock may hold a report,
     so the spacing is at least 18 QR subbands and at most the 1,800 cycles a report at which the modem may send."""
-    global REPORT_CYCLES, REPORT_LIMIT, ID_VALUE
+    global REPORT_CYCLES, REPORT_LIMIT, ID_VALUE, SATURATION_LANES
     REPORT_CYCLES = 18 * 48 * ((8 + lanes - 1) // lanes) if lanes == 2 else 18 * QR_STEPS
     REPORT_LIMIT = 0 if lanes == 2 else 1800
     ID_VALUE = (ID_VALUE & ~0xF0) | ((lanes // 2 - 1) << 4)
+    SATURATION_LANES = saturation_lanes or lanes
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES)
     parser.add_argument("--lanes", type=int, default=2, choices=[2, 4], help="lane count of the macro under test")
+    # A two-lane reference with the four-lane inputs, for the compare of both macros' reports
+    parser.add_argument("--saturation-lanes", type=int, choices=[2, 4],
+                        help="lanes that each get a saturating winner in test=extreme, by default --lanes")
     arguments = parser.parse_args()
-    follow_lanes(arguments.lanes)
+    follow_lanes(arguments.lanes, arguments.saturation_lanes)
     write_cases(arguments.out)
 
 
