@@ -88,17 +88,30 @@ lanes4-control-bad: lanes4-control
 # writes its vectors with those inputs here. Every other file must equal the two-lane copy's own vectors.
 L4_TWO_LANE_INPUTS := $(L4_CHECKS)/two_lane_inputs
 
-.PHONY: lanes4-two-lane-inputs
-lanes4-two-lane-inputs: eco-source
-	@rm -rf $(L4_TWO_LANE_INPUTS) && mkdir -p $(L4_TWO_LANE_INPUTS)
-	cd $(ECO_SOURCE) && $(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --saturation-lanes $(L4_LANES) \
-	  --out $(abspath $(L4_TWO_LANE_INPUTS)) > /dev/null
-	@for file in $(ECO_SOURCE)/tests/cases/bench/*.hex; do \
+# Every file but those of test=extreme must equal the two-lane copy's vectors in (1)
+L4_INPUTS_COMPARE = for file in $(1)/*.hex; do \
 	  name=$$(basename $$file); \
 	  case $$name in extreme_*) continue ;; esac; \
 	  cmp -s $$file $(L4_TWO_LANE_INPUTS)/$$name \
 	    || { echo "lanes4-two-lane-inputs: $$name differs from the two-lane copy's"; exit 1; }; \
 	done
+
+.PHONY: lanes4-two-lane-inputs lanes4-two-lane-inputs-bad
+lanes4-two-lane-inputs: eco-source
+	@rm -rf $(L4_TWO_LANE_INPUTS) && mkdir -p $(L4_TWO_LANE_INPUTS)
+	cd $(ECO_SOURCE) && $(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --saturation-lanes $(L4_LANES) \
+	  --out $(abspath $(L4_TWO_LANE_INPUTS)) > /dev/null
+	@$(call L4_INPUTS_COMPARE,$(ECO_SOURCE)/tests/cases/bench)
+
+lanes4-two-lane-inputs-bad: lanes4-two-lane-inputs
+	@rm -rf $(L4_CHECKS)/inputs_bad && cp -r $(ECO_SOURCE)/tests/cases/bench $(L4_CHECKS)/inputs_bad
+	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(L4_CHECKS)/inputs_bad/workload_expect.hex
+	@if ( $(call L4_INPUTS_COMPARE,$(L4_CHECKS)/inputs_bad) ) > $(L4_CHECKS)/inputs_bad.log 2>&1; then \
+		echo "lanes4-two-lane-inputs-bad: a changed two-lane vector passed, but must fail"; exit 1; \
+	fi
+	@grep -q "^lanes4-two-lane-inputs: workload_expect.hex differs" $(L4_CHECKS)/inputs_bad.log \
+		|| { echo "lanes4-two-lane-inputs-bad: failed without the expected message"; cat $(L4_CHECKS)/inputs_bad.log; exit 1; }
+	@echo "lanes4-two-lane-inputs-bad: a changed vector of test=workload fails as expected"
 
 lanes4-reports-equal: lanes4-source lanes4-two-lane-inputs
 	@python3 lanes4/reports_equal.py $(L4_TWO_LANE_INPUTS) $(L4_SOURCE)/tests/cases/bench $(L4_RUNS)
