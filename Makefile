@@ -55,9 +55,10 @@ flow-ci: check-global
 	$(MAKE) check-cells check-cells-bad CHECK_DB=$(FLOW_BUILD)/4_1_global.odb
 
 # CONTINUOUS INTEGRATION
-test: unit-tests model-accuracy bench bench-bad check-model fourstate fourstate-bad signoff-function signoff-function-eco \
-	eco-bench eco-check-model eco-reports-equal eco-reports-equal-bad bench-data-equal bench-data-equal-bad flow-ci \
-	signoff-early lanes4-ci
+# The two layouts come first, since their synthesis, placement and --early make the longest chains
+test: flow-ci signoff-early lanes4-flow-ci lanes4-signoff-early unit-tests model-accuracy bench bench-bad check-model \
+	fourstate fourstate-bad signoff-function signoff-function-eco eco-bench eco-check-model eco-reports-equal \
+	eco-reports-equal-bad bench-data-equal bench-data-equal-bad lanes4-ci
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
 # The layout to GDS, the hand-off views, the project's own checks with their bad inputs, then every sign-off check

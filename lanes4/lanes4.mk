@@ -66,8 +66,8 @@ lanes4-signoff-early: lanes4-place-global
 # CONTINUOUS INTEGRATION
 # The four-lane function checks and its layout through global placement, beside the two-lane macro's
 .PHONY: lanes4-ci
-lanes4-ci: lanes4-signoff-function lanes4-check-model lanes4-bench-schedule lanes4-bench-bad lanes4-fourstate \
-	lanes4-control lanes4-control-bad lanes4-reports-equal lanes4-reports-equal-bad lanes4-two-lane-inputs-bad \
-	lanes4-flow-ci lanes4-signoff-early
+lanes4-ci: lanes4-flow-ci lanes4-signoff-early lanes4-signoff-function lanes4-check-model lanes4-bench-schedule \
+	lanes4-bench-bad lanes4-fourstate lanes4-control lanes4-control-bad lanes4-reports-equal lanes4-reports-equal-bad \
+	lanes4-two-lane-inputs-bad
 
 include lanes4/function.mk
