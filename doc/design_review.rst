@@ -272,20 +272,22 @@ testbench.
        record has a bit per gate. With two lanes nothing changes. The lane-aware bench is locked before
        the flow work starts.
      - ``make bench`` and the schedule bench at two lanes, passing unchanged; the bench at four lanes on
-       the four-lane copy (sign-off's bench group, ``make lanes4-signoff-function``). Neither has run with
-       the lane-aware bench yet.
+       the four-lane copy (sign-off's bench group, ``make lanes4-signoff-function``), 16 of 16 items, and
+       the schedule bench with 13 gates; ``make bench-window`` and ``bench-bad`` fail on a schedule over
+       the four-lane budget and on the other lane count (run 28, in CI).
    * - D2
      - The generator takes the report period as 18 x 48 x 4 = 3,456 cycles and writes it into the
        expected waits of ``test=fast_reports`` and ``test=fast_config``. With four lanes the waits end
        about 1,728 cycles apart, so both runs fail with "expected 3456".
      - serious
-     - The generator takes the lane count as an option (``--lanes N``) and spaces the waits by
-       ``18 x 48 x ceil(8 / N)``. With two lanes every generated file stays byte for byte as in
-       revision 1.2.
+     - The generator takes the lane count as an option (``--lanes N``). With two lanes the waits are
+       exactly ``18 x 48 x ceil(8 / N)`` = 3,456 cycles apart and every generated file stays byte for
+       byte as in revision 1.2. With four, the QR's 95 cycles a subband set the shortest spacing, 18 x 95
+       = 1,710 cycles, and the report goal the longest, 1,800.
      - The compare of the two-lane generated files, committed and of the revision 1.2 copy, with release
-       1.2's, byte for byte (``make bench-data-equal``); both runs at four lanes on the four-lane copy.
-       Neither is recorded yet. The workload run gave 1,736 cycles a report at four lanes on the RTL of
-       run 01, so the spacing of 1,728 cycles is first confirmed by those runs.
+       1.2's, byte for byte (``make bench-data-equal``, failing on a changed file); both runs at four lanes
+       on the four-lane copy, which first failed at 1,710 cycles against the 1,728 then expected (run 28)
+       and pass with the bounds above. Both in CI.
    * - D3
      - The generator and the control test expect ``ID`` 0x4353_4902, which ``test=registers`` reads twice.
        A new ``ID`` for the four-lane macro fails both, and a new variant register would fail the run's
@@ -295,8 +297,8 @@ testbench.
        macro reads 0x4353_4912 and the two-lane revisions keep 0x4353_4901 and 0x4353_4902. The expected
        ``ID`` follows the lane count in the generator and in the control test.
      - ``test=registers`` on both macros (``make bench`` and ``make eco-bench`` at two lanes, the bench
-       at four lanes on the four-lane copy) and the register test of ``make test-control`` at both lane
-       counts. Not yet run at four lanes.
+       at four lanes on the four-lane copy) and the control tests at both lane counts, each failing on the
+       other macro's ``ID`` (``make lanes4-bench-bad lanes4-control-bad``, run 28, in CI).
    * - D4
      - Release run 27 took 6 h 51 min for the two-lane base and its ECO, and the four-lane flow takes at
        least the base's 2 h 16 min, so one run of both takes more than nine hours. The four-lane detailed
@@ -318,4 +320,7 @@ testbench.
        route on one thread (``make lanes4-global-route``), so its every stage repeats.
      - The compare run that the README names (``make compare-builds`` against run 27's build, with the
        global route database dumped by object), whenever a file that the two-lane build reads changes.
-       Not yet run for release 2.0.
+       None has changed for release 2.0 so far: ``make -n -B`` prints the same commands for every stage
+       at release 1.2 and now, so no compare run was needed (run 28). The four-lane global route on one
+       thread logged the same routing and timing as a run on six threads up to its repair (run 28); a
+       repeat of its database is not yet shown.

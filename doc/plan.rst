@@ -602,7 +602,7 @@ two-lane macro's bit for bit. The bench gets no patch for the lane count. It tak
 vectors are generated at four lanes.
 
 Synthesis of the copy with the frozen script gave 111,340 cells, the six SRAMs among them, 14,398.9 um2 of
-standard cells and 17,065 flops (four-lane trial synthesis, copy of ``2be0b81``). By unit, before
+standard cells and 17,065 flops (run 28; 111,331 cells in the flattened netlist). By unit, before
 flattening:
 
 .. list-table::
@@ -641,8 +641,8 @@ Budgets
 ~~~~~~~
 
 Each budget below is scaled from this trial and from the two-lane macro's measured figures of release 1.1
-(run 20). Placement and routing of the four-lane macro have not run yet, so no measured figure from them
-appears here. Its run records will carry them.
+(run 20). Run 28 measured the four-lane macro against them up to global routing, and its figures stand in
+its run record.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +666,9 @@ appears here. Its run records will carry them.
      - ``48 ceil(8 / 4)``, two beams a lane
    * - Report, sustained
      - 1,728 cycles of scoring plus any hold of the formatter interlock at the report boundary, within
-       the specification's goal of 1,800
-     - 18 x 96, and the workload run gave 1,736 cycles with four lanes on the RTL of run 01, 64 cycles
-       under the goal
+       the specification's goal of 1,800. In a backlog, start words leave 1,710 to 1,800 cycles apart.
+     - 18 x 96 for the lanes. The QR takes 95 cycles a subband and runs ahead until both R buffers are
+       full, hence 18 x 95 = 1,710. The bench's workload run gave 1,746 cycles (run 28).
    * - Outline
      - 15 pitches, 162.0 um by 243.0 um (39,366 um2)
      - the floorplan rule, see Outline and placement below
@@ -749,7 +749,9 @@ ps, run 12), which puts the four-lane estimate at about 333 to 348 ps. The extra
 about 21 ps below the estimate at the tree stage (357.2 against 378.3 ps in run 09, 302.7 against 325.6
 ps in run 12), and we keep that difference as margin. The estimate at the tree stage must therefore meet
 350 ps itself. It is measured with ``make check-clock`` on the tree stage's database, over every sink with
-the SRAM clock pins, before any routing. The skew limit stays 80 ps (51.6 ps in release 1.1).
+the SRAM clock pins, before any routing. The skew limit stays 80 ps (51.6 ps in release 1.1). Run 28 gave
+339.8 ps at the write-data registers of channel buffer 1 and 59.3 ps of skew, which meets 350 ps with 10 ps
+of the 21 ps margin left.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
@@ -784,5 +786,6 @@ A change to a file that the two-lane build reads is allowed only where a rebuild
 stage outputs of run 27: every file byte for byte except the global route database, which is compared
 object by object as in release 1.1 (review D5).
 
-So far the copy has been made, synthesized and floorplanned. Placement, the clock tree, routing, the bench
-at four lanes and ``make signoff VARIANT=lanes4`` have not run.
+Run 28 took the copy through the bench at four lanes, placement, the clock tree and global routing.
+Detailed routing, extraction, sign-off timing, the layout checks and ``make signoff VARIANT=lanes4`` have
+not run.

@@ -55,3 +55,7 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 26,2026-12-23,3daaf53,revision 1.2 ECO on run 22's final database (patch behind the input buffers),edit; route of 886 touched and 2757 guarded nets (44.5 min; 36.6 GB); final after 8 SLVT swaps,,,,10.3,0,0.7 (FF shift and capture),0,0 (sign-off PASS with --record),15-release-1-2.rst
 27a,2026-12-23,845bbc4,two lanes; SLVT clock tree; test mode hold repair; no mirroring,release run of revision 1.2: v1.1 base from an empty build folder (files and reports equal to run 22's but the global route database),101481,14118,52.2,0.5,0,0.6 (FF shift and capture),0,0 (sign-off PASS with --record and --release),15-release-1-2.rst
 27b,2026-12-23,845bbc4,revision 1.2 ECO on run 27a's final database (equal to run 22's),edit; route of 886 touched and 2757 guarded nets (63 min beside other work; 35.6 GB); final after 8 SLVT swaps (13 files equal to run 26's),,14194,,10.3,0,0.7 (FF shift and capture),0,0 (sign-off PASS with --record and --release),15-release-1-2.rst
+28a,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,synthesis and floorplan (15 pitches from the rule),111331,14399,49.0,,,,,,16-four-lanes.rst
+28b,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,placement with scan and port buffers,117288,15996,49.9,-1.0,-1.7,not run,not run,not run,16-four-lanes.rst
+28c,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,clock tree and repair (insertion 339.8 ps estimated; 2658 hold buffers),,,,-1.0,-6.3,10.0 (FF),not run,not run,16-four-lanes.rst
+28d,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,global route on one thread and repair (7639 s; 3.9 GB),,,,-2.5,-19.4,15.8 (FF),0,not run,16-four-lanes.rst

@@ -17,6 +17,33 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
+Release 2.0 adds a second macro, `riverside_csi_lanes4`: revision 1.2's function with four scoring lanes, the
+report rate of the specification (at most 1,800 cycles a report), its own outline of 162.0 x 243.0 um and its
+own limits. It is built from a patched copy (`make lanes4-source`) with the two-lane macro's flow and
+`lanes4/settings.tcl`. It is not signed off: so far it has passed the function checks and been placed and
+globally routed (run 28, `runs/16-four-lanes.rst`). The two-lane macro stays as released in revision 1.2.
+
+| Target | Specification | Four lanes, run 28 | Check | State |
+|---|---|---|---|---|
+| Bench at any lane count; two-lane generated files equal release 1.2's | byte for byte | 23 base and 25 revision 1.2 files equal, by default and with `--lanes 2`; every two-lane run's output equal | `make bench-data-equal` (fails on a changed file) | met |
+| Two-lane base and ECO function checks | as release 1.2 | bench 15 and 16 of 16 items, coverage 100%, mutants 96.7% and 85.0% for both | `make signoff-function signoff-function-eco` | met |
+| Bench, every report and APB read bit-exact, twelve runs | BENCH PASS | 16 of 16 items | sign-off bench, four-lane configuration | met |
+| Report time, sustained | at most 1,800 cycles | 1,746 cycles | sign-off goal, bench `test=workload` | met |
+| Reports equal the two-lane macro's for the same inputs | bit for bit | all twelve runs | `make lanes4-reports-equal` (fails on a changed report) | met |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 and 17 (96.7% and 85.0%), survivor 94 | sign-off mutants | met |
+| Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage | met |
+| Model check, schedule bench (13 gates), four-state, control tests | PASS | PASS | `make lanes4-ci` | met |
+| Outline from the trial synthesis | 162.0 x 243.0 um (goal) | 15 pitches, 162.0 x 243.0 um, 49.0% with scan flops (111,331 cells) | floorplan rule, `make lanes4-flow-ci` | met |
+| Setup at SS in func after placement | within about 47 ps (5% of the period) | -1.0 ps (117,288 cells) | placement stage | met |
+| Clock insertion at SS, tree stage, estimated | at most 350 ps | 339.8 ps, skew 59.3 ps | `make check-clock` on the tree database | met, 10 ps left of the 21 ps kept for extraction |
+| Global route on one thread | no overflow | 0 overflow (2 h 7 min, 3.9 GB); setup -2.5 ps, hold +15.8 ps after repair | global route stage | met |
+| Sign-off of the four-lane macro | SIGNOFF PASS | not run | `make signoff VARIANT=lanes4` (not yet written) | open |
+
+No file that the two-lane macro's stages read has changed since release 1.2, so no rebuild of it was compared
+with run 27: `make -n -B` prints the same commands at `0c8a16b` and at `ada071f` for every stage from synthesis to the
+ECO's final database. The bench patches of revision 1.2 and `eco/apply.sh` changed, which the bench and the
+copy's vectors read and every compare above covers.
+
 Revision 1.2, the revision handed off, adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID`
 0x4353_4902) as an ECO on the routed block of release 1.1, with no start cell moved. It is released as tag
 `v1.2`: run 27, one `make signoff THREADS=12` in a fresh clone of `845bbc4` with an empty build folder and
@@ -115,6 +142,16 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
+- Release 2.0: the four-lane macro is placed and globally routed only. Detailed routing, extraction, sign-off
+  timing, the layout checks, the views, `make signoff VARIANT=lanes4` and its release run follow.
+- Release 2.0, clock: the tree-stage estimate of insertion at SS (339.8 ps) meets 350 ps but keeps only 10 ps
+  of the 21 ps that extraction has taken off before, so the extracted figure decides.
+- Release 2.0, bench: at four lanes the schedule bench lets a lane's clock gate stay open up to 25 cycles
+  longer at each report boundary, since it cannot see lane starts, so a shorter tail error would pass there.
+  Control mutant 94 (the QR's `busy` stuck at 1) survives at four lanes, as its twin 92 does at two; its
+  proof in `make mutant-proofs` was run on the two-lane unit only.
+- Release 2.0, repeat: the four-lane global route ran on one thread, but its database has not been built
+  twice and compared.
 - Revision 1.2, route: a detailed route on the routed block stops on pins of untouched nets whose access
   points the router loses (DRT-1231) unless those nets lose their wires too (runs 23b and 24). The ECO's
   route therefore takes the wires off the 2,757 untouched nets that the window check (`eco/window_guard.tcl`)
@@ -194,6 +231,12 @@ PASS from `signoff` is sign-off.
     make eco-edit eco-route eco-final   # revision 1.2: ECO edit, equivalence, route and base closing stages
     make eco-own-checks  # revision 1.2: the project's own checks on the ECO block, LEF against release 1.1's
     make eco-repeat eco-compare   # revision 1.2: a second ECO from the same base, its files compared
+    make lanes4-source   # four-lane macro: its patched copy with vectors at four lanes (build/lanes4/src)
+    make lanes4-ci       # four-lane macro: function checks, reports against the two-lane copy's, layout to
+                         # global placement with its checks, --early
+    make lanes4-global-route   # four-lane macro: synthesis to global route (build/lanes4/flow)
+    make lanes4-units    # four-lane macro: registers by unit on the placed block
+    make bench-data-equal      # two-lane generated files against release 1.2's
     make signoff         # everything from a clean checkout, the project's own checks, then signoff
                          # (--record); SIGNOFF_FLAGS=--release applies the release bars instead
 
@@ -211,6 +254,7 @@ PASS from `signoff` is sign-off.
 | `flow/` | Tcl flow and its make fragment |
 | `scripts/` | own checks: floorplan, clock tree, cell share, abutment, views, model comparison |
 | `eco/` | revision 1.2: the patch of RTL, testbench, model and generator, and the ECO scripts on the routed block |
-| `signoff/` | sign-off configurations (release 1.1 and the ECO) and the specification's limits |
+| `lanes4/` | release 2.0: the four-lane patch and copy, its flow settings, function and layout targets |
+| `signoff/` | sign-off configurations (release 1.1, the ECO and the four-lane macro) and the specification's limits |
 | `doc/` | plan, interface, design review |
 | `runs/` | run table and run records |
