@@ -23,7 +23,7 @@ own limits. It is built from a patched copy (`make lanes4-source`) with the two-
 `lanes4/settings.tcl`. It is not signed off: so far it has passed the function checks and been placed and
 globally routed (run 28, `runs/16-four-lanes.rst`). The two-lane macro stays as released in revision 1.2.
 
-| Target | Specification | Four lanes, run 28 | Check | State |
+| Target | Specification | Four lanes, run 28 (layout from the copy of `2be0b81`, function checks at `1bf4102`) | Check | State |
 |---|---|---|---|---|
 | Bench at any lane count; two-lane generated files equal release 1.2's | byte for byte | 23 base and 25 revision 1.2 files equal, by default and with `--lanes 2`; every two-lane run's output equal | `make bench-data-equal` (fails on a changed file) | met |
 | Two-lane base and ECO function checks | as release 1.2 | bench 15 and 16 of 16 items, coverage 100%, mutants 96.7% and 85.0% for both | `make signoff-function signoff-function-eco` | met |
@@ -213,9 +213,10 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, th
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs (40 minutes with -j 3 beside a detailed route): unit tests, bench,
+    make test            # what CI runs (29 minutes with -j 5 THREADS=3 on an idle machine): unit tests, bench,
                          # model check, four-state simulation, sign-off function groups with mutants,
-                         # flow to global placement with scan shift and cell checks, --early
+                         # flow to global placement with scan shift and cell checks, --early, for the
+                         # two-lane macro, its revision 1.2 copy and the four-lane macro
     make bench           # the top-level testbench, every run
     make check-model     # bench outputs against the reference model
     make place           # synthesis, floorplan, power grid, placement (build/flow)
