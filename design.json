@@ -80,7 +80,8 @@
       "+test=registers +seed=7",
       "+test=extreme +seed=8",
       "+test=fast_reports +seed=9",
-      "+test=fast_config +seed=10"
+      "+test=fast_config +seed=10",
+      "+test=masks +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

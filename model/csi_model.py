@@ -368,6 +368,8 @@ def chain_scores(base, beam, phase, offsets):
 # SUBBAND SCORES AND THE JOINT CHOICE
 
 GROUPS = 5  # rank 1, rank 2 i13 = 0, rank 2 i13 = 1, rank 3, rank 4
+GROUP_RANK = [1, 2, 2, 3, 4]
+ALL_RANKS = 0xF
 
 
 def subband_groups(r_entries, offsets):
@@ -395,20 +397,31 @@ def argmax(values):
     return best
 
 
-def choose(subbands):
+def allowed_groups(rank_allow):
+    """Groups whose rank bit is set; a mask of zero allows every rank."""
+    mask = rank_allow & ALL_RANKS
+    if mask == 0:
+        mask = ALL_RANKS
+    return [group for group in range(GROUPS) if mask >> (GROUP_RANK[group] - 1) & 1]
+
+
+def choose(subbands, rank_allow=ALL_RANKS):
     """Joint rank, wideband and subband PMI over a report's subband tables."""
     sums = [[0] * GROUPS for _ in range(8)]
     for table in subbands:
         for beam in range(8):
             for group in range(GROUPS):
                 sums[beam][group] = usat(sums[beam][group] + max(table[beam][group]), 32)
-    best_group, best_beam = 0, 0
-    for group in range(GROUPS):
+
+    # Skipped ranks take no part, not even as the starting candidate
+    best = None
+    for group in allowed_groups(rank_allow):
         for beam in range(8):
-            if sums[beam][group] > sums[best_beam][best_group]:
-                best_group, best_beam = group, beam
+            if best is None or sums[beam][group] > sums[best[1]][best[0]]:
+                best = (group, beam)
+    best_group, best_beam = best
     subband_pmi = [argmax(table[best_beam][best_group]) for table in subbands]
-    rank = [1, 2, 2, 3, 4][best_group]
+    rank = GROUP_RANK[best_group]
     i13 = 1 if best_group == 2 else 0
     return rank, best_beam, i13, sums[best_beam][best_group], subband_pmi, sums
 
@@ -424,10 +437,10 @@ def report_words(carrier, rank, beam, i13, wideband, subband_pmi):
     return [first, last]
 
 
-def report(channels, carrier, offsets):
+def report(channels, carrier, offsets, rank_allow=ALL_RANKS):
     """channels: 18 subbands of 4x4 (re, im). Returns the two report words."""
     subbands = [subband_groups(qr(h), offsets) for h in channels]
-    rank, beam, i13, wideband, pmi, _ = choose(subbands)
+    rank, beam, i13, wideband, pmi, _ = choose(subbands, rank_allow)
     return report_words(carrier, rank, beam, i13, wideband, pmi)
 
 

@@ -4,13 +4,14 @@ import csi_model
 
 
 class Configuration:
-    def __init__(self, enable=0, carrier=0, offsets=(0, 0, 0, 0)):
+    def __init__(self, enable=0, carrier=0, offsets=(0, 0, 0, 0), rank_allow=csi_model.ALL_RANKS):
         self.enable = enable
         self.carrier = carrier
         self.offsets = list(offsets)
+        self.rank_allow = rank_allow
 
     def copy(self):
-        return Configuration(self.enable, self.carrier, self.offsets)
+        return Configuration(self.enable, self.carrier, self.offsets, self.rank_allow)
 
 
 class Macro:
@@ -83,9 +84,9 @@ class Macro:
         config = self.open["config"]
         words = self.open["words"]
         channels = [csi_model.channel_from_words(words[8 * s:8 * s + 8]) for s in range(csi_model.SUBBANDS)]
-        result = csi_model.report(channels, config.carrier, config.offsets)
+        result = csi_model.report(channels, config.carrier, config.offsets, config.rank_allow)
         self.reports.append({"words": result, "start": self.open["start"], "end": self.words_seen,
-                             "carrier": config.carrier})
+                             "carrier": config.carrier, "rank_allow": config.rank_allow})
         self.open = None
 
 

@@ -6,6 +6,7 @@ module csi_argmax (
     // a macro's sums of the report are final
     input  logic [1:0]  ready,
     input  logic        parity,
+    input  logic [3:0]  rank_allow,
 
     // score macros
     output logic        read_request,
@@ -23,8 +24,10 @@ module csi_argmax (
     output logic        busy
 );
 
-  // A lower key wins a tie: group first, then beam.
+  // A lower key wins a tie: group first, then beam. A candidate of an allowed rank beats
+  // every other whatever its value.
   typedef struct packed {
+    logic        allowed;
     logic [31:0] value;
     logic [2:0]  group;
     logic [2:0]  beam;
@@ -33,19 +36,32 @@ module csi_argmax (
   // The challenger wins when it is greater, or equal with the lower key: one carry chain.
   function automatic logic wins(candidate_t challenger, candidate_t holder);
     logic tie_wins;
+    logic greater;
     tie_wins = {challenger.group, challenger.beam} < {holder.group, holder.beam};
-    return 1'(({1'b0, challenger.value} + {1'b0, ~holder.value} + {32'd0, tie_wins}) >> 32);
+    greater = 1'(({1'b0, challenger.value} + {1'b0, ~holder.value} + {32'd0, tie_wins}) >> 32);
+    return (challenger.allowed == holder.allowed) ? greater : challenger.allowed;
+  endfunction
+
+  // Group 0 has rank 1, groups 1 and 2 rank 2, group 3 rank 3 and group 4 rank 4
+  function automatic logic group_allowed(logic [2:0] group, logic [3:0] allow);
+    case (group)
+      3'd0:       return allow[0];
+      3'd1, 3'd2: return allow[1];
+      3'd3:       return allow[2];
+      default:    return allow[3];
+    endcase
   endfunction
 
   // Sum n = (beam & 3) * 5 + group sits in word n / 2, half n & 1.
   function automatic candidate_t sum_candidate(logic [63:0] data, logic [3:0] index, logic high,
-                                               logic macro);
+                                               logic macro, logic [3:0] allow);
     candidate_t candidate;
     logic [4:0] n;
     n = {index, high};
     candidate.value = high ? data[63:32] : data[31:0];
     candidate.group = 3'(n % 5'd5);
     candidate.beam = {macro, 2'(n / 5'd5)};
+    candidate.allowed = group_allowed(candidate.group, allow);
     return candidate;
   endfunction
 
@@ -102,6 +118,8 @@ module csi_argmax (
   end
 
   // COMPARE
+  // A mask of zero allows every rank
+  logic [3:0]  allow;
   logic [63:0] data;
   candidate_t  low;
   candidate_t  high;
@@ -111,9 +129,10 @@ module csi_argmax (
   logic [1:0]  stage_valid;
   logic [4:0]  count;
 
+  assign allow = (rank_allow == 4'd0) ? 4'hF : rank_allow;
   assign data = macro_pipe[3] ? score1_read_data : score0_read_data;
-  assign low = sum_candidate(data, word_pipe[3], 1'b0, macro_pipe[3]);
-  assign high = sum_candidate(data, word_pipe[3], 1'b1, macro_pipe[3]);
+  assign low = sum_candidate(data, word_pipe[3], 1'b0, macro_pipe[3], allow);
+  assign high = sum_candidate(data, word_pipe[3], 1'b1, macro_pipe[3], allow);
 
   always_ff @(posedge clk) begin
     if (grant_pipe[3]) begin

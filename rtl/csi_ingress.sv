@@ -18,12 +18,12 @@ module csi_ingress (
   // Pending configuration
   input  logic        config_valid,
   input  logic        config_enable,
-  input  logic [65:0] config_record,
+  input  logic [69:0] config_record,
 
   // Channel buffers to the QR
   output logic [1:0]  buffer_full,
-  output logic [65:0] buffer_config0,
-  output logic [65:0] buffer_config1,
+  output logic [69:0] buffer_config0,
+  output logic [69:0] buffer_config1,
   input  logic [1:0]  buffer_release,
 
   // Channel buffer writes, zero while idle
@@ -271,11 +271,11 @@ module csi_ingress (
     write_data <= head_data;
 
     if (write_next & start_good & ~fill_select) begin
-      buffer_config0 <= {view_carrier, config_record[63:0]};
+      buffer_config0 <= {config_record[69:66], view_carrier, config_record[63:0]};
     end
 
     if (write_next & start_good & fill_select) begin
-      buffer_config1 <= {view_carrier, config_record[63:0]};
+      buffer_config1 <= {config_record[69:66], view_carrier, config_record[63:0]};
     end
   end
 

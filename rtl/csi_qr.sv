@@ -4,8 +4,8 @@ module csi_qr (
   input  logic        rst,
   input  logic        test_mode,
   input  logic [1:0]  buffer_full,
-  input  logic [65:0] buffer_config0,
-  input  logic [65:0] buffer_config1,
+  input  logic [69:0] buffer_config0,
+  input  logic [69:0] buffer_config1,
   output logic [1:0]  buffer_release,
   output logic        chbuf0_request,
   output logic [7:0]  chbuf0_address,
@@ -24,7 +24,7 @@ module csi_qr (
   output logic        r_done,
   output logic        r_first,
   output logic        r_last,
-  output logic [65:0] r_config,
+  output logic [69:0] r_config,
   input  logic        r_loaded
 );
 
@@ -70,7 +70,7 @@ module csi_qr (
   logic        start;
   logic        finish;
   logic        next_select;      // buffer of the next subband
-  logic [65:0] config_record;
+  logic [69:0] config_record;
   logic        first_zero;       // |x0| of the current reflection is zero
   logic        norm_zero;        // the current column is zero
 
@@ -119,7 +119,7 @@ module csi_qr (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      config_record <= 66'd0;
+      config_record <= 70'd0;
     end else if (start) begin
       config_record <= next_select ? buffer_config1 : buffer_config0;
     end

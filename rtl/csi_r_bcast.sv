@@ -9,7 +9,7 @@ module csi_r_bcast #(
     input  logic             r_done,
     input  logic             r_first,
     input  logic             r_last,
-    input  logic [65:0]      r_config,
+    input  logic [69:0]      r_config,
     output logic             r_loaded,
 
     // R buffers
@@ -31,7 +31,8 @@ module csi_r_bcast #(
     output logic             band_first,
     output logic             band_last,
     output logic [4:0]       band_index,
-    output logic [1:0]       band_carrier
+    output logic [1:0]       band_carrier,
+    output logic [3:0]       band_rank_allow
 );
 
   typedef struct packed {
@@ -58,7 +59,7 @@ module csi_r_bcast #(
 
   // Report k after reset sits at parity k mod 2 in the R buffers, as the QR writes it.
   // Subbands in flight here span at most two reports, so one record per parity is enough.
-  logic [65:0] config_bank [2];
+  logic [69:0] config_bank [2];
 
   always_ff @(posedge clk) begin
     if (r_done && r_first) begin
@@ -269,6 +270,7 @@ module csi_r_bcast #(
       band_last <= 1'b0;
       band_index <= 5'd0;
       band_carrier <= 2'd0;
+      band_rank_allow <= 4'd0;
     end else begin
       lane_start <= start;
       if (start) begin
@@ -276,6 +278,7 @@ module csi_r_bcast #(
         band_last <= band_last_next;
         band_index <= band_index_next;
         band_carrier <= config_bank[band_parity_next][65:64];
+        band_rank_allow <= config_bank[band_parity_next][69:66];
       end
     end
   end

@@ -20,10 +20,10 @@ module csi_regs (
   input  logic        report_pulse,
   output logic        config_valid,
   output logic        config_enable,
-  output logic [65:0] config_record
+  output logic [69:0] config_record
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4353_4901;
+  localparam logic [31:0] IDENTITY = 32'h4353_4902;
   localparam logic [9:0]  ADDRESS_ID = 10'h000;
   localparam logic [9:0]  ADDRESS_CTRL = 10'h001;
   localparam logic [9:0]  ADDRESS_OFFSET_R12 = 10'h002;
@@ -36,10 +36,11 @@ module csi_regs (
   // APB SIDE STATE
   logic        shadow_enable;
   logic [1:0]  shadow_carrier;
+  logic [3:0]  shadow_rank_allow;
   logic [31:0] shadow_offset_r12;
   logic [31:0] shadow_offset_r34;
   logic        transfer_enable;
-  logic [65:0] transfer_record;
+  logic [69:0] transfer_record;
   logic        request;
   logic        defaults_pending;
   logic [1:0]  settle_count;
@@ -51,6 +52,7 @@ module csi_regs (
   // CORE SIDE STATE
   logic        acknowledge;
   logic [1:0]  config_carrier;
+  logic [3:0]  config_rank_allow;
   logic [63:0] config_offsets;
   logic [15:0] error_count;
   logic [15:0] report_count;
@@ -162,10 +164,10 @@ module csi_regs (
   always_ff @(posedge apb_clk) begin
     if (start_commit) begin
       transfer_enable <= shadow_enable;
-      transfer_record <= {shadow_carrier, shadow_offset_r34, shadow_offset_r12};
+      transfer_record <= {shadow_rank_allow, shadow_carrier, shadow_offset_r34, shadow_offset_r12};
     end else if (start_defaults) begin
       transfer_enable <= 1'b0;
-      transfer_record <= 66'd0;
+      transfer_record <= 70'd0;
     end
   end
 
@@ -174,12 +176,14 @@ module csi_regs (
     if (rst_apb) begin
       shadow_enable <= 1'b0;
       shadow_carrier <= 2'd0;
+      shadow_rank_allow <= 4'hF;
       shadow_offset_r12 <= 32'd0;
       shadow_offset_r34 <= 32'd0;
     end else if (complete & apb_pwrite) begin
       if (word_address == ADDRESS_CTRL) begin
         shadow_enable <= apb_pwdata[0];
         shadow_carrier <= apb_pwdata[5:4];
+        shadow_rank_allow <= apb_pwdata[11:8];
       end
       if (word_address == ADDRESS_OFFSET_R12) begin
         shadow_offset_r12 <= apb_pwdata;
@@ -194,7 +198,7 @@ module csi_regs (
   always_comb begin
     case (word_address)
       ADDRESS_ID:         read_value = IDENTITY;
-      ADDRESS_CTRL:       read_value = {26'd0, shadow_carrier, 3'd0, shadow_enable};
+      ADDRESS_CTRL:       read_value = {20'd0, shadow_rank_allow, 2'd0, shadow_carrier, 3'd0, shadow_enable};
       ADDRESS_OFFSET_R12: read_value = shadow_offset_r12;
       ADDRESS_OFFSET_R34: read_value = shadow_offset_r34;
       ADDRESS_STATUS:     read_value = {29'd0, engine_sync[0], ~engine_sync[1], busy};
@@ -248,10 +252,12 @@ module csi_regs (
       config_valid <= 1'b0;
       config_enable <= 1'b0;
       config_carrier <= 2'd0;
+      config_rank_allow <= 4'd0;
     end else if (request_sync & ~acknowledge) begin
       config_valid <= 1'b1;
       config_enable <= transfer_enable;
       config_carrier <= transfer_record[65:64];
+      config_rank_allow <= transfer_record[69:66];
     end
   end
 
@@ -262,7 +268,7 @@ module csi_regs (
   end
 
   always_comb begin
-    config_record = {config_carrier, config_offsets};
+    config_record = {config_rank_allow, config_carrier, config_offsets};
   end
 
   // ENGINE COUNTERS

@@ -12,6 +12,7 @@ module csi_wideband #(
     input  logic                band_last,
     input  logic [4:0]          band_index,
     input  logic [1:0]          band_carrier,
+    input  logic [3:0]          band_rank_allow,
     output logic                hold,
 
     // lanes
@@ -58,6 +59,7 @@ module csi_wideband #(
   // A subband's context is queued at its start and retired by its last chain (beam 7),
   // so lanes may start the next subband before their last scores are out.
   typedef struct packed {
+    logic [3:0] rank_allow;
     logic [7:0] base;
     logic [7:0] report_base;
     logic       parity;
@@ -85,6 +87,7 @@ module csi_wideband #(
     arriving.first = band_first;
     arriving.last = band_last;
     arriving.carrier = band_carrier;
+    arriving.rank_allow = band_rank_allow;
   end
 
   assign band = band_queue[0];
@@ -394,6 +397,7 @@ module csi_wideband #(
   logic [1:0] final_done;
   logic       final_parity;
   logic [1:0] final_carrier;
+  logic [3:0] final_rank_allow;
   logic [7:0] final_base;
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_final
@@ -415,6 +419,7 @@ module csi_wideband #(
     if (band.last && macro_end[0]) begin
       final_parity <= band.parity;
       final_carrier <= band.carrier;
+      final_rank_allow <= band.rank_allow;
       final_base <= band.report_base;
     end
   end
@@ -448,6 +453,7 @@ module csi_wideband #(
       .rst              (rst),
       .ready            (final_done),
       .parity           (final_parity),
+      .rank_allow       (final_rank_allow),
       .read_request     (argmax_request),
       .read_macro       (argmax_macro),
       .read_address     (argmax_address),

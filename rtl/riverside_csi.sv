@@ -84,7 +84,7 @@ module riverside_csi #(
   // REGISTERS
   logic        config_valid;
   logic        config_enable;
-  logic [65:0] config_record;
+  logic [69:0] config_record;
   logic [1:0]  error_increment;
   logic        report_pulse;
 
@@ -111,8 +111,8 @@ module riverside_csi #(
 
   // INGRESS
   logic [1:0]  buffer_full;
-  logic [65:0] buffer_config0;
-  logic [65:0] buffer_config1;
+  logic [69:0] buffer_config0;
+  logic [69:0] buffer_config1;
   logic [1:0]  buffer_release;
   logic        ingress_chbuf0_request;
   logic        ingress_chbuf0_write;
@@ -172,7 +172,7 @@ module riverside_csi #(
   logic        r_done;
   logic        r_first;
   logic        r_last;
-  logic [65:0] r_config;
+  logic [69:0] r_config;
   logic        r_loaded;
 
   csi_qr u_qr (
@@ -220,6 +220,7 @@ module riverside_csi #(
   logic               band_last;
   logic [4:0]         band_index;
   logic [1:0]         band_carrier;
+  logic [3:0]         band_rank_allow;
 
   csi_r_bcast #(
     .LANES (LANES)
@@ -245,7 +246,8 @@ module riverside_csi #(
     .band_first      (band_first),
     .band_last       (band_last),
     .band_index      (band_index),
-    .band_carrier    (band_carrier)
+    .band_carrier    (band_carrier),
+    .band_rank_allow (band_rank_allow)
   );
 
   // LANES
@@ -299,6 +301,7 @@ module riverside_csi #(
     .band_last         (band_last),
     .band_index        (band_index),
     .band_carrier      (band_carrier),
+    .band_rank_allow   (band_rank_allow),
     .hold              (hold),
     .score_valid       (score_valid),
     .score_beam        (score_beam),

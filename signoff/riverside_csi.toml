@@ -11,6 +11,13 @@ synth = "$flow_build/1_synth.v"
 odb = "$flow_build/final.odb"
 gds = "$flow_build/final.gds"
 
+# MASK CROSSING
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.transfer_record"]
+to = ["u_regs.config_rank_allow"]
+reason = "the rank mask is part of the transfer register, loaded only while no request is open, and the core captures it with the offsets on the first cycle of the synchronized request"
+
 # SCHEDULE CHECKS
 # The main bench may not reach inside the design. This one runs it with checks bound to every clock gate
 # cell, which see gate enables that no port shows.
@@ -18,7 +25,8 @@ gds = "$flow_build/final.gds"
 top = "riverside_csi_schedule_tb"
 files = ["tb/riverside_csi_tb.sv", "tb/csi_gate_check.sv", "tb/riverside_csi_schedule_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=core_reset +seed=3", "+test=chain_reset +seed=4", "+test=fast_reports +seed=9"]
+plusargs = ["+test=workload", "+test=core_reset +seed=3", "+test=chain_reset +seed=4", "+test=fast_reports +seed=9",
+  "+test=masks +seed=11"]
 
 # MODES
 [[mode]]

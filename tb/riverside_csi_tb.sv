@@ -27,6 +27,7 @@ module riverside_csi_tb;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_COMMIT = 12'h010;
   localparam logic [11:0] ADDRESS_STATUS = 12'h014;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0F00;
 
   // Script operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -133,6 +134,7 @@ module riverside_csi_tb;
 
   // RUN SELECTION AND FILES
   string test_name;
+  string data_folder;
   int seed;
   int lanes;
   real core_period;
@@ -405,11 +407,18 @@ module riverside_csi_tb;
   endtask
 
   // REPORT CHECK
+  // An expectation holds the optional flag in bit 88, the ranks that the report's RANK_ALLOW forbids
+  // in bits 83:80 (rank r in bit 79 + r) and the two report words below
   function automatic logic [79:0] expected_words(int index);
     return expect_table[index][79:0];
   endfunction
 
+  function automatic logic [3:0] forbidden_ranks(int index);
+    return expect_table[index][83:80];
+  endfunction
+
   task automatic own_report(input logic [39:0] first, input logic [39:0] last);
+    logic [3:0] forbidden;
     while (expect_index < expect_total && expected_words(expect_index) != {first, last}
            && expect_table[expect_index][88]) begin
       $display("SKIP %0d cycle %0d: report lost to a reset", expect_index, cycle);
@@ -425,6 +434,10 @@ module riverside_csi_tb;
     if (expected_words(expect_index) != {first, last})
       fail($sformatf("own report %0d: %010h %010h, expected %020h", expect_index, first, last,
                      expected_words(expect_index)));
+    forbidden = forbidden_ranks(expect_index);
+    if (forbidden[first[36:35]])
+      fail($sformatf("own report %0d has rank %0d, which its RANK_ALLOW forbids (ranks %b forbidden)",
+                     expect_index, int'(first[36:35]) + 1, forbidden));
     expect_index++;
   endtask
 
@@ -795,7 +808,7 @@ module riverside_csi_tb;
       @(posedge apb_clk);
       #1.7;
       apb_rst_n = 1'b0;
-      ctrl_shadow = 32'h0;
+      ctrl_shadow = CTRL_RESET;
       return;
     end
     @(posedge core_clk);
@@ -1001,7 +1014,7 @@ module riverside_csi_tb;
     report_on_max = 0;
     report_off_max = 0;
     own_carrier = 2'd0;
-    ctrl_shadow = 32'h0;
+    ctrl_shadow = CTRL_RESET;
     filler_turn = 0;
     filler_count = '{default: 0};
     upstream_left = 0;
@@ -1044,6 +1057,9 @@ module riverside_csi_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // The patched copy is run from the project root too, with its own vectors
+    if (!$value$plusargs("data=%s", data_folder))
+      data_folder = "tests/cases/bench/";
     // The schedule checks follow the design's lane count, which the bench cannot read from the design
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 2;
@@ -1052,9 +1068,9 @@ module riverside_csi_tb;
     csi_schedule::lanes = lanes;
     for (int stream = 0; stream < 4; stream++)
       random_state[stream] = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 8) ^ 64'(stream + 1);
-    $readmemh("tests/cases/bench/channels.hex", pool);
-    $readmemh({"tests/cases/bench/", test_name, "_script.hex"}, script);
-    $readmemh({"tests/cases/bench/", test_name, "_expect.hex"}, expect_table);
+    $readmemh({data_folder, "channels.hex"}, pool);
+    $readmemh({data_folder, test_name, "_script.hex"}, script);
+    $readmemh({data_folder, test_name, "_expect.hex"}, expect_table);
     for (int index = 0; index < SCRIPT_SIZE; index++) begin
       if (script[index][95:88] == OP_END) begin
         expect_total = int'(script[index][31:0]);

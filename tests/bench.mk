@@ -12,7 +12,7 @@ BENCH_RTL := $(shell $(or $(PYTHON),python3) -c "import json; print(' '.join(jso
 BENCH_SOURCES := $(BENCH_KIT_MODELS) $(BENCH_RTL) tb/riverside_csi_tb.sv
 
 # Each run is a test name and an optional seed
-BENCH_RUNS ?= workload throttle:1 malformed:2 core_reset:3 chain_reset:4 apb_reset:5 config:6 registers:7 extreme:8 fast_reports:9 fast_config:10
+BENCH_RUNS ?= workload throttle:1 malformed:2 core_reset:3 chain_reset:4 apb_reset:5 config:6 registers:7 extreme:8 fast_reports:9 fast_config:10 masks:11
 
 .PHONY: bench bench-cases check-model bench-bad bench-coverage bench-schedule
 

@@ -34,10 +34,10 @@ module ingress_tb;
   logic        est_out_ready = 1'b0;
   logic        config_valid = 1'b0;
   logic        config_enable = 1'b0;
-  logic [65:0] config_record = 66'd0;
+  logic [69:0] config_record = 70'd0;
   logic [1:0]  buffer_full;
-  logic [65:0] buffer_config0;
-  logic [65:0] buffer_config1;
+  logic [69:0] buffer_config0;
+  logic [69:0] buffer_config1;
   logic [1:0]  buffer_release = 2'b00;
   logic        chbuf0_request;
   logic        chbuf0_write;
@@ -124,7 +124,7 @@ module ingress_tb;
 
   // EXPECTED REPORTS
   logic [63:0] expected_words [$];
-  logic [65:0] expected_config [$];
+  logic [69:0] expected_config [$];
   int          reports_read = 0;
   int          release_delay_max = 4;
   bit          qr_hold = 1'b0;
@@ -134,7 +134,7 @@ module ingress_tb;
     buffer = 0;
     forever begin
       logic [63:0] words [WORDS];
-      logic [65:0] sampled;
+      logic [69:0] sampled;
       @(negedge clk);
       if (rst_engine) begin
         buffer = 0;
@@ -182,7 +182,7 @@ module ingress_tb;
   int          model_errors = 0;
   int          model_reports = 0;
   logic [63:0] model_words [$];
-  logic [65:0] model_config;
+  logic [69:0] model_config;
   logic        last_enable = 1'b0;
   logic [1:0]  last_carrier = 2'd0;
   int          dut_errors = 0;
@@ -213,7 +213,7 @@ module ingress_tb;
             model_open = 1'b1;
             model_count = 1;
             model_words = {est_out_data};
-            model_config = {u_dut.view_carrier, config_record[63:0]};
+            model_config = {config_record[69:66], u_dut.view_carrier, config_record[63:0]};
           end
         end else if (model_open) begin
           if (int'(est_out_tag[4:0]) != model_count / 8) begin
@@ -393,7 +393,9 @@ module ingress_tb;
     @(negedge clk);
     config_valid = 1'b1;
     config_enable = enable;
-    config_record = {carrier, $urandom, $urandom};
+    // The mask comes from bits already drawn, so the traffic's random stream stays as it was
+    config_record = {4'd0, carrier, $urandom, $urandom};
+    config_record[69:66] = config_record[3:0] ^ config_record[35:32];
   endtask
 
   task automatic restart();

@@ -10,7 +10,8 @@ module regs_tb;
   localparam logic [11:0] STATUS = 12'h014;
   localparam logic [11:0] ERRORS = 12'h018;
   localparam logic [11:0] REPORTS = 12'h01C;
-  localparam logic [31:0] IDENTITY = 32'h4353_4901;   // lane code 0 in bits 7:4
+  localparam logic [31:0] IDENTITY = 32'h4353_4902;   // lane code 0 in bits 7:4
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0F00;
 
   // The macro's lane count from +lanes, 2 by default: ID bits 7:4 read LANES / 2 - 1
   int lanes = 2;
@@ -53,7 +54,7 @@ module regs_tb;
   logic        report_pulse = 1'b0;
   logic        config_valid;
   logic        config_enable;
-  logic [65:0] config_record;
+  logic [69:0] config_record;
 
   csi_regs u_dut (
     .apb_clk         (apb_clk),
@@ -133,16 +134,24 @@ module regs_tb;
 
   // CONFIGURATIONS SEEN BY THE CORE
   // Every value the core holds must be one whole configuration that was committed
-  logic [66:0] allowed [$];
-  logic [66:0] seen [$];
-  logic [66:0] previous_seen = 67'd0;
+  logic [70:0] allowed [$];
+  logic [70:0] seen [$];
+  logic [70:0] previous_seen = 71'd0;
+
+  // A mask of zero acts as every rank, so the transfer of the reset values may carry 0 or 0xF
+  function automatic logic [70:0] acting(input logic [70:0] value);
+    if (value[69:66] == 4'd0) begin
+      value[69:66] = 4'hF;
+    end
+    return value;
+  endfunction
 
   always @(posedge core_clk) begin
     if (config_valid && {config_enable, config_record} != previous_seen) begin
       bit found;
       found = 1'b0;
       foreach (allowed[index]) begin
-        found |= allowed[index] == {config_enable, config_record};
+        found |= acting(allowed[index]) == acting({config_enable, config_record});
       end
       check(found, $sformatf("core holds a configuration never committed: %h", {config_enable, config_record}));
       seen.push_back({config_enable, config_record});
@@ -150,9 +159,9 @@ module regs_tb;
     end
   end
 
-  function automatic logic [66:0] whole(input logic [31:0] control, input logic [31:0] r12,
+  function automatic logic [70:0] whole(input logic [31:0] control, input logic [31:0] r12,
                                         input logic [31:0] r34);
-    return {control[0], control[5:4], r34, r12};
+    return {control[0], control[11:8], control[5:4], r34, r12};
   endfunction
 
   task automatic commit_config(input logic [31:0] control, input logic [31:0] r12, input logic [31:0] r34);
@@ -163,9 +172,9 @@ module regs_tb;
     write_register(COMMIT, 32'd1);
   endtask
 
-  task automatic expect_core(input logic [66:0] expected, input string name);
+  task automatic expect_core(input logic [70:0] expected, input string name);
     check(config_valid, $sformatf("%s: core holds no configuration", name));
-    check({config_enable, config_record} == expected,
+    check(acting({config_enable, config_record}) == acting(expected),
           $sformatf("%s: core holds %h, expected %h", name, {config_enable, config_record}, expected));
   endtask
 
@@ -182,12 +191,12 @@ module regs_tb;
   endtask
 
   // SCENARIOS
-  logic [66:0] last_committed;
-  logic [66:0] defaults;
+  logic [70:0] last_committed;
+  logic [70:0] defaults;
   int          start_time;
 
   initial begin
-    defaults = 67'd0;
+    defaults = whole(CTRL_RESET, 32'd0, 32'd0);
     allowed.push_back(defaults);
     repeat (3) @(negedge apb_clk);
     rst_chain = 1'b0;
@@ -197,7 +206,7 @@ module regs_tb;
 
     // Reset values and the first transfer of the defaults
     expect_read(ID, identity, "ID");
-    expect_read(CTRL, 32'd0, "CTRL");
+    expect_read(CTRL, CTRL_RESET, "CTRL");
     expect_read(OFFSET_R12, 32'd0, "OFFSET_R12");
     expect_read(OFFSET_R34, 32'd0, "OFFSET_R34");
     expect_read(ERRORS, 32'd0, "ERRORS");
@@ -209,7 +218,7 @@ module regs_tb;
 
     // Register writes and reads
     write_register(CTRL, 32'hFFFF_FFFF);
-    expect_read(CTRL, 32'h0000_0031, "CTRL masked");
+    expect_read(CTRL, 32'h0000_0F31, "CTRL masked");
     write_register(OFFSET_R12, 32'h1234_5678);
     expect_read(OFFSET_R12, 32'h1234_5678, "OFFSET_R12");
     write_register(OFFSET_R34, 32'h9ABC_DEF0);
@@ -232,13 +241,13 @@ module regs_tb;
     check(slave_error, "write of 0x104 without an error");
     access(1'b0, 12'hFFC, 32'd0);
     check(slave_error && read_data == 32'd0, "read of 0xFFC without an error");
-    expect_read(CTRL, 32'h0000_0031, "CTRL after an unmapped write");
+    expect_read(CTRL, 32'h0000_0F31, "CTRL after an unmapped write");
     write_register(COMMIT, 32'd0);
     expect_read(STATUS, 32'd0, "STATUS after a COMMIT of 0");
 
     // COMMIT: BUSY, then the core holds the new configuration
-    commit_config(32'h0000_0011, 32'h0102_0304, 32'h0506_0708);
-    last_committed = whole(32'h0000_0011, 32'h0102_0304, 32'h0506_0708);
+    commit_config(32'h0000_0111, 32'h0102_0304, 32'h0506_0708);
+    last_committed = whole(32'h0000_0111, 32'h0102_0304, 32'h0506_0708);
     access(1'b0, STATUS, 32'd0);
     check(read_data[0], "BUSY not set after COMMIT");
     start_time = int'($time);
@@ -249,21 +258,21 @@ module regs_tb;
     expect_read(STATUS, 32'h0000_0004, "STATUS enabled");
 
     // A write during a transfer leaves the values of the COMMIT write in flight
-    commit_config(32'h0000_0021, 32'h1111_1111, 32'h2222_2222);
-    write_register(CTRL, 32'h0000_0031);
+    commit_config(32'h0000_0A21, 32'h1111_1111, 32'h2222_2222);
+    write_register(CTRL, 32'h0000_0531);
     wait_idle();
-    expect_core(whole(32'h0000_0021, 32'h1111_1111, 32'h2222_2222), "write during a transfer");
+    expect_core(whole(32'h0000_0A21, 32'h1111_1111, 32'h2222_2222), "write during a transfer");
 
     // COMMIT while BUSY waits and then sends the values of its own write
     write_register(OFFSET_R12, 32'h3333_3333);
-    allowed.push_back(whole(32'h0000_0031, 32'h3333_3333, 32'h2222_2222));
+    allowed.push_back(whole(32'h0000_0531, 32'h3333_3333, 32'h2222_2222));
     write_register(COMMIT, 32'd1);
     write_register(COMMIT, 32'd1);
     check(wait_states > 0, "COMMIT while BUSY did not wait");
     access(1'b0, STATUS, 32'd0);
     check(read_data[0], "BUSY not set after the waiting COMMIT");
     wait_idle();
-    last_committed = whole(32'h0000_0031, 32'h3333_3333, 32'h2222_2222);
+    last_committed = whole(32'h0000_0531, 32'h3333_3333, 32'h2222_2222);
     expect_core(last_committed, "after two COMMITs");
 
     // Counters cross to the APB side
@@ -281,8 +290,8 @@ module regs_tb;
     expect_read(REPORTS, 32'd0, "REPORTS in engine reset");
     check(!config_valid, "configuration valid in engine reset");
     write_register(OFFSET_R34, 32'h4444_4444);
-    allowed.push_back(whole(32'h0000_0031, 32'h3333_3333, 32'h4444_4444));
-    last_committed = whole(32'h0000_0031, 32'h3333_3333, 32'h4444_4444);
+    allowed.push_back(whole(32'h0000_0531, 32'h3333_3333, 32'h4444_4444));
+    last_committed = whole(32'h0000_0531, 32'h3333_3333, 32'h4444_4444);
     write_register(COMMIT, 32'd1);
     write_register(COMMIT, 32'd1);
     check(wait_states < 20, "COMMIT waits for the engine reset");
@@ -312,7 +321,7 @@ module regs_tb;
       logic [31:0] control;
       logic [31:0] r12;
       logic [31:0] r34;
-      control = (delay % 2 == 0) ? 32'h0000_0011 : 32'h0000_0031;
+      control = {20'd0, 4'(delay), 8'h11} | ((delay % 2 == 0) ? 32'h0 : 32'h0000_0020);
       r12 = $urandom;
       r34 = $urandom;
       commit_config(control, r12, r34);
@@ -326,7 +335,7 @@ module regs_tb;
       check(!apb_pready, "pready high in APB reset");
       rst_apb = 1'b0;
       // An access in the first cycle after the reset waits and completes
-      expect_read(CTRL, 32'd0, "CTRL after APB reset");
+      expect_read(CTRL, CTRL_RESET, "CTRL after APB reset");
       wait_idle();
       repeat (10) @(negedge apb_clk);
       expect_core(defaults, $sformatf("defaults after APB reset at %0d", delay));

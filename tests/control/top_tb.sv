@@ -194,7 +194,7 @@ module top_tb;
 
     // Registers after reset; ID bits 7:4 give the lane count as LANES / 2 - 1
     apb_read(12'h000);
-    check(read_data == (32'h4353_4901 | 32'((u_dut.LANES / 2 - 1) << 4)), "ID");
+    check(read_data == (32'h4353_4902 | 32'((u_dut.LANES / 2 - 1) << 4)), "ID");
     repeat (40) @(negedge apb_clk);
     apb_read(12'h014);
     check(read_data == 32'd0, $sformatf("STATUS after reset reads %h", read_data));
