@@ -2,6 +2,7 @@
 module csi_ingress (
   input  logic        clk,
   input  logic        rst_chain,
+  input  logic        rst_chain_first,  // the chain synchronizer's first stage
   input  logic        rst_engine,
   input  logic        test_mode,
 
@@ -103,10 +104,11 @@ module csi_ingress (
   logic [1:0]  next_buffer_taken;
 
   // HANDSHAKES
-  // Both handshake outputs are flops. The port flops take the chain reset one stage
-  // early, so that they are low within two cycles of the reset pin.
+  // Both handshake outputs are flops. The port flops take the chain reset from the
+  // synchronizer's first stage as well, so that they are low from the second edge after
+  // the pin falls and stay low until the stage leaves reset.
   always_comb begin
-    port_reset = rst_chain;
+    port_reset = rst_chain_first | rst_chain;
     est_in_ready = ready;
     est_out_valid = out_valid;
     est_out_data = head_data;

@@ -2,6 +2,7 @@
 module csi_report_merge (
   input  logic        clk,
   input  logic        rst_chain,
+  input  logic        rst_chain_first,  // the chain synchronizer's first stage
   input  logic        rst_engine,
 
   // Report chain
@@ -60,10 +61,11 @@ module csi_report_merge (
   logic        push_last;
 
   // HANDSHAKES
-  // Both handshake outputs are flops. The port flops take the chain reset one stage
-  // early, so that they are low within two cycles of the reset pin.
+  // Both handshake outputs are flops. The port flops take the chain reset from the
+  // synchronizer's first stage as well, so that they are low from the second edge after
+  // the pin falls and stay low until the stage leaves reset.
   always_comb begin
-    port_reset = rst_chain;
+    port_reset = rst_chain_first | rst_chain;
     rpt_in_ready = ready;
     rpt_out_valid = out_valid;
     rpt_out_data = out_data;

@@ -51,6 +51,9 @@ module riverside_csi #(
 
   // RESETS
   logic rst_chain;
+  logic rst_chain_first;
+  logic rst_engine_first;       // not used: only the chain ports reset one edge early
+  logic rst_apb_first;          // not used
   logic rst_engine;
   logic rst_apb;
   logic engine_reset_n;
@@ -64,21 +67,24 @@ module riverside_csi #(
     .clk       (core_clk),
     .reset_n   (chain_rst_n),
     .test_mode (test_mode),
-    .rst       (rst_chain)
+    .rst       (rst_chain),
+    .rst_first (rst_chain_first)
   );
 
   csi_reset_sync u_rst_engine (
     .clk       (core_clk),
     .reset_n   (engine_reset_n),
     .test_mode (test_mode),
-    .rst       (rst_engine)
+    .rst       (rst_engine),
+    .rst_first (rst_engine_first)
   );
 
   csi_reset_sync u_rst_apb (
     .clk       (apb_clk),
     .reset_n   (apb_rst_n),
     .test_mode (test_mode),
-    .rst       (rst_apb)
+    .rst       (rst_apb),
+    .rst_first (rst_apb_first)
   );
 
   // REGISTERS
@@ -126,6 +132,7 @@ module riverside_csi #(
   csi_ingress u_ingress (
     .clk               (core_clk),
     .rst_chain         (rst_chain),
+    .rst_chain_first   (rst_chain_first),
     .rst_engine        (rst_engine),
     .test_mode         (test_mode),
     .est_in_valid      (est_in_valid),
@@ -327,6 +334,7 @@ module riverside_csi #(
   csi_report_merge u_report_merge (
     .clk             (core_clk),
     .rst_chain       (rst_chain),
+    .rst_chain_first (rst_chain_first),
     .rst_engine      (rst_engine),
     .rpt_in_valid    (rpt_in_valid),
     .rpt_in_data     (rpt_in_data),
