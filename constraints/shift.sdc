@@ -60,10 +60,10 @@ set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # RESETS
-# In shift the tester holds the reset pins inactive, and with every scan flop on its scan input they reach only the synchronizers' first stages, whose outputs the test bypass ignores, so they are bounded to one shift period
+# In shift test_mode takes each reset pin around its synchronizer, so the pins reach the synchronous reset logic of every resettable flop, the enable of every clock gate and, for apb_rst_n, apb_pready. The tester holds the reset pins steady while it shifts, so these paths never switch within a shift and are bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n chain_rst_n apb_rst_n}]
 
-# No hold check on the reset pins in shift, for the same reason
+# No hold check on the reset pins in shift, since the tester holds them steady while it shifts
 set_false_path -hold -from [get_ports {core_rst_n chain_rst_n apb_rst_n}]
 
 # CLOCK CROSSINGS

@@ -71,13 +71,15 @@ to = ["u_rst_apb.first_stage"]
 modes = ["func"]
 reason = "register reset pin, through the APB reset synchronizer"
 
-# Test mode takes each reset from its pin around the synchronizer, so that scan controls the resets.
-# In shift the APB reset reaches only scan muxes, so it has no entry here.
+# Test mode takes each reset from its pin around the synchronizer, so that scan controls the resets. In shift the
+# pins reach the synchronous reset logic of every resettable flop and the enable of every clock gate. The APB reset
+# reaches only registers of apb_clk and apb_pready, timed from its input delay on apb_clk, so it crosses no clock
+# and has no entry here.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "chain_rst_n"]
 modes = ["shift"]
-reason = "test_mode selects the reset pins around the synchronizers, and the tester holds them steady while it shifts"
+reason = "test_mode selects the reset pins around the synchronizers, so they reach the reset logic of every core register, every clock gate's enable and the engine state synchronizer, and the tester holds them steady while it shifts"
 
 # In capture the test bypass takes the engine reset from its pins, so the pins reach the engine state synchronizer.
 [[crossing]]
