@@ -524,9 +524,12 @@ copy alone.
      - The engine asks for the last configuration sent and takes no own words until it has arrived. The
        first report start after that is taken.
    * - ``apb_rst_n``
-     - Registers return to their reset values and ``apb_pready`` is low. The engine keeps its configuration,
-       and a transfer in progress completes or is abandoned as a whole.
-     - An APB access that starts in the first ``apb_clk`` cycle after release waits for ``apb_pready`` and
+     - Registers return to their reset values. ``ERRORS`` and ``REPORTS`` read 0 until the next copy, and
+       the engine's counts are kept. ``ENGINE_RESET`` and ``ENGINE_ENABLE`` follow the engine throughout.
+       No access completes from the third ``apb_clk`` edge that samples the pin low. The engine keeps its
+       configuration, and a transfer in progress completes or is abandoned as a whole.
+     - An access can complete again from the third ``apb_clk`` edge that samples the pin high. An APB
+       access that starts in the first ``apb_clk`` cycle after release waits for ``apb_pready`` and
        completes normally. The register block then sends the reset values, so the engine is disabled until
        software commits a configuration.
 
@@ -587,8 +590,8 @@ From reset to a working copy:
    the one that the modem puts in ``tag[7:6]`` of that carrier's estimate words.
 4. Write 1 to ``COMMIT``. If the transfer that follows a reset is still in progress, this write waits with
    ``apb_pready`` low until it has ended.
-5. Read ``STATUS`` until ``BUSY`` and ``ENGINE_RESET`` are 0 and ``ENGINE_ENABLE`` is 1. The status is
-   copied from the engine about every 20 ``apb_clk`` cycles.
+5. Read ``STATUS`` until ``BUSY`` and ``ENGINE_RESET`` are 0 and ``ENGINE_ENABLE`` is 1. A read shows
+   ``ENGINE_RESET`` and ``ENGINE_ENABLE`` as they were at most four ``apb_clk`` cycles before it completes.
 6. The modem may now send that carrier's reports, starting with a word that has the report-start bit set.
 
 Every copy needs its own carrier number, since two copies with the same number would both compute and send

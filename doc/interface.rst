@@ -267,21 +267,34 @@ nothing. Writes to read-only registers are ignored without an error.
 ``CTRL`` and the offsets are held in the register block and reach the engine only through a transfer.
 A transfer starts on a write of 1 to ``COMMIT``, at the end of ``apb_rst_n`` (with the reset values),
 and when the engine leaves reset (with the last configuration sent). A transfer copies all fields at
-once into a transfer register, which the engine then copies into its pending configuration within about
-ten ``core_clk`` cycles and twelve ``apb_clk`` cycles. ``STATUS.BUSY`` is high from the write until the
-transfer has ended. The engine samples the pending configuration when a report's first word arrives,
-and the whole report is then computed and labelled with that sample.
+once into a transfer register, which the engine then copies into its pending configuration.
+``STATUS.BUSY`` is high from the write until the transfer has ended. Outside the engine's resets, the
+engine holds the new configuration at the latest from the fourth ``core_clk`` edge after the ``apb_clk``
+edge at which the ``COMMIT`` write completes, and ``BUSY`` falls at the fifth ``apb_clk`` edge after it.
+The engine samples the pending configuration when a report's first word arrives, and the whole report
+is then computed and labelled with that sample.
 
-``ERRORS``, ``REPORTS``, ``ENGINE_RESET`` and ``ENGINE_ENABLE`` are copied from the engine clock into
-the register block about every 20 ``apb_clk`` cycles, so a read shows the engine's state of a short
-time earlier. The counters are cleared by the engine reset (``core_rst_n`` or ``chain_rst_n``), not
-by ``apb_rst_n``.
+``ERRORS`` and ``REPORTS`` are copied from the engine clock into the register block every six
+``apb_clk`` cycles, so a read returns counts taken at most ten ``apb_clk`` cycles before it completes.
+While ``chain_rst_n`` is asserted they keep the counts from before it. The engine's counters are cleared
+by the engine reset (``core_rst_n`` or ``chain_rst_n``). After ``apb_rst_n``, ``ERRORS`` and ``REPORTS``
+read 0 until the next copy. The engine's counts are kept. That copy lands at the sixth ``apb_clk`` edge
+that samples ``apb_rst_n`` high and holds counts taken within three ``apb_clk`` cycles of the first edge
+that sampled it low. The copies after it are current.
+
+``ENGINE_RESET`` and ``ENGINE_ENABLE`` are not copied. They pass through a two-flop synchronizer and
+follow the engine throughout ``apb_rst_n``, and a read shows them as they were at most four ``apb_clk``
+cycles before it completes.
 
 Transfers complete with ``apb_pready`` high in the access phase, with no wait states, except:
 
 - a write of 1 to ``COMMIT`` while ``STATUS.BUSY`` is high waits (``apb_pready`` low) until the
   transfer in progress has ended, and then starts its own;
-- while ``apb_rst_n`` is asserted, ``apb_pready`` is low and no access completes.
+- around ``apb_rst_n``, ``apb_pready`` falls after the second ``apb_clk`` edge that samples the pin low
+  and can rise again after the second edge that samples it high. No access completes from the third edge
+  that samples the pin low to the second that samples it high. An access that completes earlier
+  completes normally. One still waiting then completes after the reset against the reset values, and a
+  waiting write of 1 to ``COMMIT`` completes after the transfer of the reset values has ended.
 
 Resets and concurrent requests
 ------------------------------
@@ -304,7 +317,9 @@ Resets and concurrent requests
        and merge stages are discarded. The engine is held in reset with it and behaves as after
        ``core_rst_n``.
    * - ``apb_rst_n`` asserted alone
-     - Registers return to their reset values and ``apb_pready`` is low. The engine keeps its
+     - Registers return to their reset values. ``ERRORS`` and ``REPORTS`` read 0 until the next copy, and
+       the engine's counts are kept. ``ENGINE_RESET`` and ``ENGINE_ENABLE`` follow the engine throughout.
+       Accesses stop and resume at the ``apb_clk`` edges given under Registers. The engine keeps its
        configuration. A transfer that was in progress completes or is abandoned as a whole: the engine
        never sees part of one. After release the register block sends the reset values, so the engine
        is disabled until software commits a configuration.
@@ -312,6 +327,10 @@ Resets and concurrent requests
      - An APB access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` is released waits
        for ``apb_pready`` and completes normally. An estimate word in the first ``core_clk`` cycle after
        ``chain_rst_n`` ends waits for ``est_in_ready``.
+   * - ``COMMIT`` while the engine is in reset
+     - A ``COMMIT`` during ``core_rst_n`` ends as usual. During ``chain_rst_n`` the transfer, and
+       ``STATUS.BUSY``, last until the chain reset ends, and ``BUSY`` falls at most seven ``apb_clk`` cycles
+       after ``chain_rst_n`` rises. In both cases the engine takes that configuration when it leaves reset.
    * - Write to ``CTRL`` or an offset register during a transfer
      - Allowed. The transfer in progress carries the values of its ``COMMIT`` write.
    * - ``COMMIT`` while a report is being received
