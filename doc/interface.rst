@@ -202,8 +202,9 @@ Each report is two 40-bit words, sent in this order and never separated by words
 The report merge sends whole reports only. An upstream report that has started on ``rpt_out`` is sent
 to its last word before an own report starts, and the reverse. When both an upstream report and an
 own report wait at a report boundary, they take turns: the one that did not send the previous report
-goes first. Upstream words must keep the same rule: a report's words are sent contiguously and end with
-bit 37 set. Upstream words are not checked, and pass unchanged.
+goes first. Upstream reports must have the same form, with bit 37 set in the last word. The two words of
+an upstream report may be separated by idle cycles, never by words of another report. Upstream words are
+not checked, and pass unchanged.
 
 Registers
 ---------
@@ -262,7 +263,8 @@ nothing. Writes to read-only registers are ignored without an error.
      - ``REPORTS``
      - RO
      - 0
-     - bits 15:0 own reports committed to the report chain, modulo 65536
+     - bits 15:0 own reports committed to the merge FIFO, counted as the last word enters it, modulo
+       65536
 
 ``CTRL`` and the offsets are held in the register block and reach the engine only through a transfer.
 A transfer starts on a write of 1 to ``COMMIT``, at the end of ``apb_rst_n`` (with the reset values),
@@ -350,7 +352,7 @@ beams of two chains, at 24 cycles a chain. A report of 18 subbands therefore tak
 the modem may send each carrier at most one report every 3,456 ``core_clk`` cycles.
 
 The feedthrough holds at most two words, the one on ``est_out`` and one behind it. ``est_in_ready`` is
-low only while it holds two words and the word on ``est_out`` cannot move. That word waits while
+low exactly while the feedthrough holds two words. The word on ``est_out`` waits while
 ``est_out_ready`` is low, or while it is an own report-start word and both channel buffers hold reports
 that the QR has not finished reading. It never waits for a buffer while the engine is in reset.
 
