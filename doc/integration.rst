@@ -512,11 +512,13 @@ copy alone.
      - Asserted
      - First access after release
    * - ``chain_rst_n``
-     - ``est_in_ready``, ``rpt_in_ready``, ``est_out_valid`` and ``rpt_out_valid`` are low from the third
-       ``core_clk`` edge after assertion until two cycles after release. Words in the feedthrough and merge
-       stages are discarded. The engine is held in reset too.
-     - An estimate word offered in the first ``core_clk`` cycle after release waits for ``est_in_ready``.
-       The engine then starts as after ``core_rst_n``.
+     - ``est_in_ready``, ``rpt_in_ready``, ``est_out_valid`` and ``rpt_out_valid`` are low from the second
+       ``core_clk`` edge that samples the pin low, so no word moves at a later edge. Words in the
+       feedthrough and merge stages are discarded. The engine is held in reset too.
+     - The four signals stay low through the second ``core_clk`` edge that samples the pin high and can rise
+       from the third, so the first word can move at the fourth. An estimate word offered in the first
+       ``core_clk`` cycle after release waits for ``est_in_ready``. The engine then starts as after
+       ``core_rst_n``.
    * - ``core_rst_n``
      - Reports being received, computed or formatted are dropped. A report already committed to the merge
        FIFO still leaves whole. Estimate words and upstream reports keep passing. ``STATUS.ENGINE_RESET``

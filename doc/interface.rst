@@ -313,11 +313,11 @@ Resets and concurrent requests
        reads 1. After release, the engine asks for the last configuration sent and takes no own words
        until it has arrived; the first report start after that is taken.
    * - ``chain_rst_n`` asserted
-     - ``est_in_ready``, ``rpt_in_ready``, ``est_out_valid`` and ``rpt_out_valid`` are low from the third ``core_clk``
-       edge after assertion (the reset synchronizer's two flops, then the port flops) and stay low until
-       two cycles after release. Words held in the feedthrough
-       and merge stages are discarded. The engine is held in reset with it and behaves as after
-       ``core_rst_n``.
+     - ``est_in_ready``, ``rpt_in_ready``, ``est_out_valid`` and ``rpt_out_valid`` are low from the second
+       ``core_clk`` edge that samples ``chain_rst_n`` low, so no word moves at a later edge. After release
+       they stay low through the second edge that samples the pin high and can rise from the third, so the
+       first word can move at the fourth. Words held in the feedthrough and merge stages are discarded.
+       The engine is held in reset with it and behaves as after ``core_rst_n``.
    * - ``apb_rst_n`` asserted alone
      - Registers return to their reset values. ``ERRORS`` and ``REPORTS`` read 0 until the next copy, and
        the engine's counts are kept. ``ENGINE_RESET`` and ``ENGINE_ENABLE`` follow the engine throughout.
