@@ -91,6 +91,13 @@ PHASE_BITS = 18
 V_BITS = 19
 U_BITS = 18
 W_BITS = 20
+INNER_BITS = 24    # inner products scaled by the denominator's exponent
+
+
+def wrap(value, bits):
+    """Two's complement value of the low bits of an integer."""
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
 
 
 def cmul_round(ar, ai, br, bi, shift):
@@ -140,10 +147,13 @@ def qr(channel):
             y = [work[row][j] for row in range(k, 4)]
             s_re = sum(vr * yr + vi * yi for (vr, vi), (yr, yi) in zip(v, y))
             s_im = sum(vr * yi - vi * yr for (vr, vi), (yr, yi) in zip(v, y))
-            s_re = rnd(s_re, 15)
-            s_im = rnd(s_im, 15)
-            w_re = sat(rnd(s_re * y1d, shift), W_BITS)
-            w_im = sat(rnd(s_im * y1d, shift), W_BITS)
+            # s = v^H y is exact. Rounded at 2^(15 - h), with h the denominator's exponent, it keeps
+            # the precision that the large 1/sqrt of a weak column needs and fits in 24 bits, since
+            # |s| <= |v| |y| and |v|^2 = 2 denominator. Then w = s / sqrt(denominator) = rnd(s y1d, 19).
+            s_re = wrap(rnd(s_re, shift - 4), INNER_BITS)
+            s_im = wrap(rnd(s_im, shift - 4), INNER_BITS)
+            w_re = sat(rnd(s_re * y1d, 19), W_BITS)
+            w_im = sat(rnd(s_im * y1d, 19), W_BITS)
             for index, row in enumerate(range(k, 4)):
                 ur, ui = u[index]
                 pr, pi = cmul_round(w_re, w_im, ur, ui, 15)

@@ -37,7 +37,7 @@ module csi_qr (
   //   tau 10     phase * norm and norm * |x0| (v0 and denominator at 12, R[k][k] at 14)
   //   tau 13     denominator enters the table stage (1/sqrt at 17)
   //   tau 14-16  conj(v0) * y_kj added to the column sums (inner products at 16-18)
-  //   tau 18-21  w = s * 1/sqrt and u = v * 1/sqrt (at 21-24)
+  //   tau 18-21  w = s * 1/sqrt and u = v * 1/sqrt (at 21-24), s rounded at 2^(15 - h)
   //   tau 22-33  updates, the next column's rows first; a result is written 3 steps later
   // The sums of the rows below row k run at tau 5, 7, 8 and 9, and at steps 7 to 18 for k = 0.
   localparam int REFLECT [3] = '{9, 38, 67};
@@ -506,6 +506,7 @@ module csi_qr (
   logic [14:0] root_result;
   logic [14:0] root_result_next;
   logic [4:0]  root_result_half;
+  logic [4:0]  root_result_half_next;
   logic [19:0] root;
   logic [19:0] root_next;
   logic [20:0] root_scaled_next;
@@ -522,6 +523,7 @@ module csi_qr (
     .result           (root_result),
     .result_next      (root_result_next),
     .result_half      (root_result_half),
+    .result_half_next (root_result_half_next),
     .root             (root),
     .root_next        (root_next),
     .root_scaled_next (root_scaled_next)
@@ -566,17 +568,28 @@ module csi_qr (
   logic [3:0][35:0]      unit;
   logic [37:0]           vector;
   logic [33:0]           diagonal;
-  logic [2:0][47:0]      inner;
+  logic [2:0][79:0]      inner;
   logic [35:0]           phase;
   logic [39:0]           operand_weight;
   logic [35:0]           operand_unit;
-  logic [47:0]           operand_inner;
+  logic [79:0]           operand_inner;
+  logic [4:0]            operand_shift;
+  logic [1:0][23:0]      operand_scaled;
   logic [17:0]           operand_result;
 
   always_comb begin
     phase = first_zero ? {18'd0, 18'd32768} : {scaled_narrow[1], scaled_narrow[0]};
     operand_inner = inner[control_early.operand.scale_column - 2'd1];
     operand_result = control_early.operand.result_bypass ? 18'(root_result_next) : 18'(root_result);
+    operand_shift = 5'd19 - (control_early.operand.result_bypass ? root_result_half_next : root_result_half);
+    // rnd(s, 15 - h) for h of 0 to 19: x = floor(s 2^(h - 14)), then (x + 1) / 2
+    for (int c = 0; c < 2; c++) begin
+      logic signed [44:0] widened;
+      logic signed [24:0] halves;
+      widened = {operand_inner[40 * c +: 40], 5'd0};
+      halves = 25'(widened >>> operand_shift);
+      operand_scaled[c] = 24'((halves + 25'sd1) >>> 1);
+    end
     if (control_early.operand.weight_bypass) begin
       operand_weight = norm_zero ? 40'd0 : {scaled_wide[1], scaled_wide[0]};
     end else begin
@@ -629,8 +642,8 @@ module csi_qr (
           multiplicand_next[0] = 24'($signed(vector[18:0]));
           multiplicand_next[1] = 24'($signed(vector[37:19]));
         end else begin
-          multiplicand_next[0] = operand_inner[23:0];
-          multiplicand_next[1] = operand_inner[47:24];
+          multiplicand_next[0] = operand_scaled[0];
+          multiplicand_next[1] = operand_scaled[1];
         end
         multiplicand_next[2] = 24'($signed(port_a[17:0]));
         multiplicand_next[3] = 24'($signed(port_a[35:18]));
@@ -677,7 +690,7 @@ module csi_qr (
     .pair0_index        (control.pair0_index),
     .pair0_force        (control.pair0_force),
     .pair1_index        (control.pair1_index),
-    .scale_shift        (5'd19 - root_result_half),
+    .scale_shift        (5'd19 - root_result_half),  // u; w is rounded at 2^19
     .scaled_narrow      (scaled_narrow),
     .scaled_wide        (scaled_wide),
     .weight             (weight),

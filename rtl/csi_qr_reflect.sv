@@ -11,7 +11,7 @@ module csi_qr_reflect (
   input  logic [1:0]            pair0_index,
   input  logic                  pair0_force,      // weight of zero
   input  logic [1:0]            pair1_index,      // pair 1 always gives a unit vector entry
-  input  logic [4:0]            scale_shift,
+  input  logic [4:0]            scale_shift,      // of u and the phase; w is rounded at 2^19
   output logic [3:0][17:0]      scaled_narrow,    // results being registered, 18-bit
   output logic [1:0][19:0]      scaled_wide,      // results of pair 0 being registered, 20-bit
   output logic [2:0][39:0]      weight,           // w of columns 1 to 3, imaginary at 39:20
@@ -138,16 +138,18 @@ module csi_qr_reflect (
 
   // SCALE
   // rnd(product, shift) with the rounding bit in the empty low bits of the top partial product.
-  // A rounding bit at 2^18 goes in as 2^18 - 1 there and a carry of one.
+  // A rounding bit at 2^18 goes in as 2^18 - 1 there and a carry of one. Each pair has its own
+  // shift: a weight, whose inner product was scaled by the denominator's exponent, takes 19.
   localparam logic [1:0] KIND_WEIGHT = 2'd1;
   localparam logic [1:0] KIND_UNIT = 2'd2;
 
   logic [1:0]         scale_first;
   logic [1:0]         scale_second;
   logic [1:0]         scale_third;
-  logic [4:0]         shift_first;
-  logic [4:0]         shift_second;
-  logic [4:0]         shift_third;
+  logic [4:0]         shift_first [2];
+  logic [4:0]         shift_second [2];
+  logic [4:0]         shift_third [2];
+  logic [4:0]         pair_shift [2];
   logic [1:0]         kind_first;
   logic [1:0]         kind_second;
   logic [1:0]         kind_third;
@@ -165,22 +167,29 @@ module csi_qr_reflect (
   logic [3:0][83:0]   scale_reduced;
   logic signed [41:0] scale_sum [4];
   logic signed [41:0] scale_shifted [4];
-  logic [17:0]        rounding_low;     // 2^(shift - 1) below bit 18, decoded with the issue
-  logic               rounding_carry;
+  logic [17:0]        rounding_low [2];     // 2^(shift - 1) below bit 18, decoded with the issue
+  logic [1:0]         rounding_carry;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic [83:0] first_level;
-      first_level = compress(piece[m][0], piece[m][1], piece[m][2], rounding_carry);
-      scale_reduced[m] = compress(first_level[83:42], first_level[41:0], {partial[m][3], rounding_low}, 1'b0);
+      first_level = compress(piece[m][0], piece[m][1], piece[m][2], rounding_carry[m / 2]);
+      scale_reduced[m] = compress(first_level[83:42], first_level[41:0], {partial[m][3], rounding_low[m / 2]}, 1'b0);
     end
+  end
+
+  always_comb begin
+    pair_shift[0] = (pair0_kind == KIND_WEIGHT) ? 5'd19 : scale_shift;
+    pair_shift[1] = scale_shift;
   end
 
   always_ff @(posedge clk) begin
     if (|pair_issue) begin
-      shift_first <= scale_shift;
-      rounding_low <= (scale_shift == 5'd19) ? 18'h3FFFF : 18'(19'd1 << scale_shift >> 1);
-      rounding_carry <= scale_shift == 5'd19;
+      for (int p = 0; p < 2; p++) begin
+        shift_first[p] <= pair_shift[p];
+        rounding_low[p] <= (pair_shift[p] == 5'd19) ? 18'h3FFFF : 18'(19'd1 << pair_shift[p] >> 1);
+        rounding_carry[p] <= pair_shift[p] == 5'd19;
+      end
       kind_first <= pair0_kind;
       index0_first <= pair0_index;
       index1_first <= pair1_index;
@@ -213,7 +222,7 @@ module csi_qr_reflect (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      scale_shifted[m] = scale_sum[m] >>> shift_third;
+      scale_shifted[m] = scale_sum[m] >>> shift_third[m / 2];
       scaled_narrow[m] = saturate18(scale_shifted[m]);
     end
     for (int m = 0; m < 2; m++) begin

@@ -10,6 +10,7 @@ module csi_qr_rsqrt (
   output logic [14:0] result,        // Q2.14 mantissa of 1/sqrt
   output logic [14:0] result_next,   // the result being registered
   output logic [4:0]  result_half,
+  output logic [4:0]  result_half_next,  // the exponent of result_next
   output logic [19:0] root,          // sqrt in Q.15
   output logic [19:0] root_next,     // the root being registered
   output logic [20:0] root_scaled_next  // root_next << (h - 1)
@@ -156,6 +157,8 @@ module csi_qr_rsqrt (
   logic [4:0]  root_factor_half;
 
   assign result_next = 15'(add3({2'b0, step_seed, 15'h4000}, 32'($signed(step_low)), 32'($signed(step_high)) << 8) >> 15);
+
+  assign result_half_next = step_half;
 
   always_ff @(posedge clk) begin
     if (step_valid) begin

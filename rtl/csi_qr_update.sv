@@ -3,19 +3,19 @@ module csi_qr_update (
   input  logic                  clk,
   input  logic                  rst,
   input  logic [3:0][3:0][23:0] partial,
-  input  logic                  clear,          // sums restart at the rounding constant
+  input  logic                  clear,          // sums restart at zero
   input  logic [1:0]            issue_action,   // with the products in the multipliers
   input  logic [1:0]            issue_column,   // 1 to 3
   input  logic [35:0]           issue_element,  // y of an update
   input  logic                  load,           // a row of the first column passes through
   input  logic [35:0]           load_element,
-  output logic [2:0][47:0]      inner,          // rnd(v^H y, 15) per column, imaginary at 47:24
+  output logic [2:0][79:0]      inner,          // v^H y per column, exact, imaginary at 79:40
   output logic [35:0]           updated         // sat(y - rnd(w * u, 15)), imaginary at 35:18
 );
 
   localparam logic [1:0] ACTION_NONE = 2'd0;
   localparam logic [1:0] ACTION_SUM = 2'd1;     // add conj(x) * y to the column sum
-  localparam logic [1:0] ACTION_INNER = 2'd2;   // column sum plus conj(v0) * y, rounded
+  localparam logic [1:0] ACTION_INNER = 2'd2;   // column sum plus conj(v0) * y
   localparam logic [1:0] ACTION_UPDATE = 2'd3;
 
   logic signed [41:0] piece [4][4];
@@ -99,7 +99,7 @@ module csi_qr_update (
     if (clear) begin
       for (int j = 0; j < 3; j++) begin
         for (int c = 0; c < 2; c++) begin
-          column_sum[j][c] <= 42'sh4000;
+          column_sum[j][c] <= 42'sh0;
         end
       end
     end else if (second_action == ACTION_SUM) begin
@@ -109,10 +109,11 @@ module csi_qr_update (
     end
   end
 
+  // Inner products are kept exact, since |v^H y| <= |v| |y| < 2^19.5 * 2^18.5
   always_ff @(posedge clk) begin
     if (second_action == ACTION_INNER) begin
       for (int c = 0; c < 2; c++) begin
-        inner[second_column - 2'd1][24 * c +: 24] <= 24'(total_rounded[c]);
+        inner[second_column - 2'd1][40 * c +: 40] <= 40'(total[c]);
       end
     end
   end
