@@ -22,12 +22,9 @@ include scripts/checks.mk
 include tests/scan/scan.mk
 include scripts/abutment/abutment.mk
 include scripts/repeat/repeat.mk
-include eco/eco.mk
-include eco/trial.mk
 include lanes4/lanes4.mk
 
-.PHONY: test unit-tests model-accuracy signoff-function signoff-function-eco signoff-early flow-ci signoff own-checks \
-	own-checks-bad
+.PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
 
 # UNIT TESTS
 unit-tests: test-qr test-lane test-lane-bad test-back test-control
@@ -38,12 +35,6 @@ model-accuracy:
 # SIGN-OFF GROUPS
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
-
-# The same groups for revision 1.2, on the patched copy
-ECO_SIGNOFF_CONFIG := signoff/riverside_csi_rank.toml
-
-signoff-function-eco: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco -j $(THREADS)
 
 signoff-early: $(FLOW_BUILD)/4_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global.odb --out $(BUILD)/signoff/early -j $(THREADS)
@@ -57,8 +48,7 @@ flow-ci: check-global
 # CONTINUOUS INTEGRATION
 # The two layouts come first, since their synthesis, placement and --early make the longest chains
 test: flow-ci signoff-early lanes4-flow-ci lanes4-signoff-early unit-tests model-accuracy bench bench-bad check-model \
-	fourstate fourstate-bad signoff-function signoff-function-eco eco-bench eco-check-model eco-reports-equal \
-	eco-reports-equal-bad bench-data-equal bench-data-equal-bad lanes4-ci
+	fourstate fourstate-bad signoff-function bench-data-equal bench-data-equal-bad lanes4-ci
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
 # The layout to GDS, the hand-off views, the project's own checks with their bad inputs, then every sign-off check
@@ -79,7 +69,4 @@ SIGNOFF_FLAGS ?= --record
 signoff:
 	@own=0; $(MAKE) -k own-checks own-checks-bad || own=1; \
 	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(THREADS) || own=1; \
-	$(MAKE) -k eco-own-checks eco-own-checks-bad || own=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -D eco_build=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
-		--out $(BUILD)/signoff/rank -j $(THREADS) || own=1; \
 	if [ $$own -ne 0 ]; then echo "signoff: a check failed (see above)"; exit 1; fi

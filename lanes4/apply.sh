@@ -1,6 +1,6 @@
 #!/bin/bash
-# Makes the four-lane copy of the design in $1: the revision 1.2 patches (eco/rank) and the four-lane RTL patch
-# (lanes4/10-rtl.patch), the expected vectors generated at four lanes, and a design description whose runs all
+# Makes the four-lane copy of the design in $1: the four-lane RTL patch (lanes4/10-rtl.patch), the expected
+# vectors generated at four lanes, and a design description whose runs all
 # carry +lanes=4. Once per content: a file whose content did not change keeps its date, so that the layout
 # stages of the copy are redone only when what they read has changed.
 set -euo pipefail
@@ -8,7 +8,7 @@ shopt -s nullglob
 out=$1
 lanes=4
 inputs=(Makefile design.json rtl tb model tests scripts constraints flow)
-patches=(eco/rank/*.patch lanes4/*.patch)
+patches=(lanes4/*.patch)
 
 stamp=$(find "${inputs[@]}" "${patches[@]}" lanes4/apply.sh -type f -print0 | sort -z | xargs -0 sha256sum | sha256sum | cut -c1-16)
 if [ -f "$out/.stamp" ] && [ "$(cat "$out/.stamp")" = "$stamp" ]; then
@@ -18,7 +18,7 @@ fi
 staging=$out.staging
 rm -rf "$staging"
 mkdir -p "$staging"
-tar cf - "${inputs[@]}" eco signoff doc lanes4 | tar xf - -C "$staging"
+tar cf - "${inputs[@]}" signoff doc lanes4 | tar xf - -C "$staging"
 for patch in "${patches[@]}"; do
     patch -p1 --forward --batch --quiet -d "$staging" < "$patch"
 done

@@ -30,12 +30,12 @@ lanes4-fourstate: lanes4-source
 lanes4-control: lanes4-source
 	$(L4_MAKE) control-regs control-top
 
-# The copy's own bad cases, then its bench with the two-lane copy's vectors, whose ID and report spacing are
+# The copy's own bad cases, then its bench with the two-lane vectors, whose ID and report spacing are
 # those of two lanes
-L4_TWO_LANE_DATA := $(abspath $(ECO_SOURCE))/tests/cases/bench/
+L4_TWO_LANE_DATA := $(CURDIR)/tests/cases/bench/
 
 # After the schedule bench too, whose binary the bad cases reuse
-lanes4-bench-bad: lanes4-bench-binary lanes4-bench-schedule eco-source
+lanes4-bench-bad: lanes4-bench-binary lanes4-bench-schedule
 	$(L4_MAKE) bench-bad
 	@mkdir -p $(L4_CHECKS)
 	@log=$(abspath $(L4_CHECKS))/two_lane_data_registers.log; \
@@ -82,29 +82,29 @@ lanes4-control-bad: lanes4-control
 	fi
 
 # REPORTS OF BOTH MACROS
-# With the same inputs the four-lane copy's expected reports must equal the two-lane copy's, for all twelve
+# With the same inputs the four-lane copy's expected reports must equal the two-lane macro's, for all twelve
 # runs. Their scripts must be equal too, but for the ID that test=registers reads and the report spacing.
-# At four lanes test=extreme also sends saturating winners for lanes 1 and 2, so the two-lane copy's generator
-# writes its vectors with those inputs here. Every other file must equal the two-lane copy's own vectors.
+# At four lanes test=extreme also sends saturating winners for lanes 1 and 2, so the two-lane generator
+# writes its vectors with those inputs here. Every other file must equal the committed two-lane vectors.
 L4_TWO_LANE_INPUTS := $(L4_CHECKS)/two_lane_inputs
 
-# Every file but those of test=extreme must equal the two-lane copy's vectors in (1)
+# Every file but those of test=extreme must equal the two-lane vectors in (1)
 L4_INPUTS_COMPARE = for file in $(1)/*.hex; do \
 	  name=$$(basename $$file); \
 	  case $$name in extreme_*) continue ;; esac; \
 	  cmp -s $$file $(L4_TWO_LANE_INPUTS)/$$name \
-	    || { echo "lanes4-two-lane-inputs: $$name differs from the two-lane copy's"; exit 1; }; \
+	    || { echo "lanes4-two-lane-inputs: $$name differs from the two-lane vectors"; exit 1; }; \
 	done
 
 .PHONY: lanes4-two-lane-inputs lanes4-two-lane-inputs-bad
-lanes4-two-lane-inputs: eco-source
+lanes4-two-lane-inputs:
 	@rm -rf $(L4_TWO_LANE_INPUTS) && mkdir -p $(L4_TWO_LANE_INPUTS)
-	cd $(ECO_SOURCE) && $(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --saturation-lanes $(L4_LANES) \
+	$(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --saturation-lanes $(L4_LANES) \
 	  --out $(abspath $(L4_TWO_LANE_INPUTS)) > /dev/null
-	@$(call L4_INPUTS_COMPARE,$(ECO_SOURCE)/tests/cases/bench)
+	@$(call L4_INPUTS_COMPARE,tests/cases/bench)
 
 lanes4-two-lane-inputs-bad: lanes4-two-lane-inputs
-	@rm -rf $(L4_CHECKS)/inputs_bad && cp -r $(ECO_SOURCE)/tests/cases/bench $(L4_CHECKS)/inputs_bad
+	@rm -rf $(L4_CHECKS)/inputs_bad && cp -r tests/cases/bench $(L4_CHECKS)/inputs_bad
 	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(L4_CHECKS)/inputs_bad/workload_expect.hex
 	@if ( $(call L4_INPUTS_COMPARE,$(L4_CHECKS)/inputs_bad) ) > $(L4_CHECKS)/inputs_bad.log 2>&1; then \
 		echo "lanes4-two-lane-inputs-bad: a changed two-lane vector passed, but must fail"; exit 1; \

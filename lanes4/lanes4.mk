@@ -1,5 +1,5 @@
 # FOUR-LANE MACRO
-# riverside_csi_lanes4 is the function of revision 1.2 with LANES = 4, built from a patched copy of the design in
+# riverside_csi_lanes4 is the two-lane macro's function with LANES = 4, built from a patched copy of the design in
 # L4_SOURCE. Its layout runs the project's own flow from the project root with the copy's RTL, a build folder of its
 # own and the settings of lanes4/settings.tcl on top of the flow's (read through FLOW_OVERRIDES).
 
