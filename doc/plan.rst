@@ -126,6 +126,13 @@ Newton step follows: ``y1 = rnd(y0 (3 - rnd(m rnd(y0^2, 14), 16)), 15)``. The re
 right by ``19 - h``, which is never negative. The seed and one step give about 13 correct bits, close
 to the 15 fraction bits of R, and keep each inverse to about six pipeline cycles.
 
+The inner products ``s_j`` are summed exactly and rounded once, at ``2^(15 - h)`` with ``h`` the exponent
+of ``d``, into a 24-bit operand ``s_q = rnd(s_j 2^(h - 15))``; then ``w_j = rnd(s_q y1, 19)``. Since
+``|s_j| <= |v| |y_j|``, ``|v| = sqrt(2 d) < 2^(20.5 - h)`` and no column's norm exceeds ``2^16.5``,
+``|s_q|`` stays below ``2^22``, and ``w_j`` keeps its precision however weak the column is. Every other
+product with a reciprocal square root scales a value that holds its own precision: ``u = v g``, the
+phase and the roots.
+
 QR latency
 ~~~~~~~~~~
 
