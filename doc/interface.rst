@@ -199,6 +199,11 @@ Each report is two 40-bit words, sent in this order and never separated by words
      - 35:0
      - Subband PMI ``i2`` of subband ``s`` at bits ``2s+1:2s``; for ranks 2 to 4 bit ``2s+1`` is 0
 
+The wideband choice considers only the (beam, group) pairs of the ranks that ``RANK_ALLOW`` allows. Group 0
+is rank 1, groups 1 and 2 are rank 2, group 3 is rank 3 and group 4 is rank 4. Among the allowed pairs the
+largest wideband sum wins, with the rank offsets added and a tie going to the lower group and then the lower
+beam. The subband PMIs are read for the chosen group.
+
 The report merge sends whole reports only. An upstream report that has started on ``rpt_out`` is sent
 to its last word before an own report starts, and the reverse. When both an upstream report and an
 own report wait at a report boundary, they take turns: the one that did not send the previous report
@@ -225,13 +230,13 @@ nothing. Writes to read-only registers are ignored without an error.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4353_4901
+     - 0x4353_4902
      - Block identity and revision
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x0000_0000
-     - bit 0 ``ENABLE``; bits 5:4 ``CARRIER``; other bits read 0
+     - 0x0000_0F00
+     - bit 0 ``ENABLE``; bits 5:4 ``CARRIER``; bits 11:8 ``RANK_ALLOW``; other bits read 0
    * - 0x008
      - ``OFFSET_R12``
      - RW
@@ -275,6 +280,14 @@ engine holds the new configuration at the latest from the fourth ``core_clk`` ed
 edge at which the ``COMMIT`` write completes, and ``BUSY`` falls at the fifth ``apb_clk`` edge after it.
 The engine samples the pending configuration when a report's first word arrives, and the whole report
 is then computed and labelled with that sample.
+
+Bit ``r - 1`` of ``RANK_ALLOW`` allows rank ``r``, as the rank indicator restriction of the Type I
+single-panel codebook configuration allows (3GPP TS 38.331, ``CodebookConfig``, applied as in TS 38.214,
+clause 5.2.2.2.1). A mask of 0 is taken as 0xF, so every rank is allowed and every report carries a rank.
+``CTRL`` still reads back 0 in bits 11:8. The transfer of the reset values at the end of ``apb_rst_n``
+carries a mask of 0, and an engine reset (``core_rst_n`` or ``chain_rst_n``) clears the engine's pending
+mask to 0 until the re-sent transfer arrives. Both act as 0xF, and no report is taken meanwhile because the
+enable bit is 0 as well.
 
 ``ERRORS`` and ``REPORTS`` are copied from the engine clock into the register block every six
 ``apb_clk`` cycles, so a read returns counts taken at most ten ``apb_clk`` cycles before it completes.
@@ -338,6 +351,9 @@ Resets and concurrent requests
    * - ``COMMIT`` while a report is being received
      - The report keeps the configuration sampled at its first word, unless the carrier or enable bit
        changes (see Estimate words).
+   * - ``COMMIT`` that changes ``RANK_ALLOW`` alone while a report is being received
+     - The open report keeps the mask sampled at its first word and is not dropped. The next report whose
+       first word arrives after the transfer uses the new mask.
    * - Own report and upstream report at the merge
      - Whole reports alternate as described under Report words.
    * - Score-memory port
@@ -395,73 +411,12 @@ waiting report without an error count. Both runs check every report bit-exact ag
 A report word on ``rpt_out`` waits for ``rpt_out_ready`` for as long as it is low, and the engine then
 stalls behind the merge FIFO without losing a result.
 
-Revision 1.2: rank restriction
-------------------------------
-
-Revision 1.2 lets the modem restrict the reported rank, as the rank indicator restriction of the Type I
-single-panel codebook configuration allows (3GPP TS 38.331, ``CodebookConfig``, applied as in TS 38.214,
-clause 5.2.2.2.1). It is built as an ECO on the routed block of revision 1.1. The ports, pins, outline and
-timing budgets are those of revision 1.1, and only two registers differ.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 10 14 50
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields in revision 1.2
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x4353_4902
-     - Block identity and revision
-   * - 0x004
-     - ``CTRL``
-     - RW
-     - 0x0000_0F00
-     - bit 0 ``ENABLE``; bits 5:4 ``CARRIER``; bits 11:8 ``RANK_ALLOW``; other bits read 0
-
-Bit ``r - 1`` of ``RANK_ALLOW`` allows rank ``r``. The field is part of ``CTRL``, so it reaches the
-engine only through a transfer, together with the enable bit, the carrier number and both offset
-registers, and the engine samples it with them at a report's first word. Every subband of a report is
-therefore scored and chosen with one mask.
-
-The wideband choice then considers only the (beam, group) pairs of allowed ranks: group 0 is rank 1,
-groups 1 and 2 are rank 2, group 3 is rank 3 and group 4 is rank 4. Among the allowed pairs the choice is
-made as before, with the rank offsets added and a tie going to the lower group and then the lower beam.
-The subband PMIs are read for the chosen group as before. With ``RANK_ALLOW`` at 0xF every report equals
-the report of revision 1.1 bit for bit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Case
-     - Outcome
-   * - ``RANK_ALLOW`` is 0
-     - Taken as 0xF: every rank is allowed, so every report carries a rank. ``CTRL`` reads back 0 in
-       bits 11:8.
-   * - ``RANK_ALLOW`` changes with a ``COMMIT`` in the middle of a report, with the same carrier and
-       enable bit
-     - The open report keeps the mask sampled at its first word and is not dropped. The next report
-       whose first word arrives after the transfer uses the new mask.
-   * - ``apb_rst_n`` asserted during a transfer
-     - ``CTRL`` returns to 0x0000_0F00. The transfer in progress completes or is abandoned as a whole, as
-       in revision 1.1, so the engine sees either the committed mask or none of it. After release the
-       register block sends the reset values, whose mask field is 0 in the transfer and therefore acts as
-       0xF, and the engine is disabled until software commits a configuration.
-   * - Engine reset (``core_rst_n`` or ``chain_rst_n``)
-     - The engine's pending mask clears to 0, which acts as 0xF, until the re-sent transfer arrives. No
-       report is taken in between, since the enable bit clears too.
-
 Release 2.0: four-lane macro
 ----------------------------
 
-The four-lane macro, ``riverside_csi_lanes4``, has the function of revision 1.2 with four scoring lanes in
+The four-lane macro, ``riverside_csi_lanes4``, has the two-lane macro's function with four scoring lanes in
 place of two. With the same inputs every report equals the two-lane macro's bit for bit. The ports, the
-pin order, the report words and every register but ``ID`` are those of revision 1.2, and so is every
+pin order, the report words and every register but ``ID`` are the two-lane macro's, and so is every
 outcome in the tables above. What differs is the value of ``ID``, the report rate, and the timing of
 ``est_in_ready`` and of the score-memory accesses. The outline (162.0 um by 243.0 um) and the offsets of
 the chain pins are the four-lane macro's own, so four-lane copies abut only with each other, and a chip
@@ -471,31 +426,26 @@ holds copies of one variant only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 20 20 20
+   :widths: 16 36 24 24
 
    * - ``ID`` bits
      - Field
-     - Two lanes, revision 1.1
-     - Two lanes, revision 1.2
+     - Two lanes
      - Four lanes
    * - 31:8
      - Block identity
      - 0x435349
      - 0x435349
-     - 0x435349
    * - 7:4
      - Lane code
-     - 0
      - 0
      - 1
    * - 3:0
      - Revision
-     - 1
      - 2
      - 2
    * - 31:0
      - Read value
-     - 0x4353_4901
      - 0x4353_4902
      - 0x4353_4912
 
@@ -527,7 +477,7 @@ Flow control at the ports works as described under Flow control, with these figu
      - 3,456 cycles
      - 1,728 cycles, plus any hold of the formatter interlock
    * - Report, sustained, workload run
-     - 3,454 cycles (release 1.1)
+     - 3,454 cycles (run 28)
      - 1,746 cycles (run 28)
    * - Reports per carrier that the modem may send
      - one every 3,456 cycles
