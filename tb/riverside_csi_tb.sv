@@ -15,10 +15,15 @@ module riverside_csi_tb;
   localparam int SETTLE_CYCLES = 200;
   localparam int QUIET_CYCLES = 64;
 
-  // Edges after an asynchronous reset assertion by which the ports must be low, and after a chain
-  // reset release for which they stay low. test_mode bypasses the synchronizer's two flops.
-  localparam int CHAIN_LOW_EDGES = 3;
-  localparam int CHAIN_RELEASE_EDGES = 2;
+  // A chain reset stops transfers at the chain ports from the third core_clk edge that samples
+  // chain_rst_n low (the synchronizer's first flop, then the port flops) through the third edge that
+  // samples it high (both synchronizer flops, then the port flops). test_mode bypasses the synchronizer,
+  // which saves the chain ports one edge on assertion and two on release.
+  localparam int CHAIN_STOP_EDGE = 3;
+  localparam int CHAIN_RELEASE_EDGES = 3;
+
+  // Edges after an APB reset assertion by which apb_pready must be low. test_mode bypasses the
+  // synchronizer's two flops.
   localparam int APB_LOW_EDGES = 2;
   localparam int SYNCHRONIZER_EDGES = 2;
   localparam real DRIVE_DELAY = 0.2;
@@ -562,24 +567,29 @@ module riverside_csi_tb;
   endtask
 
   // RESET WINDOWS
-  function automatic int reset_edges(int edges);
-    return test_mode ? edges - SYNCHRONIZER_EDGES : edges;
+  function automatic int reset_edges(int edges, int bypassed = SYNCHRONIZER_EDGES);
+    return test_mode ? edges - bypassed : edges;
   endfunction
 
+  // The ports are sampled at an edge as the edge before left them, so a port seen high there can
+  // complete a transfer at that edge. chain_assert_cycle is the first edge that samples chain_rst_n low
+  // and chain_release_cycle the last. The sources see the reset end at the last edge that stops transfers.
   task automatic watch_resets();
+    bit released;
+    longint chain_edge;
     if (!chain_rst_n && !chain_in_reset) begin
       chain_in_reset = 1'b1;
       chain_assert_cycle = cycle;
     end
-    if (chain_in_reset && chain_rst_n && cycle > chain_release_cycle + CHAIN_RELEASE_EDGES)
+    released = chain_release_cycle > chain_assert_cycle;
+    chain_edge = released ? cycle - chain_release_cycle : cycle - chain_assert_cycle + 1;
+    if (chain_in_reset && (released || chain_edge >= reset_edges(CHAIN_STOP_EDGE, 1))
+        && (est_in_ready || rpt_in_ready || est_out_valid || rpt_out_valid))
+      fail($sformatf("chain port active in chain reset at edge %0d after chain_rst_n %s: est_in_ready %0b rpt_in_ready %0b est_out_valid %0b rpt_out_valid %0b",
+                     chain_edge, released ? "rose" : "fell", est_in_ready, rpt_in_ready, est_out_valid,
+                     rpt_out_valid));
+    if (chain_in_reset && released && chain_edge >= reset_edges(CHAIN_RELEASE_EDGES))
       chain_in_reset = 1'b0;
-    if (chain_in_reset && cycle >= chain_assert_cycle + reset_edges(CHAIN_LOW_EDGES)
-        && (chain_release_cycle < chain_assert_cycle
-            || cycle <= chain_release_cycle + reset_edges(CHAIN_RELEASE_EDGES))) begin
-      if (est_in_ready || rpt_in_ready || est_out_valid || rpt_out_valid)
-        fail($sformatf("chain port active in chain reset: est_in_ready %0b rpt_in_ready %0b est_out_valid %0b rpt_out_valid %0b",
-                       est_in_ready, rpt_in_ready, est_out_valid, rpt_out_valid));
-    end
     if (!core_rst_n && !core_in_reset) begin
       core_in_reset = 1'b1;
       core_assert_cycle = cycle;

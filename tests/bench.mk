@@ -83,16 +83,34 @@ BENCH_BAD_RTL := $(BENCH_BAD_DIR)/csi_reset_sync.sv $(BENCH_BAD_DIR)/riverside_c
 
 $(BENCH_BAD_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_BAD_DIR)
-	sed 's/rst = test_mode ? ~reset_n : second_stage;/rst = second_stage;/' rtl/csi_reset_sync.sv \
-	  > $(BENCH_BAD_DIR)/csi_reset_sync.sv
+	sed 's/test_mode ? ~reset_n : //' rtl/csi_reset_sync.sv > $(BENCH_BAD_DIR)/csi_reset_sync.sv
 	sed 's/\.request    (ingress_chbuf0_request | qr_chbuf0_request),/.request    (1'"'"'b1),/' rtl/riverside_csi.sv \
 	  > $(BENCH_BAD_DIR)/riverside_csi.sv
 	! cmp -s rtl/csi_reset_sync.sv $(BENCH_BAD_DIR)/csi_reset_sync.sv
+	! grep -q 'test_mode ?' $(BENCH_BAD_DIR)/csi_reset_sync.sv
 	! cmp -s rtl/riverside_csi.sv $(BENCH_BAD_DIR)/riverside_csi.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module riverside_csi_tb -Mdir $(BENCH_BAD_DIR)/obj \
 	  $(filter-out rtl/csi_reset_sync.sv rtl/riverside_csi.sv,$(BENCH_SOURCES)) $(BENCH_BAD_RTL) \
 	  > $(BENCH_BAD_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BAD_DIR)/build.log; exit 1; }
+
+# Port flops that take the chain reset from the synchronizer's second flop alone, one edge late, must fail the
+# chain port check of the chain_reset run
+PORT_BAD_DIR := $(BENCH_BAD_DIR)/port
+PORT_BAD_BIN := $(PORT_BAD_DIR)/obj/Vriverside_csi_tb
+PORT_BAD_RTL := $(PORT_BAD_DIR)/csi_ingress.sv $(PORT_BAD_DIR)/csi_report_merge.sv
+PORT_BAD_EDIT := s/^\( *port_reset = \).*;$$/\1rst_chain;/
+
+$(PORT_BAD_BIN): $(BENCH_SOURCES)
+	@mkdir -p $(PORT_BAD_DIR)
+	sed '$(PORT_BAD_EDIT)' rtl/csi_ingress.sv > $(PORT_BAD_DIR)/csi_ingress.sv
+	sed '$(PORT_BAD_EDIT)' rtl/csi_report_merge.sv > $(PORT_BAD_DIR)/csi_report_merge.sv
+	! cmp -s rtl/csi_ingress.sv $(PORT_BAD_DIR)/csi_ingress.sv
+	! cmp -s rtl/csi_report_merge.sv $(PORT_BAD_DIR)/csi_report_merge.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module riverside_csi_tb -Mdir $(PORT_BAD_DIR)/obj \
+	  $(filter-out rtl/csi_ingress.sv rtl/csi_report_merge.sv,$(BENCH_SOURCES)) $(PORT_BAD_RTL) \
+	  > $(PORT_BAD_DIR)/build.log 2>&1 || { tail -40 $(PORT_BAD_DIR)/build.log; exit 1; }
 
 # A clock gate whose test enable is tied high must fail the gate checks
 SCHEDULE_BAD_DIR := $(BENCH_BAD_DIR)/schedule
@@ -146,8 +164,8 @@ BENCH_OTHER_MAIN := accesses in 192 cycles
 BENCH_OTHER_SCHEDULE := not a gate of the design
 endif
 
-bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(LINGER_BAD_BIN) $(BENCH_BIN) $(SCHEDULE_BIN) \
-	  bench-window
+bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(LINGER_BAD_BIN) $(BENCH_BIN) \
+	  $(SCHEDULE_BIN) bench-window
 	@log=$(BENCH_BAD_DIR)/chain_reset.log; \
 	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && grep -q 'chain port active in chain reset' $$log \
@@ -156,6 +174,14 @@ bench-bad: $(BENCH_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(LINGER_BA
 	  echo "bench-bad: chain_reset fails on a synchronizer without its test_mode bypass and a stuck buffer request, as it must"; \
 	else \
 	  echo "bench-bad: chain_reset missed the test_mode bypass or the stuck buffer request (see $$log)"; exit 1; \
+	fi
+	@log=$(PORT_BAD_DIR)/chain_reset.log; \
+	timeout 120 $(PORT_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log \
+	   && grep -q 'chain port active in chain reset at edge 3 after chain_rst_n fell' $$log; then \
+	  echo "bench-bad: chain_reset fails on port flops that take the chain reset one edge late, as it must"; \
+	else \
+	  echo "bench-bad: chain_reset missed port flops that take the chain reset one edge late (see $$log)"; exit 1; \
 	fi
 	@log=$(SCHEDULE_BAD_DIR)/registers.log; \
 	timeout 120 $(SCHEDULE_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) \
