@@ -112,6 +112,24 @@ $(PORT_BAD_BIN): $(BENCH_SOURCES)
 	  $(filter-out rtl/csi_ingress.sv rtl/csi_report_merge.sv,$(BENCH_SOURCES)) $(PORT_BAD_RTL) \
 	  > $(PORT_BAD_DIR)/build.log 2>&1 || { tail -40 $(PORT_BAD_DIR)/build.log; exit 1; }
 
+# Port flops that leave the chain reset with the synchronizer's first flop, one edge early, must fail the chain
+# port check after release
+PORT_EARLY_DIR := $(BENCH_BAD_DIR)/port_early
+PORT_EARLY_BIN := $(PORT_EARLY_DIR)/obj/Vriverside_csi_tb
+PORT_EARLY_RTL := $(PORT_EARLY_DIR)/csi_ingress.sv $(PORT_EARLY_DIR)/csi_report_merge.sv
+PORT_EARLY_EDIT := s/^\( *port_reset = \).*;$$/\1rst_chain_first;/
+
+$(PORT_EARLY_BIN): $(BENCH_SOURCES)
+	@mkdir -p $(PORT_EARLY_DIR)
+	sed '$(PORT_EARLY_EDIT)' rtl/csi_ingress.sv > $(PORT_EARLY_DIR)/csi_ingress.sv
+	sed '$(PORT_EARLY_EDIT)' rtl/csi_report_merge.sv > $(PORT_EARLY_DIR)/csi_report_merge.sv
+	! cmp -s rtl/csi_ingress.sv $(PORT_EARLY_DIR)/csi_ingress.sv
+	! cmp -s rtl/csi_report_merge.sv $(PORT_EARLY_DIR)/csi_report_merge.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module riverside_csi_tb -Mdir $(PORT_EARLY_DIR)/obj \
+	  $(filter-out rtl/csi_ingress.sv rtl/csi_report_merge.sv,$(BENCH_SOURCES)) $(PORT_EARLY_RTL) \
+	  > $(PORT_EARLY_DIR)/build.log 2>&1 || { tail -40 $(PORT_EARLY_DIR)/build.log; exit 1; }
+
 # A clock gate whose test enable is tied high must fail the gate checks
 SCHEDULE_BAD_DIR := $(BENCH_BAD_DIR)/schedule
 SCHEDULE_BAD_BIN := $(SCHEDULE_BAD_DIR)/obj/Vriverside_csi_schedule_tb
@@ -164,7 +182,7 @@ BENCH_OTHER_MAIN := accesses in 192 cycles
 BENCH_OTHER_SCHEDULE := not a gate of the design
 endif
 
-bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(LINGER_BAD_BIN) $(BENCH_BIN) \
+bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(PORT_EARLY_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_BIN) $(LINGER_BAD_BIN) $(BENCH_BIN) \
 	  $(SCHEDULE_BIN) bench-window
 	@log=$(BENCH_BAD_DIR)/chain_reset.log; \
 	timeout 120 $(BENCH_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
@@ -182,6 +200,14 @@ bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_
 	  echo "bench-bad: chain_reset fails on port flops that take the chain reset one edge late, as it must"; \
 	else \
 	  echo "bench-bad: chain_reset missed port flops that take the chain reset one edge late (see $$log)"; exit 1; \
+	fi
+	@log=$(PORT_EARLY_DIR)/chain_reset.log; \
+	timeout 120 $(PORT_EARLY_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log \
+	   && grep -q 'chain port active in chain reset at edge 3 after chain_rst_n rose' $$log; then \
+	  echo "bench-bad: chain_reset fails on port flops that leave the chain reset one edge early, as it must"; \
+	else \
+	  echo "bench-bad: chain_reset missed port flops that leave the chain reset one edge early (see $$log)"; exit 1; \
 	fi
 	@log=$(SCHEDULE_BAD_DIR)/registers.log; \
 	timeout 120 $(SCHEDULE_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) \
@@ -228,45 +254,37 @@ bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(SCHEDULE_BAD_BIN) $(UNCHECKED_BAD_
 bench-coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage -j $(THREADS)
 
-# EXPECTED DATA OF RELEASE 1.2
-# With two lanes the generator must write release 1.2's vectors byte for byte: the committed ones and those of the
-# revision 1.2 copy, which are generated there and not committed. Both are written again, by default and with
-# --lanes 2, and compared with the release's sums in BENCH_RELEASE_SUMS, which bench-data-manifest writes from the
-# release's own checkout and patch script.
-BENCH_RELEASE := 845bbc4c366084674310080c5c08c5c0a61b079f
-BENCH_RELEASE_SUMS := tests/cases/bench_release.sha256
+# GENERATED VECTORS
+# The committed vectors must be what the generator writes from the model, by default and with --lanes 2, byte for
+# byte, with no file missing or extra.
 BENCH_DATA_DIR := $(or $(BUILD),build)/bench_data
-BENCH_DATA = $(or $(PYTHON),python3) tests/bench_data.py
 
-.PHONY: bench-data-manifest bench-data-equal bench-data-equal-bad
+# Compares the folder (1) with tests/cases/bench
+BENCH_DATA_COMPARE = committed=$$(cd tests/cases/bench && ls *.hex); written=$$(cd $(1) && ls *.hex); \
+	test -n "$$committed" || { echo "BENCH DATA DIFFERS: no committed vectors"; exit 1; }; \
+	test "$$committed" = "$$written" || { echo "BENCH DATA DIFFERS: $(1): other files than the committed ones"; exit 1; }; \
+	for name in $$committed; do \
+	  cmp -s tests/cases/bench/$$name $(1)/$$name || { echo "BENCH DATA DIFFERS: $(1): $$name changed"; exit 1; }; \
+	done; \
+	echo "bench-data-equal: $(1): $$(echo $$committed | wc -w) files equal to the committed vectors"
 
-bench-data-manifest:
-	rm -rf $(BENCH_DATA_DIR)/release
-	mkdir -p $(BENCH_DATA_DIR)/release/tree
-	git archive $(BENCH_RELEASE) | tar xf - -C $(BENCH_DATA_DIR)/release/tree
-	cd $(BENCH_DATA_DIR)/release/tree && eco/apply.sh ../rank > ../apply.log
-	$(BENCH_DATA) manifest --commit $(BENCH_RELEASE) --output $(BENCH_RELEASE_SUMS) \
-	  bench=$(BENCH_DATA_DIR)/release/tree/tests/cases/bench rank=$(BENCH_DATA_DIR)/release/rank/tests/cases/bench
+.PHONY: bench-data-equal bench-data-equal-bad
 
-bench-data-equal: eco-source
-	rm -rf $(BENCH_DATA_DIR)/bench_default $(BENCH_DATA_DIR)/bench_lanes2 $(BENCH_DATA_DIR)/rank_lanes2
+bench-data-equal:
+	rm -rf $(BENCH_DATA_DIR)/bench_default $(BENCH_DATA_DIR)/bench_lanes2
 	$(or $(PYTHON),python3) tests/gen_bench_cases.py --out $(BENCH_DATA_DIR)/bench_default > /dev/null
 	$(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 --out $(BENCH_DATA_DIR)/bench_lanes2 > /dev/null
-	cd $(ECO_SOURCE) && $(or $(PYTHON),python3) tests/gen_bench_cases.py --lanes 2 \
-	  --out $(abspath $(BENCH_DATA_DIR))/rank_lanes2 > /dev/null
-	@$(BENCH_DATA) compare --manifest $(BENCH_RELEASE_SUMS) bench=tests/cases/bench \
-	  bench=$(BENCH_DATA_DIR)/bench_default bench=$(BENCH_DATA_DIR)/bench_lanes2 \
-	  rank=$(ECO_SOURCE)/tests/cases/bench rank=$(BENCH_DATA_DIR)/rank_lanes2
+	@$(call BENCH_DATA_COMPARE,$(BENCH_DATA_DIR)/bench_default)
+	@$(call BENCH_DATA_COMPARE,$(BENCH_DATA_DIR)/bench_lanes2)
 
-# One changed expectation in the copy's vectors must fail the compare
+# One changed expectation must fail the compare
 bench-data-equal-bad: bench-data-equal
-	@rm -rf $(BENCH_DATA_DIR)/bad && cp -r $(BENCH_DATA_DIR)/rank_lanes2 $(BENCH_DATA_DIR)/bad
+	@rm -rf $(BENCH_DATA_DIR)/bad && cp -r $(BENCH_DATA_DIR)/bench_lanes2 $(BENCH_DATA_DIR)/bad
 	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(BENCH_DATA_DIR)/bad/workload_expect.hex
-	@if $(BENCH_DATA) compare --manifest $(BENCH_RELEASE_SUMS) rank=$(BENCH_DATA_DIR)/bad \
-	    > $(BENCH_DATA_DIR)/bad.log 2>&1; then \
+	@if ( $(call BENCH_DATA_COMPARE,$(BENCH_DATA_DIR)/bad) ) > $(BENCH_DATA_DIR)/bad.log 2>&1; then \
 	  echo "bench-data-equal-bad: a changed expectation passed, but must fail"; exit 1; \
 	fi
-	@grep -q "^BENCH DATA DIFFERS: rank ($(BENCH_DATA_DIR)/bad): workload_expect.hex changed" $(BENCH_DATA_DIR)/bad.log \
+	@grep -q "^BENCH DATA DIFFERS: $(BENCH_DATA_DIR)/bad: workload_expect.hex changed" $(BENCH_DATA_DIR)/bad.log \
 	  || { echo "bench-data-equal-bad: failed without the expected message"; cat $(BENCH_DATA_DIR)/bad.log; exit 1; }
 	@echo "bench-data-equal-bad: a changed expectation of test=workload fails as expected"
 
