@@ -83,8 +83,25 @@ module csi_qr_tb;
   int          seed;
   int          errors = 0;
 
+  // Channels with orthogonal columns, whose R is also checked against floating point
+  real         exact_real [MAX_CASES * 10];
+  real         exact_imag [MAX_CASES * 10];
+  real         tolerance_real [MAX_CASES * 10];
+  real         tolerance_imag [MAX_CASES * 10];
+  bit          exact_case [MAX_CASES];
+  int          exact_cases = 0;
+  int          exact_checked = 0;
+  real         exact_ratio = 0.0;
+  real         exact_error = 0.0;
+  int          dump_file = 0;
+
   initial begin
     string directory;
+    string dump_name;
+    int    file;
+    int    index;
+    int    entry;
+    real   values [4];
     if (!$value$plusargs("cases=%s", directory)) begin
       directory = "tests/cases/qr";
     end
@@ -102,6 +119,44 @@ module csi_qr_tb;
     if (cases == 0 || cases > MAX_CASES || cases % SUBBANDS != 0) begin
       $display("QR ERROR: bad case count %0d in %s", cases, directory);
       $fatal(1);
+    end
+
+    // EXACT R
+    // case, entry, expected real and imaginary parts and their tolerances, in LSB of R
+    file = $fopen({directory, "/exact_r.txt"}, "r");
+    if (file == 0) begin
+      $display("QR ERROR: cannot read %s/exact_r.txt", directory);
+      $fatal(1);
+    end
+    while ($fscanf(file, "%d %d %f %f %f %f", index, entry, values[0], values[1], values[2], values[3]) == 6) begin
+      if (index < 0 || index >= cases || entry < 0 || entry > 9) begin
+        $display("QR ERROR: exact R line for case %0d entry %0d outside the vectors", index, entry);
+        $fatal(1);
+      end
+      exact_real[index * 10 + entry] = values[0];
+      exact_imag[index * 10 + entry] = values[1];
+      tolerance_real[index * 10 + entry] = values[2];
+      tolerance_imag[index * 10 + entry] = values[3];
+      if (!exact_case[index]) begin
+        exact_cases++;
+      end
+      exact_case[index] = 1'b1;
+    end
+    if (!$feof(file)) begin
+      $display("QR ERROR: unreadable line in %s/exact_r.txt", directory);
+      $fatal(1);
+    end
+    $fclose(file);
+    if (exact_cases == 0) begin
+      $display("QR ERROR: no exact R in %s", directory);
+      $fatal(1);
+    end
+    if ($value$plusargs("rdump=%s", dump_name)) begin
+      dump_file = $fopen(dump_name, "w");
+      if (dump_file == 0) begin
+        $display("QR ERROR: cannot write %s", dump_name);
+        $fatal(1);
+      end
     end
     void'($urandom(seed));
   end
@@ -330,6 +385,33 @@ module csi_qr_tb;
               fail($sformatf("subband %0d entry %0d: got %09h expected %09h", subband_index, entry, got,
                              expected));
             end
+            if (exact_case[subband_index]) begin
+              int  slot;
+              real error_real;
+              real error_imag;
+              slot = subband_index * 10 + entry;
+              error_real = $itor($signed(got[16:0])) - exact_real[slot];
+              error_imag = $itor($signed(got[33:17])) - exact_imag[slot];
+              error_real = error_real < 0.0 ? -error_real : error_real;
+              error_imag = error_imag < 0.0 ? -error_imag : error_imag;
+              if (error_real > tolerance_real[slot] || error_imag > tolerance_imag[slot]) begin
+                fail($sformatf("subband %0d entry %0d: R (%0d, %0d), exact (%.2f, %.2f) within (%.2f, %.2f)",
+                               subband_index, entry, $signed(got[16:0]), $signed(got[33:17]), exact_real[slot],
+                               exact_imag[slot], tolerance_real[slot], tolerance_imag[slot]));
+              end
+              if (error_real / tolerance_real[slot] > exact_ratio) begin
+                exact_ratio = error_real / tolerance_real[slot];
+                exact_error = error_real;
+              end
+              if (error_imag / tolerance_imag[slot] > exact_ratio) begin
+                exact_ratio = error_imag / tolerance_imag[slot];
+                exact_error = error_imag;
+              end
+              exact_checked++;
+              if (dump_file != 0) begin
+                $fdisplay(dump_file, "%0d %0d %09h", subband_index, entry, got);
+              end
+            end
           end
           loaded_due.push_back(cycle + (stall != 0 ? $urandom_range(1, 300) : 1));
         end
@@ -401,6 +483,14 @@ module csi_qr_tb;
                subband_index, latency_max, interval_max);
     end else begin
       $display("qr: %0d subbands with stalls, latency max %0d cycles", subband_index, latency_max);
+    end
+    $display("qr: exact R of %0d channels, worst error %.2f LSB at %.2f of its tolerance", exact_cases,
+             exact_error, exact_ratio);
+    if (exact_checked != exact_cases * 10) begin
+      fail($sformatf("%0d exact R entries checked, expected %0d", exact_checked, exact_cases * 10));
+    end
+    if (dump_file != 0) begin
+      $fclose(dump_file);
     end
     if (root_reads != cases * 6) begin
       fail($sformatf("%0d reads of the square root for %0d subbands, expected 6 a subband", root_reads, cases));

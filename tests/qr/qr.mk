@@ -1,6 +1,7 @@
 # QR UNIT TEST
 # Model vectors through csi_qr: R bit-exact, the 96-cycle bound, back-to-back subbands, credit stalls and the
-# read times of the square root
+# read times of the square root. Channels with orthogonal columns also check R against floating point, and
+# the model's lanes score the R that the first run wrote against the channels' own determinants.
 
 QR_BUILD := $(or $(BUILD),build)/qr
 QR_CASES := tests/cases/qr
@@ -26,8 +27,9 @@ test-qr: lint-qr $(QR_CASES)/count.hex
 	@mkdir -p $(QR_BUILD)
 	$(QR_VERILATOR) -Mdir $(QR_BUILD)/obj -o csi_qr_tb tests/qr/csi_qr_tb.sv $(QR_RTL) $(QR_CELLS) \
 		> $(QR_BUILD)/build.log 2>&1 || { tail -20 $(QR_BUILD)/build.log; exit 1; }
-	@for run in "+stall=0" "+stall=1 +seed=2" "+stall=1 +seed=3"; do \
-		log=$(QR_BUILD)/run$$(echo $$run | tr -d ' +=').log; \
+	@rm -f $(QR_BUILD)/exact_r.txt
+	@for run in "+stall=0 +rdump=$(QR_BUILD)/exact_r.txt" "+stall=1 +seed=2" "+stall=1 +seed=3"; do \
+		log=$(QR_BUILD)/run$$(echo $${run%% +rdump=*} | tr -d ' +=').log; \
 		timeout 60 $(QR_BUILD)/obj/csi_qr_tb +cases=$(QR_CASES) $$run > $$log 2>&1; \
 		status=$$?; \
 		grep -E '^(qr:|QR ERROR)' $$log | head -20; \
@@ -35,6 +37,22 @@ test-qr: lint-qr $(QR_CASES)/count.hex
 			echo "QR FAIL ($$run)"; exit 1; \
 		fi; \
 	done
+	$(or $(PYTHON),python3) tests/qr/check_exact_scores.py --dump $(QR_BUILD)/exact_r.txt --cases $(QR_CASES)
+	@rm -rf $(QR_BUILD)/bad
+	@mkdir -p $(QR_BUILD)/bad
+	@cp $(QR_CASES)/* $(QR_BUILD)/bad/
+	@awk 'NR == 2 { $$3 = $$3 + 2 * $$5 } { print }' $(QR_CASES)/exact_r.txt > $(QR_BUILD)/bad/exact_r.txt
+	@awk 'NR == 1 { $$4 = $$4 + 2 * $$5 } { print }' $(QR_CASES)/exact_scores.txt > $(QR_BUILD)/bad/exact_scores.txt
+	@if timeout 60 $(QR_BUILD)/obj/csi_qr_tb +cases=$(QR_BUILD)/bad +stall=0 > $(QR_BUILD)/bad.log 2>&1 \
+		|| ! grep -q '^QR ERROR.* entry 1: R' $(QR_BUILD)/bad.log; then \
+		echo "QR FAIL: an exact R entry moved by twice its tolerance passed"; exit 1; \
+	fi
+	@if $(or $(PYTHON),python3) tests/qr/check_exact_scores.py --dump $(QR_BUILD)/exact_r.txt \
+		--cases $(QR_BUILD)/bad > $(QR_BUILD)/bad_scores.log 2>&1 \
+		|| ! grep -q '^miss: ' $(QR_BUILD)/bad_scores.log; then \
+		echo "QR FAIL: an exact score moved by twice its tolerance passed"; exit 1; \
+	fi
+	@echo "qr: an exact R entry and an exact score moved by twice their tolerance fail"
 	@echo "QR PASS"
 
 # Vectors and the seed table are generated, then committed with their generators
