@@ -24,13 +24,23 @@ include scripts/abutment/abutment.mk
 include scripts/repeat/repeat.mk
 include lanes4/lanes4.mk
 
-.PHONY: test unit-tests model-accuracy signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
+.PHONY: test unit-tests model-accuracy model-accuracy-bad signoff-function signoff-early flow-ci signoff own-checks own-checks-bad
 
 # UNIT TESTS
 unit-tests: test-qr test-lane test-lane-bad test-back test-control
 
 model-accuracy:
 	$(PYTHON) model/accuracy.py
+
+# Every score moved by 0.1 in log2 must fail the check
+model-accuracy-bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) model/accuracy.py --skew 0.1 > $(BUILD)/model_accuracy_bad.log 2>&1; then \
+	  echo "model-accuracy-bad: scores moved by 0.1 passed, but must fail"; exit 1; \
+	fi
+	@grep -q "^ACCURACY FAIL: [0-9]* of [0-9]* scores outside the bound" $(BUILD)/model_accuracy_bad.log \
+	  || { echo "model-accuracy-bad: failed without the expected message"; tail -5 $(BUILD)/model_accuracy_bad.log; exit 1; }
+	@echo "model-accuracy-bad: scores moved by 0.1 in log2 fail, as they must"
 
 # SIGN-OFF GROUPS
 signoff-function:
@@ -47,7 +57,7 @@ flow-ci: check-global
 
 # CONTINUOUS INTEGRATION
 # The two layouts come first, since their synthesis, placement and --early make the longest chains
-test: flow-ci signoff-early lanes4-flow-ci lanes4-signoff-early unit-tests model-accuracy bench bench-bad check-model \
+test: flow-ci signoff-early lanes4-flow-ci lanes4-signoff-early unit-tests model-accuracy model-accuracy-bad bench bench-bad check-model \
 	fourstate fourstate-bad signoff-function bench-data-equal bench-data-equal-bad lanes4-ci
 
 # SIGN-OFF FROM A CLEAN CHECKOUT

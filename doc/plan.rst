@@ -216,10 +216,18 @@ negative result, gives 0. Every determinant of rank ``r`` is counted in units of
 saturated to 16 bits. Offsets are unsigned, so software sets ``offset_r = (4 - r) c`` to charge ``c``
 per layer of noise (in 8.8), plus any rank preference.
 
-``make model-accuracy`` compares the model's scores with floating-point determinants of the same R, for
-300 random channels from 0.01 to full scale (28,800 scores). The worst error is 0.018 in log2, under five
-LSBs of the 8.8 format, and the check fails above 0.05. Nearly singular channels lose precision in the
-rank 3 and rank 4 scores, which are then far below the others.
+``make model-accuracy`` compares the model's scores with floating-point determinants of the quantized
+channel itself, the Gram matrix of ``H W``, so that the errors of the QR count as well as those of the
+lanes. I and Q of every estimate are drawn with a standard deviation of 0.01, 0.05, 0.2, 0.5 and 1.0 of
+full scale, 60 channels at each (seed 1). A channel with a column norm of 2 of full scale or more
+saturates R's diagonal; its scores are printed but not bounded (57 channels at 1.0 and 3 at 0.5, off by
+up to 0.78). Of the other 23,040 scores, ranks 1 and 2 lie within 0.018 in log2, and the check fails
+above 0.05. R's entries carry an absolute error of an LSB or two, so a candidate loses precision as the
+smallest singular value ``sigma`` of its columns falls (``H W`` with unit-norm columns, in LSB). Rank 3
+and rank 4 must lie within 0.05 where ``sigma`` is at least 300 LSB and within ``15 / sigma`` below; the
+draw gives 0.031 for rank 3 and 0.056 for rank 4, the latter at ``sigma`` = 19 LSB. Wider draws from
+0.003 to 0.3 of full scale (``model/accuracy.py --scales 0.003 0.01 0.03 0.1 0.3 --channels 1500``, seeds 3
+to 5) need up to ``12 / sigma``, and there ranks 1 and 2 of channels below 0.01 of full scale exceed 0.05.
 
 Joint choice
 ------------
