@@ -227,7 +227,7 @@ smallest singular value ``sigma`` of its columns falls (``H W`` with unit-norm c
 and rank 4 must lie within 0.05 where ``sigma`` is at least 300 LSB and within ``15 / sigma`` below; the
 draw gives 0.031 for rank 3 and 0.056 for rank 4, the latter at ``sigma`` = 19 LSB. Wider draws from
 0.003 to 0.3 of full scale (``model/accuracy.py --scales 0.003 0.01 0.03 0.1 0.3 --channels 1500``, seeds 3
-to 5) need up to ``12 / sigma``, and there ranks 1 and 2 of channels below 0.01 of full scale exceed 0.05.
+to 5) need up to ``12 / sigma``, and at 0.003 of full scale ranks 1 and 2 exceed 0.05 as well (up to 0.115).
 
 Joint choice
 ------------
