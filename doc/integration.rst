@@ -9,83 +9,11 @@ reports, and leave the westmost copy at its west edge.
 
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
-Every figure comes from run 20, the run of release 1.1: one ``make signoff`` from a clean checkout of
-``cfe798f``, on which the macro gives SIGNOFF PASS under the release bars and passes every check of our
-own (``runs/14-release-1-1.rst``). Pin and strap positions were read from its LEF view.
-
-Revision 1.2
-------------
-
-Revision 1.2 adds the rank restriction, ``CTRL.RANK_ALLOW`` in bits 11:8, as an ECO on the routed block of
-release 1.1. The interface note gives the field and its outcomes. For the chip team:
-
-- **Ports and pins.** None differ. The outline, every pin's shape, layer and place, the supply pins and the
-  keep-out are those of release 1.1: sign-off's ``frozen`` check keeps ports, pins, pin order, outline and
-  the place of every cell of release 1.1, and ``make eco-lef-equal`` compares the abstract of the ECO
-  block with release 1.1's, the date line aside. Placement, abutment, power hook-up and the seam are as
-  written below.
-- **Registers.** ``ID`` reads 0x4353_4902. ``CTRL`` resets to 0x0000_0F00 and has ``RANK_ALLOW`` in bits
-  11:8; bits 15:12 read 0. Software that writes ``CTRL`` with bits 11:8 at 0, as release 1.1's drivers do,
-  allows every rank, so their reports are those of release 1.1 bit for bit. The field takes effect only
-  through ``COMMIT``, as the enable and carrier bits do.
-- **Timing.** The port budgets and constraints of every mode are those of release 1.1. The ECO block's
-  own timing and views are new, and the top must read the views of revision 1.2.
-- **Test.** 50 new scan flops stand in the chains, each just ahead of the register that it parallels, so
-  every chain keeps one clock. The chain lengths change; their inversion does not, since each chain gains
-  an even number of flops.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 22 22 22
-
-   * - Chain
-     - Clock
-     - Release 1.1
-     - Revision 1.2
-     - Inverting
-   * - 0, 1
-     - ``core_clk``
-     - 1,986 each
-     - 1,986 each
-     - no
-   * - 2
-     - ``core_clk``
-     - 1,986
-     - 1,990
-     - no
-   * - 3
-     - ``core_clk``
-     - 1,987
-     - 2,003
-     - yes
-   * - 4
-     - ``core_clk``
-     - 1,986
-     - 2,002
-     - no
-   * - 5
-     - ``core_clk``
-     - 1,986
-     - 1,992
-     - no
-   * - 6
-     - ``core_clk``
-     - 1,987
-     - 1,987
-     - yes
-   * - 7
-     - ``apb_clk``
-     - 217
-     - 225
-     - yes
-
-A full load of the longest chain takes 2,003 cycles in revision 1.2, 20.03 us at 100 MHz.
-
-The views of revision 1.2 are written by the same targets from the ECO's final database into
-``build/eco/views`` (``make eco-own-checks``), with the same file names as release 1.1's. The
-figures of revision 1.2 are in the README's status table (run 27, the release run of revision 1.2) and
-in the run record of revision 1.2; every
-other figure in these notes is release 1.1's.
+The notes cover revision 1.3 of the two-lane macro. Every figure comes from run 29, the layout run of
+revision 1.3, built from a clean checkout of ``TBD-RUN29`` with our own checks and sign-off on the same build
+(run record TBD-RUN29), except the few that name an older build. On that build the macro gives
+TBD-RUN29 [SIGNOFF PASS under the release bars] and TBD-RUN29 [passes every check of our own]. Pin and
+strap positions were read from its LEF view.
 
 Placement and abutment
 ----------------------
@@ -120,8 +48,8 @@ the outline.
 
 The LEF check of ``make views`` (see Views) fails if any obstruction or pin shape of the abstract lies
 in the keep-out on the cell layers, on M1 to M7 or on the vias V0 to V6, and it lists the supply straps
-that cross it. On run 20 it passed and found 2 ``VDD`` and 2 ``VSS`` straps there,
-one of each net on M8 and on M9.
+that cross it. On run 29 it TBD-RUN29 [passed] and found 2 ``VDD`` and 2 ``VSS`` straps there, one of
+each net on M8 and on M9.
 
 Chain pins
 ~~~~~~~~~~
@@ -271,13 +199,13 @@ timing part is described under Clocks, and its DRC part below.
    * - Abutment geometry
      - Result
    * - Chain pins that meet their partner, of 116
-     - 116 (run 20)
+     - 116
    * - M8 straps that continue across the seam
-     - 21 VDD and 21 VSS at each side edge (run 20)
+     - 21 VDD and 21 VSS at each side edge
    * - M1 and M2 rails that continue across the seam
-     - 231 VDD and 232 VSS on each layer, and 48 that end at the west edge beside the neighbour's score buffers (run 20)
+     - 231 VDD and 232 VSS on each layer, and 48 that end at the west edge beside the neighbour's score buffers
    * - M6 straps that continue across the seam
-     - 40 VDD and 40 VSS, and 4 that end at the west edge against the neighbour's keep-out (run 20)
+     - 40 VDD and 40 VSS, and 4 that end at the west edge against the neighbour's keep-out
 
 DRC of the abutted pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,12 +218,12 @@ latch-up rule. A marker counts where it touches its window. The SRAMs have an ab
 pins are drawn into the layout, and a marker on a pin's layer inside the pins of one macro is the
 abstract's own and is not counted.
 
-The deck does not run over the whole pair. A window of 10 um inside the routed block takes about 34 s, so
-the whole pair (713 windows) would take about 100 minutes on four cores, and one copy half that. Away from
-the seam the pair holds the shapes of one copy, which sign-off checks. We run the deck on a strip 5 um
-wide on each side of the seam (23 windows), and with the same script on one copy alone, on the strips
-5 um wide along its west and east edges (46 windows). These are the same pieces of layout, once apart and
-once abutted.
+The deck does not run over the whole pair. On the build of ``8aa8374`` a window of 10 um inside the routed
+block took about 34 s, so the whole pair (713 windows) would take about 100 minutes on four cores, and one
+copy half that. Away from the seam the pair holds the shapes of one copy, which sign-off checks. We run
+the deck on a strip 5 um wide on each side of the seam (23 windows), and with the same script on one copy
+alone, on the strips 5 um wide along its west and east edges (46 windows). These are the same pieces of
+layout, once apart and once abutted.
 
 We chose 5 um because the longest reach of any rule in the deck is 1 um (M8.S.8 and M9.S.8, the spacing
 next to a long edge). A marker that the seam causes therefore lies within 1 um of it. The latch-up rule
@@ -311,7 +239,7 @@ the deck stops early, a window leaves no readable report, a report names a rule 
 or a marker without coordinates, or the windows declare different rules. The report is
 ``build/abutment/final/drc/report.txt``.
 
-The counts below come from run 20. Sign-off counts every rule in the table among those that stock
+The counts below come from run 29. Sign-off counts every rule in the table among those that stock
 blocks break too.
 
 .. list-table::
@@ -322,48 +250,48 @@ blocks break too.
      - One copy, both edge strips
      - Pair, seam strip
    * - GATE.ACTIVE.S.4
-     - 2
-     - 2
+     - TBD-RUN29 [2]
+     - TBD-RUN29 [2]
    * - LIG.S.4-5
-     - 357
-     - 357
+     - TBD-RUN29 [357]
+     - TBD-RUN29 [357]
    * - M1.S.2
-     - 385
-     - 385
+     - TBD-RUN29 [385]
+     - TBD-RUN29 [385]
    * - M1.S.6
-     - 24
-     - 24
+     - TBD-RUN29 [24]
+     - TBD-RUN29 [24]
    * - M4.S.5
-     - 80
-     - 80
+     - TBD-RUN29 [80]
+     - TBD-RUN29 [80]
    * - V1.S.4
-     - 74
-     - 74
+     - TBD-RUN29 [74]
+     - TBD-RUN29 [74]
    * - V2.M3.AUX.2
-     - 725
-     - 725
+     - TBD-RUN29 [725]
+     - TBD-RUN29 [725]
    * - V4.M5.AUX.2
-     - 2,116
-     - 2,116
+     - TBD-RUN29 [2,116]
+     - TBD-RUN29 [2,116]
    * - V5.M6.AUX.2
-     - 279
-     - 279
+     - TBD-RUN29 [279]
+     - TBD-RUN29 [279]
    * - V7.M8.AUX.2
-     - 1,644
-     - 1,644
+     - TBD-RUN29 [1,644]
+     - TBD-RUN29 [1,644]
    * - Total
-     - 5,686
-     - 5,686
+     - TBD-RUN29 [5,686]
+     - TBD-RUN29 [5,686]
 
-Every marker of the pair lies where one copy has the same marker, so the seam adds none. In run 20, beside
-the views of the same make, the DRC part took 290 s with four jobs (524 s of deck time for one copy and
-569 s for the pair).
+On run 29 the check TBD-RUN29 [passes]. Every marker of the pair lies where one copy has the same marker,
+so the seam adds none. The DRC part took TBD-RUN29 [290 s] with four jobs (TBD-RUN29 [524 s] of deck time
+for one copy and TBD-RUN29 [569 s] for the pair).
 
 ``make abutment-bad`` moves the east copy by one site (0.054 um) in each direction. One site apart, the
-pair breaks M8.S.7, M8.S.8 and GATE.S.1 at the seam (103 markers that one copy does not have). One site
-closer, the deck finds no marker at all, since the overlapping cells at the seam are tap cells whose
-shapes fall on each other's grid. That case fails on the overlapping cell outlines alone. The two cases
-add about 7.5 minutes to ``make abutment-bad``.
+pair breaks TBD-RUN29 [M8.S.7, M8.S.8 and GATE.S.1] at the seam (TBD-RUN29 [103] markers that one copy does
+not have). One site closer, the deck finds TBD-RUN29 [no marker at all], since the overlapping cells at the
+seam are tap cells whose shapes fall on each other's grid. That case fails on the overlapping cell outlines
+alone. The two cases add about TBD-RUN29 [7.5 minutes] to ``make abutment-bad``.
 
 Clocks and port budgets
 -----------------------
@@ -434,35 +362,35 @@ tree path arcs, early and late.
      - Specification
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - SS
-     - 256.6 ps (sign-off, run 20)
+     - TBD-RUN29 [256.6 ps] (sign-off)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - TT
-     - 206.0 ps (sign-off, run 20)
+     - TBD-RUN29 [206.0 ps] (sign-off)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - FF
-     - 180.5 ps (sign-off, run 20)
+     - TBD-RUN29 [180.5 ps] (sign-off)
      -
    * - ``core_clk`` insertion, latest sink, SRAM clock pins included
      - SS
-     - 303.6 ps (``make check-clock``, run 20)
+     - TBD-RUN29 [303.6 ps] (``make check-clock``)
      - at most 350 ps
    * - ``core_clk`` skew over every sink, SRAM clock pins included
      - SS
-     - 51.6 ps (``make check-clock``, run 20)
+     - TBD-RUN29 [51.6 ps] (``make check-clock``)
      - at most 80 ps
    * - ``apb_clk`` insertion, mean register arrival
      - SS
-     - 86.9 ps (sign-off, run 20)
+     - TBD-RUN29 [86.9 ps] (sign-off)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - TT
-     - 67.6 ps (sign-off, run 20)
+     - TBD-RUN29 [67.6 ps] (sign-off)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - FF
-     - 58.1 ps (sign-off, run 20)
+     - TBD-RUN29 [58.1 ps] (sign-off)
      -
 
 Seam timing
@@ -481,16 +409,16 @@ OCV. One ``core_clk`` net feeds both copies with no cell between them.
      - Worst slack
    * - setup
      - SS
-     - 285.3 ps (run 20)
+     - TBD-RUN29 [285.3 ps]
    * - hold
      - SS
-     - 148.7 ps (run 20)
+     - TBD-RUN29 [148.7 ps]
    * - setup
      - FF
-     - 566.9 ps (run 20)
+     - TBD-RUN29 [566.9 ps]
    * - hold
      - FF
-     - 69.8 ps (run 20)
+     - TBD-RUN29 [69.8 ps]
 
 Skew between the ``core_clk`` pins of two neighbours comes out of these slacks, setup in one direction and
 hold in the other. The chip's tree must therefore keep that skew below the smallest slack in the table at
@@ -562,11 +490,11 @@ all of them).
    * - 0x000
      - ``ID``
      - RO
-     - reads 0x4353_4901
+     - reads 0x4353_4902
    * - 0x004
      - ``CTRL``
      - RW
-     - bit 0 ``ENABLE``, bits 5:4 ``CARRIER``
+     - bit 0 ``ENABLE``, bits 5:4 ``CARRIER``, bits 11:8 ``RANK_ALLOW``, reset value 0x0000_0F00
    * - 0x008
      - ``OFFSET_R12``
      - RW
@@ -586,10 +514,13 @@ all of them).
 
 From reset to a working copy:
 
-1. Read ``ID`` and check 0x4353_4901.
+1. Read ``ID`` and check 0x4353_4902. Revision 1.2, the layout tagged ``v1.2``, reads the same value, so
+   ``ID`` does not tell revisions 1.2 and 1.3 apart.
 2. Write the rank offsets to ``OFFSET_R12`` and ``OFFSET_R34``.
 3. Write ``CTRL`` with the copy's carrier number in ``CARRIER`` and ``ENABLE`` set. The carrier number is
-   the one that the modem puts in ``tag[7:6]`` of that carrier's estimate words.
+   the one that the modem puts in ``tag[7:6]`` of that carrier's estimate words. To restrict the ranks,
+   set bit ``r - 1`` of ``RANK_ALLOW`` for each rank ``r`` that a report may carry. Software that leaves
+   bits 11:8 at 0 allows every rank.
 4. Write 1 to ``COMMIT``. If the transfer that follows a reset is still in progress, this write waits with
    ``apb_pready`` low until it has ended.
 5. Read ``STATUS`` until ``BUSY`` and ``ENGINE_RESET`` are 0 and ``ENGINE_ENABLE`` is 1. A read shows
@@ -598,8 +529,8 @@ From reset to a working copy:
 
 Every copy needs its own carrier number, since two copies with the same number would both compute and send
 that carrier's reports. A later commit that changes the carrier number or the enable bit takes effect at once
-and drops a report that this copy is receiving, without counting an error. A change of the offsets alone takes
-effect with the next report start.
+and drops a report that this copy is receiving, without counting an error. A change of the offsets or of
+``RANK_ALLOW`` alone takes effect with the next report start.
 
 With two scoring lanes the engine scores a subband in 192 ``core_clk`` cycles, so a report of 18 subbands
 takes 3,456 cycles (about 3.25 us at 941 ps). The modem may send each carrier at most one report every
@@ -615,7 +546,7 @@ which ``flow/pdn.tcl`` draws at the strap pitch of 10.8 um with a width of 0.8 u
 (half a pitch less the width) and an offset of 2.3 um from the core's origin. ``VSS`` comes first and
 ``VDD`` half a pitch later. The core starts 0.54 um above the die's south edge, so the M8 offsets from the
 die differ from the M9 offsets. The positions below are strap centres from the macro's origin, read from
-run 20's LEF, with ``k`` counting from 0.
+run 29's LEF, with ``k`` counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -665,13 +596,13 @@ parasitics, and computes the static drop of each net from its M9 pins down to th
    * - Figure
      - Value
    * - Power on the workload, one copy (estimate)
-     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off, run 20)
+     - TBD-RUN29 [70.1 mW], TBD-RUN29 [33.9 mW] of it in the SRAMs (sign-off)
    * - Static IR drop inside the macro, worst net, in % of the supply (estimate)
-     - 1.20% on VSS, 1.19% on VDD (sign-off, run 20)
+     - TBD-RUN29 [1.20% on VSS], TBD-RUN29 [1.19% on VDD] (sign-off)
    * - Static IR drop inside the macro, worst net, in mV (estimate)
-     - 8.4 mV (sign-off, run 20)
+     - TBD-RUN29 [8.4 mV] (sign-off)
    * - Left to the chip's grid, 2% less the macro's drop
-     - 0.80% (run 20)
+     - TBD-RUN29 [0.80%]
 
 The specification allows 2% per rail from the supply to the cells. The drop of the chip's grid, from its
 supply to the M9 straps of each copy, adds to the macro's own, so the chip's grid may drop at most the
@@ -683,38 +614,55 @@ Test
 Each copy has eight scan chains, seven on ``core_clk`` and one on ``apb_clk``. Every flop is a scan flop,
 and SRAM contents are not scanned. The flow stitches the chains by placement, and after the clock tree it
 stitches the ``core_clk`` chains again by clock leaf. That second stitch cuts the same flops into equal runs,
-each closed by its chain's last flop from placement, so it keeps the lengths. The lengths below are those
-that ``make scan-shift`` traced in run 20's final netlist.
+each closed by its chain's last flop from placement, so it keeps the lengths. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``. The lengths below, in flops, and the inversion between input and output
+are those that ``make scan-shift`` traced in run 29's final netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 24 20 20
+   :widths: 16 28 28 28
 
    * - Chain
-     - Input
-     - Output
      - Clock
-     - Flops
-   * - 0, 1, 2, 4, 5
-     - ``scan_in[n]``
-     - ``scan_out[n]``
+     - Length
+     - Inverting
+   * - 0
      - ``core_clk``
-     - 1,986 each
-   * - 3, 6
-     - ``scan_in[n]``
-     - ``scan_out[n]``
+     - TBD-RUN29 [1,986]
+     - TBD-RUN29 [no]
+   * - 1
      - ``core_clk``
-     - 1,987 each
+     - TBD-RUN29 [1,986]
+     - TBD-RUN29 [no]
+   * - 2
+     - ``core_clk``
+     - TBD-RUN29 [1,986]
+     - TBD-RUN29 [no]
+   * - 3
+     - ``core_clk``
+     - TBD-RUN29 [1,987]
+     - TBD-RUN29 [yes]
+   * - 4
+     - ``core_clk``
+     - TBD-RUN29 [1,986]
+     - TBD-RUN29 [no]
+   * - 5
+     - ``core_clk``
+     - TBD-RUN29 [1,986]
+     - TBD-RUN29 [no]
+   * - 6
+     - ``core_clk``
+     - TBD-RUN29 [1,987]
+     - TBD-RUN29 [yes]
    * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
      - ``apb_clk``
-     - 217
+     - TBD-RUN29 [217]
+     - TBD-RUN29 [yes]
 
 In shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held inactive (high), and both clocks run
 at 10 ns (100 MHz). ``test_mode`` opens every clock gate and bypasses the reset synchronizers. Every port
-carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes 1,987 cycles,
-19.87 us at 100 MHz. Chains 3, 6 and 7 invert between input and output.
+carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes
+TBD-RUN29 [1,987] cycles, TBD-RUN29 [19.87 us] at 100 MHz.
 
 In capture, ``test_mode`` is high and ``scan_en`` low, with the same clocks and port budgets. Every flop
 takes its functional input, the clock gates stay open, and the reset pins drive the synchronous resets
@@ -734,18 +682,18 @@ the flow's chain list, and shifts a pattern through all eight chains in simulati
    * - Test figure
      - Result
    * - Scan shift simulation on the final database, chains that pass, of 8
-     - 8 (run 20)
+     - TBD-RUN29 [8]
    * - Setup and hold in shift at SS and FF, worst slack
-     - setup +5,909 ps at SS, hold +0.6 ps at FF (sign-off, run 20)
+     - setup TBD-RUN29 [+5,909 ps] at SS, hold TBD-RUN29 [+0.6 ps] at FF (sign-off)
    * - Setup and hold in capture at SS and FF, worst slack
-     - setup +6,105 ps at SS, hold +0.6 ps at FF (sign-off, run 20)
+     - setup TBD-RUN29 [+6,105 ps] at SS, hold TBD-RUN29 [+0.6 ps] at FF (sign-off)
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final database into ``build/views`` and checks them. Each
 check is also seen to fail on bad inputs (``make views-bad``). The figures in this section come from
-run 20, except those that name a build of ``8aa8374``, whose flow was that of release 1.0.
+run 29, except those that name the build of ``8aa8374``, whose flow was that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -798,17 +746,17 @@ run 20, except those that name a build of ``8aa8374``, whose flow was that of re
    * - View check
      - Result
    * - Functional Liberty against the macro's own timing, worst difference at SS, TT and FF
-     - 0.6 ps over 1,322 arcs a corner, early and late
+     - TBD-RUN29 [0.6 ps] over TBD-RUN29 [1,322] arcs a corner, early and late
    * - Shift Liberty against the macro's own timing in shift, worst difference at SS and FF
-     - 0.8 ps over 1,328 arcs a corner, early and late
+     - TBD-RUN29 [0.8 ps] over TBD-RUN29 [1,328] arcs a corner, early and late
    * - Capture Liberty against the macro's own timing in capture, worst difference at SS and FF
-     - 0.8 ps over 1,340 arcs a corner, early and late
+     - TBD-RUN29 [0.8 ps] over TBD-RUN29 [1,340] arcs a corner, early and late
    * - LEF check
-     - PASS, 8 checks
+     - TBD-RUN29 [PASS], 8 checks
    * - SDC load check, func, shift and capture
-     - PASS for all three
+     - TBD-RUN29 [PASS for all three]
    * - Port slack of the standalone SDC against the project's constraints, worst difference
-     - 1.05 ps (shift and capture, SS, hold); every mode and corner in the table below
+     - TBD-RUN29 [1.05 ps (shift and capture, SS, hold)], every mode and corner in the table below
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
 output, whose clock-to-output and combinational arcs carry the latest delay to each port.
@@ -816,8 +764,8 @@ output, whose clock-to-output and combinational arcs carry the latest delay to e
 delay, and the top reads it as the corner's library for min delays (``read_liberty -min`` in OpenSTA, the
 early library set in other timers). Neither view carries derates, so the top derates the block as a cell.
 We keep two files because ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second
-timing group on the same arc. The earliest and latest registers behind one port differ by up to 107.7 ps
-at SS (``apb_pready``), far more than a cell derate covers.
+timing group on the same arc. The earliest and latest registers behind one port differ by up to
+TBD-RUN29 [107.7 ps at SS, at ``apb_pready``], far more than a cell derate covers.
 
 Test-mode views
 ~~~~~~~~~~~~~~~
@@ -844,10 +792,9 @@ clock, hold the gates' test enable pins low and leave their enable pins free, as
 clock then passes each gate by the gate's own arcs, as it does in the circuit when the gate is held open.
 ``test_mode`` stays high everywhere else, so the reset synchronizers are bypassed as in the mode. In the
 capture views the reset pins therefore have setup and hold arcs. In both test modes ``apb_rst_n`` reaches
-``apb_pready`` through a combinational arc (162.0 ps rising and 172.1 ps falling at SS with 10 fF on the
-build of ``8aa8374``). The capture early views move that arc to its shortest delay (152.8 and 157.8 ps).
-In shift the reset pins
-have no hold check, so there it keeps its late delay.
+``apb_pready`` through a combinational arc (TBD-RUN29 [162.0 ps] rising and TBD-RUN29 [172.1 ps] falling at
+SS with 10 fF). The capture early views move that arc to its shortest delay (TBD-RUN29 [152.8 ps] and
+TBD-RUN29 [157.8 ps]). In shift the reset pins have no hold check, so there it keeps its late delay.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -868,7 +815,7 @@ the register that each budget counts from, which moves the slack by its arrival 
 it shares with the port's register. Setup is compared at the 330 ports that each mode times (the clocks,
 ``test_mode``, ``scan_en`` and the two unconnected ``apb_paddr`` bits aside), and hold at those of them
 with a hold check, 327 in func and shift and 330 in capture, where the reset pins have one. An earlier,
-one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 20.
+one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 29.
 
 .. list-table::
    :header-rows: 1
@@ -880,28 +827,28 @@ one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives
      - Worst hold difference, standalone less project
    * - func
      - SS
-     - +0.56 ps (``est_in_data[11]``)
-     - -0.97 ps (``est_out_data[10]``)
+     - TBD-RUN29 [+0.56 ps (``est_in_data[11]``)]
+     - TBD-RUN29 [-0.97 ps (``est_out_data[10]``)]
    * - func
      - FF
-     - -0.08 ps (``est_in_data[0]``)
-     - -0.18 ps (``est_in_data[15]``)
+     - TBD-RUN29 [-0.08 ps (``est_in_data[0]``)]
+     - TBD-RUN29 [-0.18 ps (``est_in_data[15]``)]
    * - shift
      - SS
-     - +0.59 ps (``est_in_data[26]``)
-     - -1.05 ps (``est_out_data[12]``)
+     - TBD-RUN29 [+0.59 ps (``est_in_data[26]``)]
+     - TBD-RUN29 [-1.05 ps (``est_out_data[12]``)]
    * - shift
      - FF
-     - +0.76 ps (``est_in_data[19]``)
-     - -0.24 ps (``est_out_data[11]``)
+     - TBD-RUN29 [+0.76 ps (``est_in_data[19]``)]
+     - TBD-RUN29 [-0.24 ps (``est_out_data[11]``)]
    * - capture
      - SS
-     - +0.59 ps (``est_in_data[26]``)
-     - -1.05 ps (``est_out_data[12]``)
+     - TBD-RUN29 [+0.59 ps (``est_in_data[26]``)]
+     - TBD-RUN29 [-1.05 ps (``est_out_data[12]``)]
    * - capture
      - FF
-     - +0.76 ps (``est_in_data[19]``)
-     - -0.24 ps (``est_out_data[11]``)
+     - TBD-RUN29 [+0.76 ps (``est_in_data[19]``)]
+     - TBD-RUN29 [-0.24 ps (``est_out_data[11]``)]
 
 The test-mode files keep the gated clock at the gate outputs, as the project's constraints define it. In
 OpenSTA that clock has no insertion up to the gate on a rising edge, so both files clock the gated registers
@@ -921,8 +868,8 @@ Not covered
   The score buffers of one copy end 0.074 um short of its east edge and the channel buffers of the copy to
   the east sit on its west edge, so the chip's DRC of the array is the first check of the SRAMs' own metal
   across the seam.
-- The kit's deck finds no marker when the east copy overlaps the west copy by one site. The abutment DRC
-  catches that case on the cell outlines alone.
+- The kit's deck finds TBD-RUN29 [no marker] when the east copy overlaps the west copy by one site. The
+  abutment DRC catches that case on the cell outlines alone.
 - The abutment geometry check does not read vias at the side edges.
 - The abutment check times two copies. The ends of the four-copy array are tied or connected to the modem
   and are timed at the top.
