@@ -1,10 +1,5 @@
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
-module = "csi_qr_reflect"
-text = ["(scale_shift == 5'd19) ? 18'h3FFFF"]
-reason = "scale_shift is 19 - h of the reciprocal square root, and h = 0 needs an input of at least 2^38. A column's norm squared is at most 2^33 in Q.30 (four full-scale estimates, kept by every reflection) and the denominator n2 + norm |x0| at most 2^34, so h is at least 2 and the shift at most 17."
-
-[[coverage.exclude]]
 module = "csi_wideband"
 text = ["addend_low <= active_low[word_pipe[2]] ?", "addend_high <= active_high[word_pipe[2]] ?"]
 reason = "With LANES = 2 both lanes start on the one lane_start and run the same fixed schedule, so each capture brings beams 2k and 2k + 1 together. The only sum words whose halves belong to two beams hold beams 0 and 1 or beams 2 and 3 of a macro, which arrive in one capture, so both halves are active whenever the word is issued. The zero addend serves LANES = 3, where beams 2 and 3 share word 7 but arrive in different captures."

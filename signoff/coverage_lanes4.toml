@@ -1,10 +1,5 @@
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
-module = "csi_qr_reflect"
-text = ["(scale_shift == 5'd19) ? 18'h3FFFF"]
-reason = "scale_shift is 19 - h of the reciprocal square root, and h = 0 needs an input of at least 2^38. A column's norm squared is at most 2^33 in Q.30 (four full-scale estimates, kept by every reflection) and the denominator n2 + norm |x0| at most 2^34, so h is at least 2 and the shift at most 17."
-
-[[coverage.exclude]]
 module = "csi_wideband"
 text = ["addend_low <= active_low[word_pipe[2]] ?", "addend_high <= active_high[word_pipe[2]] ?"]
 reason = "With LANES = 4 the four lanes start on the one lane_start and run the same fixed schedule, so each capture brings beams 4k to 4k + 3, all four beams of one macro. The sum words whose halves belong to two beams (beams 0 and 1, or 2 and 3, of a macro) are therefore issued only with both halves active. The zero addend serves LANES = 3, where beams 2 and 3 share word 7 but arrive in different captures."
