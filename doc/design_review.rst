@@ -9,7 +9,8 @@ implementation found. One reader later read the subband Gram base of C1 and the 
 against the requirements and the specification, and added L1 to L3. No independent reader has reviewed C2.
 The plan of revision 1.2, the rank restriction built as an ECO, was read in the same way and gave E1 to
 E5. The plan of release 2.0, the four-lane macro, was read with the four-lane run records, the register map
-and the bench and generator where a case needed them, and gave D1 to D5. That reading ran nothing.
+and the bench and generator where a case needed them, and gave D1 to D5. That reading ran nothing. Three
+faults found in the released two-lane block, which the four-lane macro shares, gave F1 to F3.
 The table keeps each finding with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -324,3 +325,33 @@ testbench.
        at release 1.2 and now, so no compare run was needed (run 28). The four-lane global route on one
        thread logged the same routing and timing as a run on six threads up to its repair (run 28); a
        repeat of its database is not yet shown.
+   * - F1
+     - A weak channel, every entry at 0.01 of full scale and orthogonal columns of norm 656 LSB: each inner
+       product ``v^H y`` was rounded at ``2^15`` before the weight product, so the large ``1/sqrt`` of a weak
+       column turned its rounding into R entries of -21 LSB where 0 is exact, a rank 1 score 0.11 above the
+       channel's capacity, and errors up to 1.0 in log2 for rank 4 at 0.01 of full scale. The accuracy check
+       compared the model with its own R and could not see it.
+     - serious
+     - The inner products are summed exactly and rounded at ``2^(15 - h)``, ``h`` the denominator's exponent,
+       into a 24-bit operand, in the model and the RTL alike (plan, QR). ``make model-accuracy`` compares
+       with the determinants of the channel itself.
+     - QR unit test (``make test-qr``): 18 channels with orthogonal columns against their exact R and rank 1
+       to 4 scores (fails on the old RTL with 89 errors); ``make model-accuracy`` and its bad input
+   * - F2
+     - Every chain port busy and ``chain_rst_n`` falling: the port flops cleared only at the third
+       ``core_clk`` edge, which still took a word at ``est_in`` and handed words over at ``est_out`` and
+       ``rpt_out``, while the same edge cleared the skid buffer and the merge FIFO. A word was lost, or a
+       report left without its last word.
+     - serious
+     - The port flops take their reset from the chain synchronizer's first stage or its output, so the
+       ports are low from the second edge and rise no earlier than the third edge after release.
+     - Bench run ``test=chain_reset``, which checks every edge of both windows; ``make bench-bad`` fails
+       port flops one edge late on assertion and one edge early on release
+   * - F3
+     - The written reason of the shift-mode exceptions on the reset pins said that the pins reach only the
+       synchronizers' first stages. Through the test bypass they reach every register's synchronous reset,
+       every clock gate's enable and ``apb_pready``.
+     - minor
+     - The exceptions stay, with the reason that holds: the tester keeps the reset pins steady while it
+       shifts (``constraints/shift.sdc`` and the logic configuration of sign-off).
+     - No test: a reason is text. Sign-off requires a reason for each exception and crossing, not its truth.
