@@ -343,8 +343,10 @@ testbench.
        ``rpt_out``, while the same edge cleared the skid buffer and the merge FIFO. A word was lost, or a
        report left without its last word.
      - serious
-     - The port flops take their reset from the chain synchronizer's first stage or its output, so the
-       ports are low from the second edge and rise no earlier than the third edge after release.
+     - Each port is its flop ANDed with the inverse of the synchronized chain reset, so the ports are low
+       from the second edge and rise no earlier than the third edge after release. Port flops reset from
+       the synchronizer's first stage would give the same edges, but a first stage that feeds anything but
+       the second breaks the crossing rules (sign-off crossings failed on that form in run 29).
      - Bench run ``test=chain_reset``, which checks every edge of both windows; ``make bench-bad`` fails
        port flops one edge late on assertion and one edge early on release
    * - F3

@@ -403,6 +403,10 @@ reach the flops as timed signals. In ``test_mode`` the synchronizers are bypasse
 has an asynchronous reset, since no ASAP7 scan flop has one.
 
 - ``chain_rst_n`` resets the feedthrough, the report merge and its FIFO, and holds the chain ports low.
+  Each chain port is its flop ANDed with the inverse of the synchronized chain reset, so the ports are low
+  from the second ``core_clk`` edge after the pin falls, one edge before that reset clears the stages
+  behind them, and no transfer completes at the edge at which they are cleared. The synchronizer's first
+  stage feeds only its second, as the crossing rules ask; a port path is one gate longer than its flop.
   The engine's reset is the AND of ``core_rst_n`` and ``chain_rst_n`` before its synchronizer, so a
   chain reset also holds the engine in reset and releases it no earlier than the chain stages. All
   reports in progress are then dropped, and the FIFO never commits a report that lost its first word.

@@ -2,7 +2,6 @@
 module csi_ingress (
   input  logic        clk,
   input  logic        rst_chain,
-  input  logic        rst_chain_first,  // the chain synchronizer's first stage
   input  logic        rst_engine,
   input  logic        test_mode,
 
@@ -72,6 +71,7 @@ module csi_ingress (
 
   // DECISIONS
   logic        port_reset;
+  logic        port_block;
   logic        input_take;
   logic        head_move;
   logic        head_load;
@@ -104,18 +104,19 @@ module csi_ingress (
   logic [1:0]  next_buffer_taken;
 
   // HANDSHAKES
-  // Both handshake outputs are flops. The port flops take the chain reset from the
-  // synchronizer's first stage as well, so that they are low from the second edge after
-  // the pin falls and stay low until the stage leaves reset.
+  // Both handshake outputs are flops, blocked by the synchronized chain reset, so that they are
+  // low from the second edge after the pin falls, one edge before that reset clears the stage.
+  // The synchronizer's first stage feeds only its second.
   always_comb begin
-    port_reset = rst_chain_first | rst_chain;
-    est_in_ready = ready;
-    est_out_valid = out_valid;
+    port_reset = rst_chain;
+    port_block = rst_chain;
+    est_in_ready = ready & ~port_block;
+    est_out_valid = out_valid & ~port_block;
     est_out_data = head_data;
     est_out_tag = head_tag;
 
-    input_take = est_in_valid & ready;
-    head_move = out_valid & est_out_ready;
+    input_take = est_in_valid & est_in_ready;
+    head_move = est_out_valid & est_out_ready;
     head_load = ~head_valid | head_move;
     spare_load = input_take & ~head_load;
     head_keep = head_valid & ~out_valid;

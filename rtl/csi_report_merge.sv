@@ -2,7 +2,6 @@
 module csi_report_merge (
   input  logic        clk,
   input  logic        rst_chain,
-  input  logic        rst_chain_first,  // the chain synchronizer's first stage
   input  logic        rst_engine,
 
   // Report chain
@@ -41,6 +40,7 @@ module csi_report_merge (
   logic        last_own;
 
   logic        port_reset;
+  logic        port_block;
   logic        input_take;
   logic        upstream_valid;
   logic [39:0] upstream_data;
@@ -61,17 +61,18 @@ module csi_report_merge (
   logic        push_last;
 
   // HANDSHAKES
-  // Both handshake outputs are flops. The port flops take the chain reset from the
-  // synchronizer's first stage as well, so that they are low from the second edge after
-  // the pin falls and stay low until the stage leaves reset.
+  // Both handshake outputs are flops, blocked by the synchronized chain reset, so that they are
+  // low from the second edge after the pin falls, one edge before that reset clears the stage.
+  // The synchronizer's first stage feeds only its second.
   always_comb begin
-    port_reset = rst_chain_first | rst_chain;
-    rpt_in_ready = ready;
-    rpt_out_valid = out_valid;
+    port_reset = rst_chain;
+    port_block = rst_chain;
+    rpt_in_ready = ready & ~port_block;
+    rpt_out_valid = out_valid & ~port_block;
     rpt_out_data = out_data;
     fifo_ready = ((write_pointer - read_pointer) != 3'(DEPTH)) & ~rst_engine & ~rst_chain;
 
-    input_take = rpt_in_valid & ready;
+    input_take = rpt_in_valid & rpt_in_ready;
     push = fifo_valid & fifo_ready;
     push_last = push & fifo_data[LAST_BIT];
   end

@@ -3,8 +3,7 @@ module csi_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic rst,
-  output logic rst_first        // one edge earlier than rst on assertion, released with the first stage
+  output logic rst
 );
 
   logic first_stage;
@@ -19,7 +18,6 @@ module csi_reset_sync (
   // Scan drives the pin directly
   always_comb begin
     rst = test_mode ? ~reset_n : second_stage;
-    rst_first = test_mode ? ~reset_n : first_stage;
   end
 
 endmodule

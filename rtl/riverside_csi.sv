@@ -51,9 +51,6 @@ module riverside_csi #(
 
   // RESETS
   logic rst_chain;
-  logic rst_chain_first;
-  logic rst_engine_first;       // not used: only the chain ports reset one edge early
-  logic rst_apb_first;          // not used
   logic rst_engine;
   logic rst_apb;
   logic engine_reset_n;
@@ -67,24 +64,21 @@ module riverside_csi #(
     .clk       (core_clk),
     .reset_n   (chain_rst_n),
     .test_mode (test_mode),
-    .rst       (rst_chain),
-    .rst_first (rst_chain_first)
+    .rst       (rst_chain)
   );
 
   csi_reset_sync u_rst_engine (
     .clk       (core_clk),
     .reset_n   (engine_reset_n),
     .test_mode (test_mode),
-    .rst       (rst_engine),
-    .rst_first (rst_engine_first)
+    .rst       (rst_engine)
   );
 
   csi_reset_sync u_rst_apb (
     .clk       (apb_clk),
     .reset_n   (apb_rst_n),
     .test_mode (test_mode),
-    .rst       (rst_apb),
-    .rst_first (rst_apb_first)
+    .rst       (rst_apb)
   );
 
   // REGISTERS
@@ -132,7 +126,6 @@ module riverside_csi #(
   csi_ingress u_ingress (
     .clk               (core_clk),
     .rst_chain         (rst_chain),
-    .rst_chain_first   (rst_chain_first),
     .rst_engine        (rst_engine),
     .test_mode         (test_mode),
     .est_in_valid      (est_in_valid),
@@ -334,7 +327,6 @@ module riverside_csi #(
   csi_report_merge u_report_merge (
     .clk             (core_clk),
     .rst_chain       (rst_chain),
-    .rst_chain_first (rst_chain_first),
     .rst_engine      (rst_engine),
     .rpt_in_valid    (rpt_in_valid),
     .rpt_in_data     (rpt_in_data),

@@ -94,12 +94,12 @@ $(BENCH_BAD_BIN): $(BENCH_SOURCES)
 	  $(filter-out rtl/csi_reset_sync.sv rtl/riverside_csi.sv,$(BENCH_SOURCES)) $(BENCH_BAD_RTL) \
 	  > $(BENCH_BAD_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BAD_DIR)/build.log; exit 1; }
 
-# Port flops that take the chain reset from the synchronizer's second flop alone, one edge late, must fail the
-# chain port check of the chain_reset run
+# Ports not blocked by the synchronized chain reset, which then clear one edge late with their flops, must fail
+# the chain port check of the chain_reset run
 PORT_BAD_DIR := $(BENCH_BAD_DIR)/port
 PORT_BAD_BIN := $(PORT_BAD_DIR)/obj/Vriverside_csi_tb
 PORT_BAD_RTL := $(PORT_BAD_DIR)/csi_ingress.sv $(PORT_BAD_DIR)/csi_report_merge.sv
-PORT_BAD_EDIT := s/^\( *port_reset = \).*;$$/\1rst_chain;/
+PORT_BAD_EDIT := s/^\( *port_block = \).*;$$/\11'"'"'b0;/
 
 $(PORT_BAD_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(PORT_BAD_DIR)
@@ -112,22 +112,19 @@ $(PORT_BAD_BIN): $(BENCH_SOURCES)
 	  $(filter-out rtl/csi_ingress.sv rtl/csi_report_merge.sv,$(BENCH_SOURCES)) $(PORT_BAD_RTL) \
 	  > $(PORT_BAD_DIR)/build.log 2>&1 || { tail -40 $(PORT_BAD_DIR)/build.log; exit 1; }
 
-# Port flops that leave the chain reset with the synchronizer's first flop, one edge early, must fail the chain
-# port check after release
+# Resets synchronized by one flop, which release the ports one edge early, must fail the chain port check after
+# release
 PORT_EARLY_DIR := $(BENCH_BAD_DIR)/port_early
 PORT_EARLY_BIN := $(PORT_EARLY_DIR)/obj/Vriverside_csi_tb
-PORT_EARLY_RTL := $(PORT_EARLY_DIR)/csi_ingress.sv $(PORT_EARLY_DIR)/csi_report_merge.sv
-PORT_EARLY_EDIT := s/^\( *port_reset = \).*;$$/\1rst_chain_first;/
+PORT_EARLY_RTL := $(PORT_EARLY_DIR)/csi_reset_sync.sv
 
 $(PORT_EARLY_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(PORT_EARLY_DIR)
-	sed '$(PORT_EARLY_EDIT)' rtl/csi_ingress.sv > $(PORT_EARLY_DIR)/csi_ingress.sv
-	sed '$(PORT_EARLY_EDIT)' rtl/csi_report_merge.sv > $(PORT_EARLY_DIR)/csi_report_merge.sv
-	! cmp -s rtl/csi_ingress.sv $(PORT_EARLY_DIR)/csi_ingress.sv
-	! cmp -s rtl/csi_report_merge.sv $(PORT_EARLY_DIR)/csi_report_merge.sv
+	sed 's/: second_stage;/: first_stage;/' rtl/csi_reset_sync.sv > $(PORT_EARLY_DIR)/csi_reset_sync.sv
+	! cmp -s rtl/csi_reset_sync.sv $(PORT_EARLY_DIR)/csi_reset_sync.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module riverside_csi_tb -Mdir $(PORT_EARLY_DIR)/obj \
-	  $(filter-out rtl/csi_ingress.sv rtl/csi_report_merge.sv,$(BENCH_SOURCES)) $(PORT_EARLY_RTL) \
+	  $(filter-out rtl/csi_reset_sync.sv,$(BENCH_SOURCES)) $(PORT_EARLY_RTL) \
 	  > $(PORT_EARLY_DIR)/build.log 2>&1 || { tail -40 $(PORT_EARLY_DIR)/build.log; exit 1; }
 
 # A clock gate whose test enable is tied high must fail the gate checks
@@ -197,17 +194,17 @@ bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(PORT_EARLY_BIN) $(SCHEDULE_BAD_BIN
 	timeout 120 $(PORT_BAD_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log \
 	   && grep -q 'chain port active in chain reset at edge 3 after chain_rst_n fell' $$log; then \
-	  echo "bench-bad: chain_reset fails on port flops that take the chain reset one edge late, as it must"; \
+	  echo "bench-bad: chain_reset fails on ports that clear one edge late, as it must"; \
 	else \
-	  echo "bench-bad: chain_reset missed port flops that take the chain reset one edge late (see $$log)"; exit 1; \
+	  echo "bench-bad: chain_reset missed ports that clear one edge late (see $$log)"; exit 1; \
 	fi
 	@log=$(PORT_EARLY_DIR)/chain_reset.log; \
 	timeout 120 $(PORT_EARLY_BIN) +test=chain_reset +seed=4 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log \
 	   && grep -q 'chain port active in chain reset at edge 3 after chain_rst_n rose' $$log; then \
-	  echo "bench-bad: chain_reset fails on port flops that leave the chain reset one edge early, as it must"; \
+	  echo "bench-bad: chain_reset fails on ports released one edge early, as it must"; \
 	else \
-	  echo "bench-bad: chain_reset missed port flops that leave the chain reset one edge early (see $$log)"; exit 1; \
+	  echo "bench-bad: chain_reset missed ports released one edge early (see $$log)"; exit 1; \
 	fi
 	@log=$(SCHEDULE_BAD_DIR)/registers.log; \
 	timeout 120 $(SCHEDULE_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) \

@@ -52,7 +52,6 @@ module ingress_tb;
   csi_ingress u_dut (
     .clk               (clk),
     .rst_chain         (rst_chain),
-    .rst_chain_first   (rst_chain),
     .rst_engine        (rst_engine),
     .test_mode         (1'b0),
     .est_in_valid      (est_in_valid),

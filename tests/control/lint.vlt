@@ -5,7 +5,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/csi_regs.sv" -match "*'apb_paddr'[1:0]*"
 
 // Scan chains are stitched by the flow, so the RTL leaves the scan inputs open
 lint_off -rule UNUSEDSIGNAL -file "*rtl/riverside_csi.sv" -match "*'scan_*"
-
-// Only the chain synchronizer's first stage is used
-lint_off -rule UNUSEDSIGNAL -file "*rtl/riverside_csi.sv" -match "*'rst_engine_first'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/riverside_csi.sv" -match "*'rst_apb_first'*"

@@ -36,7 +36,6 @@ module merge_tb;
   csi_report_merge u_dut (
     .clk           (clk),
     .rst_chain       (rst_chain),
-    .rst_chain_first (rst_chain),
     .rst_engine      (rst_engine),
     .rpt_in_valid  (rpt_in_valid),
     .rpt_in_data   (rpt_in_data),

@@ -68,14 +68,12 @@ module wrappers_tb;
   // RESET SYNCHRONIZER
   logic reset_n = 1'b1;
   logic rst;
-  logic rst_first;
 
   csi_reset_sync u_reset (
     .clk       (clk),
     .reset_n   (reset_n),
     .test_mode (test_mode),
-    .rst       (rst),
-    .rst_first (rst_first)
+    .rst       (rst)
   );
 
   // SYNCHRONIZER
@@ -187,7 +185,6 @@ module wrappers_tb;
     @(posedge clk);
     #0.1;
     check(rst == 1'b0, "reset asserted after one edge");
-    check(rst_first == 1'b1, "first stage not asserted after one edge");
     @(posedge clk);
     #0.1;
     check(rst == 1'b1, "reset not asserted after two edges");
@@ -196,17 +193,16 @@ module wrappers_tb;
     @(posedge clk);
     #0.1;
     check(rst == 1'b1, "reset released after one edge");
-    check(rst_first == 1'b0, "first stage not released after one edge");
     @(posedge clk);
     #0.1;
     check(rst == 1'b0, "reset not released after two edges");
     test_mode = 1'b1;
     reset_n = 1'b0;
     #0.1;
-    check(rst == 1'b1 && rst_first == 1'b1, "test mode does not bypass");
+    check(rst == 1'b1, "test mode does not bypass");
     reset_n = 1'b1;
     #0.1;
-    check(rst == 1'b0 && rst_first == 1'b0, "test mode does not follow the pin");
+    check(rst == 1'b0, "test mode does not follow the pin");
     test_mode = 1'b0;
 
     // Synchronizer: two edges
