@@ -9,11 +9,12 @@ reports, and leave the westmost copy at its west edge.
 
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
-The notes cover revision 1.3 of the two-lane macro. Every figure comes from run 29, the layout run of
-revision 1.3, built from a clean checkout of ``TBD-RUN29`` with our own checks and sign-off on the same build
-(run record TBD-RUN29), except the few that name an older build. On that build the macro gives
-TBD-RUN29 [SIGNOFF PASS under the release bars] and TBD-RUN29 [passes every check of our own]. Pin and
-strap positions were read from its LEF view.
+The notes cover revision 1.3 of the two-lane macro: its ports, registers, resets and test are as written
+here. Its layout is not yet built, so every layout figure (timing, clock, power, abutment, views, scan chain
+lengths) is release 1.1's, from run 20: one ``make signoff`` from a clean checkout of ``cfe798f``, on which
+that macro gives SIGNOFF PASS under the release bars and passes every check of our own
+(``runs/14-release-1-1.rst``), except the few that name another build. Revision 1.3 keeps the outline, pins,
+floorplan and constraints. Pin and strap positions were read from run 20's LEF view.
 
 Placement and abutment
 ----------------------
@@ -48,7 +49,7 @@ the outline.
 
 The LEF check of ``make views`` (see Views) fails if any obstruction or pin shape of the abstract lies
 in the keep-out on the cell layers, on M1 to M7 or on the vias V0 to V6, and it lists the supply straps
-that cross it. On run 29 it TBD-RUN29 [passed] and found 2 ``VDD`` and 2 ``VSS`` straps there, one of
+that cross it. On run 20 it passed and found 2 ``VDD`` and 2 ``VSS`` straps there, one of
 each net on M8 and on M9.
 
 Chain pins
@@ -239,7 +240,7 @@ the deck stops early, a window leaves no readable report, a report names a rule 
 or a marker without coordinates, or the windows declare different rules. The report is
 ``build/abutment/final/drc/report.txt``.
 
-The counts below come from run 29. Sign-off counts every rule in the table among those that stock
+The counts below come from run 20. Sign-off counts every rule in the table among those that stock
 blocks break too.
 
 .. list-table::
@@ -250,48 +251,48 @@ blocks break too.
      - One copy, both edge strips
      - Pair, seam strip
    * - GATE.ACTIVE.S.4
-     - TBD-RUN29 [2]
-     - TBD-RUN29 [2]
+     - 2
+     - 2
    * - LIG.S.4-5
-     - TBD-RUN29 [357]
-     - TBD-RUN29 [357]
+     - 357
+     - 357
    * - M1.S.2
-     - TBD-RUN29 [385]
-     - TBD-RUN29 [385]
+     - 385
+     - 385
    * - M1.S.6
-     - TBD-RUN29 [24]
-     - TBD-RUN29 [24]
+     - 24
+     - 24
    * - M4.S.5
-     - TBD-RUN29 [80]
-     - TBD-RUN29 [80]
+     - 80
+     - 80
    * - V1.S.4
-     - TBD-RUN29 [74]
-     - TBD-RUN29 [74]
+     - 74
+     - 74
    * - V2.M3.AUX.2
-     - TBD-RUN29 [725]
-     - TBD-RUN29 [725]
+     - 725
+     - 725
    * - V4.M5.AUX.2
-     - TBD-RUN29 [2,116]
-     - TBD-RUN29 [2,116]
+     - 2,116
+     - 2,116
    * - V5.M6.AUX.2
-     - TBD-RUN29 [279]
-     - TBD-RUN29 [279]
+     - 279
+     - 279
    * - V7.M8.AUX.2
-     - TBD-RUN29 [1,644]
-     - TBD-RUN29 [1,644]
+     - 1,644
+     - 1,644
    * - Total
-     - TBD-RUN29 [5,686]
-     - TBD-RUN29 [5,686]
+     - 5,686
+     - 5,686
 
-On run 29 the check TBD-RUN29 [passes]. Every marker of the pair lies where one copy has the same marker,
-so the seam adds none. The DRC part took TBD-RUN29 [290 s] with four jobs (TBD-RUN29 [524 s] of deck time
-for one copy and TBD-RUN29 [569 s] for the pair).
+On run 20 the check passes. Every marker of the pair lies where one copy has the same marker,
+so the seam adds none. The DRC part took 290 s with four jobs (524 s of deck time
+for one copy and 569 s for the pair).
 
 ``make abutment-bad`` moves the east copy by one site (0.054 um) in each direction. One site apart, the
-pair breaks TBD-RUN29 [M8.S.7, M8.S.8 and GATE.S.1] at the seam (TBD-RUN29 [103] markers that one copy does
-not have). One site closer, the deck finds TBD-RUN29 [no marker at all], since the overlapping cells at the
+pair breaks M8.S.7, M8.S.8 and GATE.S.1 at the seam (103 markers that one copy does
+not have). One site closer, the deck finds no marker at all, since the overlapping cells at the
 seam are tap cells whose shapes fall on each other's grid. That case fails on the overlapping cell outlines
-alone. The two cases add about TBD-RUN29 [7.5 minutes] to ``make abutment-bad``.
+alone. The two cases add about 7.5 minutes to ``make abutment-bad``.
 
 Clocks and port budgets
 -----------------------
@@ -362,35 +363,35 @@ tree path arcs, early and late.
      - Specification
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - SS
-     - TBD-RUN29 [256.6 ps] (sign-off)
+     - 256.6 ps (sign-off)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - TT
-     - TBD-RUN29 [206.0 ps] (sign-off)
+     - 206.0 ps (sign-off)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - FF
-     - TBD-RUN29 [180.5 ps] (sign-off)
+     - 180.5 ps (sign-off)
      -
    * - ``core_clk`` insertion, latest sink, SRAM clock pins included
      - SS
-     - TBD-RUN29 [303.6 ps] (``make check-clock``)
+     - 303.6 ps (``make check-clock``)
      - at most 350 ps
    * - ``core_clk`` skew over every sink, SRAM clock pins included
      - SS
-     - TBD-RUN29 [51.6 ps] (``make check-clock``)
+     - 51.6 ps (``make check-clock``)
      - at most 80 ps
    * - ``apb_clk`` insertion, mean register arrival
      - SS
-     - TBD-RUN29 [86.9 ps] (sign-off)
+     - 86.9 ps (sign-off)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - TT
-     - TBD-RUN29 [67.6 ps] (sign-off)
+     - 67.6 ps (sign-off)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - FF
-     - TBD-RUN29 [58.1 ps] (sign-off)
+     - 58.1 ps (sign-off)
      -
 
 Seam timing
@@ -409,16 +410,16 @@ OCV. One ``core_clk`` net feeds both copies with no cell between them.
      - Worst slack
    * - setup
      - SS
-     - TBD-RUN29 [285.3 ps]
+     - 285.3 ps
    * - hold
      - SS
-     - TBD-RUN29 [148.7 ps]
+     - 148.7 ps
    * - setup
      - FF
-     - TBD-RUN29 [566.9 ps]
+     - 566.9 ps
    * - hold
      - FF
-     - TBD-RUN29 [69.8 ps]
+     - 69.8 ps
 
 Skew between the ``core_clk`` pins of two neighbours comes out of these slacks, setup in one direction and
 hold in the other. The chip's tree must therefore keep that skew below the smallest slack in the table at
@@ -546,7 +547,7 @@ which ``flow/pdn.tcl`` draws at the strap pitch of 10.8 um with a width of 0.8 u
 (half a pitch less the width) and an offset of 2.3 um from the core's origin. ``VSS`` comes first and
 ``VDD`` half a pitch later. The core starts 0.54 um above the die's south edge, so the M8 offsets from the
 die differ from the M9 offsets. The positions below are strap centres from the macro's origin, read from
-run 29's LEF, with ``k`` counting from 0.
+run 20's LEF, with ``k`` counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -596,13 +597,13 @@ parasitics, and computes the static drop of each net from its M9 pins down to th
    * - Figure
      - Value
    * - Power on the workload, one copy (estimate)
-     - TBD-RUN29 [70.1 mW], TBD-RUN29 [33.9 mW] of it in the SRAMs (sign-off)
+     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off)
    * - Static IR drop inside the macro, worst net, in % of the supply (estimate)
-     - TBD-RUN29 [1.20% on VSS], TBD-RUN29 [1.19% on VDD] (sign-off)
+     - 1.20% on VSS, 1.19% on VDD (sign-off)
    * - Static IR drop inside the macro, worst net, in mV (estimate)
-     - TBD-RUN29 [8.4 mV] (sign-off)
+     - 8.4 mV (sign-off)
    * - Left to the chip's grid, 2% less the macro's drop
-     - TBD-RUN29 [0.80%]
+     - 0.80%
 
 The specification allows 2% per rail from the supply to the cells. The drop of the chip's grid, from its
 supply to the M9 straps of each copy, adds to the macro's own, so the chip's grid may drop at most the
@@ -616,7 +617,7 @@ and SRAM contents are not scanned. The flow stitches the chains by placement, an
 stitches the ``core_clk`` chains again by clock leaf. That second stitch cuts the same flops into equal runs,
 each closed by its chain's last flop from placement, so it keeps the lengths. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. The lengths below, in flops, and the inversion between input and output
-are those that ``make scan-shift`` traced in run 29's final netlist.
+are those that ``make scan-shift`` traced in run 20's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -628,41 +629,41 @@ are those that ``make scan-shift`` traced in run 29's final netlist.
      - Inverting
    * - 0
      - ``core_clk``
-     - TBD-RUN29 [1,986]
-     - TBD-RUN29 [no]
+     - 1,986
+     - no
    * - 1
      - ``core_clk``
-     - TBD-RUN29 [1,986]
-     - TBD-RUN29 [no]
+     - 1,986
+     - no
    * - 2
      - ``core_clk``
-     - TBD-RUN29 [1,986]
-     - TBD-RUN29 [no]
+     - 1,986
+     - no
    * - 3
      - ``core_clk``
-     - TBD-RUN29 [1,987]
-     - TBD-RUN29 [yes]
+     - 1,987
+     - yes
    * - 4
      - ``core_clk``
-     - TBD-RUN29 [1,986]
-     - TBD-RUN29 [no]
+     - 1,986
+     - no
    * - 5
      - ``core_clk``
-     - TBD-RUN29 [1,986]
-     - TBD-RUN29 [no]
+     - 1,986
+     - no
    * - 6
      - ``core_clk``
-     - TBD-RUN29 [1,987]
-     - TBD-RUN29 [yes]
+     - 1,987
+     - yes
    * - 7
      - ``apb_clk``
-     - TBD-RUN29 [217]
-     - TBD-RUN29 [yes]
+     - 217
+     - yes
 
 In shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held inactive (high), and both clocks run
 at 10 ns (100 MHz). ``test_mode`` opens every clock gate and bypasses the reset synchronizers. Every port
 carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes
-TBD-RUN29 [1,987] cycles, TBD-RUN29 [19.87 us] at 100 MHz.
+1,987 cycles, 19.87 us at 100 MHz.
 
 In capture, ``test_mode`` is high and ``scan_en`` low, with the same clocks and port budgets. Every flop
 takes its functional input, the clock gates stay open, and the reset pins drive the synchronous resets
@@ -682,18 +683,18 @@ the flow's chain list, and shifts a pattern through all eight chains in simulati
    * - Test figure
      - Result
    * - Scan shift simulation on the final database, chains that pass, of 8
-     - TBD-RUN29 [8]
+     - 8
    * - Setup and hold in shift at SS and FF, worst slack
-     - setup TBD-RUN29 [+5,909 ps] at SS, hold TBD-RUN29 [+0.6 ps] at FF (sign-off)
+     - setup +5,909 ps at SS, hold +0.6 ps at FF (sign-off)
    * - Setup and hold in capture at SS and FF, worst slack
-     - setup TBD-RUN29 [+6,105 ps] at SS, hold TBD-RUN29 [+0.6 ps] at FF (sign-off)
+     - setup +6,105 ps at SS, hold +0.6 ps at FF (sign-off)
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final database into ``build/views`` and checks them. Each
 check is also seen to fail on bad inputs (``make views-bad``). The figures in this section come from
-run 29, except those that name the build of ``8aa8374``, whose flow was that of release 1.0.
+run 20, except those that name the build of ``8aa8374``, whose flow was that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -746,17 +747,17 @@ run 29, except those that name the build of ``8aa8374``, whose flow was that of 
    * - View check
      - Result
    * - Functional Liberty against the macro's own timing, worst difference at SS, TT and FF
-     - TBD-RUN29 [0.6 ps] over TBD-RUN29 [1,322] arcs a corner, early and late
+     - 0.6 ps over 1,322 arcs a corner, early and late
    * - Shift Liberty against the macro's own timing in shift, worst difference at SS and FF
-     - TBD-RUN29 [0.8 ps] over TBD-RUN29 [1,328] arcs a corner, early and late
+     - 0.8 ps over 1,328 arcs a corner, early and late
    * - Capture Liberty against the macro's own timing in capture, worst difference at SS and FF
-     - TBD-RUN29 [0.8 ps] over TBD-RUN29 [1,340] arcs a corner, early and late
+     - 0.8 ps over 1,340 arcs a corner, early and late
    * - LEF check
-     - TBD-RUN29 [PASS], 8 checks
+     - PASS, 8 checks
    * - SDC load check, func, shift and capture
-     - TBD-RUN29 [PASS for all three]
+     - PASS for all three
    * - Port slack of the standalone SDC against the project's constraints, worst difference
-     - TBD-RUN29 [1.05 ps (shift and capture, SS, hold)], every mode and corner in the table below
+     - 1.05 ps (shift and capture, SS, hold), every mode and corner in the table below
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
 output, whose clock-to-output and combinational arcs carry the latest delay to each port.
@@ -765,7 +766,7 @@ delay, and the top reads it as the corner's library for min delays (``read_liber
 early library set in other timers). Neither view carries derates, so the top derates the block as a cell.
 We keep two files because ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second
 timing group on the same arc. The earliest and latest registers behind one port differ by up to
-TBD-RUN29 [107.7 ps at SS, at ``apb_pready``], far more than a cell derate covers.
+107.7 ps at SS, at ``apb_pready``, far more than a cell derate covers.
 
 Test-mode views
 ~~~~~~~~~~~~~~~
@@ -792,9 +793,9 @@ clock, hold the gates' test enable pins low and leave their enable pins free, as
 clock then passes each gate by the gate's own arcs, as it does in the circuit when the gate is held open.
 ``test_mode`` stays high everywhere else, so the reset synchronizers are bypassed as in the mode. In the
 capture views the reset pins therefore have setup and hold arcs. In both test modes ``apb_rst_n`` reaches
-``apb_pready`` through a combinational arc (TBD-RUN29 [162.0 ps] rising and TBD-RUN29 [172.1 ps] falling at
-SS with 10 fF). The capture early views move that arc to its shortest delay (TBD-RUN29 [152.8 ps] and
-TBD-RUN29 [157.8 ps]). In shift the reset pins have no hold check, so there it keeps its late delay.
+``apb_pready`` through a combinational arc (162.0 ps rising and 172.1 ps falling at
+SS with 10 fF). The capture early views move that arc to its shortest delay (152.8 ps and
+157.8 ps). In shift the reset pins have no hold check, so there it keeps its late delay.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -815,7 +816,7 @@ the register that each budget counts from, which moves the slack by its arrival 
 it shares with the port's register. Setup is compared at the 330 ports that each mode times (the clocks,
 ``test_mode``, ``scan_en`` and the two unconnected ``apb_paddr`` bits aside), and hold at those of them
 with a hold check, 327 in func and shift and 330 in capture, where the reset pins have one. An earlier,
-one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 29.
+one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 20.
 
 .. list-table::
    :header-rows: 1
@@ -827,28 +828,28 @@ one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives
      - Worst hold difference, standalone less project
    * - func
      - SS
-     - TBD-RUN29 [+0.56 ps (``est_in_data[11]``)]
-     - TBD-RUN29 [-0.97 ps (``est_out_data[10]``)]
+     - +0.56 ps (``est_in_data[11``)]
+     - -0.97 ps (``est_out_data[10``)]
    * - func
      - FF
-     - TBD-RUN29 [-0.08 ps (``est_in_data[0]``)]
-     - TBD-RUN29 [-0.18 ps (``est_in_data[15]``)]
+     - -0.08 ps (``est_in_data[0``)]
+     - -0.18 ps (``est_in_data[15``)]
    * - shift
      - SS
-     - TBD-RUN29 [+0.59 ps (``est_in_data[26]``)]
-     - TBD-RUN29 [-1.05 ps (``est_out_data[12]``)]
+     - +0.59 ps (``est_in_data[26``)]
+     - -1.05 ps (``est_out_data[12``)]
    * - shift
      - FF
-     - TBD-RUN29 [+0.76 ps (``est_in_data[19]``)]
-     - TBD-RUN29 [-0.24 ps (``est_out_data[11]``)]
+     - +0.76 ps (``est_in_data[19``)]
+     - -0.24 ps (``est_out_data[11``)]
    * - capture
      - SS
-     - TBD-RUN29 [+0.59 ps (``est_in_data[26]``)]
-     - TBD-RUN29 [-1.05 ps (``est_out_data[12]``)]
+     - +0.59 ps (``est_in_data[26``)]
+     - -1.05 ps (``est_out_data[12``)]
    * - capture
      - FF
-     - TBD-RUN29 [+0.76 ps (``est_in_data[19]``)]
-     - TBD-RUN29 [-0.24 ps (``est_out_data[11]``)]
+     - +0.76 ps (``est_in_data[19``)]
+     - -0.24 ps (``est_out_data[11``)]
 
 The test-mode files keep the gated clock at the gate outputs, as the project's constraints define it. In
 OpenSTA that clock has no insertion up to the gate on a rising edge, so both files clock the gated registers
@@ -868,7 +869,7 @@ Not covered
   The score buffers of one copy end 0.074 um short of its east edge and the channel buffers of the copy to
   the east sit on its west edge, so the chip's DRC of the array is the first check of the SRAMs' own metal
   across the seam.
-- The kit's deck finds TBD-RUN29 [no marker] when the east copy overlaps the west copy by one site. The
+- The kit's deck finds no marker when the east copy overlaps the west copy by one site. The
   abutment DRC catches that case on the cell outlines alone.
 - The abutment geometry check does not read vias at the side edges.
 - The abutment check times two copies. The ends of the four-copy array are tied or connected to the modem
