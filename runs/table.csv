@@ -59,3 +59,8 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 28b,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,placement with scan and port buffers,117288,15996,49.9,-1.0,-1.7,not run,not run,not run,16-four-lanes.rst
 28c,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,clock tree and repair (insertion 339.8 ps estimated; 2658 hold buffers),,,,-1.0,-6.3,10.0 (FF),not run,not run,16-four-lanes.rst
 28d,2026-12-24,2be0b81,four lanes; revision 1.2 function; LANES=4 copy,global route on one thread and repair (7639 s; 3.9 GB),,,,-2.5,-19.4,15.8 (FF),0,not run,16-four-lanes.rst
+29a,2026-12-24,a3e264a,two lanes; one source with the rank restriction; exact QR inner products; port flops from the first synchronizer stage,placement,102559,13827,50.9,-2.1,-8.3,not run,not run,not run,17-revision-1-3.rst
+29b,2026-12-24,a3e264a,two lanes; one source with the rank restriction; exact QR inner products; port flops from the first synchronizer stage,global route after repair,,,,-1.5,-6.4,15.8 (FF),0,not run,17-revision-1-3.rst
+29c,2026-12-24,a3e264a,two lanes; one source with the rank restriction; exact QR inner products; port flops from the first synchronizer stage,final after 175 SLVT swaps (sign-off FAIL: crossings alone),102799,14298,52.7,13.6,0,7.5 (FF),0,0,17-revision-1-3.rst
+30a,2026-12-24,9dda27c,four lanes; same source with LANES=4; port flops from the first synchronizer stage,placement,118927,16190,50.4,-0.7,-1.6,not run,not run,not run,17-revision-1-3.rst
+30b,2026-12-24,9dda27c,four lanes; same source with LANES=4; port flops from the first synchronizer stage,global route on one thread and repair (7905 s),,,,-3.4,-6.2,15.3 (FF),0,not run,17-revision-1-3.rst
