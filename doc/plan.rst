@@ -487,13 +487,14 @@ on a path with less than 10 ps of setup slack at SS goes to its SLVT twin, unles
 has less than 20 ps at FF. The flavours share one layout, so no wire moves and the extraction stays
 valid. The stage writes the final database, DEF, netlist and SPEF.
 
-Revision 1.2: rank restriction as an ECO
-----------------------------------------
+Rank restriction
+----------------
 
-Revision 1.2 adds ``CTRL.RANK_ALLOW`` (bits 11:8, reset 0xF, a mask of 0 taken as 0xF) and reads
-``ID`` as 0x4353_4902. The interface gives the field and its outcomes. The change arrives after layout,
-so it is built as an ECO on the routed block of revision 1.1, whose RTL and flow stay as they are and
-still rebuild and sign off that block.
+``CTRL.RANK_ALLOW`` (bits 11:8, reset 0xF, a mask of 0 taken as 0xF) restricts the reported rank, and
+``ID`` reads 0x4353_4902. The interface gives the field and its outcomes. The restriction is part of the
+source, and the macro is laid out with it by the flow. Revision 1.2 built it as an ECO on the routed block
+of release 1.1, as the last part of this section describes; that ECO runs at ``913cd83`` and is not built
+now.
 
 The mask follows the carrier number through the design, four bits beside its two:
 
@@ -509,7 +510,7 @@ that is not, and two candidates of one kind compare as in revision 1.1. With eve
 are all 1 and every choice is unchanged. A report of a mask with no allowed group cannot occur, since 0
 means every rank.
 
-The patch in ``eco/rank`` changes the RTL, the testbench, the model and the case generator. Make applies
+Revision 1.2's ECO: the patch in ``eco/rank`` changes the RTL, the testbench, the model and the case generator. Make applies
 it to a copy under the build folder, regenerates the expected vectors there, and synthesizes the copy
 with the frozen synthesis script. That netlist is the reference of equivalence. The ECO script then
 edits the routed database:

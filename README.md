@@ -9,7 +9,7 @@ codebook candidates from R, and chooses rank, wideband PMI and subband PMIs join
 
 ![Routed layout](runs/route.png)
 
-The routed macro of run 20, 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
+The routed macro of run 20 (release 1.1), 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
 teal; M8 and M9 straps and cell boundaries in outline. The empty fields are the six SRAMs (two channel
 buffers on the west edge, two R buffers in the middle of the north half, two score buffers on the east
 edge), and the north-east corner is the keep-out. The congestion map of its global route is
@@ -17,34 +17,36 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
-Release 2.0 adds a second macro, `riverside_csi_lanes4`: revision 1.2's function with four scoring lanes, the
-report rate of the specification (at most 1,800 cycles a report), its own outline of 162.0 x 243.0 um and its
-own limits. It is built from a patched copy (`make lanes4-source`) with the two-lane macro's flow and
-`lanes4/settings.tcl`. It is not signed off: so far it has passed the function checks and been placed and
-globally routed (run 28, `runs/16-four-lanes.rst`). The two-lane macro stays as released in revision 1.2.
+Revision 1.3 builds the two-lane macro from one source: the rank restriction of revision 1.2, which was an
+ECO on release 1.1's block, is in the RTL, bench, model and generator. It mends three faults that both
+macros share: the QR keeps its inner products' precision into the weights (weak channels were off by up to
+1.0 in log2), the chain ports are low from the second `core_clk` edge after `chain_rst_n` falls (the third
+edge moved words while it cleared the stages behind them), and the shift-mode reset exceptions give their
+true reason. Records: `runs/17-revision-1-3.rst`.
 
-| Target | Specification | Four lanes, run 28 (layout from the copy of `2be0b81`, function checks at `1bf4102`) | Check | State |
+Revision 1.3 is not signed off. Run 29 laid out an earlier form of the port mend, whose port flops took the
+chain synchronizer's first stage; its sign-off passed 27 checks and failed crossings alone, since a first
+stage may feed only the second. The present form (`b31e0fa`) blocks each port with the synchronized reset
+instead, with the same edges, and its layout is not yet run. The handed-off block stays revision 1.2
+(below). Each figure names the commit or run that made it.
+
+| Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Bench at any lane count; two-lane generated files equal release 1.2's | byte for byte | 23 base and 25 revision 1.2 files equal, by default and with `--lanes 2`; every two-lane run's output equal | `make bench-data-equal` (fails on a changed file) | met |
-| Two-lane base and ECO function checks | as release 1.2 | bench 15 and 16 of 16 items, coverage 100%, mutants 96.7% and 85.0% for both | `make signoff-function signoff-function-eco` | met |
-| Bench, every report and APB read bit-exact, twelve runs | BENCH PASS | 16 of 16 items | sign-off bench, four-lane configuration | met |
-| Report time, sustained | at most 1,800 cycles | 1,746 cycles | sign-off goal, bench `test=workload` | met |
-| Reports equal the two-lane macro's for the same inputs | bit for bit | all twelve runs | `make lanes4-reports-equal` (fails on a changed report) | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 and 17 (96.7% and 85.0%), survivor 94 | sign-off mutants | met |
-| Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage | met |
-| Model check, schedule bench (13 gates), four-state, control tests | PASS | PASS | `make lanes4-ci` | met |
-| Outline from the trial synthesis | 162.0 x 243.0 um (goal) | 15 pitches, 162.0 x 243.0 um, 49.0% with scan flops (111,331 cells) | floorplan rule, `make lanes4-flow-ci` | met |
-| Setup at SS in func after placement | within about 47 ps (5% of the period) | -1.0 ps (117,288 cells) | placement stage | met |
-| Clock insertion at SS, tree stage, estimated | at most 350 ps | 339.8 ps, skew 59.3 ps | `make check-clock` on the tree database | met, 10 ps left of the 21 ps kept for extraction |
-| Global route on one thread | no overflow | 0 overflow (2 h 7 min, 3.9 GB); setup -2.5 ps, hold +15.8 ps after repair | global route stage | met |
-| Sign-off of the four-lane macro | SIGNOFF PASS | not run | `make signoff VARIANT=lanes4` (not yet written) | open |
+| Weak channel of the review (row F1): exact R and scores | R within its rounding tolerance | `make test-qr`: 18 orthogonal channels, worst 2.00 LSB at 0.66 of its tolerance; rank 1 scores 5,302 and 5,304 against 5,303.1 (the old RTL fails with 89 errors) | QR unit test, at `eaccb39` | met |
+| Scores against the channel's own determinants, from 0.01 of full scale | 0.05 in log2; ranks 3 and 4 within 15 / sigma below 300 LSB | ranks 1 and 2 within 0.018, rank 3 0.031, rank 4 0.056 at sigma 19 LSB (the old model: 0.177 and 1.019) | `make model-accuracy`, fails on scores moved by 0.1 | met |
+| Chain ports in `chain_rst_n` (row F2) | no transfer from the third edge after assertion to the third after release | every edge of both windows checked in `test=chain_reset`; ports one edge late or released one edge early fail | bench, `make bench-bad`, at `b31e0fa` | met |
+| Two-lane function | BENCH PASS; 85% and 70% of mutants; 90% coverage | 16 of 16 items, `report_cycles` 3,454; 96.7% and 85.0%; 100% and 100% | sign-off function groups at `4d0a0a1`, and CI | met |
+| Four-lane function | the same; at most 1,800 cycles a report | 16 of 16 items, 1,746 cycles; 96.7% and 85.0%; 100% and 100% | the function checks of `make lanes4-ci` at `4d0a0a1`, and CI | met |
+| Mutant proofs 92, 109, 102 and 18 on the changed QR | proved equal | all four, and the five bad cases fail | `make mutant-proofs` at `4d0a0a1` | met |
+| Two-lane layout and sign-off of the present RTL | SIGNOFF PASS | run 29 (first port form): setup +13.6 ps, hold +7.5 ps, 0 routing and DRC violations, 27 checks pass, crossings fails | `make signoff` | open |
+| Four-lane layout as far as global routing | no overflow | run 30 (first port form): 0 overflow, -3.4 ps and +15.3 ps after repair | `make lanes4-global-route` | met for that form; to be run again on the present RTL |
 
-No file that the two-lane macro's stages read has changed since release 1.2, so no rebuild of it was compared
-with run 27: `make -n -B` prints the same commands at `0c8a16b` and at `ada071f` for every stage from synthesis to the
-ECO's final database. The bench patches of revision 1.2 and `eco/apply.sh` changed, which the bench and the
-copy's vectors read and every compare above covers.
+The ECO of revision 1.2 (`eco/`, `signoff/riverside_csi_rank.toml`) is no longer built: its patches are in
+the source. Its scripts and patches run at `913cd83`, the last commit that builds it, and were released at
+tag `v1.2` (`0c8a16b`).
 
-Revision 1.2, the revision handed off, adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID`
+Revision 1.2, the revision handed off, and release 1.1 are described below as released; the `eco-*` targets
+that their tables name run at `913cd83`. Revision 1.2 adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID`
 0x4353_4902) as an ECO on the routed block of release 1.1, with no start cell moved. It is released as tag
 `v1.2`: run 27, one `make signoff THREADS=12` in a fresh clone of `845bbc4` with an empty build folder and
 home, rebuilt the v1.1 base from synthesis and the ECO on its final database. With `--record`, the base gave
@@ -142,6 +144,16 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
+- Revision 1.3: the layout and sign-off of the present RTL (`b31e0fa` and later), `make signoff` from a
+  clean checkout and its release run. Run 29 laid out the first form of the port mend and failed crossings
+  alone. In the present form each chain port is its flop ANDed with the synchronized chain reset, one gate
+  more than a flop on a path of the 470 ps budget; its slack is shown only by the next layout. The
+  integration notes keep release 1.1's layout figures until then.
+- Revision 1.3: `ID` still reads 0x4353_4902, so software cannot tell it from revision 1.2.
+- Release 2.0: the four-lane layout of run 30 (to global routing) has the first form of the port mend; the
+  present RTL is not laid out at four lanes. `make signoff VARIANT=lanes4` is not written.
+- Accuracy: the draw of `make model-accuracy` starts at 0.01 of full scale; at 0.003 ranks 1 and 2 exceed 0.05
+  (plan, Scores), and the rank 3 and 4 bound of 15 / sigma rests on draws of up to 4,500 channels a scale.
 - Release 2.0: the four-lane macro is placed and globally routed only. Detailed routing, extraction, sign-off
   timing, the layout checks, the views, `make signoff VARIANT=lanes4` and its release run follow.
 - Release 2.0, clock: the tree-stage estimate of insertion at SS (339.8 ps) meets 350 ps but keeps only 10 ps
@@ -152,18 +164,10 @@ Open:
   proof in `make mutant-proofs` was run on the two-lane unit only.
 - Release 2.0, repeat: the four-lane global route ran on one thread, but its database has not been built
   twice and compared.
-- Revision 1.2, route: a detailed route on the routed block stops on pins of untouched nets whose access
-  points the router loses (DRT-1231) unless those nets lose their wires too (runs 23b and 24). The ECO's
-  route therefore takes the wires off the 2,757 untouched nets that the window check (`eco/window_guard.tcl`)
-  finds at risk and routes them again from their guides, beside the 886 touched nets (run 26). The aim of
-  routing only touched nets is not met, and the route costs 44.5 minutes and 36.6 GB, about a full route.
-  Sign-off's `nets_rerouted` bound (3,100) is derived from that method, not from the aim.
-- Revision 1.2, repeat: the compare of two ECO runs rests on two builds, run 26 on run 22's base and run
-  27 on its own base, whose final databases are equal byte for byte. `make eco-repeat`, which routes a second
-  copy inside one build, has not run. The base's reroute branch after electrical repair is unchanged and
-  stays untested on a routed block; the ECO does not use it, since the new logic is repaired in the edit
-  stage.
-- The patched copy keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
+- Revision 1.2's ECO (not built now, see Status): its route takes the wires off 2,757 untouched nets that
+  the window check finds at risk of DRT-1231 beside the 886 touched nets, so the aim of routing only touched
+  nets was not met, and `make eco-repeat` never ran.
+- The source keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
   unit test of the register block takes 0 and 0xF as equal in the core's copy, so it would not see a
   committed 0 arriving as 0xF. `tests/back` drives the old 66-bit configuration and tests no mask.
 - The global route stage is the one stage whose database does not repeat byte for byte. Run twice from run
@@ -213,10 +217,10 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, th
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs (29 minutes with -j 5 THREADS=3 on an idle machine): unit tests, bench,
-                         # model check, four-state simulation, sign-off function groups with mutants,
-                         # flow to global placement with scan shift and cell checks, --early, for the
-                         # two-lane macro, its revision 1.2 copy and the four-lane macro
+    make test            # what CI runs (-j 5 THREADS=3): unit tests, model accuracy, bench, model check,
+                         # four-state simulation, sign-off function groups with mutants, flow to global
+                         # placement with scan shift and cell checks, --early, for the two-lane macro
+                         # and the four-lane macro
     make bench           # the top-level testbench, every run
     make check-model     # bench outputs against the reference model
     make place           # synthesis, floorplan, power grid, placement (build/flow)
@@ -228,16 +232,13 @@ PASS from `signoff` is sign-off.
     make abutment        # two abutted copies: seam timing at SS and FF, pins and supplies, DRC at the seam
     make mutant-proofs   # mutants 92, 109, 102 and 18 proved equal to their units (17 minutes with -j 3)
     make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
-    make eco-bench       # revision 1.2: the twelve bench runs on the patched copy (eco-check-model too)
-    make eco-edit eco-route eco-final   # revision 1.2: ECO edit, equivalence, route and base closing stages
-    make eco-own-checks  # revision 1.2: the project's own checks on the ECO block, LEF against release 1.1's
-    make eco-repeat eco-compare   # revision 1.2: a second ECO from the same base, its files compared
+    make model-accuracy  # the model's scores against the determinants of the channel itself
     make lanes4-source   # four-lane macro: its patched copy with vectors at four lanes (build/lanes4/src)
-    make lanes4-ci       # four-lane macro: function checks, reports against the two-lane copy's, layout to
+    make lanes4-ci       # four-lane macro: function checks, reports against the two-lane macro's, layout to
                          # global placement with its checks, --early
     make lanes4-global-route   # four-lane macro: synthesis to global route (build/lanes4/flow)
     make lanes4-units    # four-lane macro: registers by unit on the placed block
-    make bench-data-equal      # two-lane generated files against release 1.2's
+    make bench-data-equal      # the committed vectors against what the generator writes
     make signoff         # everything from a clean checkout, the project's own checks, then signoff
                          # (--record); SIGNOFF_FLAGS=--release applies the release bars instead
 
@@ -254,8 +255,8 @@ PASS from `signoff` is sign-off.
 | `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
 | `flow/` | Tcl flow and its make fragment |
 | `scripts/` | own checks: floorplan, clock tree, cell share, abutment, views, model comparison |
-| `eco/` | revision 1.2: the patch of RTL, testbench, model and generator, and the ECO scripts on the routed block |
+| `eco/` | revision 1.2's ECO on release 1.1's routed block, kept but not built: it runs at `913cd83` (see Closed and open) |
 | `lanes4/` | release 2.0: the four-lane patch and copy, its flow settings, function and layout targets |
-| `signoff/` | sign-off configurations (release 1.1, the ECO and the four-lane macro) and the specification's limits |
+| `signoff/` | sign-off configurations of the two macros, the specification's limits, and revision 1.2's ECO configuration (not built) |
 | `doc/` | plan, interface, design review |
 | `runs/` | run table and run records |
