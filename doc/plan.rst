@@ -510,8 +510,9 @@ that is not, and two candidates of one kind compare as in revision 1.1. With eve
 are all 1 and every choice is unchanged. A report of a mask with no allowed group cannot occur, since 0
 means every rank.
 
-Revision 1.2's ECO: the patch in ``eco/rank`` changes the RTL, the testbench, the model and the case generator. Make applies
-it to a copy under the build folder, regenerates the expected vectors there, and synthesizes the copy
+Revision 1.2's ECO: the patch in ``eco/rank`` changes the RTL, the testbench, the model and the case
+generator. Its make targets (at ``913cd83``) apply it to a copy under the build folder, regenerate the
+expected vectors there, and synthesize the copy
 with the frozen synthesis script. That netlist is the reference of equivalence. The ECO script then
 edits the routed database:
 
