@@ -102,8 +102,13 @@ the changed RTL, and its five bad cases fail. The four-lane copy's model check, 
 four-state simulation, control tests and the compare of its reports with the two-lane macro's (all twelve
 runs equal) pass.
 
-The present form (``b31e0fa``) passes the control tests, the twelve bench runs and ``make bench-bad``; the
-CI run at the end of this record runs every function check of both macros on it.
+The present form (``b31e0fa``) passes the control tests, the twelve bench runs and ``make bench-bad``. Its
+four-state bad case ``merge_valid_reset`` (a merge whose valid flop has no reset) now shows its unknown value
+at the third cycle after release, since the blocked port hides it during reset, and fails with that message.
+``.ci/run`` in a clean clone of ``027a5cd`` with an empty home (``make -j 5 test THREADS=3``) passed in 31 min
+41 s beside a six-thread layout run: both macros' function groups gave the figures above (bench 16 of 16,
+3,454 and 1,746 cycles, mutants 96.7% and 85.0%), and their layouts to global placement with ``--early``
+passed.
 
 Run 29: the two-lane layout
 ---------------------------

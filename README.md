@@ -217,7 +217,8 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, th
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs (-j 5 THREADS=3): unit tests, model accuracy, bench, model check,
+    make test            # what CI runs (-j 5 THREADS=3; 32 minutes in a clean clone of 027a5cd with an empty
+                         # home, beside a six-thread layout run): unit tests, model accuracy, bench, model check,
                          # four-state simulation, sign-off function groups with mutants, flow to global
                          # placement with scan shift and cell checks, --early, for the two-lane macro
                          # and the four-lane macro
