@@ -197,3 +197,14 @@ Run 30: the four-lane layout to global routing
 
 Against run 28 the outline is the same (15 pitches), placement is 0.3 ps better and the global route after repair 0.9 ps
 worse. The clock insertion was not measured on this run.
+
+Run 31: the present port form to global routing
+-----------------------------------------------
+
+``make build/flow/6_1_global_route.odb THREADS=6`` in a clean clone of ``914d7d9``, the present RTL, to
+judge the port form at placement and global route before a full layout:
+
+.. code-block:: text
+
+   placement: cells 102612, utilization 51.0%, setup WNS -0.3 ps, TNS -0.4 ps at SS in func
+   after the tree repair, SS and FF: setup WNS -0.4 ps, TNS -1.0 ps; hold WNS 10.0 ps

@@ -64,3 +64,5 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 29c,2026-12-24,a3e264a,two lanes; one source with the rank restriction; exact QR inner products; port flops from the first synchronizer stage,final after 175 SLVT swaps (sign-off FAIL: crossings alone),102799,14298,52.7,13.6,0,7.5 (FF),0,0,17-revision-1-3.rst
 30a,2026-12-24,9dda27c,four lanes; same source with LANES=4; port flops from the first synchronizer stage,placement,118927,16190,50.4,-0.7,-1.6,not run,not run,not run,17-revision-1-3.rst
 30b,2026-12-24,9dda27c,four lanes; same source with LANES=4; port flops from the first synchronizer stage,global route on one thread and repair (7905 s),,,,-3.4,-6.2,15.3 (FF),0,not run,17-revision-1-3.rst
+31a,2026-12-24,914d7d9,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,placement,102612,13833,51.0,-0.3,-0.4,not run,not run,not run,17-revision-1-3.rst
+31b,2026-12-24,914d7d9,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,clock tree and repair,,,,-0.4,-1.0,10.0 (FF),not run,not run,17-revision-1-3.rst
