@@ -208,3 +208,7 @@ judge the port form at placement and global route before a full layout:
 
    placement: cells 102612, utilization 51.0%, setup WNS -0.3 ps, TNS -0.4 ps at SS in func
    after the tree repair, SS and FF: setup WNS -0.4 ps, TNS -1.0 ps; hold WNS 10.0 ps
+   global route, SS and FF: setup WNS -33.4 ps, TNS -3234.3 ps; hold WNS 0.8 ps, TNS 0.0 ps
+
+The global route before repair is 0.8 ps better in setup than run 29's (-34.2 ps) and 2.0 ps worse in hold.
+Its repair had not ended when the session stopped, so the run ends there.

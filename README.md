@@ -38,7 +38,7 @@ instead, with the same edges, and its layout is not yet run. The handed-off bloc
 | Two-lane function | BENCH PASS; 85% and 70% of mutants; 90% coverage | 16 of 16 items, `report_cycles` 3,454; 96.7% and 85.0%; 100% and 100% | sign-off function groups at `4d0a0a1`, and CI | met |
 | Four-lane function | the same; at most 1,800 cycles a report | 16 of 16 items, 1,746 cycles; 96.7% and 85.0%; 100% and 100% | the function checks of `make lanes4-ci` at `4d0a0a1`, and CI | met |
 | Mutant proofs 92, 109, 102 and 18 on the changed QR | proved equal | all four, and the five bad cases fail | `make mutant-proofs` at `4d0a0a1` | met |
-| Two-lane layout and sign-off of the present RTL | SIGNOFF PASS | run 29 (first port form): setup +13.6 ps, hold +7.5 ps, 0 routing and DRC violations, 27 checks pass, crossings fails; run 31 (present RTL, to global route): placement -0.3 ps, tree repair -0.4 ps and +10.0 ps | `make signoff` | open |
+| Two-lane layout and sign-off of the present RTL | SIGNOFF PASS | run 29 (first port form): setup +13.6 ps, hold +7.5 ps, 0 routing and DRC violations, 27 checks pass, crossings fails; run 31 (present RTL, to global route): placement -0.3 ps, tree repair -0.4 ps and +10.0 ps, global route before repair -33.4 ps (run 29: -34.2 ps), stopped in its repair | `make signoff` | open |
 | Four-lane layout as far as global routing | no overflow | run 30 (first port form): 0 overflow, -3.4 ps and +15.3 ps after repair | `make lanes4-global-route` | met for that form; to be run again on the present RTL |
 
 The ECO of revision 1.2 (`eco/`, `signoff/riverside_csi_rank.toml`) is no longer built: its patches are in
