@@ -348,7 +348,8 @@ testbench.
        the synchronizer's first stage would give the same edges, but a first stage that feeds anything but
        the second breaks the crossing rules (sign-off crossings failed on that form in run 29).
      - Bench run ``test=chain_reset``, which checks every edge of both windows; ``make bench-bad`` fails
-       port flops one edge late on assertion and one edge early on release
+       port flops one edge late on assertion and one edge early on release. Layout: sign-off slack of run 32
+       times the gated ports against their budget (output setup +51.2 ps at SS, ``rpt_out_valid``)
    * - F3
      - The written reason of the shift-mode exceptions on the reset pins said that the pins reach only the
        synchronizers' first stages. Through the test bypass they reach every register's synchronous reset,

@@ -17,9 +17,11 @@ afresh by the project's flow. It mends three faults that both macros share:
   reason that holds.
 
 Run 29 lays out the two-lane macro from a clean clone of ``a3e264a`` at twelve threads, with the first form
-of the port mend; its sign-off failed on that form alone, and the layout of the present form is not yet
-run. Run 30 takes the four-lane macro from a clean clone of ``9dda27c``, with the same first form, through
-global routing, as far as run 28 did.
+of the port mend; its sign-off failed on that form alone. Run 30 takes the four-lane macro from a clean
+clone of ``9dda27c``, with the same first form, through global routing, as far as run 28 did. Run 31 took
+the present form to global routing. Run 32 lays out the present RTL from a clean clone of ``ce7617e`` at
+twelve threads, and the macro gives SIGNOFF PASS with ``--record``. Run 33 takes the four-lane macro of the
+present RTL through global routing.
 
 The QR before and after
 -----------------------
@@ -212,3 +214,126 @@ judge the port form at placement and global route before a full layout:
 
 The global route before repair is 0.8 ps better in setup than run 29's (-34.2 ps) and 2.0 ps worse in hold.
 Its repair had not ended when the session stopped, so the run ends there.
+
+Run 32: the two-lane layout of the present RTL
+----------------------------------------------
+
+The layout picture is ``runs/route.png`` and the congestion map of its global route ``runs/congestion.png``.
+
+``make gds THREADS=12`` in a clean clone of ``ce7617e`` (its RTL, constraints and flow are those of
+``b31e0fa``; later commits changed documents only), then ``make flow-reports THREADS=12``, then ``make -k
+own-checks own-checks-bad THREADS=4`` and ``signoff run signoff/riverside_csi.toml --record`` beside them,
+the parts of ``make signoff``. Beside it, run 33 took the four-lane macro to global routing on three threads.
+
+.. code-block:: text
+
+   synthesized cell area 12463.5 um2, macro area 3559.1 um2, scan flops add 1042.5 um2
+   fewest pitches for 54%: 14 (151.20 x 226.80 um, utilization 46.9%, 50.0% with scan flops)
+   placement: cells 102612, utilization 51.0%, setup WNS -0.3 ps, TNS -0.4 ps at SS in func
+   after the tree repair, SS and FF: setup WNS -0.4 ps, TNS -1.0 ps; hold WNS 10.0 ps
+   global route: 0 overflow (M2 44.2%, M3 48.9%), 2,168 s
+   global route after repair, SS and FF: setup WNS -8.0 ps, TNS -10.0 ps; hold WNS 15.5 ps
+   routing violations after detailed routing: 0 (4,798 s, peak 34.0 GB)
+   routed, extracted, SS and FF: setup WNS -24.5 ps, TNS -39.6 ps; hold WNS 5.6 ps
+   24 endpoints under 10 ps at SS, 130 cells swapped to SLVT, 0 kept for hold
+   func at SS, extracted: setup WNS 11.2 ps; func at FF: hold WNS 5.6 ps; shift and capture at FF: hold WNS 2.8 ps
+
+Placement and the tree repeat run 31 (six threads) to the figure. The worst path at global route ran from
+``est_in_tag[7]`` through three hold buffers into ``u_ingress.out_valid`` (-8.0 ps); after routing and the
+swaps the worst is ``rpt_out_ready`` into the report merge's output word (+11.2 ps at SS). The gated chain
+ports meet their budget with 51.2 ps to spare at SS (sign-off's output setup, ``u_rst_chain.second_stage``
+to ``rpt_out_valid``).
+
+The first sign-off run passed 27 checks and failed ``rtl``:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 5245 s
+           fail registers: 16 of 14582 registers' next states differ from the RTL: g_lane[0].u_lane.u_gram.term[12], ...
+           note: 14 registers of the RTL have no partner: g_lane[1].u_lane.u_gram.value_sixty_five[7], ...
+
+Bits 8:2 of each lane's ``value_sixty_five`` are sign copies of bit 1, and synthesis keeps one register for
+them; the check found no partner for the copies and so failed the gram terms that they feed. Run 29's
+netlist kept the same two registers, and its rtl check passed. ``8f9689e`` lists the copies under
+``[[retimed]]`` with that reason, so that what they feed rests on the check's random runs. ``signoff run
+--only rtl`` on the same build then passed, with 24 of 43,707 compare points on 20,000 random cycles.
+
+With that configuration, a second ``signoff run --record`` on the same build (``-j 8``, 59 minutes) gave:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3533 s
+           note: not a full proof: 24 of 43719 compare points rest on 20000 random cycles (u_qr.u_rsqrt.step_high[10], ...)
+   figures: bench_report_cycles=3454 synth_cells=97100 die_area_um2=34292 core_area_um2=34129 cell_area_um2=14353 wire_length_um=5.7764e+05 power_mw=70.218 period_ns=0.941 setup_slack_ns=0.011169 hold_slack_ns=0.002778 timed_endpoints=87528 exceptions=24 excepted_endpoints=3580 max_delays_ns=15.941
+   SIGNOFF PASS riverside_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the same ``runs/signoff.csv`` as the first run. Mutants: 100% (30 of 30, mutant 7 proved
+equivalent) and 90.0% (18 of 20), the survivors being control mutants 92 and 109, which ``make
+mutant-proofs`` proves equal.
+
+Every own check passed, and each failed on its bad inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 32
+     - Release 1.1 (run 20)
+   * - cells synthesized, placed (taps and filler aside)
+     - 97,100 and 103,495
+     - 95,462 and 101,481
+   * - setup and hold, every mode and corner (sign-off)
+     - +11.2 ps (func, SS) and +2.8 ps (shift and capture, FF); func at FF +5.6 ps
+     - +0.5 ps and +0.6 ps
+   * - clock insertion and skew at SS (``make check-clock``)
+     - 296.1 ps and 76.9 ps (earliest sink the clock pin of ``u_rbuf0``, 219.2 ps)
+     - 303.6 ps and 51.6 ps
+   * - sign-off clocks: skew, port skew, clock slew
+     - 46.6 ps, 26.0 ps, 23.5 ps
+     - 21.0 ps of port skew, 22.3 ps of clock slew
+   * - static IR drop, power at the workload
+     - 1.21% (8.46 mV), 70.2 mW
+     - 1.20%, 70.1 mW
+   * - SLVT share (``make check-cells``)
+     - 2.0% (2,046 of 103,495)
+     - 2.1%
+   * - scan chains (``make scan-shift``)
+     - 2,010 to 2,011 flops on ``core_clk``, 225 on ``apb_clk``, 8 of 8 pass
+     - 1,986 to 1,987 and 217
+   * - hold buffers (``make hold-classes``)
+     - 4,032 (2,084 scan shift, 1,193 SRAM inputs, 384 chain ports, 331 register to register, 40 other)
+     - 3,609
+   * - views against own timing
+     - func 1,322 arcs, worst 0.6 ps; shift 1,336 and capture 1,356 arcs, worst 1.1 ps
+     - 1,322, 1,328 and 1,340 arcs, 0.6 and 0.8 ps
+   * - standalone SDC against the project's, port slack
+     - worst 0.37 ps
+     - worst 1.05 ps
+   * - abutment, SS and FF
+     - setup 140.3 ps (SS), hold 87.2 ps (FF); DRC: no marker within 5 um of the seam beyond one copy's
+     - 285.3 ps and 69.8 ps
+
+The test views gained ten combinational arcs: with ``test_mode`` high the chain reset synchronizer is bypassed,
+so ``chain_rst_n`` reaches the four gated chain ports (307 to 385 ps at SS into 10 fF). The clock skew of
+``make check-clock`` rose from run 29's 54.2 ps to 76.9 ps, within 80 ps, because the R buffer ``u_rbuf0``'s
+clock pin is now reached at 219.2 ps; sign-off's own skew figure is 46.6 ps.
+
+Run 33: the four-lane layout of the present RTL to global routing
+------------------------------------------------------------------
+
+``make lanes4-global-route THREADS=3`` in a clean clone of ``ce7617e`` (global route on one thread), beside
+run 32:
+
+.. code-block:: text
+
+   synthesized cell area 14567.7 um2, macro area 3559.1 um2, scan flops add 1253.5 um2
+   fewest pitches for 54%: 15 (162.00 x 243.00 um, utilization 46.3%, 49.5% with scan flops)
+   placement: cells 118866, utilization 50.4%, setup WNS -0.5 ps, TNS -0.9 ps at SS in func
+   after the tree repair, SS and FF: setup WNS -0.9 ps, TNS -2.2 ps; hold WNS 9.9 ps
+   global route: 0 overflow (M2 44.1%, M3 49.4%), wirelength 880,440 um, 7,984 s
+   global route after repair, SS and FF: setup WNS -1.7 ps, TNS -4.3 ps; hold WNS 15.2 ps
+   capture at FF, global route: hold WNS 15.2 ps
+
+The four-lane macro of the present RTL is thus laid out as far as runs 28 and 30 took it, with no overflow
+and 1.7 ps of setup left at global route (run 30: 3.4 ps). Its detailed routing and sign-off are not run.

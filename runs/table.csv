@@ -66,3 +66,8 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 30b,2026-12-24,9dda27c,four lanes; same source with LANES=4; port flops from the first synchronizer stage,global route on one thread and repair (7905 s),,,,-3.4,-6.2,15.3 (FF),0,not run,17-revision-1-3.rst
 31a,2026-12-24,914d7d9,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,placement,102612,13833,51.0,-0.3,-0.4,not run,not run,not run,17-revision-1-3.rst
 31b,2026-12-24,914d7d9,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,clock tree and repair,,,,-0.4,-1.0,10.0 (FF),not run,not run,17-revision-1-3.rst
+32a,2026-12-24,ce7617e,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,placement,102612,13833,51.0,-0.3,-0.4,not run,not run,not run,17-revision-1-3.rst
+32b,2026-12-25,ce7617e,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,global route after repair,,,,-8.0,-10.0,15.5 (FF),0,not run,17-revision-1-3.rst
+32c,2026-12-25,ce7617e,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,final after 130 SLVT swaps (sign-off PASS with the configuration of 8f9689e),103495,14353,52.9,11.2,0,2.8 (FF),0,0,17-revision-1-3.rst
+33a,2026-12-24,ce7617e,four lanes; same source with LANES=4; ports blocked by the synchronized chain reset,placement,118866,16185,50.4,-0.5,-0.9,not run,not run,not run,17-revision-1-3.rst
+33b,2026-12-25,ce7617e,four lanes; same source with LANES=4; ports blocked by the synchronized chain reset,global route on one thread and repair (7984 s),,,,-1.7,-4.3,15.2 (FF),0,not run,17-revision-1-3.rst

@@ -9,8 +9,8 @@ codebook candidates from R, and chooses rank, wideband PMI and subband PMIs join
 
 ![Routed layout](runs/route.png)
 
-The routed macro of run 20 (release 1.1), 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple and M7
-teal; M8 and M9 straps and cell boundaries in outline. The empty fields are the six SRAMs (two channel
+The routed macro of run 32 (revision 1.3), 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple
+and M7 teal; M8 and M9 straps and cell boundaries in outline. The empty fields are the six SRAMs (two channel
 buffers on the west edge, two R buffers in the middle of the north half, two score buffers on the east
 edge), and the north-east corner is the keep-out. The congestion map of its global route is
 `runs/congestion.png`.
@@ -20,32 +20,59 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 Revision 1.3 builds the two-lane macro from one source: the rank restriction of revision 1.2, which was an
 ECO on release 1.1's block, is in the RTL, bench, model and generator. It mends three faults that both
 macros share: the QR keeps its inner products' precision into the weights (weak channels were off by up to
-1.0 in log2), the chain ports are low from the second `core_clk` edge after `chain_rst_n` falls (the third
-edge moved words while it cleared the stages behind them), and the shift-mode reset exceptions give their
-true reason. Records: `runs/17-revision-1-3.rst`.
+1.0 in log2), the chain ports are low from the second `core_clk` edge after `chain_rst_n` falls and rise no
+earlier than the third after release, and the shift-mode reset exceptions give their true reason.
 
-Revision 1.3 is not signed off. Run 29 laid out an earlier form of the port mend, whose port flops took the
-chain synchronizer's first stage; its sign-off passed 27 checks and failed crossings alone, since a first
-stage may feed only the second. The present form (`b31e0fa`) blocks each port with the synchronized reset
-instead, with the same edges, and its layout is not yet run. The handed-off block stays revision 1.2
-(below). Each figure names the commit or run that made it.
+Revision 1.3 is signed off with `--record`: run 32, one build from a clean clone of `ce7617e` at twelve
+threads (`make gds`, `make flow-reports`, then the own checks and `signoff run`, the parts of `make signoff`),
+judged with the sign-off configuration of `8f9689e`, gave SIGNOFF PASS (28 checks; frozen, antenna, rebuilt,
+levels, faults and record not applicable), and wrote the figures of `runs/signoff.csv`. Every check of our own
+passed and failed on its bad inputs. The run under the release bars (`SIGNOFF_FLAGS=--release`) is not
+finished; see Closed and open. Records: `runs/17-revision-1-3.rst`.
+Each figure below is run 32's unless it names another run or commit.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
 | Weak channel of the review (row F1): exact R and scores | R within its rounding tolerance | `make test-qr`: 18 orthogonal channels, worst 2.00 LSB at 0.66 of its tolerance; rank 1 scores 5,302 and 5,304 against 5,303.1 (the old RTL fails with 89 errors) | QR unit test, at `eaccb39` | met |
 | Scores against the channel's own determinants, from 0.01 of full scale | 0.05 in log2; ranks 3 and 4 within 15 / sigma below 300 LSB | ranks 1 and 2 within 0.018, rank 3 0.031, rank 4 0.056 at sigma 19 LSB (the old model: 0.177 and 1.019) | `make model-accuracy`, fails on scores moved by 0.1 | met |
 | Chain ports in `chain_rst_n` (row F2) | no transfer from the third edge after assertion to the third after release | every edge of both windows checked in `test=chain_reset`; ports one edge late or released one edge early fail | bench, `make bench-bad`, at `b31e0fa` | met |
-| Two-lane function | BENCH PASS; 85% and 70% of mutants; 90% coverage | 16 of 16 items, `report_cycles` 3,454; 96.7% and 85.0%; 100% and 100% | sign-off function groups at `4d0a0a1`, and CI | met |
-| Four-lane function | the same; at most 1,800 cycles a report | 16 of 16 items, 1,746 cycles; 96.7% and 85.0%; 100% and 100% | the function checks of `make lanes4-ci` at `4d0a0a1`, and CI | met |
+| Gated chain ports against their budget | output setup and hold not negative | +51.2 ps (`u_rst_chain.second_stage` to `rpt_out_valid`, func, SS) | sign-off slack | met |
+| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs | sign-off bench | met |
+| Bench on the synthesized and final netlists | BENCH PASS | 24 of 24 items | sign-off gatesim | met |
+| Final netlist against the RTL, register by register | proved equal | 7 of 7 items; 24 of 43,719 compare points rest on 20,000 random cycles, and the gram terms fed by the merged sign copies of `value_sixty_five` on the random runs | sign-off rtl | met |
+| Report time, sustained, two lanes | at most 3,600 cycles | 3,454 cycles | sign-off goal, bench `test=workload` | met |
+| Outline | 151.2 x 226.8 um | 34,292.2 um2 (151.2 x 226.8 um) | sign-off goal | met |
+| Mutants caught | 85% and 70% | 100% (30 of 30, one more proved equivalent) and 90.0% (18 of 20); survivors 92 and 109, proved equal by `make mutant-proofs` | sign-off mutants | met |
+| Coverage, lines and branches | at least 90% | 100% and 100% with 4 listed exclusions | sign-off coverage | met |
+| No control output unknown after reset (R9) | four-state simulation | 0 unknown samples | `make fourstate` | met |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass, 14,301 scan flops (2,010 to 2,011 a `core_clk` chain, 225 on `apb_clk`) | `make scan-shift` | met |
+| Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +11.2 ps (func, SS) after 130 SLVT swaps | sign-off slack | met |
+| Hold, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +2.8 ps (shift and capture, FF), +5.6 ps (func, FF) | sign-off slack | met |
+| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 296.1 ps at `u_qr.u_rsqrt.root_sum[11]`; SRAM clock pins 219.2 to 275.7 ps | `make check-clock`, extracted | met |
+| Clock skew at SS, every sink | at most 80 ps | 76.9 ps, from `u_rbuf0`'s clock pin (219.2 ps) | same | met, 3.1 ps to spare |
+| Registers at ports near the mean clock arrival | sign-off clocks | 26.0 ps of port skew, 23.5 ps of clock slew | sign-off clocks | met |
+| Slew, capacitance, fanout | Liberty's limits | none over, SS, TT and FF | sign-off electrical | met |
+| Routing, DRC, LVS | no violation; kit deck clean; pins on their nets | 0 router violations; 0 DRC errors beyond the stock markers; LVS 7 of 7 | sign-off routing, drc, lvs | met |
+| Static IR drop | at most 2% per rail | 1.21% (8.46 mV, VSS) | sign-off ir | met |
+| Power at the workload | recorded | 70.2 mW, 33.9 mW of it in the SRAMs (typical-only models) | sign-off power | estimate |
+| Liberty views against the macro's own timing | within 10 ps | func at SS, TT and FF: 1,322 arcs, worst 0.6 ps; shift and capture at SS and FF: 1,336 and 1,356 arcs, worst 1.1 ps | `make views views-compare` | met |
+| Standalone SDC against the project's constraints, port slack | within 2 ps (our own limit) | worst 0.37 ps over func, shift and capture at SS and FF | `make views` | met |
+| LEF against the floorplan and the keep-out | outline, pin sides, west and east pins alike, no M1 to M7 in the keep-out | PASS, 8 checks | `make views` | met |
+| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 140.3 ps (SS), worst hold 87.2 ps (FF); 116 of 116 pins, 42 M8 straps, 463 M1 and 463 M2 rails and 80 M6 straps meet; no DRC marker within 5 um of the seam beyond one copy's | `make abutment` | met |
+| Model check | bench outputs equal the reference model | PASS | `make check-model` | met |
+| SLVT share | at most 32% of cells | 2.0% (2,046 of 103,495) | `make check-cells` | met |
+| Utilization | at most 54% at the outline | 50.0% synthesized with scan flops, 52.9% routed | flow, `make check-cells` | met |
+| Hold buffers (review R12) | about 2,400, within the 6,000 budgeted for repair and the tree | 4,032 (2,084 scan shift, 1,193 SRAM inputs, 384 chain ports, 331 register to register, 40 other) | `make hold-classes` | met the budget |
+| Cells | about 100,000 planned with LANES = 2 after the lane rule (first estimate 50,000); at most 150,000 synthesized | 97,100 synthesized, 103,495 routed (taps, filler and decap aside) | sign-off design, placement | met the limit, twice the first estimate |
+| Four-lane function | the same as two lanes; at most 1,800 cycles a report | 16 of 16 items, 1,746 cycles; 96.7% and 85.0%; 100% and 100% | the function checks of `make lanes4-ci` at `4d0a0a1`, and CI | met |
 | Mutant proofs 92, 109, 102 and 18 on the changed QR | proved equal | all four, and the five bad cases fail | `make mutant-proofs` at `4d0a0a1` | met |
-| Two-lane layout and sign-off of the present RTL | SIGNOFF PASS | run 29 (first port form): setup +13.6 ps, hold +7.5 ps, 0 routing and DRC violations, 27 checks pass, crossings fails; run 31 (present RTL, to global route): placement -0.3 ps, tree repair -0.4 ps and +10.0 ps, global route before repair -33.4 ps (run 29: -34.2 ps), stopped in its repair | `make signoff` | open |
-| Four-lane layout as far as global routing | no overflow | run 30 (first port form): 0 overflow, -3.4 ps and +15.3 ps after repair | `make lanes4-global-route` | met for that form; to be run again on the present RTL |
+| Four-lane layout as far as global routing | no overflow | run 33 (`ce7617e`): placement -0.5 ps; 0 overflow; -1.7 ps and +15.2 ps after repair | `make lanes4-global-route` | met as far as before; later stages open |
 
 The ECO of revision 1.2 (`eco/`, `signoff/riverside_csi_rank.toml`) is no longer built: its patches are in
 the source. Its scripts and patches run at `913cd83`, the last commit that builds it, and were released at
 tag `v1.2` (`0c8a16b`).
 
-Revision 1.2, the revision handed off, and release 1.1 are described below as released; the `eco-*` targets
+Revision 1.2 and release 1.1 are described below as released; the `eco-*` targets
 that their tables name run at `913cd83`. Revision 1.2 adds the rank restriction (`CTRL.RANK_ALLOW`, bits 11:8, `ID`
 0x4353_4902) as an ECO on the routed block of release 1.1, with no start cell moved. It is released as tag
 `v1.2`: run 27, one `make signoff THREADS=12` in a fresh clone of `845bbc4` with an empty build folder and
@@ -129,7 +156,7 @@ only default). Every figure in the table below comes from run 20 at `cfe798f`, a
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
-(`doc/design_review.rst`), the integration notes (`doc/integration.rst`, with run 20's figures), the
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`, with run 32's figures), the
 bit-exact model (`model/`) and its accuracy check, the RTL at two lanes, the self-checking testbench with
 the schedule and SRAM request checks and the model check, coverage, the four-state simulation, the
 constraints of the three modes (func, shift and capture), and the flow from synthesis to GDS: scan chains
@@ -144,14 +171,18 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Revision 1.3: the layout and sign-off of the present RTL (`b31e0fa` and later), `make signoff` from a
-  clean checkout and its release run. Run 29 laid out the first form of the port mend and failed crossings
-  alone. In the present form each chain port is its flop ANDed with the synchronized chain reset, one gate
-  more than a flop on a path of the 470 ps budget; its slack is shown only by the next layout. The
-  integration notes keep release 1.1's layout figures until then.
+- Revision 1.3: `signoff run --release` on run 32's build was started and had not finished when these
+  figures were committed, and no `make signoff` has run in one go from a clean checkout of the signed-off
+  commit; run 32 ran its parts by hand in a clean clone.
 - Revision 1.3: `ID` still reads 0x4353_4902, so software cannot tell it from revision 1.2.
-- Release 2.0: the four-lane layout of run 30 (to global routing) has the first form of the port mend; the
-  present RTL is not laid out at four lanes. `make signoff VARIANT=lanes4` is not written.
+- Revision 1.3: the rtl check proves the gram terms of both lanes only over its random runs, since
+  synthesis merges the sign copies of `value_sixty_five` (bits 8:2) into one register and the check finds
+  no partner for them; they are listed under `[[retimed]]` in the sign-off configuration. Run 29's netlist
+  kept the same registers and passed without the entry.
+- Revision 1.3: the clock skew at SS of `make check-clock` is 76.9 ps against 80 ps, set by the early clock
+  pin of the R buffer `u_rbuf0` (219.2 ps); run 29 had 54.2 ps.
+- Release 2.0: the four-lane layout of run 33 (`ce7617e`, the present RTL) reaches global routing with no
+  overflow; `make signoff VARIANT=lanes4` is not written.
 - Accuracy: the draw of `make model-accuracy` starts at 0.01 of full scale; at 0.003 ranks 1 and 2 exceed 0.05
   (plan, Scores), and the rank 3 and 4 bound of 15 / sigma rests on draws of up to 4,500 channels a scale.
 - Release 2.0: the four-lane macro is placed and globally routed only. Detailed routing, extraction, sign-off
