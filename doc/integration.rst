@@ -9,12 +9,13 @@ reports, and leave the westmost copy at its west edge.
 
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
-The notes cover revision 1.3 of the two-lane macro: its ports, registers, resets and test are as written
-here. Its layout is not yet built, so every layout figure (timing, clock, power, abutment, views, scan chain
-lengths) is release 1.1's, from run 20: one ``make signoff`` from a clean checkout of ``cfe798f``, on which
-that macro gives SIGNOFF PASS under the release bars and passes every check of our own
-(``runs/14-release-1-1.rst``), except the few that name another build. Revision 1.3 keeps the outline, pins,
-floorplan and constraints. Pin and strap positions were read from run 20's LEF view.
+The notes cover revision 1.3 of the two-lane macro. Every layout figure (timing, clock, power, abutment,
+views, scan chain lengths) is revision 1.3's, from run 32 (``runs/17-revision-1-3.rst``), except the few
+that name another build. Run 32 is one build of ``ce7617e`` from a clean clone at twelve threads. On it the
+macro gives SIGNOFF PASS with ``--record`` under the sign-off configuration of ``8f9689e``, which differs
+from that of ``ce7617e`` only in listing, as retimed registers, the sign copies that synthesis merges in each
+lane's Gram unit. Every check of our own passes on run 32 and fails on its bad inputs. Pin and strap
+positions were read from run 32's LEF view.
 
 Placement and abutment
 ----------------------
@@ -49,7 +50,7 @@ the outline.
 
 The LEF check of ``make views`` (see Views) fails if any obstruction or pin shape of the abstract lies
 in the keep-out on the cell layers, on M1 to M7 or on the vias V0 to V6, and it lists the supply straps
-that cross it. On run 20 it passed and found 2 ``VDD`` and 2 ``VSS`` straps there, one of
+that cross it. On run 32 it passed and found 2 ``VDD`` and 2 ``VSS`` straps there, one of
 each net on M8 and on M9.
 
 Chain pins
@@ -240,7 +241,7 @@ the deck stops early, a window leaves no readable report, a report names a rule 
 or a marker without coordinates, or the windows declare different rules. The report is
 ``build/abutment/final/drc/report.txt``.
 
-The counts below come from run 20. Sign-off counts every rule in the table among those that stock
+The counts below come from run 32. Sign-off counts every rule in the table among those that stock
 blocks break too.
 
 .. list-table::
@@ -250,24 +251,30 @@ blocks break too.
    * - Rule
      - One copy, both edge strips
      - Pair, seam strip
-   * - GATE.ACTIVE.S.4
-     - 2
-     - 2
    * - LIG.S.4-5
-     - 357
-     - 357
+     - 299
+     - 299
    * - M1.S.2
-     - 385
-     - 385
+     - 330
+     - 330
    * - M1.S.6
-     - 24
-     - 24
+     - 17
+     - 17
+   * - M4.S.3
+     - 3
+     - 3
+   * - M4.S.4
+     - 1
+     - 1
    * - M4.S.5
-     - 80
-     - 80
+     - 50
+     - 50
+   * - M5.S.5
+     - 2
+     - 2
    * - V1.S.4
-     - 74
-     - 74
+     - 64
+     - 64
    * - V2.M3.AUX.2
      - 725
      - 725
@@ -275,24 +282,24 @@ blocks break too.
      - 2,116
      - 2,116
    * - V5.M6.AUX.2
-     - 279
-     - 279
+     - 267
+     - 267
    * - V7.M8.AUX.2
      - 1,644
      - 1,644
    * - Total
-     - 5,686
-     - 5,686
+     - 5,518
+     - 5,518
 
-On run 20 the check passes. Every marker of the pair lies where one copy has the same marker,
-so the seam adds none. The DRC part took 290 s with four jobs (524 s of deck time
-for one copy and 569 s for the pair).
+On run 32 the check passes. Every marker of the pair lies where one copy has the same marker,
+so the seam adds none. The DRC part took 569 s with four jobs (1,196 s of deck time
+for one copy and 941 s for the pair).
 
 ``make abutment-bad`` moves the east copy by one site (0.054 um) in each direction. One site apart, the
 pair breaks M8.S.7, M8.S.8 and GATE.S.1 at the seam (103 markers that one copy does
-not have). One site closer, the deck finds no marker at all, since the overlapping cells at the
-seam are tap cells whose shapes fall on each other's grid. That case fails on the overlapping cell outlines
-alone. The two cases add about 7.5 minutes to ``make abutment-bad``.
+not have). One site closer, the deck finds no marker that one copy does not have, since the overlapping
+cells at the seam are tap cells whose shapes fall on each other's grid. That case fails on the overlapping
+cell outlines alone. The two cases add about 21 minutes to ``make abutment-bad`` (621 s and 651 s).
 
 Clocks and port budgets
 -----------------------
@@ -363,35 +370,35 @@ tree path arcs, early and late.
      - Specification
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - SS
-     - 256.6 ps (sign-off)
+     - 254.3 ps (sign-off)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - TT
-     - 206.0 ps (sign-off)
+     - 203.8 ps (sign-off)
      -
    * - ``core_clk`` insertion, mean register arrival (latency at the top)
      - FF
-     - 180.5 ps (sign-off)
+     - 178.5 ps (sign-off)
      -
    * - ``core_clk`` insertion, latest sink, SRAM clock pins included
      - SS
-     - 303.6 ps (``make check-clock``)
+     - 296.1 ps (``make check-clock``)
      - at most 350 ps
    * - ``core_clk`` skew over every sink, SRAM clock pins included
      - SS
-     - 51.6 ps (``make check-clock``)
+     - 76.9 ps (``make check-clock``)
      - at most 80 ps
    * - ``apb_clk`` insertion, mean register arrival
      - SS
-     - 86.9 ps (sign-off)
+     - 87.7 ps (sign-off)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - TT
-     - 67.6 ps (sign-off)
+     - 68.3 ps (sign-off)
      -
    * - ``apb_clk`` insertion, mean register arrival
      - FF
-     - 58.1 ps (sign-off)
+     - 58.6 ps (sign-off)
      -
 
 Seam timing
@@ -410,16 +417,16 @@ OCV. One ``core_clk`` net feeds both copies with no cell between them.
      - Worst slack
    * - setup
      - SS
-     - 285.3 ps
+     - 140.3 ps
    * - hold
      - SS
-     - 148.7 ps
+     - 172.6 ps
    * - setup
      - FF
-     - 566.9 ps
+     - 469.0 ps
    * - hold
      - FF
-     - 69.8 ps
+     - 87.2 ps
 
 Skew between the ``core_clk`` pins of two neighbours comes out of these slacks, setup in one direction and
 hold in the other. The chip's tree must therefore keep that skew below the smallest slack in the table at
@@ -547,7 +554,7 @@ which ``flow/pdn.tcl`` draws at the strap pitch of 10.8 um with a width of 0.8 u
 (half a pitch less the width) and an offset of 2.3 um from the core's origin. ``VSS`` comes first and
 ``VDD`` half a pitch later. The core starts 0.54 um above the die's south edge, so the M8 offsets from the
 die differ from the M9 offsets. The positions below are strap centres from the macro's origin, read from
-run 20's LEF, with ``k`` counting from 0.
+run 32's LEF, with ``k`` counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -597,13 +604,13 @@ parasitics, and computes the static drop of each net from its M9 pins down to th
    * - Figure
      - Value
    * - Power on the workload, one copy (estimate)
-     - 70.1 mW, 33.9 mW of it in the SRAMs (sign-off)
+     - 70.2 mW, 33.9 mW of it in the SRAMs (sign-off)
    * - Static IR drop inside the macro, worst net, in % of the supply (estimate)
-     - 1.20% on VSS, 1.19% on VDD (sign-off)
+     - 1.21% on VSS, 1.19% on VDD (sign-off)
    * - Static IR drop inside the macro, worst net, in mV (estimate)
-     - 8.4 mV (sign-off)
+     - 8.5 mV (sign-off)
    * - Left to the chip's grid, 2% less the macro's drop
-     - 0.80%
+     - 0.79%
 
 The specification allows 2% per rail from the supply to the cells. The drop of the chip's grid, from its
 supply to the M9 straps of each copy, adds to the macro's own, so the chip's grid may drop at most the
@@ -617,7 +624,7 @@ and SRAM contents are not scanned. The flow stitches the chains by placement, an
 stitches the ``core_clk`` chains again by clock leaf. That second stitch cuts the same flops into equal runs,
 each closed by its chain's last flop from placement, so it keeps the lengths. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. The lengths below, in flops, and the inversion between input and output
-are those that ``make scan-shift`` traced in run 20's final netlist.
+are those that ``make scan-shift`` traced in run 32's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -629,41 +636,41 @@ are those that ``make scan-shift`` traced in run 20's final netlist.
      - Inverting
    * - 0
      - ``core_clk``
-     - 1,986
+     - 2,010
      - no
    * - 1
      - ``core_clk``
-     - 1,986
-     - no
+     - 2,011
+     - yes
    * - 2
      - ``core_clk``
-     - 1,986
-     - no
+     - 2,011
+     - yes
    * - 3
      - ``core_clk``
-     - 1,987
+     - 2,011
      - yes
    * - 4
      - ``core_clk``
-     - 1,986
-     - no
+     - 2,011
+     - yes
    * - 5
      - ``core_clk``
-     - 1,986
-     - no
+     - 2,011
+     - yes
    * - 6
      - ``core_clk``
-     - 1,987
+     - 2,011
      - yes
    * - 7
      - ``apb_clk``
-     - 217
+     - 225
      - yes
 
 In shift, ``test_mode`` and ``scan_en`` are high, the reset pins are held inactive (high), and both clocks run
 at 10 ns (100 MHz). ``test_mode`` opens every clock gate and bypasses the reset synchronizers. Every port
 carries 3 ns outside on each side of the 10 ns period. A full load of the longest chain takes
-1,987 cycles, 19.87 us at 100 MHz.
+2,011 cycles, 20.11 us at 100 MHz.
 
 In capture, ``test_mode`` is high and ``scan_en`` low, with the same clocks and port budgets. Every flop
 takes its functional input, the clock gates stay open, and the reset pins drive the synchronous resets
@@ -685,16 +692,16 @@ the flow's chain list, and shifts a pattern through all eight chains in simulati
    * - Scan shift simulation on the final database, chains that pass, of 8
      - 8
    * - Setup and hold in shift at SS and FF, worst slack
-     - setup +5,909 ps at SS, hold +0.6 ps at FF (sign-off)
+     - setup +3,318 ps at SS, hold +2.8 ps at FF (sign-off)
    * - Setup and hold in capture at SS and FF, worst slack
-     - setup +6,105 ps at SS, hold +0.6 ps at FF (sign-off)
+     - setup +3,560 ps at SS, hold +2.8 ps at FF (sign-off)
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final database into ``build/views`` and checks them. Each
 check is also seen to fail on bad inputs (``make views-bad``). The figures in this section come from
-run 20, except those that name the build of ``8aa8374``, whose flow was that of release 1.0.
+run 32, except those that name the build of ``8aa8374``, whose flow was that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -749,15 +756,15 @@ run 20, except those that name the build of ``8aa8374``, whose flow was that of 
    * - Functional Liberty against the macro's own timing, worst difference at SS, TT and FF
      - 0.6 ps over 1,322 arcs a corner, early and late
    * - Shift Liberty against the macro's own timing in shift, worst difference at SS and FF
-     - 0.8 ps over 1,328 arcs a corner, early and late
+     - 1.1 ps over 1,336 arcs a corner, early and late
    * - Capture Liberty against the macro's own timing in capture, worst difference at SS and FF
-     - 0.8 ps over 1,340 arcs a corner, early and late
+     - 1.1 ps over 1,356 arcs a corner, early and late
    * - LEF check
      - PASS, 8 checks
    * - SDC load check, func, shift and capture
      - PASS for all three
    * - Port slack of the standalone SDC against the project's constraints, worst difference
-     - 1.05 ps (shift and capture, SS, hold), every mode and corner in the table below
+     - 0.37 ps (shift and capture, FF, setup), every mode and corner in the table below
 
 Each corner has two Liberty views. ``riverside_csi_CORNER.lib`` is OpenROAD's ``write_timing_model``
 output, whose clock-to-output and combinational arcs carry the latest delay to each port.
@@ -766,7 +773,7 @@ delay, and the top reads it as the corner's library for min delays (``read_liber
 early library set in other timers). Neither view carries derates, so the top derates the block as a cell.
 We keep two files because ``write_timing_model`` writes one delay per arc and OpenSTA ignores a second
 timing group on the same arc. The earliest and latest registers behind one port differ by up to
-107.7 ps at SS, at ``apb_pready``, far more than a cell derate covers.
+215.4 ps at SS, at ``est_in_ready``, far more than a cell derate covers.
 
 Test-mode views
 ~~~~~~~~~~~~~~~
@@ -793,9 +800,11 @@ clock, hold the gates' test enable pins low and leave their enable pins free, as
 clock then passes each gate by the gate's own arcs, as it does in the circuit when the gate is held open.
 ``test_mode`` stays high everywhere else, so the reset synchronizers are bypassed as in the mode. In the
 capture views the reset pins therefore have setup and hold arcs. In both test modes ``apb_rst_n`` reaches
-``apb_pready`` through a combinational arc (162.0 ps rising and 172.1 ps falling at
-SS with 10 fF). The capture early views move that arc to its shortest delay (152.8 ps and
-157.8 ps). In shift the reset pins have no hold check, so there it keeps its late delay.
+``apb_pready`` through a combinational arc (228.4 ps rising and 245.9 ps falling at SS with 10 fF), and
+``chain_rst_n`` reaches the four chain ports that it blocks (``est_in_ready``, ``rpt_in_ready``,
+``est_out_valid`` and ``rpt_out_valid``) in 307.2 to 385.3 ps. The capture early views move these arcs to
+their shortest delays (216.3 ps and 230.3 ps at ``apb_pready``, 287.0 to 364.3 ps at the chain ports). In
+shift the reset pins have no hold check, so there the arcs keep their late delays.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -816,7 +825,7 @@ the register that each budget counts from, which moves the slack by its arrival 
 it shares with the port's register. Setup is compared at the 330 ports that each mode times (the clocks,
 ``test_mode``, ``scan_en`` and the two unconnected ``apb_paddr`` bits aside), and hold at those of them
 with a hold check, 327 in func and shift and 330 in capture, where the reset pins have one. An earlier,
-one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 20.
+one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives run 32.
 
 .. list-table::
    :header-rows: 1
@@ -828,28 +837,28 @@ one-off comparison on run 09 gave 0.4 ps at SS and 0.8 ps at FF. The table gives
      - Worst hold difference, standalone less project
    * - func
      - SS
-     - +0.56 ps (``est_in_data[11``)]
-     - -0.97 ps (``est_out_data[10``)]
+     - +0.07 ps (``apb_paddr[5]``)
+     - +0.10 ps (``apb_paddr[3]``)
    * - func
      - FF
-     - -0.08 ps (``est_in_data[0``)]
-     - -0.18 ps (``est_in_data[15``)]
+     - +0.00 ps (``apb_paddr[4]``)
+     - -0.03 ps (``apb_prdata[16]``)
    * - shift
      - SS
-     - +0.59 ps (``est_in_data[26``)]
-     - -1.05 ps (``est_out_data[12``)]
+     - -0.29 ps (``est_out_data[17]``)
+     - +0.36 ps (``est_in_data[0]``)
    * - shift
      - FF
-     - +0.76 ps (``est_in_data[19``)]
-     - -0.24 ps (``est_out_data[11``)]
+     - +0.37 ps (``est_in_data[11]``)
+     - -0.30 ps (``est_out_tag[1]``)
    * - capture
      - SS
-     - +0.59 ps (``est_in_data[26``)]
-     - -1.05 ps (``est_out_data[12``)]
+     - -0.29 ps (``est_out_data[17]``)
+     - +0.36 ps (``est_in_data[0]``)
    * - capture
      - FF
-     - +0.76 ps (``est_in_data[19``)]
-     - -0.24 ps (``est_out_data[11``)]
+     - +0.37 ps (``est_in_data[11]``)
+     - -0.30 ps (``est_out_tag[1]``)
 
 The test-mode files keep the gated clock at the gate outputs, as the project's constraints define it. In
 OpenSTA that clock has no insertion up to the gate on a rising edge, so both files clock the gated registers
@@ -869,8 +878,8 @@ Not covered
   The score buffers of one copy end 0.074 um short of its east edge and the channel buffers of the copy to
   the east sit on its west edge, so the chip's DRC of the array is the first check of the SRAMs' own metal
   across the seam.
-- The kit's deck finds no marker when the east copy overlaps the west copy by one site. The
-  abutment DRC catches that case on the cell outlines alone.
+- The kit's deck finds no marker beyond one copy's when the east copy overlaps the west copy by one site.
+  The abutment DRC catches that case on the cell outlines alone.
 - The abutment geometry check does not read vias at the side edges.
 - The abutment check times two copies. The ends of the four-copy array are tied or connected to the modem
   and are timed at the top.
