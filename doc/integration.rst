@@ -10,12 +10,12 @@ reports, and leave the westmost copy at its west edge.
 The ports, report words and registers are specified in the interface note, and the function, floorplan and
 clocking in the plan. We give here what the chip team needs to place, time, power and test the four copies.
 The notes cover revision 1.3 of the two-lane macro. Every layout figure (timing, clock, power, abutment,
-views, scan chain lengths) is revision 1.3's, from run 32 (``runs/17-revision-1-3.rst``), except the few
-that name another build. Run 32 is one build of ``ce7617e`` from a clean clone at twelve threads. On it the
-macro gives SIGNOFF PASS with ``--record`` under the sign-off configuration of ``8f9689e``, which differs
-from that of ``ce7617e`` only in listing, as retimed registers, the sign copies that synthesis merges in each
-lane's Gram unit. Every check of our own passes on run 32 and fails on its bad inputs. Pin and strap
-positions were read from run 32's LEF view.
+views, scan chain lengths) is revision 1.3's, from run 32 (``runs/17-revision-1-3.rst``), except the few that
+name another build. Run 32 is one build of ``ce7617e`` from a clean clone at twelve threads. On it the macro
+gives SIGNOFF PASS with ``--record`` under the sign-off configuration of ``8f9689e``, which differs from that
+of ``ce7617e`` only in listing, as retimed registers, the sign copies that synthesis merges in each lane's
+Gram unit, and SIGNOFF PASS under the release bars against the committed record. Every check of our own passes
+on run 32 and fails on its bad inputs. Pin and strap positions were read from run 32's LEF view.
 
 Placement and abutment
 ----------------------

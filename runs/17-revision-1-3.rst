@@ -267,7 +267,10 @@ With that configuration, a second ``signoff run --record`` on the same build (``
    figures: bench_report_cycles=3454 synth_cells=97100 die_area_um2=34292 core_area_um2=34129 cell_area_um2=14353 wire_length_um=5.7764e+05 power_mw=70.218 period_ns=0.941 setup_slack_ns=0.011169 hold_slack_ns=0.002778 timed_endpoints=87528 exceptions=24 excepted_endpoints=3580 max_delays_ns=15.941
    SIGNOFF PASS riverside_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It wrote the same ``runs/signoff.csv`` as the first run. Mutants: 100% (30 of 30, mutant 7 proved
+It wrote the same ``runs/signoff.csv`` as the first run, committed as ``324e0b4``. ``signoff run
+--release`` on the same build, in the clone moved to ``324e0b4`` (``-j 10``, 44 minutes), compared the figures
+with that record and gave ``SIGNOFF PASS riverside_csi: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. Mutants: 100% (30 of 30, mutant 7 proved
 equivalent) and 90.0% (18 of 20), the survivors being control mutants 92 and 109, which ``make
 mutant-proofs`` proves equal.
 

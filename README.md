@@ -27,8 +27,9 @@ Revision 1.3 is signed off with `--record`: run 32, one build from a clean clone
 threads (`make gds`, `make flow-reports`, then the own checks and `signoff run`, the parts of `make signoff`),
 judged with the sign-off configuration of `8f9689e`, gave SIGNOFF PASS (28 checks; frozen, antenna, rebuilt,
 levels, faults and record not applicable), and wrote the figures of `runs/signoff.csv`. Every check of our own
-passed and failed on its bad inputs. The run under the release bars (`SIGNOFF_FLAGS=--release`) is not
-finished; see Closed and open. Records: `runs/17-revision-1-3.rst`.
+passed and failed on its bad inputs. `signoff run --release` on the same build, at `324e0b4` with the
+committed record, gave SIGNOFF PASS under the release bars (29 checks, the record among them). Records:
+`runs/17-revision-1-3.rst`.
 Each figure below is run 32's unless it names another run or commit.
 
 | Target | Specification | Measured | Check | State |
@@ -171,9 +172,9 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Revision 1.3: `signoff run --release` on run 32's build was started and had not finished when these
-  figures were committed, and no `make signoff` has run in one go from a clean checkout of the signed-off
-  commit; run 32 ran its parts by hand in a clean clone.
+- Revision 1.3: no `make signoff` has run in one go from a clean checkout of the signed-off commit; run 32
+  ran its parts by hand in a clean clone of `ce7617e`, and its sign-off configuration and record are those
+  of `8f9689e` and `324e0b4`.
 - Revision 1.3: `ID` still reads 0x4353_4902, so software cannot tell it from revision 1.2.
 - Revision 1.3: the rtl check proves the gram terms of both lanes only over its random runs, since
   synthesis merges the sign copies of `value_sixty_five` (bits 8:2) into one register and the check finds
