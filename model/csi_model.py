@@ -53,9 +53,6 @@ RSQRT_SEED = rsqrt_table()
 RECIP_SEED = recip_table()
 LOG2_FRACTION = log2_table()
 
-SQRT_HALF = 23170  # round(2**15 / sqrt(2))
-
-
 # RECIPROCAL SQUARE ROOT (QR)
 
 def rsqrt(value):
@@ -172,35 +169,10 @@ def r_full(entries):
     return matrix
 
 
-# SUBBAND GRAM BASE
-
-PRODUCT_SHIFT = 16
-GRAM_ROUND = 4
-
-
-def rotate(value, turns):
-    """Multiply by exp(j*pi*turns/4); odd turns go through the one constant."""
-    re, im = value
-    turns %= 8
-    quarter = turns >> 1
-    for _ in range(quarter):
-        re, im = -im, re
-    if turns & 1:
-        re, im = rnd((re - im) * SQRT_HALF, 15), rnd((re + im) * SQRT_HALF, 15)
-    return re, im
-
-
-def conj(value):
-    return value[0], -value[1]
-
+# COMPLEX INTEGERS
 
 def cmul(a, b):
     return a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0]
-
-
-def cmul_rnd(a, b, shift):
-    product = cmul(a, b)
-    return rnd(product[0], shift), rnd(product[1], shift)
 
 
 def csub(a, b):
@@ -215,37 +187,44 @@ def cneg(a):
     return -a[0], -a[1]
 
 
-def shift_round(value, shift):
-    """Right shift with rounding for shift > 0, exact left shift otherwise."""
-    if shift > 0:
-        return rnd(value, shift)
-    return value << (-shift)
+def quarter(value, turns):
+    """Multiply by j**turns: swaps and negations only."""
+    re, im = value
+    for _ in range(turns % 4):
+        re, im = -im, re
+    return re, im
 
 
-def gram_upper(columns_left, columns_right, size):
-    """Entries on and above the diagonal of X^H Y for upper-triangular X and Y given by rows."""
-    result = {}
-    for i in range(size):
-        for k in range(i, size):
-            total = (0, 0)
-            for j in range(size):
-                total = cadd(total, cmul(conj(columns_left[j][i]), columns_right[j][k]))
-            result[(i, k)] = total
-    return result
+def eighth_back(value):
+    """Multiply by exp(-j pi / 4) with the one constant, rounded to the LSB of the input."""
+    re, im = value
+    return rnd((re + im) * ROTATE_CONSTANT, 17), rnd((im - re) * ROTATE_CONSTANT, 17)
 
 
-def normalize(upper, bits):
-    """Block shift that puts the largest diagonal entry just below 2**bits."""
-    largest = max(upper[(i, i)][0] for i in range(4))
-    exponent = bitlen(largest) - bits
-    return {key: (shift_round(re, exponent), shift_round(im, exponent)) for key, (re, im) in upper.items()}, exponent
+ROTATE_CONSTANT = 92682  # round(2**17 / sqrt(2))
 
 
-def adjugate_r(r):
-    """Adjugate det(R) R^-1 of the upper-triangular R, with a rounding after each product."""
+# SUBBAND BASE
+
+ADJUGATE_BITS = 15       # adjugate components lie below 2**15 after its exponent
+LANE_R_BITS = 13         # R for the lanes: components within 2**13 after its own exponent
+TURNED_R = [(0, 1), (0, 3), (1, 1), (1, 3), (2, 3)]
+TURNED_ADJUGATE = [(1, 1), (1, 2), (1, 3), (3, 3)]
+
+
+def ones(value):
+    """The value, or its complement when negative: its bit length is that of the two's complement field."""
+    return value if value >= 0 else ~value
+
+
+def adjugate(r):
+    """Adjugate det(R) R^-1 of the upper-triangular R, exact, from its 2x2 minors."""
     def triple(a, b, c):
-        return cmul_rnd(cmul_rnd(a, b, PRODUCT_SHIFT), c, PRODUCT_SHIFT)
+        return cmul(cmul(a, b), c)
 
+    minor_0112 = csub(cmul(r[0][1], r[1][2]), cmul(r[0][2], r[1][1]))
+    minor_0113 = csub(cmul(r[0][1], r[1][3]), cmul(r[0][3], r[1][1]))
+    minor_1223 = csub(cmul(r[1][2], r[2][3]), cmul(r[1][3], r[2][2]))
     adj = [[(0, 0)] * 4 for _ in range(4)]
     adj[0][0] = triple(r[1][1], r[2][2], r[3][3])
     adj[1][1] = triple(r[0][0], r[2][2], r[3][3])
@@ -254,48 +233,85 @@ def adjugate_r(r):
     adj[0][1] = cneg(triple(r[0][1], r[2][2], r[3][3]))
     adj[1][2] = cneg(triple(r[0][0], r[1][2], r[3][3]))
     adj[2][3] = cneg(triple(r[0][0], r[1][1], r[2][3]))
-    adj[0][2] = csub(triple(r[0][1], r[1][2], r[3][3]), triple(r[0][2], r[1][1], r[3][3]))
-    adj[1][3] = csub(triple(r[0][0], r[1][2], r[2][3]), triple(r[0][0], r[1][3], r[2][2]))
-    adj[0][3] = csub(cadd(triple(r[0][1], r[1][3], r[2][2]), triple(r[0][2], r[1][1], r[2][3])),
-                     cadd(triple(r[0][1], r[1][2], r[2][3]), triple(r[0][3], r[1][1], r[2][2])))
+    adj[0][2] = cmul(minor_0112, r[3][3])
+    adj[1][3] = cmul(minor_1223, r[0][0])
+    adj[0][3] = csub(cmul(minor_0113, r[2][2]), cmul(minor_0112, r[2][3]))
     return adj
 
 
 def subband_base(r_entries):
-    """What every lane needs of a subband: M = R^H R and adj(M), normalized, and the rank 4 score.
+    """What every lane needs of a subband.
 
-    gram:     upper entries of M, 17 bits, with M = gram * 2**gram_exponent in Q.30
-    adjugate: upper entries of adj(M) = adj(R) adj(R)^H, 17 bits, value * 2**adjugate_exponent in Q.90
-    rank4:    lg of det(W^H M W) = 256 |det R|^2 in Q.120, before the offset
+    r:                  R for the lanes, rounded by one exponent so that every component lies within 2**13;
+                        R = r * 2**r_exponent
+    adjugate:           adj(R), exact and then rounded by one exponent so that every component lies within
+                        2**15; adj(R) = adjugate * 2**adjugate_exponent in Q.45
+    rank4:              lg of 256 |det R|^2 in Q.120, before the offset
+    turned_r:           exp(j pi / 4) R for the entries of columns 1 and 3 (01, 03, 11, 13, 23), rounded once,
+                        as the lanes' R
+    turned_adjugate:    exp(-j pi / 4) times the rounded adjugate entries 11, 12, 13 and 33, rounded
     """
     r = r_full(r_entries)
-    largest = max(max(abs(re), abs(im)) for re, im in r_entries)
-    if largest == 0:
-        zero = {(i, k): (0, 0) for i in range(4) for k in range(i, 4)}
-        return {"gram": zero, "gram_exponent": 0, "adjugate": dict(zero), "adjugate_exponent": 0, "rank4": 0}
-    scale = bitlen(largest) - 16
-    rn = [[(shift_round(re, scale), shift_round(im, scale)) for re, im in row] for row in r]
-    gram, gram_shift = normalize(gram_upper(rn, rn, 4), 15)
-    adj = adjugate_r(rn)
-    adjugate_exact = {}
-    for i in range(4):
-        for k in range(i, 4):
-            total = (0, 0)
-            for j in range(4):
-                total = cadd(total, cmul(adj[i][j], conj(adj[k][j])))
-            adjugate_exact[(i, k)] = total
-    adjugate, adjugate_shift = normalize(adjugate_exact, 15)
+    exact = adjugate(r)
+    upper = [(i, k) for i in range(4) for k in range(i, 4)]
+    spread = 0
+    for i, k in upper:
+        spread |= ones(exact[i][k][0]) | ones(exact[i][k][1])
+    exponent = max(0, bitlen(spread) - ADJUGATE_BITS)
+    rounded = [[(0, 0)] * 4 for _ in range(4)]
+    for i, k in upper:
+        rounded[i][k] = (rnd(exact[i][k][0], exponent), rnd(exact[i][k][1], exponent))
     diagonal = [r[k][k][0] * r[k][k][0] + r[k][k][1] * r[k][k][1] for k in range(4)]
     if min(diagonal) == 0:
         rank4 = 0
     else:
         rank4 = 8 * 256 + sum(lg(value, 0) for value in diagonal)
-    return {"gram": gram, "gram_exponent": gram_shift + 2 * scale,
-            "adjugate": adjugate, "adjugate_exponent": adjugate_shift + 6 * scale + 2 * PRODUCT_SHIFT * 2,
-            "rank4": rank4}
+    spread = 0
+    for re, im in r_entries:
+        spread |= ones(re) | ones(im)
+    r_exponent = max(0, bitlen(spread) - LANE_R_BITS)
+    lane_r = [[(rnd(re, r_exponent), rnd(im, r_exponent)) for re, im in row] for row in r]
+    turned_r = [(rnd((r[i][k][0] - r[i][k][1]) * ROTATE_CONSTANT, 17 + r_exponent),
+                 rnd((r[i][k][0] + r[i][k][1]) * ROTATE_CONSTANT, 17 + r_exponent)) for i, k in TURNED_R]
+    turned_adjugate = [eighth_back(rounded[i][k]) for i, k in TURNED_ADJUGATE]
+    return {"r": lane_r, "r_exponent": r_exponent, "adjugate": rounded, "adjugate_exponent": exponent,
+            "rank4": rank4, "turned_r": turned_r, "turned_adjugate": turned_adjugate}
+
+
+BASE_BITS = 950
+
+
+def base_word(base):
+    """The base as the lanes receive it, fields from bit 0: R's ten entries (15-bit parts, real part low), the
+    ten adjugate entries (17-bit parts) from bit 300, the adjugate exponent at 640, rank 4 at 646, R's exponent
+    at 662, the turned R entries (15-bit parts) from 664 and the turned adjugate entries (17-bit parts) from
+    814."""
+    order = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3)]
+
+    def field(value, bits):
+        re, im = value
+        assert -(1 << (bits - 1)) <= re < (1 << (bits - 1)) and -(1 << (bits - 1)) <= im < (1 << (bits - 1))
+        mask = (1 << bits) - 1
+        return (re & mask) | ((im & mask) << bits)
+
+    word = 0
+    for index, (i, k) in enumerate(order):
+        word |= field(base["r"][i][k], 15) << (30 * index)
+        word |= field(base["adjugate"][i][k], 17) << (300 + 34 * index)
+    assert 0 <= base["adjugate_exponent"] < 64 and 0 <= base["rank4"] < (1 << 16) and 0 <= base["r_exponent"] < 4
+    word |= (base["adjugate_exponent"] << 640) | (base["rank4"] << 646) | (base["r_exponent"] << 662)
+    for index, value in enumerate(base["turned_r"]):
+        word |= field(value, 15) << (664 + 30 * index)
+    for index, value in enumerate(base["turned_adjugate"]):
+        word |= field(value, 17) << (814 + 34 * index)
+    return word
 
 
 # SCORING LANES
+
+MAGNITUDE_BITS = 9       # components within 2**9 before they are squared
+PRODUCT_BITS = 9         # mantissas within 2**9 before a product
+
 
 def chain_turns(beam, phase):
     """Eighth-turn phases of the chain's base column [1, u, phi, phi u]."""
@@ -305,29 +321,29 @@ def chain_turns(beam, phase):
 SIGNS = {"c1": (1, 1, 1, 1), "c3": (1, 1, -1, -1), "c2": (1, -1, 1, -1), "c4": (1, -1, -1, 1)}
 
 
-def rotated(upper, turns):
-    """Entries above the diagonal turned by the chain's phases: N_ik = exp(j pi (t_k - t_i) / 4) M_ik."""
-    result = {}
-    for i in range(4):
-        for k in range(i + 1, 4):
-            result[(i, k)] = rotate(upper[(i, k)], turns[k] - turns[i])
-    return result
+def magnitude(value):
+    """|value|^2 as (mantissa, exponent): both parts shifted, with rounding, to lie within 2**9."""
+    shift = max(0, bitlen(ones(value[0]) | ones(value[1])) - MAGNITUDE_BITS)
+    re = rnd(value[0], shift)
+    im = rnd(value[1], shift)
+    return re * re + im * im, 2 * shift
 
 
-def quadratic(upper, turned, left, right):
-    """c_left^H M c_right from the diagonal and the turned entries, exact."""
-    sa = SIGNS[left]
-    sb = SIGNS[right]
-    re = sum(sa[i] * sb[i] * upper[(i, i)][0] for i in range(4))
-    im = 0
-    for i in range(4):
-        for k in range(i + 1, 4):
-            nr, ni = turned[(i, k)]
-            forward = sa[i] * sb[k]
-            backward = sa[k] * sb[i]
-            re += (forward + backward) * nr
-            im += (forward - backward) * ni
-    return re, im
+def fadd(a, b):
+    """Sum of two non-negative floats, each truncated to the larger exponent."""
+    exponent = max(a[1], b[1])
+    return (a[0] >> (exponent - a[1])) + (b[0] >> (exponent - b[1])), exponent
+
+
+def fmul(a, b):
+    """Product of two non-negative floats, each mantissa first rounded to lie within 2**9."""
+    def cut(value):
+        shift = max(0, bitlen(value[0]) - PRODUCT_BITS)
+        return rnd(value[0], shift), value[1] + shift
+
+    mantissa_a, exponent_a = cut(a)
+    mantissa_b, exponent_b = cut(b)
+    return mantissa_a * mantissa_b, exponent_a + exponent_b
 
 
 def lg(value, exponent):
@@ -344,28 +360,79 @@ def lg(value, exponent):
 
 def chain_logs(base, beam, phase):
     """lg of the Gram determinants of the chain's six candidates, before offsets, in the order
-    rank 1 {c1}, rank 1 {c3}, rank 2 {c1, c3}, rank 2 {c1, c4}, rank 3, rank 4."""
-    em = base["gram_exponent"]
-    turns = chain_turns(beam, phase)
-    gram = base["gram"]
-    turned = rotated(gram, turns)
-    g11 = quadratic(gram, turned, "c1", "c1")[0]
-    g33 = quadratic(gram, turned, "c3", "c3")[0]
-    g44 = quadratic(gram, turned, "c4", "c4")[0]
-    g13 = quadratic(gram, turned, "c1", "c3")
-    g14 = quadratic(gram, turned, "c1", "c4")
-    r11 = rnd(g11, GRAM_ROUND)
-    r33 = rnd(g33, GRAM_ROUND)
-    r44 = rnd(g44, GRAM_ROUND)
-    r13 = (rnd(g13[0], GRAM_ROUND), rnd(g13[1], GRAM_ROUND))
-    r14 = (rnd(g14[0], GRAM_ROUND), rnd(g14[1], GRAM_ROUND))
-    det13 = r11 * r33 - (r13[0] * r13[0] + r13[1] * r13[1])
-    det14 = r11 * r44 - (r14[0] * r14[0] + r14[1] * r14[1])
-    adjugate = base["adjugate"]
-    complement = quadratic(adjugate, rotated(adjugate, turns), "c4", "c4")[0]
-    return [lg(g11, em), lg(g33, em),
-            lg(det13, 2 * em + 2 * GRAM_ROUND), lg(det14, 2 * em + 2 * GRAM_ROUND),
-            lg(complement, base["adjugate_exponent"] + 4), base["rank4"]]
+    rank 1 {c1}, rank 1 {c3}, rank 2 {c1, c3}, rank 2 {c1, c4}, rank 3, rank 4.
+
+    A = R W is formed column by column from R's entries turned by the chain's phases, so it carries R's own
+    precision whatever the spread of the singular values. The rank 2 determinants are sums of squared 2x2
+    minors of A (Cauchy-Binet) and the rank 3 one is 16 |adj(R)^H c4|^2, so no determinant is a difference.
+    """
+    r = base["r"]
+    adj = base["adjugate"]
+
+    def beam_turn(entry):
+        """u R_ik for an entry of columns 1 and 3: from the turned copy for an odd beam, then quarter turns."""
+        value = base["turned_r"][TURNED_R.index(entry)] if beam & 1 else r[entry[0]][entry[1]]
+        return quarter(value, beam >> 1)
+
+    def phase_turn(value):
+        return quarter(value, phase)
+
+    # R's entries of columns 1 and 3 turned by u = exp(j pi beam / 4); phi = j**phase turns columns 2 and 3
+    t01 = beam_turn((0, 1))
+    t03 = beam_turn((0, 3))
+    t11 = beam_turn((1, 1))
+    t13 = beam_turn((1, 3))
+    t23 = beam_turn((2, 3))
+    q11 = magnitude(r[1][1])
+    q22 = magnitude(r[2][2])
+    q33 = magnitude(r[3][3])
+
+    # rank 1: A c1 = P + phi S and A c3 = P - phi S in rows 0 and 1; rows 2 and 3 are phi S2 and phi u R33
+    p0 = cadd(r[0][0], t01)
+    s0 = cadd(r[0][2], t03)
+    s1 = cadd(r[1][2], t13)
+    s2 = cadd(r[2][2], t23)
+    xc = fadd(q33, magnitude(s2))
+    d1 = fadd(fadd(xc, magnitude(cadd(p0, phase_turn(s0)))), magnitude(cadd(t11, phase_turn(s1))))
+    d3 = fadd(fadd(xc, magnitude(csub(p0, phase_turn(s0)))), magnitude(csub(t11, phase_turn(s1))))
+
+    # rank 2 {c1, c3} = 4 Gram(P, S): P lies in rows 0 and 1, so one minor is a difference of products
+    mc = csub(cmul(p0, s1), cmul(t11, s0))
+    xa = fadd(q11, magnitude(p0))
+    d13 = fadd(fmul(xa, xc), magnitude(mc))
+
+    # rank 2 {c1, c4} = 4 Gram(X, Y) with X = A (c1 + c4) / 2 and Y = A (c1 - c4) / 2, whose row 3 is zero
+    x0 = cadd(r[0][0], phase_turn(t03))
+    x1 = phase_turn(t13)
+    x2 = phase_turn(t23)
+    y0 = cadd(t01, phase_turn(r[0][2]))
+    y1 = cadd(t11, phase_turn(r[1][2]))
+    y2 = phase_turn(r[2][2])
+    m01 = csub(cmul(x0, y1), cmul(x1, y0))
+    m02 = csub(cmul(x0, y2), cmul(x2, y0))
+    m12 = csub(cmul(x1, y2), cmul(x2, y1))
+    ysum = fadd(fadd(q22, magnitude(y0)), magnitude(y1))
+    d14 = fadd(fadd(fadd(magnitude(m01), fmul(q33, ysum)), magnitude(m02)), magnitude(m12))
+
+    # rank 3 = 16 |z|^2 with z = adj(R)^H c4, c4 = [1, -u, -phi, phi u]; its conjugate is formed,
+    # conj(z)_i = sum over k of adj(R)_ki conj(c4_k)
+    def back(entry):
+        """conj(u) A_ik for an entry of row 1 and 33: from the turned copy for an odd beam, then quarter turns."""
+        value = base["turned_adjugate"][TURNED_ADJUGATE.index(entry)] if beam & 1 else adj[entry[0]][entry[1]]
+        return quarter(value, -(beam >> 1))
+
+    def phase_back(value):
+        return quarter(value, -phase)
+
+    z0 = adj[0][0]
+    z1 = csub(adj[0][1], back((1, 1)))
+    z2 = csub(csub(adj[0][2], back((1, 2))), phase_back(adj[2][2]))
+    z3 = cadd(csub(csub(adj[0][3], back((1, 3))), phase_back(adj[2][3])), phase_back(back((3, 3))))
+    zz = fadd(fadd(fadd(magnitude(z0), magnitude(z1)), magnitude(z2)), magnitude(z3))
+
+    scale = base["r_exponent"]
+    return [lg(d1[0], d1[1] + 2 * scale), lg(d3[0], d3[1] + 2 * scale), lg(d13[0], d13[1] + 2 + 4 * scale),
+            lg(d14[0], d14[1] + 2 + 4 * scale), lg(zz[0], zz[1] + 4 + 2 * base["adjugate_exponent"]), base["rank4"]]
 
 
 def chain_scores(base, beam, phase, offsets):
