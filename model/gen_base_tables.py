@@ -5,166 +5,154 @@ import argparse
 import os
 
 # OPERAND CODES
-# 0..9 R entry, 16..25 adjugate entry, 31 the first product of a triple
+# x: 0..9 R entry, 10..13 the rounded adjugate entries 11, 12, 13 and 33, 31 the captured first product
+# y: 0..9 R entry, 10 the constant (1 + j) round(2^16 / sqrt 2) of an eighth turn
 ENTRY = {(0, 0): 0, (0, 1): 1, (0, 2): 2, (0, 3): 3, (1, 1): 4, (1, 2): 5, (1, 3): 6, (2, 2): 7, (2, 3): 8,
          (3, 3): 9}
-ADJ = 16
 FIRST_PRODUCT = 31
-OFF_DIAGONAL = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+ROUNDED_ADJUGATE = {(1, 1): 10, (1, 2): 11, (1, 3): 12, (3, 3): 13}
+TURN_CONSTANT = 10
 
 # KINDS
-NOP, ACC, DIAG, OUT, TRIPLE_FIRST, TRIPLE_SECOND, DIAG_R = range(7)
+NOP, ACC, CAPTURE, ADJ, DIAG_R, TURN = range(6)
 
 # STAGES
-TRIPLE_GAP = 8      # first product written 8 cycles after its issue
-ADJ_READY = 10      # adjugate entry readable 10 cycles after its last triple
-NORM_WRITE = 11     # normalized entry in the result 11 cycles after issue
-LOG_WRITE = 13      # rank 4 in the result 13 cycles after its last term
-LATCH_WRITE = 8     # exponent fields written 8 cycles after the latch
+CAPTURE_GAP = 7     # a captured product is read by the operation issued exactly 7 steps later
+ADJ_WRITE = 9       # a rounded adjugate entry is in the result 9 steps after issue
+LATCH_AFTER = 1     # the exponent latch follows the last first-pass entry by at least one step
+ROUND_AFTER = 1     # and every second-pass entry follows the latch by at least one step
+LOG_WRITE = 13      # rank 4 in the result 13 steps after its last term
+TURN_WRITE = 9      # a turned entry is in the result 9 steps after issue
+TURN_AFTER = 8      # a rounded adjugate entry is read from the result 8 steps after its own issue
 
-FIELDS = ["x", "y", "raw", "conj", "first", "kind", "index", "negate", "last", "phase", "push", "push_index",
-          "push_phase", "latch", "latch_phase", "release", "finish"]
-WIDTHS = {"x": 5, "y": 5, "raw": 1, "conj": 1, "first": 1, "kind": 3, "index": 4, "negate": 1, "last": 1,
-          "phase": 1, "push": 1, "push_index": 2, "push_phase": 1, "latch": 1, "latch_phase": 1, "release": 1,
-          "finish": 1}
+# Entries turned by exp(j pi / 4) for the lanes, in field order: R's of columns 1 and 3, rounded to the lanes'
+# R, then the rounded adjugate's of row 1 and 33 turned back by exp(-j pi / 4)
+TURNED_R = [(0, 1), (0, 3), (1, 1), (1, 3), (2, 3)]
+TURNED_ADJUGATE = [(1, 1), (1, 2), (1, 3), (3, 3)]
+
+FIELDS = ["x", "y", "conj", "first", "kind", "index", "negate", "last", "pass", "latch", "release", "finish"]
+WIDTHS = {"x": 5, "y": 4, "conj": 1, "first": 1, "kind": 3, "index": 4, "negate": 1, "last": 1, "pass": 1,
+          "latch": 1, "release": 1, "finish": 1}
 
 
-def triples():
-    """Triples grouped by adjugate entry: (entry, sign, a, b, c)."""
-    plan = [
-        ((0, 0), [(1, (1, 1), (2, 2), (3, 3))]),
-        ((1, 1), [(1, (0, 0), (2, 2), (3, 3))]),
-        ((2, 2), [(1, (0, 0), (1, 1), (3, 3))]),
-        ((3, 3), [(1, (0, 0), (1, 1), (2, 2))]),
-        ((0, 1), [(-1, (0, 1), (2, 2), (3, 3))]),
-        ((1, 2), [(-1, (0, 0), (1, 2), (3, 3))]),
-        ((2, 3), [(-1, (0, 0), (1, 1), (2, 3))]),
-        ((0, 2), [(1, (0, 1), (1, 2), (3, 3)), (-1, (0, 2), (1, 1), (3, 3))]),
-        ((1, 3), [(1, (0, 0), (1, 2), (2, 3)), (-1, (0, 0), (1, 3), (2, 2))]),
-        ((0, 3), [(1, (0, 1), (1, 3), (2, 2)), (1, (0, 2), (1, 1), (2, 3)),
-                  (-1, (0, 1), (1, 2), (2, 3)), (-1, (0, 3), (1, 1), (2, 2))]),
+def entry_plan():
+    """Adjugate entries of the upper-triangular R as products of a captured first factor and an R entry.
+
+    Each item is (entry, terms); a term is (sign, first, y) where first is a pair (a, b) for the product
+    R_a R_b or a minor ((a, b), (c, d)) for R_a R_b - R_c R_d. Entry 03 has two terms that accumulate.
+    """
+    minor_0112 = (((0, 1), (1, 2)), ((0, 2), (1, 1)))
+    minor_0113 = (((0, 1), (1, 3)), ((0, 3), (1, 1)))
+    minor_1223 = (((1, 2), (2, 3)), ((1, 3), (2, 2)))
+    return [
+        ((0, 0), [(1, ((1, 1), (2, 2)), (3, 3))]),
+        ((1, 1), [(1, ((0, 0), (2, 2)), (3, 3))]),
+        ((2, 2), [(1, ((0, 0), (1, 1)), (3, 3))]),
+        ((3, 3), [(1, ((0, 0), (1, 1)), (2, 2))]),
+        ((0, 1), [(-1, ((0, 1), (2, 2)), (3, 3))]),
+        ((1, 2), [(-1, ((0, 0), (1, 2)), (3, 3))]),
+        ((2, 3), [(-1, ((0, 0), (1, 1)), (2, 3))]),
+        ((0, 2), [(1, minor_0112, (3, 3))]),
+        ((1, 3), [(1, minor_1223, (0, 0))]),
+        ((0, 3), [(1, minor_0113, (2, 2)), (-1, minor_0112, (2, 3))]),
     ]
-    result = []
-    for entry, terms in plan:
-        for position, (sign, a, b, c) in enumerate(terms):
-            result.append((ENTRY[entry], sign, ENTRY[a], ENTRY[b], ENTRY[c], position == 0,
-                           position == len(terms) - 1))
-    return result
 
 
-def field_of(i, k):
-    return i if i == k else 4 + OFF_DIAGONAL.index((i, k))
+def first_ops(first):
+    """Operations that leave the first factor in the capture register."""
+    if isinstance(first[0][0], tuple):
+        (a, b), (c, d) = first
+        return [{"x": ENTRY[a], "y": ENTRY[b], "first": 1, "kind": ACC},
+                {"x": ENTRY[c], "y": ENTRY[d], "negate": 1, "kind": CAPTURE}]
+    a, b = first
+    return [{"x": ENTRY[a], "y": ENTRY[b], "first": 1, "kind": CAPTURE}]
 
 
-def gram_ops(diagonal):
-    """M_ik = sum over j <= i of rn_jk conj(rn_ji)."""
-    ops = []
-    pairs = [(k, k) for k in range(4)] if diagonal else OFF_DIAGONAL
-    for i, k in pairs:
-        for j in range(i + 1):
-            final = j == i
-            ops.append({"x": ENTRY[(j, k)], "y": ENTRY[(j, i)], "conj": 1, "first": int(j == 0),
-                        "kind": (DIAG if diagonal else OUT) if final else ACC,
-                        "index": k if diagonal else field_of(i, k), "phase": 0})
-    return ops
+def entry_chain(entry, terms, pass_index):
+    """Relative slots of one adjugate entry: its first factors, then the accumulating second products.
+
+    Second products follow their capture by exactly CAPTURE_GAP. An accumulation may only have empty slots
+    between its operations, so the second term of entry 03 waits one slot and that slot stays empty.
+    """
+    ops = {}
+    reserved = set()
+    offset = 0
+    seconds = []
+    for position, (sign, first, y) in enumerate(terms):
+        firsts = first_ops(first)
+        for index, op in enumerate(firsts):
+            ops[offset + index] = op
+        capture = offset + len(firsts) - 1
+        seconds.append((capture + CAPTURE_GAP, sign, y, position == 0, position == len(terms) - 1))
+        offset += len(firsts)
+    for slot, sign, y, is_first, is_last in seconds:
+        kind = ADJ if is_last else ACC
+        op = {"x": FIRST_PRODUCT, "y": ENTRY[y], "first": int(is_first), "kind": kind, "negate": int(sign < 0)}
+        if kind == ADJ:
+            op.update({"index": ENTRY[entry], "pass": pass_index, "last": 1})
+        ops[slot] = op
+    second_slots = [slot for slot, _, _, _, _ in seconds]
+    for slot in range(second_slots[0] + 1, second_slots[-1]):
+        if slot not in ops:
+            reserved.add(slot)
+    return ops, reserved
 
 
-def adjugate_ops(diagonal):
-    """P_ik = sum over j >= k of adj_ij conj(adj_kj)."""
-    ops = []
-    pairs = [(k, k) for k in range(4)] if diagonal else OFF_DIAGONAL
-    for i, k in pairs:
-        for j in range(k, 4):
-            final = j == 3
-            ops.append({"x": ADJ + ENTRY[(i, j)], "y": ADJ + ENTRY[(k, j)], "conj": 1, "first": int(j == k),
-                        "kind": (DIAG if diagonal else OUT) if final else ACC,
-                        "index": k if diagonal else field_of(i, k), "phase": 1})
-    return ops
+def place(slots, reserved, ops, reserve, earliest):
+    start = earliest
+    while True:
+        wanted = [start + offset for offset in ops] + [start + offset for offset in reserve]
+        if all(slot not in slots and slot not in reserved for slot in wanted):
+            break
+        start += 1
+    for offset, op in ops.items():
+        slots[start + offset] = op
+    for offset in reserve:
+        reserved.add(start + offset)
+    return start
 
 
 def schedule():
     slots = {}
+    reserved = set()
+    adj_slots = {0: [], 1: []}
 
-    def free(slot):
-        return slot not in slots
+    # first pass: every exact entry ORed into the spread; the second pass rounds them with its exponent
+    latch = 0
+    for pass_index in (0, 1):
+        for entry, terms in entry_plan():
+            ops, reserve = entry_chain(entry, terms, pass_index)
+            adj_offset = max(slot for slot, op in ops.items() if op["kind"] == ADJ)
+            earliest = max(0, latch + ROUND_AFTER - adj_offset) if pass_index == 1 else 0
+            start = place(slots, reserved, ops, reserve, earliest)
+            adj_slots[pass_index].append(start + adj_offset)
+        if pass_index == 0:
+            latch = max(adj_slots[0]) + LATCH_AFTER
 
-    # triples: first product, then the second exactly TRIPLE_GAP later, in order
-    slot = 0
-    last_second = 0
-    for entry, sign, a, b, c, first, last in triples():
-        while not (free(slot) and free(slot + TRIPLE_GAP)):
-            slot += 1
-        slots[slot] = {"x": a, "y": b, "kind": TRIPLE_FIRST}
-        slots[slot + TRIPLE_GAP] = {"x": FIRST_PRODUCT, "y": c, "kind": TRIPLE_SECOND, "index": entry,
-                                   "negate": int(sign < 0), "first": int(first), "last": int(last)}
-        last_second = slot + TRIPLE_GAP
-        slot += 1
-
-    # accumulating operations, in order, each in the first free slot after the previous one
-    order = []
-    order += [("gram_diag", op) for op in gram_ops(True)]
-    order += [("rank", {"x": ENTRY[(k, k)], "y": ENTRY[(k, k)], "raw": 1, "conj": 1, "first": 1, "index": k,
-                        "kind": DIAG_R, "last": int(k == 3)}) for k in range(4)]
-    order += [("gram_off", op) for op in gram_ops(False)]
-    order += [("adj_diag", op) for op in adjugate_ops(True)]
-    order += [("adj_off", op) for op in adjugate_ops(False)]
-
-    side = {}
-    slot = 0
-    last_r = 0
-    latch = {}
-    last_diag = {}
-    pushes = {0: [], 1: []}
-    outputs = []
+    # rank 4 terms: |R_kk|^2
     last_rank = 0
-    for group, op in order:
-        phase = 1 if group.startswith("adj") else 0
-        earliest = slot
-        if group.startswith("adj"):
-            earliest = max(earliest, last_second + ADJ_READY)
-        if group == "adj_diag" and 0 not in latch:
-            raise RuntimeError("gram latch missing")
-        if group.endswith("off") and phase not in latch:
-            # latch one slot after the last diagonal store, outputs after it
-            latch[phase] = last_diag[phase] + 1
-            side.setdefault(latch[phase], {})["latch"] = 1
-            side[latch[phase]]["latch_phase"] = phase
-            earliest = max(earliest, latch[phase] + 1)
-        while not free(earliest):
-            earliest += 1
-        slot = earliest
-        slots[slot] = op
-        if op["kind"] == DIAG:
-            last_diag[phase] = slot
-        if op["kind"] == OUT:
-            outputs.append(slot)
-        if op["kind"] == DIAG_R and op.get("last"):
-            last_rank = slot
-        if op["x"] < ADJ:
-            last_r = slot
-        slot += 1
+    for k in range(4):
+        op = {"x": ENTRY[(k, k)], "y": ENTRY[(k, k)], "conj": 1, "first": 1, "kind": DIAG_R, "index": k,
+              "last": int(k == 3)}
+        last_rank = place(slots, reserved, {0: op}, [], last_rank)
 
-    # four pushes of the diagonals through the normalizer, on slots without an output
-    for phase in (0, 1):
-        if phase not in latch:
-            raise RuntimeError("latch missing")
-        candidate = latch[phase] + 1
-        while len(pushes[phase]) < 4:
-            if slots.get(candidate, {}).get("kind") != OUT and candidate not in pushes[0]:
-                pushes[phase].append(candidate)
-            candidate += 1
-        for index, push_slot in enumerate(pushes[phase]):
-            side.setdefault(push_slot, {}).update({"push": 1, "push_index": index, "push_phase": phase})
-            outputs.append(push_slot)
+    # turned entries: R x (1 + j) K rounded by 16 bits and R's exponent, the rounded adjugate x (1 - j) K by 16
+    turn_slots = []
+    for index, entry in enumerate(TURNED_R):
+        op = {"x": ENTRY[entry], "y": TURN_CONSTANT, "first": 1, "kind": TURN, "index": index}
+        turn_slots.append(place(slots, reserved, {0: op}, [], 0))
+    written = {entry: slot for (entry, _), slot in zip(entry_plan(), adj_slots[1])}
+    for index, entry in enumerate(TURNED_ADJUGATE):
+        op = {"x": ROUNDED_ADJUGATE[entry], "y": TURN_CONSTANT, "conj": 1, "first": 1, "kind": TURN,
+              "index": len(TURNED_R) + index}
+        turn_slots.append(place(slots, reserved, {0: op}, [], written[entry] + TURN_AFTER))
 
-    # gram diagonals leave before the adjugate diagonals replace them
-    first_adj_diag = min(s for s, op in slots.items() if op.get("kind") == DIAG and op.get("phase") == 1)
-    assert pushes[0][-1] <= first_adj_diag, (pushes[0], first_adj_diag)
-
+    side = {latch: {"latch": 1}}
+    last_r = max(slots)
     release = last_r + 1
     side.setdefault(release, {})["release"] = 1
-    finish = max([s + NORM_WRITE for s in outputs] + [last_rank + LOG_WRITE] +
-                 [latch[p] + LATCH_WRITE for p in latch])
+    finish = max([slot + ADJ_WRITE for slot in adj_slots[1]] + [slot + TURN_WRITE for slot in turn_slots]
+                 + [last_rank + LOG_WRITE, latch + CAPTURE_GAP + 1])
     side.setdefault(finish, {})["finish"] = 1
 
     words = []

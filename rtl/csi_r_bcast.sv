@@ -24,7 +24,7 @@ module csi_r_bcast #(
     input  logic [LANES-1:0] lane_idle,
     input  logic             hold,
     output logic             lane_start,
-    output logic [566:0]     lane_base,
+    output logic [949:0]     lane_base,
     output logic [63:0]      lane_offsets,
 
     // wideband unit
@@ -101,7 +101,7 @@ module csi_r_bcast #(
   end
 
   // LOAD INTO THE R BANK
-  // The bank is refilled once the base schedule no longer reads it.
+  // The bank holds a subband's R until the lanes take it, rounded, with the base; then it is refilled.
   logic         loading;
   logic         bank_valid;
   logic         bank_first;
@@ -109,7 +109,6 @@ module csi_r_bcast #(
   logic [4:0]   bank_index;
   logic         bank_parity;
   logic [339:0] bank;
-  logic [16:0]  bank_magnitude;
   logic         bank_busy;
   logic [3:0]   request_count;
   logic [3:0]   capture_count;
@@ -117,29 +116,24 @@ module csi_r_bcast #(
   logic [2:0]   read_pipe;
   logic         issue;
   logic         capture;
-  logic         captured;
   logic         captured_last;
   logic [33:0]  read_data;
-  logic [16:0]  newest_real_magnitude;
-  logic [16:0]  newest_imaginary_magnitude;
   logic         start;
+  logic         base_running;
+  logic         base_finish;
+  logic         base_valid;
 
-  assign dequeue = !loading && !bank_valid && !bank_busy && queue_count != 2'd0;
+  assign dequeue = !loading && !bank_valid && !bank_busy && !base_running && !base_finish && !base_valid
+      && queue_count != 2'd0;
   assign issue = loading && request_count != 4'd10;
   assign capture = read_pipe[2];
   assign read_data = bank_index[0] ? rbuf1_read_data : rbuf0_read_data;
 
-  // The magnitude follows the capture by a cycle, from the entry just shifted in
-  assign newest_real_magnitude = bank[322] ? 17'(-bank[322:306]) : bank[322:306];
-  assign newest_imaginary_magnitude = bank[339] ? 17'(-bank[339:323]) : bank[339:323];
 
   // BASE ENGINE
   // It takes the bank when its previous result has gone to the lanes.
   logic base_start;
-  logic base_running;
-  logic base_finish;
-  logic base_valid;
-  logic [566:0] base;
+  logic [649:0] base;
   logic         band_first_next;
   logic         band_last_next;
   logic [4:0]   band_index_next;
@@ -152,7 +146,6 @@ module csi_r_bcast #(
     .rst       (rst),
     .start     (base_start),
     .bank      (bank),
-    .magnitude (bank_magnitude),
     .bank_busy (bank_busy),
     .running   (base_running),
     .finish    (base_finish),
@@ -176,12 +169,10 @@ module csi_r_bcast #(
       request_count <= 4'd0;
       capture_count <= 4'd0;
       read_pipe <= 3'd0;
-      captured <= 1'b0;
       captured_last <= 1'b0;
       r_loaded <= 1'b0;
     end else begin
       read_pipe <= {read_pipe[1:0], rbuf0_request | rbuf1_request};
-      captured <= capture;
       captured_last <= capture && capture_count == 4'd9;
       r_loaded <= 1'b0;
 
@@ -233,12 +224,6 @@ module csi_r_bcast #(
       read_address <= read_address + 8'd1;
     end
 
-    if (dequeue) begin
-      bank_magnitude <= 17'd0;
-    end else if (captured) begin
-      bank_magnitude <= bank_magnitude | newest_real_magnitude | newest_imaginary_magnitude;
-    end
-
     if (capture) begin
       bank <= {read_data, bank[339:34]};
     end
@@ -286,9 +271,22 @@ module csi_r_bcast #(
   // The offsets come straight from the bank: it is rewritten only two reports later.
   logic lane_parity;
 
+  // R for the lanes: every part rounded by R's exponent, to lie within 2^13
+  function automatic logic [299:0] lane_r(input logic [339:0] entries, input logic [1:0] amount);
+    logic [299:0]       result;
+    logic signed [16:0] shifted;
+    logic signed [16:0] rounded;
+    for (int part = 0; part < 20; part++) begin
+      shifted = $signed(entries[17*part +: 17]) >>> (amount == 2'd0 ? 2'd0 : amount - 2'd1);
+      rounded = amount == 2'd0 ? shifted : (shifted + 17'sd1) >>> 1;
+      result[15*part +: 15] = rounded[14:0];
+    end
+    return result;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (start) begin
-      lane_base <= base;
+      lane_base <= {base, lane_r(bank, base[363:362])};
     end
   end
 

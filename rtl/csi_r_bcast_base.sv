@@ -1,55 +1,48 @@
-// Subband base engine: Gram and adjugate Gram of the scaled R, normalized, and the rank 4 score.
+// Subband base engine: R's exact adjugate rounded by one exponent, eighth turns for the lanes, rank 4.
 module csi_r_bcast_base (
     input  logic         clk,
     input  logic         rst,
     input  logic         start,          // bank holds a whole subband
     input  logic [339:0] bank,           // R entries, raw
-    input  logic [16:0]  magnitude,      // OR of the absolute values in the bank
     output logic         bank_busy,      // bank still read by the schedule
     output logic         running,
     output logic         finish,         // pulse: base complete
-    output logic [566:0] base
+    output logic [649:0] base
 );
 
   typedef struct packed {
     logic [4:0] x;
-    logic [4:0] y;
-    logic       raw;
+    logic [3:0] y;
     logic       conj;
     logic       first;
     logic [2:0] kind;
     logic [3:0] index;
     logic       negate;
     logic       last;
-    logic       phase;
-    logic       push;
-    logic [1:0] push_index;
-    logic       push_phase;
+    logic       pass;
     logic       latch;
-    logic       latch_phase;
     logic       release_bank;
     logic       finish;
   } op_t;
 
-  localparam logic [2:0] ACC = 3'd1;
-  localparam logic [2:0] DIAG = 3'd2;
-  localparam logic [2:0] OUT = 3'd3;
-  localparam logic [2:0] TRIPLE_FIRST = 3'd4;
-  localparam logic [2:0] TRIPLE_SECOND = 3'd5;
-  localparam logic [2:0] DIAG_R = 3'd6;
+  localparam logic [2:0] CAPTURE = 3'd2;
+  localparam logic [2:0] ADJ = 3'd3;
+  localparam logic [2:0] DIAG_R = 3'd4;
+  localparam logic [2:0] TURN = 3'd5;
+  localparam logic [4:0] FIRST_PRODUCT = 5'd31;
+  localparam logic [3:0] TURN_CONSTANT = 4'd10;
+  localparam logic signed [16:0] HALF_ROOT = 17'sd46341;  // round(2^16 / sqrt 2)
 
-  localparam int OPERAND = 21;
-  localparam int SUM = 46;
-  localparam int STAGES = 10;
+  localparam int XW = 36;          // multiplicand: an R entry or a captured product
+  localparam int YW = 17;          // multiplier digits: an R entry
+  localparam int SUM = 56;         // exact adjugate entries need 54 bits
+  localparam int STAGES = 8;
+  localparam int ADJUGATE_BITS = 15;
 
   // SEQUENCER
   logic [6:0]  step;
-  logic [30:0] word;
+  logic [23:0] word;
   op_t         op [STAGES];
-  logic signed [5:0] scale;
-  logic              scale_round;    // scale 1
-  logic [3:0]        scale_left;     // minus the scale otherwise
-  logic              zero;
 
   csi_r_bcast_schedule u_schedule (
     .step (step),
@@ -90,128 +83,67 @@ module csi_r_bcast_base (
     end
   end
 
-  // Scale of R: bit length of the largest component, less 16
-  logic [4:0] magnitude_length;
+  // OPERANDS
+  logic signed [XW-1:0] first_real;
+  logic signed [XW-1:0] first_imaginary;
+  logic signed [XW-1:0] fetch_x_real;
+  logic signed [XW-1:0] fetch_x_imaginary;
+  logic signed [YW-1:0] fetch_y_real;
+  logic signed [YW-1:0] fetch_y_imaginary;
+
+  // x codes 10 to 13 read the rounded adjugate entries 11, 12, 13 and 33 back from the result
+  localparam int ROUNDED [4] = '{4, 5, 6, 9};
 
   always_comb begin
-    magnitude_length = 5'd0;
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      if (magnitude[bit_index]) begin
-        magnitude_length = 5'(bit_index + 1);
+    fetch_x_real = '0;
+    fetch_x_imaginary = '0;
+    if (op[0].x == FIRST_PRODUCT) begin
+      fetch_x_real = first_real;
+      fetch_x_imaginary = first_imaginary;
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (op[0].x == 5'(10 + index)) begin
+        fetch_x_real = XW'($signed(base[34*ROUNDED[index] +: 17]));
+        fetch_x_imaginary = XW'($signed(base[34*ROUNDED[index]+17 +: 17]));
+      end
+    end
+    fetch_y_real = '0;
+    fetch_y_imaginary = '0;
+    if (op[0].y == TURN_CONSTANT) begin
+      fetch_y_real = HALF_ROOT;
+      fetch_y_imaginary = HALF_ROOT;
+    end
+    for (int entry = 0; entry < 10; entry++) begin
+      if (op[0].x == 5'(entry)) begin
+        fetch_x_real = XW'($signed(bank[34*entry +: 17]));
+        fetch_x_imaginary = XW'($signed(bank[34*entry+17 +: 17]));
+      end
+      if (op[0].y == 4'(entry)) begin
+        fetch_y_real = $signed(bank[34*entry +: 17]);
+        fetch_y_imaginary = $signed(bank[34*entry+17 +: 17]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start && !running) begin
-      scale <= $signed({1'b0, magnitude_length}) - 6'sd16;
-      scale_round <= magnitude_length == 5'd17;
-      scale_left <= 4'(5'd16 - magnitude_length);
-      zero <= magnitude == 17'd0;
-    end
-  end
-
-  // OPERANDS
-  logic signed [OPERAND-1:0] first_real;
-  logic signed [OPERAND-1:0] first_imaginary;
-  logic signed [OPERAND-1:0] adj_real [10];
-  logic signed [OPERAND-1:0] adj_imaginary [10];
-
-  function automatic logic [2*OPERAND:0] fetch(input logic [4:0] code, input logic [339:0] entries,
-                                              input logic signed [OPERAND-1:0] adj_re [10],
-                                              input logic signed [OPERAND-1:0] adj_im [10],
-                                              input logic signed [OPERAND-1:0] t_re,
-                                              input logic signed [OPERAND-1:0] t_im);
-    logic signed [OPERAND-1:0] re;
-    logic signed [OPERAND-1:0] im;
-    logic                      from_r;
-    re = '0;
-    im = '0;
-    from_r = 1'b0;
-    if (code == 5'd31) begin
-      re = t_re;
-      im = t_im;
-    end else if (code[4]) begin
-      for (int entry = 0; entry < 10; entry++) begin
-        if (code[3:0] == 4'(entry)) begin
-          re = adj_re[entry];
-          im = adj_im[entry];
-        end
-      end
-    end else begin
-      from_r = 1'b1;
-      for (int entry = 0; entry < 10; entry++) begin
-        if (code[3:0] == 4'(entry)) begin
-          re = OPERAND'($signed(entries[34*entry +: 17]));
-          im = OPERAND'($signed(entries[34*entry+17 +: 17]));
-        end
-      end
-    end
-    return {from_r, re, im};
-  endfunction
-
-  logic signed [OPERAND-1:0] fetch_x_real;
-  logic signed [OPERAND-1:0] fetch_x_imaginary;
-  logic signed [OPERAND-1:0] fetch_y_real;
-  logic signed [OPERAND-1:0] fetch_y_imaginary;
-  logic                      fetch_x_r;
-  logic                      fetch_y_r;
-
-  assign {fetch_x_r, fetch_x_real, fetch_x_imaginary} = fetch(op[0].x, bank, adj_real, adj_imaginary,
-                                                               first_real, first_imaginary);
-  assign {fetch_y_r, fetch_y_real, fetch_y_imaginary} = fetch(op[0].y, bank, adj_real, adj_imaginary,
-                                                               first_real, first_imaginary);
-
-  logic signed [OPERAND-1:0] x1_real;
-  logic signed [OPERAND-1:0] x1_imaginary;
-  logic signed [OPERAND-1:0] y1_real;
-  logic signed [OPERAND-1:0] y1_imaginary;
-  logic                      x1_scaled;
-  logic                      y1_scaled;
+  logic signed [XW-1:0] x_real;
+  logic signed [XW-1:0] x_imaginary;
+  logic signed [YW-1:0] y_real;
+  logic signed [YW-1:0] y_imaginary;
 
   always_ff @(posedge clk) begin
-    x1_real <= fetch_x_real;
-    x1_imaginary <= fetch_x_imaginary;
-    y1_real <= fetch_y_real;
-    y1_imaginary <= fetch_y_imaginary;
-    x1_scaled <= fetch_x_r && !op[0].raw;
-    y1_scaled <= fetch_y_r && !op[0].raw;
-  end
-
-  // Scaled R: rounded by one bit for scale 1, else shifted left exactly; R entries are 17 bits
-  function automatic logic signed [OPERAND-1:0] scaled(input logic signed [OPERAND-1:0] value,
-                                                       input logic enable, input logic round,
-                                                       input logic [3:0] amount);
-    logic signed [17:0] rounded;
-    rounded = ($signed({value[16], value[16:0]}) + 18'sd1) >>> 1;
-    if (!enable) begin
-      return value;
-    end
-    if (round) begin
-      return OPERAND'(rounded);
-    end
-    return value <<< amount;
-  endfunction
-
-  logic signed [OPERAND-1:0] x2_real;
-  logic signed [OPERAND-1:0] x2_imaginary;
-  logic signed [OPERAND-1:0] y2_real;
-  logic signed [OPERAND-1:0] y2_imaginary;
-
-  always_ff @(posedge clk) begin
-    x2_real <= scaled(x1_real, x1_scaled, scale_round, scale_left);
-    x2_imaginary <= scaled(x1_imaginary, x1_scaled, scale_round, scale_left);
-    y2_real <= scaled(y1_real, y1_scaled, scale_round, scale_left);
-    y2_imaginary <= scaled(y1_imaginary, y1_scaled, scale_round, scale_left);
+    x_real <= fetch_x_real;
+    x_imaginary <= fetch_x_imaginary;
+    y_real <= fetch_y_real;
+    y_imaginary <= fetch_y_imaginary;
   end
 
   // BOOTH ROWS
   // Radix-4 digits of y; a digit of -y is the same digit negated, so the signs of the
-  // complex product and the conjugate cost no adder.
-  localparam int DIGITS = (OPERAND + 1) / 2;
+  // complex product, the conjugate and a subtracted product cost no adder.
+  localparam int DIGITS = (YW + 1) / 2;
   localparam int ROWS = 2 * DIGITS + 1;
 
-  function automatic logic [SUM-1:0] booth_row(input logic signed [OPERAND-1:0] x,
+  function automatic logic [SUM-1:0] booth_row(input logic signed [XW-1:0] x,
                                                input logic [2:0] bits, input logic flip,
                                                input int position);
     logic             negative;
@@ -229,9 +161,9 @@ module csi_r_bcast_base (
     return (bits[2] & ~(bits[1] & bits[0])) ^ flip;
   endfunction
 
-  function automatic logic [2:0] digit_bits(input logic signed [OPERAND-1:0] y, input int digit);
-    logic [OPERAND+1:0] extended;
-    extended = {y[OPERAND-1], y, 1'b0};
+  function automatic logic [2:0] digit_bits(input logic signed [YW-1:0] y, input int digit);
+    logic [YW+1:0] extended;
+    extended = {y[YW-1], y, 1'b0};
     for (int index = 0; index < DIGITS; index++) begin
       if (index == digit) begin
         return extended[2*index +: 3];
@@ -242,10 +174,10 @@ module csi_r_bcast_base (
 
   // Rows of a*b + c*d with the digits of b and d; each row's +1 of negation sits in a free low bit
   // of the next row, the last two in a row of their own.
-  function automatic logic [ROWS*SUM-1:0] rows_of(input logic signed [OPERAND-1:0] a,
-                                                  input logic signed [OPERAND-1:0] b, input logic flip_b,
-                                                  input logic signed [OPERAND-1:0] c,
-                                                  input logic signed [OPERAND-1:0] d, input logic flip_d);
+  function automatic logic [ROWS*SUM-1:0] rows_of(input logic signed [XW-1:0] a,
+                                                  input logic signed [YW-1:0] b, input logic flip_b,
+                                                  input logic signed [XW-1:0] c,
+                                                  input logic signed [YW-1:0] d, input logic flip_d);
     logic [ROWS*SUM-1:0] rows;
     logic [SUM-1:0]      row_a;
     logic [SUM-1:0]      row_c;
@@ -296,9 +228,9 @@ module csi_r_bcast_base (
   endfunction
 
   // MULTIPLY, FIRST STAGE
-  // 23 rows down to 8. Real part x_r y_r - x_i y_i, imaginary part x_r y_i + x_i y_r; the conjugate of y
-  // flips the y_i rows.
-  localparam int PARTIAL = 8;
+  // 19 rows down to 6. Real part x_r y_r - x_i y_i, imaginary part x_r y_i + x_i y_r; the conjugate of y
+  // flips the y_i rows and a subtracted product flips them all.
+  localparam int PARTIAL = 6;
 
   logic [ROWS*SUM-1:0]    rows_real;
   logic [ROWS*SUM-1:0]    rows_imaginary;
@@ -307,8 +239,10 @@ module csi_r_bcast_base (
   logic [PARTIAL*SUM-1:0] partial_real;
   logic [PARTIAL*SUM-1:0] partial_imaginary;
 
-  assign rows_real = rows_of(x2_real, y2_real, 1'b0, x2_imaginary, y2_imaginary, !op[2].conj);
-  assign rows_imaginary = rows_of(x2_real, y2_imaginary, op[2].conj, x2_imaginary, y2_real, 1'b0);
+  assign rows_real = rows_of(x_real, y_real, op[1].negate, x_imaginary, y_imaginary,
+                             !op[1].conj ^ op[1].negate);
+  assign rows_imaginary = rows_of(x_real, y_imaginary, op[1].conj ^ op[1].negate, x_imaginary, y_real,
+                                  op[1].negate);
   assign reduced_real = level(level(level(rows_real)));
   assign reduced_imaginary = level(level(level(rows_imaginary)));
 
@@ -330,25 +264,21 @@ module csi_r_bcast_base (
   logic [ROWS*SUM-1:0] total_real;
   logic [ROWS*SUM-1:0] total_imaginary;
 
-  function automatic logic accumulating(input logic [2:0] kind);
-    return kind == ACC || kind == DIAG || kind == OUT || kind == DIAG_R;
-  endfunction
-
   // Decoded a stage early: they fan out to every saved bit
   always_ff @(posedge clk) begin
     if (rst) begin
       accumulates <= 1'b0;
       adds_saved <= 1'b0;
     end else begin
-      accumulates <= accumulating(op[2].kind);
-      adds_saved <= accumulating(op[2].kind) && !op[2].first;
+      accumulates <= op[1].kind != 3'd0;
+      adds_saved <= op[1].kind != 3'd0 && !op[1].first;
     end
   end
 
   assign sum_rows_real = (ROWS*SUM)'({saved_real & {2*SUM{adds_saved}}, partial_real});
   assign sum_rows_imaginary = (ROWS*SUM)'({saved_imaginary & {2*SUM{adds_saved}}, partial_imaginary});
-  assign total_real = level(level(level(level(level(sum_rows_real)))));
-  assign total_imaginary = level(level(level(level(level(sum_rows_imaginary)))));
+  assign total_real = level(level(level(level(sum_rows_real))));
+  assign total_imaginary = level(level(level(level(sum_rows_imaginary))));
 
   always_ff @(posedge clk) begin
     if (accumulates) begin
@@ -360,9 +290,9 @@ module csi_r_bcast_base (
   end
 
   // CARRY-PROPAGATE ADD IN THREE CHUNKS
-  // Bits 15:0, 30:16 and 45:31, one chunk a cycle; the extra low bit of an add carries the held carry in.
-  localparam int CHUNK0 = 16;
-  localparam int CHUNK1 = 15;
+  // Bits 18:0, 37:19 and 55:38, one chunk a cycle; the extra low bit of an add carries the held carry in.
+  localparam int CHUNK0 = 19;
+  localparam int CHUNK1 = 19;
   localparam int CHUNK2 = SUM - CHUNK0 - CHUNK1;
   localparam int UPPER = SUM - CHUNK0;
 
@@ -423,199 +353,125 @@ module csi_r_bcast_base (
     chunk0_late_imaginary <= chunk0_held_imaginary;
   end
 
-  // Product or accumulated sum of the operation in stage 7
+  // Product or accumulated sum of the operation in stage 6
   logic signed [SUM-1:0] acc_real;
   logic signed [SUM-1:0] acc_imaginary;
 
   assign acc_real = {chunk2_real, chunk1_held_real, chunk0_late_real};
   assign acc_imaginary = {chunk2_imaginary, chunk1_held_imaginary, chunk0_late_imaginary};
 
-  // ROUND THE TRIPLE PRODUCTS
-  logic signed [OPERAND-1:0] triple_real;
-  logic signed [OPERAND-1:0] triple_imaginary;
+  // CAPTURED FIRST FACTOR
+  // A pair product or a 2x2 minor of R, exact, read by the operation issued seven steps after its own
+  always_ff @(posedge clk) begin
+    if (op[6].kind == CAPTURE) begin
+      first_real <= acc_real[XW-1:0];
+      first_imaginary <= acc_imaginary[XW-1:0];
+    end
+  end
 
-  // Bits 36:15 of the product, plus one, halved
-  function automatic logic signed [OPERAND-1:0] round16(input logic [SUM-1:0] value);
-    logic [OPERAND:0] upper;
-    upper = value[OPERAND+15:15] + (OPERAND+1)'(1);
-    return upper[OPERAND:1];
+  // ADJUGATE EXPONENT
+  // The first pass ORs every exact entry, each negative part complemented, so the bit length is that of
+  // the largest two's complement field; the exponent leaves every rounded part within 2^15.
+  logic [SUM-2:0]    spread;
+  logic [5:0]        spread_length;
+  logic [5:0]        exponent;
+
+  function automatic logic [SUM-2:0] ones(input logic signed [SUM-1:0] value);
+    return value[SUM-2:0] ^ {(SUM-1){value[SUM-1]}};
   endfunction
 
   always_ff @(posedge clk) begin
-    if (op[7].kind == TRIPLE_FIRST) begin
-      first_real <= round16(acc_real);
-      first_imaginary <= round16(acc_imaginary);
-    end
-    triple_real <= round16(acc_real);
-    triple_imaginary <= round16(acc_imaginary);
-  end
-
-  // ADJUGATE ENTRIES
-  // Low half in stage 8, high half in stage 9; a negated term is added as its complement with a carry in.
-  localparam int ADJ_LOW = 11;
-  localparam int ADJ_HIGH = OPERAND - ADJ_LOW;
-
-  logic [ADJ_LOW+1:0]         adj_low_sum_real;
-  logic [ADJ_LOW+1:0]         adj_low_sum_imaginary;
-  logic [ADJ_LOW:0]           adj_low_real;          // carry and sum
-  logic [ADJ_LOW:0]           adj_low_imaginary;
-  logic [ADJ_LOW-1:0]         adj_acc_low_real;
-  logic [ADJ_LOW-1:0]         adj_acc_low_imaginary;
-  logic [ADJ_HIGH-1:0]        adj_term_high_real;
-  logic [ADJ_HIGH-1:0]        adj_term_high_imaginary;
-  logic [ADJ_HIGH:0]          adj_high_sum_real;
-  logic [ADJ_HIGH:0]          adj_high_sum_imaginary;
-  logic [ADJ_HIGH-1:0]        adj_acc_high_real;
-  logic [ADJ_HIGH-1:0]        adj_acc_high_imaginary;
-  logic signed [OPERAND-1:0]  adj_sum_real;
-  logic signed [OPERAND-1:0]  adj_sum_imaginary;
-
-  assign adj_low_sum_real = {1'b0, op[8].first ? '0 : adj_acc_low_real, 1'b1}
-                          + {1'b0, triple_real[ADJ_LOW-1:0] ^ {ADJ_LOW{op[8].negate}}, op[8].negate};
-  assign adj_low_sum_imaginary = {1'b0, op[8].first ? '0 : adj_acc_low_imaginary, 1'b1}
-                               + {1'b0, triple_imaginary[ADJ_LOW-1:0] ^ {ADJ_LOW{op[8].negate}}, op[8].negate};
-
-  always_ff @(posedge clk) begin
-    adj_low_real <= adj_low_sum_real[ADJ_LOW+1:1];
-    adj_low_imaginary <= adj_low_sum_imaginary[ADJ_LOW+1:1];
-    adj_term_high_real <= triple_real[OPERAND-1:ADJ_LOW] ^ {ADJ_HIGH{op[8].negate}};
-    adj_term_high_imaginary <= triple_imaginary[OPERAND-1:ADJ_LOW] ^ {ADJ_HIGH{op[8].negate}};
-    if (op[8].kind == TRIPLE_SECOND) begin
-      adj_acc_low_real <= adj_low_sum_real[ADJ_LOW:1];
-      adj_acc_low_imaginary <= adj_low_sum_imaginary[ADJ_LOW:1];
+    if (start && !running) begin
+      spread <= '0;
+    end else if (op[6].kind == ADJ && !op[6].pass) begin
+      spread <= spread | ones(acc_real) | ones(acc_imaginary);
     end
   end
 
-  assign adj_high_sum_real = {op[9].first ? '0 : adj_acc_high_real, 1'b1}
-                           + {adj_term_high_real, adj_low_real[ADJ_LOW]};
-  assign adj_high_sum_imaginary = {op[9].first ? '0 : adj_acc_high_imaginary, 1'b1}
-                                + {adj_term_high_imaginary, adj_low_imaginary[ADJ_LOW]};
-  assign adj_sum_real = {adj_high_sum_real[ADJ_HIGH:1], adj_low_real[ADJ_LOW-1:0]};
-  assign adj_sum_imaginary = {adj_high_sum_imaginary[ADJ_HIGH:1], adj_low_imaginary[ADJ_LOW-1:0]};
-
-  always_ff @(posedge clk) begin
-    if (op[9].kind == TRIPLE_SECOND) begin
-      adj_acc_high_real <= adj_high_sum_real[ADJ_HIGH:1];
-      adj_acc_high_imaginary <= adj_high_sum_imaginary[ADJ_HIGH:1];
-      for (int entry = 0; entry < 10; entry++) begin
-        if (op[9].last && op[9].index == 4'(entry)) begin
-          adj_real[entry] <= adj_sum_real;
-          adj_imaginary[entry] <= adj_sum_imaginary;
-        end
-      end
-    end
-  end
-
-  // DIAGONALS AND EXPONENTS
-  // The OR of the diagonals is kept as they arrive, in order 0 to 3.
-  logic [SUM-3:0]    diagonal [4];
-  logic [SUM-3:0]    diagonal_or;
-  logic signed [6:0] exponent_next;
-  logic signed [6:0] exponent;
-
-  always_ff @(posedge clk) begin
-    if (op[7].kind == DIAG) begin
-      for (int field = 0; field < 4; field++) begin
-        if (op[7].index[1:0] == 2'(field)) begin
-          diagonal[field] <= acc_real[SUM-3:0];
-        end
-      end
-      diagonal_or <= (op[7].index[1:0] == 2'd0 ? '0 : diagonal_or) | acc_real[SUM-3:0];
-    end
-  end
-
-  // Bit length of the largest diagonal, less 15
   always_comb begin
-    exponent_next = -7'sd15;
-    for (int bit_index = 0; bit_index < SUM - 2; bit_index++) begin
-      if (diagonal_or[bit_index]) begin
-        exponent_next = 7'(bit_index - 14);
+    spread_length = 6'd0;
+    for (int bit_index = 0; bit_index < SUM - 1; bit_index++) begin
+      if (spread[bit_index]) begin
+        spread_length = 6'(bit_index + 1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op[7].latch) begin
-      exponent <= exponent_next;
+    if (op[6].latch) begin
+      exponent <= spread_length > 6'(ADJUGATE_BITS) ? spread_length - 6'(ADJUGATE_BITS) : 6'd0;
     end
   end
 
-  // NORMALIZE
-  // rnd(v, e) is ((v >> (e - 1)) + 1) >> 1: shift, then round, then write
-  logic signed [SUM-1:0] norm_real;
-  logic signed [SUM-1:0] norm_imaginary;
-  logic signed [6:0]     norm_exponent;
-  logic                  norm_valid;
-  logic [3:0]            norm_field;
-  logic                  norm_phase;
-  logic signed [18:0]    shifted_real;
-  logic signed [18:0]    shifted_imaginary;
-  logic                  shifted_round;
-  logic                  shifted_valid;
-  logic [3:0]            shifted_field;
-  logic                  shifted_phase;
-  logic signed [18:0]    rounded_real;
-  logic signed [18:0]    rounded_imaginary;
-  logic                  rounded_valid;
-  logic [3:0]            rounded_field;
-  logic                  rounded_phase;
+  // R'S EXPONENT
+  // The bit length of R's largest two's complement field, taken at the start: the R broadcast rounds R for
+  // the lanes by the exponent that leaves every part within 2^13, and the turned R entries take it too.
+  localparam int LANE_R_BITS = 13;
+  logic [15:0] r_spread;
+  logic [4:0]  r_length;
+  logic [1:0]  r_exponent;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      norm_valid <= 1'b0;
-      shifted_valid <= 1'b0;
-      rounded_valid <= 1'b0;
-    end else begin
-      norm_valid <= op[7].kind == OUT || op[7].push;
-      shifted_valid <= norm_valid;
-      rounded_valid <= shifted_valid;
+  function automatic logic [15:0] r_spread_next(input logic [339:0] entries);
+    logic [15:0] spread_bits;
+    spread_bits = '0;
+    for (int part = 0; part < 20; part++) begin
+      spread_bits = spread_bits | (entries[17*part +: 16] ^ {16{entries[17*part+16]}});
     end
-  end
-
-  always_ff @(posedge clk) begin
-    norm_exponent <= exponent;
-    if (op[7].kind == OUT) begin
-      norm_real <= acc_real;
-      norm_imaginary <= acc_imaginary;
-      norm_field <= op[7].index;
-      norm_phase <= op[7].phase;
-    end else begin
-      for (int field = 0; field < 4; field++) begin
-        if (op[7].push_index == 2'(field)) begin
-          norm_real <= SUM'(diagonal[field]);
-        end
-      end
-      norm_imaginary <= '0;
-      norm_field <= {2'b00, op[7].push_index};
-      norm_phase <= op[7].push_phase;
-    end
-  end
-
-  function automatic logic signed [18:0] shift(input logic signed [SUM-1:0] value, input logic signed [6:0] amount);
-    logic signed [SUM-1:0] result;
-    if (amount > 7'sd0) begin
-      result = value >>> 6'(amount - 7'sd1);
-    end else begin
-      result = value <<< 6'(-amount);
-    end
-    return result[18:0];
+    return spread_bits;
   endfunction
 
   always_ff @(posedge clk) begin
-    shifted_real <= shift(norm_real, norm_exponent);
-    shifted_imaginary <= shift(norm_imaginary, norm_exponent);
-    shifted_round <= norm_exponent > 7'sd0;
-    shifted_field <= norm_field;
-    shifted_phase <= norm_phase;
+    if (start && !running) begin
+      r_spread <= r_spread_next(bank);
+    end
   end
 
-  // Normalized entries fit 17 bits, so the top two bits are dropped
-  always_ff @(posedge clk) begin
-    rounded_real <= shifted_round ? (shifted_real + 19'sd1) >>> 1 : shifted_real;
-    rounded_imaginary <= shifted_round ? (shifted_imaginary + 19'sd1) >>> 1 : shifted_imaginary;
-    rounded_field <= shifted_field;
-    rounded_phase <= shifted_phase;
+  always_comb begin
+    r_length = 5'd0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (r_spread[bit_index]) begin
+        r_length = 5'(bit_index + 1);
+      end
+    end
+    r_exponent = r_length > 5'(LANE_R_BITS) ? 2'(r_length - 5'(LANE_R_BITS)) : 2'd0;
   end
+
+  // ROUND THE SECOND PASS AND THE TURNED ENTRIES
+  // rnd(v, e) is ((v >> (e - 1)) + 1) >> 1: shift in stage 6, round and write in stage 7. A turned R entry
+  // is rounded by 16 bits and R's exponent, a turned adjugate entry by 16.
+  logic signed [22:0] shifted_real;
+  logic signed [22:0] shifted_imaginary;
+  logic               shifted_round;
+  logic signed [22:0] rounded_real;
+  logic signed [22:0] rounded_imaginary;
+  logic [5:0]         round_amount;
+
+  function automatic logic signed [22:0] shift_down(input logic signed [SUM-1:0] value,
+                                                    input logic [5:0] amount);
+    logic signed [SUM-1:0] result;
+    result = amount == 6'd0 ? value : value >>> (amount - 6'd1);
+    return result[22:0];
+  endfunction
+
+  assign round_amount = op[6].kind != TURN ? exponent : op[6].index < 4'd5 ? 6'd16 + 6'(r_exponent) : 6'd16;
+
+  always_ff @(posedge clk) begin
+    if ((op[6].kind == ADJ && op[6].pass) || op[6].kind == TURN) begin
+      shifted_real <= shift_down(acc_real, round_amount);
+      shifted_imaginary <= shift_down(acc_imaginary, round_amount);
+      shifted_round <= round_amount != 6'd0;
+    end
+  end
+
+  logic               writing_adjugate;
+  logic               writing_turned;
+  logic               turned_r;
+
+  assign writing_adjugate = op[7].kind == ADJ && op[7].pass;
+  assign writing_turned = op[7].kind == TURN;
+  assign turned_r = op[7].index < 4'd5;
+  assign rounded_real = shifted_round ? (shifted_real + 23'sd1) >>> 1 : shifted_real;
+  assign rounded_imaginary = shifted_round ? (shifted_imaginary + 23'sd1) >>> 1 : shifted_imaginary;
 
   // RANK 4: lg of each |R_kk|^2
   logic [33:0] log_value;
@@ -655,7 +511,7 @@ module csi_r_bcast_base (
       input_valid <= 1'b0;
       term_valid <= 1'b0;
     end else begin
-      log_valid <= op[7].kind == DIAG_R;
+      log_valid <= op[6].kind == DIAG_R;
       length_valid <= log_valid;
       input_valid <= length_valid;
       term_valid <= input_valid;
@@ -664,8 +520,8 @@ module csi_r_bcast_base (
 
   always_ff @(posedge clk) begin
     log_value <= acc_real[33:0];
-    log_first <= op[7].index == 4'd0;
-    log_last <= op[7].last;
+    log_first <= op[6].index == 4'd0;
+    log_last <= op[6].last;
   end
 
   always_comb begin
@@ -728,30 +584,42 @@ module csi_r_bcast_base (
 
   // RESULT
   always_ff @(posedge clk) begin
-    if (rounded_valid) begin
+    base[363:362] <= r_exponent;
+    if (writing_adjugate) begin
       // Constant bit positions only, so that every tool reads the bank writes alike
-      for (int half = 0; half < 2; half++) begin
-        for (int field = 0; field < 4; field++) begin
-          if (rounded_phase == 1'(half) && rounded_field == 4'(field)) begin
-            base[268*half + 16*field +: 16] <= rounded_real[15:0];
-          end
-        end
-        for (int field = 4; field < 10; field++) begin
-          if (rounded_phase == 1'(half) && rounded_field == 4'(field)) begin
-            base[268*half + 64 + 34*(field-4) +: 34] <= {rounded_imaginary[16:0], rounded_real[16:0]};
-          end
+      for (int entry = 0; entry < 10; entry++) begin
+        if (op[7].index == 4'(entry)) begin
+          base[34*entry +: 34] <= {rounded_imaginary[16:0], rounded_real[16:0]};
         end
       end
     end
-    if (op[8].latch && !op[8].latch_phase) begin
-      base[542:536] <= zero ? 7'd0 : 7'(exponent + 7'(2 * scale));
+    if (writing_turned) begin
+      for (int entry = 0; entry < 5; entry++) begin
+        if (op[7].index == 4'(entry)) begin
+          base[364 + 30*entry +: 30] <= {rounded_imaginary[14:0], rounded_real[14:0]};
+        end
+      end
+      for (int entry = 0; entry < 4; entry++) begin
+        if (op[7].index == 4'(5 + entry)) begin
+          base[514 + 34*entry +: 34] <= {rounded_imaginary[16:0], rounded_real[16:0]};
+        end
+      end
     end
-    if (op[8].latch && op[8].latch_phase) begin
-      base[550:543] <= zero ? 8'd0 : 8'(exponent + 8'(6 * scale) + 8'sd64);
+    if (op[7].latch) begin
+      base[345:340] <= exponent;
     end
     if (sum_done) begin
-      base[566:551] <= sum_zero ? 16'd0 : {length_sum + {6'd0, fraction_sum[9:8]}, fraction_sum[7:0]};
+      base[361:346] <= sum_zero ? 16'd0 : {length_sum + {6'd0, fraction_sum[9:8]}, fraction_sum[7:0]};
     end
   end
+
+  // CHECKS
+  // Every rounded part fits its field: 17 bits for the adjugate and its turned entries, 15 for R's
+  rounded_range : assert property (@(posedge clk) disable iff (rst)
+      !((writing_adjugate || (writing_turned && !turned_r)) && (rounded_real[22:16] != {7{rounded_real[16]}}
+      || rounded_imaginary[22:16] != {7{rounded_imaginary[16]}})));
+  turned_range : assert property (@(posedge clk) disable iff (rst)
+      !(writing_turned && turned_r && (rounded_real[22:14] != {9{rounded_real[14]}}
+      || rounded_imaginary[22:14] != {9{rounded_imaginary[14]}})));
 
 endmodule

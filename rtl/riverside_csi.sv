@@ -214,7 +214,7 @@ module riverside_csi #(
   logic [LANES-1:0]   lane_idle;
   logic               hold;
   logic               lane_start;
-  logic [566:0]       lane_base;
+  logic [949:0]       lane_base;
   logic [63:0]        lane_offsets;
   logic               band_first;
   logic               band_last;

@@ -114,26 +114,6 @@ def pack_entry(value):
     return ((im & 0x1FFFF) << 17) | (re & 0x1FFFF)
 
 
-def pack_upper(upper):
-    """Diagonal as 16-bit unsigned, then the off-diagonal entries as 17-bit real and imaginary parts."""
-    word = 0
-    for k in range(4):
-        assert 0 <= upper[(k, k)][0] < (1 << 16) and upper[(k, k)][1] == 0
-        word |= upper[(k, k)][0] << (16 * k)
-    for n, key in enumerate([(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]):
-        assert all(-(1 << 16) <= part < (1 << 16) for part in upper[key])
-        word |= pack_entry(upper[key]) << (64 + 34 * n)
-    return word
-
-
-def pack_base(base):
-    assert -64 <= base["gram_exponent"] < 64 and -128 <= base["adjugate_exponent"] < 128
-    assert 0 <= base["rank4"] < (1 << 16)
-    return (pack_upper(base["gram"]) | (pack_upper(base["adjugate"]) << 268)
-            | ((base["gram_exponent"] & 0x7F) << 536) | ((base["adjugate_exponent"] & 0xFF) << 543)
-            | (base["rank4"] << 551))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -170,7 +150,7 @@ def main():
                 word |= pack_entry(value) << (34 * index)
             r_lines.append("%085x" % word)
             base = model.subband_base(r_entries)
-            base_lines.append("%0142x" % pack_base(base))
+            base_lines.append("%0238x" % model.base_word(base))
             for chain_beam in range(BEAMS):
                 for phase in range(2):
                     scores = model.chain_scores(base, chain_beam, phase, offsets)

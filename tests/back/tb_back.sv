@@ -22,7 +22,7 @@ module tb_back;
   logic [31:0]  count [1];
   logic [65:0]  report_config [MAX_REPORTS];
   logic [339:0] r_entries [MAX_REPORTS*18];
-  logic [566:0] bases [MAX_REPORTS*18];
+  logic [949:0] bases [MAX_REPORTS*18];
   logic [95:0]  scores [MAX_REPORTS*18*16];
   logic [39:0]  expected [MAX_REPORTS*2];
   logic [63:0]  expected_sums [MAX_REPORTS*20];
@@ -58,7 +58,7 @@ module tb_back;
   logic [LANES-1:0]   lane_idle;
   logic               hold;
   logic               lane_start;
-  logic [566:0]       lane_base;
+  logic [949:0]       lane_base;
   logic [63:0]        lane_offsets;
   logic               band_first;
   logic               band_last;
@@ -445,7 +445,7 @@ module tb_back;
   end
 
   // The base stays put between starts.
-  logic [566:0] base_held;
+  logic [949:0] base_held;
 
   always @(posedge clk) begin
     if (!rst && lane_start) begin
