@@ -5,7 +5,7 @@
     "rtl/csi_clock_gate.sv",
     "rtl/csi_ingress.sv",
     "rtl/csi_lane.sv",
-    "rtl/csi_lane_gram.sv",
+    "rtl/csi_lane_columns.sv",
     "rtl/csi_pivot_log2.sv",
     "rtl/csi_pivot_log2_table.sv",
     "rtl/csi_qr.sv",

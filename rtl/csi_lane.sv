@@ -7,7 +7,7 @@ module csi_lane #(
   input  logic         rst,
   input  logic         test_mode,
   input  logic         lane_start,
-  input  logic [566:0] lane_base,
+  input  logic [949:0] lane_base,
   input  logic [63:0]  lane_offsets,
   output logic         score_valid,
   output logic [2:0]   score_beam,
@@ -16,16 +16,14 @@ module csi_lane #(
   output logic         lane_idle
 );
 
-  // Beams LANE, LANE + LANES, ... below 8, phase 0 then phase 1. Chain n of a subband runs its
-  // Gram steps 0-23 from cycle 24 n + 1 after lane_start and its scores leave 24 n + 48 cycles
-  // after lane_start. The base and the offsets are read only up to step 22 of the last chain.
+  // Beams LANE, LANE + LANES, ... below 8, phase 0 then phase 1. Chain n of a subband runs its column
+  // steps 0-23 from cycle 24 n + 1 after lane_start and its scores leave 24 n + 37 cycles after lane_start.
+  // The base and the offsets are read only up to step 21 of the last chain.
   localparam int BEAMS = (8 - LANE + LANES - 1) / LANES;
   localparam int CHAINS = 2 * BEAMS;
   localparam int LAST_STEP = 23;
   localparam int IDLE_STEP = 21;
-  localparam int PIVOT_STEP = 17;
-  localparam int CAPTURE_STEP = 20;
-  localparam int GRAM_STEPS = 23;
+  localparam int CAPTURE_STEP = 12;
 
   // CLOCK GATE
   logic gclk;
@@ -93,10 +91,10 @@ module csi_lane #(
     end
   end
 
-  // The pivot unit starts and captures the chain's context (in three parts, steps 20-22) from
-  // registered steps
-  logic        pivot_start;
-  logic [2:0]  pivot_capture;
+  // The last chain's step 23 follows the fall of active, and the score unit captures the chain's context
+  // in step 12
+  logic        tail;
+  logic        capture;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -106,8 +104,8 @@ module csi_lane #(
       chain <= 4'd0;
       beam <= 3'd0;
       phase <= 1'b0;
-      pivot_start <= 1'b0;
-      pivot_capture <= 3'd0;
+      tail <= 1'b0;
+      capture <= 1'b0;
     end else begin
       active <= next_active;
       lane_idle <= next_idle;
@@ -115,63 +113,54 @@ module csi_lane #(
       chain <= next_chain;
       beam <= next_beam;
       phase <= next_phase;
-      pivot_start <= next_active && next_step == 5'(PIVOT_STEP);
-      for (int part = 0; part < 3; part++) begin
-        pivot_capture[part] <= next_active && next_step == 5'(CAPTURE_STEP + part);
-      end
+      tail <= active && !next_active;
+      capture <= next_active && next_step == 5'(CAPTURE_STEP);
     end
   end
 
-  // GRAM ENTRIES
-  logic signed [21:0] g11;
-  logic signed [21:0] g33;
-  logic signed [21:0] g44;
-  logic signed [21:0] g13_real;
-  logic signed [21:0] g13_imag;
-  logic signed [21:0] g14_real;
-  logic signed [21:0] g14_imag;
-  logic signed [21:0] complement;
+  // COLUMNS, MINORS AND THE ADJUGATE VECTOR
+  logic signed [34:0] value_real;
+  logic signed [34:0] value_imaginary;
+  logic [4:0]         value_tag;
+  logic [1:0]         value_kind;
 
-  csi_lane_gram u_gram (
-    .clk               (gclk),
-    .rst               (rst),
-    .issue             (active && step < 5'(GRAM_STEPS)),
-    .next_step         (next_step),
-    .beam              (beam),
-    .phase             (phase),
-    .gram_diagonal     (lane_base[63:0]),
-    .gram_upper        (lane_base[267:64]),
-    .adjugate_diagonal (lane_base[331:268]),
-    .adjugate_upper    (lane_base[535:332]),
-    .g11               (g11),
-    .g33               (g33),
-    .g44               (g44),
-    .g13_real          (g13_real),
-    .g13_imag          (g13_imag),
-    .g14_real          (g14_real),
-    .g14_imag          (g14_imag),
-    .complement        (complement)
+  // With an even lane count every beam of a lane has the lane's parity
+  logic odd_beam;
+
+  assign odd_beam = LANES % 2 == 0 ? 1'(LANE % 2) : beam[0];
+
+  csi_lane_columns u_columns (
+    .clk             (gclk),
+    .rst             (rst),
+    .step            (step),
+    .live            (active || tail),
+    .odd_beam        (odd_beam),
+    .phase           (phase),
+    .next_active     (next_active),
+    .next_step       (next_step),
+    .next_quarters   (next_beam[2:1]),
+    .next_phase      (next_phase),
+    .base            (lane_base),
+    .value_kind      (value_kind),
+    .value_real      (value_real),
+    .value_imaginary (value_imaginary),
+    .value_tag       (value_tag)
   );
 
   // DETERMINANTS, LOG2 AND SCORES
   csi_pivot_log2 u_pivot (
     .clk               (gclk),
     .rst               (rst),
-    .start             (pivot_start),
-    .capture           (pivot_capture),
+    .value_real        (value_real),
+    .value_imaginary   (value_imaginary),
+    .value_tag         (value_tag),
+    .value_kind        (value_kind),
+    .capture           (capture),
     .beam              (beam),
     .phase             (phase),
-    .g11               (g11),
-    .g33               (g33),
-    .g44               (g44),
-    .g13_real          (g13_real),
-    .g13_imag          (g13_imag),
-    .g14_real          (g14_real),
-    .g14_imag          (g14_imag),
-    .complement        (complement),
-    .gram_exponent     (lane_base[542:536]),
-    .adjugate_exponent (lane_base[550:543]),
-    .rank4             (lane_base[566:551]),
+    .r_exponent        (lane_base[663:662]),
+    .adjugate_exponent (lane_base[645:640]),
+    .rank4             (lane_base[661:646]),
     .offsets           (lane_offsets),
     .score_valid       (score_valid),
     .score_beam        (score_beam),
@@ -180,7 +169,7 @@ module csi_lane #(
     .busy              (pivot_busy)
   );
 
-  assign gate_enable = lane_start || active || pivot_busy;
+  assign gate_enable = lane_start || active || tail || pivot_busy;
 
   // CHECKS
   // A start in the cycle that lane_idle rises would put two chains 23 cycles apart.

@@ -88,11 +88,3 @@ from = ["core_rst_n", "chain_rst_n"]
 to = ["u_regs.u_engine_sync.*"]
 modes = ["capture"]
 reason = "the engine reset pins, through the test bypass, are a level that the APB side reads through the engine state synchronizer, as the synchronized reset is in func"
-
-# SYNTHESIS MERGES
-[[retimed]]
-registers = ["g_lane*.u_lane.u_gram.value_sixty_five[2]", "g_lane*.u_lane.u_gram.value_sixty_five[3]",
-  "g_lane*.u_lane.u_gram.value_sixty_five[4]", "g_lane*.u_lane.u_gram.value_sixty_five[5]",
-  "g_lane*.u_lane.u_gram.value_sixty_five[6]", "g_lane*.u_lane.u_gram.value_sixty_five[7]",
-  "g_lane*.u_lane.u_gram.value_sixty_five[8]"]
-reason = "bits 8:2 of value_sixty_five are sign copies of bit 1 (split_sixty_five >>> 10), so synthesis keeps one register for all of them; the gram terms that they feed rest on the random runs"

@@ -7,7 +7,7 @@ module csi_gate_check (
 
   localparam string MACRO_NAMES [6] = '{"u_chbuf0", "u_chbuf1", "u_rbuf0", "u_rbuf1", "u_score0", "u_score1"};
   localparam int QR_STEPS = 95;
-  localparam int LANE_TAIL = 25;         // the last chain's scores leave 24 cycles after the subband
+  localparam int LANE_TAIL = 14;         // the last chain's scores leave 13 cycles after the subband
   localparam int QUIET_AFTER_RESET = 16;
 
   localparam int KIND_READ = 0;

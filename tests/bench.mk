@@ -226,7 +226,7 @@ bench-bad: $(BENCH_BAD_BIN) $(PORT_BAD_BIN) $(PORT_EARLY_BIN) $(SCHEDULE_BAD_BIN
 	@log=$(LINGER_BAD_DIR)/registers.log; \
 	timeout 120 $(LINGER_BAD_BIN) +test=registers +seed=7 +lanes=$(BENCH_LANES) +period_ns=$(BENCH_PERIOD) \
 	  > $$log 2>&1; \
-	if grep -q '^BENCH FAIL' $$log && grep -q 'not whole [0-9]*-cycle subbands and 25 cycles of scores' $$log; then \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'not whole [0-9]*-cycle subbands and 14 cycles of scores' $$log; then \
 	  echo "bench-bad: the lane rule fails on a gate open 30 cycles after the last scores, as it must"; \
 	else \
 	  echo "bench-bad: the lane rule missed a gate open 30 cycles after the last scores (see $$log)"; exit 1; \

@@ -15,16 +15,15 @@ FORMAL_PROVE = $(or $(PYTHON),python3) tests/formal/prove.py --cell tb/sim/ICGx1
 	--macro tb/sim/fakeram_256x64.v --timeout $(FORMAL_TIMEOUT)
 
 # CONFLICT LIMITS
-# Signal correspondence gives each SAT call 30,000 conflicts unless the case sets its own. At that limit
-# seven calls on the lane's sums and determinants fail for mutant 102 and the proof falls back to pdr.
-FORMAL_CONFLICTS_102 := 1000000
+# Signal correspondence gives each SAT call 30,000 conflicts unless the case sets its own
+# (FORMAL_CONFLICTS_NAME).
 
 # UNITS
 # Unit U has its miter in tests/formal/U_miter.sv and its files, top first, in FORMAL_UNIT_U. The QR unit with
 # channel buffer 0 is a stand-in for the top level's connection of the two.
 FORMAL_UNIT_qr := rtl/csi_qr.sv rtl/csi_qr_multiplier.sv rtl/csi_qr_norm.sv rtl/csi_qr_rsqrt.sv rtl/csi_qr_seed.sv \
 	rtl/csi_qr_reflect.sv rtl/csi_qr_update.sv rtl/csi_clock_gate.sv
-FORMAL_UNIT_lane := rtl/csi_lane.sv rtl/csi_lane_gram.sv rtl/csi_pivot_log2.sv rtl/csi_pivot_log2_table.sv \
+FORMAL_UNIT_lane := rtl/csi_lane.sv rtl/csi_lane_columns.sv rtl/csi_pivot_log2.sv rtl/csi_pivot_log2_table.sv \
 	rtl/csi_clock_gate.sv
 FORMAL_UNIT_qr_channel := tests/formal/qr_channel.sv $(FORMAL_UNIT_qr) rtl/csi_sram_256x64.sv
 FORMAL_UNIT_channel_buffer := rtl/csi_sram_256x64.sv rtl/csi_clock_gate.sv

@@ -4,7 +4,7 @@ module lane_miter (
   input  logic         reset,
   input  logic         test_mode,
   input  logic         lane_start,
-  input  logic [566:0] lane_base,
+  input  logic [949:0] lane_base,
   input  logic [63:0]  lane_offsets
 );
 

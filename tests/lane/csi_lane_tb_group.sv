@@ -9,13 +9,13 @@ module csi_lane_tb_group #(
   output logic passed
 );
 
-  localparam int BASE_BITS = 567;
+  localparam int BASE_BITS = 950;
   localparam int OFFSET_AT = BASE_BITS;
   localparam int SCORES_AT = OFFSET_AT + 64;
   localparam int VALID_AT = SCORES_AT + 16 * 96;
   localparam int WIDTH = VALID_AT + 1;
   localparam int MAX_CASES = 1024;
-  localparam int LATENCY = 48;          // lane_start to the first chain's score_valid
+  localparam int LATENCY = 37;          // lane_start to the first chain's score_valid
   localparam int SPACING = 24;
   localparam int MOST_CHAINS = 2 * ((8 + LANES - 1) / LANES);
 

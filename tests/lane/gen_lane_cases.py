@@ -11,19 +11,41 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.join(HERE, "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from csi_model import chain_scores, qr, subband_base  # noqa: E402
+from csi_model import BASE_BITS, base_word, chain_scores, qr, subband_base  # noqa: E402
 
 DEFAULT_OUT = os.path.join(ROOT, "tests", "cases", "lane", "lane_cases.hex")
 
-BASE_BITS = 567
 OFFSET_AT = BASE_BITS
 SCORES_AT = BASE_BITS + 64
 VALID_AT = SCORES_AT + 16 * 96
-UPPER = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
 
 def clamp16(value):
     return max(-32768, min(32767, int(round(value))))
+
+
+def spread_channel():
+    """12,000 in every entry and 12,250 on the diagonal: singular values 48,250 and three of 250."""
+    return [[(12000 + (250 if row == col else 0), 0) for col in range(4)] for row in range(4)]
+
+
+def layered_channel(generator, layers, noise):
+    """One or two strong outer products u v^H over faint complex noise of the given deviation in LSB."""
+    def unit_vector():
+        vector = [complex(generator.gauss(0.0, 1.0), generator.gauss(0.0, 1.0)) for _ in range(4)]
+        norm = sum(abs(value) ** 2 for value in vector) ** 0.5
+        return [value / norm for value in vector]
+
+    matrix = [[complex(generator.gauss(0.0, noise), generator.gauss(0.0, noise)) for _ in range(4)]
+              for _ in range(4)]
+    for _ in range(layers):
+        amplitude = generator.uniform(0.3, 1.6) * 32768.0
+        left = unit_vector()
+        right = unit_vector()
+        for row in range(4):
+            for col in range(4):
+                matrix[row][col] += amplitude * left[row] * right[col].conjugate()
+    return [[(clamp16(value.real), clamp16(value.imag)) for value in row] for row in matrix]
 
 
 def random_channel(generator, amplitude):
@@ -101,6 +123,7 @@ def subbands(generator, count):
     cases = [
         ([(0, 0)] * 10, [0, 0, 0, 0]),
         ([(0, 0)] * 10, [0xFFFF, 0x1234, 0x8000, 0x0001]),
+        (qr(spread_channel()), [4727, 0, 0, 0]),
         (identity, [0, 0, 0, 0]),
         (identity, [0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF]),
         (one_column, [0x100, 0x200, 0x300, 0x400]),
@@ -116,6 +139,9 @@ def subbands(generator, count):
         elif kind < 0.55:
             amplitude = generator.choice([1.0, 100.0, 8000.0, 30000.0])
             entries = qr(rank_one_channel(generator, amplitude))
+        elif kind < 0.60:
+            entries = qr(layered_channel(generator, generator.choice([1, 2]),
+                                         generator.choice([30.0, 100.0, 330.0, 650.0])))
         elif kind < 0.62:
             entries = qr(rank_two_channel(generator, generator.choice([100.0, 15000.0])))
         elif kind < 0.72:
@@ -128,30 +154,9 @@ def subbands(generator, count):
     return cases
 
 
-def pack_base(base):
-    """The lane_base word of the R broadcast."""
-    word = 0
-    for offset, key in ((0, "gram"), (268, "adjugate")):
-        matrix = base[key]
-        for k in range(4):
-            assert 0 <= matrix[(k, k)][0] < (1 << 16) and matrix[(k, k)][1] == 0
-            word |= matrix[(k, k)][0] << (offset + 16 * k)
-        for n, pair in enumerate(UPPER):
-            re, im = matrix[pair]
-            assert -(1 << 16) <= re < (1 << 16) and -(1 << 16) <= im < (1 << 16)
-            word |= ((re & 0x1FFFF) | ((im & 0x1FFFF) << 17)) << (offset + 64 + 34 * n)
-    assert -64 <= base["gram_exponent"] < 64
-    assert -128 <= base["adjugate_exponent"] < 128
-    assert 0 <= base["rank4"] < (1 << 16)
-    word |= (base["gram_exponent"] & 0x7F) << 536
-    word |= (base["adjugate_exponent"] & 0xFF) << 543
-    word |= base["rank4"] << 551
-    return word
-
-
 def pack(entries, offsets):
     base = subband_base(entries)
-    word = pack_base(base)
+    word = base_word(base)
     for rank, offset in enumerate(offsets):
         word |= offset << (OFFSET_AT + 16 * rank)
     for beam in range(8):

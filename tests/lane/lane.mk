@@ -5,7 +5,7 @@
 LANE_DIR ?= $(or $(BUILD),build)/lane2
 LANE_CASES ?= tests/cases/lane/lane_cases.hex
 LANE_RUNS ?= gaps=0,seed=1 gaps=30,seed=2 gaps=10,seed=3,reset=1 gaps=50,seed=4,test_mode=1
-LANE_RTL := rtl/csi_clock_gate.sv rtl/csi_lane.sv rtl/csi_lane_gram.sv rtl/csi_pivot_log2.sv \
+LANE_RTL := rtl/csi_clock_gate.sv rtl/csi_lane.sv rtl/csi_lane_columns.sv rtl/csi_pivot_log2.sv \
   rtl/csi_pivot_log2_table.sv
 LANE_SOURCES := tb/sim/ICGx1_ASAP7_75t_R.v $(LANE_RTL) tests/lane/csi_lane_tb_group.sv tests/lane/csi_lane_tb.sv
 LANE_BINARY := $(LANE_DIR)/sim/Vcsi_lane_tb
@@ -24,7 +24,7 @@ LANE_LINT ?= 0:2 1:2 0:3 2:3 0:4 3:4 0:6 5:6
 lint-lane:
 	@mkdir -p $(LANE_DIR)
 	@for shape in $(LANE_LINT); do \
-	  verilator --lint-only -Wall -GLANE=$${shape%%:*} -GLANES=$${shape#*:} $(LANE_RTL) \
+	  verilator --lint-only -Wall -GLANE=$${shape%%:*} -GLANES=$${shape#*:} tests/lane/lint.vlt $(LANE_RTL) \
 	    tb/sim/ICGx1_ASAP7_75t_R.v --top-module csi_lane > $(LANE_DIR)/lint.log 2>&1 \
 	    || { echo "lint-lane: LANE:LANES $$shape"; cat $(LANE_DIR)/lint.log; exit 1; }; \
 	done
