@@ -183,6 +183,11 @@ def silent_port_channel(rng, rotated):
     return channel
 
 
+def spread_channel():
+    """Every entry 12,000 LSB and the diagonal 12,250, so the singular values are 48,250 and three of 250 LSB."""
+    return [[(12000 + (250 if row == column else 0), 0) for column in range(4)] for row in range(4)]
+
+
 def extreme_report(rng, kinds):
     return [extreme_channel(rng, rng.choice(kinds)) for _ in range(csi_model.SUBBANDS)]
 
@@ -248,6 +253,7 @@ def build_pool():
                                      "single", "rank_one", "same_ports"]))
     pool.append(extreme_report(rng, ["rank_two"]))
     pool.append([silent_port_channel(rng, subband % 3 != 0) for subband in range(csi_model.SUBBANDS)])
+    pool.append([spread_channel() for _ in range(csi_model.SUBBANDS)])
     return [[word for channel in channels for word in csi_model.channel_words(channel)] for channels in pool]
 
 
@@ -256,6 +262,7 @@ POOL_RANDOM = [5, 6, 7, 8, 9, 10, 11]
 POOL_EXTREME = [12, 13, 14, 15]
 POOL_RANK_TWO = 16
 POOL_SILENT_PORT = 17
+POOL_SPREAD = 18
 
 
 # BENCH MODEL
@@ -787,6 +794,34 @@ def run_registers(script):
     script.read_counters()
 
 
+# Spread channel reports from the score formula of the specification, not from the model. In Q.30 the beam 0
+# column c1 = [1, 1, 1, 1] gives G11 = 4 x 48,250^2 and c3 = [1, 1, -1, -1] gives G33 = 4 x 250^2 with G13 = 0,
+# so rank 1 scores 256 log2 G11 + 4,727 = 13,204.8 a subband and rank 2 at no offset 256 log2 (G11 G33) = 13,068.3.
+SPREAD_CASES = [
+    dict(name="spread channel, rank 1 offset 4727, RANK_ALLOW 0x3", offsets=[4727, 0, 0, 0], rank_allow=0x3,
+         rank=1, beam=0, i13=0, subband_pmi=0, wideband=237687),
+    dict(name="spread channel, RANK_ALLOW 0x2", offsets=[0, 0, 0, 0], rank_allow=0x2,
+         rank=2, wideband=235229),
+]
+SPREAD_TOLERANCE = 0.005
+
+
+def spread_errors(case, words):
+    """Fields of a model report that differ from the case's figures, one message each."""
+    first, last = words
+    found = {"rank": ((first >> 35) & 3) + 1, "beam": (first >> 32) & 7, "i13": (first >> 31) & 1}
+    messages = ["%s %d, expected %d" % (field, found[field], case[field])
+                for field in ("rank", "beam", "i13") if field in case and found[field] != case[field]]
+    subband_pmi = last & ((1 << 36) - 1)
+    if "subband_pmi" in case and subband_pmi != case["subband_pmi"]:
+        messages.append("subband PMIs %09x, expected %09x" % (subband_pmi, case["subband_pmi"]))
+    wideband = first & 0x7FFFFFFF
+    if abs(wideband - case["wideband"]) > SPREAD_TOLERANCE * case["wideband"]:
+        messages.append("wideband %d, expected %d within 0.5%%" % (wideband, case["wideband"]))
+    return ["test=extreme, %s: model report %010x %010x: %s" % (case["name"], first, last, message)
+            for message in messages]
+
+
 def run_extreme(script):
     script.traffic(filler=2, density=80, upstream=8, report_on=8, report_off=8)
     script.configure(1, 0, [0, 0, 0, 0])
@@ -817,6 +852,23 @@ def run_extreme(script):
         if lane not in covered:
             script.configure(1, 0, offsets)
             script.send(entry, carrier=0)
+    script.drain()
+    script.read_counters()
+
+    # the spread channel in every subband on idle ports, where the weak singular values decide the rank
+    script.traffic()
+    errors = []
+    for case in SPREAD_CASES:
+        script.configure(1, 0, case["offsets"], case["rank_allow"])
+        script.read(ADDRESS_STATUS)
+        reports = len(script.macro.reports)
+        script.send(POOL_SPREAD, carrier=0)
+        if len(script.macro.reports) != reports + 1:
+            errors.append("test=extreme, %s: the model gives no report" % case["name"])
+        else:
+            errors += spread_errors(case, script.macro.reports[-1]["words"])
+    if errors:
+        sys.exit("\n".join(errors))
     script.drain()
     script.read_counters()
 
