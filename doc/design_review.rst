@@ -10,7 +10,10 @@ against the requirements and the specification, and added L1 to L3. No independe
 The plan of revision 1.2, the rank restriction built as an ECO, was read in the same way and gave E1 to
 E5. The plan of release 2.0, the four-lane macro, was read with the four-lane run records, the register map
 and the bench and generator where a case needed them, and gave D1 to D5. That reading ran nothing. Three
-faults found in the released two-lane block, which the four-lane macro shares, gave F1 to F3.
+faults found in the released two-lane block, which the four-lane macro shares, gave F1 to F3. The scoring
+arithmetic that forms every determinant as a sum of squares (plan, Scores) was read against the
+requirements and the plan by a reader who had no part in it, with the model to work cases, and gave G1 to
+G6. That reading did not read the RTL.
 The table keeps each finding with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -358,3 +361,50 @@ testbench.
      - The exceptions stay, with the reason that holds: the tester keeps the reset pins steady while it
        shifts (``constraints/shift.sdc`` and the logic configuration of sign-off).
      - No test: a reason is text. Sign-off requires a reason for each exception and crossing, not its truth.
+   * - G1
+     - A port a few LSB strong beside a strong one: ``H00 = 1 + j``, ``H01 = -30000 - 30000j``,
+       ``H11 = H22 = H33 = 8000``. The QR's denominator ``d = n2 + norm |x0|`` comes from rounded roots and
+       differs from ``|v|^2 / 2``, so the reflection is not unitary. ``R01`` is 1.67 times ``|H01|`` and rank
+       2 ``i13 = 0`` scores 61.16 against the channel's 59.73, 1.44 in log2 where the bound is 0.05.
+     - serious
+     - None in this revision. The denominator lies in the QR's fixed 95-step loop, which sets the clock.
+       Taking ``d`` from the ``v`` that is used (``2d = |v0|^2 + n2 - |x0|^2``) brought a draw with one weak
+       port from 945 misses in 1,920 scores to none in the model. The plan lists the case.
+     - Open: no test holds it yet
+   * - G2
+     - R reaching half of full scale with pivots of a few LSB: row 0 of H ``(-16389, -16389)``, ``(5474,
+       5474)``, ``(5474, 5474)``, ``(5470, 5470)``, rows 1 and 2 ``2 + 2j`` on and above the diagonal and
+       ``H33 = -2 - 2j``. ``sR = 2`` rounds rows 1 to 3 of the lanes' R to 0, and rank 2 scores 0 against
+       36.6.
+     - moderate
+     - None. R at its full 17 bits needs three more bits in the lanes' sums and multiplier operands, and the
+       four-lane macro keeps 0.2% of utilization within its fixed outline. The plan states the limit. No
+       report was found to change.
+     - Plan, Scores (Accuracy)
+   * - G3
+     - The constant of the bound against R was 0.012, below the arithmetic's own error. A diagonal channel,
+       ``(-19418, -28316)``, ``(-26591, 23388)``, ``(-21605, 29550)``, ``(31005, 17565)``, gave rank 2 errors
+       of 0.0154 against a bound of 0.0131.
+     - minor
+     - Constants derived from the widths for each rank (0.014, 0.025, 0.014 and 0.03), and the channel
+       joins the draw.
+     - ``make model-accuracy`` (fixed channels)
+   * - G4
+     - Two layers over noise of about 1 LSB, where the QR leaves ``R33 = 0``: the rank 4 score is the offset
+       alone and misses the channel's 71.0 by more than its bound of 61.6.
+     - minor
+     - None. A pivot read as 0 loses the whole determinant, which no ``1 / sigma_min`` term covers, and no
+       choice takes such a candidate. The plan lists the case.
+     - Plan, Scores (Accuracy)
+   * - G5
+     - The rank 3 exponent with its units reaches 76 for ``H = -32768 I`` (88 seen), beyond the 6-bit
+       exponent of the format table.
+     - minor
+     - The units are added in the log2 unit, whose characteristic has 10 bits, and the plan says so.
+     - Lane unit test, bit-exact against the model on full-scale channels and extreme R entries
+   * - G6
+     - The Accuracy text put the rank 1 worst case in the wrong draw, left ``sigma_R`` and the skip of
+       references below 1 undefined, and gave ranges that the turned entries exceed.
+     - minor
+     - The text is corrected.
+     - No test: text

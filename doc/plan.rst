@@ -39,12 +39,16 @@ result that can exceed its field then saturates. Below, ``rnd(x, s)`` is that ro
    * - R entries
      - Q2.15
      - 17 bits, saturated; full-scale channels saturate the diagonal
-   * - ``M = R^H R`` and ``adj(M)``
-     - 17 bits and an exponent
-     - normalized per subband; the largest diagonal entry just below ``2^15``
-   * - Chain Gram entries
-     - 21 bits
-     - exact sums of turned entries, rounded by four bits before products
+   * - R for the lanes
+     - 15-bit parts and an exponent
+     - components within ``2^13`` after the exponent (0 to 3); turned entries rounded once
+   * - ``adj(R)``
+     - 17-bit parts and an exponent
+     - exact, then rounded once so that every component lies within ``2^15``
+   * - Squares and determinants
+     - 22-bit mantissa, 6-bit exponent
+     - parts rounded to lie within ``2^9`` before each square or product; the exponents of the units are
+       added in the log2 unit
    * - Scores
      - unsigned 8.8
      - 16 bits, log2 of the pivot product
@@ -153,81 +157,138 @@ so the scores of a chain nest: rank 2 adds the pivot of c3 (or c4) after c1 to t
 adds the pivot of c2 after c1 and c3, and rank 4 that of c4 after all three. It is the capacity at
 high SNR less a constant per rank.
 
-The Gram matrix of a chain is ``W^H M W`` with ``M = R^H R``, and every entry of ``W`` is an eighth-turn,
-so a lane never multiplies R by W. ``M`` and two more quantities are formed once per subband in the R
-broadcast, and every lane gets them:
+Every determinant is a sum of non-negative terms, squares and products formed from R's entries, so none
+is a difference of rounded quantities. A weak pivot then keeps the precision of the R that the lanes see,
+however far it lies below the strongest one: adj(R) from the full R for rank 3, and R rounded to 14 bits
+against its largest component for ranks 1 and 2.
 
-- ``M = Rn^H Rn``, where ``Rn`` is R shifted so that its largest component lies in ``[2^15, 2^16]``.
-  The exact result is shifted again so that its largest diagonal entry lies just below ``2^15``, and the
-  two shifts make up one exponent. Off-diagonal entries of a Gram matrix never exceed the largest
-  diagonal, so 17 bits hold every entry.
-- ``adj(M) = adj(Rn) adj(Rn)^H``. The adjugate of the triangular ``Rn`` is a set of fifteen triple
-  products, each product rounded by 16 bits. ``adj(M)`` is normalized like ``M``.
+Subband base
+~~~~~~~~~~~~
+
+The R broadcast forms the base once a subband, and every lane gets it:
+
+- R for the lanes, ``r = rnd(R, sR)``, with one exponent ``sR`` (0 to 3) so that every component lies
+  within ``2^13``. The entries of columns 1 and 3 (``R01``, ``R03``, ``R11``, ``R13``, ``R23``) also come
+  turned by ``exp(j pi / 4)``, as ``(re - im) K`` and ``(re + im) K`` with ``K = 92682 = round(2^17 /
+  sqrt 2)``, formed from the unrounded R and rounded once by ``17 + sR`` bits, so they lie within
+  ``sqrt 2`` times that range.
+- ``adj(R) = det(R) R^-1``, exact from R's 2x2 minors (triple products in ``Q.45``), then rounded with
+  one exponent ``eA`` so that every component lies within ``2^15``. The entries 11, 12, 13 and 33 also
+  come turned by ``exp(-j pi / 4)`` with ``K`` and one rounding, within ``sqrt 2`` times that range.
 - The rank 4 score. The four columns of a chain are orthogonal with ``|c|^2 = 4``, so every rank 4
   candidate has the same determinant, ``256 |det R|^2``, whose log2 is ``8 + sum lg |R_kk|^2``. It
   is exact from R's diagonal. When any diagonal entry of R is 0, ``det R`` is 0 and this term is 0,
   not 8 plus the other diagonal terms, so the rank 4 score is the rank 4 offset alone.
 
-For a chain ``(l, f)`` the columns are ``c = s * t`` with the phases ``t = [1, u, phi, phi u]`` and a
-sign pattern ``s`` (c1 ``++++``, c3 ``++--``, c2 ``+-+-``, c4 ``+--+``). A lane turns each entry
-``M_ik`` above the diagonal by ``t_k / t_i``, an eighth-turn. Quarter turns are swaps and negations.
-An odd eighth-turn applies the quarter turns first and then ``((re - im) K, (re + im) K)`` with
-``K = 23170 = round(2^15 / sqrt 2)`` and one rounding. This is the constant-rotation method of "A High
-Performance Pipelined Discrete Hilbert Transform Processor" (sections 2.4 and 3.8): multiplication by
-plus or minus j as swap and negate, odd eighth-turns as a sum and a difference times one constant. The
-Gram entries ``G11``, ``G33``, ``G44``, ``G13`` and ``G14`` are then exact signed sums of the turned
-entries.
+This is the constant-rotation method of "A High Performance Pipelined Discrete Hilbert Transform
+Processor" (sections 2.4 and 3.8): multiplication by plus or minus j as swap and negate, odd eighth-turns
+as a sum and a difference times one constant. A lane applies the quarter turns itself, so it never
+multiplies by W.
+
+Chain determinants
+~~~~~~~~~~~~~~~~~~
+
+For a chain ``(l, f)`` the columns are ``c = s * t`` with the phases ``t = [1, u, phi, phi u]``,
+``u = exp(j pi l / 4)``, ``phi = j^f``, and a sign pattern ``s`` (c1 ``++++``, c3 ``++--``, c2 ``+-+-``,
+c4 ``+--+``). With ``T_ik = u R_ik`` for the entries of columns 1 and 3, the lane forms these sums of
+entries:
+
+- ``P0 = R00 + T01``, ``S0 = R02 + T03``, ``S1 = R12 + T13``, ``S2 = R22 + T23``, so that ``A c1`` is
+  ``[P0 + phi S0, T11 + phi S1, phi S2, phi u R33]`` and ``A c3`` the same with ``-phi``.
+- ``X = [R00 + phi T03, phi T13, phi T23, phi u R33]`` and ``Y = [T01 + phi R02, T11 + phi R12, phi R22,
+  0]``, which are ``A (c1 + c4) / 2`` and ``A (c1 - c4) / 2``.
+- ``z = adj(R)^H c4``, from the adjugate's rows, whose squared norm is the rank 3 determinant.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 22 43 35
 
    * - Candidate
      - Determinant
      - Formed as
-   * - rank 1 {c1}
-     - ``G11``
-     - sum
-   * - rank 1 {c3}
-     - ``G33``
-     - sum
+   * - rank 1 {c1}, {c3}
+     - ``|A c1|^2``, ``|A c3|^2``
+     - four squares
    * - rank 2 {c1, c3}
-     - ``G11 G33 - |G13|^2``
-     - three products of 17-bit values, after rounding the sums by four bits
+     - ``4 ((|R11|^2 + |P0|^2) (|R33|^2 + |S2|^2) + |mc|^2)``, ``mc = P0 S1 - T11 S0``
+     - one product of two sums and a square
    * - rank 2 {c1, c4}
-     - ``G11 G44 - |G14|^2``
-     - three products
+     - ``4 (|m01|^2 + |m02|^2 + |m12|^2 + |R33|^2 |Y|^2)``, ``mij = Xi Yj - Xj Yi``
+     - three squared minors and a product
    * - rank 3 {c1, c3, c2}
-     - ``16 c4^H adj(M) c4``
-     - sum: the complementary minor of c4, since the chain's columns are orthogonal
+     - ``16 |z|^2``
+     - four squares: the complementary minor of c4, since the chain's columns are orthogonal
    * - rank 4
      - ``256 |det R|^2``
      - per subband
 
-The six pivots of a chain are the ratios of consecutive determinants in this table (``G11``, ``G33``,
-c3 after c1, c4 after c1, c2 after c1 and c3, c4 after all three), and their log2 values are the
-differences of the scores. The lane works in the log domain, so it needs no divider.
+The rank 2 forms are Cauchy-Binet: the Gram determinant of two vectors is the sum of their squared 2x2
+minors. ``P`` has only rows 0 and 1, and ``Y`` has no row 3, so most minors fold into one product of two
+sums. The minors are exact complex products, three real multiplications each, on one multiplier a lane.
+
+Each value is squared in floating point. Its parts are shifted, with rounding, to lie within ``2^9``, and
+the square keeps twice the shift as its exponent. A product of two sums rounds both mantissas to lie
+within ``2^9``. A sum of two such numbers truncates the smaller to the larger exponent. Every term is
+non-negative, so each determinant carries a relative error of a few ``2^-9`` (see Accuracy).
 
 The log2 unit gives ``lg(x) = 256 (b + e) + L(f)`` for a value ``x 2^e``, where ``b`` is the position of
 the leading one of ``x``, ``f`` the seven bits below it, and ``L`` a 128-entry table of ``log2(1 + f)``
-in eight fraction bits (each the value at the middle of its interval). A zero or negative value, or a
-negative result, gives 0. Every determinant of rank ``r`` is counted in units of ``2^(-30 r)``, so that
-``lg`` of a useful channel lies well above zero. The score is ``lg`` plus the offset of its rank,
-saturated to 16 bits. Offsets are unsigned, so software sets ``offset_r = (4 - r) c`` to charge ``c``
-per layer of noise (in 8.8), plus any rank preference.
+in eight fraction bits (each the value at the middle of its interval). A zero value gives 0. Every
+determinant of rank ``r`` is counted in units of ``2^(-30 r)``, so the exponent of a rank 1 determinant
+gains ``2 sR``, that of rank 2 gains ``2 + 4 sR`` and that of rank 3 gains ``4 + 2 eA``. The score is
+``lg`` plus the offset of its rank, saturated to 16 bits. Offsets are unsigned, so software sets
+``offset_r = (4 - r) c`` to charge ``c`` per layer of noise (in 8.8), plus any rank preference.
+
+Accuracy
+~~~~~~~~
 
 ``make model-accuracy`` compares the model's scores with floating-point determinants of the quantized
 channel itself, the Gram matrix of ``H W``, so that the errors of the QR count as well as those of the
-lanes. I and Q of every estimate are drawn with a standard deviation of 0.01, 0.05, 0.2, 0.5 and 1.0 of
-full scale, 60 channels at each (seed 1). A channel with a column norm of 2 of full scale or more
-saturates R's diagonal; its scores are printed but not bounded (57 channels at 1.0 and 3 at 0.5, off by
-up to 0.78). Of the other 23,040 scores, ranks 1 and 2 lie within 0.018 in log2, and the check fails
-above 0.05. R's entries carry an absolute error of an LSB or two, so a candidate loses precision as the
-smallest singular value ``sigma`` of its columns falls (``H W`` with unit-norm columns, in LSB). Rank 3
-and rank 4 must lie within 0.05 where ``sigma`` is at least 300 LSB and within ``15 / sigma`` below; the
-draw gives 0.031 for rank 3 and 0.056 for rank 4, the latter at ``sigma`` = 19 LSB. Wider draws from
-0.003 to 0.3 of full scale (``model/accuracy.py --scales 0.003 0.01 0.03 0.1 0.3 --channels 1500``, seeds 3
-to 5) need up to ``12 / sigma``, and at 0.003 of full scale ranks 1 and 2 exceed 0.05 as well (up to 0.115).
+lanes, and with those of the QR's own R, the Gram matrix of ``R W``. Three kinds of channel are drawn
+(seed 1):
+
+- I and Q of every estimate with a standard deviation of 0.01, 0.05, 0.2, 0.5 and 1.0 of full scale,
+  60 channels at each.
+- One or two strong layers (rank 1 terms of 0.3 to 1.6 of full scale) over noise of 0.001, 0.003, 0.01
+  and 0.02 of full scale, 500 channels at each, whose singular values spread widely.
+- Two fixed channels: ``H[a][p] = 12000 + 250 [a = p]``, with singular values of 48,250 and three of
+  250 LSB, and a diagonal channel whose roundings line up to give the largest rank 2 error against R that
+  we know of.
+
+``sigma_min`` is the smallest singular value of ``H`` times the candidate's columns at unit norm
+(``H W / 2``), in LSB of Q1.15, and ``sigma_R`` the same for R. A comparison whose reference determinant
+is below 1, where ``lg`` gives 0, is not made.
+
+R's entries carry an error that grows with the channel's largest singular value ``sigma_1``. No scoring
+arithmetic removes it, and exact determinants of the QR's R miss those of the channel by up to
+``62.6 / sigma_min`` in log2 at ``sigma_1 = 45,024`` LSB. A candidate's score must therefore lie within
+``max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`` of the channel's. Against R's own determinants, which
+leave only the base and the lanes, a score must lie within ``c + (1.5 + sigma_1 / 2^10) / sigma_R``. The
+constant ``c`` follows from the widths. A square whose parts are rounded to lie within ``2^9`` errs by up
+to ``2^-8``, a product of two sums adds ``2^-9`` for each rounded factor, and the log2 table adds up to
+0.0073. That gives ``c`` = 0.014 for ranks 1 and 3 (sums of squares), 0.025 for rank 2 (a product of two
+sums of squares) and 0.03 for rank 4 (four table lookups). The ``sigma_1`` term is the rounding of R to
+the lanes' 14 bits, and the 1.5 the rounding of the turned entries.
+
+A channel with a column norm of 2 of full scale or more saturates R's diagonal, so its scores are bounded
+against R only. In the seed 1 draw that is 57 channels at 1.0 and 3 at 0.5. Of the other 407,232 scores
+none misses the first bound, and none of the 412,992 misses the second. The worst errors against the
+channel are 0.024 for rank 1 (one layer, noise 0.01), and 0.39 for rank 2, 0.88 for rank 3 and 2.28 for
+rank 4 (one layer, noise 0.001, where ``sigma_min`` is a few tens of LSB). The Gaussian draws stay within
+0.031 for ranks 1 to 3 and 0.056 for rank 4, the latter at ``sigma_min`` = 19 LSB. The fixed channels lie
+within 0.039.
+
+The bounds do not hold for every channel in range. These cases are known:
+
+- A port a few LSB strong beside strong ports. The QR's denominator ``d = n2 + norm |x0|`` comes from
+  rounded square roots, so for such a column it differs from ``|v|^2 / 2`` by several percent, the
+  reflection is not unitary and R is wrong in proportion to the strong columns. With ``H00 = 1 + j``,
+  ``H01 = -30000 - 30000j`` and ``H11 = H22 = H33 = 8000``, ``R01`` comes out 1.67 times ``|H01|`` and a
+  rank 2 score is 1.44 too high against a bound of 0.05.
+- Pivots of a few LSB once R reaches half of full scale. R for the lanes then moves in steps of 4 or 8
+  LSB, and a rank 1 or rank 2 determinant can read 0 where R's own is ``2^36``.
+- A pivot that the QR leaves at exactly 0. The score then loses the whole determinant, which no term in
+  ``1 / sigma_min`` covers. These are candidates that no choice would take.
 
 Joint choice
 ------------
@@ -253,10 +314,10 @@ Data flow and units
    * - ``csi_qr`` with ``csi_qr_norm``, ``csi_qr_rsqrt``, ``csi_qr_reflect``, ``csi_qr_update``
      - Three reflections per subband, ten R entries to the R buffer
    * - ``csi_r_bcast``
-     - Loads the next subband's R, forms ``M``, ``adj(M)`` and the rank 4 score into a spare bank, and
-       starts the lanes together
+     - Loads the next subband's R, forms R for the lanes, its turned entries, ``adj(R)`` and the rank 4
+       score into a spare bank, and starts the lanes together
    * - ``csi_lane`` (``LANES`` copies) with ``csi_pivot_log2``
-     - Turned Gram entries, determinants, log2 and scores, one chain every 24 cycles
+     - Columns of ``R W``, their minors, determinants, log2 and scores, one chain every 24 cycles
    * - ``csi_wideband`` with ``csi_argmax`` and ``csi_report``
      - Score-word assembly and writes, wideband read, add and write, the score-memory port, the choice
        of rank and wideband PMI, subband PMI read-back, report words
@@ -278,7 +339,7 @@ Lane count and budgets
 Trial synthesis counts the cells with four lanes and then sets ``LANES`` (2, 3, 4 or 6) to come
 nearest to 50,000 placed cells. Four lanes gave 114,675 cells and two lanes 98,773 (run 01), so a lane
 is about 7,950 cells and the rule sets ``LANES = 2``. The macro stays about twice the estimate because
-the QR and the R broadcast with its subband Gram base, about 71,000 cells together in run 01, do not
+the QR and the R broadcast with its subband base, about 71,000 cells together in run 01, do not
 depend on the lane count. We pad nothing and cut no function.
 
 ``LANES = 2`` is the default of the top module, and make, the flow and the design description set no
