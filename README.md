@@ -17,6 +17,28 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 
 ## Status
 
+Revision 1.4 mends the scores of channels whose singular values spread widely, such as one or two strong
+layers over faint noise. The subband base and the lanes of both macros now form every determinant as a sum
+of squares from R: R for the lanes, adj(R) formed exactly, the rank 2 determinants as squared 2x2 minors of
+`R W` and rank 3 as `16 |adj(R)^H c4|^2` (plan, Scores). The model, the RTL, the lane and back-end unit
+tests, the bench vectors and `make model-accuracy` with its one- and two-layer draws changed together, at
+`fb029d9` to `e62884a`. A chain still takes 24 cycles at 941 ps.
+
+The two-lane layout of revision 1.4 (run 34, a clean clone of `5f78431` at twelve threads) and the
+four-lane layout to global routing (run 35) are running. Until they are recorded, the layout figures in the
+table below are revision 1.3's (run 32), which no longer match the RTL, and revision 1.4 is not signed off.
+The rows that name revision 1.4 come from its own runs.
+
+| Target | Specification | Revision 1.4 | Check | State |
+|---|---|---|---|---|
+| Scores against the channel's own determinants, Gaussian and one- and two-layer draws and two fixed channels (plan, Scores) | within `max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`; against R within `c + (1.5 + sigma_1 / 2^10) / sigma_R` | 0 of 407,232 and 0 of 412,992 scores outside; worst against the channel 0.024 (rank 1), 0.39 (rank 2), 0.88 (rank 3), 2.28 (rank 4) in the one-layer draws; the model of revision 1.3 has 46,469 scores outside | `make model-accuracy` at `fb029d9`, fails on scores moved by 0.1 | met, with the known cases of the plan open (see Open) |
+| Report of the channel `H = 12000 + 250 I` with offsets 4,727 and 0 | rank 1 | 0x00_0003_A068 0x20_0000_0000 (rank 1, sum 237,672); with `RANK_ALLOW` 0x2, 0x08_0003_96EA (235,242); the RTL of revision 1.3 gives 0x08_0003_AA0A for both | bench `test=extreme`, at `5f78431` | met |
+| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs, 3,454 cycles a report | sign-off bench at `d9c57df` | met |
+| Mutants caught | 85% and 70% | 93.3% and 95.0%; survivors 30 and 95, proved equal by `make mutant-proofs` | sign-off mutants at `d9c57df` | met |
+| Coverage, lines and branches | at least 90% | 100% and 100% with 4 listed exclusions | sign-off coverage at `d9c57df` | met |
+| Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` | met |
+| Placement of the two-lane macro | timing nearly met before the tree | -18.8 ps on 21 endpoints after repair; 53.6% utilization with scan flops | `make place`, twelve threads, RTL of `d9c57df` | met the limit of 54% |
+
 Revision 1.3 builds the two-lane macro from one source: the rank restriction of revision 1.2, which was an
 ECO on release 1.1's block, is in the RTL, bench, model and generator. It mends three faults that both
 macros share: the QR keeps its inner products' precision into the weights (weak channels were off by up to
@@ -172,28 +194,38 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
+- Revision 1.4: the two-lane macro is not yet laid out or signed off with the new lanes (run 34 is running),
+  and the four-lane macro is not yet laid out to global routing (run 35).
+- Revision 1.4, four-lane outline: with the new lanes the four-lane netlist needs 16 strap pitches (172.8 x
+  259.2 um, 48.3% with scan flops) under the floorplan rule of 54%; at the specification's outline of 15
+  pitches it would stand at 55.0%. The die area goal of the four-lane limits is therefore missed, and the
+  lanes' area (about 1,420 um2 each against 886 before) is the cause.
+- Revision 1.4, accuracy (plan, Scores, and design review rows G1, G2 and G4): a port a few LSB strong
+  beside strong ports makes the QR's reflection non-unitary (a rank 2 score 1.44 too high in the case of
+  G1); pivots of a few LSB once R reaches half of full scale can read 0 in ranks 1 and 2, since R for the
+  lanes moves in steps of 4 or 8 LSB there; and a pivot that the QR leaves at exactly 0 loses the whole
+  determinant. No test holds these cases yet.
+- Revision 1.4: `ID` still reads 0x4353_4902, so software cannot tell it from revisions 1.2 and 1.3.
 - Revision 1.3: no `make signoff` has run in one go from a clean checkout of the signed-off commit; run 32
   ran its parts by hand in a clean clone of `ce7617e`, and its sign-off configuration and record are those
   of `8f9689e` and `324e0b4`.
-- Revision 1.3: `ID` still reads 0x4353_4902, so software cannot tell it from revision 1.2.
-- Revision 1.3: the rtl check proves the gram terms of both lanes only over its random runs, since
-  synthesis merges the sign copies of `value_sixty_five` (bits 8:2) into one register and the check finds
-  no partner for them; they are listed under `[[retimed]]` in the sign-off configuration. Run 29's netlist
-  kept the same registers and passed without the entry.
+- Revision 1.3: the rtl check proved the gram terms of both lanes only over its random runs, since
+  synthesis merged the sign copies of `value_sixty_five` (bits 8:2) into one register; revision 1.4 has no
+  such unit and its sign-off configuration no such entry.
 - Revision 1.3: the clock skew at SS of `make check-clock` is 76.9 ps against 80 ps, set by the early clock
   pin of the R buffer `u_rbuf0` (219.2 ps); run 29 had 54.2 ps.
 - Release 2.0: the four-lane layout of run 33 (`ce7617e`, the present RTL) reaches global routing with no
   overflow; `make signoff VARIANT=lanes4` is not written.
-- Accuracy: the draw of `make model-accuracy` starts at 0.01 of full scale; at 0.003 ranks 1 and 2 exceed 0.05
-  (plan, Scores), and the rank 3 and 4 bound of 15 / sigma rests on draws of up to 4,500 channels a scale.
+- Accuracy: the bounds of `make model-accuracy` rest on its draws (4,302 channels at seed 1) and on the
+  constants derived in the plan; no proof covers every channel in range.
 - Release 2.0: the four-lane macro is placed and globally routed only. Detailed routing, extraction, sign-off
   timing, the layout checks, the views, `make signoff VARIANT=lanes4` and its release run follow.
 - Release 2.0, clock: the tree-stage estimate of insertion at SS (339.8 ps) meets 350 ps but keeps only 10 ps
   of the 21 ps that extraction has taken off before, so the extracted figure decides.
 - Release 2.0, bench: at four lanes the schedule bench lets a lane's clock gate stay open up to 25 cycles
   longer at each report boundary, since it cannot see lane starts, so a shorter tail error would pass there.
-  Control mutant 94 (the QR's `busy` stuck at 1) survives at four lanes, as its twin 92 does at two; its
-  proof in `make mutant-proofs` was run on the two-lane unit only.
+  The QR's `busy` stuck at 1 survives at four lanes too; its proof in `make mutant-proofs` (case 95) runs on
+  the QR unit, which the lane count does not change.
 - Release 2.0, repeat: the four-lane global route ran on one thread, but its database has not been built
   twice and compared.
 - Revision 1.2's ECO (not built now, see Status): its route takes the wires off 2,757 untouched nets that
@@ -211,23 +243,22 @@ Open:
   database repeat, and one thread for the whole stage did (two equal databases, about 35 minutes more a
   build, most of it in pin access). That setting is not in release 1.1, whose flow is the one that run 20
   built.
-- Mutant 102 (lane 0's pivot flag `multiplying` stuck at 1 once it rises) and mutant 18 of the full draw
-  (the test enable of channel buffer 0's read gate inverted) only keep a clock gate open, so no port shows
-  them. The schedule testbench's gate checks catch both, and a release does not count that bench, so both
-  survive in sign-off's mutant check. `make mutant-proofs` proves each equal to the unmodified design: 102
-  on lane 0 of 2 (about 40 invariants and one assumption, which pdr proves on the original lane), and 18 on
-  the QR unit with channel buffer 0 in functional mode only (`test_mode` held at 0), since at the buffer's
-  own outputs it differs (bad case `read_gate_open`). The unit with the buffer is a stand-in in which the
-  macro's read word is free and ingress accesses never meet a QR read, as the top level ensures but this
-  proof does not show.
-- Control mutants 92 and 109 still count as survivors in sign-off's mutant check, whose own proof from a
-  zero start gives up on them. `make mutant-proofs` (17 minutes with `-j 3` under load, not part of `make test`)
-  proves each equal to the unmodified QR unit (`runs/05-mutants.rst`). The unit and a mutated copy start
-  from one arbitrary state, are reset in the first cycle, and then agree on all 177 outputs in every cycle.
-  92 closes by induction alone. 109's proof adds three invariants of the root pipeline, one assumption on
-  when the root is read, which a separate run proves on the original unit, and products shared between the
-  copies when their operands agree. Both proofs treat the clock gate as an enable at cycle level and take
-  unknown values as zero.
+- Mutant 18 of an earlier draw (the test enable of channel buffer 0's read gate inverted) only keeps a
+  clock gate open, so no port shows it. The schedule testbench's gate checks catch it, and a release does
+  not count that bench. `make mutant-proofs` proves it equal on the QR unit with channel buffer 0 in
+  functional mode only (`test_mode` held at 0), since at the buffer's own outputs it differs (bad case
+  `read_gate_open`). The unit with the buffer is a stand-in in which the macro's read word is free and
+  ingress accesses never meet a QR read, as the top level ensures but this proof does not show.
+- Mutants 30 and 95 of revision 1.4's draw count as survivors in sign-off's mutant check, whose own proof
+  from a zero start gives up on them. `make mutant-proofs` (not part of `make test`) proves each equal to
+  the unmodified QR unit: 95, the QR's `busy` stuck at 1 in `finish`, by induction alone (it was 92 in
+  earlier draws), and 30, `result_root` of the reciprocal square root set to 1 at reset, by signal
+  correspondence in 315 s. Case 109 (an earlier draw's survivor, `result_mantissa` loaded in every cycle)
+  stays, with three invariants of the root pipeline, one assumption on when the root is read, which a
+  separate run proves on the original unit, and products shared between the copies when their operands
+  agree (`runs/05-mutants.rst`). The unit and a mutated copy start from one arbitrary state, are reset in
+  the first cycle, and then agree on all 177 outputs in every cycle. The proofs treat the clock gate as an
+  enable at cycle level and take unknown values as zero.
 - The electrical repair stage's reroute branch went to a million routing violations on run 17a's block
   and was stopped. Slew and capacitance misses are now closed by SLVT swaps of their drivers, which cleared
   run 17a's three, and the reroute branch runs only if a miss is left.
@@ -263,7 +294,7 @@ PASS from `signoff` is sign-off.
     make views           # hand-off views: GDS, LEF, Liberty at SS, TT and FF and of the test modes,
                          # netlist, SPEF, standalone SDC of each mode
     make abutment        # two abutted copies: seam timing at SS and FF, pins and supplies, DRC at the seam
-    make mutant-proofs   # mutants 92, 109, 102 and 18 proved equal to their units (17 minutes with -j 3)
+    make mutant-proofs   # mutants 30, 95, 109 and 18 proved equal to their units
     make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
     make model-accuracy  # the model's scores against the determinants of the channel itself
     make lanes4-source   # four-lane macro: its patched copy with vectors at four lanes (build/lanes4/src)
