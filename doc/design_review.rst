@@ -378,8 +378,8 @@ testbench.
        36.6.
      - moderate
      - None. R at its full 17 bits needs three more bits in the lanes' sums and multiplier operands, and the
-       four-lane macro keeps 0.2% of utilization within its fixed outline. The plan states the limit. No
-       report was found to change.
+       four-lane macro already stands at 54.9% of its fixed outline with the present lanes. The plan states
+       the limit. No report was found to change.
      - Plan, Scores (Accuracy)
    * - G3
      - The constant of the bound against R was 0.012, below the arithmetic's own error. A diagonal channel,

@@ -794,7 +794,10 @@ flops and 3,559.1 um2 of macros, the rule gives 15 pitches:
      - 49.0% (45.8% without the scan flops)
 
 The outline is in the specification's limits as the goal ``die_area_um2`` (39,366 um2) from the start,
-since the RTL is frozen. The data flow and the macro places are those of the two-lane macro, scaled to the
+since the RTL is frozen. The lanes of revision 1.4 no longer fit it. With 16,807.5 um2 of cells and 1,155.1
+um2 for the scan flops (run 35) the rule gives 16 pitches, 172.8 um by 259.2 um at 48.3%, and at 15 pitches
+the netlist would stand at 54.9%. Run 35 therefore lays out 16 pitches, the goal is missed, and the figures
+and places below are those of the 15-pitch outline of revision 1.3. The data flow and the macro places are those of the two-lane macro, scaled to the
 outline by the same script:
 
 - The channel buffers (MY) stack on the west edge at x 0, y 198.72 and 155.52 um, pins facing east into the

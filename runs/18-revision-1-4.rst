@@ -1,0 +1,104 @@
+Revision 1.4: scores of widely spread channels
+==============================================
+
+A report of one carrier whose 18 subbands all carry ``H[a][p] = 12000 + 250 [a = p]`` (singular values
+48,250 and three of 250 LSB), with offsets 4,727 for rank 1 and 0 for rank 2, came out of both macros and
+the model as ``0x08_0003_AA0A 0x20_0000_0000``: rank 2 with a wideband sum of 240,138. The channel's own
+determinants give rank 1 by 136.5 a subband. With ``RANK_ALLOW`` 0x2 the report carried 240,138 where
+about 235,229 is due, and the rank 2 candidate with ``i2 = 1`` scored 0.
+
+Cause. The subband base normalized ``M = Rn^H Rn`` and ``adj(M)`` with one exponent a subband, so that the
+largest diagonal entry lay just below ``2^15``, and kept 17 bits; the adjugate's triple products were rounded
+by 16 bits, and the pivot unit rounded the Gram sums by four more bits before the rank 2 products. The part
+of ``M`` that carries a weak singular value is about ``(sigma / sigma_1)^2`` of its largest entry, so once
+``sigma_1 / sigma`` passed about 100 it lay below one LSB, and ``G11 G33 - |G13|^2`` and the adjugate terms
+became differences of rounded values. The model did the same, and the accuracy draw had independent Gaussian
+entries, whose singular values seldom spread that far.
+
+Fix. Every determinant is now a sum of non-negative terms formed from R (plan, Scores). The base carries R
+for the lanes with one exponent, ``adj(R)`` formed exactly from R's 2x2 minors and rounded once, and turned
+copies of the entries that odd beams need. The lanes form the columns of ``R W`` and their 2x2 minors exactly
+(rank 2 by Cauchy-Binet), rank 3 as ``16 |adj(R)^H c4|^2``, and square every value in floating point with
+9-bit parts. The chain keeps its 24 cycles and the macro its 941 ps clock.
+
+Function before and after
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Before (RTL and model of ``068af52``)
+     - After (``fb029d9`` to ``e62884a``)
+   * - ``make model-accuracy`` with the one- and two-layer draws and the fixed channels
+     - ACCURACY FAIL: 46,469 of 412,992 scores outside the bounds, 35,337 of them against the channel; rank 2
+       of the fixed channel off by 51.0 in log2, rank 3 of the one-layer draw at noise 0.001 by 68.4
+     - ACCURACY PASS: 0 of 407,232 outside the channel bound and 0 of 412,992 outside the bound against R
+   * - bench ``test=extreme`` with the new vectors (the issue's two reports at the end)
+     - BENCH FAIL, 10 errors; reports 10 and 11 both ``0x08_0003_AA0A 0x20_0000_0000``
+     - pass; ``0x00_0003_A068 0x20_0000_0000`` (rank 1, 237,672) and ``0x08_0003_96EA 0x20_0000_0000``
+       (235,242)
+   * - every bench run, lane and back-end unit tests
+     - pass against the old vectors
+     - pass against the new vectors (12 of 12 bench runs, LANE PASS at 2, 3, 4 and 6 lanes, BACK PASS)
+   * - sign-off function groups (lock, design, bench, coverage, mutants)
+     - not run on the old design with these vectors
+     - 5 passed; lines and branches 100%; mutants 93.3% (all) and 95.0% (control), survivors 30 and 95
+
+The "before" bench run took the new testbench and vectors with the RTL of ``068af52``. Six of the twelve
+runs failed (workload, throttle, extreme, fast_reports, fast_config and masks), since many expected scores
+move with the new arithmetic.
+
+A reading of the new plan section by a reader who had no part in it (design review, G1 to G6) found that
+the bound against R had a constant below the arithmetic's own error (a diagonal channel at 0.0154 against
+0.0131). The constants are now derived by rank (0.014, 0.025, 0.014, 0.03) and that channel is drawn. It also
+found three cases outside both bounds, which stay open: a port a few LSB strong beside strong ports (the QR's
+denominator), pivots of a few LSB once R reaches half of full scale (R for the lanes), and pivots that the QR
+leaves at 0.
+
+Placement of the new lanes
+--------------------------
+
+The first form of the lanes missed the clock by 320 ps after placement repair. Each trial below is ``make
+place`` of the two-lane macro; the paths named are the worst after repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Trial
+     - Lanes
+     - Synthesized area
+     - Utilization with scan flops
+     - After repair
+   * - first form (07:25 tree, uncommitted)
+     - single 16 x 17 multiplier, operands and values decoded from the step in their own cycle
+     - 17,031 um2
+     - 52.9%
+     - -320.1 ps, 1,111 endpoints (``u_columns.product``, value and minor adders)
+   * - second (uncommitted)
+     - registered factors, minors one step later, value sums as one adder tree
+     - 17,029 um2
+     - 52.9%
+     - -153.7 ps, 870 endpoints (minor, value, squares, floating sums)
+   * - third (uncommitted)
+     - operands and values picked a cycle ahead, the multiplier in two registered halves, one more square
+       stage, log2 offset added in its table stage
+     - 17,215 um2
+     - 53.5%
+     - -67.9 ps, 160 endpoints (floating sums, values)
+   * - fourth, the RTL of ``d9c57df``
+     - one-hot picks, sums picked a step ahead, both exponent differences side by side, one adder for the
+       factors
+     - 17,217 um2
+     - 53.6%
+     - -20.1 ps, 21 endpoints (``u_pivot.xa_d13``); TNS -208.6 ps
+
+The third trial found a hazard of the extra square stage: the product ``Q33 YS`` read ``YS`` in the step that
+wrote its last term, so D14 lost ``|y1|^2`` (the lane test caught it). The product moved one step later, with
+A c3 row 0 in its place.
+
+The lanes take about 1,420 um2 each, against 886 before. The two-lane macro keeps its 14 pitches (53.6%
+against 54%). The four-lane netlist (``make lanes4-floorplan`` on the same RTL) needs 16 pitches, 48.3%
+there, and 55.0% at its specification's 15, so the four-lane outline no longer holds.
