@@ -226,20 +226,46 @@ module csi_pivot_log2 (
 
   // TERM AND ITS SUM
   // The sum's registers are picked here from the tag, a step ahead of the sum: other and write hold one bit
-  // each for Q33/D1, XC, XA/D13, YS/D3/ZZ and D14.
+  // each for Q33/D1, XC, XA/D13, YS/D3/ZZ and D14. The shifts of the sum are found here too, from the
+  // exponent that the picked register will hold, which the sum of this step may be writing.
   logic [20:0] square;
-  logic [5:0]  square_exponent;
   logic [4:0]  square_tag;
   logic [4:0]  other_pick;
   logic [4:0]  write_pick;
+  logic [5:0]  term_shift;
+  logic [5:0]  other_shift;
+  logic [5:0]  sum_exponent;
   logic        square_last_z3;
   logic        square_last_m12;
   logic        square_last_mc;
   logic        square_d1;
   logic        square_d3;
+  logic [4:0]  other_next;
+  logic [5:0]  other_exponent;
 
+  always_comb begin
+    case (squares_tag)
+      TAG_S2, TAG_A11: other_next = 5'b00001;
+      TAG_A10, TAG_A30: other_next = 5'b00010;
+      TAG_P0: other_next = 5'b00100;
+      TAG_Y0, TAG_Y1, TAG_A31, TAG_Z1, TAG_Z2, TAG_Z3: other_next = 5'b01000;
+      TAG_PB, TAG_M02, TAG_M12: other_next = 5'b10000;
+      default: other_next = 5'b00000;
+    endcase
+    other_exponent = (other_next[0] ? (write_pick[0] ? sum_exponent : q33_d1.exponent) : 6'd0)
+        | (other_next[1] ? (write_pick[1] ? sum_exponent : xc.exponent) : 6'd0)
+        | (other_next[2] ? (write_pick[2] ? sum_exponent : xa_d13.exponent) : 6'd0)
+        | (other_next[3] ? (write_pick[3] ? sum_exponent : ys_d3_zz.exponent) : 6'd0)
+        | (other_next[4] ? (write_pick[4] ? sum_exponent : d14.exponent) : 6'd0);
+  end
+
+  // A sum truncates both terms to the larger exponent. Both differences of the exponents are formed side by
+  // side, so no negation follows the compare.
   always_ff @(posedge clk) begin
-    logic prior_mc;
+    logic       prior_mc;
+    logic [6:0] term_over;
+    logic [5:0] other_over;
+    logic       other_larger;
     prior_mc = squares_kind == 2'd2;
     if (rst) begin
       square_tag <= '0;
@@ -252,14 +278,7 @@ module csi_pivot_log2 (
       square_d3 <= 1'b0;
     end else begin
       square_tag <= squares_tag;
-      case (squares_tag)
-        TAG_S2, TAG_A11: other_pick <= 5'b00001;
-        TAG_A10, TAG_A30: other_pick <= 5'b00010;
-        TAG_P0: other_pick <= 5'b00100;
-        TAG_Y0, TAG_Y1, TAG_A31, TAG_Z1, TAG_Z2, TAG_Z3: other_pick <= 5'b01000;
-        TAG_PB, TAG_M02, TAG_M12: other_pick <= 5'b10000;
-        default: other_pick <= 5'b00000;
-      endcase
+      other_pick <= other_next;
       case (squares_tag)
         TAG_R33, TAG_A10, TAG_A11: write_pick <= 5'b00001;
         TAG_S2: write_pick <= 5'b00010;
@@ -275,34 +294,24 @@ module csi_pivot_log2 (
       square_d3 <= squares_tag == TAG_Z0;
     end
     square <= squares_product ? (squares_real - squares_imaginary) >> 2 : squares_real + squares_imaginary;
-    square_exponent <= squares_exponent;
+    term_over = {1'b0, squares_exponent} - {1'b0, other_exponent};
+    other_over = other_exponent - squares_exponent;
+    other_larger = term_over[6];
+    term_shift <= other_larger ? other_over : 6'd0;
+    other_shift <= other_larger ? 6'd0 : term_over[5:0];
+    sum_exponent <= other_larger ? other_exponent : squares_exponent;
   end
 
   // FLOATING SUMS
-  // A sum truncates both terms to the larger exponent. Every sum takes one term a step, starting from the
-  // term or from Q33 or XC.
-  // Both differences of the exponents are formed side by side, so no negation follows the compare
-  function automatic float_t float_add(input float_t a, input float_t b);
-    float_t     result;
-    logic [6:0] a_over;
-    logic [5:0] b_over;
-    logic       b_larger;
-    a_over = {1'b0, a.exponent} - {1'b0, b.exponent};
-    b_over = b.exponent - a.exponent;
-    b_larger = a_over[6];
-    result.mantissa = (a.mantissa >> (b_larger ? b_over : 6'd0)) + (b.mantissa >> (b_larger ? 6'd0 : a_over[5:0]));
-    result.exponent = b_larger ? b.exponent : a.exponent;
-    return result;
-  endfunction
+  // Every sum takes one term a step, starting from the term or from Q33 or XC.
+  logic [21:0] other_mantissa;
+  float_t      sum;
 
-  float_t term;
-  float_t other;
-  float_t sum;
-
-  assign term = '{22'(square), square_exponent};
-  assign other = (other_pick[0] ? q33_d1 : '0) | (other_pick[1] ? xc : '0) | (other_pick[2] ? xa_d13 : '0)
-      | (other_pick[3] ? ys_d3_zz : '0) | (other_pick[4] ? d14 : '0);
-  assign sum = float_add(term, other);
+  assign other_mantissa = (other_pick[0] ? q33_d1.mantissa : '0) | (other_pick[1] ? xc.mantissa : '0)
+      | (other_pick[2] ? xa_d13.mantissa : '0) | (other_pick[3] ? ys_d3_zz.mantissa : '0)
+      | (other_pick[4] ? d14.mantissa : '0);
+  assign sum.mantissa = (22'(square) >> term_shift) + (other_mantissa >> other_shift);
+  assign sum.exponent = sum_exponent;
 
   always_ff @(posedge clk) begin
     if (write_pick[0]) begin

@@ -1,1 +1,1 @@
-s/^  assign gate_enable = lane_start || active || pivot_busy;$/  assign gate_enable = active || pivot_busy;/
+s/^  assign gate_enable = lane_start || active || tail || pivot_busy;$/  assign gate_enable = active || tail || pivot_busy;/
