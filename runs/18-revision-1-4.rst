@@ -99,6 +99,19 @@ The third trial found a hazard of the extra square stage: the product ``Q33 YS``
 wrote its last term, so D14 lost ``|y1|^2`` (the lane test caught it). The product moved one step later, with
 A c3 row 0 in its place.
 
+Run 34, a clean clone of ``5f78431`` at twelve threads, repeated the fourth trial's placement exactly and
+was stopped at global routing. After the clock tree and its repair the floating sums of both lanes missed by
+33.1 ps (TNS -4,148.7 ps, hold +10.0 ps). Their step still held the pick of the other register, the compare of
+the exponents, both shifts and the 22-bit add::
+
+    other_pick[2] (271.9) -> OA222 other mux -> exponent compare -> shift amounts -> shifter -> add
+    -> q33_d1[25] (1161.3)   slack -33.1 ps at SS
+
+Every cell on the path was SLVT already, so the swaps of the routed block could not close it. ``217a4b4``
+forms both shifts and the sum's exponent a step ahead, in the square stage, from the exponent that the picked
+register will hold, taking the current sum's exponent where that sum writes the register. The results are
+unchanged (lane test, bench and schedule bench pass), and run 36 lays out that commit.
+
 The lanes take about 1,420 um2 each, against 886 before. The two-lane macro keeps its 14 pitches (53.6%
 against 54%). The four-lane netlist (``make lanes4-floorplan`` on the same RTL) needs 16 pitches, 48.3%
 there, and 55.0% at its specification's 15, so the four-lane outline no longer holds.

@@ -71,3 +71,9 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 32c,2026-12-25,ce7617e,two lanes; one source with the rank restriction; exact QR inner products; ports blocked by the synchronized chain reset,final after 130 SLVT swaps (sign-off PASS with the configuration of 8f9689e),103495,14353,52.9,11.2,0,2.8 (FF),0,0,17-revision-1-3.rst
 33a,2026-12-24,ce7617e,four lanes; same source with LANES=4; ports blocked by the synchronized chain reset,placement,118866,16185,50.4,-0.5,-0.9,not run,not run,not run,17-revision-1-3.rst
 33b,2026-12-25,ce7617e,four lanes; same source with LANES=4; ports blocked by the synchronized chain reset,global route on one thread and repair (7984 s),,,,-1.7,-4.3,15.2 (FF),0,not run,17-revision-1-3.rst
+34t1,2026-12-25,uncommitted,two lanes; first form of the sum-of-squares lanes,placement after repair,114235,14885,54.0,-320.1,-157710.6,not run,not run,not run,18-revision-1-4.rst
+34t2,2026-12-25,uncommitted,two lanes; registered factors and one adder tree a value,placement after repair,113875,14885,54.0,-153.7,-68280.4,not run,not run,not run,18-revision-1-4.rst
+34t3,2026-12-25,uncommitted,two lanes; operands picked a cycle ahead; split multiplier; extra square stage,placement after repair,115570,15124,54.7,-67.9,-4367.4,not run,not run,not run,18-revision-1-4.rst
+34t4,2026-12-25,d9c57df,two lanes; one-hot picks; sums picked a step ahead,placement after repair,115079,15105,54.7,-20.1,-208.6,not run,not run,not run,18-revision-1-4.rst
+34a,2026-12-25,5f78431,two lanes; revision 1.4 lanes,placement,115079,15105,54.7,-20.1,-208.6,not run,not run,not run,18-revision-1-4.rst
+34b,2026-12-25,5f78431,two lanes; revision 1.4 lanes,tree repair (run stopped before global route),,,,-33.1,-4148.7,10.0 (FF),not run,not run,18-revision-1-4.rst

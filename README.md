@@ -24,8 +24,9 @@ of squares from R: R for the lanes, adj(R) formed exactly, the rank 2 determinan
 tests, the bench vectors and `make model-accuracy` with its one- and two-layer draws changed together, at
 `fb029d9` to `e62884a`. A chain still takes 24 cycles at 941 ps.
 
-The two-lane layout of revision 1.4 (run 34, a clean clone of `5f78431` at twelve threads) and the
-four-lane layout to global routing (run 35) are running. Until they are recorded, the layout figures in the
+The two-lane layout of revision 1.4 (run 36, a clean clone of `217a4b4` at twelve threads) and the
+four-lane layout to global routing (run 37) are running. Run 34 stopped after the clock tree, where the
+floating sums of the lanes missed by 33 ps, and `217a4b4` mends that path. Until they are recorded, the layout figures in the
 table below are revision 1.3's (run 32), which no longer match the RTL, and revision 1.4 is not signed off.
 The rows that name revision 1.4 come from its own runs.
 
@@ -194,11 +195,11 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Revision 1.4: the two-lane macro is not yet laid out or signed off with the new lanes (run 34 is running),
-  and the four-lane macro is not yet laid out to global routing (run 35).
+- Revision 1.4: the two-lane macro is not yet laid out or signed off with the new lanes (run 36 is running),
+  and the four-lane macro is not yet laid out to global routing (run 37).
 - Revision 1.4, four-lane outline: with the new lanes the four-lane netlist needs 16 strap pitches (172.8 x
   259.2 um, 48.3% with scan flops) under the floorplan rule of 54%; at the specification's outline of 15
-  pitches it would stand at 55.0%. The die area goal of the four-lane limits is therefore missed, and the
+  pitches it would stand at 54.9%. The die area goal of the four-lane limits is therefore missed, and the
   lanes' area (about 1,420 um2 each against 886 before) is the cause.
 - Revision 1.4, accuracy (plan, Scores, and design review rows G1, G2 and G4): a port a few LSB strong
   beside strong ports makes the QR's reflection non-unitary (a rank 2 score 1.44 too high in the case of
