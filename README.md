@@ -34,9 +34,9 @@ The rows that name revision 1.4 come from its own runs.
 |---|---|---|---|---|
 | Scores against the channel's own determinants, Gaussian and one- and two-layer draws and two fixed channels (plan, Scores) | within `max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`; against R within `c + (1.5 + sigma_1 / 2^10) / sigma_R` | 0 of 407,232 and 0 of 412,992 scores outside; worst against the channel 0.024 (rank 1), 0.39 (rank 2), 0.88 (rank 3), 2.28 (rank 4) in the one-layer draws; the model of revision 1.3 has 46,469 scores outside | `make model-accuracy` at `fb029d9`, fails on scores moved by 0.1 | met, with the known cases of the plan open (see Open) |
 | Report of the channel `H = 12000 + 250 I` with offsets 4,727 and 0 | rank 1 | 0x00_0003_A068 0x20_0000_0000 (rank 1, sum 237,672); with `RANK_ALLOW` 0x2, 0x08_0003_96EA (235,242); the RTL of revision 1.3 gives 0x08_0003_AA0A for both | bench `test=extreme`, at `5f78431` | met |
-| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs, 3,454 cycles a report | sign-off bench at `d9c57df` | met |
-| Mutants caught | 85% and 70% | 93.3% and 95.0%; survivors 30 and 95, proved equal by `make mutant-proofs` | sign-off mutants at `d9c57df` | met |
-| Coverage, lines and branches | at least 90% | 100% and 100% with 4 listed exclusions | sign-off coverage at `d9c57df` | met |
+| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs, 3,454 cycles a report | sign-off bench at `217a4b4` | met |
+| Mutants caught | 85% and 70% | 93.3% and 95.0%; survivors 30 and 95, proved equal by `make mutant-proofs` (30, 95, 109 and 18 proved, the five bad cases fail) | sign-off mutants at `217a4b4` | met |
+| Coverage, lines and branches | at least 90% | 100% and 100%; 8 of 1,488 points left out for two listed reasons | sign-off coverage at `217a4b4` | met |
 | Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` | met |
 | Placement of the two-lane macro | timing nearly met before the tree | -18.8 ps on 21 endpoints after repair; 53.6% utilization with scan flops | `make place`, twelve threads, RTL of `d9c57df` | met the limit of 54% |
 
