@@ -77,3 +77,6 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 34t4,2026-12-25,d9c57df,two lanes; one-hot picks; sums picked a step ahead,placement after repair,115079,15105,54.7,-20.1,-208.6,not run,not run,not run,18-revision-1-4.rst
 34a,2026-12-25,5f78431,two lanes; revision 1.4 lanes,placement,115079,15105,54.7,-20.1,-208.6,not run,not run,not run,18-revision-1-4.rst
 34b,2026-12-25,5f78431,two lanes; revision 1.4 lanes,tree repair (run stopped before global route),,,,-33.1,-4148.7,10.0 (FF),not run,not run,18-revision-1-4.rst
+36a,2026-12-25,217a4b4,two lanes; revision 1.4 lanes with the sum's shifts a step ahead,placement,114895,15091,54.6,-19.9,-2293.5,not run,not run,not run,18-revision-1-4.rst
+36b,2026-12-25,217a4b4,two lanes; revision 1.4 lanes with the sum's shifts a step ahead,tree repair,,,,-51.6,-930.6,9.4 (FF),not run,not run,18-revision-1-4.rst
+36c,2026-12-25,217a4b4,two lanes; revision 1.4 lanes with the sum's shifts a step ahead,global route after repair,,,,-62.1,-1509.7,15.8 (FF),0,not run,18-revision-1-4.rst

@@ -39,6 +39,7 @@ The rows that name revision 1.4 come from its own runs.
 | Coverage, lines and branches | at least 90% | 100% and 100%; 8 of 1,488 points left out for two listed reasons | sign-off coverage at `217a4b4` | met |
 | Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` | met |
 | Placement of the two-lane macro | timing nearly met before the tree | -18.8 ps on 21 endpoints after repair; 53.6% utilization with scan flops | `make place`, twelve threads, RTL of `d9c57df` | met the limit of 54% |
+| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 93.3% and 90.0% (survivors 30, 94 and 107), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` in the CI run at `418b7db` | met |
 
 Revision 1.3 builds the two-lane macro from one source: the rank restriction of revision 1.2, which was an
 ECO on release 1.1's block, is in the RTL, bench, model and generator. It mends three faults that both
@@ -225,8 +226,11 @@ Open:
   of the 21 ps that extraction has taken off before, so the extracted figure decides.
 - Release 2.0, bench: at four lanes the schedule bench lets a lane's clock gate stay open up to 25 cycles
   longer at each report boundary, since it cannot see lane starts, so a shorter tail error would pass there.
-  The QR's `busy` stuck at 1 survives at four lanes too; its proof in `make mutant-proofs` (case 95) runs on
-  the QR unit, which the lane count does not change.
+  The QR's `busy` stuck at 1 survives at four lanes too (94 in that draw); its proof in `make mutant-proofs`
+  (case 95) runs on the QR unit, which the lane count does not change. Survivor 107 of the four-lane draw
+  leaves lane 2's `stage2_valid` out of the reset. The lane's reset comes from the engine reset synchronizer
+  and lasts more than one cycle, after which `log_start` is low, so we take it as equal in the design, but
+  no proof has run: the lane miter resets for one cycle only.
 - Release 2.0, repeat: the four-lane global route ran on one thread, but its database has not been built
   twice and compared.
 - Revision 1.2's ECO (not built now, see Status): its route takes the wires off 2,757 untouched nets that
@@ -281,11 +285,11 @@ OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, th
 `$FLOW_HOME/platforms/asap7`, and `signoff`, the sign-off command, which judges every check. Only SIGNOFF
 PASS from `signoff` is sign-off.
 
-    make test            # what CI runs (-j 5 THREADS=3; 32 minutes in a clean clone of 027a5cd with an empty
-                         # home, beside a six-thread layout run): unit tests, model accuracy, bench, model check,
+    make test            # what CI runs (-j 5 THREADS=3): unit tests, model accuracy, bench, model check,
                          # four-state simulation, sign-off function groups with mutants, flow to global
                          # placement with scan shift and cell checks, --early, for the two-lane macro
-                         # and the four-lane macro
+                         # and the four-lane macro (67 minutes at -j 2 THREADS=2 in a clean clone of
+                         # 418b7db with an empty home, beside a twelve-thread layout run)
     make bench           # the top-level testbench, every run
     make check-model     # bench outputs against the reference model
     make place           # synthesis, floorplan, power grid, placement (build/flow)
