@@ -82,6 +82,10 @@ module csi_lane_columns (
     return select ? value : '0;
   endfunction
 
+  function automatic part_t pick_part(input logic select, input part_t value);
+    return select ? value : '0;
+  endfunction
+
   // The chain's turned entries: u R_k, with u = exp(j pi beam / 4), from the turned copy for an odd beam;
   // conj(u) A_k likewise from the adjugate's copies. Operands are picked a cycle ahead, from the next step.
   logic [1:0] u_turns;
@@ -316,14 +320,30 @@ module csi_lane_columns (
   assign negative = pair_factor[2] ^ (pair_factor[1] && !real_part);
   assign negate_product = negative ^ real_part;
 
-  // start +- (k1 +- k): one sum of three terms and their carries
+  // start +- (k1 +- k): carry-save adders reduce the four terms and their carries to two, so that one
+  // prefix adder ends the sum
+  function automatic logic [69:0] carry_save(input logic [34:0] first, input logic [34:0] second,
+                                             input logic [34:0] third, input logic carry);
+    logic [34:0] sum;
+    logic [34:0] carries;
+    sum = first ^ second ^ third;
+    carries = {(first[33:0] & second[33:0]) | (first[33:0] & third[33:0]) | (second[33:0] & third[33:0]), carry};
+    return {sum, carries};
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic signed [34:0] start_value;
-    logic signed [34:0] updated;
+    logic [34:0] start_value;
+    logic [69:0] first_level;
+    logic [69:0] second_level;
+    logic [69:0] third_level;
+    logic [34:0] updated;
     start_value = pair_factor[0] ? '0 : (to_imaginary ? minor_imaginary : minor_real);
-    updated = start_value + (35'(product_k1) ^ {35{negative}}) + 35'(negative)
-        + (35'(product_high) * 35'sd512 ^ {35{negate_product}}) + (35'(product_low) ^ {35{negate_product}})
-        + 35'(negate_product) + 35'(negate_product);
+    first_level = carry_save(start_value, 35'(product_k1) ^ {35{negative}}, 35'(product_high) * 35'sd512
+        ^ {35{negate_product}}, negative);
+    second_level = carry_save(first_level[69:35], first_level[34:0], 35'(product_low) ^ {35{negate_product}},
+        negate_product);
+    third_level = carry_save(second_level[69:35], second_level[34:0], 35'(negate_product), 1'b0);
+    updated = third_level[69:35] + third_level[34:0];
     if (adding) begin
       if (to_imaginary) begin
         minor_imaginary <= updated;
@@ -349,53 +369,59 @@ module csi_lane_columns (
     logic       fourth_negate;
   } value_pick_t;
 
+  // Two copies of the pick, one for each part, halve the fanout of each bit
   value_pick_t value_pick;
+  value_pick_t value_pick_copy;
 
   always_ff @(posedge clk) begin
-    value_pick <= '0;
+    value_pick_t next_pick;
+    next_pick = '0;
     case (next_step)
-      5'd0: value_pick <= '{1'b1, 8'b00000001, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd0: next_pick = '{1'b1, 8'b00000001, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd1: value_pick <= '{1'b1, 8'b00000010, 6'b000001, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd1: next_pick = '{1'b1, 8'b00000010, 6'b000001, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd2: value_pick <= '{!next_phase, 8'b00000100, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd2: next_pick = '{!next_phase, 8'b00000100, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd3: value_pick <= '{!next_phase, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd3: next_pick = '{!next_phase, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd4: value_pick <= '{1'b1, 8'b00000010, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd4: next_pick = '{1'b1, 8'b00000010, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd5: value_pick <= '{1'b1, 8'b00000000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
+      5'd5: next_pick = '{1'b1, 8'b00000000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd6: value_pick <= '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
+      5'd6: next_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd7: value_pick <= '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
+      5'd7: next_pick = '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
           3'b001, u_turns + phi_turns, 1'b0};
-      5'd8: value_pick <= '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
+      5'd8: next_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
           3'b010, u_turns + phi_turns, 1'b0};
-      5'd10: value_pick <= '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b1,
+      5'd10: next_pick = '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b1,
           3'b001, u_turns + phi_turns, 1'b1};
-      5'd12: value_pick <= '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b1,
+      5'd12: next_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b1,
           3'b010, u_turns + phi_turns, 1'b1};
-      5'd13: value_pick <= '{1'b1, 8'b00010000, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd13: next_pick = '{1'b1, 8'b00010000, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd14: value_pick <= '{1'b1, 8'b00100000, 6'b001000, back_turns, 1'b1, 4'b0000, 2'd0, 1'b0,
+      5'd14: next_pick = '{1'b1, 8'b00100000, 6'b001000, back_turns, 1'b1, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd16: value_pick <= '{1'b1, 8'b01000000, 6'b010000, back_turns, 1'b1, 4'b0100, 2'd0 - phi_turns, 1'b1,
+      5'd16: next_pick = '{1'b1, 8'b01000000, 6'b010000, back_turns, 1'b1, 4'b0100, 2'd0 - phi_turns, 1'b1,
           3'b000, 2'd0, 1'b0};
-      5'd17: value_pick <= '{1'b1, 8'b10000000, 6'b100000, back_turns, 1'b1, 4'b1000, 2'd0 - phi_turns, 1'b1,
+      5'd17: next_pick = '{1'b1, 8'b10000000, 6'b100000, back_turns, 1'b1, 4'b1000, 2'd0 - phi_turns, 1'b1,
           3'b100, back_turns - phi_turns, 1'b0};
       default: begin
       end
     endcase
+    value_pick <= next_pick;
+    value_pick_copy <= next_pick;
   end
 
-  value_t t1;
+  part_t  t1_real;
   term_t  t2, t3, t4;
 
   always_comb begin
-    t1 = pick(value_pick.first[0], r33) | pick(value_pick.first[1], r22) | pick(value_pick.first[2], r11)
-        | pick(value_pick.first[3], r00) | pick(value_pick.first[4], a00) | pick(value_pick.first[5], a01)
-        | pick(value_pick.first[6], a02) | pick(value_pick.first[7], a03);
+    t1_real = pick_part(value_pick.first[0], r33.re) | pick_part(value_pick.first[1], r22.re)
+        | pick_part(value_pick.first[2], r11.re) | pick_part(value_pick.first[3], r00.re)
+        | pick_part(value_pick.first[4], a00.re) | pick_part(value_pick.first[5], a01.re)
+        | pick_part(value_pick.first[6], a02.re) | pick_part(value_pick.first[7], a03.re);
     t2.value = pick(value_pick.second[0], s23) | pick(value_pick.second[1], s01) | pick(value_pick.second[2], s11)
         | pick(value_pick.second[3], b11) | pick(value_pick.second[4], b12) | pick(value_pick.second[5], b13);
     t2.turns = value_pick.second_turns;
@@ -409,14 +435,53 @@ module csi_lane_columns (
     t4.negate = value_pick.fourth_negate;
   end
 
+  part_t  u1_imaginary;
+  term_t  u2, u3, u4;
+
+  always_comb begin
+    u1_imaginary = pick_part(value_pick_copy.first[0], r33.im) | pick_part(value_pick_copy.first[1], r22.im)
+        | pick_part(value_pick_copy.first[2], r11.im) | pick_part(value_pick_copy.first[3], r00.im)
+        | pick_part(value_pick_copy.first[4], a00.im) | pick_part(value_pick_copy.first[5], a01.im)
+        | pick_part(value_pick_copy.first[6], a02.im) | pick_part(value_pick_copy.first[7], a03.im);
+    u2.value = pick(value_pick_copy.second[0], s23) | pick(value_pick_copy.second[1], s01)
+        | pick(value_pick_copy.second[2], s11) | pick(value_pick_copy.second[3], b11)
+        | pick(value_pick_copy.second[4], b12) | pick(value_pick_copy.second[5], b13);
+    u2.turns = value_pick_copy.second_turns;
+    u2.negate = value_pick_copy.second_negate;
+    u3.value = pick(value_pick_copy.third[0], r02) | pick(value_pick_copy.third[1], r12)
+        | pick(value_pick_copy.third[2], a22) | pick(value_pick_copy.third[3], a23);
+    u3.turns = value_pick_copy.third_turns;
+    u3.negate = value_pick_copy.third_negate;
+    u4.value = pick(value_pick_copy.fourth[0], s03) | pick(value_pick_copy.fourth[1], s13)
+        | pick(value_pick_copy.fourth[2], b33);
+    u4.turns = value_pick_copy.fourth_turns;
+    u4.negate = value_pick_copy.fourth_negate;
+  end
+
+  // Four terms and three carries, reduced by carry-save adders to two, then one prefix adder
+  function automatic part_t part_sum(input part_t first, input part_t second, input part_t third,
+                                     input part_t fourth, input logic [2:0] carries);
+    part_t sum;
+    part_t carry;
+    part_t next_sum;
+    sum = first ^ second ^ third;
+    carry = {(first[18:0] & second[18:0]) | (first[18:0] & third[18:0]) | (second[18:0] & third[18:0]), carries[0]};
+    next_sum = sum ^ carry ^ fourth;
+    carry = {(sum[18:0] & carry[18:0]) | (sum[18:0] & fourth[18:0]) | (carry[18:0] & fourth[18:0]), carries[1]};
+    sum = next_sum ^ carry ^ part_t'(carries[2]);
+    carry = {(next_sum[18:0] & carry[18:0]) | (next_sum[18:0] & 19'(carries[2])) | (carry[18:0] & 19'(carries[2])),
+        1'b0};
+    return sum + carry;
+  endfunction
+
   value_t linear_value;
 
-  assign linear_value.re = t1.re + term_part(t2, 1'b0) + term_part(t3, 1'b0) + term_part(t4, 1'b0)
-      + term_carry(t2.turns, t2.negate, 1'b0) + term_carry(t3.turns, t3.negate, 1'b0)
-      + term_carry(t4.turns, t4.negate, 1'b0);
-  assign linear_value.im = t1.im + term_part(t2, 1'b1) + term_part(t3, 1'b1) + term_part(t4, 1'b1)
-      + term_carry(t2.turns, t2.negate, 1'b1) + term_carry(t3.turns, t3.negate, 1'b1)
-      + term_carry(t4.turns, t4.negate, 1'b1);
+  assign linear_value.re = part_sum(t1_real, term_part(t2, 1'b0), term_part(t3, 1'b0), term_part(t4, 1'b0),
+      {term_subtracts(t4.turns, t4.negate, 1'b0), term_subtracts(t3.turns, t3.negate, 1'b0),
+       term_subtracts(t2.turns, t2.negate, 1'b0)});
+  assign linear_value.im = part_sum(u1_imaginary, term_part(u2, 1'b1), term_part(u3, 1'b1), term_part(u4, 1'b1),
+      {term_subtracts(u4.turns, u4.negate, 1'b1), term_subtracts(u3.turns, u3.negate, 1'b1),
+       term_subtracts(u2.turns, u2.negate, 1'b1)});
 
   // Minors leave from their parts' registers in the step after their last part: m01 in 9, m02 in 15, m12
   // in 21, mc in step 3 of the next chain.
@@ -429,17 +494,34 @@ module csi_lane_columns (
     value_kind <= 2'd0;
     if (live && !rst) begin
       if (minor_out) begin
-        value_real <= minor_real;
-        value_imaginary <= minor_imaginary;
         value_tag <= step + 5'd1;
         value_kind <= step == 5'd3 ? 2'd2 : 2'd0;
       end else if (value_pick.linear) begin
-        value_real <= 35'(linear_value.re);
-        value_imaginary <= 35'(linear_value.im);
         value_tag <= step + 5'd1;
       end else if (step == 5'd11 || (!phase && step == 5'd18)) begin
         value_tag <= step + 5'd1;
         value_kind <= 2'd1;
+      end
+    end
+  end
+
+  // Each part takes its linear flag from its own copy of the pick
+  always_ff @(posedge clk) begin
+    if (live && !rst) begin
+      if (minor_out) begin
+        value_real <= minor_real;
+      end else if (value_pick.linear) begin
+        value_real <= 35'(linear_value.re);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (live && !rst) begin
+      if (minor_out) begin
+        value_imaginary <= minor_imaginary;
+      end else if (value_pick_copy.linear) begin
+        value_imaginary <= 35'(linear_value.im);
       end
     end
   end
