@@ -24,11 +24,17 @@ of squares from R: R for the lanes, adj(R) formed exactly, the rank 2 determinan
 tests, the bench vectors and `make model-accuracy` with its one- and two-layer draws changed together, at
 `fb029d9` to `e62884a`. A chain still takes 24 cycles at 941 ps.
 
-The two-lane layout of revision 1.4 (run 36, a clean clone of `217a4b4` at twelve threads) and the
-four-lane layout to global routing (run 37) are running. Run 34 stopped after the clock tree, where the
-floating sums of the lanes missed by 33 ps, and `217a4b4` mends that path. Until they are recorded, the layout figures in the
-table below are revision 1.3's (run 32), which no longer match the RTL, and revision 1.4 is not signed off.
-The rows that name revision 1.4 come from its own runs.
+Revision 1.4 is not signed off, and its layout does not meet timing yet. Run 36, a clean clone of `217a4b4`
+at twelve threads, took the two-lane macro to detailed routing with no global route overflow, but setup
+misses in the new lanes: -19.9 ps after placement, -51.6 ps after the clock tree and -62.1 ps after global
+route (lane 0's minor sums, launched and captured on two parts of the lane's split clock gate 61 ps apart,
+and lane 1's value sums). Its detailed route had not ended when these notes were written, and sign-off has
+not run on it. `4db88b6` puts the minor and value sums through carry-save adders and halves the pick
+fanout; a placement of that logic ends placement repair at 0.0 ps, and no layout of it has run past the
+tree. The four-lane macro (run 37, same commit as run 36, 16 pitches) is in global routing, after -55.7 ps
+at placement and -79.3 ps after the tree. Every layout figure of the table below the next one is revision 1.3's (run 32), which no
+longer matches the RTL.
+The rows of the next table name the commit or run that gave them.
 
 | Target | Specification | Revision 1.4 | Check | State |
 |---|---|---|---|---|
@@ -38,7 +44,9 @@ The rows that name revision 1.4 come from its own runs.
 | Mutants caught | 85% and 70% | 93.3% and 95.0%; survivors 30 and 95, proved equal by `make mutant-proofs` (30, 95, 109 and 18 proved, the five bad cases fail) | sign-off mutants at `217a4b4` | met |
 | Coverage, lines and branches | at least 90% | 100% and 100%; 8 of 1,488 points left out for two listed reasons | sign-off coverage at `217a4b4` | met |
 | Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` | met |
-| Placement of the two-lane macro | timing nearly met before the tree | -18.8 ps on 21 endpoints after repair; 53.6% utilization with scan flops | `make place`, twelve threads, RTL of `d9c57df` | met the limit of 54% |
+| Two-lane layout to global routing | setup and hold met | placement -19.9 ps (TNS -2.3 ns); tree -51.6 ps, hold +9.4 ps; global route 0 overflow (M3 54.8%), -62.1 ps, hold +15.8 ps; 53.6% utilization with scan flops, 54.6% placed | run 36 at `217a4b4` | setup not met; detailed route and sign-off not finished |
+| Placement of the carry-save sums | timing met before the tree | 0.0 ps, no violating endpoint after repair | `make cts` of the logic of `4db88b6`, three threads | met at placement; tree and later not recorded |
+| Four-lane layout as far as global routing | the same as before | 16 pitches (54.9% at 15); placement -55.7 ps, tree -79.3 ps; global route running | run 37 at `217a4b4` | not met: outline and setup |
 | Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 93.3% and 90.0% (survivors 30, 94 and 107), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` in the CI run at `418b7db` | met |
 
 Revision 1.3 builds the two-lane macro from one source: the rank restriction of revision 1.2, which was an
@@ -196,8 +204,10 @@ repeated run 19's sign-off figures exactly.
 
 Open:
 
-- Revision 1.4: the two-lane macro is not yet laid out or signed off with the new lanes (run 36 is running),
-  and the four-lane macro is not yet laid out to global routing (run 37).
+- Revision 1.4, timing: the new lanes miss setup in run 36 (-62.1 ps after global route) on their minor
+  and value sums, helped by 61 ps of skew between two parts of lane 0's split clock gate. `4db88b6` mends the
+  sums and meets placement, but the macro has not been laid out with it, so revision 1.4 has no routed
+  block that meets timing and is not signed off. The four-lane macro misses by more (-79.3 ps after the tree).
 - Revision 1.4, four-lane outline: with the new lanes the four-lane netlist needs 16 strap pitches (172.8 x
   259.2 um, 48.3% with scan flops) under the floorplan rule of 54%; at the specification's outline of 15
   pitches it would stand at 54.9%. The die area goal of the four-lane limits is therefore missed, and the
