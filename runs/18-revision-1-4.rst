@@ -115,3 +115,44 @@ unchanged (lane test, bench and schedule bench pass), and run 36 lays out that c
 The lanes take about 1,420 um2 each, against 886 before. The two-lane macro keeps its 14 pitches (53.6%
 against 54%). The four-lane netlist (``make lanes4-floorplan`` on the same RTL) needs 16 pitches, 48.3%
 there, and 55.0% at its specification's 15, so the four-lane outline no longer holds.
+
+Runs 36 and 37
+--------------
+
+Run 36 lays out ``217a4b4`` from a clean clone at twelve threads (``make gds``), and run 37 takes the
+four-lane macro of the same commit to global routing (``make lanes4-global-route``, two threads, global route
+on one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage
+     - Run 36, two lanes
+     - Run 37, four lanes (16 pitches)
+   * - Placement after repair
+     - -19.9 ps, TNS -2,293.5 ps; 114,895 cells, 54.6%
+     - -55.7 ps, TNS -20,889.5 ps; 141,833 cells, 49.4%
+   * - Tree, then its repair
+     - -201.5 ps, then -51.6 ps (TNS -930.6 ps); hold +9.4 ps at FF
+     - -134.6 ps, then -79.3 ps (TNS -28,507.4 ps); hold +9.9 ps at FF
+   * - Global route after repair
+     - 0 overflow (M2 48.3%, M3 54.8%); -62.1 ps, TNS -1,509.7 ps; hold +15.8 ps
+     - running when this record was written
+   * - Detailed route
+     - 1,978 violations after the second optimization pass; not ended when this record was written
+     - not run
+
+After the tree of run 36 the worst endpoints are lane 0's minors (-24 to -52 ps) and lane 1's values (-15 to
+-22 ps). The minor path runs from ``product_third`` on one part of lane 0's split clock gate to
+``minor_real`` on another part whose clock arrives 61 ps earlier, and its four-term sum ends in a ripple
+carry chain of about a dozen stages; every cell on it is SLVT already::
+
+    product_third (287.7) -> XOR negation -> four-term sum, carry chain -> minor_real[32] (1175.1)
+    capture clock 1167.8 - 941 = 226.8 ps                       slack -51.6 ps at SS
+
+``4db88b6`` reduces the minor update's four terms and each value part's four terms with carry-save adders to
+two, which one prefix adder sums, and keeps the one-hot value pick in two copies, one for each part. A
+placement of that logic (``make cts`` at three threads, coded before the output registers were split by part
+for lint) ends placement repair at 0.0 ps with no violating endpoint. Its tree stage had not ended when this
+record was written, and no full layout of ``4db88b6`` has run.
