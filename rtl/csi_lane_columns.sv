@@ -25,7 +25,7 @@ module csi_lane_columns (
   // Steps 11 and 18 (phase 0) carry no value here: the score unit fills them with products of its own
   // sums, and mc goes with a kind of its own. The multiplier takes a pair of operands in steps 0, 3, ...,
   // 15, and in phase 0 also in 18 and 21 for mc, whose last parts land in steps 1 and 2 of the next chain.
-  // R, the adjugate and their turned copies are read in steps 0-21 only.
+  // R, the adjugate and their turned copies are read from the cycle before step 0 to step 21 only.
   typedef logic signed [19:0] part_t;
 
   typedef struct packed {
@@ -302,23 +302,25 @@ module csi_lane_columns (
   logic signed [34:0] minor_real;
   logic signed [34:0] minor_imaginary;
   logic [2:0]         pair_factor;     // negative, j, loads of the pair whose parts are due
-  logic               real_part;
+  logic [2:0]         next_pair_factor;
+  logic               next_real_part;
   logic               adding;
   logic               to_imaginary;
   logic               negative;
   logic               negate_product;
 
+  // The routing of each part is registered with the part's product, so that the sum starts from registers
+  assign next_pair_factor = factor_phase == 2'd3 ? pair_pending : pair_factor;
+  assign next_real_part = product_phase == 2'd3;
+
   always_ff @(posedge clk) begin
-    if (factor_phase == 2'd3) begin
-      pair_factor <= pair_pending;
-    end
+    pair_factor <= next_pair_factor;
+    to_imaginary <= !next_real_part ^ next_pair_factor[1];
+    negative <= next_pair_factor[2] ^ (next_pair_factor[1] && !next_real_part);
+    negate_product <= next_pair_factor[2] ^ (next_pair_factor[1] && !next_real_part) ^ next_real_part;
   end
 
-  assign real_part = product_third;
   assign adding = product_second || product_third;
-  assign to_imaginary = !real_part ^ pair_factor[1];
-  assign negative = pair_factor[2] ^ (pair_factor[1] && !real_part);
-  assign negate_product = negative ^ real_part;
 
   // start +- (k1 +- k): carry-save adders reduce the four terms and their carries to two, so that one
   // prefix adder ends the sum
@@ -354,7 +356,10 @@ module csi_lane_columns (
   end
 
   // VALUES FOR THE SQUARES
-  // Up to four terms, v = t1 + t2 + t3 + t4, picked a cycle ahead
+  // Up to four terms, v = t1 + t2 + t3 + t4. In the cycle ahead of a value's step its terms are picked and
+  // reduced by carry-save adders to two, and in the step one adder ends the sum. The new base arrives one
+  // cycle ahead of step 0, so the pick reads it from then until step 20. Step 0 takes R33 alone, so the
+  // turned sources are read only while the chain's beam holds.
   typedef struct packed {
     logic       linear;
     logic [7:0] first;          // one bit each, from bit 0: R33, R22, R11, R00, A00, A01, A02, A03
@@ -369,52 +374,47 @@ module csi_lane_columns (
     logic       fourth_negate;
   } value_pick_t;
 
-  // Two copies of the pick, one for each part, halve the fanout of each bit
   value_pick_t value_pick;
-  value_pick_t value_pick_copy;
 
-  always_ff @(posedge clk) begin
-    value_pick_t next_pick;
-    next_pick = '0;
+  always_comb begin
+    value_pick = '0;
     case (next_step)
-      5'd0: next_pick = '{1'b1, 8'b00000001, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd0: value_pick = '{1'b1, 8'b00000001, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd1: next_pick = '{1'b1, 8'b00000010, 6'b000001, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd1: value_pick = '{1'b1, 8'b00000010, 6'b000001, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd2: next_pick = '{!next_phase, 8'b00000100, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd2: value_pick = '{!next_phase, 8'b00000100, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd3: next_pick = '{!next_phase, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd3: value_pick = '{!next_phase, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd4: next_pick = '{1'b1, 8'b00000010, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd4: value_pick = '{1'b1, 8'b00000010, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd5: next_pick = '{1'b1, 8'b00000000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
+      5'd5: value_pick = '{1'b1, 8'b00000000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd6: next_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
+      5'd6: value_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd7: next_pick = '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
+      5'd7: value_pick = '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b0,
           3'b001, u_turns + phi_turns, 1'b0};
-      5'd8: next_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
+      5'd8: value_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b0,
           3'b010, u_turns + phi_turns, 1'b0};
-      5'd10: next_pick = '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b1,
+      5'd10: value_pick = '{1'b1, 8'b00001000, 6'b000010, u_turns, 1'b0, 4'b0001, phi_turns, 1'b1,
           3'b001, u_turns + phi_turns, 1'b1};
-      5'd12: next_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b1,
+      5'd12: value_pick = '{1'b1, 8'b00000000, 6'b000100, u_turns, 1'b0, 4'b0010, phi_turns, 1'b1,
           3'b010, u_turns + phi_turns, 1'b1};
-      5'd13: next_pick = '{1'b1, 8'b00010000, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
+      5'd13: value_pick = '{1'b1, 8'b00010000, 6'b000000, 2'd0, 1'b0, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd14: next_pick = '{1'b1, 8'b00100000, 6'b001000, back_turns, 1'b1, 4'b0000, 2'd0, 1'b0,
+      5'd14: value_pick = '{1'b1, 8'b00100000, 6'b001000, back_turns, 1'b1, 4'b0000, 2'd0, 1'b0,
           3'b000, 2'd0, 1'b0};
-      5'd16: next_pick = '{1'b1, 8'b01000000, 6'b010000, back_turns, 1'b1, 4'b0100, 2'd0 - phi_turns, 1'b1,
+      5'd16: value_pick = '{1'b1, 8'b01000000, 6'b010000, back_turns, 1'b1, 4'b0100, 2'd0 - phi_turns, 1'b1,
           3'b000, 2'd0, 1'b0};
-      5'd17: next_pick = '{1'b1, 8'b10000000, 6'b100000, back_turns, 1'b1, 4'b1000, 2'd0 - phi_turns, 1'b1,
+      5'd17: value_pick = '{1'b1, 8'b10000000, 6'b100000, back_turns, 1'b1, 4'b1000, 2'd0 - phi_turns, 1'b1,
           3'b100, back_turns - phi_turns, 1'b0};
       default: begin
       end
     endcase
-    value_pick <= next_pick;
-    value_pick_copy <= next_pick;
   end
 
-  part_t  t1_real;
+  part_t  t1_real, u1_imaginary;
   term_t  t2, t3, t4;
 
   always_comb begin
@@ -422,45 +422,28 @@ module csi_lane_columns (
         | pick_part(value_pick.first[2], r11.re) | pick_part(value_pick.first[3], r00.re)
         | pick_part(value_pick.first[4], a00.re) | pick_part(value_pick.first[5], a01.re)
         | pick_part(value_pick.first[6], a02.re) | pick_part(value_pick.first[7], a03.re);
-    t2.value = pick(value_pick.second[0], s23) | pick(value_pick.second[1], s01) | pick(value_pick.second[2], s11)
-        | pick(value_pick.second[3], b11) | pick(value_pick.second[4], b12) | pick(value_pick.second[5], b13);
+    u1_imaginary = pick_part(value_pick.first[0], r33.im) | pick_part(value_pick.first[1], r22.im)
+        | pick_part(value_pick.first[2], r11.im) | pick_part(value_pick.first[3], r00.im)
+        | pick_part(value_pick.first[4], a00.im) | pick_part(value_pick.first[5], a01.im)
+        | pick_part(value_pick.first[6], a02.im) | pick_part(value_pick.first[7], a03.im);
+    t2.value = pick(value_pick.second[0], s23) | pick(value_pick.second[1], s01)
+        | pick(value_pick.second[2], s11) | pick(value_pick.second[3], b11)
+        | pick(value_pick.second[4], b12) | pick(value_pick.second[5], b13);
     t2.turns = value_pick.second_turns;
     t2.negate = value_pick.second_negate;
     t3.value = pick(value_pick.third[0], r02) | pick(value_pick.third[1], r12) | pick(value_pick.third[2], a22)
         | pick(value_pick.third[3], a23);
     t3.turns = value_pick.third_turns;
     t3.negate = value_pick.third_negate;
-    t4.value = pick(value_pick.fourth[0], s03) | pick(value_pick.fourth[1], s13) | pick(value_pick.fourth[2], b33);
+    t4.value = pick(value_pick.fourth[0], s03) | pick(value_pick.fourth[1], s13)
+        | pick(value_pick.fourth[2], b33);
     t4.turns = value_pick.fourth_turns;
     t4.negate = value_pick.fourth_negate;
   end
 
-  part_t  u1_imaginary;
-  term_t  u2, u3, u4;
-
-  always_comb begin
-    u1_imaginary = pick_part(value_pick_copy.first[0], r33.im) | pick_part(value_pick_copy.first[1], r22.im)
-        | pick_part(value_pick_copy.first[2], r11.im) | pick_part(value_pick_copy.first[3], r00.im)
-        | pick_part(value_pick_copy.first[4], a00.im) | pick_part(value_pick_copy.first[5], a01.im)
-        | pick_part(value_pick_copy.first[6], a02.im) | pick_part(value_pick_copy.first[7], a03.im);
-    u2.value = pick(value_pick_copy.second[0], s23) | pick(value_pick_copy.second[1], s01)
-        | pick(value_pick_copy.second[2], s11) | pick(value_pick_copy.second[3], b11)
-        | pick(value_pick_copy.second[4], b12) | pick(value_pick_copy.second[5], b13);
-    u2.turns = value_pick_copy.second_turns;
-    u2.negate = value_pick_copy.second_negate;
-    u3.value = pick(value_pick_copy.third[0], r02) | pick(value_pick_copy.third[1], r12)
-        | pick(value_pick_copy.third[2], a22) | pick(value_pick_copy.third[3], a23);
-    u3.turns = value_pick_copy.third_turns;
-    u3.negate = value_pick_copy.third_negate;
-    u4.value = pick(value_pick_copy.fourth[0], s03) | pick(value_pick_copy.fourth[1], s13)
-        | pick(value_pick_copy.fourth[2], b33);
-    u4.turns = value_pick_copy.fourth_turns;
-    u4.negate = value_pick_copy.fourth_negate;
-  end
-
-  // Four terms and three carries, reduced by carry-save adders to two, then one prefix adder
-  function automatic part_t part_sum(input part_t first, input part_t second, input part_t third,
-                                     input part_t fourth, input logic [2:0] carries);
+  // Four terms and three carries, reduced by carry-save adders to a sum and a carry vector
+  function automatic logic [39:0] part_reduce(input part_t first, input part_t second, input part_t third,
+                                              input part_t fourth, input logic [2:0] carries);
     part_t sum;
     part_t carry;
     part_t next_sum;
@@ -471,17 +454,26 @@ module csi_lane_columns (
     sum = next_sum ^ carry ^ part_t'(carries[2]);
     carry = {(next_sum[18:0] & carry[18:0]) | (next_sum[18:0] & 19'(carries[2])) | (carry[18:0] & 19'(carries[2])),
         1'b0};
-    return sum + carry;
+    return {sum, carry};
   endfunction
 
-  value_t linear_value;
+  part_t linear_sum_real;
+  part_t linear_carry_real;
+  part_t linear_sum_imaginary;
+  part_t linear_carry_imaginary;
+  logic  linear_real;            // one flag for each part, to halve its fanout
+  logic  linear_imaginary;
 
-  assign linear_value.re = part_sum(t1_real, term_part(t2, 1'b0), term_part(t3, 1'b0), term_part(t4, 1'b0),
-      {term_subtracts(t4.turns, t4.negate, 1'b0), term_subtracts(t3.turns, t3.negate, 1'b0),
-       term_subtracts(t2.turns, t2.negate, 1'b0)});
-  assign linear_value.im = part_sum(u1_imaginary, term_part(u2, 1'b1), term_part(u3, 1'b1), term_part(u4, 1'b1),
-      {term_subtracts(u4.turns, u4.negate, 1'b1), term_subtracts(u3.turns, u3.negate, 1'b1),
-       term_subtracts(u2.turns, u2.negate, 1'b1)});
+  always_ff @(posedge clk) begin
+    {linear_sum_real, linear_carry_real} <= part_reduce(t1_real, term_part(t2, 1'b0), term_part(t3, 1'b0),
+        term_part(t4, 1'b0), {term_subtracts(t4.turns, t4.negate, 1'b0), term_subtracts(t3.turns, t3.negate, 1'b0),
+        term_subtracts(t2.turns, t2.negate, 1'b0)});
+    {linear_sum_imaginary, linear_carry_imaginary} <= part_reduce(u1_imaginary, term_part(t2, 1'b1),
+        term_part(t3, 1'b1), term_part(t4, 1'b1), {term_subtracts(t4.turns, t4.negate, 1'b1),
+        term_subtracts(t3.turns, t3.negate, 1'b1), term_subtracts(t2.turns, t2.negate, 1'b1)});
+    linear_real <= value_pick.linear;
+    linear_imaginary <= value_pick.linear;
+  end
 
   // Minors leave from their parts' registers in the step after their last part: m01 in 9, m02 in 15, m12
   // in 21, mc in step 3 of the next chain.
@@ -496,7 +488,7 @@ module csi_lane_columns (
       if (minor_out) begin
         value_tag <= step + 5'd1;
         value_kind <= step == 5'd3 ? 2'd2 : 2'd0;
-      end else if (value_pick.linear) begin
+      end else if (linear_real) begin
         value_tag <= step + 5'd1;
       end else if (step == 5'd11 || (!phase && step == 5'd18)) begin
         value_tag <= step + 5'd1;
@@ -505,13 +497,12 @@ module csi_lane_columns (
     end
   end
 
-  // Each part takes its linear flag from its own copy of the pick
   always_ff @(posedge clk) begin
     if (live && !rst) begin
       if (minor_out) begin
         value_real <= minor_real;
-      end else if (value_pick.linear) begin
-        value_real <= 35'(linear_value.re);
+      end else if (linear_real) begin
+        value_real <= 35'(part_t'(linear_sum_real + linear_carry_real));
       end
     end
   end
@@ -520,8 +511,8 @@ module csi_lane_columns (
     if (live && !rst) begin
       if (minor_out) begin
         value_imaginary <= minor_imaginary;
-      end else if (value_pick_copy.linear) begin
-        value_imaginary <= 35'(linear_value.im);
+      end else if (linear_imaginary) begin
+        value_imaginary <= 35'(part_t'(linear_sum_imaginary + linear_carry_imaginary));
       end
     end
   end
