@@ -153,6 +153,67 @@ carry chain of about a dozen stages; every cell on it is SLVT already::
 
 ``4db88b6`` reduces the minor update's four terms and each value part's four terms with carry-save adders to
 two, which one prefix adder sums, and keeps the one-hot value pick in two copies, one for each part. A
-placement of that logic (``make cts`` at three threads, coded before the output registers were split by part
-for lint) ends placement repair at 0.0 ps with no violating endpoint. Its tree stage had not ended when this
-record was written, and no full layout of ``4db88b6`` has run.
+placement of that logic at three threads, coded before the output registers were split by part for lint,
+ended its repair at 0.0 ps with no violating endpoint and read -1.9 ps (TNS -22.1 ps) after the last
+legalization.
+
+Run 38 and the value stage
+--------------------------
+
+Run 38, a clean clone of ``10e62b3`` (the lanes of ``4db88b6``) at twelve threads, placed the macro at
+-64.3 ps (TNS -8,940.5 ps, 55.0%) and was stopped in the tree repair. Before repair the worst endpoint stood
+at -419.0 ps, against -345.5 ps in the three-thread placement above, and the repair gave up after 3,100
+iterations with 423 endpoints still failing::
+
+    Iter | ... |    WNS   |   StTNS    | Viol | Worst
+    0*   |     | -419.023 |  -189474.3 |  966 | g_lane[1].u_lane.u_columns.value_imaginary[33]
+    final|     |  -62.268 |   -25623.5 |  423 | g_lane[1].u_lane.u_columns.value_imaginary[18]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The worst path is one value part in one cycle: the pick of R's entries from the broadcast base (about
+180 ps), the turns (80 ps), three carry-save levels (135 ps), the 20-bit adder (380 ps, mapped as a chain),
+and the sign bit's fanout to 16 register bits and the output multiplexer (100 ps). Fourteen more endpoint
+groups lay between -30 and -50 ps (the multiplier halves, the minors, the score unit's sums, the QR
+multiplier), which the repair of the three-thread placement had closed. The value path decides how much of
+the repair is left for them.
+
+Two trials ran on run 38's placement, each with four threads, to see whether the tree's skew between
+parts of a lane's split gate could be taken out in the flow. Keeping each lane's gate whole, with one
+subtree of 1,032 registers, took the tree's worst slack before repair from -233.4 to -166.1 ps, but the
+latest register rose from 324.1 to 347.1 ps and the spread from 95.6 to 156.4 ps at the tree stage, with
+the specification's limits at 350 and 80 ps after extraction. The gates stay split.
+
+``f3503d8`` moves the pick and the carry-save reduction into the cycle before the value's step: the pick is
+decoded from ``next_step``, the reduction leaves a sum and a carry vector for each part, and the step only
+adds them. The new base is valid one cycle before step 0 (the broadcast registers the base and the lanes'
+start at the same edge), and step 0 picks R33 alone, so no read leaves the chain's base or beam. The
+minor update's routing (``to_imaginary``, ``negative``, ``negate_product``) is registered from the products'
+phase, so its sum starts from registers. The register count is about the same: 82 registers a lane for
+the sum and carry vectors and their flags in place of the two 31-bit copies of the pick, and three for the
+minor routing. Outputs and cycle timing are unchanged: the lane test at 2, 3,
+4 and 6 lanes, every bench run, the schedule bench and the model check pass.
+
+A placement trial of the value stage alone (without the minor routing) ended at -15.2 ps (TNS -55.6 ps,
+four endpoints, all lane 1's ``minor_real`` and ``minor_imaginary``), with -271.8 ps before repair and the
+value paths no longer among the worst. Its minor path started with 225 ps of decoding from
+``product_third`` before the first carry-save level, which the registered routing removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Placement (twelve threads unless named)
+     - Before repair
+     - After repair
+     - Worst after repair
+   * - run 38, lanes of ``4db88b6``
+     - -419.0 ps
+     - -64.3 ps, TNS -8,940.5 ps
+     - lane 1 ``value_imaginary``
+   * - trial, value stage only (four threads)
+     - -271.8 ps
+     - -15.2 ps, TNS -55.6 ps
+     - lane 1 ``minor_real``
+
+Run 39, the four-lane macro of ``10e62b3``, was stopped in its tree repair once ``f3503d8`` changed the
+lanes.

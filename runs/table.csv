@@ -80,3 +80,7 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 36a,2026-12-25,217a4b4,two lanes; revision 1.4 lanes with the sum's shifts a step ahead,placement,114895,15091,54.6,-19.9,-2293.5,not run,not run,not run,18-revision-1-4.rst
 36b,2026-12-25,217a4b4,two lanes; revision 1.4 lanes with the sum's shifts a step ahead,tree repair,,,,-51.6,-930.6,9.4 (FF),not run,not run,18-revision-1-4.rst
 36c,2026-12-25,217a4b4,two lanes; revision 1.4 lanes with the sum's shifts a step ahead,global route after repair,,,,-62.1,-1509.7,15.8 (FF),0,not run,18-revision-1-4.rst
+38a,2026-12-25,10e62b3,two lanes; revision 1.4 lanes with carry-save sums (run stopped in the tree repair),placement,115725,15205,55.0,-64.3,-8940.5,not run,not run,not run,18-revision-1-4.rst
+38t1,2026-12-25,10e62b3,two lanes; run 38's placement; lane gates split as built (trial),tree before repair,,,,-233.4,-50200.3,not run,not run,not run,18-revision-1-4.rst
+38t2,2026-12-25,uncommitted,two lanes; run 38's placement; each lane gate kept whole (trial),tree before repair,,,,-166.1,-34587.2,not run,not run,not run,18-revision-1-4.rst
+38t3,2026-12-25,uncommitted,two lanes; value terms reduced a cycle ahead (trial),placement,115129,15140,54.8,-15.2,-55.6,not run,not run,not run,18-revision-1-4.rst
