@@ -542,7 +542,11 @@ Routing and ECO
 
 Global routing keeps half of M2's tracks and 40% of M3's free, and 20% above. With 25% on every layer
 (the platform's setting), M2 and M3 took 80% of the wire and most of the detailed router's violations
-while M6 and M7 stayed nearly empty (run 08). The routed block then gets its filler and is extracted.
+while M6 and M7 stayed nearly empty (run 08). The tree builder can hang a register on a branch net beside
+the leaf buffers that the net drives, far from its driver (run 40: 64.7 um, 61.3 ps of clock slew at TT).
+On the routed block each register farther than 30 um from the driver of such a net moves to the nearest
+leaf buffer of that branch, where the buffer is nearer, and the two nets are routed again before any
+extraction. The routed block then gets its filler and is extracted.
 The setup misses that remain are closed on that database by an ECO stage (``flow/eco.tcl``): each cell
 on a path with less than 10 ps of setup slack at SS goes to its SLVT twin, unless a hold path through it
 has less than 20 ps at FF. The flavours share one layout, so no wire moves and the extraction stays
@@ -683,8 +687,8 @@ two-lane macro's bit for bit. The bench gets no patch for the lane count. It tak
 (``+lanes=4``), the generator of the expected data takes it as an option (``--lanes 4``), and the copy's
 vectors are generated at four lanes.
 
-Synthesis of the copy with the frozen script gave 111,340 cells, the six SRAMs among them, 14,398.9 um2 of
-standard cells and 17,065 flops (run 28; 111,331 cells in the flattened netlist). By unit, before
+Synthesis of the copy with the frozen script gave 135,368 cells, the six SRAMs among them, 16,864.7 um2 of
+standard cells and 16,101 flops (run 41; 135,379 cells in the flattened netlist). By unit, before
 flattening:
 
 .. list-table::
@@ -695,36 +699,36 @@ flattening:
      - Cells
      - Area (um2)
    * - ``csi_qr`` with its submodules
-     - 41,720
-     - 5,100.3
+     - 43,095
+     - 5,251.2
    * - ``csi_r_bcast`` with its base, schedule and log2 table
-     - 27,016
-     - 3,579.5
-   * - four ``csi_lane`` with ``csi_pivot_log2`` and log2 tables
-     - 26,799
-     - 3,645.4
+     - 28,831
+     - 3,782.4
+   * - four ``csi_lane`` with ``csi_lane_columns``, ``csi_pivot_log2`` and log2 tables
+     - 47,579
+     - 5,824.9
    * - ``csi_wideband``, ``csi_argmax``, ``csi_report``
-     - 10,156
-     - 1,261.0
+     - 10,221
+     - 1,262.5
    * - ``csi_ingress``, ``csi_report_merge``, ``csi_regs``, synchronizers
-     - 4,146
-     - 568.9
+     - 4,153
+     - 573.9
    * - SRAM wrappers with the six SRAMs, clock gates, top level
-     - 1,503
+     - 1,489
      -
    * - Whole macro
-     - 111,340
-     - 14,398.9 of standard cells
+     - 135,368
+     - 16,864.7 of standard cells
 
-A lane with its pivot and log2 unit is about 6,700 cells, a quarter of the macro for all four. The QR and
+A lane with its column and score units is about 11,900 cells, 35% of the macro for all four. The QR and
 the R broadcast do not depend on the lane count.
 
 Budgets
 ~~~~~~~
 
-Each budget below is scaled from this trial and from the two-lane macro's measured figures of release 1.1
-(run 20). Run 28 measured the four-lane macro against them up to global routing, and its figures stand in
-its run record.
+Each budget below is scaled from the synthesis above and from the two-lane macro's measured figures of
+release 1.1 (run 20). Run 41 measured the four-lane macro of revision 1.4 against them up to global
+routing, and its figures stand in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -734,15 +738,15 @@ its run record.
      - Plan
      - Basis
    * - Synthesized cells
-     - 111,340, against the specification's ceiling of 150,000
+     - 135,368, against the specification's ceiling of 150,000
      - the trial above, against the limit of 100,000 cells (twice the estimate), which lets synthesis
        reach 150,000 before the size check fails (review R13)
    * - Routed cells (taps, filler and decap aside)
-     - about 118,400
-     - release 1.1 grew from 95,462 synthesized to 101,481 routed cells (6.3%), so 111,340 x 1.063
+     - about 143,900
+     - release 1.1 grew from 95,462 synthesized to 101,481 routed cells (6.3%), so 135,368 x 1.063
    * - Hold buffers
-     - about 4,400
-     - release 1.1's 3,609 scaled by the flops, 3,609 x 17,065 / 14,121
+     - about 4,100
+     - release 1.1's 3,609 scaled by the flops, 3,609 x 16,101 / 14,121
    * - Subband
      - 96 cycles
      - ``48 ceil(8 / 4)``, two beams a lane
@@ -750,14 +754,16 @@ its run record.
      - 1,728 cycles of scoring plus any hold of the formatter interlock at the report boundary, within
        the specification's goal of 1,800. In a backlog, start words leave 1,710 to 1,800 cycles apart.
      - 18 x 96 for the lanes. The QR takes 95 cycles a subband and runs ahead until both R buffers are
-       full, hence 18 x 95 = 1,710. The bench's workload run gave 1,746 cycles (run 28).
+       full, hence 18 x 95 = 1,710. The bench's workload run gave 1,735 cycles (sign-off bench at
+       ``f3503d8``).
    * - Outline
-     - 15 pitches, 162.0 um by 243.0 um (39,366 um2)
+     - 15 pitches, 162.0 um by 243.0 um (39,366 um2), the specification's goal; revision 1.4 needs 16
+       pitches, 172.8 um by 259.2 um
      - the floorplan rule, see Outline and placement below
    * - Utilization
-     - 49.0% synthesized with scan flops, about 52% routed, at most 54%
+     - 48.6% synthesized with scan flops at 16 pitches (55.3% at 15), about 51% routed, at most 54%
      - release 1.1 went from 49.4% to 52.2% (``make check-cells``), 7% more cell area, which gives
-       51.9% here
+       51.4% here
    * - Clock insertion at SS
      - at most 350 ps as estimated at the tree stage, about 333 to 348 ps expected
      - see Clock insertion below
@@ -773,8 +779,8 @@ Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives the outline by the rule of the two-lane macro (see Floorplan), and the
-four-lane settings set nothing that it derives. With 14,398.9 um2 of cells, 1,244.0 um2 more for the scan
-flops and 3,559.1 um2 of macros, the rule gives 15 pitches:
+four-lane settings set nothing that it derives. The netlist of revision 1.3 (run 28), with 14,398.9 um2 of
+cells, 1,244.0 um2 more for the scan flops and 3,559.1 um2 of macros, gave 15 pitches:
 
 .. list-table::
    :header-rows: 1
@@ -794,9 +800,9 @@ flops and 3,559.1 um2 of macros, the rule gives 15 pitches:
      - 49.0% (45.8% without the scan flops)
 
 The outline is in the specification's limits as the goal ``die_area_um2`` (39,366 um2) from the start,
-since the RTL is frozen. The lanes of revision 1.4 no longer fit it. With 16,807.5 um2 of cells and 1,155.1
-um2 for the scan flops (run 35) the rule gives 16 pitches, 172.8 um by 259.2 um at 48.3%, and at 15 pitches
-the netlist would stand at 54.9%. Run 35 therefore lays out 16 pitches, the goal is missed, and the figures
+since the RTL is frozen. The lanes of revision 1.4 no longer fit it. With 16,940.9 um2 of cells and 1,173.8
+um2 for the scan flops (run 41) the rule gives 16 pitches, 172.8 um by 259.2 um at 48.6%, and at 15 pitches
+the netlist would stand at 55.3%. Run 41 therefore lays out 16 pitches, the goal is missed, and the figures
 and places below are those of the 15-pitch outline of revision 1.3. The data flow and the macro places are those of the two-lane macro, scaled to the
 outline by the same script:
 
@@ -825,8 +831,8 @@ Clock insertion
 
 The tree is the two-lane macro's (see Clock tree): SLVT tree buffers and gate copies, gates split by
 region at 320 registers, SRAM clock buffers on the register tree and a buffer ahead of each early gate
-copy. It serves 17,065 registers and six SRAM clock pins through 13 clock gates (14,121 registers and 11
-gates with two lanes) on a die 7% wider and taller.
+copy. It serves 16,101 registers and six SRAM clock pins through 13 clock gates (13,599 registers and 11
+gates with two lanes, run 40) on a die 14% wider and taller.
 
 Insertion delay at SS is the first risk. On this outline the LVT trees of runs 08 and 09 were estimated at
 393.3 and 378.3 ps at the latest sink. The SLVT tree took 45 ps off the two-lane estimate (370.6 to 325.6

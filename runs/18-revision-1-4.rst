@@ -217,3 +217,103 @@ value paths no longer among the worst. Its minor path started with 225 ps of dec
 
 Run 39, the four-lane macro of ``10e62b3``, was stopped in its tree repair once ``f3503d8`` changed the
 lanes.
+
+Run 40
+------
+
+Run 40 lays out ``f3503d8`` from a clean clone at twelve threads (``make gds``), then runs ``make
+flow-reports``, the own checks with their bad inputs and ``signoff run --record`` side by side on that
+build, the parts of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - Run 36 (``217a4b4``)
+     - Run 40 (``f3503d8``)
+   * - Placement after repair
+     - -19.9 ps, TNS -2,293.5 ps; 114,895 cells, 54.6%
+     - -0.4 ps, TNS -0.7 ps; 115,175 cells, 54.8% (-364.1 ps before repair)
+   * - Tree, then its repair
+     - -201.5 ps, then -51.6 ps; hold +9.4 ps at FF
+     - -225.9 ps, then -8.9 ps (TNS -64.7 ps); hold +9.6 ps at FF
+   * - Global route after repair
+     - 0 overflow; -62.1 ps, TNS -1,509.7 ps; hold +15.8 ps
+     - 0 overflow (M2 48.8%, M3 56.6%); -8.2 ps, TNS -30.4 ps; hold +12.4 ps
+   * - Detailed route
+     - stopped at the third pass
+     - 0 violations after seven passes (25,056, 3,056, 2,057, 30, 1, 1, 0), 4,326 s, peak 37.0 GB
+   * - Routed and extracted, before the ECO stage
+     - not reached
+     - -12.7 ps, TNS -73.6 ps at SS; hold +6.2 ps at FF
+   * - After 530 SLVT swaps (72 endpoints under 10 ps)
+     - not reached
+     - func +1.1 ps at SS, +126.8 ps at TT, +184.0 ps at FF; hold +35.2, +18.4 and +6.2 ps; shift hold
+       +5.0 ps at FF
+
+Synthesis gave 109,502 cells and 13,599 flops, 53.8% of the 14-pitch core with the scan flops. After the
+tree the worst endpoints were the chain input ``est_out_ready`` into the ingress's ``buffer_config1``
+(-8.9 ps, a 112.6 ps wire across the block), and after global routing lane 1's multiplier operands from
+the broadcast base (-8.2 ps). The lanes' own paths stayed above +10 ps from there on. The worst path of
+the routed block is the QR's, as in revision 1.3::
+
+    u_qr.u_reflect.shift_third[6] -> u_qr.multiplier[47]          slack +1.1 ps at SS (func, extracted)
+
+Sign-off of run 40 gave SIGNOFF FAIL, 26 checks passed and one failed::
+
+    FAIL  clocks       27 of 30 items passed
+            fail slew/func/TT: 61.256 ps (at most 60), u_chbuf1.macro_address[7]$_DFF_P_/CLK; 1 of 13599 pins over
+
+The clock tree builder hung that register on the branch net ``clknet_5_21_0_core_clk_regs``, beside the four
+leaf buffers that the net drives, 64.7 um from the net's driver, so its clock pin sees 19.4 ps of wire and
+61.3 ps of slew at TT where the other pins see about 14 ps. It was there in the tree stage's database
+already. Every own check on the build passed and failed on its bad inputs.
+
+The route repair stage now finds each register on a branch net farther from its driver than a leaf
+cluster's diameter (30 um) and moves it to the leaf net of the nearest leaf buffer on the same branch,
+where that buffer is nearer to it than the driver; both nets then go through the stage's incremental global
+and detailed route. On run 40's routed block it moves ``u_chbuf1.macro_address[7]`` (4.8 um from
+``clkbuf_leaf_18_core_clk_regs``) and leaves ``u_qr.control_early[41]`` (35.2 um from its driver, no leaf
+buffer nearer). The move puts the register one level later in the tree; its data input had 72.4 ps of hold
+slack at FF and its output 679.3 ps of setup slack, so no path through it comes near a limit. Run 42 repeats
+run 40 from its detailed route with the new stage, at twelve threads. Its first form routed the two nets
+after the stage's extraction, which drops the router's patches from every wire, and the detailed route
+stood at 1,276,358 violations at 30% of its first pass, as in run 17a; it was stopped, and the move now
+comes before the extraction.
+
+Run 41
+------
+
+Run 41 takes the four-lane macro of ``5289072`` (the lanes of ``f3503d8``) to global routing (``make
+lanes4-global-route``, two threads, global route on one), at 16 pitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - Run 37 (``217a4b4``)
+     - Run 41 (``5289072``)
+   * - Placement after repair
+     - -55.7 ps, TNS -20,889.5 ps; 141,833 cells, 49.4%
+     - -0.7 ps, TNS -2.9 ps; 142,067 cells, 49.5%
+   * - Tree, then its repair
+     - -134.6 ps, then -79.3 ps; hold +9.9 ps at FF
+     - -70.2 ps, then -1.7 ps (TNS -10.6 ps); hold +9.5 ps at FF
+   * - Global route after repair
+     - not ended
+     - 0 overflow (M2 44.5%, M3 49.9%); -13.5 ps, TNS -520.3 ps; hold +15.4 ps (8,035 s)
+
+Synthesis gave 135,379 cells and 16,101 flops, 48.6% of the 16-pitch core with the scan flops (55.3% at
+15 pitches). After global routing the worst paths start at the R broadcast's single ``lane_start`` register,
+which reaches all four lanes and feeds their ``next_step`` and the value pick decoded from it::
+
+    u_r_bcast.lane_start -> g_lane[0] next_step -> value pick -> carry-save -> linear_sum_real[15]
+                                                                   slack -13.5 ps at SS (global route)
+
+In run 40's routed two-lane block no lane path has less than +10.5 ps. The
+tree stage estimated the latest sink at 356.5 ps (``u_score1``'s clock pin) before repair, over the
+plan's 350 ps for that estimate; ``make check-clock`` has not run on the four-lane tree. The lanes lie in
+four groups (``make lanes4-units``: 80% of lane 1's registers within 35.3 um of its centre, of lane 2's
+within 69.3 um). The pictures are ``runs/place_lanes4_41.png`` and ``runs/units_lanes4_41.png``.

@@ -84,3 +84,10 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 38t1,2026-12-25,10e62b3,two lanes; run 38's placement; lane gates split as built (trial),tree before repair,,,,-233.4,-50200.3,not run,not run,not run,18-revision-1-4.rst
 38t2,2026-12-25,uncommitted,two lanes; run 38's placement; each lane gate kept whole (trial),tree before repair,,,,-166.1,-34587.2,not run,not run,not run,18-revision-1-4.rst
 38t3,2026-12-25,uncommitted,two lanes; value terms reduced a cycle ahead (trial),placement,115129,15140,54.8,-15.2,-55.6,not run,not run,not run,18-revision-1-4.rst
+40a,2026-12-25,f3503d8,two lanes; values reduced a cycle ahead; minor routing registered,placement,115175,15143,54.8,-0.4,-0.7,not run,not run,not run,18-revision-1-4.rst
+40b,2026-12-25,f3503d8,two lanes; values reduced a cycle ahead; minor routing registered,tree repair,,,,-8.9,-64.7,9.6 (FF),not run,not run,18-revision-1-4.rst
+40c,2026-12-25,f3503d8,two lanes; values reduced a cycle ahead; minor routing registered,global route after repair,,,,-8.2,-30.4,12.4 (FF),0,not run,18-revision-1-4.rst
+40d,2026-12-25,f3503d8,two lanes; values reduced a cycle ahead; minor routing registered,final after 530 SLVT swaps (sign-off FAIL: clock slew 61.3 ps at one register at TT),116799,15849,56.9,1.1,0,5.0 (FF),0,0,18-revision-1-4.rst
+41a,2026-12-25,5289072,four lanes (16 pitches); the lanes of f3503d8,placement,142067,18532,49.5,-0.7,-2.9,not run,not run,not run,18-revision-1-4.rst
+41b,2026-12-25,5289072,four lanes (16 pitches); the lanes of f3503d8,tree repair,,,,-1.7,-10.6,9.5 (FF),not run,not run,18-revision-1-4.rst
+41c,2026-12-25,5289072,four lanes (16 pitches); the lanes of f3503d8,global route on one thread and repair (8035 s),,,,-13.5,-520.3,15.4 (FF),0,not run,18-revision-1-4.rst
