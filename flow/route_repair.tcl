@@ -10,96 +10,6 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# CLOCK SINKS ON BRANCH NETS
-# The tree builder can hang a register on a branch net beside the leaf buffers that the net drives. In run 40 it
-# hung u_chbuf1's macro_address[7] 64.8 um from its driver, with 61.3 ps of clock slew at TT against the
-# specification's 60 ps. A register farther from its driver than a leaf cluster's diameter moves to the leaf net of
-# the nearest leaf buffer on the same branch, one level later, where that buffer is nearer to it than the driver.
-# Both nets are routed again before this session extracts anything, since extraction drops the router's patches
-# from the wires, and a detailed route after it found a million violations (run 42).
-proc clock_leaf_net {buffer} {
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm isClocked]} {
-      return $net
-    }
-  }
-  return ""
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set branch_moves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set buffers {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[string match BUF* $master]} {
-      lappend buffers $inst
-    } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
-      lappend registers $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $buffers] == 0} continue
-  lassign [$driver getLocation] dx dy
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] rx ry
-    set distance [expr {double(abs($rx - $dx) + abs($ry - $dy)) / $dbu}]
-    if {$distance <= $clock_cluster_diameter} continue
-    set best ""
-    foreach buffer $buffers {
-      if {[clock_leaf_net $buffer] eq ""} continue
-      lassign [$buffer getLocation] bx by
-      set gap [expr {abs($rx - $bx) + abs($ry - $by)}]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $buffer
-        set best_gap $gap
-      }
-    }
-    if {$best eq "" || double($best_gap) / $dbu >= $distance} {
-      puts [format "clock sink %s: %.1f um from %s on branch %s, no leaf buffer nearer" [[$iterm getInst] getName] \
-        $distance [$driver getName] [$net getName]]
-      continue
-    }
-    lappend branch_moves [list $iterm $net [clock_leaf_net $best]]
-    puts [format "clock sink %s: %.1f um from %s on branch %s, moves to the leaf net %s of %s, %.1f um away" \
-      [[$iterm getInst] getName] $distance [$driver getName] [$net getName] [[clock_leaf_net $best] getName] \
-      [$best getName] [expr {double($best_gap) / $dbu}]]
-  }
-}
-
-if {[llength $branch_moves] > 0} {
-  global_route -start_incremental
-  set nets {}
-  foreach move $branch_moves {
-    lassign $move iterm from to
-    $iterm disconnect
-    $iterm connect $to
-    dict set nets [$from getName] $from
-    dict set nets [$to getName] $to
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_clock_sinks.rpt
-  detailed_route -output_drc $report_dir/clock_sinks_drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    write_db $build_dir/6_3_clock_sinks_failed.odb
-    error "$violations routing violations left after moving [llength $branch_moves] clock sinks"
-  }
-  write_db $build_dir/6_3_route_repair.odb
-  puts "clock sinks moved: [llength $branch_moves], [dict size $nets] nets routed again"
-}
-
 # EXTRACTED WIRES
 define_process_corner -ext_model_index 0 X
 proc extract_and_read {spef} {
@@ -223,15 +133,14 @@ set handle [open $report_dir/route_repair_summary.txt w]
 puts $handle "drivers swapped to SLVT: $swapped"
 puts $handle "electrical misses at SS before repair (slew, capacitance): $before"
 puts $handle "cells new, resized or moved: $changed"
-puts $handle "clock sinks moved from branch nets: [llength $branch_moves]"
 puts $handle "electrical misses at SS after repair: $after"
 close $handle
 puts "electrical misses at SS after repair: $after"
 
 # DATABASE
 # Extraction drops the router's patches from the wires (the M2 end-caps at via stacks among them), so the database
-# is written before it: after the reroutes above, or as the routed database itself when nothing changed
-if {$changed == 0 && [llength $branch_moves] == 0} {
+# is written before it: after the reroute above, or as the routed database itself when nothing changed
+if {$changed == 0} {
   file copy -force $build_dir/6_2_route.odb $build_dir/6_3_route_repair.odb
   file mtime $build_dir/6_3_route_repair.odb [clock seconds]
 }
