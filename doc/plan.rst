@@ -542,11 +542,7 @@ Routing and ECO
 
 Global routing keeps half of M2's tracks and 40% of M3's free, and 20% above. With 25% on every layer
 (the platform's setting), M2 and M3 took 80% of the wire and most of the detailed router's violations
-while M6 and M7 stayed nearly empty (run 08). The tree builder can hang a register on a branch net beside
-the leaf buffers that the net drives, far from its driver (run 40: 64.7 um, 61.3 ps of clock slew at TT).
-On the routed block each register farther than 30 um from the driver of such a net moves to the nearest
-leaf buffer of that branch, where the buffer is nearer, and the two nets are routed again before any
-extraction. The routed block then gets its filler and is extracted.
+while M6 and M7 stayed nearly empty (run 08). The routed block then gets its filler and is extracted.
 The setup misses that remain are closed on that database by an ECO stage (``flow/eco.tcl``): each cell
 on a path with less than 10 ps of setup slack at SS goes to its SLVT twin, unless a hold path through it
 has less than 20 ps at FF. The flavours share one layout, so no wire moves and the extraction stays

@@ -270,17 +270,30 @@ leaf buffers that the net drives, 64.7 um from the net's driver, so its clock pi
 61.3 ps of slew at TT where the other pins see about 14 ps. It was there in the tree stage's database
 already. Every own check on the build passed and failed on its bad inputs.
 
-The route repair stage now finds each register on a branch net farther from its driver than a leaf
-cluster's diameter (30 um) and moves it to the leaf net of the nearest leaf buffer on the same branch,
-where that buffer is nearer to it than the driver; both nets then go through the stage's incremental global
-and detailed route. On run 40's routed block it moves ``u_chbuf1.macro_address[7]`` (4.8 um from
-``clkbuf_leaf_18_core_clk_regs``) and leaves ``u_qr.control_early[41]`` (35.2 um from its driver, no leaf
-buffer nearer). The move puts the register one level later in the tree; its data input had 72.4 ps of hold
-slack at FF and its output 679.3 ps of setup slack, so no path through it comes near a limit. Run 42 repeats
-run 40 from its detailed route with the new stage, at twelve threads. Its first form routed the two nets
-after the stage's extraction, which drops the router's patches from every wire, and the detailed route
-stood at 1,276,358 violations at 30% of its first pass, as in run 17a; it was stopped, and the move now
-comes before the extraction.
+Run 42 tried to move the register on run 40's routed block, in a clone of run 40's build from its detailed
+route. The route repair stage found each register on a branch net farther from its driver than a leaf
+cluster's diameter (30 um) and moved it to the leaf net of the nearest leaf buffer on the same branch,
+where that buffer was nearer to it than the driver. On run 40's block that moved
+``u_chbuf1.macro_address[7]`` (4.8 um from ``clkbuf_leaf_18_core_clk_regs``) and left
+``u_qr.control_early[41]`` (35.2 um from its driver, no leaf buffer nearer). The register's data input had
+72.4 ps of hold slack at FF and its output 679.3 ps of setup slack, so one tree level more was harmless.
+Both nets then went through an incremental global and detailed route at twelve threads.
+
+- The first form routed the two nets after the stage's extraction, which drops the router's patches from
+  every wire, and the detailed route stood at 1,276,358 violations at 30% of its first pass, as in run
+  17a. It was stopped.
+- The second form routed them before any extraction. The detailed route went from 226 to 211 violations
+  in two passes and then stopped::
+
+      [ERROR DRT-1231] Pin u_qr.multiplicand\[51\]$_DFF_P_/SE does not have access point
+
+  This is the failure of the ECO routes of revision 1.2 on this block (runs 23 and 24), where a scan
+  flop's pin on an untouched net lies across an edge of the router's window. Those runs needed the window
+  check to take the wires off about 2,800 untouched nets and an hour of routing at 37 GB.
+
+The stage is back to its earlier form (``f069dc7``), so a clean build reaches GDS again. The register
+should instead move after the tree is built and before any routing, in ``flow/cts.tcl``, which needs a new
+layout from the tree stage; it has not been written. The miss stands in ``tb/pending``.
 
 Run 41
 ------

@@ -28,9 +28,11 @@ gds`, `make flow-reports`, then the own checks and `signoff run --record`, the p
 SIGNOFF FAIL with 26 checks passed and one failed: the clock slew at TT of one register,
 `u_chbuf1.macro_address[7]`, is 61.3 ps against the specification's 60 ps. The tree builder hung that
 register on a branch net 64.7 um from its driver. Timing closed at +1.1 ps of setup (SS) and +5.0 ps of
-hold (FF), and every own check run on the build passed. The route repair stage now moves such a register
-to the nearest leaf buffer of its branch and routes both nets again; run 42 repeats run 40 from its
-detailed route with that stage. The miss stands in `tb/pending` until a run signs off.
+hold (FF), and every own check passed and failed on its bad inputs. Run 42 moved the register to the
+nearest leaf buffer in the route repair stage and routed the two nets again, but the incremental detailed
+route stopped on a scan flop's pin without an access point (DRT-1231), as the ECO routes of revision 1.2
+did, so that stage is unchanged. The move belongs in the tree stage, before routing, and needs a new
+layout. The miss stands in `tb/pending` until a run signs off.
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ Each figure is run 40's (`f3503d8`) unless its row names another run or commit.
 | Scan shift through every chain | all 8 chains | 8 of 8 pass, 13,599 scan flops (1,910 to 1,911 a `core_clk` chain, 225 on `apb_clk`) | `make scan-shift` | met |
 | Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +1.1 ps (func, SS, `u_qr.u_reflect` to `u_qr.multiplier`) after 530 SLVT swaps | sign-off slack, 54 items | met |
 | Hold, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +5.0 ps (shift and capture, FF), +6.2 ps (func, FF) | sign-off slack | met |
-| Clock slew at register clock pins, TT | at most 60 ps | 61.3 ps at `u_chbuf1.macro_address[7]`, 1 of 13,599 pins over | sign-off clocks | not met (run 42, `tb/pending`) |
+| Clock slew at register clock pins, TT | at most 60 ps | 61.3 ps at `u_chbuf1.macro_address[7]`, 1 of 13,599 pins over | sign-off clocks | not met (`tb/pending`) |
 | Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 309.0 ps at `u_qr.u_reflect.vector_round[1]`; SRAM clock pins 257.9 to 303.6 ps | `make check-clock`, extracted | met |
 | Clock skew at SS, every sink | at most 80 ps | 55.8 ps | same | met |
 | Registers at ports near the mean clock arrival | sign-off clocks | 20.0 ps of port skew on `core_clk` (SS), within 47.1 ps | sign-off clocks | met |
@@ -102,8 +104,9 @@ copies among them, and each has failed on its bad inputs.
 Open:
 
 - Revision 1.4, sign-off: run 40 misses the clock slew limit at one register (61.3 ps against 60 ps at
-  TT), so revision 1.4 has no signed-off block. The route repair stage's move of registers off branch nets
-  is new and has run only in run 42.
+  TT), so revision 1.4 has no signed-off block. The tree builder hung the register on a branch net far
+  from its driver. Moving it on the routed block (run 42) stopped the incremental route on DRT-1231; the
+  flow has no step yet that moves such registers after the tree is built and before routing.
 - Revision 1.4, four-lane outline: the four-lane netlist needs 16 strap pitches (172.8 x 259.2 um, 48.6%
   with scan flops, run 41) under the floorplan rule of 54%; at the specification's 15 pitches it would
   stand at 55.3%. The die area goal of the four-lane limits is therefore missed, and the lanes' area (about
@@ -160,8 +163,7 @@ Open:
   only touched nets was not met, and `make eco-repeat` never ran.
 - The electrical repair stage's reroute branch went to a million routing violations on run 17a's block
   and was stopped. Slew and capacitance misses are now closed by SLVT swaps of their drivers, which cleared
-  run 17a's three, and the reroute branch runs only if a miss is left or a register is moved off a branch
-  net.
+  run 17a's three, and the reroute branch runs only if a miss is left.
 - Hold repair on the routed block is not in the flow (it rerouted the whole block and stopped at 35 GB).
   The ECO stage swaps cells on hold paths under 3 ps at FF to a slower flavour, which closed 3.4 ps of a
   6.3 ps miss on run 17a's block.
