@@ -518,6 +518,10 @@ The tree is built after placement by ``flow/cts.tcl`` and is the same in both mo
   read them. Their clock pins are therefore left out of the build, and each then gets a buffer beside the
   pin, driven by the net that drives the nearest ungated leaf buffer, so the SRAM is clocked with that
   leaf's registers.
+- The tree builder can hang a register on a branch net beside the leaf buffers that the net drives
+  (run 40: 64.7 um from the driver, 61.3 ps of clock slew at TT). After the build, each register farther
+  than a leaf cluster's diameter (30 um) from the driver of such a net moves to the nearest leaf buffer of
+  that branch, where that buffer is nearer to it.
 - The tree's buffers, root buffers and gate copies are SLVT, which took 12% off the insertion delay
   (run 12 trial).
 - Every gate copy is an ICGx4, which takes about 15 ps off each gated branch against the ICGx1

@@ -104,6 +104,73 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[expr {$clock_balance_levels ? {-balance_levels} : {}}]
 
+# REGISTERS ON BRANCH NETS
+# The tree builder can hang a register on a branch net beside the leaf buffers that the net drives. In run 40 it
+# hung u_chbuf1's macro_address[7] 64.7 um from its driver, with 61.3 ps of clock slew at TT against the
+# specification's 60 ps. A register farther from its driver than a leaf cluster's diameter moves to the leaf net of
+# the nearest leaf buffer on the same branch, one level later, where that buffer is nearer to it than the driver.
+proc clock_leaf_net {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      return $net
+    }
+  }
+  return ""
+}
+
+set branch_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match BUF* $master]} {
+      lappend buffers $inst
+    } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $buffers] == 0} continue
+  lassign [$driver getLocation] dx dy
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] rx ry
+    set distance [expr {double(abs($rx - $dx) + abs($ry - $dy)) / $dbu}]
+    if {$distance <= $clock_cluster_diameter} continue
+    set best ""
+    foreach buffer $buffers {
+      if {[clock_leaf_net $buffer] eq ""} continue
+      lassign [$buffer getLocation] bx by
+      set gap [expr {abs($rx - $bx) + abs($ry - $by)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $buffer
+        set best_gap $gap
+      }
+    }
+    if {$best eq "" || double($best_gap) / $dbu >= $distance} {
+      puts [format "register %s: %.1f um from %s on branch %s, no leaf buffer nearer" [[$iterm getInst] getName] \
+        $distance [$driver getName] [$net getName]]
+      continue
+    }
+    lappend branch_moves [list $iterm $net [clock_leaf_net $best]]
+    puts [format "register %s: %.1f um from %s on branch %s, moves to the leaf net %s of %s, %.1f um away" \
+      [[$iterm getInst] getName] $distance [$driver getName] [$net getName] [[clock_leaf_net $best] getName] \
+      [$best getName] [expr {double($best_gap) / $dbu}]]
+  }
+}
+
+foreach move $branch_moves {
+  lassign $move iterm from to
+  $iterm disconnect
+  $iterm connect $to
+}
+puts "registers moved off branch nets: [llength $branch_moves]"
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside the tree buffer that drives the ungated leaf nearest to its pin, and
 # that buffer is fed from the level above, so that the SRAM buffer and its wire to the pin take the place of the

@@ -291,9 +291,13 @@ Both nets then went through an incremental global and detailed route at twelve t
   flop's pin on an untouched net lies across an edge of the router's window. Those runs needed the window
   check to take the wires off about 2,800 untouched nets and an hour of routing at 37 GB.
 
-The stage is back to its earlier form (``f069dc7``), so a clean build reaches GDS again. The register
-should instead move after the tree is built and before any routing, in ``flow/cts.tcl``, which needs a new
-layout from the tree stage; it has not been written. The miss stands in ``tb/pending``.
+The stage is back to its earlier form (``f069dc7``), so a clean build reaches GDS again. The same move now
+runs in the tree stage (``flow/cts.tcl``), after the tree is built and before any routing. Trial 43 ran
+that stage and its repair on run 40's placement at twelve threads: the tree was run 40's (-225.9 ps and a
+latest sink of 324.6 ps before repair), the move took ``u_chbuf1.macro_address[7]`` to
+``clknet_leaf_18_core_clk_regs`` (5.0 um) and left ``u_qr.control_early[41]``, and the repair ended at
+-6.5 ps (TNS -49.8 ps) with +9.6 ps of hold at FF, against run 40's -8.9 ps. No layout from that stage
+has been routed or signed off, and the miss stands in ``tb/pending``.
 
 Run 41
 ------

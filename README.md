@@ -31,8 +31,10 @@ register on a branch net 64.7 um from its driver. Timing closed at +1.1 ps of se
 hold (FF), and every own check passed and failed on its bad inputs. Run 42 moved the register to the
 nearest leaf buffer in the route repair stage and routed the two nets again, but the incremental detailed
 route stopped on a scan flop's pin without an access point (DRT-1231), as the ECO routes of revision 1.2
-did, so that stage is unchanged. The move belongs in the tree stage, before routing, and needs a new
-layout. The miss stands in `tb/pending` until a run signs off.
+did, so that stage is unchanged. The tree stage (`flow/cts.tcl`) now moves such registers after the tree
+is built. On run 40's placement it moves that one register and ends its repair at -6.5 ps (run 40: -8.9
+ps), but no layout from that stage has been routed, so the miss stands in `tb/pending` until a run signs
+off.
 
 ## Targets and results
 
@@ -71,7 +73,7 @@ Each figure is run 40's (`f3503d8`) unless its row names another run or commit.
 | Utilization | at most 54% at the outline | 53.8% synthesized with scan flops, 56.9% routed | flow, `make check-cells` | met |
 | Hold buffers | about 2,400, within the 6,000 budgeted for repair and the tree | 4,631 (1,967 scan shift, 1,522 SRAM inputs, 341 chain ports, 754 register to register, 47 other) | `make hold-classes` | met the budget |
 | Cells | about 100,000 planned with LANES = 2 (first estimate 50,000); at most 150,000 synthesized | 109,502 synthesized (102,420 without buffers and ties), 116,799 routed (taps, filler and decap aside) | sign-off size, `make check-cells` | met the limit |
-| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 96.7% and 90.0% (survivors 94 and 107), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` parts at `f3503d8`, and the CI run at `5289072` | met |
+| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 96.7% and 90.0% (survivors 94 and 107), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` parts at `f3503d8`, and `make test` in a clean clone of `5289072` | met |
 | Four-lane layout as far as global routing | as far as revision 1.3 (global route, no overflow) | run 41 (`5289072`, 16 pitches, 55.3% at 15): placement -0.7 ps; tree -1.7 ps after repair, hold +9.5 ps; global route 0 overflow (M3 49.9%), -13.5 ps (TNS -520.3 ps) from the R broadcast's `lane_start`, hold +15.4 ps | `make lanes4-global-route` | reached; the outline and setup at global route not met |
 
 The rows of revision 1.4's accuracy rest on `make model-accuracy` and the bench; the layout rows on run 40.
@@ -105,8 +107,9 @@ Open:
 
 - Revision 1.4, sign-off: run 40 misses the clock slew limit at one register (61.3 ps against 60 ps at
   TT), so revision 1.4 has no signed-off block. The tree builder hung the register on a branch net far
-  from its driver. Moving it on the routed block (run 42) stopped the incremental route on DRT-1231; the
-  flow has no step yet that moves such registers after the tree is built and before routing.
+  from its driver. Moving it on the routed block (run 42) stopped the incremental route on DRT-1231. The
+  tree stage now moves such registers before routing (trial 43 on run 40's placement), and a full layout
+  with it is the next run.
 - Revision 1.4, four-lane outline: the four-lane netlist needs 16 strap pitches (172.8 x 259.2 um, 48.6%
   with scan flops, run 41) under the floorplan rule of 54%; at the specification's 15 pitches it would
   stand at 55.3%. The die area goal of the four-lane limits is therefore missed, and the lanes' area (about
