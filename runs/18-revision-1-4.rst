@@ -296,8 +296,10 @@ runs in the tree stage (``flow/cts.tcl``), after the tree is built and before an
 that stage and its repair on run 40's placement at twelve threads: the tree was run 40's (-225.9 ps and a
 latest sink of 324.6 ps before repair), the move took ``u_chbuf1.macro_address[7]`` to
 ``clknet_leaf_18_core_clk_regs`` (5.0 um) and left ``u_qr.control_early[41]``, and the repair ended at
--6.5 ps (TNS -49.8 ps) with +9.6 ps of hold at FF, against run 40's -8.9 ps. No layout from that stage
-has been routed or signed off, and the miss stands in ``tb/pending``.
+-6.5 ps (TNS -49.8 ps) with +9.6 ps of hold at FF, against run 40's -8.9 ps. Its global route had no
+overflow and ended its repair at -9.0 ps (TNS -42.7 ps) with +12.4 ps of hold, against run 40's -8.2 ps
+and +12.4 ps. No detailed route from that stage has run, nor sign-off, and the miss stands in
+``tb/pending``.
 
 Run 41
 ------

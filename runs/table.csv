@@ -92,4 +92,5 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 41b,2026-12-25,5289072,four lanes (16 pitches); the lanes of f3503d8,tree repair,,,,-1.7,-10.6,9.5 (FF),not run,not run,18-revision-1-4.rst
 41c,2026-12-25,5289072,four lanes (16 pitches); the lanes of f3503d8,global route on one thread and repair (8035 s),,,,-13.5,-520.3,15.4 (FF),0,not run,18-revision-1-4.rst
 42a,2026-12-25,0a6bdf3,two lanes; run 40's routed block; register moved off a branch net,route repair (incremental route stopped on DRT-1231),,,,,,,,211 (stopped),18-revision-1-4.rst
-43t,2026-12-25,uncommitted,two lanes; run 40's placement; registers moved off branch nets after the tree (trial),tree repair,,,,-6.5,-49.8,9.6 (FF),not run,not run,18-revision-1-4.rst
+43t1,2026-12-25,73e18da,two lanes; run 40's placement; registers moved off branch nets after the tree (trial),tree repair,,,,-6.5,-49.8,9.6 (FF),not run,not run,18-revision-1-4.rst
+43t2,2026-12-25,73e18da,two lanes; run 40's placement; registers moved off branch nets after the tree (trial),global route after repair,,,,-9.0,-42.7,12.4 (FF),0,not run,18-revision-1-4.rst

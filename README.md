@@ -32,9 +32,9 @@ hold (FF), and every own check passed and failed on its bad inputs. Run 42 moved
 nearest leaf buffer in the route repair stage and routed the two nets again, but the incremental detailed
 route stopped on a scan flop's pin without an access point (DRT-1231), as the ECO routes of revision 1.2
 did, so that stage is unchanged. The tree stage (`flow/cts.tcl`) now moves such registers after the tree
-is built. On run 40's placement it moves that one register and ends its repair at -6.5 ps (run 40: -8.9
-ps), but no layout from that stage has been routed, so the miss stands in `tb/pending` until a run signs
-off.
+is built. On run 40's placement (trial 43) it moves that one register, ends the tree repair at -6.5 ps
+(run 40: -8.9 ps) and the global route repair at -9.0 ps with no overflow (run 40: -8.2 ps), but no detailed
+route from that stage has run, so the miss stands in `tb/pending` until a run signs off.
 
 ## Targets and results
 
