@@ -190,8 +190,8 @@ PASS from `signoff` is sign-off.
     make test            # what CI runs (-j 5 THREADS=3): unit tests, model accuracy, bench, model check,
                          # four-state simulation, sign-off function groups with mutants, flow to global
                          # placement with scan shift and cell checks, --early, for the two-lane macro
-                         # and the four-lane macro (76 minutes at -j 2 THREADS=1 in a clean clone of
-                         # 5289072 with an empty home, beside twelve-thread layout runs)
+                         # and the four-lane macro (22 minutes by .ci/run in a clean clone of 0728668
+                         # with an empty home, the machine otherwise idle)
     make bench           # the top-level testbench, every run
     make check-model     # bench outputs against the reference model
     make place           # synthesis, floorplan, power grid, placement (build/flow)
