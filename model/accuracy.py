@@ -45,12 +45,25 @@ NOISES = (0.001, 0.003, 0.01, 0.02)
 AMPLITUDE = (0.3, 1.6)
 LAYERED_SEED = 1000  # added to --seed
 
+# Weak port draws: port 0 with I and Q at a standard deviation of a few LSB beside three Gaussian ports, so that
+# the first reflection works on a column of a few LSB
+WEAK_PORT_DEVIATIONS = (1, 3, 10, 30, 100)
+WEAK_PORT_SCALE = 0.35
+WEAK_PORT_CHANNELS = 40
+WEAK_PORT_SEED = 2000  # added to --seed
+
 # Singular values 48,250 and three of 250 LSB
 FIXED = [[(12000 + (250 if antenna == port else 0), 0) for port in range(4)] for antenna in range(4)]
 
 # A diagonal channel whose roundings line up, so that rank 2 errs by 0.0154 against R
 DIAGONAL = [(-19418, -28316), (-26591, 23388), (-21605, 29550), (31005, 17565)]
 FIXED_DIAGONAL = [[DIAGONAL[antenna] if antenna == port else (0, 0) for port in range(4)] for antenna in range(4)]
+
+# Port 0 at 1 + j on antenna 0 beside ports of 42,426 and 8,000 LSB
+FIXED_WEAK_PORT = [[(1, 1), (-30000, -30000), (0, 0), (0, 0)],
+                   [(0, 0), (8000, 0), (0, 0), (0, 0)],
+                   [(0, 0), (0, 0), (8000, 0), (0, 0)],
+                   [(0, 0), (0, 0), (0, 0), (8000, 0)]]
 
 
 # DRAWS
@@ -88,6 +101,14 @@ def layered(layers, noise, generator):
     return samples
 
 
+def weak_port(deviation, generator):
+    samples = channel(WEAK_PORT_SCALE, generator)
+    for antenna in range(4):
+        samples[antenna][0] = (max(-32768, min(32767, round(generator.gauss(0, deviation)))),
+                               max(-32768, min(32767, round(generator.gauss(0, deviation)))))
+    return samples
+
+
 def families(arguments):
     """(name, channels) of every draw, in print order."""
     result = []
@@ -99,7 +120,11 @@ def families(arguments):
         for noise in arguments.noises:
             channels = [layered(layers, noise, generator) for _ in range(arguments.layered_channels)]
             result.append((f"layers {layers} noise {noise:g}", channels))
-    result.append(("fixed", [FIXED, FIXED_DIAGONAL]))
+    generator = random.Random(arguments.seed + WEAK_PORT_SEED)
+    for deviation in WEAK_PORT_DEVIATIONS:
+        channels = [weak_port(deviation, generator) for _ in range(WEAK_PORT_CHANNELS)]
+        result.append((f"weak port {deviation} LSB", channels))
+    result.append(("fixed", [FIXED, FIXED_DIAGONAL, FIXED_WEAK_PORT]))
     return result
 
 

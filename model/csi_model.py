@@ -65,14 +65,25 @@ def rsqrt(value):
     lead = 40 - bitlen(value)
     even = lead & ~1
     normal = value << even
-    mantissa16 = normal >> 24
+    return rsqrt_normal(normal >> 24, even >> 1)
+
+
+def rsqrt_half(twice):
+    """rsqrt of twice / 2, which may end in one half: the normalization takes the half bit."""
+    assert 1 < twice < (1 << 41)
+    even = (41 - bitlen(twice)) & ~1
+    return rsqrt_normal((twice << even) >> 25, even >> 1)
+
+
+def rsqrt_normal(mantissa16, half_exponent):
+    """Seed and one Newton step on the top 16 bits of the evenly normalized value."""
     index = mantissa16 >> 10
     seed = RSQRT_SEED[index]
     square = rnd(seed * seed, 14)
     product = rnd(mantissa16 * square, 16)
     correction = 3 * (1 << 14) - product
     result = rnd(seed * correction, 15)
-    return mantissa16, result, even >> 1
+    return mantissa16, result, half_exponent
 
 
 def sqrt_from_rsqrt(mantissa16, result, half_exponent):
@@ -125,10 +136,8 @@ def qr(channel):
         norm = sqrt_from_rsqrt(m16, y1, half)
         if abs2 == 0:
             phase_r, phase_i = 1 << 15, 0
-            abs_x0 = 0
         else:
             m16a, y1a, halfa = rsqrt(abs2)
-            abs_x0 = sqrt_from_rsqrt(m16a, y1a, halfa)
             phase_r = sat(rnd(x0r * y1a, 19 - halfa), PHASE_BITS)
             phase_i = sat(rnd(x0i * y1a, 19 - halfa), PHASE_BITS)
         r_matrix[k][k] = (sat(rnd(-(phase_r * norm), 15), R_BITS),
@@ -136,8 +145,9 @@ def qr(channel):
         v = [(sat(x0r + rnd(phase_r * norm, 15), V_BITS),
               sat(x0i + rnd(phase_i * norm, 15), V_BITS))]
         v += column[1:]
-        denominator = norm2 + norm * abs_x0
-        m16d, y1d, halfd = rsqrt(denominator)
+        # d = |v|^2 / 2 for the v that is used, so that u^H u = 2 and the reflection is unitary
+        twice_denominator = v[0][0] * v[0][0] + v[0][1] * v[0][1] + norm2 - abs2
+        m16d, y1d, halfd = rsqrt_half(twice_denominator)
         shift = 19 - halfd
         u = [(sat(rnd(vr * y1d, shift), U_BITS), sat(rnd(vi * y1d, shift), U_BITS)) for vr, vi in v]
         for j in range(k + 1, 4):
@@ -146,7 +156,7 @@ def qr(channel):
             s_im = sum(vr * yi - vi * yr for (vr, vi), (yr, yi) in zip(v, y))
             # s = v^H y is exact. Rounded at 2^(15 - h), with h the denominator's exponent, it keeps
             # the precision that the large 1/sqrt of a weak column needs and fits in 24 bits, since
-            # |s| <= |v| |y| and |v|^2 = 2 denominator. Then w = s / sqrt(denominator) = rnd(s y1d, 19).
+            # |s| <= |v| |y| and |v|^2 = 2d. Then w = s / sqrt(d) = rnd(s y1d, 19).
             s_re = wrap(rnd(s_re, shift - 4), INNER_BITS)
             s_im = wrap(rnd(s_im, shift - 4), INNER_BITS)
             w_re = sat(rnd(s_re * y1d, 19), W_BITS)

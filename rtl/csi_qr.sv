@@ -1,4 +1,4 @@
-// Householder QR of each subband's 4x4 channel on a fixed schedule of 95 cycles.
+// Householder QR of each subband's 4x4 channel on a fixed schedule of 96 cycles.
 module csi_qr (
   input  logic        clk,
   input  logic        rst,
@@ -30,18 +30,19 @@ module csi_qr (
 
   // SCHEDULE
   // Reflection k has its column norm in a register at step REFLECT[k] and runs on fixed offsets
-  // tau from there. Step 0 issues the first channel read and the last R entry is written at 93.
+  // tau from there. Step 0 issues the first channel read and the last R entry is written at 95.
   //   tau -1     |x0|^2 enters the inverse square root (1/sqrt at 4, root at 7)
   //   tau 1      norm2 enters (1/sqrt at 6, root at 9)
   //   tau 6      x0 * 1/sqrt|x0|^2 in the multipliers (phase at 9)
-  //   tau 10     phase * norm and norm * |x0| (v0 and denominator at 12, R[k][k] at 14)
-  //   tau 13     denominator enters the table stage (1/sqrt at 17)
+  //   tau 10     phase * norm (v0 at 12, denominator at 13, R[k][k] at 14)
+  //   tau 14     denominator enters the table stage (1/sqrt at 18)
   //   tau 14-16  conj(v0) * y_kj added to the column sums (inner products at 16-18)
-  //   tau 18-21  w = s * 1/sqrt and u = v * 1/sqrt (at 21-24), s rounded at 2^(15 - h)
-  //   tau 22-33  updates, the next column's rows first; a result is written 3 steps later
-  // The sums of the rows below row k run at tau 5, 7, 8 and 9, and at steps 7 to 18 for k = 0.
-  localparam int REFLECT [3] = '{9, 38, 67};
-  localparam int LAST_STEP = 94;
+  //   tau 19-22  w = s * 1/sqrt and u = v * 1/sqrt (at 22-25), s rounded at 2^(15 - h)
+  //   tau 23-34  updates, the next column's rows first; a result is written 3 steps later
+  // The sums of the rows below row k run at tau 5, 7, 8 and 9, and at steps 7 to 19 for k = 0.
+  // The last R entry is written in the step that ends the subband.
+  localparam int REFLECT [3] = '{8, 38, 68};
+  localparam int LAST_STEP = 95;
   localparam int BOUND = 96;
 
   localparam logic [2:0] OP_NONE = 3'd0;
@@ -173,12 +174,10 @@ module csi_qr (
     logic       capture_first_zero;
     logic       capture_norm_zero;
     logic       capture_half;
-    logic       capture_first_root;
     logic       vector_issue;
     logic       diagonal_write;
     logic       capture_valid;
     logic       norm_load;
-    logic       norm_from_work;
   } step_type;
 
   typedef struct packed {
@@ -221,9 +220,9 @@ module csi_qr (
       7'd11: {sum_row, sum_column} = {2'd3, 2'd1};
       7'd12: {sum_row, sum_column} = {2'd2, 2'd2};
       7'd13: {sum_row, sum_column} = {2'd1, 2'd3};
-      7'd14: {sum_row, sum_column} = {2'd3, 2'd2};
+      7'd15: {sum_row, sum_column} = {2'd3, 2'd2};
       7'd16: {sum_row, sum_column} = {2'd2, 2'd3};
-      7'd18: {sum_row, sum_column} = {2'd3, 2'd3};
+      7'd19: {sum_row, sum_column} = {2'd3, 2'd3};
       7'(REFLECT[1] + 5): {sum_row, sum_column, sum_reflection} = {2'd2, 2'd2, 2'd1};
       7'(REFLECT[1] + 7): {sum_row, sum_column, sum_reflection} = {2'd2, 2'd3, 2'd1};
       7'(REFLECT[1] + 8): {sum_row, sum_column, sum_reflection} = {2'd3, 2'd2, 2'd1};
@@ -241,7 +240,6 @@ module csi_qr (
     decode.step.update_column = 2'd1;
     decode.step.capture_valid = busy && decode_step >= 7'd3 && decode_step <= 7'd10;
     decode.step.norm_load = busy && decode_step >= 7'd3 && decode_step <= 7'd6;
-    decode.step.norm_from_work = busy && decode_step >= 7'd4 && decode_step <= 7'd7;
 
     if (sum_valid) begin
       decode.step.operation = OP_SUM;
@@ -279,16 +277,13 @@ module csi_qr (
         if (tau[k] == 7) begin
           decode.step.capture_half = 1'b1;
         end
-        if (tau[k] == 8) begin
-          decode.step.capture_first_root = 1'b1;
-        end
         if (tau[k] == 10) begin
           decode.step.operation = OP_VECTOR;
           decode.operand.row_a = 2'(k);
           decode.operand.column_a = 2'(k);
           decode.step.vector_issue = 1'b1;
         end
-        if (tau[k] == 13) begin
+        if (tau[k] == 14) begin
           decode.step.root_scaled_valid = 1'b1;
         end
         if (tau[k] == 15) begin
@@ -306,13 +301,13 @@ module csi_qr (
         end
 
         // WEIGHTS AND UNIT VECTOR
-        if (tau[k] >= 18 && tau[k] <= 21) begin
+        if (tau[k] >= 19 && tau[k] <= 22) begin
           decode.step.operation = OP_SCALE;
           decode.operand.column_a = 2'(k);
           decode.step.pair0_force = norm_zero;
-          decode.operand.result_bypass = tau[k] == 18;
+          decode.operand.result_bypass = tau[k] == 19;
           case (tau[k])
-            18: begin
+            19: begin
               decode.operand.scale_column = 2'(k + 1);
               decode.step.pair0_kind = KIND_WEIGHT;
               decode.step.pair0_index = 2'(k + 1);
@@ -320,7 +315,7 @@ module csi_qr (
               decode.step.pair1_index = 2'(k + 1);
               decode.step.pair_issue = 2'b11;
             end
-            19: begin
+            20: begin
               decode.operand.scale_vector = 1'b1;
               decode.step.pair0_kind = KIND_UNIT;
               decode.step.pair0_index = 2'(k);
@@ -328,7 +323,7 @@ module csi_qr (
               decode.step.pair1_index = 2'(k + 2);
               decode.step.pair_issue = {k + 2 <= 3, 1'b1};
             end
-            20: begin
+            21: begin
               decode.operand.scale_column = 2'(k + 2);
               decode.step.pair0_kind = KIND_WEIGHT;
               decode.step.pair0_index = 2'(k + 2);
@@ -350,16 +345,16 @@ module csi_qr (
 
         // COLUMN UPDATES
         // w and u that leave the scaling stage one step before their update take its bypass.
-        if (tau[k] >= 22 && tau[k] - 22 < update_count(k)) begin
+        if (tau[k] >= 23 && tau[k] - 23 < update_count(k)) begin
           decode.step.operation = OP_UPDATE;
           decode.step.reflection = 2'(k);
-          decode.step.row_b = update_row(2'(k), 4'(tau[k] - 22));
-          decode.step.column_b = update_column_of(2'(k), 4'(tau[k] - 22));
+          decode.step.row_b = update_row(2'(k), 4'(tau[k] - 23));
+          decode.step.column_b = update_column_of(2'(k), 4'(tau[k] - 23));
           decode.step.update_action = ACTION_UPDATE;
-          decode.operand.weight_bypass = tau[k] == 22;
-          if (tau[k] == 22 || tau[k] == 23 && int'(decode.step.row_b) == k + 2 || tau[k] == 24 && int'(decode.step.row_b) == k + 3) begin
+          decode.operand.weight_bypass = tau[k] == 23;
+          if (tau[k] == 23 || tau[k] == 24 && int'(decode.step.row_b) == k + 2 || tau[k] == 25 && int'(decode.step.row_b) == k + 3) begin
             decode.operand.unit_bypass = BYPASS_PAIR1;
-          end else if (tau[k] == 23 && int'(decode.step.row_b) == k) begin
+          end else if (tau[k] == 24 && int'(decode.step.row_b) == k) begin
             decode.operand.unit_bypass = BYPASS_PAIR0;
           end
         end
@@ -469,8 +464,9 @@ module csi_qr (
   end
 
   // NORM
-  // Rows of the first column reach the norm through the update's output register.
+  // Rows of the first column go to the norm as they are read, the others as they are updated.
   logic [35:0] column_element;
+  logic [35:0] norm_element;
   logic        norm_valid;
   logic        norm_first;
   logic [35:0] first_square;
@@ -486,13 +482,14 @@ module csi_qr (
     end
   end
 
-  assign norm_valid = control.norm_from_work || write_valid && write_norm;
-  assign norm_first = control.norm_from_work ? step == 7'd4 : write_norm_first;
+  assign norm_element = control.norm_load ? column_element : updated;
+  assign norm_valid = control.norm_load || write_valid && write_norm;
+  assign norm_first = control.norm_load ? step == 7'd3 : write_norm_first;
 
   csi_qr_norm u_norm (
     .clk          (gated_clk),
     .rst          (rst),
-    .element      (updated),
+    .element      (norm_element),
     .row_valid    (norm_valid),
     .row_first    (norm_first),
     .first_square (first_square),
@@ -501,16 +498,13 @@ module csi_qr (
 
   // INVERSE SQUARE ROOTS
   logic [4:0]  norm_half;
-  logic [39:0] norm_scaled;
-  logic [19:0] first_scaled;
+  logic [39:0] rest_scaled;
   logic [14:0] root_result;
   logic [14:0] root_result_next;
   logic [4:0]  root_result_half;
   logic [4:0]  root_result_half_next;
-  logic [19:0] root;
   logic [19:0] root_next;
-  logic [20:0] root_scaled_next;
-  logic [17:0] denominator_scaled;
+  logic [19:0] denominator_scaled;
 
   csi_qr_rsqrt u_rsqrt (
     .clk              (gated_clk),
@@ -524,9 +518,7 @@ module csi_qr (
     .result_next      (root_result_next),
     .result_half      (root_result_half),
     .result_half_next (root_result_half_next),
-    .root             (root),
-    .root_next        (root_next),
-    .root_scaled_next (root_scaled_next)
+    .root_next        (root_next)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -543,14 +535,11 @@ module csi_qr (
     end
   end
 
-  // Scaled copies for the denominator, 4^(h - 1) * (norm2 + norm * |x0|)
+  // Norm exponent h and the rows below x0, scaled by 4^(h - 1) for the denominator
   always_ff @(posedge gated_clk) begin
     if (control.capture_half) begin
       norm_half <= root_result_half;
-      norm_scaled <= {2'd0, norm_square} << {root_result_half - 5'd1, 1'b0};
-    end
-    if (control.capture_first_root) begin
-      first_scaled <= first_zero ? 20'd0 : 20'(root << (norm_half - 5'd1));
+      rest_scaled <= 40'(norm_square - 38'(first_square)) << {root_result_half - 5'd1, 1'b0};
     end
   end
 
@@ -630,12 +619,8 @@ module csi_qr (
       OP_VECTOR: begin
         multiplicand_next[0] = 24'(root_next);
         multiplicand_next[1] = 24'(root_next);
-        multiplicand_next[2] = 24'(root_scaled_next);
-        multiplicand_next[3] = 24'(root_scaled_next);
         multiplier_next[0] = phase[17:0];
         multiplier_next[1] = phase[35:18];
-        multiplier_next[2] = {1'b0, first_scaled[16:0]};
-        multiplier_next[3] = 18'(first_scaled[19:17]);
       end
       OP_SCALE: begin
         if (control_early.operand.scale_vector) begin
@@ -684,7 +669,8 @@ module csi_qr (
     .partial            (partial),
     .vector_issue       (control.vector_issue),
     .first_element      (element_a),
-    .norm_scaled        (norm_scaled),
+    .rest_scaled        (rest_scaled),
+    .vector_shift       (norm_half - 5'd1),
     .pair_issue         (control.pair_issue),
     .pair0_kind         (control.pair0_kind),
     .pair0_index        (control.pair0_index),
@@ -709,8 +695,6 @@ module csi_qr (
     .issue_action  (control.update_action),
     .issue_column  (control.update_column),
     .issue_element (element_b),
-    .load          (control.norm_load),
-    .load_element  (column_element),
     .inner         (inner),
     .updated       (updated)
   );

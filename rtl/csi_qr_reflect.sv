@@ -3,9 +3,10 @@ module csi_qr_reflect (
   input  logic                  clk,
   input  logic                  rst,
   input  logic [3:0][3:0][23:0] partial,
-  input  logic                  vector_issue,     // phase * norm and norm * |x0| in the multipliers
+  input  logic                  vector_issue,     // phase * norm in the multipliers
   input  logic [35:0]           first_element,    // x0, with vector_issue
-  input  logic [39:0]           norm_scaled,      // |x|^2 << 2(h - 1)
+  input  logic [39:0]           rest_scaled,      // (|x|^2 - |x0|^2) << 2(h - 1)
+  input  logic [4:0]            vector_shift,     // h - 1
   input  logic [1:0]            pair_issue,       // multipliers 0-1 and 2-3 hold products to scale
   input  logic [1:0]            pair0_kind,       // phase, weight or unit vector
   input  logic [1:0]            pair0_index,
@@ -18,7 +19,7 @@ module csi_qr_reflect (
   output logic [3:0][35:0]      unit,             // u of rows 0 to 3, imaginary at 35:18
   output logic [37:0]           vector,           // v0, imaginary at 37:19
   output logic [33:0]           diagonal,         // R[k][k], imaginary at 33:17
-  output logic [17:0]           denominator_scaled  // bits 39:22
+  output logic [19:0]           denominator_scaled  // bits 39:20 of d << 2(h - 1)
 );
 
   logic signed [41:0] piece [4][4];
@@ -52,6 +53,8 @@ module csi_qr_reflect (
   logic [35:0]        first_last;
   logic signed [27:0] diagonal_sum [2];
   logic signed [27:0] diagonal_raw [2];
+  logic [20:0]        magnitude [2];       // v0 << (h - 1) in one's complement, sign apart
+  logic [1:0]         negative;
 
   always_ff @(posedge clk) begin
     if (vector_issue) begin
@@ -93,9 +96,13 @@ module csi_qr_reflect (
   always_ff @(posedge clk) begin
     if (vector_second) begin
       for (int c = 0; c < 2; c++) begin
+        logic signed [21:0] shifted;
+        shifted = 22'($signed(saturate19(vector_next[c]))) <<< vector_shift;
         vector_raw[c] <= vector_next[c];
         vector_tie[c] <= vector_half[c];
         vector[19 * c +: 19] <= saturate19(vector_next[c]);
+        magnitude[c] <= 21'(shifted ^ {22{shifted[21]}});
+        negative[c] <= shifted[21];
       end
       first_last <= first_delay;
     end
@@ -119,20 +126,26 @@ module csi_qr_reflect (
   end
 
   // DENOMINATOR
-  // norm2 + norm * |x0|, pre-scaled by 4^(h - 1); |x0| above bit 16 uses multiplier 3
-  logic signed [41:0] denominator_part [3];
+  // d is half of |v|^2 for the v0 that is used, 2d = |v0|^2 + |x|^2 - |x0|^2, pre-scaled by 4^(h - 1).
+  // The rounded roots would give norm2 + norm * |x0|, up to norm away from it, and a weak column's
+  // reflection would then be far from unitary. With y = a ^ sign, a^2 = y^2 + sign * (2y + 1).
+  logic [24:0][41:0] twice_rows;
+  logic [19:0]       twice_top;          // bits 40:21 of 2d << 2(h - 1)
 
-  always_ff @(posedge clk) begin
-    if (vector_first) begin
-      denominator_part[0] <= add3(42'(norm_scaled), piece[2][0], piece[2][1], 1'b0);
-      denominator_part[1] <= add3(piece[2][2], piece[2][3], piece[3][0] <<< 17, 1'b0);
-      denominator_part[2] <= add3(piece[3][1], piece[3][2], piece[3][3], 1'b0) <<< 17;
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 11; i++) begin
+        twice_rows[12 * c + i] = square_row(magnitude[c], i) | (i < 10 ? square_row(magnitude[c], i + 11) : 42'd0);
+      end
+      twice_rows[12 * c + 11] = negative[c] ? 42'({magnitude[c], 1'b1}) : 42'd0;
     end
+    twice_rows[24] = 42'(rest_scaled);
+    twice_top = 20'(reduce25(twice_rows) >> 21);
   end
 
   always_ff @(posedge clk) begin
-    if (vector_second) begin
-      denominator_scaled <= 18'(add3(denominator_part[0], denominator_part[1], denominator_part[2], 1'b0) >>> 22);
+    if (vector_third) begin
+      denominator_scaled <= twice_top;
     end
   end
 
@@ -275,6 +288,27 @@ module csi_qr_reflect (
     logic [40:0] majority;
     majority = (a[40:0] & b[40:0]) | (a[40:0] & c[40:0]) | (b[40:0] & c[40:0]);
     return (a ^ b ^ c) + {majority, carry};
+  endfunction
+
+  // Row i of the square of y: y_i at bit 2i and y_i * y_j at bit i + j + 1 for j > i
+  function automatic logic [41:0] square_row(input logic [20:0] y, input int i);
+    return y[i] ? (42'({21'(y >> (i + 1)), 2'b01}) << (2 * i)) : 42'd0;
+  endfunction
+
+  // Carry-save reduction of 25 rows, three at a time in arrival order, then one carry chain
+  function automatic logic [41:0] reduce25(input logic [24:0][41:0] rows);
+    logic [70:0][41:0] queue;
+    logic [40:0]       majority;
+    for (int r = 0; r < 25; r++) begin
+      queue[r] = rows[r];
+    end
+    for (int k = 0; k < 23; k++) begin
+      majority = (queue[3 * k][40:0] & queue[3 * k + 1][40:0]) | (queue[3 * k][40:0] & queue[3 * k + 2][40:0])
+               | (queue[3 * k + 1][40:0] & queue[3 * k + 2][40:0]);
+      queue[25 + 2 * k] = queue[3 * k] ^ queue[3 * k + 1] ^ queue[3 * k + 2];
+      queue[26 + 2 * k] = {majority, 1'b0};
+    end
+    return queue[69] + queue[70];
   endfunction
 
   function automatic logic [83:0] compress(input logic [41:0] a, input logic [41:0] b, input logic [41:0] c,

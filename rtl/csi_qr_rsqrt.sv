@@ -5,15 +5,13 @@ module csi_qr_rsqrt (
   input  logic        value_valid,   // raw value enters normalization
   input  logic [39:0] value,
   input  logic        scaled_valid,  // pre-scaled value enters the table stage
-  input  logic [17:0] scaled,        // bits 39:22 of value << 2(scaled_half - 1), in [2^36, 2^40)
+  input  logic [19:0] scaled,        // bits 39:20 of value << 2(scaled_half - 1), in [2^34, 2^40)
   input  logic [4:0]  scaled_half,
   output logic [14:0] result,        // Q2.14 mantissa of 1/sqrt
   output logic [14:0] result_next,   // the result being registered
   output logic [4:0]  result_half,
   output logic [4:0]  result_half_next,  // the exponent of result_next
-  output logic [19:0] root,          // sqrt in Q.15
-  output logic [19:0] root_next,     // the root being registered
-  output logic [20:0] root_scaled_next  // root_next << (h - 1)
+  output logic [19:0] root_next      // the root being registered
 );
 
   // NORMALIZE
@@ -56,12 +54,15 @@ module csi_qr_rsqrt (
 
   always_comb begin
     if (scaled_valid) begin
-      if (scaled[17:16] != 2'b00) begin
-        table_mantissa_in = scaled[17:2];
+      if (scaled[19:18] != 2'b00) begin
+        table_mantissa_in = scaled[19:4];
         table_half_in = scaled_half - 5'd1;
+      end else if (scaled[17:16] != 2'b00) begin
+        table_mantissa_in = scaled[17:2];
+        table_half_in = scaled_half;
       end else begin
         table_mantissa_in = scaled[15:0];
-        table_half_in = scaled_half;
+        table_half_in = scaled_half + 5'd1;
       end
     end else begin
       table_mantissa_in = normal_mantissa;
@@ -186,8 +187,6 @@ module csi_qr_rsqrt (
   logic        root_bottom_carry;
   logic [22:0] root_rounding;       // 2^h, bit 9 + h of the sum
   logic [4:0]  root_product_half;
-  logic        result_valid;
-  logic        result_root;
 
   assign root_reduced = reduce15(result_mantissa, root_factor);
   assign root_low = 10'(root_reduced[40:32]) + 10'(root_reduced[8:0]);
@@ -205,8 +204,6 @@ module csi_qr_rsqrt (
   // rnd(m16 * y, 10 + h) with the rounding bit added here
   logic [31:0] root_sum;
   logic [4:0]  root_sum_half;
-  logic        root_product_valid;
-  logic        root_sum_valid;
   logic [45:0] root_top;
 
   assign root_top = compress23(root_save, root_carry, root_rounding, root_bottom_carry);
@@ -217,19 +214,7 @@ module csi_qr_rsqrt (
   end
 
   // SQUARE ROOT SHIFT
-  logic [20:0] root_unmasked;
-  logic [20:0] root_mask;
-
-  assign root_unmasked = 21'(root_sum >> 11);
-  assign root_mask = ~21'((21'd1 << (root_sum_half - 5'd1)) - 21'd1);
   assign root_next = 20'(root_sum >> (5'd10 + root_sum_half));
-  assign root_scaled_next = root_unmasked & root_mask;
-
-  always_ff @(posedge clk) begin
-    if (root_sum_valid) begin
-      root <= root_next;
-    end
-  end
 
   // VALID PIPELINE
   always_ff @(posedge clk) begin
@@ -243,10 +228,6 @@ module csi_qr_rsqrt (
       correction_root <= 1'b0;
       step_valid <= 1'b0;
       step_root <= 1'b0;
-      result_valid <= 1'b0;
-      result_root <= 1'b0;
-      root_product_valid <= 1'b0;
-      root_sum_valid <= 1'b0;
     end else begin
       normal_valid <= value_valid;
       table_valid <= normal_valid | scaled_valid;
@@ -257,10 +238,6 @@ module csi_qr_rsqrt (
       correction_root <= newton_valid & newton_root;
       step_valid <= correction_valid;
       step_root <= correction_valid & correction_root;
-      result_valid <= step_valid;
-      result_root <= step_valid & step_root;
-      root_product_valid <= result_valid & result_root;
-      root_sum_valid <= root_product_valid;
     end
   end
 

@@ -6,7 +6,7 @@ module csi_gate_check (
 );
 
   localparam string MACRO_NAMES [6] = '{"u_chbuf0", "u_chbuf1", "u_rbuf0", "u_rbuf1", "u_score0", "u_score1"};
-  localparam int QR_STEPS = 95;
+  localparam int QR_STEPS = 96;
   localparam int LANE_TAIL = 14;         // the last chain's scores leave 13 cycles after the subband
   localparam int QUIET_AFTER_RESET = 16;
 
@@ -130,7 +130,7 @@ module csi_gate_check (
       if (kind != KIND_READ && csi_schedule::engine_quiet && ENA)
         fail("open with every report out and nothing left to compute");
 
-      // The QR runs whole subbands of 95 steps, and a lane whole subbands and then its last scores
+      // The QR runs whole subbands of 96 steps, and a lane whole subbands and then its last scores
       if (kind == KIND_QR || kind == KIND_LANE) begin
         if (ENA) begin
           open_run++;

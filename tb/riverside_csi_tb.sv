@@ -4,7 +4,7 @@
 module riverside_csi_tb;
 
   // LIMITS
-  localparam int POOL_WORDS = 19 * 144;
+  localparam int POOL_WORDS = 20 * 144;
   localparam int SCRIPT_SIZE = 1024;
   localparam int EXPECT_SIZE = 64;
   localparam int WATCHDOG_CYCLES = 400000;

@@ -188,6 +188,16 @@ def spread_channel():
     return [[(12000 + (250 if row == column else 0), 0) for column in range(4)] for row in range(4)]
 
 
+def weak_port_channel():
+    """Port 0 at 1 + j on antenna 0 only, beside ports of 42,426 and 8,000 LSB: R01 is 30,000 + 30,000j."""
+    channel = [[(0, 0)] * 4 for _ in range(4)]
+    channel[0][0] = (1, 1)
+    channel[0][1] = (-30000, -30000)
+    for index in range(1, 4):
+        channel[index][index] = (8000, 0)
+    return channel
+
+
 def extreme_report(rng, kinds):
     return [extreme_channel(rng, rng.choice(kinds)) for _ in range(csi_model.SUBBANDS)]
 
@@ -254,6 +264,7 @@ def build_pool():
     pool.append(extreme_report(rng, ["rank_two"]))
     pool.append([silent_port_channel(rng, subband % 3 != 0) for subband in range(csi_model.SUBBANDS)])
     pool.append([spread_channel() for _ in range(csi_model.SUBBANDS)])
+    pool.append([weak_port_channel() for _ in range(csi_model.SUBBANDS)])
     return [[word for channel in channels for word in csi_model.channel_words(channel)] for channels in pool]
 
 
@@ -263,6 +274,7 @@ POOL_EXTREME = [12, 13, 14, 15]
 POOL_RANK_TWO = 16
 POOL_SILENT_PORT = 17
 POOL_SPREAD = 18
+POOL_WEAK_PORT = 19
 
 
 # BENCH MODEL
@@ -805,6 +817,16 @@ SPREAD_CASES = [
 ]
 SPREAD_TOLERANCE = 0.005
 
+# Weak port reports from the channel's own scores in floating point: its best candidates of ranks 1, 2 and 3
+# score 7,908.2, 15,290.2 and 22,184.7 a subband. Their smallest singular values (22,315, 8,000 and 4,601 LSB)
+# set the specification's bound at 0.05 in log2, 12.8 a subband and 230 over 18 subbands.
+WEAK_PORT_CASES = [
+    dict(name="weak port, RANK_ALLOW 0x1", offsets=[0, 0, 0, 0], rank_allow=0x1, rank=1, wideband=142348),
+    dict(name="weak port, RANK_ALLOW 0x2", offsets=[0, 0, 0, 0], rank_allow=0x2, rank=2, wideband=275224),
+    dict(name="weak port, RANK_ALLOW 0x4", offsets=[0, 0, 0, 0], rank_allow=0x4, rank=3, wideband=399325),
+]
+WEAK_PORT_TOLERANCE = 230
+
 
 def spread_errors(case, words):
     """Fields of a model report that differ from the case's figures, one message each."""
@@ -816,8 +838,9 @@ def spread_errors(case, words):
     if "subband_pmi" in case and subband_pmi != case["subband_pmi"]:
         messages.append("subband PMIs %09x, expected %09x" % (subband_pmi, case["subband_pmi"]))
     wideband = first & 0x7FFFFFFF
-    if abs(wideband - case["wideband"]) > SPREAD_TOLERANCE * case["wideband"]:
-        messages.append("wideband %d, expected %d within 0.5%%" % (wideband, case["wideband"]))
+    tolerance = case.get("tolerance", SPREAD_TOLERANCE * case["wideband"])
+    if abs(wideband - case["wideband"]) > tolerance:
+        messages.append("wideband %d, expected %d within %d" % (wideband, case["wideband"], tolerance))
     return ["test=extreme, %s: model report %010x %010x: %s" % (case["name"], first, last, message)
             for message in messages]
 
@@ -855,14 +878,17 @@ def run_extreme(script):
     script.drain()
     script.read_counters()
 
-    # the spread channel in every subband on idle ports, where the weak singular values decide the rank
+    # the spread channel in every subband on idle ports, where the weak singular values decide the rank, then
+    # the weak port channel, whose reflection of a column of one LSB must stay unitary
     script.traffic()
     errors = []
-    for case in SPREAD_CASES:
+    cases = [(case, POOL_SPREAD) for case in SPREAD_CASES]
+    cases += [(dict(case, tolerance=WEAK_PORT_TOLERANCE), POOL_WEAK_PORT) for case in WEAK_PORT_CASES]
+    for case, entry in cases:
         script.configure(1, 0, case["offsets"], case["rank_allow"])
         script.read(ADDRESS_STATUS)
         reports = len(script.macro.reports)
-        script.send(POOL_SPREAD, carrier=0)
+        script.send(entry, carrier=0)
         if len(script.macro.reports) != reports + 1:
             errors.append("test=extreme, %s: the model gives no report" % case["name"])
         else:

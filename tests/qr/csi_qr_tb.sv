@@ -272,7 +272,7 @@ module csi_qr_tb;
 
   always @(posedge clk) begin
     if (rst) begin
-      written <= '0;
+      written = '0;
     end else begin
       int report;
       int subband;
@@ -328,6 +328,7 @@ module csi_qr_tb;
       end
 
       // R WRITES
+      // The last entry of a subband may be written in the cycle of r_done, so a write counts at once.
       if (rbuf0_request || rbuf1_request) begin
         int write_buffer;
         int offset;
@@ -347,11 +348,11 @@ module csi_qr_tb;
           if (written[offset]) begin
             fail($sformatf("R entry %0d written twice", offset));
           end
-          written[offset] <= 1'b1;
+          written[offset] = 1'b1;
         end
-        rbuf[write_buffer][address] <= rbuf1_request ? rbuf1_write_data : rbuf0_write_data;
-        last_write <= cycle;
-        write_count <= write_count + 1;
+        rbuf[write_buffer][address] = rbuf1_request ? rbuf1_write_data : rbuf0_write_data;
+        last_write = cycle;
+        write_count = write_count + 1;
       end
 
       // SUBBAND DONE
@@ -418,8 +419,8 @@ module csi_qr_tb;
         subband_index <= subband_index + 1;
         first_read <= -1;
         words_read <= 0;
-        write_count <= 0;
-        written <= '0;
+        write_count = 0;
+        written = '0;
       end
     end
   end
@@ -444,25 +445,19 @@ module csi_qr_tb;
   end
 
   // ROOT READS
-  // The square root is read only in the cycle after its operation's result arrives, so the root pipeline may
-  // take other values between roots. Control mutant 109 (step_root stuck at 1) relies on this.
+  // The square root is read only in the cycle that its operation's sum reaches the last stage, eight cycles
+  // after the value enters, so the root pipeline may take other values between roots.
   localparam logic [2:0] OP_VECTOR = 3'd4;
 
-  logic root_written = 1'b0;
-  int   root_reads = 0;
+  logic [7:0] root_entered = 8'd0;
+  int         root_reads = 0;
 
   always @(posedge dut.gated_clk) begin
-    root_written <= dut.u_rsqrt.root_sum_valid;
+    root_entered <= {root_entered[6:0], dut.control.root_value_valid};
     if (!rst && dut.control_early.step.operation == OP_VECTOR) begin
       root_reads++;
-      if (!dut.u_rsqrt.root_sum_valid) begin
+      if (!root_entered[7]) begin
         fail("root_next read with no root operation in the sum stage");
-      end
-    end
-    if (!rst && dut.control.capture_first_root) begin
-      root_reads++;
-      if (!root_written) begin
-        fail("root read with no root operation written in the cycle before");
       end
     end
   end
@@ -492,8 +487,8 @@ module csi_qr_tb;
     if (dump_file != 0) begin
       $fclose(dump_file);
     end
-    if (root_reads != cases * 6) begin
-      fail($sformatf("%0d reads of the square root for %0d subbands, expected 6 a subband", root_reads, cases));
+    if (root_reads != cases * 3) begin
+      fail($sformatf("%0d reads of the square root for %0d subbands, expected 3 a subband", root_reads, cases));
     end
     if (stall == 0 && interval_max > BOUND) begin
       fail($sformatf("start interval %0d above %0d", interval_max, BOUND));

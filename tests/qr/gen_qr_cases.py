@@ -92,6 +92,7 @@ def rounding_ties(channel):
     original_rnd = csi_model.rnd
     original_cmul_round = csi_model.cmul_round
     original_rsqrt = csi_model.rsqrt
+    original_half = csi_model.rsqrt_half
 
     def near(value):
         return ((value + (1 << 14) + TIE_WINDOW) & 0x7FFF) < 2 * TIE_WINDOW
@@ -119,15 +120,24 @@ def rounding_ties(channel):
         inside = False
         return result
 
+    def rsqrt_half(twice):
+        nonlocal inside
+        inside = True
+        result = original_half(twice)
+        inside = False
+        return result
+
     csi_model.rnd = rnd
     csi_model.cmul_round = cmul_round
     csi_model.rsqrt = rsqrt
+    csi_model.rsqrt_half = rsqrt_half
     try:
         csi_model.qr(channel)
     finally:
         csi_model.rnd = original_rnd
         csi_model.cmul_round = original_cmul_round
         csi_model.rsqrt = original_rsqrt
+        csi_model.rsqrt_half = original_half
     return updates, others
 
 
@@ -169,12 +179,17 @@ def coverage(cases):
     counts = collections.Counter()
     calls = []
     original_rsqrt = csi_model.rsqrt
+    original_half = csi_model.rsqrt_half
     original_root = csi_model.sqrt_from_rsqrt
     original_sat = csi_model.sat
 
     def rsqrt(value):
         calls.append("inverse")
         return original_rsqrt(value)
+
+    def rsqrt_half(twice):
+        calls.append("denominator")
+        return original_half(twice)
 
     def sqrt_from_rsqrt(mantissa16, result, half_exponent):
         calls.append("root")
@@ -187,26 +202,21 @@ def coverage(cases):
         return result
 
     csi_model.rsqrt = rsqrt
+    csi_model.rsqrt_half = rsqrt_half
     csi_model.sqrt_from_rsqrt = sqrt_from_rsqrt
     csi_model.sat = sat
     try:
         for channel in cases:
             calls.clear()
             csi_model.qr(channel)
-            # A reflection takes the root of the norm, then the root of |x0| unless x0 is zero,
-            # then the inverse of the denominator.
-            reflections = 0
-            index = 2
-            while index <= len(calls):
-                reflections += 1
-                if calls[index:index + 2] == ["inverse", "root"]:
-                    index += 5
-                else:
-                    counts["reflections with x0 zero"] += 1
-                    index += 3
+            # A reflection takes the inverse and root of the norm, then the inverse of |x0|^2 unless x0 is
+            # zero, then the inverse of the denominator.
+            reflections = calls.count("denominator")
+            counts["reflections with x0 zero"] += "".join(call[0] for call in calls).count("rd")
             counts["reflections of a zero column"] += 3 - reflections
     finally:
         csi_model.rsqrt = original_rsqrt
+        csi_model.rsqrt_half = original_half
         csi_model.sqrt_from_rsqrt = original_root
         csi_model.sat = original_sat
     return counts
@@ -288,13 +298,11 @@ def householder(channel, error=lambda key: 0.0):
         norm = math.sqrt(n2) * (1 + error(("norm inverse", k))) + error(("norm", k))
         if a2 == 0:
             phase = 1
-            magnitude = 0.0
         else:
-            magnitude = math.sqrt(a2) * (1 + error(("x0 inverse", k))) + error(("x0", k))
             phase = x[0] / math.sqrt(a2) * (1 + error(("phase inverse", k))) + part(("phase", k)) / 2 ** 15
         r[k][k] = -phase * norm + part(("diagonal", k))
         v = [x[0] + phase * norm + part(("v0", k))] + x[1:]
-        denominator = n2 + norm * magnitude
+        denominator = sum(abs(value) ** 2 for value in v) / 2
         inverse = (1 + error(("denominator inverse", k))) / math.sqrt(denominator)
         u = [value * inverse + part(("u", k, index)) / 2 ** 15 for index, value in enumerate(v)]
         for j in range(k + 1, 4):
@@ -310,10 +318,9 @@ def householder(channel, error=lambda key: 0.0):
 def roundings():
     """Every rounding of the QR with its bound."""
     for k in range(3):
-        for name in ("norm inverse", "x0 inverse", "phase inverse", "denominator inverse"):
+        for name in ("norm inverse", "phase inverse", "denominator inverse"):
             yield (name, k), RSQRT_ERROR
-        for name in ("norm", "x0"):
-            yield (name, k), HALF
+        yield ("norm", k), HALF
         for part in (1, 1j):
             for name in ("phase", "diagonal", "v0"):
                 yield (name, k, part), HALF
