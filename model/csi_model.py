@@ -68,11 +68,22 @@ def rsqrt(value):
     return rsqrt_normal(normal >> 24, even >> 1)
 
 
-def rsqrt_half(twice):
-    """rsqrt of twice / 2, which may end in one half: the normalization takes the half bit."""
-    assert 1 < twice < (1 << 41)
-    even = (41 - bitlen(twice)) & ~1
-    return rsqrt_normal((twice << even) >> 25, even >> 1)
+def rsqrt_denominator(v0, rest, half):
+    """rsqrt of d = |v|^2 / 2, with v0 the reflection's first entry, rest = |x|^2 - |x0|^2 and half the norm's
+    exponent h. The sum is pre-scaled by 4^(h - 1), where v0 << (h - 1) lies near 2^18 to 2^20, and the squares
+    take bits 20:4 of its one's complement magnitude, so 2d is kept to within 2^-12."""
+    square = 0
+    for part in v0:
+        magnitude = ones(part << (half - 1)) >> 4
+        square += magnitude * magnitude
+    twice = (square << 8) + ((rest << (2 * (half - 1))) >> 8 << 8)
+    top = twice >> 21  # d << 2(h - 1), bits 39:20
+    assert (1 << 14) <= top < (1 << 20)
+    if top >> 18:
+        return rsqrt_normal(top >> 4, half - 1)
+    if top >> 16:
+        return rsqrt_normal(top >> 2, half)
+    return rsqrt_normal(top, half + 1)
 
 
 def rsqrt_normal(mantissa16, half_exponent):
@@ -146,8 +157,7 @@ def qr(channel):
               sat(x0i + rnd(phase_i * norm, 15), V_BITS))]
         v += column[1:]
         # d = |v|^2 / 2 for the v that is used, so that u^H u = 2 and the reflection is unitary
-        twice_denominator = v[0][0] * v[0][0] + v[0][1] * v[0][1] + norm2 - abs2
-        m16d, y1d, halfd = rsqrt_half(twice_denominator)
+        m16d, y1d, halfd = rsqrt_denominator(v[0], norm2 - abs2, half)
         shift = 19 - halfd
         u = [(sat(rnd(vr * y1d, shift), U_BITS), sat(rnd(vi * y1d, shift), U_BITS)) for vr, vi in v]
         for j in range(k + 1, 4):

@@ -498,7 +498,7 @@ module csi_qr (
 
   // INVERSE SQUARE ROOTS
   logic [4:0]  norm_half;
-  logic [39:0] rest_scaled;
+  logic [31:0] rest_scaled;
   logic [14:0] root_result;
   logic [14:0] root_result_next;
   logic [4:0]  root_result_half;
@@ -539,7 +539,7 @@ module csi_qr (
   always_ff @(posedge gated_clk) begin
     if (control.capture_half) begin
       norm_half <= root_result_half;
-      rest_scaled <= 40'(norm_square - 38'(first_square)) << {root_result_half - 5'd1, 1'b0};
+      rest_scaled <= 32'((40'(norm_square - 38'(first_square)) << {root_result_half - 5'd1, 1'b0}) >> 8);
     end
   end
 

@@ -5,7 +5,7 @@ module csi_qr_reflect (
   input  logic [3:0][3:0][23:0] partial,
   input  logic                  vector_issue,     // phase * norm in the multipliers
   input  logic [35:0]           first_element,    // x0, with vector_issue
-  input  logic [39:0]           rest_scaled,      // (|x|^2 - |x0|^2) << 2(h - 1)
+  input  logic [31:0]           rest_scaled,      // (|x|^2 - |x0|^2) << 2(h - 1), bits 39:8
   input  logic [4:0]            vector_shift,     // h - 1
   input  logic [1:0]            pair_issue,       // multipliers 0-1 and 2-3 hold products to scale
   input  logic [1:0]            pair0_kind,       // phase, weight or unit vector
@@ -53,8 +53,7 @@ module csi_qr_reflect (
   logic [35:0]        first_last;
   logic signed [27:0] diagonal_sum [2];
   logic signed [27:0] diagonal_raw [2];
-  logic [20:0]        magnitude [2];       // v0 << (h - 1) in one's complement, sign apart
-  logic [1:0]         negative;
+  logic [16:0]        magnitude [2];       // bits 20:4 of |v0 << (h - 1)| in one's complement
 
   always_ff @(posedge clk) begin
     if (vector_issue) begin
@@ -101,8 +100,7 @@ module csi_qr_reflect (
         vector_raw[c] <= vector_next[c];
         vector_tie[c] <= vector_half[c];
         vector[19 * c +: 19] <= saturate19(vector_next[c]);
-        magnitude[c] <= 21'(shifted ^ {22{shifted[21]}});
-        negative[c] <= shifted[21];
+        magnitude[c] <= 17'((shifted ^ {22{shifted[21]}}) >> 4);
       end
       first_last <= first_delay;
     end
@@ -128,19 +126,19 @@ module csi_qr_reflect (
   // DENOMINATOR
   // d is half of |v|^2 for the v0 that is used, 2d = |v0|^2 + |x|^2 - |x0|^2, pre-scaled by 4^(h - 1).
   // The rounded roots would give norm2 + norm * |x0|, up to norm away from it, and a weak column's
-  // reflection would then be far from unitary. With y = a ^ sign, a^2 = y^2 + sign * (2y + 1).
-  logic [24:0][41:0] twice_rows;
+  // reflection would then be far from unitary. v0 << (h - 1) lies near 2^18 to 2^20 whatever the column's
+  // strength, so its squares drop its low four bits and the one's complement offset, within 2^-12 of 2d.
+  logic [18:0][33:0] twice_rows;
   logic [19:0]       twice_top;          // bits 40:21 of 2d << 2(h - 1)
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      for (int i = 0; i < 11; i++) begin
-        twice_rows[12 * c + i] = square_row(magnitude[c], i) | (i < 10 ? square_row(magnitude[c], i + 11) : 42'd0);
+      for (int i = 0; i < 9; i++) begin
+        twice_rows[9 * c + i] = square_row(magnitude[c], i) | (i < 8 ? square_row(magnitude[c], i + 9) : 34'd0);
       end
-      twice_rows[12 * c + 11] = negative[c] ? 42'({magnitude[c], 1'b1}) : 42'd0;
     end
-    twice_rows[24] = 42'(rest_scaled);
-    twice_top = 20'(reduce25(twice_rows) >> 21);
+    twice_rows[18] = 34'(rest_scaled);
+    twice_top = 20'(reduce19(twice_rows) >> 13);
   end
 
   always_ff @(posedge clk) begin
@@ -291,24 +289,24 @@ module csi_qr_reflect (
   endfunction
 
   // Row i of the square of y: y_i at bit 2i and y_i * y_j at bit i + j + 1 for j > i
-  function automatic logic [41:0] square_row(input logic [20:0] y, input int i);
-    return y[i] ? (42'({21'(y >> (i + 1)), 2'b01}) << (2 * i)) : 42'd0;
+  function automatic logic [33:0] square_row(input logic [16:0] y, input int i);
+    return y[i] ? (34'({17'(y >> (i + 1)), 2'b01}) << (2 * i)) : 34'd0;
   endfunction
 
-  // Carry-save reduction of 25 rows, three at a time in arrival order, then one carry chain
-  function automatic logic [41:0] reduce25(input logic [24:0][41:0] rows);
-    logic [70:0][41:0] queue;
-    logic [40:0]       majority;
-    for (int r = 0; r < 25; r++) begin
+  // Carry-save reduction of 19 rows, three at a time in arrival order, then one carry chain
+  function automatic logic [33:0] reduce19(input logic [18:0][33:0] rows);
+    logic [52:0][33:0] queue;
+    logic [32:0]       majority;
+    for (int r = 0; r < 19; r++) begin
       queue[r] = rows[r];
     end
-    for (int k = 0; k < 23; k++) begin
-      majority = (queue[3 * k][40:0] & queue[3 * k + 1][40:0]) | (queue[3 * k][40:0] & queue[3 * k + 2][40:0])
-               | (queue[3 * k + 1][40:0] & queue[3 * k + 2][40:0]);
-      queue[25 + 2 * k] = queue[3 * k] ^ queue[3 * k + 1] ^ queue[3 * k + 2];
-      queue[26 + 2 * k] = {majority, 1'b0};
+    for (int k = 0; k < 17; k++) begin
+      majority = (queue[3 * k][32:0] & queue[3 * k + 1][32:0]) | (queue[3 * k][32:0] & queue[3 * k + 2][32:0])
+               | (queue[3 * k + 1][32:0] & queue[3 * k + 2][32:0]);
+      queue[19 + 2 * k] = queue[3 * k] ^ queue[3 * k + 1] ^ queue[3 * k + 2];
+      queue[20 + 2 * k] = {majority, 1'b0};
     end
-    return queue[69] + queue[70];
+    return queue[51] + queue[52];
   endfunction
 
   function automatic logic [83:0] compress(input logic [41:0] a, input logic [41:0] b, input logic [41:0] c,

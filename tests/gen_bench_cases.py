@@ -76,7 +76,7 @@ LANES = 2
 REPORT_CYCLES = 18 * 48 * ((8 + LANES - 1) // LANES)
 REPORT_LIMIT = 0                        # longest spacing of start words in a backlog, 0 for exactly REPORT_CYCLES
 SATURATION_LANES = LANES                # lanes that each get a saturating winner in test=extreme
-QR_STEPS = 95                           # QR cycles of one subband
+QR_STEPS = 96                           # QR cycles of one subband
 
 
 # CHANNELS
@@ -1103,7 +1103,7 @@ def follow_lanes(lanes, saturation_lanes=None):
     """Figures that follow the macro's lane count: the report spacing and the lane code in ID bits 7:4.
     The channel pool and the scripts stay those of two lanes, so that both macros get the same inputs, but for
     the saturating winners that test=extreme adds for lanes that the two-lane cases leave out.
-    With two lanes start words in a backlog leave exactly a report time apart. With four, the QR at 95 cycles a
+    With two lanes start words in a backlog leave exactly a report time apart. With four, the QR at 96 cycles a
     subband runs ahead of the lanes until the R buffers are full, and the formatter interlock may hold a report,
     so the spacing is at least 18 QR subbands and at most the 1,800 cycles a report at which the modem may send."""
     global REPORT_CYCLES, REPORT_LIMIT, ID_VALUE, SATURATION_LANES

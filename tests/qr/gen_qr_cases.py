@@ -92,7 +92,7 @@ def rounding_ties(channel):
     original_rnd = csi_model.rnd
     original_cmul_round = csi_model.cmul_round
     original_rsqrt = csi_model.rsqrt
-    original_half = csi_model.rsqrt_half
+    original_denominator = csi_model.rsqrt_denominator
 
     def near(value):
         return ((value + (1 << 14) + TIE_WINDOW) & 0x7FFF) < 2 * TIE_WINDOW
@@ -120,24 +120,24 @@ def rounding_ties(channel):
         inside = False
         return result
 
-    def rsqrt_half(twice):
+    def rsqrt_denominator(v0, rest, half):
         nonlocal inside
         inside = True
-        result = original_half(twice)
+        result = original_denominator(v0, rest, half)
         inside = False
         return result
 
     csi_model.rnd = rnd
     csi_model.cmul_round = cmul_round
     csi_model.rsqrt = rsqrt
-    csi_model.rsqrt_half = rsqrt_half
+    csi_model.rsqrt_denominator = rsqrt_denominator
     try:
         csi_model.qr(channel)
     finally:
         csi_model.rnd = original_rnd
         csi_model.cmul_round = original_cmul_round
         csi_model.rsqrt = original_rsqrt
-        csi_model.rsqrt_half = original_half
+        csi_model.rsqrt_denominator = original_denominator
     return updates, others
 
 
@@ -179,7 +179,7 @@ def coverage(cases):
     counts = collections.Counter()
     calls = []
     original_rsqrt = csi_model.rsqrt
-    original_half = csi_model.rsqrt_half
+    original_denominator = csi_model.rsqrt_denominator
     original_root = csi_model.sqrt_from_rsqrt
     original_sat = csi_model.sat
 
@@ -187,9 +187,9 @@ def coverage(cases):
         calls.append("inverse")
         return original_rsqrt(value)
 
-    def rsqrt_half(twice):
+    def rsqrt_denominator(v0, rest, half):
         calls.append("denominator")
-        return original_half(twice)
+        return original_denominator(v0, rest, half)
 
     def sqrt_from_rsqrt(mantissa16, result, half_exponent):
         calls.append("root")
@@ -202,7 +202,7 @@ def coverage(cases):
         return result
 
     csi_model.rsqrt = rsqrt
-    csi_model.rsqrt_half = rsqrt_half
+    csi_model.rsqrt_denominator = rsqrt_denominator
     csi_model.sqrt_from_rsqrt = sqrt_from_rsqrt
     csi_model.sat = sat
     try:
@@ -216,7 +216,7 @@ def coverage(cases):
             counts["reflections of a zero column"] += 3 - reflections
     finally:
         csi_model.rsqrt = original_rsqrt
-        csi_model.rsqrt_half = original_half
+        csi_model.rsqrt_denominator = original_denominator
         csi_model.sqrt_from_rsqrt = original_root
         csi_model.sat = original_sat
     return counts
@@ -232,9 +232,11 @@ EXACT_AMPLITUDES = (33, 328, 3277, 16384)
 
 # Errors of the fixed-point QR: a rounding to the LSB is within half an LSB, the phase and u within half of
 # their 2^-15, and an inverse square root (seed and one Newton step) within 3.7e-4 of 1/sqrt, the largest
-# relative error over its 16-bit mantissas.
+# relative error over its 16-bit mantissas. The denominator's squares drop the low four bits of v0 << (h - 1),
+# which lies at 2^18 or more, so 2d is up to 34 sqrt(2) 2^-18 + 2^-28 low and its inverse up to half that high.
 HALF = 0.5
 RSQRT_ERROR = 3.7e-4
+DENOMINATOR_ERROR = RSQRT_ERROR + 0.5 * (34 * math.sqrt(2) * 2 ** -18 + 2 ** -28)
 SIGMAS = 4
 
 
@@ -318,8 +320,9 @@ def householder(channel, error=lambda key: 0.0):
 def roundings():
     """Every rounding of the QR with its bound."""
     for k in range(3):
-        for name in ("norm inverse", "phase inverse", "denominator inverse"):
+        for name in ("norm inverse", "phase inverse"):
             yield (name, k), RSQRT_ERROR
+        yield ("denominator inverse", k), DENOMINATOR_ERROR
         yield ("norm", k), HALF
         for part in (1, 1j):
             for name in ("phase", "diagonal", "v0"):
