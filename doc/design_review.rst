@@ -175,8 +175,8 @@ testbench.
        a lane only turns and adds their entries and takes six products a chain (plan, Scores).
      - ``make model-accuracy``; lane and back-end unit tests; every bench run
    * - C2
-     - Each reflection is one serial chain of 29 cycles (two inverse square roots, the products around
-       them and the update), and three of them fill 94 of the 96 cycles. Stages of at most 600 ps of
+     - Each reflection is one serial chain of 30 cycles (two inverse square roots, the products around
+       them and the update), and three of them fill the 96 cycles. Stages of at most 600 ps of
        logic need about 40 cycles a reflection, 120 a subband.
      - serious
      - None. The QR's worst stage was 834 ps unplaced, and the flow closes it: Kogge-Stone adders, LVT
@@ -286,8 +286,8 @@ testbench.
      - serious
      - The generator takes the lane count as an option (``--lanes N``). With two lanes the waits are
        exactly ``18 x 48 x ceil(8 / N)`` = 3,456 cycles apart and every generated file stays byte for
-       byte as in revision 1.2. With four, the QR's 95 cycles a subband set the shortest spacing, 18 x 95
-       = 1,710 cycles, and the report goal the longest, 1,800.
+       byte as in revision 1.2. With four, the QR's 96 cycles a subband set the shortest spacing, 18 x 96
+       = 1,728 cycles, and the report goal the longest, 1,800.
      - The compare of the two-lane generated files, committed and of the revision 1.2 copy, with release
        1.2's, byte for byte (``make bench-data-equal``, failing on a changed file); both runs at four lanes
        on the four-lane copy, which first failed at 1,710 cycles against the 1,728 then expected (run 28)
@@ -367,10 +367,15 @@ testbench.
        differs from ``|v|^2 / 2``, so the reflection is not unitary. ``R01`` is 1.67 times ``|H01|`` and rank
        2 ``i13 = 0`` scores 61.16 against the channel's 59.73, 1.44 in log2 where the bound is 0.05.
      - serious
-     - None in this revision. The denominator lies in the QR's fixed 95-step loop, which sets the clock.
-       Taking ``d`` from the ``v`` that is used (``2d = |v0|^2 + n2 - |x0|^2``) brought a draw with one weak
-       port from 945 misses in 1,920 scores to none in the model. The plan lists the case.
-     - Open: no test holds it yet
+     - ``d`` is taken from the ``v0`` that is used, ``2d = |v0|^2 + n2 - |x0|^2``, in the model and the
+       RTL (plan, QR), to within ``2^-12.4`` whatever the column's strength. The squares of ``v0`` take one
+       more cycle a reflection. The first column's rows reach the norm as they are read and the last R
+       entry is written in the step that ends the subband, so R is still written within 96 cycles. ``R01``
+       is now 29,956 + 29,956j, and the reports lie within the bound.
+     - ``make model-accuracy``: one weak port at 1 to 100 LSB beside three ports at 0.35 of full scale,
+       and this channel (the model of ``2411921`` has 4,723 scores outside the bound). Bench
+       ``test=extreme``: this channel with ``RANK_ALLOW`` 0x1, 0x2 and 0x4 against the channel's own
+       scores (the RTL of ``2411921`` fails the three reports)
    * - G2
      - R reaching half of full scale with pivots of a few LSB: row 0 of H ``(-16389, -16389)``, ``(5474,
        5474)``, ``(5474, 5474)``, ``(5470, 5470)``, rows 1 and 2 ``2 + 2j`` on and above the diagonal and

@@ -110,13 +110,22 @@ QR
 Reflection ``k`` (0 to 2) works on the column ``x`` made of rows ``k`` to 3 of column ``k``:
 
 1. ``n2 = sum |x_i|^2`` and ``a0 = |x0|^2``, both exact in Q.30.
-2. The reciprocal square roots of ``n2`` and ``a0``, in parallel, give ``norm = sqrt(n2)``,
-   ``|x0|`` and the phase ``p = x0 / |x0|`` (``p = 1`` when ``x0 = 0``).
-3. ``R_kk = -p norm``, ``v = x + p norm e0``.
-4. ``d = n2 + norm |x0|``, which is half of ``v^H v``. Its reciprocal square root ``g`` runs beside the
-   inner products ``s_j = v^H y_j`` of the columns ``y_j`` still to be updated.
-5. ``w_j = s_j g`` and ``u = v g``, so that ``u^H u = 2`` and every value stays within its column's
-   norm. Then ``y_j' = y_j - w_j u``, and ``R_kj`` is the first entry of ``y_j'``.
+2. The reciprocal square roots of ``n2`` and ``a0``, in parallel, give ``norm = sqrt(n2)`` and the
+   phase ``p = x0 / |x0|`` (``p = 1`` when ``x0 = 0``).
+3. ``R_kk = -rnd(p norm)``, ``v = x + rnd(p norm) e0``.
+4. ``d = v^H v / 2``, formed from the ``v0`` that is used: ``2d = |v0|^2 + n2 - a0``. Its reciprocal
+   square root ``g`` runs beside the inner products ``s_j = v^H y_j`` of the columns ``y_j`` still to be
+   updated.
+5. ``w_j = s_j g`` and ``u = v g``, so that ``u^H u = 2`` to the precision of ``g`` and every value stays
+   within its column's norm. Then ``y_j' = y_j - w_j u``, and ``R_kj`` is the first entry of ``y_j'``.
+
+``d`` must come from the rounded ``v0`` itself. A denominator built from the rounded roots,
+``n2 + norm |x0|``, differs from ``v^H v / 2`` by up to ``norm`` LSB squared, and for a column of a few
+LSB that makes the reflection far from unitary, which scales the strong columns' entries in row ``k``.
+``2d`` is summed pre-scaled by ``4^(h - 1)``, ``h`` the exponent of ``n2``, where the magnitude of
+``v0 2^(h - 1)`` lies between ``2^18`` and ``2^20.3`` whatever the column's strength. The squares take bits
+20 to 4 of each part's one's complement magnitude (``a`` or ``-a - 1``), and ``n2 - a0`` its bits from 8
+up, so ``2d`` comes out low by at most ``2^-12.4`` of itself, below the error of ``g``.
 
 A zero column (``n2 = 0``) leaves the other columns unchanged and gives ``R_kk = 0``. After three
 reflections ``R_33`` is the last entry of column 3. The ten entries R00, R01, R02, R03, R11, R12, R13,
@@ -126,26 +135,29 @@ Each reciprocal square root normalizes its input ``u`` (up to 40 bits) by an eve
 into ``[2^38, 2^40)``, takes the top 16 bits as ``m``, and looks up a seed ``y0`` of ``1/sqrt(m)`` in
 Q2.14 from the top six bits of ``m`` (48 entries, each the value at the middle of its interval). One
 Newton step follows: ``y1 = rnd(y0 (3 - rnd(m rnd(y0^2, 14), 16)), 15)``. The result is
-``1/sqrt(u) = y1 2^(h - 19)``, and ``sqrt(u) = rnd(m y1, 10 + h)``. Products with ``y1`` then shift
-right by ``19 - h``, which is never negative. The seed and one step give about 13 correct bits, close
-to the 15 fraction bits of R, and keep each inverse to about six pipeline cycles.
+``1/sqrt(u) = y1 2^(h - 19)``, and ``sqrt(u) = rnd(m y1, 10 + h)``. The denominator's inverse takes the
+pre-scaled ``d 4^(h - 1)`` of step 4, which lies in ``[2^34, 2^40)``, so its normalization is a shift by
+0, 2 or 4. Products with ``y1`` then shift right by ``19 - h``, which is never negative. The seed and one
+step give about 13 correct bits, close to the 15 fraction bits of R, and keep each inverse to about six
+pipeline cycles.
 
 The inner products ``s_j`` are summed exactly and rounded once, at ``2^(15 - h)`` with ``h`` the exponent
 of ``d``, into a 24-bit operand ``s_q = rnd(s_j 2^(h - 15))``; then ``w_j = rnd(s_q y1, 19)``. Since
-``|s_j| <= |v| |y_j|``, ``|v| = sqrt(2 d) < 2^(20.5 - h)`` and no column's norm exceeds ``2^16.5``,
-``|s_q|`` stays below ``2^22``, and ``w_j`` keeps its precision however weak the column is. Every other
-product with a reciprocal square root scales a value that holds its own precision: ``u = v g``, the
-phase and the roots.
+``|s_j| <= |v| |y_j|``, ``|v|`` exceeds ``sqrt(2 d) < 2^(20.5 - h)`` by at most ``2^-13`` of it and no
+column's norm exceeds ``2^16.5``, ``|s_q|`` stays below ``2^22``, and ``w_j`` keeps its precision however
+weak the column is. Every other product with a reciprocal square root scales a value that holds its own
+precision: ``u = v g``, the phase and the roots.
 
 QR latency
 ~~~~~~~~~~
 
 R of a subband is fully written at most 96 cycles after its first channel word is read, and the QR can
 start a new subband every 96 cycles. The schedule is fixed and does not depend on the data. A reflection
-is one dependent chain: the norm, the first inverse square root, the square roots, ``v0`` and the
-denominator, the second inverse square root beside the inner products, ``w`` and ``u``, and the update of
-the next column's first rows. It takes 29 cycles, so the schedule is 95 steps: the first channel read at
-step 0, the last R write at step 93. Four real multipliers, each of four registered 18 x 6 partial
+is one dependent chain: the norm, the first inverse square root, the square root, ``v0``, the squares of
+``v0`` for the denominator, the second inverse square root beside the inner products, ``w`` and ``u``,
+and the update of the next column's first rows. It takes 30 cycles. The first column's rows reach the
+norm as they are read, so the schedule is 96 steps: the first channel read at step 0 and the last R write
+at step 95, the step that ends the subband. Four real multipliers, each of four registered 18 x 6 partial
 products, carry every product. An SVA property in ``csi_qr`` and the QR unit test hold the bound.
 
 Scores
@@ -244,16 +256,20 @@ Accuracy
 
 ``make model-accuracy`` compares the model's scores with floating-point determinants of the quantized
 channel itself, the Gram matrix of ``H W``, so that the errors of the QR count as well as those of the
-lanes, and with those of the QR's own R, the Gram matrix of ``R W``. Three kinds of channel are drawn
+lanes, and with those of the QR's own R, the Gram matrix of ``R W``. Four kinds of channel are drawn
 (seed 1):
 
 - I and Q of every estimate with a standard deviation of 0.01, 0.05, 0.2, 0.5 and 1.0 of full scale,
   60 channels at each.
 - One or two strong layers (rank 1 terms of 0.3 to 1.6 of full scale) over noise of 0.001, 0.003, 0.01
   and 0.02 of full scale, 500 channels at each, whose singular values spread widely.
-- Two fixed channels: ``H[a][p] = 12000 + 250 [a = p]``, with singular values of 48,250 and three of
-  250 LSB, and a diagonal channel whose roundings line up to give the largest rank 2 error against R that
-  we know of.
+- One weak port: port 0 with I and Q at a standard deviation of 1, 3, 10, 30 and 100 LSB beside three
+  ports at 0.35 of full scale, 40 channels at each, so that the first reflection works on a column of a
+  few LSB.
+- Three fixed channels: ``H[a][p] = 12000 + 250 [a = p]``, with singular values of 48,250 and three of
+  250 LSB, a diagonal channel whose roundings line up to give the largest rank 2 error against R that we
+  know of, and ``H00 = 1 + j``, ``H01 = -30000 - 30000j``, ``H11 = H22 = H33 = 8000``, whose first
+  column is one LSB strong.
 
 ``sigma_min`` is the smallest singular value of ``H`` times the candidate's columns at unit norm
 (``H W / 2``), in LSB of Q1.15, and ``sigma_R`` the same for R. A comparison whose reference determinant
@@ -261,7 +277,7 @@ is below 1, where ``lg`` gives 0, is not made.
 
 R's entries carry an error that grows with the channel's largest singular value ``sigma_1``. No scoring
 arithmetic removes it, and exact determinants of the QR's R miss those of the channel by up to
-``62.6 / sigma_min`` in log2 at ``sigma_1 = 45,024`` LSB. A candidate's score must therefore lie within
+``21.6 / sigma_min`` in log2 at ``sigma_1 = 36,777`` LSB. A candidate's score must therefore lie within
 ``max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`` of the channel's. Against R's own determinants, which
 leave only the base and the lanes, a score must lie within ``c + (1.5 + sigma_1 / 2^10) / sigma_R``. The
 constant ``c`` follows from the widths. A square whose parts are rounded to lie within ``2^9`` errs by up
@@ -271,20 +287,16 @@ sums of squares) and 0.03 for rank 4 (four table lookups). The ``sigma_1`` term 
 the lanes' 14 bits, and the 1.5 the rounding of the turned entries.
 
 A channel with a column norm of 2 of full scale or more saturates R's diagonal, so its scores are bounded
-against R only. In the seed 1 draw that is 57 channels at 1.0 and 3 at 0.5. Of the other 407,232 scores
-none misses the first bound, and none of the 412,992 misses the second. The worst errors against the
-channel are 0.024 for rank 1 (one layer, noise 0.01), and 0.39 for rank 2, 0.88 for rank 3 and 2.28 for
-rank 4 (one layer, noise 0.001, where ``sigma_min`` is a few tens of LSB). The Gaussian draws stay within
-0.031 for ranks 1 to 3 and 0.056 for rank 4, the latter at ``sigma_min`` = 19 LSB. The fixed channels lie
-within 0.039.
+against R only. In the seed 1 draw that is 57 channels at 1.0 and 3 at 0.5. Of the other 426,528 scores
+none misses the first bound, and none of the 432,288 misses the second (``95dbdbc``). The worst errors
+against the channel are 0.023 for rank 1, 0.68 for rank 2, 1.12 for rank 3 and 3.31 for rank 4, all in
+the one-layer draw at noise 0.001, where ``sigma_min`` is a few tens of LSB. The Gaussian draws
+stay within 0.031 for ranks 1 to 3 and 0.056 for rank 4. The weak port draws stay within 0.012 for ranks
+1 to 3, and reach 1.42 for rank 4, whose ``sigma_min`` is then that of the weak port itself. The fixed
+channels lie within 0.039.
 
 The bounds do not hold for every channel in range. These cases are known:
 
-- A port a few LSB strong beside strong ports. The QR's denominator ``d = n2 + norm |x0|`` comes from
-  rounded square roots, so for such a column it differs from ``|v|^2 / 2`` by several percent, the
-  reflection is not unitary and R is wrong in proportion to the strong columns. With ``H00 = 1 + j``,
-  ``H01 = -30000 - 30000j`` and ``H11 = H22 = H33 = 8000``, ``R01`` comes out 1.67 times ``|H01|`` and a
-  rank 2 score is 1.44 too high against a bound of 0.05.
 - Pivots of a few LSB once R reaches half of full scale. R for the lanes then moves in steps of 4 or 8
   LSB, and a rank 1 or rank 2 determinant can read 0 where R's own is ``2^36``.
 - A pivot that the QR leaves at exactly 0. The score then loses the whole determinant, which no term in

@@ -166,7 +166,7 @@ def qr(channel):
             s_im = sum(vr * yi - vi * yr for (vr, vi), (yr, yi) in zip(v, y))
             # s = v^H y is exact. Rounded at 2^(15 - h), with h the denominator's exponent, it keeps
             # the precision that the large 1/sqrt of a weak column needs and fits in 24 bits, since
-            # |s| <= |v| |y| and |v|^2 = 2d. Then w = s / sqrt(d) = rnd(s y1d, 19).
+            # |s| <= |v| |y| and |v|^2 is within 2^-12 of 2d. Then w = s / sqrt(d) = rnd(s y1d, 19).
             s_re = wrap(rnd(s_re, shift - 4), INNER_BITS)
             s_im = wrap(rnd(s_im, shift - 4), INNER_BITS)
             w_re = sat(rnd(s_re * y1d, 19), W_BITS)
