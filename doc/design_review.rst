@@ -398,8 +398,8 @@ testbench.
      - Two layers over noise of about 1 LSB, where the QR leaves ``R33 = 0``: the rank 4 score is the offset
        alone and misses the channel's 71.0 by more than its bound of 61.6.
      - minor
-     - None. A pivot read as 0 loses the whole determinant, which no ``1 / sigma_min`` term covers, and no
-       choice takes such a candidate. The plan lists the case.
+     - None. A pivot read as 0 loses the whole determinant, which no ``1 / sigma_min`` term covers. The plan
+       gives the range of ``sigma_min`` where it can happen.
      - Plan, Scores (Accuracy)
    * - G5
      - The rank 3 exponent with its units reaches 76 for ``H = -32768 I`` (88 seen), beyond the 6-bit

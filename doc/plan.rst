@@ -295,12 +295,9 @@ stay within 0.031 for ranks 1 to 3 and 0.056 for rank 4. The weak port draws sta
 1 to 3, and reach 1.42 for rank 4, whose ``sigma_min`` is then that of the weak port itself. The fixed
 channels lie within 0.039.
 
-The bounds do not hold for every channel in range. These cases are known:
-
-- Pivots of a few LSB once R reaches half of full scale. R for the lanes then moves in steps of 4 or 8
-  LSB, and a rank 1 or rank 2 determinant can read 0 where R's own is ``2^36``.
-- A pivot that the QR leaves at exactly 0. The score then loses the whole determinant, which no term in
-  ``1 / sigma_min`` covers. These are candidates that no choice would take.
+The bounds do not hold for every channel in range. Where a candidate's ``sigma_min`` lies below
+``(15 + sigma_1 / 2^9) / 3`` LSB, a pivot can read 0, and the score can then fall as low as the rank's
+offset alone.
 
 Joint choice
 ------------
