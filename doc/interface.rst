@@ -450,12 +450,12 @@ holds copies of one variant only.
      - 0x4353_4912
 
 Each of the four lanes runs two beams of two chains, at 24 cycles a chain, so the engine scores one
-subband every 96 ``core_clk`` cycles and the 18 subbands of a report take 1,728 cycles. The QR takes 95
-cycles a subband, so while reports queue it runs ahead of the lanes until both R buffers are full, and
-report-start words can then leave 18 x 95 = 1,710 cycles apart. At a report boundary the formatter
-interlock (plan, Memories) holds the report's second subband until the formatter has read the previous
-report's chosen words, and with four lanes that can add cycles to a report. The bench's workload run gives
-1,746 cycles a report sustained with four lanes (run 28), against 3,454 with two. The modem may send each
+subband every 96 ``core_clk`` cycles and the 18 subbands of a report take 1,728 cycles. The QR also takes
+96 cycles a subband, so while reports queue, report-start words leave at least 18 x 96 = 1,728 cycles
+apart. At a report boundary the formatter interlock (plan, Memories) holds the report's second subband
+until the formatter has read the previous report's chosen words, and with four lanes that can add cycles
+to a report. The bench's workload run gives 1,735 cycles a report sustained with four lanes (sign-off
+bench at ``95dbdbc``), against 3,454 with two. The modem may send each
 carrier at most one report every 1,800 ``core_clk`` cycles, the specification's report goal.
 
 Flow control at the ports works as described under Flow control, with these figures:
@@ -477,17 +477,17 @@ Flow control at the ports works as described under Flow control, with these figu
      - 3,456 cycles
      - 1,728 cycles, plus any hold of the formatter interlock
    * - Report, sustained, workload run
-     - 3,454 cycles (run 28)
-     - 1,746 cycles (run 28)
+     - 3,454 cycles (sign-off bench at ``95dbdbc``)
+     - 1,735 cycles (sign-off bench at ``95dbdbc``)
    * - Reports per carrier that the modem may send
      - one every 3,456 cycles
      - one every 1,800 cycles
    * - Wait of an own report-start word on two full channel buffers
      - ends when the QR has read the last subband of the older report, at 192 cycles a subband
-     - the same, at 95 or 96 cycles a subband
+     - the same, at 96 cycles a subband
    * - Start words while reports come faster
      - exactly 3,456 cycles apart
-     - from 1,710 cycles (the QR's pace, while the R buffers have room) to 1,800 cycles (interlock holds)
+     - from 1,728 cycles (the pace of the QR and the lanes) to 1,800 cycles (interlock holds)
    * - Score-memory accesses of a subband, each macro
      - at most 32 (12 score writes, 10 sum reads, 10 sum writes), in two bursts of 16 that start 48 cycles
        apart
@@ -501,7 +501,6 @@ Flow control at the ports works as described under Flow control, with these figu
      - at most 60 of 96 cycles
 
 The order of requests at the score-memory port stays free, as for two lanes. On the four-lane RTL the
-bench's twelve runs pass with these figures (run 28): its score-memory check allows 60 accesses in any
-96 cycles, and ``fast_reports`` and ``fast_config`` hold start words in a backlog between 1,710 and 1,800
-cycles apart. A probe of a 15-report backlog gave 1,710, 1,710 and 1,721 cycles, then 1,741 and 1,751 in
-turn. Gate-level and layout figures of the four-lane macro are not measured yet.
+bench's twelve runs pass with these figures (sign-off bench at ``95dbdbc``): its score-memory check allows
+60 accesses in any 96 cycles, and ``fast_reports`` and ``fast_config`` hold start words in a backlog
+between 1,728 and 1,800 cycles apart. Gate-level and layout figures of the four-lane macro are not measured yet.

@@ -761,10 +761,9 @@ routing, and its figures stand in its run record.
      - ``48 ceil(8 / 4)``, two beams a lane
    * - Report, sustained
      - 1,728 cycles of scoring plus any hold of the formatter interlock at the report boundary, within
-       the specification's goal of 1,800. In a backlog, start words leave 1,710 to 1,800 cycles apart.
-     - 18 x 96 for the lanes. The QR takes 95 cycles a subband and runs ahead until both R buffers are
-       full, hence 18 x 95 = 1,710. The bench's workload run gave 1,735 cycles (sign-off bench at
-       ``f3503d8``).
+       the specification's goal of 1,800. In a backlog, start words leave 1,728 to 1,800 cycles apart.
+     - 18 x 96 for the lanes and for the QR, which also takes 96 cycles a subband. The bench's workload
+       run gave 1,735 cycles (sign-off bench at ``95dbdbc``).
    * - Outline
      - 15 pitches, 162.0 um by 243.0 um (39,366 um2), the specification's goal; revision 1.4 needs 16
        pitches, 172.8 um by 259.2 um

@@ -94,3 +94,6 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 42a,2026-12-25,0a6bdf3,two lanes; run 40's routed block; register moved off a branch net,route repair (incremental route stopped on DRT-1231),,,,,,,,211 (stopped),18-revision-1-4.rst
 43t1,2026-12-25,73e18da,two lanes; run 40's placement; registers moved off branch nets after the tree (trial),tree repair,,,,-6.5,-49.8,9.6 (FF),not run,not run,18-revision-1-4.rst
 43t2,2026-12-25,73e18da,two lanes; run 40's placement; registers moved off branch nets after the tree (trial),global route after repair,,,,-9.0,-42.7,12.4 (FF),0,not run,18-revision-1-4.rst
+44a,2026-12-26,47a456b,two lanes; QR denominator from exact squares of v0,synthesis and floorplan (15 pitches from the rule; stopped),,13996,54.3 at 14 pitches,,,,,,19-qr-denominator.rst
+45a,2026-12-26,95dbdbc,two lanes; QR denominator from bits 20:4 of v0 << (h - 1),synthesis and floorplan (14 pitches),110205,13847,53.9,,,,,,19-qr-denominator.rst
+45b,2026-12-26,95dbdbc,two lanes; QR denominator from bits 20:4 of v0 << (h - 1),placement (stopped),111718,,,-167.3,-76676.1,not run,not run,not run,19-qr-denominator.rst

@@ -18,43 +18,48 @@ edge), and the north-east corner is the keep-out. The congestion map of its glob
 ## Status
 
 Revision 1.4 scores channels whose singular values spread widely, such as one or two strong layers over
-faint noise. The subband base and the lanes form every determinant as a sum of squares from R: R for the
-lanes, adj(R) formed exactly, the rank 2 determinants as squared 2x2 minors of `R W` and rank 3 as
-`16 |adj(R)^H c4|^2` (plan, Scores). A chain still takes 24 cycles at 941 ps, and each lane picks and
-reduces a value's terms in the cycle before the value's step (`f3503d8`).
+faint noise: the subband base and the lanes form every determinant as a sum of squares from R (plan,
+Scores). Its QR takes each reflection's denominator from the `v0` that the reflection uses, `2d = |v0|^2 +
+n2 - |x0|^2`, so the reflection stays unitary for a working column of a few LSB beside strong ones (plan,
+QR). Both are in the model and the RTL of the two macros (`95dbdbc`), and the function checks pass:
+`make model-accuracy`, every bench run with the model check, the unit tests, and the sign-off function
+groups of both macros.
 
-Revision 1.4 is not signed off. Run 40, one build from a clean clone of `f3503d8` at twelve threads (`make
-gds`, `make flow-reports`, then the own checks and `signoff run --record`, the parts of `make signoff`), gave
-SIGNOFF FAIL with 26 checks passed and one failed: the clock slew at TT of one register,
-`u_chbuf1.macro_address[7]`, is 61.3 ps against the specification's 60 ps. The tree builder hung that
-register on a branch net 64.7 um from its driver. Timing closed at +1.1 ps of setup (SS) and +5.0 ps of
-hold (FF), and every own check passed and failed on its bad inputs. Run 42 moved the register to the
-nearest leaf buffer in the route repair stage and routed the two nets again, but the incremental detailed
-route stopped on a scan flop's pin without an access point (DRT-1231), as the ECO routes of revision 1.2
-did, so that stage is unchanged. The tree stage (`flow/cts.tcl`) now moves such registers after the tree
-is built. On run 40's placement (trial 43) it moves that one register, ends the tree repair at -6.5 ps
-(run 40: -8.9 ps) and the global route repair at -9.0 ps with no overflow (run 40: -8.2 ps), but no detailed
-route from that stage has run, so the miss stands in `tb/pending` until a run signs off.
+The RTL of revision 1.4 as it stands is not laid out. The squares of `v0` add two carry chains in series
+to the QR's reflection loop, and the 96-cycle schedule has room for one more stage a reflection. The
+placement of `95dbdbc` (run 45) ended at -167.3 ps of setup at SS (TNS -76.7 ns), its worst paths in the new
+stages, where run 40 placed `f3503d8` at -0.4 ps, so no layout of the present RTL went further
+(`runs/19-qr-denominator.rst`). The mend misses the specification's 941 ps clock until the loop is
+restructured.
+
+The last complete layout is run 40 of `f3503d8`, revision 1.4 before the QR's mend. It closed timing at
++1.1 ps of setup (SS) and +5.0 ps of hold (FF) and passed every own check, but gave SIGNOFF FAIL on the
+clock slew at TT of one register, `u_chbuf1.macro_address[7]`, 61.3 ps against the specification's 60 ps:
+the tree builder hung that register on a branch net 64.7 um from its driver. The tree stage
+(`flow/cts.tcl`, `73e18da`) now moves such registers to the nearest leaf buffer once the tree is built,
+and no layout with it has been signed off. The last signed-off layout is revision 1.3 (run 32, `ce7617e`).
 
 ## Targets and results
 
-Each figure is run 40's (`f3503d8`) unless its row names another run or commit.
+Function figures are of `95dbdbc`, the RTL as it stands. Layout figures are run 40's (`f3503d8`, before the
+QR's mend) unless the row names another run.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Scores against the channel's own determinants, Gaussian and one- and two-layer draws and two fixed channels (plan, Scores) | within `max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`; against R within `c + (1.5 + sigma_1 / 2^10) / sigma_R` | 0 of 407,232 and 0 of 412,992 scores outside; worst against the channel 0.024 (rank 1), 0.39 (rank 2), 0.88 (rank 3), 2.28 (rank 4) in the one-layer draws; the model of revision 1.3 has 46,469 scores outside | `make model-accuracy` at `fb029d9` (the model has not changed since), fails on scores moved by 0.1 | met, with the known cases of the plan open (see Open) |
+| Scores against the channel's own determinants, Gaussian, one- and two-layer and weak port draws and three fixed channels (plan, Scores) | within `max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`; against R within `c + (1.5 + sigma_1 / 2^10) / sigma_R` | 0 of 426,528 and 0 of 432,288 scores outside; worst against the channel 0.023 (rank 1), 0.68 (rank 2), 1.12 (rank 3), 3.31 (rank 4) in the one-layer draw at noise 0.001; the model of `2411921` has 4,723 scores outside | `make model-accuracy` at `95dbdbc`, fails on scores moved by 0.1 | met, below the range that the plan gives (see Open) |
 | Report of the channel `H = 12000 + 250 I` with offsets 4,727 and 0 | rank 1 | 0x00_0003_A068 0x20_0000_0000 (rank 1, sum 237,672); with `RANK_ALLOW` 0x2, 0x08_0003_96EA (235,242); the RTL of revision 1.3 gives 0x08_0003_AA0A for both | bench `test=extreme` (in sign-off bench) | met |
-| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs | sign-off bench | met |
-| Bench on the synthesized and final netlists | BENCH PASS | 24 of 24 items | sign-off gatesim | met |
+| Report of the channel `H00 = 1 + j`, `H01 = -30000 - 30000j`, `H11 = H22 = H33 = 8000` | within the bound of the channel's own sums, 142,348, 275,224 and 399,325 at `RANK_ALLOW` 0x1, 0x2 and 0x4 | 0x00_0002_2BF6, 0x08_0004_3302, 0x10_0006_17D0 (142,326, 275,202, 399,312); the RTL of `2411921` gives 0x00_0002_4510, 0x08_0004_4CF4, 0x10_0006_31B0 | bench `test=extreme` (in sign-off bench) | met |
+| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs | sign-off bench at `95dbdbc` | met |
+| Bench on the synthesized and final netlists | BENCH PASS | 24 of 24 items (run 40) | sign-off gatesim | met at `f3503d8`; not run on `95dbdbc` |
 | Final netlist against the synthesized netlist and the RTL | proved equal | 6 of 6 and 7 of 7 items; against the RTL 111 of 41,426 compare points (bits of the lanes' `product_high`) rest on 64 random runs of 20,000 cycles, with no difference | sign-off equiv, rtl | met |
-| Report time, sustained, two lanes | at most 3,600 cycles | 3,454 cycles | sign-off goal, bench `test=workload` | met |
+| Report time, sustained, two lanes | at most 3,600 cycles | 3,454 cycles | sign-off bench `test=workload` at `95dbdbc` | met |
 | Outline | 151.2 x 226.8 um | 34,292.2 um2 | sign-off goal | met |
-| Mutants caught | 85% and 70% | 93.3% and 95.0%; survivors 30 and 95, proved equal by `make mutant-proofs` at `e62884a` on the QR unit, which has not changed since | sign-off mutants | met |
-| Coverage, lines and branches | at least 90% | 100% and 100%; 8 of 1,506 points left out for two listed reasons | sign-off coverage | met |
-| Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` at `f3503d8` | met |
-| No control output unknown after reset | four-state simulation | 0 unknown samples | `make fourstate` | met |
+| Mutants caught | 85% and 70% | 93.3% and 95.0% at `95dbdbc`; survivors 7 and 95 (see Open) | sign-off mutants | met |
+| Coverage, lines and branches | at least 90% | 100% and 100% at `95dbdbc`, with the points left out for the listed reasons | sign-off coverage | met |
+| Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` at `95dbdbc` | met |
+| No control output unknown after reset | four-state simulation | 0 unknown samples | `make fourstate` at `95dbdbc` | met |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass, 13,599 scan flops (1,910 to 1,911 a `core_clk` chain, 225 on `apb_clk`) | `make scan-shift` | met |
-| Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +1.1 ps (func, SS, `u_qr.u_reflect` to `u_qr.multiplier`) after 530 SLVT swaps | sign-off slack, 54 items | met |
+| Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +1.1 ps (func, SS, `u_qr.u_reflect` to `u_qr.multiplier`) after 530 SLVT swaps; the RTL of `95dbdbc` placed at -167.3 ps (run 45, `u_qr.u_reflect.denominator_scaled`) | sign-off slack, 54 items; placement | met at `f3503d8`; not met by `95dbdbc` (`tb/pending`) |
 | Hold, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +5.0 ps (shift and capture, FF), +6.2 ps (func, FF) | sign-off slack | met |
 | Clock slew at register clock pins, TT | at most 60 ps | 61.3 ps at `u_chbuf1.macro_address[7]`, 1 of 13,599 pins over | sign-off clocks | not met (`tb/pending`) |
 | Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 309.0 ps at `u_qr.u_reflect.vector_round[1]`; SRAM clock pins 257.9 to 303.6 ps | `make check-clock`, extracted | met |
@@ -68,12 +73,12 @@ Each figure is run 40's (`f3503d8`) unless its row names another run or commit.
 | Standalone SDC against the project's constraints, port slack | within 2 ps (our own limit) | worst 0.30 ps over func, shift and capture at SS and FF | `make views` | met |
 | LEF against the floorplan and the keep-out | outline, pin sides, west and east pins alike, no M1 to M7 in the keep-out | PASS, 8 checks | `make views` | met |
 | Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 138.0 ps (SS), worst hold 92.0 ps (FF); pins, rails and straps meet; no DRC marker within 5 um of the seam beyond one copy's | `make abutment` | met |
-| Model check | bench outputs equal the reference model | PASS | `make check-model` | met |
+| Model check | bench outputs equal the reference model | PASS | `make check-model` at `95dbdbc` | met |
 | SLVT share | at most 32% of cells | 3.0% (3,477 of 116,799) | `make check-cells` | met |
 | Utilization | at most 54% at the outline | 53.8% synthesized with scan flops, 56.9% routed | flow, `make check-cells` | met |
 | Hold buffers | about 2,400, within the 6,000 budgeted for repair and the tree | 4,631 (1,967 scan shift, 1,522 SRAM inputs, 341 chain ports, 754 register to register, 47 other) | `make hold-classes` | met the budget |
 | Cells | about 100,000 planned with LANES = 2 (first estimate 50,000); at most 150,000 synthesized | 109,502 synthesized (102,420 without buffers and ties), 116,799 routed (taps, filler and decap aside) | sign-off size, `make check-cells` | met the limit |
-| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 96.7% and 90.0% (survivors 94 and 107), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` parts at `f3503d8`, and `make test` in a clean clone of `5289072` | met |
+| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 93.3% and 85.0% (survivors 7, 94 and 97), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` function parts at `95dbdbc` | met |
 | Four-lane layout as far as global routing | as far as revision 1.3 (global route, no overflow) | run 41 (`5289072`, 16 pitches, 55.3% at 15): placement -0.7 ps; tree -1.7 ps after repair, hold +9.5 ps; global route 0 overflow (M3 49.9%), -13.5 ps (TNS -520.3 ps) from the R broadcast's `lane_start`, hold +15.4 ps | `make lanes4-global-route` | reached; the outline and setup at global route not met |
 
 The rows of revision 1.4's accuracy rest on `make model-accuracy` and the bench; the layout rows on run 40.
@@ -105,21 +110,23 @@ copies among them, and each has failed on its bad inputs.
 
 Open:
 
-- Revision 1.4, sign-off: run 40 misses the clock slew limit at one register (61.3 ps against 60 ps at
-  TT), so revision 1.4 has no signed-off block. The tree builder hung the register on a branch net far
-  from its driver. Moving it on the routed block (run 42) stopped the incremental route on DRT-1231. The
-  tree stage now moves such registers before routing (trial 43 on run 40's placement), and a full layout
-  with it is the next run.
+- Revision 1.4, timing: the QR's denominator from the squares of `v0` (`95dbdbc`) misses the 941 ps
+  clock by 167.3 ps after placement (run 45). It needs two carry chains after `v0` in a loop whose
+  96-cycle schedule has room for one more stage a reflection, so the loop must be restructured before
+  revision 1.4 can be laid out. The miss stands in `tb/pending`.
+- Revision 1.4, sign-off: run 40 (`f3503d8`) misses the clock slew limit at one register (61.3 ps against
+  60 ps at TT), so revision 1.4 has no signed-off block. The tree builder hung the register on a branch net
+  far from its driver. Moving it on the routed block (run 42) stopped the incremental route on DRT-1231.
+  The tree stage now moves such registers before routing (trial 43 on run 40's placement), and no layout
+  with it has been signed off.
 - Revision 1.4, four-lane outline: the four-lane netlist needs 16 strap pitches (172.8 x 259.2 um, 48.6%
   with scan flops, run 41) under the floorplan rule of 54%; at the specification's 15 pitches it would
   stand at 55.3%. The die area goal of the four-lane limits is therefore missed, and the lanes' area (about
   1,456 um2 each against 886 in revision 1.3) is the cause.
-- Revision 1.4, accuracy (plan, Scores, and design review rows G1, G2 and G4): a port a few LSB strong
-  beside strong ports makes the QR's reflection non-unitary (a rank 2 score 1.44 too high in the case of
-  G1); pivots of a few LSB once R reaches half of full scale can read 0 in ranks 1 and 2, since R for the
-  lanes moves in steps of 4 or 8 LSB there; and a pivot that the QR leaves at exactly 0 loses the whole
-  determinant. No test holds these cases yet.
-- Accuracy: the bounds of `make model-accuracy` rest on its draws (4,302 channels at seed 1) and on the
+- Revision 1.4, accuracy (plan, Scores, and design review rows G2 and G4): where a candidate's `sigma_min`
+  lies below `(15 + sigma_1 / 2^9) / 3` LSB, a pivot can read 0, and the score can then fall as low as the
+  rank's offset alone. No test holds these cases.
+- Accuracy: the bounds of `make model-accuracy` rest on its draws (4,503 channels at seed 1) and on the
   constants derived in the plan; no proof covers every channel in range.
 - Revision 1.4: `ID` still reads 0x4353_4902, so software cannot tell it from revisions 1.2 and 1.3.
 - Revision 1.4, equivalence: 111 compare points of the lanes' `product_high` rest on random runs, not on a
@@ -131,10 +138,8 @@ Open:
 - Release 2.0, bench: at four lanes the schedule bench lets a lane's clock gate stay open up to 25 cycles
   longer at each report boundary, since it cannot see lane starts, so a shorter tail error would pass there.
   The QR's `busy` stuck at 1 survives at four lanes too (94 in that draw); its proof in `make mutant-proofs`
-  (case 95) runs on the QR unit, which the lane count does not change. Survivor 107 of the four-lane draw
-  leaves lane 2's `stage2_valid` out of the reset. The lane's reset comes from the engine reset synchronizer
-  and lasts more than one cycle, after which `log_start` is low, so we take it as equal in the design, but
-  no proof has run: the lane miter resets for one cycle only.
+  (case 95) runs on the QR unit, which the lane count does not change. Survivor 97 of the four-lane draw
+  writes lane 3's `xa_d13` in every cycle of its pivot unit; no test or proof for it has run.
 - Release 2.0, repeat: the four-lane global route ran on one thread, but its database has not been built
   twice and compared.
 - The source keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
