@@ -31,17 +31,20 @@ module csi_qr (
   // SCHEDULE
   // Reflection k has its column norm in a register at step REFLECT[k] and runs on fixed offsets
   // tau from there. Step 0 issues the first channel read and the last R entry is written at 95.
-  //   tau -1     |x0|^2 enters the inverse square root (1/sqrt at 4, root at 7)
+  //   tau 0      |x0|^2 enters the inverse square root (1/sqrt at 5, read as it is registered)
   //   tau 1      norm2 enters (1/sqrt at 6, root at 9)
   //   tau 6      x0 * 1/sqrt|x0|^2 in the multipliers (phase at 9)
-  //   tau 10     phase * norm (v0 at 12, denominator at 13, R[k][k] at 14)
-  //   tau 14     denominator enters the table stage (1/sqrt at 18)
+  //   tau 10     phase * norm (v0 at 12, R[k][k] at 14)
+  //   tau 13-14  squares of v0 in carry-save form, then their sum (denominator at 14)
+  //   tau 15     denominator enters the table stage (1/sqrt at 19)
   //   tau 14-16  conj(v0) * y_kj added to the column sums (inner products at 16-18)
-  //   tau 19-22  w = s * 1/sqrt and u = v * 1/sqrt (at 22-25), s rounded at 2^(15 - h)
-  //   tau 23-34  updates, the next column's rows first; a result is written 3 steps later
-  // The sums of the rows below row k run at tau 5, 7, 8 and 9, and at steps 7 to 19 for k = 0.
+  //   tau 20-23  w = s * 1/sqrt and u = v * 1/sqrt (at 23-26), s rounded at 2^(15 - h)
+  //   tau 24-35  updates, the next column's rows first; a result is written 3 steps later
+  // The sums of the rows below row k run at steps 7 to 19 for k = 0, at tau 7, 8, 9 and 11 for k = 1,
+  // after the last updates of reflection 0, and at tau 5 for k = 2. Column 2 has two rows below row 1,
+  // so its norm is ready a step earlier, and reflection 2 starts 29 steps after reflection 1, not 30.
   // The last R entry is written in the step that ends the subband.
-  localparam int REFLECT [3] = '{8, 38, 68};
+  localparam int REFLECT [3] = '{8, 38, 67};
   localparam int LAST_STEP = 95;
   localparam int BOUND = 96;
 
@@ -178,6 +181,7 @@ module csi_qr (
     logic       diagonal_write;
     logic       capture_valid;
     logic       norm_load;
+    logic       norm_from_work;
   } step_type;
 
   typedef struct packed {
@@ -223,10 +227,10 @@ module csi_qr (
       7'd15: {sum_row, sum_column} = {2'd3, 2'd2};
       7'd16: {sum_row, sum_column} = {2'd2, 2'd3};
       7'd19: {sum_row, sum_column} = {2'd3, 2'd3};
-      7'(REFLECT[1] + 5): {sum_row, sum_column, sum_reflection} = {2'd2, 2'd2, 2'd1};
-      7'(REFLECT[1] + 7): {sum_row, sum_column, sum_reflection} = {2'd2, 2'd3, 2'd1};
-      7'(REFLECT[1] + 8): {sum_row, sum_column, sum_reflection} = {2'd3, 2'd2, 2'd1};
-      7'(REFLECT[1] + 9): {sum_row, sum_column, sum_reflection} = {2'd3, 2'd3, 2'd1};
+      7'(REFLECT[1] + 7): {sum_row, sum_column, sum_reflection} = {2'd2, 2'd2, 2'd1};
+      7'(REFLECT[1] + 8): {sum_row, sum_column, sum_reflection} = {2'd2, 2'd3, 2'd1};
+      7'(REFLECT[1] + 9): {sum_row, sum_column, sum_reflection} = {2'd3, 2'd2, 2'd1};
+      7'(REFLECT[1] + 11): {sum_row, sum_column, sum_reflection} = {2'd3, 2'd3, 2'd1};
       7'(REFLECT[2] + 5): {sum_row, sum_column, sum_reflection} = {2'd3, 2'd3, 2'd2};
       default: sum_valid = 1'b0;
     endcase
@@ -240,6 +244,7 @@ module csi_qr (
     decode.step.update_column = 2'd1;
     decode.step.capture_valid = busy && decode_step >= 7'd3 && decode_step <= 7'd10;
     decode.step.norm_load = busy && decode_step >= 7'd3 && decode_step <= 7'd6;
+    decode.step.norm_from_work = busy && decode_step >= 7'd4 && decode_step <= 7'd7;
 
     if (sum_valid) begin
       decode.step.operation = OP_SUM;
@@ -258,7 +263,7 @@ module csi_qr (
 
       for (int k = 0; k < 3; k++) begin
         // NORMS AND INVERSES
-        if (tau[k] == -1) begin
+        if (tau[k] == 0) begin
           decode.step.root_value_valid = 1'b1;
           decode.step.capture_first_zero = 1'b1;
         end
@@ -283,7 +288,7 @@ module csi_qr (
           decode.operand.column_a = 2'(k);
           decode.step.vector_issue = 1'b1;
         end
-        if (tau[k] == 14) begin
+        if (tau[k] == 15) begin
           decode.step.root_scaled_valid = 1'b1;
         end
         if (tau[k] == 15) begin
@@ -301,13 +306,13 @@ module csi_qr (
         end
 
         // WEIGHTS AND UNIT VECTOR
-        if (tau[k] >= 19 && tau[k] <= 22) begin
+        if (tau[k] >= 20 && tau[k] <= 23) begin
           decode.step.operation = OP_SCALE;
           decode.operand.column_a = 2'(k);
           decode.step.pair0_force = norm_zero;
-          decode.operand.result_bypass = tau[k] == 19;
+          decode.operand.result_bypass = tau[k] == 20;
           case (tau[k])
-            19: begin
+            20: begin
               decode.operand.scale_column = 2'(k + 1);
               decode.step.pair0_kind = KIND_WEIGHT;
               decode.step.pair0_index = 2'(k + 1);
@@ -315,7 +320,7 @@ module csi_qr (
               decode.step.pair1_index = 2'(k + 1);
               decode.step.pair_issue = 2'b11;
             end
-            20: begin
+            21: begin
               decode.operand.scale_vector = 1'b1;
               decode.step.pair0_kind = KIND_UNIT;
               decode.step.pair0_index = 2'(k);
@@ -323,7 +328,7 @@ module csi_qr (
               decode.step.pair1_index = 2'(k + 2);
               decode.step.pair_issue = {k + 2 <= 3, 1'b1};
             end
-            21: begin
+            22: begin
               decode.operand.scale_column = 2'(k + 2);
               decode.step.pair0_kind = KIND_WEIGHT;
               decode.step.pair0_index = 2'(k + 2);
@@ -345,16 +350,16 @@ module csi_qr (
 
         // COLUMN UPDATES
         // w and u that leave the scaling stage one step before their update take its bypass.
-        if (tau[k] >= 23 && tau[k] - 23 < update_count(k)) begin
+        if (tau[k] >= 24 && tau[k] - 24 < update_count(k)) begin
           decode.step.operation = OP_UPDATE;
           decode.step.reflection = 2'(k);
-          decode.step.row_b = update_row(2'(k), 4'(tau[k] - 23));
-          decode.step.column_b = update_column_of(2'(k), 4'(tau[k] - 23));
+          decode.step.row_b = update_row(2'(k), 4'(tau[k] - 24));
+          decode.step.column_b = update_column_of(2'(k), 4'(tau[k] - 24));
           decode.step.update_action = ACTION_UPDATE;
-          decode.operand.weight_bypass = tau[k] == 23;
-          if (tau[k] == 23 || tau[k] == 24 && int'(decode.step.row_b) == k + 2 || tau[k] == 25 && int'(decode.step.row_b) == k + 3) begin
+          decode.operand.weight_bypass = tau[k] == 24;
+          if (tau[k] == 24 || tau[k] == 25 && int'(decode.step.row_b) == k + 2 || tau[k] == 26 && int'(decode.step.row_b) == k + 3) begin
             decode.operand.unit_bypass = BYPASS_PAIR1;
-          end else if (tau[k] == 24 && int'(decode.step.row_b) == k) begin
+          end else if (tau[k] == 25 && int'(decode.step.row_b) == k) begin
             decode.operand.unit_bypass = BYPASS_PAIR0;
           end
         end
@@ -464,9 +469,8 @@ module csi_qr (
   end
 
   // NORM
-  // Rows of the first column go to the norm as they are read, the others as they are updated.
+  // Rows of the first column reach the norm through the update's output register.
   logic [35:0] column_element;
-  logic [35:0] norm_element;
   logic        norm_valid;
   logic        norm_first;
   logic [35:0] first_square;
@@ -482,14 +486,13 @@ module csi_qr (
     end
   end
 
-  assign norm_element = control.norm_load ? column_element : updated;
-  assign norm_valid = control.norm_load || write_valid && write_norm;
-  assign norm_first = control.norm_load ? step == 7'd3 : write_norm_first;
+  assign norm_valid = control.norm_from_work || write_valid && write_norm;
+  assign norm_first = control.norm_from_work ? step == 7'd4 : write_norm_first;
 
   csi_qr_norm u_norm (
     .clk          (gated_clk),
     .rst          (rst),
-    .element      (norm_element),
+    .element      (updated),
     .row_valid    (norm_valid),
     .row_first    (norm_first),
     .first_square (first_square),
@@ -611,8 +614,8 @@ module csi_qr (
         multiplier_next[3] = port_b[17:0];
       end
       OP_PHASE: begin
-        multiplicand_next[0] = 24'(root_result);
-        multiplicand_next[1] = 24'(root_result);
+        multiplicand_next[0] = 24'(root_result_next);
+        multiplicand_next[1] = 24'(root_result_next);
         multiplier_next[0] = port_a[17:0];
         multiplier_next[1] = port_a[35:18];
       end
@@ -695,6 +698,8 @@ module csi_qr (
     .issue_action  (control.update_action),
     .issue_column  (control.update_column),
     .issue_element (element_b),
+    .load          (control.norm_load),
+    .load_element  (column_element),
     .inner         (inner),
     .updated       (updated)
   );

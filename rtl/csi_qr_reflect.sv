@@ -53,7 +53,6 @@ module csi_qr_reflect (
   logic [35:0]        first_last;
   logic signed [27:0] diagonal_sum [2];
   logic signed [27:0] diagonal_raw [2];
-  logic [16:0]        magnitude [2];       // bits 20:4 of |v0 << (h - 1)| in one's complement
 
   always_ff @(posedge clk) begin
     if (vector_issue) begin
@@ -95,12 +94,9 @@ module csi_qr_reflect (
   always_ff @(posedge clk) begin
     if (vector_second) begin
       for (int c = 0; c < 2; c++) begin
-        logic signed [21:0] shifted;
-        shifted = 22'($signed(saturate19(vector_next[c]))) <<< vector_shift;
         vector_raw[c] <= vector_next[c];
         vector_tie[c] <= vector_half[c];
         vector[19 * c +: 19] <= saturate19(vector_next[c]);
-        magnitude[c] <= 17'((shifted ^ {22{shifted[21]}}) >> 4);
       end
       first_last <= first_delay;
     end
@@ -128,22 +124,33 @@ module csi_qr_reflect (
   // The rounded roots would give norm2 + norm * |x0|, up to norm away from it, and a weak column's
   // reflection would then be far from unitary. v0 << (h - 1) lies near 2^18 to 2^20 whatever the column's
   // strength, so its squares drop its low four bits and the one's complement offset, within 2^-12 of 2d.
+  // The squares reach carry-save form in the step after v0 and their sum in the next.
   logic [18:0][33:0] twice_rows;
-  logic [19:0]       twice_top;          // bits 40:21 of 2d << 2(h - 1)
+  logic [67:0]       twice_reduced;
+  logic [33:0]       twice_save;
+  logic [33:0]       twice_carry;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
+      logic signed [21:0] shifted;
+      logic [16:0]        magnitude;
+      shifted = 22'($signed(vector[19 * c +: 19])) <<< vector_shift;
+      magnitude = 17'((shifted ^ {22{shifted[21]}}) >> 4);
       for (int i = 0; i < 9; i++) begin
-        twice_rows[9 * c + i] = square_row(magnitude[c], i) | (i < 8 ? square_row(magnitude[c], i + 9) : 34'd0);
+        twice_rows[9 * c + i] = square_row(magnitude, i) | (i < 8 ? square_row(magnitude, i + 9) : 34'd0);
       end
     end
     twice_rows[18] = 34'(rest_scaled);
-    twice_top = 20'(reduce19(twice_rows) >> 13);
+    twice_reduced = reduce19(twice_rows);
   end
 
   always_ff @(posedge clk) begin
     if (vector_third) begin
-      denominator_scaled <= twice_top;
+      twice_save <= twice_reduced[67:34];
+      twice_carry <= twice_reduced[33:0];
+    end
+    if (vector_fourth) begin
+      denominator_scaled <= 20'((twice_save + twice_carry) >> 13);  // bits 40:21 of 2d << 2(h - 1)
     end
   end
 
@@ -293,8 +300,8 @@ module csi_qr_reflect (
     return y[i] ? (34'({17'(y >> (i + 1)), 2'b01}) << (2 * i)) : 34'd0;
   endfunction
 
-  // Carry-save reduction of 19 rows, three at a time in arrival order, then one carry chain
-  function automatic logic [33:0] reduce19(input logic [18:0][33:0] rows);
+  // Carry-save reduction of 19 rows to a sum and a carry word, three at a time in arrival order
+  function automatic logic [67:0] reduce19(input logic [18:0][33:0] rows);
     logic [52:0][33:0] queue;
     logic [32:0]       majority;
     for (int r = 0; r < 19; r++) begin
@@ -306,7 +313,7 @@ module csi_qr_reflect (
       queue[19 + 2 * k] = queue[3 * k] ^ queue[3 * k + 1] ^ queue[3 * k + 2];
       queue[20 + 2 * k] = {majority, 1'b0};
     end
-    return queue[51] + queue[52];
+    return {queue[51], queue[52]};
   endfunction
 
   function automatic logic [83:0] compress(input logic [41:0] a, input logic [41:0] b, input logic [41:0] c,

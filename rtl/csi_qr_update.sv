@@ -7,6 +7,8 @@ module csi_qr_update (
   input  logic [1:0]            issue_action,   // with the products in the multipliers
   input  logic [1:0]            issue_column,   // 1 to 3
   input  logic [35:0]           issue_element,  // y of an update
+  input  logic                  load,           // a row of the first column passes through
+  input  logic [35:0]           load_element,
   output logic [2:0][79:0]      inner,          // v^H y per column, exact, imaginary at 79:40
   output logic [35:0]           updated         // sat(y - rnd(w * u, 15)), imaginary at 35:18
 );
@@ -116,11 +118,14 @@ module csi_qr_update (
     end
   end
 
+  // The first column's rows take this register on their way to the norm, when no update runs.
   always_ff @(posedge clk) begin
     if (second_action == ACTION_UPDATE) begin
       for (int c = 0; c < 2; c++) begin
         updated[18 * c +: 18] <= saturate18(total_rounded[c]);
       end
+    end else if (load) begin
+      updated <= load_element;
     end
   end
 
