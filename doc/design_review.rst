@@ -368,10 +368,11 @@ testbench.
        2 ``i13 = 0`` scores 61.16 against the channel's 59.73, 1.44 in log2 where the bound is 0.05.
      - serious
      - ``d`` is taken from the ``v0`` that is used, ``2d = |v0|^2 + n2 - |x0|^2``, in the model and the
-       RTL (plan, QR), to within ``2^-12.4`` whatever the column's strength. The squares of ``v0`` take one
-       more cycle a reflection. The first column's rows reach the norm as they are read and the last R
-       entry is written in the step that ends the subband, so R is still written within 96 cycles. ``R01``
-       is now 29,956 + 29,956j, and the reports lie within the bound.
+       RTL (plan, QR), to within ``2^-12.4`` whatever the column's strength. The squares of ``v0`` and
+       their sum take two more steps a reflection. The norm without a square stage gives one back, the
+       last reflection's two-row column and the bypassed phase operand one more, and the last R entry is
+       written in the step that ends the subband, so R is still written within 96 cycles. ``R01`` is now
+       29,956 + 29,956j, and the reports lie within the bound.
      - ``make model-accuracy``: one weak port at 1 to 100 LSB beside three ports at 0.35 of full scale,
        and this channel (the model of ``2411921`` has 4,723 scores outside the bound). Bench
        ``test=extreme``: this channel with ``RANK_ALLOW`` 0x1, 0x2 and 0x4 against the channel's own

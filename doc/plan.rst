@@ -154,10 +154,13 @@ QR latency
 R of a subband is fully written at most 96 cycles after its first channel word is read, and the QR can
 start a new subband every 96 cycles. The schedule is fixed and does not depend on the data. A reflection
 is one dependent chain: the norm, the first inverse square root, the square root, ``v0``, the squares of
-``v0`` for the denominator, the second inverse square root beside the inner products, ``w`` and ``u``,
-and the update of the next column's first rows. It takes 30 cycles. The first column's rows reach the
-norm as they are read, so the schedule is 96 steps: the first channel read at step 0 and the last R write
-at step 95, the step that ends the subband. Four real multipliers, each of four registered 18 x 6 partial
+``v0`` and their sum for the denominator, the second inverse square root beside the inner products, ``w``
+and ``u``, and the update of the next column's first rows. Each step holds at most one carry chain, so
+the squares take a step in carry-save form and their sum another. The norm adds each row's square rows
+straight into its carry-save sum, and the phase product reads the inverse of ``|x0|^2`` in the step that
+registers it. A reflection then takes 30 cycles, and 29 before the last one, whose column has two rows.
+The schedule is 96 steps: the first channel read at step 0, reflections at steps 8, 38 and 67, and the
+last R write at step 95, the step that ends the subband. Four real multipliers, each of four registered 18 x 6 partial
 products, carry every product. An SVA property in ``csi_qr`` and the QR unit test hold the bound.
 
 Scores

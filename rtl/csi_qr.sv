@@ -156,6 +156,8 @@ module csi_qr (
     logic       result_bypass;      // 1/sqrt of the denominator in the step it is registered
     logic       weight_bypass;      // w from the scaling stage in the step it is registered
     logic [1:0] unit_bypass;        // u likewise, from pair 0 or pair 1
+    logic       norm_from_work;     // a row of the first column goes to the norm
+    logic       norm_first_work;
   } operand_type;
 
   typedef struct packed {
@@ -181,7 +183,6 @@ module csi_qr (
     logic       diagonal_write;
     logic       capture_valid;
     logic       norm_load;
-    logic       norm_from_work;
   } step_type;
 
   typedef struct packed {
@@ -244,7 +245,8 @@ module csi_qr (
     decode.step.update_column = 2'd1;
     decode.step.capture_valid = busy && decode_step >= 7'd3 && decode_step <= 7'd10;
     decode.step.norm_load = busy && decode_step >= 7'd3 && decode_step <= 7'd6;
-    decode.step.norm_from_work = busy && decode_step >= 7'd4 && decode_step <= 7'd7;
+    decode.operand.norm_from_work = busy && decode_step >= 7'd4 && decode_step <= 7'd7;
+    decode.operand.norm_first_work = decode_step == 7'd4;
 
     if (sum_valid) begin
       decode.step.operation = OP_SUM;
@@ -475,8 +477,6 @@ module csi_qr (
   logic        norm_first;
   logic [35:0] first_square;
   logic [37:0] norm_square;
-  logic        write_norm;
-  logic        write_norm_first;
 
   always_comb begin
     if (step == 7'd3) begin
@@ -485,9 +485,6 @@ module csi_qr (
       column_element = work[2'(step - 7'd3)][0];
     end
   end
-
-  assign norm_valid = control.norm_from_work || write_valid && write_norm;
-  assign norm_first = control.norm_from_work ? step == 7'd4 : write_norm_first;
 
   csi_qr_norm u_norm (
     .clk          (gated_clk),
@@ -501,6 +498,7 @@ module csi_qr (
 
   // INVERSE SQUARE ROOTS
   logic [4:0]  norm_half;
+  logic [1:0][4:0] vector_shift;   // h - 1, a copy for each part of v0
   logic [31:0] rest_scaled;
   logic [14:0] root_result;
   logic [14:0] root_result_next;
@@ -542,6 +540,7 @@ module csi_qr (
   always_ff @(posedge gated_clk) begin
     if (control.capture_half) begin
       norm_half <= root_result_half;
+      vector_shift <= {2{root_result_half - 5'd1}};
       rest_scaled <= 32'((40'(norm_square - 38'(first_square)) << {root_result_half - 5'd1, 1'b0}) >> 8);
     end
   end
@@ -673,7 +672,7 @@ module csi_qr (
     .vector_issue       (control.vector_issue),
     .first_element      (element_a),
     .rest_scaled        (rest_scaled),
-    .vector_shift       (norm_half - 5'd1),
+    .vector_shift       (vector_shift),
     .pair_issue         (control.pair_issue),
     .pair0_kind         (control.pair0_kind),
     .pair0_index        (control.pair0_index),
@@ -725,12 +724,27 @@ module csi_qr (
     track_reflection <= {track_reflection[1:0], control.reflection};
   end
 
+  // NORM ROWS
+  // The row flags are registered from the stage before, since each gates the whole running sum. A row of
+  // column k + 1 below row k goes to the next norm, except after the last reflection.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= control_early.operand.norm_from_work
+                    || track_valid[1] && track_column[1] == track_reflection[1] + 2'd1
+                       && track_row[1] > track_reflection[1] && track_reflection[1] != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    norm_first <= control_early.operand.norm_from_work ? control_early.operand.norm_first_work
+                                                       : track_row[1] == track_column[1];
+  end
+
   assign write_valid = track_valid[2];
   assign write_row = track_row[2];
   assign write_column = track_column[2];
-  assign write_norm = write_column == track_reflection[2] + 2'd1 && write_row > track_reflection[2]
-                    && track_reflection[2] != 2'd2;
-  assign write_norm_first = write_row == write_column;
 
   // R WRITES
   logic        r_write;

@@ -6,7 +6,7 @@ module csi_qr_reflect (
   input  logic                  vector_issue,     // phase * norm in the multipliers
   input  logic [35:0]           first_element,    // x0, with vector_issue
   input  logic [31:0]           rest_scaled,      // (|x|^2 - |x0|^2) << 2(h - 1), bits 39:8
-  input  logic [4:0]            vector_shift,     // h - 1
+  input  logic [1:0][4:0]       vector_shift,     // h - 1, a copy for each part
   input  logic [1:0]            pair_issue,       // multipliers 0-1 and 2-3 hold products to scale
   input  logic [1:0]            pair0_kind,       // phase, weight or unit vector
   input  logic [1:0]            pair0_index,
@@ -134,7 +134,7 @@ module csi_qr_reflect (
     for (int c = 0; c < 2; c++) begin
       logic signed [21:0] shifted;
       logic [16:0]        magnitude;
-      shifted = 22'($signed(vector[19 * c +: 19])) <<< vector_shift;
+      shifted = 22'($signed(vector[19 * c +: 19])) <<< vector_shift[c];
       magnitude = 17'((shifted ^ {22{shifted[21]}}) >> 4);
       for (int i = 0; i < 9; i++) begin
         twice_rows[9 * c + i] = square_row(magnitude, i) | (i < 8 ? square_row(magnitude, i + 9) : 34'd0);
