@@ -138,8 +138,7 @@ Open:
 - Release 2.0, bench: at four lanes the schedule bench lets a lane's clock gate stay open up to 25 cycles
   longer at each report boundary, since it cannot see lane starts, so a shorter tail error would pass there.
   The QR's `busy` stuck at 1 survives at four lanes too (94 in that draw); its proof in `make mutant-proofs`
-  (case 95) runs on the QR unit, which the lane count does not change. Survivor 97 of the four-lane draw
-  writes lane 3's `xa_d13` in every cycle of its pivot unit; no test or proof for it has run.
+  (case 95) runs on the QR unit, which the lane count does not change.
 - Release 2.0, repeat: the four-lane global route ran on one thread, but its database has not been built
   twice and compared.
 - The source keeps the default transfer after an APB reset at a mask of 0, which acts as 0xF. The
@@ -156,16 +155,21 @@ Open:
   functional mode only (`test_mode` held at 0), since at the buffer's own outputs it differs (bad case
   `read_gate_open`). The unit with the buffer is a stand-in in which the macro's read word is free and
   ingress accesses never meet a QR read, as the top level ensures but this proof does not show.
-- Mutants 30 and 95 of revision 1.4's draw count as survivors in sign-off's mutant check, whose own proof
-  from a zero start gives up on them. `make mutant-proofs` (not part of `make test`) proves each equal to
-  the unmodified QR unit: 95, the QR's `busy` stuck at 1 in `finish`, by induction alone, and 30,
-  `result_root` of the reciprocal square root set to 1 at reset, by signal correspondence in 315 s. Case
-  109 (an earlier draw's survivor, `result_mantissa` loaded in every cycle) stays, with three invariants of
-  the root pipeline, one assumption on when the root is read, which a separate run proves on the original
-  unit, and products shared between the copies when their operands agree (`runs/05-mutants.rst`). The unit
-  and a mutated copy start from one arbitrary state, are reset in the first cycle, and then agree on all 177
+- Mutant 95 of revision 1.4's draw, the QR's `busy` stuck at 1 in `finish`, counts as a survivor in
+  sign-off's mutant check, whose own proof from a zero start gives up on it. `make mutant-proofs` (not part
+  of `make test`) proves it equal to the unmodified QR unit by induction (265 s at `04f2423`). The unit and a
+  mutated copy start from one arbitrary state, are reset in the first cycle, and then agree on all 177
   outputs in every cycle. The proofs treat the clock gate as an enable at cycle level and take unknown
-  values as zero.
+  values as zero. Case 109, an earlier draw's survivor (`result_mantissa` of the reciprocal square root
+  loaded in every cycle), no longer closes: the root pipeline has no valid bits now, so the miter counts its
+  stages from the value's entry, and although the assumption on when the root is read is proved, the
+  proof ends undecided after 1,800 s with 8,058 registers left by signal correspondence. It stays as a
+  failing case of `make mutant-proofs`.
+- Four-lane draw of `04f2423`: survivor 7 sets the QR's `vector_third` at reset, which loads the squares'
+  carry-save registers and `diagonal_raw` once and, a cycle later, `denominator_scaled` and `diagonal`; each is
+  written again before it is read, so we take it as equal, but a proof attempt on `95dbdbc`'s form ended
+  undecided after 1,800 s. Survivor 97 writes lane 3's `xa_d13` in every cycle of its pivot unit; no test or
+  proof for it has run.
 - Revision 1.2's ECO (not built now, see Earlier revisions): its route takes the wires off 2,757 untouched
   nets that the window check finds at risk of DRT-1231 beside the 886 touched nets, so the aim of routing
   only touched nets was not met, and `make eco-repeat` never ran.
@@ -206,7 +210,7 @@ PASS from `signoff` is sign-off.
     make views           # hand-off views: GDS, LEF, Liberty at SS, TT and FF and of the test modes,
                          # netlist, SPEF, standalone SDC of each mode
     make abutment        # two abutted copies: seam timing at SS and FF, pins and supplies, DRC at the seam
-    make mutant-proofs   # mutants 30, 95, 109 and 18 proved equal to their units
+    make mutant-proofs   # mutant cases 95, 18 and 109 against their units (109 undecided, see Open)
     make compare-builds COMPARE_FIRST=A COMPARE_SECOND=B   # stage outputs of two builds, byte for byte
     make model-accuracy  # the model's scores against the determinants of the channel itself
     make lanes4-source   # four-lane macro: its patched copy with vectors at four lanes (build/lanes4/src)
