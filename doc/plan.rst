@@ -699,9 +699,8 @@ two-lane macro's bit for bit. The bench gets no patch for the lane count. It tak
 (``+lanes=4``), the generator of the expected data takes it as an option (``--lanes 4``), and the copy's
 vectors are generated at four lanes.
 
-Synthesis of the copy with the frozen script gave 135,368 cells, the six SRAMs among them, 16,864.7 um2 of
-standard cells and 16,101 flops (run 41; 135,379 cells in the flattened netlist). By unit, before
-flattening:
+Synthesis of the copy with the frozen script gave 136,186 cells, the six SRAMs among them, 16,905.8 um2 of
+standard cells and 15,932 flops (run 50, ``04f2423``). By unit, before flattening:
 
 .. list-table::
    :header-rows: 1
@@ -711,17 +710,17 @@ flattening:
      - Cells
      - Area (um2)
    * - ``csi_qr`` with its submodules
-     - 43,095
-     - 5,251.2
+     - 43,778
+     - 5,315.7
    * - ``csi_r_bcast`` with its base, schedule and log2 table
-     - 28,831
-     - 3,782.4
+     - 28,856
+     - 3,781.8
    * - four ``csi_lane`` with ``csi_lane_columns``, ``csi_pivot_log2`` and log2 tables
-     - 47,579
-     - 5,824.9
+     - 47,703
+     - 5,813.7
    * - ``csi_wideband``, ``csi_argmax``, ``csi_report``
-     - 10,221
-     - 1,262.5
+     - 10,196
+     - 1,250.8
    * - ``csi_ingress``, ``csi_report_merge``, ``csi_regs``, synchronizers
      - 4,153
      - 573.9
@@ -729,8 +728,8 @@ flattening:
      - 1,489
      -
    * - Whole macro
-     - 135,368
-     - 16,864.7 of standard cells
+     - 136,175 (136,186 flattened)
+     - 16,905.8 of standard cells
 
 A lane with its column and score units is about 11,900 cells, 35% of the macro for all four. The QR and
 the R broadcast do not depend on the lane count.
@@ -739,8 +738,8 @@ Budgets
 ~~~~~~~
 
 Each budget below is scaled from the synthesis above and from the two-lane macro's measured figures of
-release 1.1 (run 20). Run 41 measured the four-lane macro of revision 1.4 against them up to global
-routing, and its figures stand in its run record.
+release 1.1 (run 20). Run 50 measured the four-lane macro of revision 1.4 (``04f2423``) against them up to
+global routing, and its figures stand in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -750,15 +749,15 @@ routing, and its figures stand in its run record.
      - Plan
      - Basis
    * - Synthesized cells
-     - 135,368, against the specification's ceiling of 150,000
+     - 136,186, against the specification's ceiling of 150,000
      - the trial above, against the limit of 100,000 cells (twice the estimate), which lets synthesis
        reach 150,000 before the size check fails (review R13)
    * - Routed cells (taps, filler and decap aside)
-     - about 143,900
-     - release 1.1 grew from 95,462 synthesized to 101,481 routed cells (6.3%), so 135,368 x 1.063
+     - about 144,800
+     - release 1.1 grew from 95,462 synthesized to 101,481 routed cells (6.3%), so 136,186 x 1.063
    * - Hold buffers
      - about 4,100
-     - release 1.1's 3,609 scaled by the flops, 3,609 x 16,101 / 14,121
+     - release 1.1's 3,609 scaled by the flops, 3,609 x 15,932 / 14,121
    * - Subband
      - 96 cycles
      - ``48 ceil(8 / 4)``, two beams a lane
@@ -772,7 +771,7 @@ routing, and its figures stand in its run record.
        pitches, 172.8 um by 259.2 um
      - the floorplan rule, see Outline and placement below
    * - Utilization
-     - 48.6% synthesized with scan flops at 16 pitches (55.3% at 15), about 51% routed, at most 54%
+     - 48.7% synthesized with scan flops at 16 pitches (55.4% at 15), about 51% routed, at most 54%
      - release 1.1 went from 49.4% to 52.2% (``make check-cells``), 7% more cell area, which gives
        51.4% here
    * - Clock insertion at SS
@@ -811,9 +810,9 @@ cells, 1,244.0 um2 more for the scan flops and 3,559.1 um2 of macros, gave 15 pi
      - 49.0% (45.8% without the scan flops)
 
 The outline is in the specification's limits as the goal ``die_area_um2`` (39,366 um2) from the start,
-since the RTL is frozen. The lanes of revision 1.4 no longer fit it. With 16,940.9 um2 of cells and 1,173.8
-um2 for the scan flops (run 41) the rule gives 16 pitches, 172.8 um by 259.2 um at 48.6%, and at 15 pitches
-the netlist would stand at 55.3%. Run 41 therefore lays out 16 pitches, the goal is missed, and the figures
+since the RTL is frozen. The lanes of revision 1.4 no longer fit it. With 16,982.0 um2 of cells and 1,161.4
+um2 for the scan flops (run 50, ``04f2423``) the rule gives 16 pitches, 172.8 um by 259.2 um at 48.7%, and at
+15 pitches the netlist would stand at 55.4%. Run 50 therefore lays out 16 pitches, the goal is missed, and the figures
 and places below are those of the 15-pitch outline of revision 1.3. The data flow and the macro places are those of the two-lane macro, scaled to the
 outline by the same script:
 
@@ -842,8 +841,8 @@ Clock insertion
 
 The tree is the two-lane macro's (see Clock tree): SLVT tree buffers and gate copies, gates split by
 region at 320 registers, SRAM clock buffers on the register tree and a buffer ahead of each early gate
-copy. It serves 16,101 registers and six SRAM clock pins through 13 clock gates (13,599 registers and 11
-gates with two lanes, run 40) on a die 14% wider and taller.
+copy. It serves 15,932 registers and six SRAM clock pins through 13 clock gates (13,430 registers and 11
+gates with two lanes, run 49) on a die 14% wider and taller.
 
 Insertion delay at SS is the first risk. On this outline the LVT trees of runs 08 and 09 were estimated at
 393.3 and 378.3 ps at the latest sink. The SLVT tree took 45 ps off the two-lane estimate (370.6 to 325.6
@@ -858,7 +857,7 @@ of the 21 ps margin left.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The QR loop is unchanged. Run 09, four lanes on this outline with the flow of that day, routed at
+The QR loop is the two-lane macro's. Run 09, four lanes on this outline with the flow of that day, routed at
 -83.6 ps and closed at +12.5 ps after 333 SLVT swaps, so the present flow should close the four-lane
 macro. Run 09 needed 10,864 hold buffers after the tree. The chain order by clock leaf and the hold margin
 that took release 1.1 to 3,609 apply here too, hence the budget above.

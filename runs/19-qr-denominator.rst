@@ -98,12 +98,128 @@ Run 40 placed ``f3503d8`` at -0.4 ps (-364.1 ps before repair). A timing run on 
 
 Diagnosis. With this flow a carry chain of 27 to 34 bits takes 550 to 650 ps at SS after placement (ABC
 maps it as a chain of a dozen cells), so a step holds one carry chain and a few carry-save levels. The old
-denominator came from the multipliers beside ``v0`` and needed no carry chain after it. ``d`` from ``v0``
-needs two more in series, the squares' sum and the addition that precedes them in ``v0`` itself, and the
-schedule has room for one: two stages a reflection would make the last R write 97 or later against 95. The
-mend therefore misses the 941 ps clock by about 170 ps after placement, and no layout of it went further.
+denominator came from the multipliers beside ``v0`` and waited on no carry chain. ``d`` from ``v0`` waits on
+two in series, the one that forms ``v0`` and the squares' sum, and the schedule of ``95dbdbc`` gave it one
+step after ``v0``. That form missed the 941 ps clock by about 170 ps after placement, and no layout of it went
+further.
 
-Not tried: a norm total formed in the accumulate stage (a carry chain behind four carry-save levels) or
-the phase product fed from the inverse's bypass, each worth one cycle in some reflections; a sum of the
-squares carried into the inverse's table stage; a scaled column for the whole reflection, which would move
-the inner products' scale into the column sums.
+Trial 48: a step for the squares and a step for their sum
+--------------------------------------------------------
+
+``6776ded`` gives the denominator two steps after ``v0``: the squares of ``v0 << (h - 1)`` in carry-save form
+at tau 13, their sum at tau 14, the table stage at 15. The cycles come from three places:
+
+- The norm unit took a row's square in one stage (three 9 x 9 products of each part, each ending in a carry
+  chain) and added it to its carry-save sum in the next. It now puts the square's rows, ``y^2`` and the one's
+  complement correction, straight into the sum's carry-save tree, so every norm is ready a step earlier,
+  one step a reflection. The 106 registers of the squares go.
+- The phase product reads the inverse of ``|x0|^2`` in the step that registers it, so ``|x0|^2`` enters at
+  tau 0. Column 2 has two rows below row 1, so its norm is ready a step before a three-row column's, and
+  reflection 2 starts 29 steps after reflection 1.
+- The last R entry is written in the step that ends the subband, as in ``95dbdbc``. The first column's rows
+  go to the norm through the update register again, which leaves the channel buffer's read word out of the
+  norm's paths.
+
+Reflections start at steps 8, 38 and 67, reflection 1's four sums move to tau 7, 8, 9 and 11, after the last
+updates of reflection 0, and the last R write stays at step 95. R is bit-exact with the model as before (QR
+unit test, every bench run, model check, schedule bench). Synthesis gave 53.8% of the 14-pitch core with scan
+flops (13,808.9 um2 of cells, 978.2 um2 more for scan).
+
+``make place`` of that commit at six threads (trial 48)::
+
+    Iter | ... |    WNS   |   StTNS    | Viol | Worst
+    0*   |     | -347.993 |   -33620.1 | 1161 | g_lane[1].u_lane.u_columns.linear_sum_real[3]
+    final|     |   -0.064 |    -5941.1 |    1 | u_qr.u_reflect.twice_save[11]
+
+Before repair the worst QR endpoints were the squares' carry-save registers (-341.8 ps), whose path started at
+``norm_half`` and spent 330 ps in the decrement to ``h - 1`` and its fan-out to the shifter, and the norm's sum
+(-148.5 ps), which took its first-row flag from a compare of the step through 76 gates. ``04f2423`` captures
+``h - 1`` with the norm's exponent, a copy for each part of ``v0``, and registers the norm's row flags from the
+write-back stage before. Its outputs are unchanged, and run 49 lays it out.
+
+Run 49
+------
+
+Run 49 lays out ``04f2423`` from a clean clone at twelve threads (``make gds``, ``make flow-reports``), then
+runs ``signoff run --record`` and the own checks with their bad inputs side by side on that build, the parts
+of ``make signoff``. Run 50 takes the four-lane macro of the same commit to global routing (three threads,
+global route at four; the stock target runs that stage on one thread, under which it repeats byte for byte,
+and would have taken about 2.2 hours).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Run 40 (``f3503d8``)
+     - Run 49 (``04f2423``)
+     - Run 50, four lanes (``04f2423``, 16 pitches)
+   * - Synthesis, with scan flops
+     - 53.8%
+     - 53.9% (13,862.1 um2 of cells)
+     - 48.7%
+   * - Placement after repair
+     - -0.4 ps (-364.1 ps before)
+     - -15.1 ps, TNS -779.2 ps (-298.8 ps before)
+     - -17.6 ps, TNS -2,138.7 ps (-330.2 ps before)
+   * - Tree, then its repair
+     - -225.9 ps, then -8.9 ps; hold +9.6 ps at FF
+     - -166.5 ps, then -11.8 ps (TNS -719.0 ps); hold +10.0 ps at FF
+     - -151.1 ps, then -46.2 ps (TNS -2,248.9 ps); hold +10.0 ps at FF
+   * - Registers moved off branch nets after the tree
+     - not in the flow
+     - 0 (one at 37.5 um from its driver, no leaf buffer nearer)
+     - 2
+   * - Global route after repair
+     - 0 overflow (M2 48.8%, M3 56.6%); -8.2 ps; hold +12.4 ps
+     - 0 overflow (M2 49.0%, M3 55.9%); -2.3 ps, TNS -19.7 ps; hold +15.2 ps
+     - 0 overflow (M2 44.2%, M3 51.1%); -31.9 ps, TNS -680.5 ps; hold +14.2 ps
+   * - Detailed route
+     - 0 violations after seven passes, 4,326 s, peak 37.0 GB
+     - 0 violations after seven passes (24,781, 3,208, 2,327, 56, 4, 4, 0), 5,471 s, peak 36.2 GB
+     - not run
+   * - Routed and extracted, before the ECO stage
+     - -12.7 ps, TNS -73.6 ps at SS; hold +6.2 ps at FF
+     - -22.6 ps, TNS -411.4 ps at SS; hold +9.9 ps at FF
+     - not run
+   * - After the SLVT swaps
+     - +1.1 ps at SS after 530 swaps (72 endpoints under 10 ps)
+     - +3.8 ps at SS after 742 swaps (112 endpoints under 10 ps); hold +26.5 ps at SS
+     - not run
+
+After placement and after the tree the worst endpoints of run 49 are the lanes' (``u_pivot.ys_d3_zz``,
+``u_columns.linear_sum``), as in run 40's placement trials; the QR's new stages are not among them. The worst
+path of the routed block runs from lane 1's ``active`` to its ``linear_sum_real``.
+
+Run 50's worst path after the global route repair runs from the R broadcast's ``lane_start`` to lane 0's
+``linear_sum_imaginary``, as in run 41 (-13.5 ps there); the QR is not among its worst endpoints.
+
+Sign-off of run 49::
+
+    FAIL  electrical   16 of 19 items passed, 1026 s
+            fail capacitance/func/FF: 1 pins over; worst _170383_/Y 23.1 fF (at most 23.04)
+    FAIL  slack        54 of 55 items passed, 1033 s
+            fail pending/setup/func/SS: nothing fails under the pending row riverside_csi:slack:setup/func/SS
+    FAIL  clocks       30 of 31 items passed, 1949 s
+            fail pending/slew/*/TT: nothing fails under the pending row riverside_csi:clocks:slew/*/TT
+    SIGNOFF FAIL riverside_csi (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Setup, hold and every clock pin's slew now pass, so the two pending rows of run 40's slew and run 45's setup
+go. The one real miss is the capacitance at FF of ``_170383_/Y``, an AOI21x1 (the largest AOI21) driving a
+91 um wire to one AO21x1 input: 22.4 fF of wire and 0.66 fF of pin at FF make 23.1 fF against 23.04 fF. At
+SS the pin is 0.55 fF and the net stays under the limit, and the route repair stage counts slew and
+capacitance at SS only, so nothing buffered it. An SLVT twin of either cell has the same limit and a pin no
+smaller, so a flavour swap does not mend it: the repair must count FF as well and buffer such a net before
+detailed routing. Not done in this run; the miss stands in ``tb/pending``.
+
+``signoff run --only clocks,slack,electrical`` on the same build with the new ``tb/pending`` (own ``--out``)
+gave electrical OPEN (the row holds the miss), slack PASS (54 of 54 items) and clocks PASS (30 of 30).
+
+The own checks on run 49's build (``make -k own-checks``) all passed: clock insertion 326.2 ps and skew 64.7
+ps at SS, SLVT 4.6%, scan shift through all eight chains, the abutment at SS and FF (worst setup 180.5 ps,
+worst hold 100.6 ps) with its geometry and DRC, the four-state simulation, the model check, 4,325 hold
+buffers by class, and the views (Liberty within 0.9 ps on every arc, standalone SDC within 0.22 ps, LEF 8
+checks). The other figures of the full run: 0 router violations, DRC and LVS clean, IR
+drop 1.22% (8.58 mV), 73.7 mW at the workload (typical-only SRAM models), port skew 26.4 ps, mutants 96.7%
+and 95.0% (survivor 95), rtl 108 of 40,883 compare points on random cycles, gatesim 24 of 24.
+

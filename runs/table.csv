@@ -97,3 +97,12 @@ run,date,commit,netlist,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,
 44a,2026-12-26,47a456b,two lanes; QR denominator from exact squares of v0,synthesis and floorplan (15 pitches from the rule; stopped),,13996,54.3 at 14 pitches,,,,,,19-qr-denominator.rst
 45a,2026-12-26,95dbdbc,two lanes; QR denominator from bits 20:4 of v0 << (h - 1),synthesis and floorplan (14 pitches),110205,13847,53.9,,,,,,19-qr-denominator.rst
 45b,2026-12-26,95dbdbc,two lanes; QR denominator from bits 20:4 of v0 << (h - 1),placement (stopped),111718,,,-167.3,-76676.1,not run,not run,not run,19-qr-denominator.rst
+48a,2026-12-26,6776ded,two lanes; QR denominator in two steps; norm without a square stage,synthesis and floorplan (14 pitches),,13809,53.8,,,,,,19-qr-denominator.rst
+48b,2026-12-26,6776ded,two lanes; QR denominator in two steps; norm without a square stage,placement at six threads (trial),,,,-0.1,-0.1,not run,not run,not run,19-qr-denominator.rst
+49a,2026-12-26,04f2423,two lanes; QR denominator in two steps; registered shift and norm flags,placement,,,,-15.1,-779.2,not run,not run,not run,19-qr-denominator.rst
+49b,2026-12-26,04f2423,two lanes; QR denominator in two steps; registered shift and norm flags,tree repair,,,,-11.8,-719.0,10.0 (FF),not run,not run,19-qr-denominator.rst
+49c,2026-12-26,04f2423,two lanes; QR denominator in two steps; registered shift and norm flags,global route after repair,,,,-2.3,-19.7,15.2 (FF),0,not run,19-qr-denominator.rst
+49d,2026-12-26,04f2423,two lanes; QR denominator in two steps; registered shift and norm flags,final after 742 SLVT swaps (sign-off FAIL: capacitance 23.1 fF at one pin at FF),117385,15880,57.0,3.8,0,8.0 (FF),0,0,19-qr-denominator.rst
+50a,2026-12-26,04f2423,four lanes (16 pitches),placement,,,48.7 synthesized,-17.6,-2138.7,not run,not run,not run,19-qr-denominator.rst
+50b,2026-12-26,04f2423,four lanes (16 pitches),tree repair,,,,-46.2,-2248.9,10.0 (FF),not run,not run,19-qr-denominator.rst
+50c,2026-12-26,04f2423,four lanes (16 pitches),global route at four threads and repair,,,,-31.9,-680.5,14.2 (FF),0,not run,19-qr-denominator.rst

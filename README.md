@@ -9,7 +9,7 @@ codebook candidates from R, and chooses rank, wideband PMI and subband PMIs join
 
 ![Routed layout](runs/route.png)
 
-The routed macro of run 40 (revision 1.4), 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple
+The routed macro of run 49 (revision 1.4), 151.2 x 226.8 um: M2 blue, M3 green, M4 red, M5 amber, M6 purple
 and M7 teal; M8 and M9 straps and cell boundaries in outline. The empty fields are the six SRAMs (two channel
 buffers on the west edge, two R buffers in the middle of the north half, two score buffers on the east
 edge), and the north-east corner is the keep-out. The congestion map of its global route is
@@ -21,74 +21,71 @@ Revision 1.4 scores channels whose singular values spread widely, such as one or
 faint noise: the subband base and the lanes form every determinant as a sum of squares from R (plan,
 Scores). Its QR takes each reflection's denominator from the `v0` that the reflection uses, `2d = |v0|^2 +
 n2 - |x0|^2`, so the reflection stays unitary for a working column of a few LSB beside strong ones (plan,
-QR). Both are in the model and the RTL of the two macros (`95dbdbc`), and the function checks pass:
-`make model-accuracy`, every bench run with the model check, the unit tests, and the sign-off function
-groups of both macros.
+QR). The squares and their sum take a step each, and a norm without a square stage and the last
+reflection's shorter column keep the 96-cycle schedule. Both mends are in the model and the RTL of the two
+macros (`04f2423`), and the function checks pass.
 
-The RTL of revision 1.4 as it stands is not laid out. The squares of `v0` add two carry chains in series
-to the QR's reflection loop, and the 96-cycle schedule has room for one more stage a reflection. The
-placement of `95dbdbc` (run 45) ended at -167.3 ps of setup at SS (TNS -76.7 ns), its worst paths in the new
-stages, where run 40 placed `f3503d8` at -0.4 ps, so no layout of the present RTL went further
-(`runs/19-qr-denominator.rst`). The mend misses the specification's 941 ps clock until the loop is
-restructured.
-
-The last complete layout is run 40 of `f3503d8`, revision 1.4 before the QR's mend. It closed timing at
-+1.1 ps of setup (SS) and +5.0 ps of hold (FF) and passed every own check, but gave SIGNOFF FAIL on the
-clock slew at TT of one register, `u_chbuf1.macro_address[7]`, 61.3 ps against the specification's 60 ps:
-the tree builder hung that register on a branch net 64.7 um from its driver. The tree stage
-(`flow/cts.tcl`, `73e18da`) now moves such registers to the nearest leaf buffer once the tree is built,
-and no layout with it has been signed off. The last signed-off layout is revision 1.3 (run 32, `ce7617e`).
+Revision 1.4 is not signed off. Run 49, one build from a clean clone of `04f2423` at twelve threads (`make
+gds`, `make flow-reports`, then `signoff run --record` and the own checks side by side, the parts of `make
+signoff`), closed timing at +3.8 ps of setup (SS) and +8.0 ps of hold (FF), routed with no violation, and
+gave every clock pin a slew within the limit, since the tree stage now moves registers that the tree
+builder hangs on a branch net far from its driver. `signoff run` gave SIGNOFF FAIL on one electrical item:
+the output of one AOI21x1, which drives a 91 um wire to a single load, carries 23.1 fF at FF against
+Liberty's 23.04 fF. The route repair stage counts electrical misses at SS only, where the load's pin is
+smaller and the net stays under the limit. The miss stands in `tb/pending`; the other two failed items were
+the rows of run 40's clock slew and run 45's setup, which no longer fail and have left the list. The last
+signed-off layout is revision 1.3 (run 32, `ce7617e`).
 
 ## Targets and results
 
-Function figures are of `95dbdbc`, the RTL as it stands. Layout figures are run 40's (`f3503d8`, before the
-QR's mend) unless the row names another run.
+Each figure is run 49's (`04f2423`) unless its row names another run or commit.
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Scores against the channel's own determinants, Gaussian, one- and two-layer and weak port draws and three fixed channels (plan, Scores) | within `max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`; against R within `c + (1.5 + sigma_1 / 2^10) / sigma_R` | 0 of 426,528 and 0 of 432,288 scores outside; worst against the channel 0.023 (rank 1), 0.68 (rank 2), 1.12 (rank 3), 3.31 (rank 4) in the one-layer draw at noise 0.001; the model of `2411921` has 4,723 scores outside | `make model-accuracy` at `95dbdbc`, fails on scores moved by 0.1 | met, below the range that the plan gives (see Open) |
+| Scores against the channel's own determinants, Gaussian, one- and two-layer and weak port draws and three fixed channels (plan, Scores) | within `max(0.05, (15 + sigma_1 / 2^9) / sigma_min)`; against R within `c + (1.5 + sigma_1 / 2^10) / sigma_R` | 0 of 426,528 and 0 of 432,288 scores outside; worst against the channel 0.023 (rank 1), 0.68 (rank 2), 1.12 (rank 3), 3.31 (rank 4) in the one-layer draw at noise 0.001; the model of `2411921` has 4,723 scores outside | `make model-accuracy` at `95dbdbc` (the model has not changed since), fails on scores moved by 0.1 | met, below the range that the plan gives (see Open) |
 | Report of the channel `H = 12000 + 250 I` with offsets 4,727 and 0 | rank 1 | 0x00_0003_A068 0x20_0000_0000 (rank 1, sum 237,672); with `RANK_ALLOW` 0x2, 0x08_0003_96EA (235,242); the RTL of revision 1.3 gives 0x08_0003_AA0A for both | bench `test=extreme` (in sign-off bench) | met |
 | Report of the channel `H00 = 1 + j`, `H01 = -30000 - 30000j`, `H11 = H22 = H33 = 8000` | within the bound of the channel's own sums, 142,348, 275,224 and 399,325 at `RANK_ALLOW` 0x1, 0x2 and 0x4 | 0x00_0002_2BF6, 0x08_0004_3302, 0x10_0006_17D0 (142,326, 275,202, 399,312); the RTL of `2411921` gives 0x00_0002_4510, 0x08_0004_4CF4, 0x10_0006_31B0 | bench `test=extreme` (in sign-off bench) | met |
-| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs | sign-off bench at `95dbdbc` | met |
-| Bench on the synthesized and final netlists | BENCH PASS | 24 of 24 items (run 40) | sign-off gatesim | met at `f3503d8`; not run on `95dbdbc` |
-| Final netlist against the synthesized netlist and the RTL | proved equal | 6 of 6 and 7 of 7 items; against the RTL 111 of 41,426 compare points (bits of the lanes' `product_high`) rest on 64 random runs of 20,000 cycles, with no difference | sign-off equiv, rtl | met |
-| Report time, sustained, two lanes | at most 3,600 cycles | 3,454 cycles | sign-off bench `test=workload` at `95dbdbc` | met |
+| Bench, every report and APB read bit-exact with the model | BENCH PASS | 16 of 16 items, 12 runs | sign-off bench | met |
+| Bench on the synthesized and final netlists | BENCH PASS | 24 of 24 items | sign-off gatesim | met |
+| Final netlist against the synthesized netlist and the RTL | proved equal | 6 of 6 and 7 of 7 items; against the RTL 108 of 40,883 compare points (bits of the lanes' `product_high`) rest on 20,000 random cycles, with no difference | sign-off equiv, rtl | met |
+| Report time, sustained, two lanes | at most 3,600 cycles | 3,454 cycles | sign-off goal, bench `test=workload` | met |
+| QR latency | R written within 96 cycles of the first channel read, a subband every 96 cycles | 96 and 96 cycles | QR unit test, SVA in every bench run | met |
 | Outline | 151.2 x 226.8 um | 34,292.2 um2 | sign-off goal | met |
-| Mutants caught | 85% and 70% | 93.3% and 95.0% at `95dbdbc`; survivors 7 and 95 (see Open) | sign-off mutants | met |
-| Coverage, lines and branches | at least 90% | 100% and 100% at `95dbdbc`, with the points left out for the listed reasons | sign-off coverage | met |
-| Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` at `95dbdbc` | met |
-| No control output unknown after reset | four-state simulation | 0 unknown samples | `make fourstate` at `95dbdbc` | met |
-| Scan shift through every chain | all 8 chains | 8 of 8 pass, 13,599 scan flops (1,910 to 1,911 a `core_clk` chain, 225 on `apb_clk`) | `make scan-shift` | met |
-| Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +1.1 ps (func, SS, `u_qr.u_reflect` to `u_qr.multiplier`) after 530 SLVT swaps; the RTL of `95dbdbc` placed at -167.3 ps (run 45, `u_qr.u_reflect.denominator_scaled`) | sign-off slack, 54 items; placement | met at `f3503d8`; not met by `95dbdbc` (`tb/pending`) |
-| Hold, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +5.0 ps (shift and capture, FF), +6.2 ps (func, FF) | sign-off slack | met |
-| Clock slew at register clock pins, TT | at most 60 ps | 61.3 ps at `u_chbuf1.macro_address[7]`, 1 of 13,599 pins over | sign-off clocks | not met (`tb/pending`) |
-| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 309.0 ps at `u_qr.u_reflect.vector_round[1]`; SRAM clock pins 257.9 to 303.6 ps | `make check-clock`, extracted | met |
-| Clock skew at SS, every sink | at most 80 ps | 55.8 ps | same | met |
-| Registers at ports near the mean clock arrival | sign-off clocks | 20.0 ps of port skew on `core_clk` (SS), within 47.1 ps | sign-off clocks | met |
-| Slew, capacitance, fanout | Liberty's limits | none over, SS, TT and FF | sign-off electrical | met |
-| Routing, DRC, LVS | no violation; kit deck clean; pins on their nets | 0 router violations, 0 of 117,180 nets open; 0 DRC errors beyond the stock markers; LVS 7 of 7 | sign-off routing, drc, lvs | met |
-| Static IR drop | at most 2% per rail | 1.22% (8.53 mV, VSS) | sign-off ir | met |
-| Power at the workload | recorded | 73.6 mW (typical-only SRAM models) | sign-off power | estimate |
-| Liberty views against the macro's own timing | within 10 ps | func at SS, TT and FF: 1,322 arcs, worst 0.6 ps; shift and capture at SS and FF: 1,336 and 1,356 arcs, worst 1.0 ps | `make views views-compare` | met |
-| Standalone SDC against the project's constraints, port slack | within 2 ps (our own limit) | worst 0.30 ps over func, shift and capture at SS and FF | `make views` | met |
+| Mutants caught | 85% and 70% | 96.7% and 95.0%; survivor 95, proved equal by `make mutant-proofs` | sign-off mutants | met |
+| Coverage, lines and branches | at least 90% | 100% and 100%, with the points left out for the listed reasons | sign-off coverage | met |
+| Lane unit test at 2, 3, 4 and 6 lanes | bit-exact with the model, on time | LANE PASS, 6,400 chains a lane count a run | `make test-lane` at `95dbdbc` and in `make test` at `04f2423` | met |
+| No control output unknown after reset | four-state simulation | 0 unknown samples | `make fourstate` | met |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass, 13,430 scan flops (1,886 to 1,887 a `core_clk` chain, 225 on `apb_clk`) | `make scan-shift` | met |
+| Setup, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +3.8 ps (func, SS) after 742 SLVT swaps; +126.6 ps at TT, +173.8 ps at FF | sign-off slack, 54 items | met |
+| Hold, func, shift and capture, SS, TT and FF, 5% OCV | not negative | +8.0 ps (shift and capture, FF), +9.9 ps (func, FF) | sign-off slack | met |
+| Clock slew at register clock pins, TT | at most 60 ps | within the limit at every pin (run 40: 61.3 ps at one register) | sign-off clocks | met |
+| Clock insertion at SS, every sink with SRAM clock pins | at most 350 ps | 326.2 ps at `u_chbuf0.read_data[16]` | `make check-clock`, extracted | met |
+| Clock skew at SS, every sink | at most 80 ps | 64.7 ps | same | met |
+| Registers at ports near the mean clock arrival | sign-off clocks | 26.4 ps of port skew on `core_clk` | sign-off clocks | met |
+| Slew, capacitance, fanout | Liberty's limits | capacitance 23.1 fF against 23.04 fF at FF on one pin (`_170383_/Y`), in each mode; no slew over | sign-off electrical | not met (`tb/pending`) |
+| Routing, DRC, LVS | no violation; kit deck clean; pins on their nets | 0 router violations; 0 DRC errors beyond the stock markers; LVS 7 of 7 | sign-off routing, drc, lvs | met |
+| Static IR drop | at most 2% per rail | 1.22% (8.58 mV) | sign-off ir | met |
+| Power at the workload | recorded | 73.7 mW (typical-only SRAM models) | sign-off power | estimate |
+| Liberty views against the macro's own timing | within 10 ps | func at SS, TT and FF: 1,322 arcs, worst 0.6 ps; shift and capture at SS and FF: 1,336 and 1,356 arcs, worst 0.9 ps | `make views views-compare` | met |
+| Standalone SDC against the project's constraints, port slack | within 2 ps (our own limit) | worst 0.22 ps over func, shift and capture at SS and FF | `make views` | met |
 | LEF against the floorplan and the keep-out | outline, pin sides, west and east pins alike, no M1 to M7 in the keep-out | PASS, 8 checks | `make views` | met |
-| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 138.0 ps (SS), worst hold 92.0 ps (FF); pins, rails and straps meet; no DRC marker within 5 um of the seam beyond one copy's | `make abutment` | met |
-| Model check | bench outputs equal the reference model | PASS | `make check-model` at `95dbdbc` | met |
-| SLVT share | at most 32% of cells | 3.0% (3,477 of 116,799) | `make check-cells` | met |
-| Utilization | at most 54% at the outline | 53.8% synthesized with scan flops, 56.9% routed | flow, `make check-cells` | met |
-| Hold buffers | about 2,400, within the 6,000 budgeted for repair and the tree | 4,631 (1,967 scan shift, 1,522 SRAM inputs, 341 chain ports, 754 register to register, 47 other) | `make hold-classes` | met the budget |
-| Cells | about 100,000 planned with LANES = 2 (first estimate 50,000); at most 150,000 synthesized | 109,502 synthesized (102,420 without buffers and ties), 116,799 routed (taps, filler and decap aside) | sign-off size, `make check-cells` | met the limit |
-| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 93.3% and 85.0% (survivors 7, 94 and 97), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` function parts at `95dbdbc` | met |
-| Four-lane layout as far as global routing | as far as revision 1.3 (global route, no overflow) | run 41 (`5289072`, 16 pitches, 55.3% at 15): placement -0.7 ps; tree -1.7 ps after repair, hold +9.5 ps; global route 0 overflow (M3 49.9%), -13.5 ps (TNS -520.3 ps) from the R broadcast's `lane_start`, hold +15.4 ps | `make lanes4-global-route` | reached; the outline and setup at global route not met |
+| Two-instance abutment, SS and FF | setup and hold met across the seam | worst setup 180.5 ps (SS), worst hold 100.6 ps (FF); pins, rails and straps meet; no DRC marker within 5 um of the seam beyond one copy's | `make abutment` | met |
+| Model check | bench outputs equal the reference model | PASS | `make check-model` | met |
+| SLVT share | at most 32% of cells | 4.6% (5,401 of 117,385) | `make check-cells` | met |
+| Utilization | at most 54% at the outline | 53.9% synthesized with scan flops, 57.0% routed | flow, `make check-cells` | met |
+| Hold buffers | about 2,400, within the 6,000 budgeted for repair and the tree | 4,325 (2,010 scan shift, 1,467 SRAM inputs, 396 chain ports, 417 register to register, 35 other) | `make hold-classes` | met the budget |
+| Cells | about 100,000 planned with LANES = 2 (first estimate 50,000); at most 150,000 synthesized | 110,356 synthesized (103,186 without buffers and ties), 117,385 routed (taps, filler and decap aside) | sign-off size, `make check-cells` | met the limit |
+| Four-lane function | the same as two lanes; at most 1,800 cycles a report | sign-off function groups PASS: 16 of 16 bench items, 1,735 cycles a report, mutants 93.3% and 85.0% (survivors 7, 94 and 97), coverage PASS; model check, schedule bench, bad inputs and reports against the two-lane macro's pass | `make lanes4-ci` function parts at `04f2423` | met |
+| Four-lane layout as far as global routing | as far as revision 1.3 (global route, no overflow) | run 50 (16 pitches, 48.7% with scan flops): placement -17.6 ps; tree -46.2 ps after repair, hold +10.0 ps; global route at four threads 0 overflow (M3 51.1%), -31.9 ps (TNS -680.5 ps) after repair from the R broadcast's `lane_start`, hold +14.2 ps | `make lanes4-place`, then the tree and global route stages | reached; the outline and setup at global route not met |
 
-The rows of revision 1.4's accuracy rest on `make model-accuracy` and the bench; the layout rows on run 40.
-Run records: `runs/18-revision-1-4.rst`.
+The rows of revision 1.4's accuracy rest on `make model-accuracy` and the bench; the layout rows on run 49,
+and `runs/signoff.csv` holds its recorded figures. Run records: `runs/19-qr-denominator.rst` (runs 44 to
+50) and `runs/18-revision-1-4.rst`.
 
 ## Earlier revisions
 
 Revision 1.3 (run 32, `ce7617e`, with the sign-off configuration of `8f9689e`) gave SIGNOFF PASS with
-`--record` and `--release`; its figures are in `runs/17-revision-1-3.rst`, and `runs/signoff.csv` still
-holds them. Revision 1.2 added the rank restriction as an ECO on the routed block of release 1.1 and is
+`--record` and `--release`; its figures are in `runs/17-revision-1-3.rst`. Revision 1.2 added the rank restriction as an ECO on the routed block of release 1.1 and is
 released as tag `v1.2` (run 27, `runs/15-release-1-2.rst`). Its patches are in the source now. Its scripts
 and patches (`eco/`, `signoff/riverside_csi_rank.toml`) are kept but not built: they run at `913cd83`, the
 last commit that builds them, where the `eco-*` targets stand. Release 1.1 is tag `v1.1` (run 20,
@@ -110,18 +107,14 @@ copies among them, and each has failed on its bad inputs.
 
 Open:
 
-- Revision 1.4, timing: the QR's denominator from the squares of `v0` (`95dbdbc`) misses the 941 ps
-  clock by 167.3 ps after placement (run 45). It needs two carry chains after `v0` in a loop whose
-  96-cycle schedule has room for one more stage a reflection, so the loop must be restructured before
-  revision 1.4 can be laid out. The miss stands in `tb/pending`.
-- Revision 1.4, sign-off: run 40 (`f3503d8`) misses the clock slew limit at one register (61.3 ps against
-  60 ps at TT), so revision 1.4 has no signed-off block. The tree builder hung the register on a branch net
-  far from its driver. Moving it on the routed block (run 42) stopped the incremental route on DRT-1231.
-  The tree stage now moves such registers before routing (trial 43 on run 40's placement), and no layout
-  with it has been signed off.
-- Revision 1.4, four-lane outline: the four-lane netlist needs 16 strap pitches (172.8 x 259.2 um, 48.6%
-  with scan flops, run 41) under the floorplan rule of 54%; at the specification's 15 pitches it would
-  stand at 55.3%. The die area goal of the four-lane limits is therefore missed, and the lanes' area (about
+- Revision 1.4, sign-off: run 49 misses Liberty's capacitance limit at FF on one pin (23.1 fF against
+  23.04 fF at `_170383_/Y`, a 91 um wire to one load), so revision 1.4 has no signed-off block. The route
+  repair stage counts slew and capacitance at SS only, and the flow's earlier repairs see the net under the
+  limit there. The repair must also count FF, where Liberty gives the loads larger pins, and buffer such a
+  net before routing; the miss stands in `tb/pending` until then.
+- Revision 1.4, four-lane outline: the four-lane netlist needs 16 strap pitches (172.8 x 259.2 um, 48.7%
+  with scan flops, run 50) under the floorplan rule of 54%; at the specification's 15 pitches it would
+  stand at 55.4%. The die area goal of the four-lane limits is therefore missed, and the lanes' area (about
   1,456 um2 each against 886 in revision 1.3) is the cause.
 - Revision 1.4, accuracy (plan, Scores, and design review rows G2 and G4): where a candidate's `sigma_min`
   lies below `(15 + sigma_1 / 2^9) / 3` LSB, a pivot can read 0, and the score can then fall as low as the
@@ -131,7 +124,7 @@ Open:
 - Revision 1.4: `ID` still reads 0x4353_4902, so software cannot tell it from revisions 1.2 and 1.3.
 - Revision 1.4, equivalence: 111 compare points of the lanes' `product_high` rest on random runs, not on a
   proof.
-- Release 2.0: the four-lane macro is placed and globally routed only. Detailed routing, extraction,
+- Release 2.0: the four-lane macro is placed and globally routed only (run 50). Detailed routing, extraction,
   sign-off timing, the layout checks, the views, `make signoff VARIANT=lanes4` and its release run follow.
   At the tree stage of run 41 its latest sink (`u_score1`'s clock pin) was estimated at 356.5 ps, over the
   350 ps that the plan asks of that estimate.
