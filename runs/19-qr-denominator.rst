@@ -219,7 +219,7 @@ The own checks on run 49's build (``make -k own-checks``) all passed: clock inse
 ps at SS, SLVT 4.6%, scan shift through all eight chains, the abutment at SS and FF (worst setup 180.5 ps,
 worst hold 100.6 ps) with its geometry and DRC, the four-state simulation, the model check, 4,325 hold
 buffers by class, and the views (Liberty within 0.9 ps on every arc, standalone SDC within 0.22 ps, LEF 8
-checks). The other figures of the full run: 0 router violations, DRC and LVS clean, IR
+checks). Each of their bad inputs failed as it must (``make -k own-checks-bad``). The other figures of the full run: 0 router violations, DRC and LVS clean, IR
 drop 1.22% (8.58 mV), 73.7 mW at the workload (typical-only SRAM models), port skew 26.4 ps, mutants 96.7%
 and 95.0% (survivor 95), rtl 108 of 40,883 compare points on random cycles, gatesim 24 of 24.
 

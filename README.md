@@ -33,8 +33,9 @@ builder hangs on a branch net far from its driver. `signoff run` gave SIGNOFF FA
 the output of one AOI21x1, which drives a 91 um wire to a single load, carries 23.1 fF at FF against
 Liberty's 23.04 fF. The route repair stage counts electrical misses at SS only, where the load's pin is
 smaller and the net stays under the limit. The miss stands in `tb/pending`; the other two failed items were
-the rows of run 40's clock slew and run 45's setup, which no longer fail and have left the list. The last
-signed-off layout is revision 1.3 (run 32, `ce7617e`).
+the rows of run 40's clock slew and run 45's setup, which no longer fail and have left the list. Every own
+check passed on run 49's build and each failed on its bad inputs. The last signed-off layout is revision 1.3
+(run 32, `ce7617e`).
 
 ## Targets and results
 
@@ -127,7 +128,7 @@ Open:
 - Release 2.0: the four-lane macro is placed and globally routed only (run 50). Detailed routing, extraction,
   sign-off timing, the layout checks, the views, `make signoff VARIANT=lanes4` and its release run follow.
   At the tree stage of run 41 its latest sink (`u_score1`'s clock pin) was estimated at 356.5 ps, over the
-  350 ps that the plan asks of that estimate.
+  350 ps that the plan asks of that estimate; run 50's tree has not been measured.
 - Release 2.0, bench: at four lanes the schedule bench lets a lane's clock gate stay open up to 25 cycles
   longer at each report boundary, since it cannot see lane starts, so a shorter tail error would pass there.
   The QR's `busy` stuck at 1 survives at four lanes too (94 in that draw); its proof in `make mutant-proofs`
@@ -192,8 +193,8 @@ PASS from `signoff` is sign-off.
     make test            # what CI runs (-j 5 THREADS=3): unit tests, model accuracy, bench, model check,
                          # four-state simulation, sign-off function groups with mutants, flow to global
                          # placement with scan shift and cell checks, --early, for the two-lane macro
-                         # and the four-lane macro (22 minutes by .ci/run in a clean clone of 0728668
-                         # with an empty home, the machine otherwise idle)
+                         # and the four-lane macro (28 minutes by .ci/run in a clean clone of d197275
+                         # with an empty home, beside the own checks of run 49)
     make bench           # the top-level testbench, every run
     make check-model     # bench outputs against the reference model
     make place           # synthesis, floorplan, power grid, placement (build/flow)
